@@ -1,0 +1,400 @@
+.. ============================================================================
+.. interface.rst -- ports, formats, registers and transfer rules
+.. ============================================================================
+
+=====================================
+Balmhorn-RAE interface specification
+=====================================
+
+.. sectnum::
+
+Balmhorn-RAE searches a window of code and Doppler cells around the predicted
+position of up to 16 GPS L1 C/A satellites and reports the cells that pass a
+sequential probability ratio test (SPRT). This document gives everything that
+is seen at the ports of the top (``rae_top``) and of the correlator partition
+(``rae_corr``), and the arithmetic that decides every observable value. It is
+written so that a testbench can be built from it alone.
+
+Conventions
+===========
+
+All times are in cycles of ``clk`` (75 MHz) unless stated otherwise. A
+quarter chip is one sample at 4.092 Msps, so a C/A code period is exactly
+4,092 quarter chips and one code epoch (1 ms) is exactly 4,092 samples. Signed
+fields are two's complement. ``>>>`` is an arithmetic shift right (floor), and
+"mod" always gives a non-negative result. Bit 0 is the least significant bit.
+
+Top-level ports
+===============
+
+The top's ports are listed below. Every input is captured in a register next to
+its pin and every output is driven by a register next to its pin. The edges are
+those of the floorplan.
+
+======================  =====  ====  ======  =================================================
+Port                    Dir    Bits  Edge    Function
+======================  =====  ====  ======  =================================================
+``clk``                 in     1     south   Core clock, 75 MHz
+``rst_n``               in     1     south   Core reset, active low, asynchronous assertion
+``fe_clk``              in     1     west    Front-end clock, 16.368 MHz, asynchronous to clk
+``fe_rst_n``            in     1     west    Front-end reset, active low
+``smp_strobe``          in     1     west    Sample strobe, on fe_clk
+``smp_i``               in     2     west    In-phase sample, on fe_clk
+``smp_q``               in     2     west    Quadrature sample, on fe_clk
+``seed_valid``          in     1     west    Seed link valid
+``seed_ready``          out    1     west    Seed link ready
+``seed_data``           in     64    west    Seed record
+``res_valid``           out    1     east    Result link valid
+``res_ready``           in     1     east    Result link ready
+``res_data``            out    48    east    Result record
+``reg_req``             in     1     east    Register request
+``reg_we``              in     1     east    Register write enable
+``reg_addr``            in     16    east    Register word address
+``reg_wdata``           in     32    east    Register write data
+``reg_ack``             out    1     east    Register acknowledge
+``reg_rdata``           out    32    east    Register read data
+``scan_en``             in     1     south   Scan shift enable, also the clock gates' test enable
+``scan_mode``           in     1     south   Test mode, bypasses the reset synchronizers
+``scan_in``             in     25    south   Scan chain inputs
+``scan_out``            out    25    south   Scan chain outputs
+======================  =====  ====  ======  =================================================
+
+Scan chain ``k`` for ``k`` from 0 to 23 runs through chain ``k mod 6`` of
+partition ``k div 6`` and a segment of top flip-flops on ``clk``. Chain 24
+holds the flip-flops on ``fe_clk``. In functional mode ``scan_en`` and
+``scan_mode`` are 0 and ``scan_out`` is not defined.
+
+Samples
+=======
+
+The front end drives ``smp_i`` and ``smp_q`` with ``smp_strobe`` high for one
+``fe_clk`` cycle in four (4.092 Msps). The top captures a sample on every rising
+edge of ``fe_clk`` at which ``smp_strobe`` is high. Each 2-bit sample is sign and
+magnitude, as follows.
+
+=========  ======
+Code       Value
+=========  ======
+``2'b00``  +1
+``2'b01``  +3
+``2'b10``  -1
+``2'b11``  -3
+=========  ======
+
+A sample reaches the core domain 3 to 5 ``clk`` cycles after its capture. The
+top numbers samples with a common index ``n`` from 0 to 4,091, which wraps.
+Index 0 is the first sample after reset or after a front-end loss (section
+"Errors and resets"). Partition ``p`` (0 to 3) starts its epoch at the sample
+with ``n = 1,023 p``, and the partition-relative index ``k`` of a sample is
+``(n - 1,023 p) mod 4,092``.
+
+Seeds
+=====
+
+A seed is transferred on every rising edge of ``clk`` at which ``seed_valid``
+and ``seed_ready`` are both high at the pins. A seed record is laid out as
+follows.
+
+=========  ======================================================================
+Bits       Field
+=========  ======================================================================
+63         ``last``: the final seed of a batch
+62:58      PRN minus 1 (PRN 1 to 32)
+57:46      Code phase, quarter chips. A value of 4,092 or more is reduced by 4,092
+45:22      Doppler, signed, in units of 1/256 Hz
+21:12      Code uncertainty ``uc``, half chips (0 to 1,023)
+11:8       Doppler uncertainty ``ud``, bins (0 to 15)
+7:0        Doppler bin step ``s``, units of 8 Hz
+=========  ======================================================================
+
+The code phase ``phi`` of a satellite means that the common sample ``n``
+carries chip ``floor(((n + phi) mod 4,092) / 4)`` of its C/A code.
+
+A batch is all seeds up to and including one with ``last`` set. It replaces the
+whole window. The first 16 seeds of a batch are satellites 0 to 15 in arrival
+order. Further seeds of the batch are dropped and set the ``sat_overflow``
+status bit.
+
+Satellite ``i`` is expanded into blocks of 8 cells. Its cells lie at code
+phases ``phi - 2 uc + 2 m`` for ``m`` from 0 to ``2 uc``, in
+``nb = ceil((2 uc + 1) / 8)`` blocks, and at Doppler bins ``d`` from ``-ud`` to
+``+ud``. Block ``b`` of bin ``d`` starts at code phase
+``(phi - 2 uc + 16 b) mod 4,092``, and its cell ``j`` (0 to 7) lies at
+``(phi - 2 uc + 16 b + 2 j) mod 4,092``. Blocks are numbered through the whole
+batch in this order: satellite, then bin ascending, then ``b`` ascending. At most
+256 blocks are kept. Later blocks are dropped and set the ``block_overflow``
+status bit.
+
+Block ``i`` of the window belongs to partition ``i mod 4`` at slot
+``i div 4``, and its cell ``j`` lives at address ``8 slot + j`` of that
+partition's bank.
+
+The frequency of bin ``d`` of satellite ``i``, in units of 1/256 Hz, is
+``f = doppler + 2,048 s d`` (26-bit signed, no overflow for valid seeds).
+
+``seed_ready`` is low while ``rst_n`` is asserted and for the first cycle after
+its release. After the last seed of a batch it stays low until the new window
+map has been built and all four partitions have switched to it (section
+"Search"). Seeds of one batch may arrive with gaps of any length.
+
+Search
+======
+
+Window switch
+-------------
+
+When a batch has been expanded, each partition switches to the new window at its
+next epoch start. The cells dumped at that epoch start still belong to the old
+window and are still decided and reported. From the switch on, the partition's
+bank words of the old window read as empty, so every cell of the new window
+starts undecided with a sum and dwell count of 0.
+
+Sweep and lane assignment
+-------------------------
+
+Each partition has six lanes (0 to 5). A partition's blocks are visited in slot
+order, one dwell per visit, and the sweep wraps to slot 0 after the last block.
+A block is live while any of its 8 cells is undecided. A lane that has dumped
+a dwell is given a new block once the SPRT has decided the lane's 8 cells,
+choosing the next live block after the last one assigned in that partition
+that no other lane holds. A lane for which no such block exists is parked. The
+window is finished when no block is live, and every lane is then parked.
+
+After a switch, lanes 0 to 5 take the first live blocks in slot order. A
+partition with fewer than six live blocks parks the remaining lanes.
+
+A load reaches a lane in time only if the top issues it while ``k`` of that
+partition is at most 5. A lane whose load would be later keeps its block for
+one more dwell, and the choice is made again after that dwell.
+
+Dwell
+-----
+
+A lane that is loaded and has slewed its code generator accumulates the samples
+``k = 64`` to ``k = 4,091`` of each epoch (4,028 samples). At the next epoch start
+(``k = 0``) it copies its accumulators to its shadow registers and clears them. If
+the shadow still holds cells that have not been dumped, the new dwell is
+discarded instead, the lane keeps its block, and the overrun counter is
+incremented once for that lane. A lane that has not been given a new block
+accumulates another dwell of its current block.
+
+Lane arithmetic
+---------------
+
+A load gives a lane its code position ``g0``, carrier word ``w`` and code rate
+``r`` (section "Partition ports"). At sample ``k`` of a dwell (64 to 4,091):
+
+* the code position is ``pos(k) = (g0 + (k - 64) + floor((k - 64) r / 2^24)) mod 4,092``
+* the carrier phase is ``theta(k) = ((k - 64) w) mod 2^24``, and its octant is ``o = theta(k) >> 21``
+* tap ``j`` (0 to 7) uses chip ``floor(((pos(k) + 2 j) mod 4,092) / 4)`` of the
+  lane's C/A code, as ``c = +1`` for a chip of 0 and ``c = -1`` for a chip of 1
+
+The C/A code of each PRN is that of the GPS interface specification
+(IS-GPS-200, section 3.3.2.3, G1 and G2 registers with the G2 phase selection
+of its table 3-Ia). The carrier is removed with the octant table below.
+
+======  ====  ====
+Octant  cos   sin
+======  ====  ====
+0       +2    +1
+1       +1    +2
+2       -1    +2
+3       -2    +1
+4       -2    -1
+5       -1    -2
+6       +1    -2
+7       +2    -1
+======  ====  ====
+
+With sample values ``I`` and ``Q``, the lane forms ``I' = I cos + Q sin`` and
+``Q' = Q cos - I sin``, then adds ``c I'`` and ``c Q'`` to the in-phase and
+quadrature accumulators of each tap. Accumulators are 16 bits and wrap.
+
+SPRT update
+-----------
+
+Each dumped cell is decided against its word in the partition's bank. A bank
+word is laid out as follows.
+
+=====  ======================================================
+Bits   Field
+=====  ======================================================
+31     Window generation
+30:29  State: 0 undecided, 1 accepted, 2 rejected
+28:24  Dwell count, saturating at 31
+23:0   LLR sum, signed
+=====  ======================================================
+
+A word whose generation is not the partition's current one reads as undecided
+with a sum and dwell count of 0. A cell whose state is accepted or rejected is
+not updated, not counted and not reported again. Otherwise, with the dumped
+values ``I`` and ``Q``:
+
+* ``e = max(|I|, |Q|) + (min(|I|, |Q|) >> 1)`` (17 bits, unsigned)
+* ``delta = (e - LLR_OFFSET) >>> LLR_SHIFT``, saturated to -32,768 .. 32,767
+* ``sum' = sum + delta``, saturated to 24 bits signed
+* ``dwell' = min(dwell + 1, 31)``
+* accepted if ``sum' >= ACCEPT``, else rejected if ``sum' <= -REJECT``, else undecided
+
+The word is written back with the current generation. Every such update counts
+as one decision. An accepted cell produces one result.
+
+Results
+=======
+
+A result is transferred on every rising edge of ``clk`` at which ``res_valid``
+and ``res_ready`` are both high at the pins. A result record is laid out as
+follows.
+
+=====  ======================================================================
+Bits   Field
+=====  ======================================================================
+47:43  PRN minus 1
+42:31  Cell code phase, quarter chips, as in the seed
+30:15  Bin frequency ``f >>> 8`` in Hz, low 16 bits
+14:10  Dwell count at acceptance
+9:6    Satellite index in its batch
+5:1    Doppler bin ``d``, signed
+0      Window generation
+=====  ======================================================================
+
+Results of one partition leave in the order in which its cells were decided.
+The order of results of different partitions that are decided at the same time
+is free. ``res_valid`` is low while ``rst_n`` is asserted, and a core reset drops
+every result not yet transferred.
+
+Register port
+=============
+
+The register port uses a four-phase handshake. The master raises ``reg_req``
+with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and holds them until
+``reg_ack`` rises. ``reg_rdata`` is valid while ``reg_ack`` is high. The master
+then lowers ``reg_req``, and ``reg_ack`` falls after ``reg_req`` has been seen
+low. The top takes a new request only after that, so every access is performed
+exactly once. ``reg_ack`` is low while ``rst_n`` is asserted.
+
+The registers are listed below by word address. Unlisted addresses read 0 and
+ignore writes.
+
+=======  ===========  ====  ===========  ==================================================
+Address  Name         Type  Reset        Function
+=======  ===========  ====  ===========  ==================================================
+0x0000   ID           RO    0x52414531   Design identifier
+0x0001   ACCEPT       RW    0x00000800   [23:0] accept threshold ``ACCEPT``, unsigned
+0x0002   REJECT       RW    0x00000400   [23:0] reject threshold ``REJECT``, unsigned
+0x0003   LLR          RW    0x00000300   [16:0] ``LLR_OFFSET``, [26:24] ``LLR_SHIFT``
+0x0004   STATUS       RC    0x00000000   Status bits, below
+0x0005   OVERRUN      RW    0x00000000   Discarded dwells, 32 bits, wraps. A write loads it
+0x0006   DECISIONS    RO    0x00000000   [15:0] decisions in the last complete common epoch
+0x0007   RELOAD_MAX   RW    0x00000000   [7:0] longest reload, cycles. A write clears it
+0x0008   RESULTS      RO    0x00000000   Results transferred, 32 bits, wraps
+=======  ===========  ====  ===========  ==================================================
+
+STATUS has the following bits. Sticky bits are cleared by a read of STATUS,
+and an event in the cycle of that read is kept for the next read.
+
+===  ==================  ======  ====================================================
+Bit  Name                Kind    Set by
+===  ==================  ======  ====================================================
+0    ``fe_lost``         sticky  Front-end reset or sample loss
+1    ``sat_overflow``    sticky  More than 16 seeds in a batch
+2    ``block_overflow``  sticky  More than 256 blocks in a batch
+3    ``window_done``     sticky  No live block left in the window
+8    ``searching``       live    A window is being swept
+9    ``building``        live    A window map is being built
+===  ==================  ======  ====================================================
+
+DECISIONS is loaded at each wrap of the common sample index with the count of
+decisions made by all four partitions since the previous wrap. RELOAD_MAX holds
+the longest reload since it was last cleared: the cycles from the top driving a
+partition's epoch start to the top driving a load of one of its lanes, plus 3
+for the partition's pin registers and lane load. Writes to RO registers are
+ignored.
+
+Errors and resets
+=================
+
+``rst_n`` resets the core domain and ``fe_rst_n`` the front-end domain. Each
+asserts asynchronously and is released through a two-stage synchronizer in its
+own domain, which ``scan_mode`` bypasses.
+
+A core reset alone leaves sample capture running. It clears the window, the
+registers and every transfer in flight, and the common sample index starts at
+0 with the first sample after its release. A front-end reset alone stops the
+sample stream, and the core handles it as a sample loss.
+
+A sample loss is a gap of more than 40 cycles with no sample in the core
+domain. It parks every lane, drops the window, sets ``fe_lost``, and restarts the
+common sample index at 0 with the next sample. Cells already dumped are still
+decided and reported. The engine then waits for a new seed batch, and
+``seed_ready`` rises if no batch is being taken.
+
+If the result link is held not ready, the SPRT stops taking dumped cells once
+its result queue is full. Cells are never lost or decided twice; a lane whose
+shadow is still full at its next epoch start counts an overrun as in section
+"Dwell".
+
+Partition ports
+===============
+
+The partition's ports all lie on its west edge. Every input except ``clk`` and
+``rst_n`` is captured in a register next to its pin, and every output is driven
+by a register next to its pin.
+
+===============  ===  ====  ===================================================
+Port             Dir  Bits  Function
+===============  ===  ====  ===================================================
+``clk``          in   1     Core clock
+``rst_n``        in   1     Reset from the top's synchronizer, active low
+``smp_valid``    in   1     A sample is present, one cycle
+``smp_epoch``    in   1     With ``smp_valid``: this sample has ``k = 0``
+``smp_i``        in   2     Sample, coded as in section "Samples"
+``smp_q``        in   2     Sample
+``ld_run``       in   1     Keep the partition clock running
+``ld_valid``     in   1     A load, one cycle
+``ld_lane``      in   3     Lane of the load, 0 to 5
+``ld_data``      in   60    Load record
+``dmp_valid``    out  1     A dumped cell, one cycle
+``dmp_ready``    in   1     The top can take cells
+``dmp_lane``     out  3     Lane of the cell
+``dmp_tap``      out  3     Tap of the cell, 0 to 7
+``dmp_slot``     out  6     Slot of the lane's block
+``dmp_first``    out  1     First cell after an epoch start
+``dmp_i``        out  16    In-phase accumulator
+``dmp_q``        out  16    Quadrature accumulator
+``scan_en``      in   1     Scan shift enable
+``scan_mode``    in   1     Test mode
+``scan_in``      in   6     Scan chain inputs
+``scan_out``     out  6     Scan chain outputs
+===============  ===  ====  ===================================================
+
+A load record is laid out as follows.
+
+=====  ====================================================================
+Bits   Field
+=====  ====================================================================
+59     ``park``: park the lane. The other fields are then ignored
+58:53  Slot of the block
+52:48  PRN minus 1
+47:36  ``g0 = (block start phase + 1,023 p + 64) mod 4,092``
+35:12  ``w = (f * 4,198) >>> 18``, low 24 bits
+11:0   ``r = (f * 11) >>> 18``, low 12 bits
+=====  ====================================================================
+
+A load with ``park`` clear makes the lane drop any dwell in progress, slew its
+code generator and start at the next ``k = 64``. A park load stops the lane at
+once. Neither touches cells already in the shadow. The partition stops its clock
+at the root once every lane is parked, every shadow is empty and ``ld_run`` is
+low. The top raises ``ld_run`` at least one sample period before the epoch start
+at which a partition with every lane parked is to be loaded, and holds it while
+the partition has a lane active.
+
+After each epoch start the partition sends the shadows of the lanes that
+captured a dwell, lane 0 first and taps 0 to 7 within a lane, one cell a cycle.
+``dmp_first`` marks the first cell sent after each epoch start. A cell is
+transferred in every cycle in which ``dmp_valid`` is high. The partition
+launches a cell only while its registered copy of ``dmp_ready`` is high, so the
+top lowers ``dmp_ready`` while it has room for fewer than 4 more cells. The top
+also holds ``dmp_ready`` low from the sample before each epoch start of the
+partition until it has driven that start, so that no cell is in flight at an
+epoch start and both sides agree on which shadows are full.
