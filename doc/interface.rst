@@ -27,9 +27,11 @@ fields are two's complement. ``>>>`` is an arithmetic shift right (floor), and
 Top-level ports
 ===============
 
-The top's ports are listed below. Every input is captured in a register next to
-its pin and every output is driven by a register next to its pin. The edges are
-those of the floorplan.
+The top's ports are listed below. Every input except the clocks, resets,
+``scan_en`` and ``scan_mode`` is captured in a register next to its pin, and
+every output is driven by a register next to its pin. ``res_ready`` also enables
+the result output register directly, so that no result is transferred twice.
+The edges are those of the floorplan.
 
 ======================  =====  ====  ======  =================================================
 Port                    Dir    Bits  Edge    Function
@@ -108,7 +110,15 @@ Bits       Field
 =========  ======================================================================
 
 The code phase ``phi`` of a satellite means that the common sample ``n``
-carries chip ``floor(((n + phi) mod 4,092) / 4)`` of its C/A code.
+carries chip ``floor(((n + phi) mod 4,092) / 4)`` of its C/A code at the
+window's reference sample. The reference sample is common sample 0 of the
+common epoch in which the last seed of the batch is transferred. Code Doppler
+moves the phase from there on (section "Lane arithmetic").
+
+A valid seed has ``|doppler| / 256 + 8 s ud < 32,768`` Hz, so that every bin
+frequency fits the result record, and ``uc`` of at most 1,019. With a larger
+``uc`` the last block wraps onto the first, and the same cell can be searched
+in two blocks and reported twice.
 
 A batch is all seeds up to and including one with ``last`` set. It replaces the
 whole window. The first 16 seeds of a batch are satellites 0 to 15 in arrival
@@ -135,7 +145,8 @@ The frequency of bin ``d`` of satellite ``i``, in units of 1/256 Hz, is
 ``seed_ready`` is low while ``rst_n`` is asserted and for the first cycle after
 its release. After the last seed of a batch it stays low until the new window
 map has been built and all four partitions have switched to it (section
-"Search"). Seeds of one batch may arrive with gaps of any length.
+"Search"). Seeds of one batch may arrive with gaps of any length. The window map
+is complete within 512 cycles of the last seed's transfer.
 
 Search
 ======
@@ -143,11 +154,25 @@ Search
 Window switch
 -------------
 
-When a batch has been expanded, each partition switches to the new window at its
-next epoch start. The cells dumped at that epoch start still belong to the old
-window and are still decided and reported. From the switch on, the partition's
-bank words of the old window read as empty, so every cell of the new window
-starts undecided with a sum and dwell count of 0.
+Let ``L`` be the number of samples that have reached the core since the last
+restart of the common index when the last seed of a batch is transferred. Each
+partition switches to the new window at its first epoch start that is sample
+``L + 32`` or later. A last seed transferred within 5 cycles of a sample
+reaching the core may be counted on either side of that sample.
+
+At its switch, every lane of the partition is loaded from the new map, or parked,
+while ``k`` is at most 5, without waiting for the cells dumped at that epoch
+start. Those cells, and any older ones still held, belong to the old window.
+Every dumped cell is decided in the window of the block that its lane held when
+it captured the cell, and is reported with that window's generation.
+
+Once every cell of the old window has been decided, the partition's SPRT
+updater writes all 512 words of its bank as empty words of the new window's
+generation (512 cycles) before it decides any cell of the new window. Every cell
+of the new window therefore starts undecided with a sum and dwell count of 0.
+After a core reset each SPRT updater clears its bank in the same way. The
+generation is 0 after reset and flips at each switch, so the first window after
+reset has generation 1.
 
 Sweep and lane assignment
 -------------------------
@@ -164,8 +189,9 @@ After a switch, lanes 0 to 5 take the first live blocks in slot order. A
 partition with fewer than six live blocks parks the remaining lanes.
 
 A load reaches a lane in time only if the top issues it while ``k`` of that
-partition is at most 5. A lane whose load would be later keeps its block for
-one more dwell, and the choice is made again after that dwell.
+partition is at most 5. Outside a switch, a lane whose load would be later
+keeps its block for one more dwell, and the choice is made again after that
+dwell.
 
 Dwell
 -----
@@ -184,7 +210,7 @@ Lane arithmetic
 A load gives a lane its code position ``g0``, carrier word ``w`` and code rate
 ``r`` (section "Partition ports"). At sample ``k`` of a dwell (64 to 4,091):
 
-* the code position is ``pos(k) = (g0 + (k - 64) + floor((k - 64) r / 2^24)) mod 4,092``
+* the code position is ``pos(k) = (g0 + (k - 64) + floor(((k - 64) r + 2^23) / 2^24)) mod 4,092``
 * the carrier phase is ``theta(k) = ((k - 64) w) mod 2^24``, and its octant is ``o = theta(k) >> 21``
 * tap ``j`` (0 to 7) uses chip ``floor(((pos(k) + 2 j) mod 4,092) / 4)`` of the
   lane's C/A code, as ``c = +1`` for a chip of 0 and ``c = -1`` for a chip of 1
@@ -260,7 +286,10 @@ Bits   Field
 
 Results of one partition leave in the order in which its cells were decided.
 The order of results of different partitions that are decided at the same time
-is free. ``res_valid`` is low while ``rst_n`` is asserted, and a core reset drops
+is free. The four SPRT updaters share one result queue of 32 records. How many
+dumped cells an updater takes while the result link is held not ready is not
+specified beyond this: it takes none while the queue is full, no cell is lost or
+decided twice, and a discarded dwell is counted in OVERRUN. ``res_valid`` is low while ``rst_n`` is asserted, and a core reset drops
 every result not yet transferred.
 
 Register port
@@ -270,11 +299,12 @@ The register port uses a four-phase handshake. The master raises ``reg_req``
 with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and holds them until
 ``reg_ack`` rises. ``reg_rdata`` is valid while ``reg_ack`` is high. The master
 then lowers ``reg_req``, and ``reg_ack`` falls after ``reg_req`` has been seen
-low. The top takes a new request only after that, so every access is performed
-exactly once. ``reg_ack`` is low while ``rst_n`` is asserted.
+low. The master raises ``reg_req`` again only once ``reg_ack`` is low, and the
+top takes a new request only then, so every access is performed exactly once.
+``reg_ack`` is low while ``rst_n`` is asserted.
 
-The registers are listed below by word address. Unlisted addresses read 0 and
-ignore writes.
+The registers are listed below by word address. Unlisted addresses and
+unlisted bits read 0 and ignore writes.
 
 =======  ===========  ====  ===========  ==================================================
 Address  Name         Type  Reset        Function
@@ -290,8 +320,9 @@ Address  Name         Type  Reset        Function
 0x0008   RESULTS      RO    0x00000000   Results transferred, 32 bits, wraps
 =======  ===========  ====  ===========  ==================================================
 
-STATUS has the following bits. Sticky bits are cleared by a read of STATUS,
-and an event in the cycle of that read is kept for the next read.
+STATUS has the following bits and ignores writes. Sticky bits are cleared by a
+read of STATUS. The read is performed in the cycle in which ``reg_rdata`` is
+loaded, and an event in that cycle or later is kept for the next read.
 
 ===  ==================  ======  ====================================================
 Bit  Name                Kind    Set by
@@ -305,11 +336,13 @@ Bit  Name                Kind    Set by
 ===  ==================  ======  ====================================================
 
 DECISIONS is loaded at each wrap of the common sample index with the count of
-decisions made by all four partitions since the previous wrap. RELOAD_MAX holds
-the longest reload since it was last cleared: the cycles from the top driving a
-partition's epoch start to the top driving a load of one of its lanes, plus 3
-for the partition's pin registers and lane load. Writes to RO registers are
-ignored.
+decisions made by all four partitions since the previous wrap, and the restart
+of the index after a sample loss counts as a wrap. RELOAD_MAX holds the longest
+reload since it was last cleared: the cycles from the top driving a partition's
+epoch start to the top driving a load with ``park`` clear for one of its lanes,
+plus 1 for the lane load, saturating at 255. Writes to RO registers are ignored.
+An event in the cycle of a write to OVERRUN or RELOAD_MAX is applied after the
+write.
 
 Errors and resets
 =================
@@ -319,15 +352,23 @@ asserts asynchronously and is released through a two-stage synchronizer in its
 own domain, which ``scan_mode`` bypasses.
 
 A core reset alone leaves sample capture running. It clears the window, the
-registers and every transfer in flight, and the common sample index starts at
-0 with the first sample after its release. A front-end reset alone stops the
-sample stream, and the core handles it as a sample loss.
+registers and every transfer in flight. Samples that reach the core within 3
+cycles of the release of ``rst_n`` are not counted, and the common sample index
+starts at 0 with the first sample after that.
 
-A sample loss is a gap of more than 40 cycles with no sample in the core
-domain. It parks every lane, drops the window, sets ``fe_lost``, and restarts the
-common sample index at 0 with the next sample. Cells already dumped are still
-decided and reported. The engine then waits for a new seed batch, and
-``seed_ready`` rises if no batch is being taken.
+A front-end reset alone stops the sample stream, and the core always handles
+it as a sample loss, however short it is. Strobes at the first two ``fe_clk``
+edges after ``fe_rst_n`` rises are not captured.
+
+A sample loss is a front-end reset or a gap of more than 40 cycles with no
+sample in the core domain, counted once per gap and only after a first sample
+has arrived since the last core reset or loss. It parks every lane, drops the
+window and any complete map not yet switched to, sets ``fe_lost``, and restarts
+the common sample index at 0 with the next sample. A batch still being
+received is taken and searched once samples resume. Every cell already
+captured in a shadow is still dumped, decided and reported. The engine then
+waits for a new seed batch, and ``seed_ready`` rises if no batch is being
+taken.
 
 If the result link is held not ready, the SPRT stops taking dumped cells once
 its result queue is full. Cells are never lost or decided twice; a lane whose
@@ -337,9 +378,9 @@ shadow is still full at its next epoch start counts an overrun as in section
 Partition ports
 ===============
 
-The partition's ports all lie on its west edge. Every input except ``clk`` and
-``rst_n`` is captured in a register next to its pin, and every output is driven
-by a register next to its pin.
+The partition's ports all lie on its west edge. Every input except ``clk``,
+``rst_n``, ``scan_en`` and ``scan_mode`` is captured in a register next to its
+pin, and every output is driven by a register next to its pin.
 
 ===============  ===  ====  ===================================================
 Port             Dir  Bits  Function
@@ -376,25 +417,38 @@ Bits   Field
 59     ``park``: park the lane. The other fields are then ignored
 58:53  Slot of the block
 52:48  PRN minus 1
-47:36  ``g0 = (block start phase + 1,023 p + 64) mod 4,092``
+47:36  ``g0``, below
 35:12  ``w = (f * 4,198) >>> 18``, low 24 bits
 11:0   ``r = (f * 11) >>> 18``, low 12 bits
 =====  ====================================================================
 
+The code position at the dwell's first sample carries the code Doppler from the
+window's reference sample:
+``g0 = (block start phase + 1,023 p + 64 + floor((N r + 2^23) / 2^24)) mod 4,092``
+with ``N = 4,092 E + 1,023 p + 64``, where ``E`` is the number of wraps of the
+common index from the reference sample to the epoch start of the dwell, held at
+511 once it gets there.
+
 A load with ``park`` clear makes the lane drop any dwell in progress, slew its
 code generator and start at the next ``k = 64``. A park load stops the lane at
 once. Neither touches cells already in the shadow. The partition stops its clock
-at the root once every lane is parked, every shadow is empty and ``ld_run`` is
-low. The top raises ``ld_run`` at least one sample period before the epoch start
+at the root once every lane is parked, every shadow is empty, ``dmp_valid`` is
+low and ``ld_run`` is low. The top raises ``ld_run`` at least one sample period before the epoch start
 at which a partition with every lane parked is to be loaded, and holds it while
 the partition has a lane active.
 
 After each epoch start the partition sends the shadows of the lanes that
 captured a dwell, lane 0 first and taps 0 to 7 within a lane, one cell a cycle.
-``dmp_first`` marks the first cell sent after each epoch start. A cell is
+Cells leave in the order in which they were captured: the rest of a burst that
+was stopped by ``dmp_ready`` goes first, in its own order, then the lanes that
+captured at this epoch start. ``dmp_first`` marks the first cell sent after each
+epoch start, whichever it is. A cell is
 transferred in every cycle in which ``dmp_valid`` is high. The partition
 launches a cell only while its registered copy of ``dmp_ready`` is high, so the
 top lowers ``dmp_ready`` while it has room for fewer than 4 more cells. The top
 also holds ``dmp_ready`` low from the sample before each epoch start of the
-partition until it has driven that start, so that no cell is in flight at an
-epoch start and both sides agree on which shadows are full.
+partition until the cycle after it has driven that start, so that no cell is in
+flight at an epoch start and both sides agree on which shadows are full. The
+partition decides captures and overruns at the edge after its ``smp_epoch`` pin
+register. After a sample loss the hold is not applied to the restart sample,
+because every lane is parked then.
