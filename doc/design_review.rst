@@ -154,12 +154,119 @@ found no fault in them.
 Review of the interface specification
 =====================================
 
-The Balmhorn-RAE interface specification refined the plan. The findings of
-its review are listed in the table below, in the same form as those of the
-plan.
+The Balmhorn-RAE interface specification refined the plan, so it was reviewed
+the same way, by working cases through it and recomputing its numbers. The
+faults found are listed in the table below, and each fix is part of the
+interface specification.
 
-+------+--------------+----------+-----+------------+--------+
-| ID   | Failing case | Severity | Fix | Covered by | Status |
-+======+==============+==========+=====+============+========+
-| Rows follow for each finding of that review.               |
-+------------------------------------------------------------+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 25 22 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - I1
+     - A window of 8 blocks left the words of slots 2 to 63 with the earlier window's states. The next full window, of the same generation bit, read A's rejected cells as final and never searched them. Power-up contents were read as states.
+     - serious
+     - Each SPRT updater clears its bank after the old window's last decision and after reset. The first window after reset has generation 1.
+     - Top testbench, window switch run (a short window between two full ones) and core reset run.
+     - open
+   * - I2
+     - A lane whose load missed k = 5 at a switch kept its old block, and its next dwell was written into the new window's cells of the same slot.
+     - serious
+     - At a switch every lane is loaded from the new map or parked by k = 5, and every cell is decided in the window its lane held at capture.
+     - Top testbench, window switch run and result backpressure run.
+     - open
+   * - I3
+     - Code Doppler with a floor was 0 for r >= 0 and -1 for r < 0, so every tap ran a quarter chip late for negative Doppler, and drift between visits was never carried.
+     - serious
+     - Rounded code Doppler inside a dwell, and g0 carries the drift from the window's reference sample.
+     - Partition testbench, workload run with negative and positive code rates. Top testbench, workload run compared with the model.
+     - open
+   * - I4
+     - RELOAD_MAX counted from the driven epoch start plus 3 and read 61 for the plan's 59-cycle path.
+     - serious
+     - Count plus 1, park loads left out, saturating at 255.
+     - Top testbench, ``FIGURE reload_cycles``.
+     - open
+   * - I5
+     - The switch epoch depended on the builder's latency, and a map completed 10 cycles before an epoch start could not raise ``ld_run`` one sample ahead.
+     - serious
+     - A partition switches at its first epoch start 32 samples or more after the last seed, and the map is complete within 512 cycles.
+     - Top testbench, workload run (every result predicted) and new window after idle.
+     - open
+   * - I6
+     - A front-end reset of two cycles lost one sample without a flag, and which sample became index 0 after each reset was not defined.
+     - serious
+     - Every front-end reset is a loss. The strobes and samples just after each reset's release are not taken, by a stated rule.
+     - Top testbench, front-end reset and core reset runs.
+     - open
+   * - I7
+     - Under result backpressure the outcome depended on an unstated queue depth and take rule.
+     - serious
+     - One shared queue of 32 records. Which cells are taken under backpressure is declared free, within stated invariants.
+     - Top testbench, result backpressure run (invariants).
+     - open
+   * - I8
+     - After a stopped burst, the order of leftover cells against new captures, and the cell that ``dmp_first`` marks, were undefined.
+     - serious
+     - Leftover cells first in their own order, then the new captures. ``dmp_first`` marks the first cell after each epoch start.
+     - Partition testbench, overrun run.
+     - open
+   * - I9
+     - Loss outcomes were missing: cells still in shadows, a pending map, a loss before any sample, DECISIONS at the restart, and a hold that never ended.
+     - minor
+     - Every captured cell is dumped and decided, a loss drops any complete map, loss is armed by a first sample, the restart counts as a wrap, and the hold is released.
+     - Top testbench, front-end reset run.
+     - open
+   * - I10
+     - Park loads after a loss came at any k and overflowed RELOAD_MAX.
+     - minor
+     - Park loads are not counted, and the count saturates.
+     - Top testbench, front-end reset run.
+     - open
+   * - I11
+     - Unlisted register bits, writes to STATUS, a write meeting an increment, the STATUS sample cycle and a master re-raising ``reg_req`` early were undefined.
+     - minor
+     - Each is now defined.
+     - Top testbench, register port run.
+     - open
+   * - I12
+     - A seed of +30 kHz with 15 bins of 2,040 Hz gave a bin frequency that aliased in the 16-bit result field.
+     - minor
+     - Valid seeds are bounded.
+     - Interface specification, section Seeds (no test, a limit on the input).
+     - open
+   * - I13
+     - A code uncertainty of 1,023 half chips gave 2,048 cells on 2,046 phases, so one cell was searched twice.
+     - minor
+     - Valid seeds have at most 1,019. Larger values are documented as giving duplicates.
+     - Interface specification, section Seeds (no test, a limit on the input).
+     - open
+   * - I14
+     - A sleeping partition's ``scan_en`` pin register sat behind the closed root gate, so the test enable never reached the gates.
+     - minor
+     - Clocks, resets, ``scan_en`` and ``scan_mode`` are not pin-registered.
+     - Own script, scan shift simulation through every chain.
+     - open
+   * - I15
+     - The root gate could close with the last cell still in the output register, so ``dmp_valid`` stayed high.
+     - minor
+     - The clock stops only once ``dmp_valid`` is low too.
+     - Partition testbench, wake run.
+     - open
+   * - I16
+     - Whether a leftover cell could launch on the capture edge depended on unstated latencies, so the two sides could disagree on an overrun.
+     - minor
+     - ``dmp_ready`` rises only the cycle after the epoch start is driven, and the partition decides at the edge after its pin register.
+     - Partition testbench, overrun run. Top testbench, result backpressure run.
+     - open
+
+The same review found the field widths, frequency words, phase convention,
+octant table, accumulator and LLR ranges, the normal reload and slew budgets,
+the loss threshold, the dump hold-off, the sweep rule with few live blocks,
+DECISIONS in normal running and the register handshake to hold.
