@@ -1,0 +1,881 @@
+// ============================================================================
+// rae_lane_sched.sv -- lane scheduler, window sweep and lane loads
+// ============================================================================
+
+module rae_lane_sched
+  import rae_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          scan_en,
+
+  // samples
+  input  logic                          smp_valid,
+  input  logic [11:0]                   smp_index,
+  input  logic [PARTS-1:0]              part_epoch,
+  input  logic                          fe_lost,
+
+  // window builder
+  input  logic                          last_seed,
+  input  logic                          switch_allowed,
+  input  logic                          map_done,
+  input  logic                          map_done_sel,
+  input  logic [1:0][8:0]               map_blocks,
+  input  logic [1:0][15:0][4:0]         sat_prn,
+  input  logic [1:0][15:0][23:0]        sat_doppler,
+  input  logic [1:0][15:0][7:0]         sat_step,
+  output logic                          switch_done,
+
+  // window map reads
+  output logic [1:0]                    map_rd_en,
+  output logic [1:0][7:0]               map_rd_addr,
+  input  logic [1:0][20:0]              map_rd_data,
+
+  // partition loads
+  output logic [PARTS-1:0]              ld_run,
+  output logic [PARTS-1:0]              ld_valid,
+  output logic [PARTS-1:0][2:0]         ld_lane,
+  output logic [PARTS-1:0][LD_W-1:0]    ld_data,
+
+  // capture records: the block whose dwell is in each lane's shadow
+  output logic [PARTS-1:0][LANES-1:0]           lane_map,
+  output logic [PARTS-1:0][LANES-1:0]           lane_gen,
+  output logic [PARTS-1:0][LANES-1:0][3:0]      lane_sat,
+  output logic [PARTS-1:0][LANES-1:0][4:0]      lane_bin,
+  output logic [PARTS-1:0][LANES-1:0][11:0]     lane_phase,
+  output logic [PARTS-1:0]              part_gen,
+  output logic [PARTS-1:0]              dump_expected,
+  output logic [PARTS-1:0]              stale_pending,
+
+  // SPRT feedback
+  input  logic [PARTS-1:0]              lane_received,
+  input  logic [PARTS-1:0][2:0]         received_lane,
+  input  logic [PARTS-1:0]              lane_decided,
+  input  logic [PARTS-1:0][2:0]         decided_lane,
+  input  logic [PARTS-1:0]              decided_live,
+
+  // status and counters
+  output logic                          searching,
+  output logic                          window_done,
+  output logic [PARTS-1:0][2:0]         overrun_count_inc,
+  output logic                          reload_valid,
+  output logic [7:0]                    reload_cycles
+);
+
+  // last sample of the load window is k = LOAD_DEADLINE; a load may still be
+  // issued this many cycles after it, well before the next sample arrives
+  localparam int DEADLINE_TAIL = 11;
+
+  // --------------------------------------------------------------------------
+  // Declarations
+  // --------------------------------------------------------------------------
+
+  logic                               gclk;
+  logic                               gate_en;
+  logic                               busy;
+
+  // partition state
+  logic [PARTS-1:0][63:0]             live;
+  logic [PARTS-1:0][5:0]              last;
+  logic [PARTS-1:0]                   part_map;
+  logic [PARTS-1:0]                   switch_pending;
+  logic [PARTS-1:0]                   switch_now;
+  logic [PARTS-1:0]                   armed;
+  logic                               pending_map;
+  logic [8:0]                         switch_blocks;
+  logic [6:0]                         switch_slots;
+  logic [63:0]                        switch_live;
+
+  // lane state and load records
+  logic [PARTS-1:0][LANES-1:0]        lane_active;
+  logic [PARTS-1:0][LANES-1:0][5:0]   lane_slot;
+  logic [PARTS-1:0][LANES-1:0]        load_gen;
+  logic [PARTS-1:0][LANES-1:0]        load_map;
+  logic [PARTS-1:0][LANES-1:0][3:0]   load_sat;
+  logic [PARTS-1:0][LANES-1:0][4:0]   load_bin;
+  logic [PARTS-1:0][LANES-1:0][11:0]  load_phase;
+  logic [PARTS-1:0][LANES-1:0]        cap_stale;
+  logic [PARTS-1:0][LANES-1:0]        own_live;
+  logic [PARTS-1:0][LANES-1:0][1:0]   outstanding;
+  logic [PARTS-1:0][LANES-1:0]        dump_pending;
+  logic [PARTS-1:0][LANES-1:0]        want;
+  logic [PARTS-1:0][LANES-1:0]        drop_park;
+  logic [PARTS-1:0][LANES-1:0]        stale;
+  logic [PARTS-1:0][LANES-1:0]        park_needed;
+  logic [PARTS-1:0][LANES-1:0]        capture;
+  logic [PARTS-1:0][LANES-1:0]        overrun;
+  logic [PARTS-1:0][LANES-1:0]        settle;
+
+  // load window
+  logic [1:0]                         engine_part;
+  logic [1:0]                         index_part;
+  logic                               index_early;
+  logic                               index_last;
+  logic [3:0]                         since_sample;
+  logic                               window_open;
+
+  // held blocks of the engine partition
+  logic [63:0]                        held;
+
+  // prefetch queue
+  logic                               reset_queue;
+  logic                               flush;
+  logic [5:0]                         flush_last;
+  logic                               pop;
+  logic                               cancel;
+  logic                               prefetch_busy;
+  logic                               head_ready;
+  logic                               head_none;
+  logic [5:0]                         head_slot;
+  logic                               head_map;
+  logic [3:0]                         head_sat;
+  logic [4:0]                         head_bin;
+  logic [11:0]                        head_phase;
+  logic [58:0]                        head_record;
+  logic [5:0]                         frontier;
+  logic                               exhausted;
+
+  // lane selection
+  logic                               sel_valid;
+  logic [2:0]                         sel_lane;
+  logic [5:0]                         sel_own;
+  logic                               sel_own_live;
+  logic                               sel_direct;
+  logic                               sel_live;
+
+  // decided bursts, one cycle on, when decided_live is valid
+  logic [PARTS-1:0]                   late_valid;
+  logic [PARTS-1:0][2:0]              late_lane;
+  logic [PARTS-1:0]                   late_current;
+  logic [PARTS-1:0][5:0]              late_slot;
+  logic [PARTS-1:0]                   late_want;
+  logic [PARTS-1:0]                   choose_eligible;
+  logic                               pick;
+  logic [2:0]                         pick_lane;
+  logic                               pick_found;
+  logic [2:0]                         want_lane;
+  logic                               want_found;
+  logic [2:0]                         direct_lane;
+  logic                               direct_found;
+  logic                               pick_own_live;
+
+  // choice
+  logic                               sel_active;
+  logic                               sel_stale;
+  logic                               own_ok;
+  logic                               own_first;
+  logic                               act_ok;
+  logic                               do_keep;
+  logic                               do_assign;
+  logic                               do_park;
+  logic                               do_idle;
+  logic                               do_release;
+  logic                               consume;
+  logic                               choose_load;
+  logic                               own_skipped;
+
+  // park loads outside the choice
+  logic [PARTS-1:0]                   park_issue;
+  logic [PARTS-1:0][2:0]              park_lane;
+
+  // epochs from each window's reference sample
+  logic                               epoch_wrap;
+  logic [8:0]                         pending_epochs;
+  logic [1:0][8:0]                    map_epochs;
+  logic                               reference_open;
+  logic [8:0]                         window_epochs;
+  logic [8:0]                         load_epochs;
+
+  // status
+  logic                               live_any;
+  logic                               lost;
+  logic [PARTS-1:0][2:0]              overrun_count;
+  logic [7:0]                         reload_count;
+  logic [LD_W-1:0]                    load_data;
+
+  // --------------------------------------------------------------------------
+  // Cyclic intervals
+  // --------------------------------------------------------------------------
+
+  // x lies strictly after a and before b, going up from a; a == b is the whole circle
+  function automatic logic between_full(input logic [5:0] a, input logic [5:0] x, input logic [5:0] b);
+    if (a < b) begin
+      return (x > a) && (x < b);
+    end else if (a > b) begin
+      return (x > a) || (x < b);
+    end else begin
+      return x != a;
+    end
+  endfunction
+
+  // same, but a == b is empty
+  function automatic logic between_open(input logic [5:0] a, input logic [5:0] x, input logic [5:0] b);
+    if (a < b) begin
+      return (x > a) && (x < b);
+    end else if (a > b) begin
+      return (x > a) || (x < b);
+    end else begin
+      return 1'b0;
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Clock gate
+  // --------------------------------------------------------------------------
+
+  assign busy = (|switch_pending)
+             || searching
+             || (|lane_active)
+             || (|want)
+             || (|drop_park)
+             || (|dump_pending)
+             || (|late_valid)
+             || (|settle)
+             || sel_valid
+             || prefetch_busy
+             || (|ld_valid)
+             || reload_valid
+             || window_done
+             || lost
+             || (|overrun_count_inc)
+             || reference_open
+             || (|(armed & ~ld_run));
+
+  assign gate_en = busy
+                || fe_lost
+                || last_seed
+                || map_done
+                || (|lane_received)
+                || (|lane_decided)
+                || (|part_epoch);
+
+  rae_clock_gate u_gate (
+    .clk     (clk),
+    .en      (gate_en),
+    .test_en (scan_en),
+    .gclk    (gclk)
+  );
+
+  // --------------------------------------------------------------------------
+  // Load window and served partition
+  // --------------------------------------------------------------------------
+
+  always_comb begin
+    if (smp_index <= 12'(LOAD_DEADLINE)) begin
+      index_part = 2'd0;
+    end else if (smp_index <= 12'(PART_STAGGER + LOAD_DEADLINE)) begin
+      index_part = 2'd1;
+    end else if (smp_index <= 12'(2 * PART_STAGGER + LOAD_DEADLINE)) begin
+      index_part = 2'd2;
+    end else if (smp_index <= 12'(3 * PART_STAGGER + LOAD_DEADLINE)) begin
+      index_part = 2'd3;
+    end else begin
+      index_part = 2'd0;
+    end
+  end
+
+  always_comb begin
+    index_early = 1'b0;
+    index_last  = 1'b0;
+    for (int p = 0; p < PARTS; p++) begin
+      if ((smp_index >= 12'(p * PART_STAGGER)) && (smp_index < 12'(p * PART_STAGGER + LOAD_DEADLINE))) begin
+        index_early = 1'b1;
+      end
+      if (smp_index == 12'(p * PART_STAGGER + LOAD_DEADLINE)) begin
+        index_last = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      since_sample <= '1;
+      window_open  <= 1'b0;
+      engine_part  <= '0;
+    end else begin
+      if (smp_valid) begin
+        since_sample <= '0;
+      end else if (since_sample != '1) begin
+        since_sample <= since_sample + 4'd1;
+      end
+      window_open <= index_early || (index_last && (since_sample < 4'(DEADLINE_TAIL)));
+      engine_part <= index_part;
+    end
+  end
+
+  // ld_run must have been up since the sample before an epoch start for the
+  // partition to see that start, so loads wait for armed
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      armed <= '0;
+    end else begin
+      for (int p = 0; p < PARTS; p++) begin
+        if (!ld_run[p]) begin
+          armed[p] <= 1'b0;
+        end else if (smp_valid && (smp_index == 12'((p * PART_STAGGER + EPOCH_SAMPLES - 1) % EPOCH_SAMPLES))) begin
+          armed[p] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Lane conditions
+  // --------------------------------------------------------------------------
+
+  always_comb begin
+    for (int p = 0; p < PARTS; p++) begin
+      for (int l = 0; l < LANES; l++) begin
+        stale[p][l]       = load_gen[p][l] != part_gen[p];
+        cap_stale[p][l]   = lane_gen[p][l] != part_gen[p];
+        capture[p][l]     = part_epoch[p] && lane_active[p][l] && !dump_pending[p][l];
+        overrun[p][l]     = part_epoch[p] && lane_active[p][l] && dump_pending[p][l];
+        settle[p][l]      = outstanding[p][l] != 2'd0;
+        park_needed[p][l] = lane_active[p][l]
+                         && (drop_park[p][l]
+                          || (stale[p][l] && want[p][l] && !(window_open && (engine_part == 2'(p)))));
+      end
+    end
+  end
+
+  // A partition whose cells of the window before last are still pending
+  // waits one more epoch, since a one-bit generation can't tell them apart.
+  always_comb begin
+    for (int p = 0; p < PARTS; p++) begin
+      switch_now[p] = part_epoch[p] && switch_pending[p] && switch_allowed;
+      for (int l = 0; l < LANES; l++) begin
+        if (settle[p][l] && cap_stale[p][l]) begin
+          switch_now[p] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // Live slots of a new window: slot s of partition p if 4 s + p < blocks.
+  // Epoch starts never meet, so one vector serves the partition that switches.
+  assign switch_blocks = map_blocks[pending_map];
+  assign switch_slots  = (switch_blocks > 9'(engine_part)) ? 7'((switch_blocks - 9'(engine_part) + 9'd3) >> 2) : 7'd0;
+
+  // thermometer built from the two octal digits of the slot count
+  always_comb begin
+    logic [7:0] high_below;
+    logic [7:0] high_equal;
+    logic [7:0] low_below;
+    for (int d = 0; d < 8; d++) begin
+      high_below[d] = 4'(d) < switch_slots[6:3];
+      high_equal[d] = 4'(d) == switch_slots[6:3];
+      low_below[d]  = 3'(d) < switch_slots[2:0];
+    end
+    for (int s = 0; s < 64; s++) begin
+      switch_live[s] = high_below[s / 8] || (high_equal[s / 8] && low_below[s % 8]);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Held blocks of the served partition
+  // --------------------------------------------------------------------------
+
+  always_comb begin
+    held = '0;
+    for (int l = 0; l < LANES; l++) begin
+      if (lane_active[engine_part][l] && !stale[engine_part][l]) begin
+        held[lane_slot[engine_part][l]] = 1'b1;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Prefetch
+  // --------------------------------------------------------------------------
+
+  rae_sched_prefetch u_prefetch (
+    .clk         (gclk),
+    .rst_n       (rst_n),
+    .part        (engine_part),
+    .part_map    (part_map[engine_part]),
+    .epochs      (load_epochs),
+    .live        (live[engine_part]),
+    .held        (held),
+    .last        (last[engine_part]),
+    .flush       (flush),
+    .flush_last  (flush_last),
+    .pop         (pop),
+    .cancel      (cancel),
+    .map_rd_en   (map_rd_en),
+    .map_rd_addr (map_rd_addr),
+    .map_rd_data (map_rd_data),
+    .sat_prn     (sat_prn),
+    .sat_doppler (sat_doppler),
+    .sat_step    (sat_step),
+    .busy        (prefetch_busy),
+    .head_ready  (head_ready),
+    .head_none   (head_none),
+    .head_slot   (head_slot),
+    .head_map    (head_map),
+    .head_sat    (head_sat),
+    .head_bin    (head_bin),
+    .head_phase  (head_phase),
+    .head_record (head_record),
+    .frontier    (frontier),
+    .exhausted   (exhausted)
+  );
+
+  // --------------------------------------------------------------------------
+  // Lane selection
+  // --------------------------------------------------------------------------
+
+  always_comb begin
+    want_found = 1'b0;
+    want_lane  = '0;
+    for (int l = LANES - 1; l >= 0; l--) begin
+      if (want[engine_part][l]
+          && (!settle[engine_part][l] || stale[engine_part][l] || !lane_active[engine_part][l])) begin
+        want_found = 1'b1;
+        want_lane  = 3'(l);
+      end
+    end
+  end
+
+  // a burst decided in this cycle goes straight to the choice when no other
+  // lane waits, which saves the cycle through the want flags
+  assign direct_lane  = decided_lane[engine_part];
+  assign direct_found = lane_decided[engine_part] && choose_eligible[engine_part];
+
+  assign pick_found    = want_found || direct_found;
+  assign pick_lane     = want_found ? want_lane : direct_lane;
+  assign pick_own_live = own_live[engine_part][want_lane];
+
+  assign pick = pick_found
+             && (!sel_valid || consume)
+             && window_open
+             && armed[engine_part]
+             && !reset_queue;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      sel_valid    <= 1'b0;
+      sel_lane     <= '0;
+      sel_own      <= '0;
+      sel_own_live <= 1'b0;
+      sel_direct   <= 1'b0;
+    end else begin
+      if (fe_lost || (consume && !pick)) begin
+        sel_valid  <= 1'b0;
+        sel_direct <= 1'b0;
+      end else if (pick) begin
+        sel_valid    <= 1'b1;
+        sel_lane     <= pick_lane;
+        sel_own      <= lane_slot[engine_part][pick_lane];
+        sel_own_live <= pick_own_live;
+        sel_direct   <= !want_found;
+      end else if (sel_direct) begin
+        sel_own_live <= decided_live[engine_part];
+        sel_direct   <= 1'b0;
+      end
+    end
+  end
+
+  // a lane taken straight from its decided pulse sees decided_live now
+  assign sel_live = sel_direct ? decided_live[engine_part] : sel_own_live;
+
+  // --------------------------------------------------------------------------
+  // Choice: own released block, prefetched block or park
+  // --------------------------------------------------------------------------
+
+  assign sel_active = lane_active[engine_part][sel_lane];
+  assign sel_stale  = stale[engine_part][sel_lane];
+  assign own_ok     = sel_live && sel_active && !sel_stale;
+  assign own_first  = own_ok && (head_none || (head_ready && between_full(last[engine_part], sel_own, head_slot)));
+  assign act_ok     = sel_valid && window_open && !part_epoch[engine_part] && !reset_queue;
+
+  assign do_keep    = act_ok && own_first;
+  assign do_assign  = act_ok && !own_first && head_ready;
+  assign do_park    = act_ok && !own_ok && head_none && sel_active;
+  assign do_idle    = act_ok && !own_ok && head_none && !sel_active;
+  assign do_release = sel_valid && (!window_open || reset_queue);
+  assign consume    = do_keep || do_assign || do_park || do_idle || do_release;
+  assign choose_load = do_assign || do_park;
+  assign pop        = do_assign;
+
+  // A released block that is still live becomes a candidate again. A search
+  // in flight is repeated, and the queue is rebuilt when the block lies where
+  // the queue has already searched past it.
+  assign cancel      = do_assign && own_ok;
+  assign own_skipped = cancel && (exhausted || between_open(head_slot, sel_own, frontier));
+
+  assign reset_queue = fe_lost || (engine_part != index_part) || switch_now[engine_part];
+
+  always_comb begin
+    flush      = reset_queue;
+    flush_last = last[index_part];
+    if (switch_now[engine_part]) begin
+      flush_last = 6'd63;
+    end
+    if (own_skipped) begin
+      flush      = 1'b1;
+      flush_last = head_slot;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Park loads outside the choice
+  // --------------------------------------------------------------------------
+
+  // Never let a load reach a partition together with its epoch start, so that
+  // both sides agree on which lanes capture a dwell.
+  always_comb begin
+    for (int p = 0; p < PARTS; p++) begin
+      park_issue[p] = 1'b0;
+      park_lane[p]  = '0;
+      for (int l = LANES - 1; l >= 0; l--) begin
+        if (park_needed[p][l]) begin
+          park_issue[p] = 1'b1;
+          park_lane[p]  = 3'(l);
+        end
+      end
+      if (choose_load || part_epoch[p]) begin
+        park_issue[p] = 1'b0;
+      end
+      if (sel_valid && (engine_part == 2'(p)) && (sel_lane == park_lane[p])) begin
+        park_issue[p] = 1'b0;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Load registers
+  // --------------------------------------------------------------------------
+
+  // one data register feeds all four partitions, since at most one
+  // non-park load is issued per cycle
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      ld_valid  <= '0;
+      ld_lane   <= '0;
+      load_data <= '0;
+    end else begin
+      for (int p = 0; p < PARTS; p++) begin
+        ld_valid[p] <= park_issue[p] || (choose_load && (engine_part == 2'(p)));
+        if (choose_load && (engine_part == 2'(p))) begin
+          ld_lane[p] <= sel_lane;
+        end else if (park_issue[p]) begin
+          ld_lane[p] <= park_lane[p];
+        end
+      end
+      if (do_assign) begin
+        load_data <= {1'b0, head_record};
+      end else if (do_park || (|park_issue)) begin
+        load_data <= {1'b1, 59'b0};
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < PARTS; p++) begin
+      ld_data[p] = load_data;
+    end
+  end
+
+  // ld_run and the root gate it opens stay on the free-running clock
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ld_run <= '0;
+    end else begin
+      for (int p = 0; p < PARTS; p++) begin
+        ld_run[p] <= (|lane_active[p]) || (|want[p]) || switch_pending[p];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Decided bursts
+  // --------------------------------------------------------------------------
+
+  // A burst of the current window whose lane has nothing else pending leads
+  // to a choice, straight away or through the want flags one cycle later.
+  always_comb begin
+    for (int p = 0; p < PARTS; p++) begin
+      choose_eligible[p] = (outstanding[p][decided_lane[p]] == 2'd1)
+                        && !capture[p][decided_lane[p]]
+                        && lane_active[p][decided_lane[p]]
+                        && !stale[p][decided_lane[p]]
+                        && !cap_stale[p][decided_lane[p]]
+                        && window_open
+                        && (engine_part == 2'(p));
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      late_valid   <= '0;
+      late_lane    <= '0;
+      late_current <= '0;
+      late_slot    <= '0;
+      late_want    <= '0;
+    end else begin
+      for (int p = 0; p < PARTS; p++) begin
+        late_valid[p]   <= lane_decided[p];
+        late_lane[p]    <= decided_lane[p];
+        late_current[p] <= !cap_stale[p][decided_lane[p]];
+        late_slot[p]    <= lane_slot[p][decided_lane[p]];
+        late_want[p]    <= lane_decided[p] && choose_eligible[p]
+                        && !(pick && !want_found && (engine_part == 2'(p)));
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Lane records and lane state
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_active  <= '0;
+      lane_slot    <= '0;
+      load_gen     <= '0;
+      lane_gen     <= '0;
+      own_live     <= '0;
+      outstanding  <= '0;
+      dump_pending <= '0;
+      want         <= '0;
+      drop_park    <= '0;
+    end else begin
+      for (int p = 0; p < PARTS; p++) begin
+        for (int l = 0; l < LANES; l++) begin
+
+          // dwell capture at the epoch start
+          if (capture[p][l]) begin
+            dump_pending[p][l] <= 1'b1;
+            lane_gen[p][l]     <= load_gen[p][l];
+          end
+          if (lane_received[p] && (received_lane[p] == 3'(l))) begin
+            dump_pending[p][l] <= 1'b0;
+          end
+          if (capture[p][l] && !(lane_decided[p] && (decided_lane[p] == 3'(l)))) begin
+            if (outstanding[p][l] != 2'd3) begin
+              outstanding[p][l] <= outstanding[p][l] + 2'd1;
+            end
+          end else if (!capture[p][l] && lane_decided[p] && (decided_lane[p] == 3'(l))) begin
+            if (outstanding[p][l] != 2'd0) begin
+              outstanding[p][l] <= outstanding[p][l] - 2'd1;
+            end
+          end
+
+          // a decided burst of the current window leads to the next choice
+          if (late_valid[p] && (late_lane[p] == 3'(l))) begin
+            own_live[p][l] <= decided_live[p] && late_current[p];
+            if (late_want[p]) begin
+              want[p][l] <= 1'b1;
+            end
+          end
+
+          // every lane takes a block of a new window at once
+          if (switch_now[p]) begin
+            want[p][l]     <= 1'b1;
+            own_live[p][l] <= 1'b0;
+          end
+
+          // park loads
+          if (park_issue[p] && (park_lane[p] == 3'(l))) begin
+            lane_active[p][l] <= 1'b0;
+            drop_park[p][l]   <= 1'b0;
+          end
+
+          // window drop
+          if (fe_lost) begin
+            want[p][l]      <= 1'b0;
+            drop_park[p][l] <= lane_active[p][l] && !(park_issue[p] && (park_lane[p] == 3'(l)));
+          end
+        end
+      end
+
+      // choice
+      if (pick) begin
+        want[engine_part][pick_lane] <= 1'b0;
+      end
+      if (do_release && !fe_lost && (!sel_active || sel_stale)) begin
+        want[engine_part][sel_lane] <= 1'b1;
+      end
+      if (do_assign) begin
+        lane_active[engine_part][sel_lane] <= 1'b1;
+        lane_slot[engine_part][sel_lane]   <= head_slot;
+        load_gen[engine_part][sel_lane]    <= part_gen[engine_part];
+        own_live[engine_part][sel_lane]    <= 1'b0;
+        drop_park[engine_part][sel_lane]   <= 1'b0;
+      end
+      if (do_park) begin
+        lane_active[engine_part][sel_lane] <= 1'b0;
+        drop_park[engine_part][sel_lane]   <= 1'b0;
+      end
+    end
+  end
+
+  // Record fields are read only with cells of a captured dwell. The capture
+  // record keeps the block of the dwell in the shadow while a switch loads
+  // the lane with a block of the new window.
+  always_ff @(posedge gclk) begin
+    if (do_assign) begin
+      load_map[engine_part][sel_lane]   <= head_map;
+      load_sat[engine_part][sel_lane]   <= head_sat;
+      load_bin[engine_part][sel_lane]   <= head_bin;
+      load_phase[engine_part][sel_lane] <= head_phase;
+    end
+    for (int p = 0; p < PARTS; p++) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (capture[p][l]) begin
+          lane_map[p][l]   <= load_map[p][l];
+          lane_sat[p][l]   <= load_sat[p][l];
+          lane_bin[p][l]   <= load_bin[p][l];
+          lane_phase[p][l] <= load_phase[p][l];
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Epochs since each window's reference sample
+  // --------------------------------------------------------------------------
+
+  // The reference is sample 0 of the common epoch of the last seed. The count
+  // moves to the window's map when the map is complete, and is held at 511.
+  assign epoch_wrap = smp_valid && (smp_index == '0);
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_epochs <= '0;
+      map_epochs     <= '0;
+      reference_open <= 1'b0;
+    end else begin
+      if (last_seed) begin
+        pending_epochs <= '0;
+        reference_open <= 1'b1;
+      end else if (epoch_wrap && (pending_epochs != '1)) begin
+        pending_epochs <= pending_epochs + 9'd1;
+      end
+      for (int m = 0; m < 2; m++) begin
+        if (map_done && (map_done_sel == 1'(m))) begin
+          map_epochs[m] <= (epoch_wrap && !last_seed && (pending_epochs != '1)) ? pending_epochs + 9'd1
+                                                                                 : pending_epochs;
+        end else if (epoch_wrap && (map_epochs[m] != '1)) begin
+          map_epochs[m] <= map_epochs[m] + 9'd1;
+        end
+      end
+      if (map_done && !last_seed) begin
+        reference_open <= 1'b0;
+      end
+    end
+  end
+
+  // Partition 0 is prefetched before the wrap that starts its dwell epoch.
+  assign window_epochs = map_epochs[part_map[engine_part]];
+  assign load_epochs   = ((engine_part == 2'd0) && (smp_index > 12'(LOAD_DEADLINE)) && (window_epochs != '1))
+                       ? window_epochs + 9'd1
+                       : window_epochs;
+
+  // --------------------------------------------------------------------------
+  // Partition state
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      live           <= '0;
+      last           <= '0;
+      part_map       <= '0;
+      part_gen       <= '0;
+      switch_pending <= '0;
+      pending_map    <= 1'b0;
+    end else begin
+      for (int p = 0; p < PARTS; p++) begin
+
+        // a decided burst clears the live bit of its block once no cell is left
+        if (late_valid[p] && !decided_live[p] && late_current[p]) begin
+          live[p][late_slot[p]] <= 1'b0;
+        end
+
+        if (switch_now[p]) begin
+          live[p]           <= switch_live;
+          last[p]           <= 6'd63;
+          part_map[p]       <= pending_map;
+          part_gen[p]       <= !part_gen[p];
+          switch_pending[p] <= 1'b0;
+        end
+
+        if (fe_lost) begin
+          live[p]           <= '0;
+          switch_pending[p] <= 1'b0;
+        end
+      end
+
+      if (do_keep) begin
+        last[engine_part] <= sel_own;
+      end
+      if (do_assign) begin
+        last[engine_part] <= head_slot;
+      end
+
+      if (map_done) begin
+        switch_pending <= '1;
+        pending_map    <= map_done_sel;
+      end
+    end
+  end
+
+  assign switch_done = !(|switch_pending);
+
+  always_comb begin
+    for (int p = 0; p < PARTS; p++) begin
+      dump_expected[p] = |dump_pending[p];
+      stale_pending[p] = |(settle[p] & cap_stale[p]);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Status, overruns and reload time
+  // --------------------------------------------------------------------------
+
+  assign live_any = |live;
+
+  always_comb begin
+    for (int p = 0; p < PARTS; p++) begin
+      overrun_count[p] = '0;
+      for (int l = 0; l < LANES; l++) begin
+        overrun_count[p] = overrun_count[p] + 3'(overrun[p][l]);
+      end
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      searching         <= 1'b0;
+      lost              <= 1'b0;
+      window_done       <= 1'b0;
+      overrun_count_inc <= '0;
+    end else begin
+      searching         <= live_any;
+      lost              <= fe_lost;
+      window_done       <= searching && !live_any && !lost;
+      overrun_count_inc <= overrun_count;
+    end
+  end
+
+  // RELOAD_MAX counts from the cycle smp_epoch is driven (one after
+  // part_epoch here) to the cycle ld_valid is driven, plus 1
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      reload_count  <= '1;
+      reload_valid  <= 1'b0;
+      reload_cycles <= '0;
+    end else begin
+      if (part_epoch[engine_part]) begin
+        reload_count <= '0;
+      end else if (reload_count != '1) begin
+        reload_count <= reload_count + 8'd1;
+      end
+      reload_valid <= do_assign;
+      if (do_assign) begin
+        reload_cycles <= (reload_count > 8'd253) ? 8'd255 : reload_count + 8'd2;
+      end
+    end
+  end
+
+endmodule
