@@ -207,13 +207,17 @@ accumulates another dwell of its current block.
 Lane arithmetic
 ---------------
 
-A load gives a lane its code position ``g0``, carrier word ``w`` and code rate
-``r`` (section "Partition ports"). At sample ``k`` of a dwell (64 to 4,091):
+A load gives a lane its code position ``g0`` and carrier word ``w`` (section
+"Partition ports"). At sample ``k`` of a dwell (64 to 4,091):
 
-* the code position is ``pos(k) = (g0 + (k - 64) + floor(((k - 64) r + 2^23) / 2^24)) mod 4,092``
+* the code position is ``pos(k) = (g0 + k - 64) mod 4,092``
 * the carrier phase is ``theta(k) = ((k - 64) w) mod 2^24``, and its octant is ``o = theta(k) >> 21``
 * tap ``j`` (0 to 7) uses chip ``floor(((pos(k) + 2 j) mod 4,092) / 4)`` of the
   lane's C/A code, as ``c = +1`` for a chip of 0 and ``c = -1`` for a chip of 1
+
+The code NCO advances one quarter chip a sample within a dwell. Code Doppler
+moves the code by less than 0.1 quarter chip in one dwell at the largest valid
+Doppler, so it is carried between dwells in ``g0`` instead.
 
 The C/A code of each PRN is that of the GPS interface specification
 (IS-GPS-200, section 3.3.2.3, G1 and G2 registers with the G2 phase selection
@@ -394,7 +398,7 @@ Port             Dir  Bits  Function
 ``ld_run``       in   1     Keep the partition clock running
 ``ld_valid``     in   1     A load, one cycle
 ``ld_lane``      in   3     Lane of the load, 0 to 5
-``ld_data``      in   60    Load record
+``ld_data``      in   48    Load record
 ``dmp_valid``    out  1     A dumped cell, one cycle
 ``dmp_ready``    in   1     The top can take cells
 ``dmp_lane``     out  3     Lane of the cell
@@ -414,18 +418,18 @@ A load record is laid out as follows.
 =====  ====================================================================
 Bits   Field
 =====  ====================================================================
-59     ``park``: park the lane. The other fields are then ignored
-58:53  Slot of the block
-52:48  PRN minus 1
-47:36  ``g0``, below
-35:12  ``w = (f * 4,198) >>> 18``, low 24 bits
-11:0   ``r = (f * 11) >>> 18``, low 12 bits
+47     ``park``: park the lane. The other fields are then ignored
+46:41  Slot of the block
+40:36  PRN minus 1
+35:24  ``g0``, below
+23:0   ``w = (f * 4,198) >>> 18``, low 24 bits
 =====  ====================================================================
 
 The code position at the dwell's first sample carries the code Doppler from the
 window's reference sample:
 ``g0 = (block start phase + 1,023 p + 64 + floor((N r + 2^23) / 2^24)) mod 4,092``
-with ``N = 4,092 E + 1,023 p + 64``, where ``E`` is the number of wraps of the
+with the code rate ``r = (f * 11) >>> 18`` (12 bits, signed) and
+``N = 4,092 E + 1,023 p + 64``, where ``E`` is the number of wraps of the
 common index from the reference sample to the epoch start of the dwell, held at
 511 once it gets there.
 

@@ -37,8 +37,7 @@ module rae_corr_dump
   logic                        ready_pin;
   logic [LANES-1:0][LANES-1:0] ahead;
   logic [LANES-1:0]            head;
-  logic [2:0]                  tap;
-  logic                        last_tap;
+  logic [LANES-1:0][2:0]       next_tap;
   logic                        launch;
   logic                        first_pending;
 
@@ -48,8 +47,7 @@ module rae_corr_dump
     end
   end
 
-  assign launch   = ready_pin & (|shadow_full);
-  assign last_tap = (tap == 3'(TAPS - 1));
+  assign launch = ready_pin & (|shadow_full);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -69,9 +67,9 @@ module rae_corr_dump
   // Shadow state
   // ==========================================================================
 
-  // Only the head lane sends, and no lane can move ahead of it, so one tap
-  // count serves every lane. A burst held over an epoch start resumes at the
-  // tap where it stopped.
+  // Each lane keeps its own next tap, so a burst held over an epoch start
+  // resumes where it stopped and no cell is sent twice. One shared count
+  // would do, but it would drive the read multiplexers of every lane.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready_pin <= 1'b0;
@@ -83,16 +81,16 @@ module rae_corr_dump
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       shadow_full <= '0;
-      tap         <= '0;
+      next_tap    <= '0;
     end else begin
-      if (launch) begin
-        tap <= tap + 3'd1;
-      end
       for (int lane = 0; lane < LANES; lane++) begin
         if (capture[lane]) begin
           shadow_full[lane] <= 1'b1;
-        end else if (launch & head[lane] & last_tap) begin
-          shadow_full[lane] <= 1'b0;
+        end else if (launch & head[lane]) begin
+          next_tap[lane] <= next_tap[lane] + 3'd1;
+          if (next_tap[lane] == 3'(TAPS - 1)) begin
+            shadow_full[lane] <= 1'b0;
+          end
         end
       end
     end
@@ -113,10 +111,12 @@ module rae_corr_dump
   // ==========================================================================
 
   logic [LANES-1:0][2:0]       lane_code;
+  logic [LANES-1:0][2:0]       lane_tap;
   logic [LANES-1:0][5:0]       lane_slot;
   logic [LANES-1:0][ACC_W-1:0] lane_i;
   logic [LANES-1:0][ACC_W-1:0] lane_q;
   logic [2:0]                  cell_lane;
+  logic [2:0]                  cell_tap;
   logic [5:0]                  cell_slot;
   logic [ACC_W-1:0]            cell_i;
   logic [ACC_W-1:0]            cell_q;
@@ -124,18 +124,21 @@ module rae_corr_dump
   // each lane's next cell, zero unless the lane is the head
   for (genvar lane = 0; lane < LANES; lane++) begin : g_cell
     assign lane_code[lane] = head[lane] ? 3'(lane) : 3'd0;
+    assign lane_tap[lane]  = head[lane] ? next_tap[lane] : 3'd0;
     assign lane_slot[lane] = head[lane] ? shadow_slot[lane] : 6'd0;
-    assign lane_i[lane]    = head[lane] ? shadow_i[lane][tap] : '0;
-    assign lane_q[lane]    = head[lane] ? shadow_q[lane][tap] : '0;
+    assign lane_i[lane]    = head[lane] ? shadow_i[lane][next_tap[lane]] : '0;
+    assign lane_q[lane]    = head[lane] ? shadow_q[lane][next_tap[lane]] : '0;
   end
 
   always_comb begin
     cell_lane = '0;
+    cell_tap  = '0;
     cell_slot = '0;
     cell_i    = '0;
     cell_q    = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       cell_lane = cell_lane | lane_code[lane];
+      cell_tap  = cell_tap | lane_tap[lane];
       cell_slot = cell_slot | lane_slot[lane];
       cell_i    = cell_i | lane_i[lane];
       cell_q    = cell_q | lane_q[lane];
@@ -173,7 +176,7 @@ module rae_corr_dump
       dmp_q     <= '0;
     end else begin
       dmp_lane  <= cell_lane;
-      dmp_tap   <= tap;
+      dmp_tap   <= cell_tap;
       dmp_slot  <= cell_slot;
       dmp_first <= first_pending;
       dmp_i     <= cell_i;
