@@ -17,9 +17,7 @@ module rae_corr_ctrl
   input  logic             ld_run,
   input  logic             ld_valid,
   input  logic [2:0]       ld_lane,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [LD_W-1:0]  ld_data,
-  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic [LANES-1:0] lane_active,
   input  logic [LANES-1:0] shadow_full,
@@ -71,8 +69,6 @@ module rae_corr_ctrl
   // A sample caught here as the root gate shuts is seen again at wake-up.
   // Every lane is parked then, and an epoch start comes before any load, so
   // it changes nothing.
-  localparam int RATE_W = 12;
-
   logic       smp_valid_pin;
   logic       smp_epoch_pin;
   logic       ld_valid_pin;
@@ -92,15 +88,11 @@ module rae_corr_ctrl
     end
   end
 
-  // The code rate field is not registered, because the rounded code position
-  // never moves by it within one dwell (see rae_corr_lane).
   always_ff @(posedge core_clk) begin
-    sample_i                 <= smp_i;
-    sample_q                 <= smp_q;
-    load_data[LD_W-1:RATE_W] <= ld_data[LD_W-1:RATE_W];
+    sample_i  <= smp_i;
+    sample_q  <= smp_q;
+    load_data <= ld_data;
   end
-
-  assign load_data[RATE_W-1:0] = '0;
 
   // lane load decode
   always_comb begin

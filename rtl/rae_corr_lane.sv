@@ -10,9 +10,7 @@ module rae_corr_lane
   input  logic                       scan_en,
 
   input  logic                       load,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [LD_W-1:0]            load_data,
-  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic                       sample_valid,
   input  logic                       sample_epoch,
@@ -33,11 +31,7 @@ module rae_corr_lane
   // Load record fields
   // ==========================================================================
 
-  // The code rate (bits 11:0) is not used. With |r| at most 2,048 and at
-  // most 4,027 steps in a dwell, |(k - 64) r| stays below 2^23, so the
-  // rounded code drift within a dwell is always 0. The top carries the code
-  // Doppler between dwells in g0.
-  localparam int PARK_BIT    = 59;
+  localparam int PARK_BIT    = LD_W - 1;
   localparam int LINE_LENGTH = 2 * TAPS - 1;
 
   logic        load_park;
@@ -49,10 +43,10 @@ module rae_corr_lane
 
   assign load_park         = load & load_data[PARK_BIT];
   assign load_run          = load & ~load_data[PARK_BIT];
-  assign load_slot         = load_data[58:53];
-  assign load_prn          = load_data[52:48];
-  assign load_g0           = load_data[47:36];
-  assign load_carrier_word = load_data[35:12];
+  assign load_slot         = load_data[46:41];
+  assign load_prn          = load_data[40:36];
+  assign load_g0           = load_data[35:24];
+  assign load_carrier_word = load_data[23:0];
 
   // ==========================================================================
   // Block registers

@@ -46,6 +46,7 @@ module rae_lane_sched
   output logic [PARTS-1:0]              part_gen,
   output logic [PARTS-1:0]              dump_expected,
   output logic [PARTS-1:0]              stale_pending,
+  output logic [1:0]                    map_held,
 
   // SPRT feedback
   input  logic [PARTS-1:0]              lane_received,
@@ -131,7 +132,7 @@ module rae_lane_sched
   logic [3:0]                         head_sat;
   logic [4:0]                         head_bin;
   logic [11:0]                        head_phase;
-  logic [58:0]                        head_record;
+  logic [LD_W-2:0]                    head_record;
   logic [5:0]                         frontier;
   logic                               exhausted;
 
@@ -565,7 +566,7 @@ module rae_lane_sched
       if (do_assign) begin
         load_data <= {1'b0, head_record};
       end else if (do_park || (|park_issue)) begin
-        load_data <= {1'b1, 59'b0};
+        load_data <= {1'b1, (LD_W - 1)'(0)};
       end
     end
   end
@@ -813,7 +814,8 @@ module rae_lane_sched
         last[engine_part] <= head_slot;
       end
 
-      if (map_done) begin
+      // A loss in the cycle the map is done drops it, as the builder does.
+      if (map_done && !fe_lost) begin
         switch_pending <= '1;
         pending_map    <= map_done_sel;
       end
@@ -826,6 +828,18 @@ module rae_lane_sched
     for (int p = 0; p < PARTS; p++) begin
       dump_expected[p] = |dump_pending[p];
       stale_pending[p] = |(settle[p] & cap_stale[p]);
+    end
+  end
+
+  // maps still named by undecided dwells
+  always_comb begin
+    map_held = '0;
+    for (int p = 0; p < PARTS; p++) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (settle[p][l]) begin
+          map_held[lane_map[p][l]] = 1'b1;
+        end
+      end
     end
   end
 

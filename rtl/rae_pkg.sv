@@ -20,7 +20,7 @@ package rae_pkg;
   // link widths
   localparam int SEED_W = 64;
   localparam int RES_W  = 48;
-  localparam int LD_W   = 60;
+  localparam int LD_W   = 48;
 
   // scan
   localparam int PART_CHAINS = 6;

@@ -1,5 +1,5 @@
 // ============================================================================
-// rae_result.sv -- result arbitration, record composition, result link
+// rae_result.sv -- result arbitration, queue and result link
 // ============================================================================
 
 module rae_result
@@ -30,10 +30,12 @@ module rae_result
   input  logic                        res_ready,
   output logic [RES_W-1:0]            res_data,
 
-  output logic                        result_sent
+  output logic                        result_sent,
+  output logic [1:0]                  map_results
 );
 
   localparam int QUEUE_DEPTH = 32;
+  localparam int ENTRY_W     = 28;
 
   logic unit_clk;
   logic unit_enable;
@@ -61,8 +63,6 @@ module rae_result
   logic [5:0]         reserved;
   logic               admit;
   logic               queue_pop;
-  logic [5:0]         queue_count;
-  logic [RES_W-1:0]   queue_head;
 
   assign slot_load = res_req_valid & res_req_ready;
 
@@ -110,37 +110,27 @@ module rae_result
   assign slot_full_next = (slot_full & ~grant) | slot_load;
 
   // ==========================================================================
-  // Record composition
+  // Cell phase
   // ==========================================================================
 
+  // The queue holds the request with its cell phase. The satellite fields
+  // are looked up as a request leaves the queue, so the window builder keeps
+  // a map's table while map_results shows requests of that map here.
+  typedef struct packed {
+    logic        map;
+    logic [3:0]  sat;
+    logic [4:0]  bin;
+    logic [11:0] phase;
+    logic [4:0]  dwell;
+    logic        gen;
+  } entry_t;
+
   request_t    granted;
-
-  logic        stage_a_valid;
-  request_t    stage_a;
-
-  logic        stage_b_valid;
-  logic [4:0]  stage_b_prn;
-  logic [15:0] stage_b_doppler;
-  logic [7:0]  stage_b_step;
-  logic [12:0] stage_b_phase_sum;
-  logic [4:0]  stage_b_bin;
-  logic [4:0]  stage_b_dwell;
-  logic [3:0]  stage_b_sat;
-  logic        stage_b_gen;
-
-  logic        stage_c_valid;
-  logic [4:0]  stage_c_prn;
-  logic [15:0] stage_c_doppler;
-  logic [13:0] stage_c_offset;
-  logic [11:0] stage_c_phase;
-  logic [4:0]  stage_c_bin;
-  logic [4:0]  stage_c_dwell;
-  logic [3:0]  stage_c_sat;
-  logic        stage_c_gen;
-
-  logic [13:0] bin_offset;
-  logic [12:0] frequency_high;
-  logic [RES_W-1:0] record_word;
+  logic        stage_valid;
+  request_t    stage;
+  logic [12:0] phase_sum;
+  logic [11:0] cell_phase;
+  entry_t      push_entry;
 
   always_comb begin
     granted = '0;
@@ -151,50 +141,29 @@ module rae_result
     end
   end
 
-  // 2,048 s d in units of 1/256 Hz is s d in units of 8 Hz
-  assign bin_offset = $signed({1'b0, stage_b_step}) * $signed(stage_b_bin);
+  // phase + 2 tap, mod 4,092
+  assign phase_sum  = {1'b0, stage.phase} + {8'd0, stage.tap, 1'b0};
+  assign cell_phase = (phase_sum[12] || phase_sum[11:2] == 10'h3ff) ? phase_sum[11:0] + 12'd4
+                                                                     : phase_sum[11:0];
 
-  // f >>> 8, low 16 bits: bits 10:0 of f are those of the Doppler
-  assign frequency_high = 13'({1'b0, stage_c_doppler[15:3]} + stage_c_offset);
-
-  assign record_word = {
-    stage_c_prn,
-    stage_c_phase,
-    frequency_high,
-    stage_c_doppler[2:0],
-    stage_c_dwell,
-    stage_c_sat,
-    stage_c_bin,
-    stage_c_gen
+  assign push_entry = '{
+    map:   stage.map,
+    sat:   stage.sat,
+    bin:   stage.bin,
+    phase: cell_phase,
+    dwell: stage.dwell,
+    gen:   stage.gen
   };
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot_full         <= '0;
-      last_grant        <= '0;
-      reserved          <= '0;
-      stage_a_valid     <= 1'b0;
-      stage_a           <= '0;
-      stage_b_valid     <= 1'b0;
-      stage_b_prn       <= '0;
-      stage_b_doppler   <= '0;
-      stage_b_step      <= '0;
-      stage_b_phase_sum <= '0;
-      stage_b_bin       <= '0;
-      stage_b_dwell     <= '0;
-      stage_b_sat       <= '0;
-      stage_b_gen       <= 1'b0;
-      stage_c_valid     <= 1'b0;
-      stage_c_prn       <= '0;
-      stage_c_doppler   <= '0;
-      stage_c_offset    <= '0;
-      stage_c_phase     <= '0;
-      stage_c_bin       <= '0;
-      stage_c_dwell     <= '0;
-      stage_c_sat       <= '0;
-      stage_c_gen       <= 1'b0;
+      slot_full   <= '0;
+      last_grant  <= '0;
+      reserved    <= '0;
+      stage_valid <= 1'b0;
+      stage       <= '0;
     end else begin
-      slot_full     <= slot_full_next;
+      slot_full <= slot_full_next;
 
       if (grant != '0) begin
         last_grant <= (grant[1] ? 2'd1 : 2'd0) | (grant[2] ? 2'd2 : 2'd0) | (grant[3] ? 2'd3 : 2'd0);
@@ -206,35 +175,8 @@ module rae_result
         reserved <= reserved - 6'd1;
       end
 
-      // granted request
-      stage_a_valid <= grant != '0;
-      stage_a       <= granted;
-
-      // satellite lookup, cell phase before reduction
-      stage_b_valid     <= stage_a_valid;
-      stage_b_prn       <= sat_prn[stage_a.map][stage_a.sat];
-      stage_b_doppler   <= sat_doppler[stage_a.map][stage_a.sat][23:8];
-      stage_b_step      <= sat_step[stage_a.map][stage_a.sat];
-      stage_b_phase_sum <= {1'b0, stage_a.phase} + {8'd0, stage_a.tap, 1'b0};
-      stage_b_bin       <= stage_a.bin;
-      stage_b_dwell     <= stage_a.dwell;
-      stage_b_sat       <= stage_a.sat;
-      stage_b_gen       <= stage_a.gen;
-
-      // phase mod 4,092, bin frequency offset
-      stage_c_valid   <= stage_b_valid;
-      stage_c_prn     <= stage_b_prn;
-      stage_c_doppler <= stage_b_doppler;
-      stage_c_offset  <= bin_offset;
-      if (stage_b_phase_sum[12] || stage_b_phase_sum[11:2] == 10'h3ff) begin
-        stage_c_phase <= stage_b_phase_sum[11:0] + 12'd4;
-      end else begin
-        stage_c_phase <= stage_b_phase_sum[11:0];
-      end
-      stage_c_bin   <= stage_b_bin;
-      stage_c_dwell <= stage_b_dwell;
-      stage_c_sat   <= stage_b_sat;
-      stage_c_gen   <= stage_b_gen;
+      stage_valid <= grant != '0;
+      stage       <= granted;
     end
   end
 
@@ -242,19 +184,128 @@ module rae_result
   // Result queue
   // ==========================================================================
 
+  logic [5:0] queue_count;
+  entry_t     queue_head;
+
   rae_fifo #(
-    .WIDTH (RES_W),
+    .WIDTH (ENTRY_W),
     .DEPTH (QUEUE_DEPTH)
   ) u_queue (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
-    .push      (stage_c_valid),
-    .push_data (record_word),
+    .push      (stage_valid),
+    .push_data (push_entry),
     .pop       (queue_pop),
     .head      (queue_head),
     .count     (queue_count)
   );
+
+  // ==========================================================================
+  // Satellite lookup
+  // ==========================================================================
+
+  logic        lookup_valid;
+  logic        lookup_load;
+  logic        output_load;
+  logic [4:0]  lookup_prn;
+  logic [15:0] lookup_doppler;
+  logic [7:0]  lookup_step;
+  logic [3:0]  lookup_sat;
+  logic [4:0]  lookup_bin;
+  logic [11:0] lookup_phase;
+  logic [4:0]  lookup_dwell;
+  logic        lookup_gen;
+
+  assign lookup_load = !lookup_valid || output_load;
+  assign queue_pop   = lookup_load && queue_count != 6'd0;
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookup_valid   <= 1'b0;
+      lookup_prn     <= '0;
+      lookup_doppler <= '0;
+      lookup_step    <= '0;
+      lookup_sat     <= '0;
+      lookup_bin     <= '0;
+      lookup_phase   <= '0;
+      lookup_dwell   <= '0;
+      lookup_gen     <= 1'b0;
+    end else if (lookup_load) begin
+      lookup_valid <= queue_count != 6'd0;
+      if (queue_pop) begin
+        lookup_prn     <= sat_prn[queue_head.map][queue_head.sat];
+        lookup_doppler <= sat_doppler[queue_head.map][queue_head.sat][23:8];
+        lookup_step    <= sat_step[queue_head.map][queue_head.sat];
+        lookup_sat     <= queue_head.sat;
+        lookup_bin     <= queue_head.bin;
+        lookup_phase   <= queue_head.phase;
+        lookup_dwell   <= queue_head.dwell;
+        lookup_gen     <= queue_head.gen;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Requests held by map
+  // ==========================================================================
+
+  logic [1:0][5:0] queue_map_count;
+  logic [1:0]      queue_map_push;
+  logic [1:0]      queue_map_pop;
+  logic [1:0]      slot_map;
+
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      slot_map[m] = 1'b0;
+      for (int part = 0; part < PARTS; part++) begin
+        if (slot_full[part] && (slot[part].map == 1'(m))) begin
+          slot_map[m] = 1'b1;
+        end
+      end
+      queue_map_push[m] = stage_valid && (stage.map == 1'(m));
+      queue_map_pop[m]  = queue_pop && (queue_head.map == 1'(m));
+      map_results[m]    = slot_map[m] || queue_map_push[m] || (queue_map_count[m] != 6'd0);
+    end
+  end
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_map_count <= '0;
+    end else begin
+      for (int m = 0; m < 2; m++) begin
+        if (queue_map_push[m] && !queue_map_pop[m]) begin
+          queue_map_count[m] <= queue_map_count[m] + 6'd1;
+        end else if (!queue_map_push[m] && queue_map_pop[m]) begin
+          queue_map_count[m] <= queue_map_count[m] - 6'd1;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Record composition
+  // ==========================================================================
+
+  // 2,048 s d in units of 1/256 Hz is s d in units of 8 Hz, and bits 10:0
+  // of f are those of the Doppler
+  logic [13:0]      bin_offset;
+  logic [12:0]      frequency_high;
+  logic [RES_W-1:0] record_word;
+
+  assign bin_offset     = 14'(signed'({1'b0, lookup_step}) * signed'(lookup_bin));
+  assign frequency_high = 13'({1'b0, lookup_doppler[15:3]} + bin_offset);
+
+  assign record_word = {
+    lookup_prn,
+    lookup_phase,
+    frequency_high,
+    lookup_doppler[2:0],
+    lookup_dwell,
+    lookup_sat,
+    lookup_bin,
+    lookup_gen
+  };
 
   // ==========================================================================
   // Output stage
@@ -262,12 +313,10 @@ module rae_result
 
   // res_ready enables this stage straight from its pin, so a record leaves
   // exactly at an edge with res_valid and res_ready high.
-  logic output_load;
   logic ready_seen;
   logic valid_seen;
 
   assign output_load = res_ready | ~res_valid;
-  assign queue_pop   = output_load && queue_count != 6'd0;
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -279,10 +328,10 @@ module rae_result
       ready_seen <= res_ready;
       valid_seen <= res_valid;
       if (output_load) begin
-        res_valid <= queue_count != 6'd0;
+        res_valid <= lookup_valid;
       end
-      if (queue_pop) begin
-        res_data <= queue_head;
+      if (output_load && lookup_valid) begin
+        res_data <= record_word;
       end
     end
   end
@@ -296,6 +345,7 @@ module rae_result
   assign unit_enable = (|res_req_valid)
                      | (|slot_full)
                      | (reserved != 6'd0)
+                     | lookup_valid
                      | res_valid
                      | valid_seen;
 

@@ -39,7 +39,7 @@ module rae_sched_prefetch
   output logic [3:0]             head_sat,
   output logic [4:0]             head_bin,
   output logic [11:0]            head_phase,
-  output logic [58:0]            head_record,
+  output logic [LD_W-2:0]        head_record,
   output logic [5:0]             frontier,
   output logic                   exhausted
 );
@@ -58,7 +58,6 @@ module rae_sched_prefetch
   logic [1:0][4:0]   entry_prn;
   logic [1:0][11:0]  entry_g0;
   logic [1:0][23:0]  entry_w;
-  logic [1:0][11:0]  entry_r;
   logic              head;
   logic              tail;
 
@@ -456,7 +455,6 @@ module rae_sched_prefetch
     end
     if (prod_valid) begin
       entry_w[prod_entry] <= carrier_word;
-      entry_r[prod_entry] <= rate;
     end
   end
 
@@ -472,6 +470,6 @@ module rae_sched_prefetch
   assign head_sat    = entry_sat[head];
   assign head_bin    = entry_bin[head];
   assign head_phase  = entry_phase[head];
-  assign head_record = {entry_slot[head], entry_prn[head], entry_g0[head], entry_w[head], entry_r[head]};
+  assign head_record = {entry_slot[head], entry_prn[head], entry_g0[head], entry_w[head]};
 
 endmodule

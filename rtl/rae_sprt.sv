@@ -60,7 +60,8 @@ module rae_sprt
   output logic [11:0]               res_req_phase,
   output logic [2:0]                res_req_tap,
   output logic [4:0]                res_req_dwell,
-  output logic                      res_req_gen
+  output logic                      res_req_gen,
+  output logic [1:0]                map_results
 );
 
   localparam int BUFFER_DEPTH = 4;
@@ -188,6 +189,9 @@ module rae_sprt
   logic                        queue_push;
   logic                        queue_pop;
   logic [ENTRY_W-1:0]          queue_entry;
+  logic [1:0][2:0]             map_count;
+  logic [1:0]                  map_push;
+  logic [1:0]                  map_pop;
 
   // --------------------------------------------------------------------------
   // Clock gate
@@ -557,6 +561,30 @@ module rae_sprt
   always_ff @(posedge gclk) begin
     if (queue_push) begin
       queue[queue_tail] <= queue_entry;
+    end
+  end
+
+  // Results are counted by map, so the builder keeps a map's satellite table
+  // until they have left.
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      map_push[m]    = queue_push && (lane_map[inc_lane] == 1'(m));
+      map_pop[m]     = queue_pop && (res_req_map == 1'(m));
+      map_results[m] = map_count[m] != '0;
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      map_count <= '0;
+    end else begin
+      for (int m = 0; m < 2; m++) begin
+        if (map_push[m] && !map_pop[m]) begin
+          map_count[m] <= map_count[m] + 3'd1;
+        end else if (!map_push[m] && map_pop[m]) begin
+          map_count[m] <= map_count[m] - 3'd1;
+        end
+      end
     end
   end
 

@@ -103,6 +103,7 @@ module rae_top
 
   logic                   switch_done;
   logic                   last_seed;
+  logic [1:0]             map_busy;
   logic                   switch_allowed;
   logic                   map_wr_en;
   logic                   map_wr_sel;
@@ -119,30 +120,31 @@ module rae_top
   logic                   block_overflow;
 
   rae_window_builder u_builder (
-    .clk            (clk),
-    .rst_n          (core_rst_n),
-    .scan_en        (scan_en),
-    .seed_valid     (seed_valid),
-    .seed_data      (seed_data),
-    .seed_ready     (seed_ready),
-    .smp_valid      (sample_valid),
-    .switch_done    (switch_done),
-    .fe_lost        (fe_lost),
-    .last_seed      (last_seed),
-    .switch_allowed (switch_allowed),
-    .map_wr_en      (map_wr_en),
-    .map_wr_sel     (map_wr_sel),
-    .map_wr_addr    (map_wr_addr),
-    .map_wr_data    (map_wr_data),
-    .map_done       (map_done),
-    .map_done_sel   (map_done_sel),
-    .map_blocks     (map_blocks),
-    .sat_prn        (sat_prn),
-    .sat_doppler    (sat_doppler),
-    .sat_step       (sat_step),
-    .building       (building),
-    .sat_overflow   (sat_overflow),
-    .block_overflow (block_overflow)
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
+    .seed_valid      (seed_valid),
+    .seed_data       (seed_data),
+    .seed_ready      (seed_ready),
+    .smp_valid       (sample_valid),
+    .switch_done     (switch_done),
+    .fe_lost         (fe_lost),
+    .map_busy        (map_busy),
+    .last_seed       (last_seed),
+    .switch_allowed  (switch_allowed),
+    .map_wr_en       (map_wr_en),
+    .map_wr_sel      (map_wr_sel),
+    .map_wr_addr     (map_wr_addr),
+    .map_wr_data     (map_wr_data),
+    .map_done        (map_done),
+    .map_done_sel    (map_done_sel),
+    .map_blocks      (map_blocks),
+    .sat_prn         (sat_prn),
+    .sat_doppler     (sat_doppler),
+    .sat_step        (sat_step),
+    .building        (building),
+    .sat_overflow    (sat_overflow),
+    .block_overflow  (block_overflow)
   );
 
   // ==========================================================================
@@ -205,6 +207,7 @@ module rae_top
   logic [PARTS-1:0]                   part_gen;
   logic [PARTS-1:0]                   dump_expected;
   logic [PARTS-1:0]                   stale_pending;
+  logic [1:0]                         map_held;
   logic [PARTS-1:0]                   lane_received;
   logic [PARTS-1:0][2:0]              received_lane;
   logic [PARTS-1:0]                   lane_decided;
@@ -248,6 +251,7 @@ module rae_top
     .part_gen          (part_gen),
     .dump_expected     (dump_expected),
     .stale_pending     (stale_pending),
+    .map_held          (map_held),
     .lane_received     (lane_received),
     .received_lane     (received_lane),
     .lane_decided      (lane_decided),
@@ -439,6 +443,8 @@ module rae_top
   logic [PARTS-1:0][2:0]   res_req_tap;
   logic [PARTS-1:0][4:0]   res_req_dwell;
   logic [PARTS-1:0]        res_req_gen;
+  logic [PARTS-1:0][1:0]   sprt_map_results;
+  logic [1:0]              result_map_results;
 
   rae_sprt u_sprt0 (
     .clk           (clk),
@@ -484,7 +490,8 @@ module rae_top
     .res_req_phase (res_req_phase[0]),
     .res_req_tap   (res_req_tap[0]),
     .res_req_dwell (res_req_dwell[0]),
-    .res_req_gen   (res_req_gen[0])
+    .res_req_gen   (res_req_gen[0]),
+    .map_results   (sprt_map_results[0])
   );
 
   rae_sprt u_sprt1 (
@@ -531,7 +538,8 @@ module rae_top
     .res_req_phase (res_req_phase[1]),
     .res_req_tap   (res_req_tap[1]),
     .res_req_dwell (res_req_dwell[1]),
-    .res_req_gen   (res_req_gen[1])
+    .res_req_gen   (res_req_gen[1]),
+    .map_results   (sprt_map_results[1])
   );
 
   rae_sprt u_sprt2 (
@@ -578,7 +586,8 @@ module rae_top
     .res_req_phase (res_req_phase[2]),
     .res_req_tap   (res_req_tap[2]),
     .res_req_dwell (res_req_dwell[2]),
-    .res_req_gen   (res_req_gen[2])
+    .res_req_gen   (res_req_gen[2]),
+    .map_results   (sprt_map_results[2])
   );
 
   rae_sprt u_sprt3 (
@@ -625,7 +634,8 @@ module rae_top
     .res_req_phase (res_req_phase[3]),
     .res_req_tap   (res_req_tap[3]),
     .res_req_dwell (res_req_dwell[3]),
-    .res_req_gen   (res_req_gen[3])
+    .res_req_gen   (res_req_gen[3]),
+    .map_results   (sprt_map_results[3])
   );
 
   rae_sram_512x32 u_bank0 (
@@ -681,25 +691,35 @@ module rae_top
   // ==========================================================================
 
   rae_result u_result (
-    .clk           (clk),
-    .rst_n         (core_rst_n),
-    .scan_en       (scan_en),
-    .res_req_valid (res_req_valid),
-    .res_req_ready (res_req_ready),
-    .res_req_map   (res_req_map),
-    .res_req_sat   (res_req_sat),
-    .res_req_bin   (res_req_bin),
-    .res_req_phase (res_req_phase),
-    .res_req_tap   (res_req_tap),
-    .res_req_dwell (res_req_dwell),
-    .res_req_gen   (res_req_gen),
-    .sat_prn       (sat_prn),
-    .sat_doppler   (sat_doppler),
-    .sat_step      (sat_step),
-    .res_valid     (res_valid),
-    .res_ready     (res_ready),
-    .res_data      (res_data),
-    .result_sent   (result_sent)
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
+    .res_req_valid   (res_req_valid),
+    .res_req_ready   (res_req_ready),
+    .res_req_map     (res_req_map),
+    .res_req_sat     (res_req_sat),
+    .res_req_bin     (res_req_bin),
+    .res_req_phase   (res_req_phase),
+    .res_req_tap     (res_req_tap),
+    .res_req_dwell   (res_req_dwell),
+    .res_req_gen     (res_req_gen),
+    .sat_prn         (sat_prn),
+    .sat_doppler     (sat_doppler),
+    .sat_step        (sat_step),
+    .res_valid       (res_valid),
+    .res_ready       (res_ready),
+    .res_data        (res_data),
+    .result_sent     (result_sent),
+    .map_results     (result_map_results)
   );
+
+  // A map stays busy while an undecided dwell or a result still needs its
+  // satellite table.
+  always_comb begin
+    map_busy = map_held | result_map_results;
+    for (int part = 0; part < PARTS; part++) begin
+      map_busy = map_busy | sprt_map_results[part];
+    end
+  end
 
 endmodule

@@ -18,6 +18,7 @@ module rae_window_builder
   input  logic                   smp_valid,
   input  logic                   switch_done,
   input  logic                   fe_lost,
+  input  logic [1:0]             map_busy,
   output logic                   last_seed,
   output logic                   switch_allowed,
 
@@ -45,10 +46,9 @@ module rae_window_builder
   // Seed link
   // ==========================================================================
 
-  // seed_ready is never high in two cycles running unless the queue has
-  // room for both transfers, and it only learns of a last seed one cycle
-  // after its transfer. The queue therefore always has room for the one seed
-  // that can follow a last seed before seed_ready falls.
+  // seed_ready falls for a cycle after every transfer, because the builder
+  // learns of a last seed only one cycle later. It therefore stays low from
+  // the cycle after a last seed, and the queue has room for every seed taken.
   logic              link_clk;
   logic              word_clk;
   logic              seed_taken;
@@ -151,8 +151,8 @@ module rae_window_builder
   logic        unit_clk;
   logic        unit_enable;
   logic        ready_next;
-  logic [1:0]  lasts_pending;
-  logic [1:0]  lasts_pending_next;
+  logic        last_pending;
+  logic        last_pending_next;
   logic        leave_wait;
   logic        switch_seen;
   logic        build_sel;
@@ -181,21 +181,41 @@ module rae_window_builder
   assign leave_wait  = (state == S_WAIT) && ((switch_done && !switch_seen) || fe_lost);
 
   always_comb begin
-    lasts_pending_next = lasts_pending;
-    if (last_seed && !leave_wait) begin
-      lasts_pending_next = lasts_pending + 2'd1;
-    end else if (leave_wait && !last_seed) begin
-      lasts_pending_next = lasts_pending - 2'd1;
+    last_pending_next = last_pending;
+    if (last_seed) begin
+      last_pending_next = 1'b1;
+    end else if (leave_wait) begin
+      last_pending_next = 1'b0;
     end
   end
 
-  assign ready_next = (lasts_pending_next == 2'd0)
-                    && ({1'b0, queue_count_next} + {2'd0, seed_ready} <= 3'd1);
+  // A new batch writes the satellite table of its map from its first seed,
+  // so the first seed waits until no undecided dwell and no result of an
+  // older window can still read that table. map_busy is used unregistered,
+  // because the last partition to switch captures a dwell of the old map at
+  // the edge at which switch_done rises, and a registered copy would miss it
+  // for one cycle.
+  logic table_busy;
+
+  assign table_busy = !batch_open && map_busy[build_sel];
+  assign ready_next = !last_pending_next
+                    && !(seed_ready && seed_valid)
+                    && (queue_count_next <= 2'd1)
+                    && !table_busy;
+
+  // seed_ready runs on the free clock, so the seed_valid pin reaches no
+  // clock gate
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seed_ready <= 1'b0;
+    end else begin
+      seed_ready <= ready_next;
+    end
+  end
 
   assign unit_enable = seed_taken
                      | (queue_count != 2'd0)
                      | (state != S_IDLE)
-                     | (ready_next != seed_ready)
                      | map_wr_en
                      | map_done
                      | sat_overflow
@@ -218,8 +238,7 @@ module rae_window_builder
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       state          <= S_IDLE;
-      seed_ready     <= 1'b0;
-      lasts_pending  <= '0;
+      last_pending   <= 1'b0;
       switch_seen    <= 1'b0;
       build_sel      <= 1'b0;
       batch_open     <= 1'b0;
@@ -244,8 +263,7 @@ module rae_window_builder
       sat_overflow   <= 1'b0;
       block_overflow <= 1'b0;
     end else begin
-      seed_ready     <= ready_next;
-      lasts_pending  <= lasts_pending_next;
+      last_pending   <= last_pending_next;
       map_wr_en      <= 1'b0;
       map_done       <= 1'b0;
       sat_overflow   <= 1'b0;

@@ -1,0 +1,162 @@
+# ============================================================================
+# Makefile -- Balmhorn-RAE implementation flow and sign-off
+# ============================================================================
+
+SHELL       := /usr/bin/env bash
+.SHELLFLAGS := -o pipefail -ec
+
+# Eight threads keep runs repeatable; a second run beside it gets four.
+NUM_CORES ?= 8
+export NUM_CORES
+
+LEVELS = rae_corr rae_top
+STAGE  = flow/common/stage.sh
+
+results = build/$(1)/results/sky130hd/$(1)/base
+json_files = $(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+
+# ----------------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------------
+
+synth_inputs     = designs/$(1).json $(call json_files,$(1)) flow/common/common.mk \
+                   $(wildcard flow/$(1)/synth_canonicalize.tcl) \
+                   flow/$(1)/config.mk constraints/common.sdc constraints/$(1).sdc \
+                   $(wildcard build/$(1)/kit/*)
+floorplan_inputs = flow/common/scan_swap.tcl flow/$(1)/pins.tcl flow/$(1)/pdn.tcl \
+                   $(wildcard flow/$(1)/floorplan.tcl)
+place_inputs     = flow/common/scan_stitch.tcl flow/$(1)/scan.tcl flow/common/padding.tcl \
+                   flow/common/supplies.tcl \
+                   $(wildcard flow/$(1)/spares.tcl flow/$(1)/global_place.tcl)
+cts_inputs       = flow/common/post_cts.tcl
+grt_inputs       = flow/common/pre_global_route.tcl flow/common/post_global_route.tcl
+route_inputs     = $(wildcard flow/$(1)/eco.tcl)
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+define level_rules
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-finish $(1)
+
+$(1)-synth: $(1)-kit
+	$(STAGE) $(1) synth - $(call results,$(1))/1_synth.odb \
+	    "do-yosys-canonicalize do-yosys do-1_synth" $(call synth_inputs,$(1))
+
+$(1)-floorplan: $(1)-synth
+	$(STAGE) $(1) floorplan synth $(call results,$(1))/2_floorplan.odb \
+	    do-floorplan $(call floorplan_inputs,$(1))
+
+$(1)-place: $(1)-floorplan
+	$(STAGE) $(1) place floorplan $(call results,$(1))/3_place.odb \
+	    do-place $(call place_inputs,$(1))
+
+$(1)-cts: $(1)-place
+	$(STAGE) $(1) cts place $(call results,$(1))/4_cts.odb \
+	    do-cts $(call cts_inputs,$(1))
+
+$(1)-grt: $(1)-cts
+	$(STAGE) $(1) grt cts $(call results,$(1))/5_1_grt.odb \
+	    do-5_1_grt $(call grt_inputs,$(1))
+
+$(1)-route: $(1)-grt
+	$(STAGE) $(1) route grt $(call results,$(1))/5_route.odb \
+	    "do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc" $(call route_inputs,$(1))
+
+$(1)-finish: $(1)-route
+	$(STAGE) $(1) finish route $(call results,$(1))/6_final.gds \
+	    "do-finish do-gds"
+
+$(1): $(1)-finish
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# ----------------------------------------------------------------------------
+# Run-time kit copies
+# ----------------------------------------------------------------------------
+
+# The partition uses the kit as installed.
+.PHONY: rae_corr-kit
+rae_corr-kit:
+	@mkdir -p build/rae_corr/kit
+
+# The top's SRAM views lose their 0.04 ns pin slew limit and gain antenna
+# gate areas, and the partition's abstract joins them. The partition views
+# come from rae_corr-views, or from rae_corr-views-cts before routing.
+.PHONY: rae_top-kit
+rae_top-kit:
+	@mkdir -p build/rae_top/kit
+	tclsh flow/common/kit_copies.tcl build/rae_top/kit build/rae_corr/views
+
+
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# GDS, LEF, Liberty per corner (each in a session of its own), netlist,
+# SPEF per corner and SDC, written from the routed database.
+define view_rules
+.PHONY: $(1)-views
+$(1)-views: $(1)-finish
+	@mkdir -p build/$(1)/views
+	flow/common/views.sh $(1) $(call results,$(1)) build/$(1)/views
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
+
+# Estimated partition views from the built tree, so the top can start
+# before the partition is routed.
+.PHONY: rae_corr-views-cts
+rae_corr-views-cts: rae_corr-cts
+	@mkdir -p build/rae_corr/views
+	flow/common/views.sh rae_corr $(call results,rae_corr) build/rae_corr/views 4_cts
+
+.PHONY: views
+views: $(addsuffix -views,$(LEVELS))
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+.PHONY: signoff signoff-rae_corr signoff-rae_top
+signoff-rae_corr: rae_corr-finish
+	signoff run signoff/rae_corr.toml
+
+signoff-rae_top: rae_top-finish
+	signoff run signoff/rae_top.toml
+
+signoff: signoff-rae_corr signoff-rae_top
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# The partition through global placement, held to its constraints, then
+# each level's constraints by the early sign-off run.
+.PHONY: ci-flow
+ci-flow: rae_corr-place
+	flow/common/ci_check.sh rae_corr $(call results,rae_corr)/3_place.odb
+	signoff run signoff/rae_corr.toml --early $(call results,rae_corr)/3_place.odb \
+	    --out build/signoff_runs/ci_rae_corr_early
+	$(MAKE) rae_top-synth-early
+	signoff run signoff/rae_top.toml --early build/rae_top/results/sky130hd/rae_top/early/1_2_yosys.v \
+	    --out build/signoff_runs/ci_rae_top_early
+
+# The top's netlist with rae_corr as a black box, for its early check
+# before the partition has views.
+.PHONY: rae_top-synth-early
+rae_top-synth-early:
+	@mkdir -p build/rae_top/kit build/rae_top/logs
+	tclsh flow/common/kit_copies.tcl build/rae_top/kit -
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/rae_top/config.mk WORK_HOME=build/rae_top \
+	    FLOW_VARIANT=early RAE_EARLY=1 do-yosys-canonicalize do-yosys > build/rae_top/logs/synth_early.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Own checks, engineering change and continuous integration
+# ----------------------------------------------------------------------------
+
+include flow/checks.mk
+include flow/eco.mk
+include flow/ci.mk

@@ -1,0 +1,102 @@
+# ============================================================================
+# eco.mk -- truncated-test ECO on the signed-off top
+# ============================================================================
+
+ECO_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+ECO_OUT    ?= build/eco
+ECO_SRC    ?= $(ECO_OUT)/src
+ECO_DESIGN ?= designs/rae_top_eco.json
+
+# frozen top from the flow
+ECO_TOP_RESULTS ?= build/rae_top/results/sky130hd/rae_top/base
+ECO_START       ?= $(ECO_TOP_RESULTS)/6_final.odb
+ECO_START_SYNTH ?= $(ECO_TOP_RESULTS)/1_2_yosys.v
+
+# synthesis of the patched RTL, with the top's own flow settings
+ECO_SYNTH_HOME    ?= $(ECO_OUT)/synth
+ECO_SYNTH_RESULTS  = $(ECO_SYNTH_HOME)/results/sky130hd/rae_top/eco
+ECO_SYNTH          = $(ECO_SYNTH_RESULTS)/1_2_yosys.v
+
+eco_json = $(shell $(ECO_PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join($(1)))' $(ECO_DESIGN))
+
+KIT_VERILOG = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+SRAM_VERILOG = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog
+
+# ----------------------------------------------------------------------------
+# Patched sources
+# ----------------------------------------------------------------------------
+
+# The frozen sources are copied and patched, and the bench cases are written
+# again by the patched model.
+.PHONY: eco-src
+eco-src:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb model doc $(ECO_SRC)/
+	cp -r tests/cases $(ECO_SRC)/tests/
+	patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < eco/rtl.patch
+	patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < eco/tb.patch
+	patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < eco/interface.patch
+	$(ECO_PYTHON) $(ECO_SRC)/model/gen_top_cases.py --out $(ECO_SRC)/tests/cases
+
+# ----------------------------------------------------------------------------
+# Top testbench on the patched RTL
+# ----------------------------------------------------------------------------
+
+ECO_BENCH = $(ECO_OUT)/bench
+
+.PHONY: eco-bench
+eco-bench: eco-src
+	mkdir -p $(ECO_BENCH)/logs
+	verilator --binary --timing -j 4 -O2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	    -DFUNCTIONAL -DUNIT_DELAY=#0 --top-module $(call eco_json,[d["bench"]["top"]]) \
+	    --Mdir $(ECO_BENCH)/obj -o bench \
+	    $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v \
+	    $(SRAM_VERILOG)/sky130_sram_1kbyte_1rw1r_32x256_8.v \
+	    $(SRAM_VERILOG)/sky130_sram_2kbyte_1rw1r_32x512_8.v \
+	    $(call eco_json,d["files"] + d["bench"]["files"]) > $(ECO_BENCH)/build.log 2>&1
+	$(ECO_PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+	    $(ECO_DESIGN) > $(ECO_BENCH)/runs.txt
+	status=0; \
+	while read -r plusargs; do \
+	    name=$$(echo "$$plusargs" | sed -e 's/+cases=[^ ]*//; s/+//g; s/ *$$//; s/ /,/g'); \
+	    $(ECO_BENCH)/obj/bench $$plusargs +period_ns=13.333 > $(ECO_BENCH)/logs/$$name.log 2>&1 || true; \
+	    verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(ECO_BENCH)/logs/$$name.log | tail -n 1); \
+	    printf '%-16s %s\n' "$$name" "$${verdict:-no verdict}"; \
+	    case "$$verdict" in "BENCH PASS") ;; *) status=1 ;; esac; \
+	done < $(ECO_BENCH)/runs.txt; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Synthesis of the patched RTL
+# ----------------------------------------------------------------------------
+
+# The top's flow configuration is used as it stands, with the patched copy
+# of the RTL in place of the frozen files.
+.PHONY: eco-synth
+eco-synth: eco-src rae_top-kit
+	mkdir -p $(ECO_SYNTH_HOME)/logs
+	make -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/rae_top/config.mk \
+	    WORK_HOME=$(ECO_SYNTH_HOME) FLOW_VARIANT=eco NUM_CORES=4 \
+	    VERILOG_FILES="$(call eco_json,d["files"])" \
+	    do-yosys-canonicalize do-yosys > $(ECO_SYNTH_HOME)/logs/synth.log 2>&1
+
+# ----------------------------------------------------------------------------
+# ECO on the routed top
+# ----------------------------------------------------------------------------
+
+.PHONY: eco
+eco: eco-synth
+	mkdir -p $(ECO_OUT)/logs $(ECO_OUT)/reports
+	cp $(ECO_START) $(ECO_OUT)/start.odb
+	ECO_START=$(ECO_OUT)/start.odb ECO_OLD_NETLIST=$(ECO_START_SYNTH) \
+	ECO_NEW_NETLIST=$(ECO_SYNTH) ECO_OUT=$(ECO_OUT) ECO_KIT=build/rae_top/kit \
+	    openroad -exit -no_init -threads 4 eco/eco.tcl > $(ECO_OUT)/logs/eco.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+.PHONY: signoff-rae_top_eco
+signoff-rae_top_eco: eco
+	signoff run signoff/rae_top_eco.toml

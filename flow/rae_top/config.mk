@@ -1,0 +1,68 @@
+# ============================================================================
+# config.mk -- top-level flow settings
+# ============================================================================
+
+export DESIGN_NAME     = rae_top
+export DESIGN_NICKNAME = rae_top
+
+include flow/common/common.mk
+
+export VERILOG_FILES = $(design_files)
+export SDC_FILE      = constraints/rae_top.sdc
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# SRAM views are run-time copies under build/rae_top/kit, and each partition
+# is the abstract of the routed rae_corr, one Liberty view per corner.
+KIT        = build/rae_top/kit
+SRAM_HOME  = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAMS      = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+CORR_VIEWS = build/rae_corr/views
+SRAM_LIBS  = $(foreach sram,$(SRAMS),$(KIT)/$(sram)_TT_1p8V_25C.lib)
+
+ifeq ($(RAE_EARLY),1)
+# The early netlist keeps rae_corr a black box, for constraint checks
+# before the partition has views.
+export SYNTH_BLACKBOXES     = rae_corr
+export ADDITIONAL_LEFS      = $(foreach sram,$(SRAMS),$(KIT)/$(sram).lef)
+export ADDITIONAL_LIBS      = $(SRAM_LIBS)
+else
+export ADDITIONAL_LEFS      = $(foreach sram,$(SRAMS),$(KIT)/$(sram).lef) $(KIT)/rae_corr.lef
+export ADDITIONAL_GDS       = $(foreach sram,$(SRAMS),$(SRAM_HOME)/gds/$(sram).gds) $(CORR_VIEWS)/rae_corr.gds
+export ADDITIONAL_LIBS      = $(SRAM_LIBS) $(CORR_VIEWS)/rae_corr_typical.lib
+export ADDITIONAL_SLOW_LIBS = $(SRAM_LIBS) $(CORR_VIEWS)/rae_corr_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_LIBS) $(CORR_VIEWS)/rae_corr_fast.lib
+endif
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export ABC_AREA       = 0
+export ADDER_MAP_FILE =
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# A 1.3:1 outline, its height set by the four banks stacked in the spine:
+# 4 x 416.5 um of bank, three channels of about 60 um and margins. Both
+# sides are whole sites and rows (5,370 x 0.46 um, 699 x 2.72 um).
+export DIE_AREA            = 0 0 2470.20 1901.28
+export CORE_AREA           = 0 0 2470.20 1901.28
+export MACRO_PLACEMENT_TCL = flow/rae_top/floorplan.tcl
+
+# ----------------------------------------------------------------------------
+# Placement and routing
+# ----------------------------------------------------------------------------
+
+export MAX_ROUTING_LAYER = met5
+export PLACE_DENSITY     = 0.45
+
+# Scan chains and the ECO spares follow global placement.
+export POST_GLOBAL_PLACE_TCL = flow/rae_top/global_place.tcl
+
+# Partition instances lose the slang reader's stray parameter.
+export SYNTH_CANONICALIZE_TCL = flow/rae_top/synth_canonicalize.tcl

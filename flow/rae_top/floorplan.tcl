@@ -1,0 +1,127 @@
+# ============================================================================
+# floorplan.tcl -- top macro placement, halos and channel blockages
+# ============================================================================
+
+# Macros are found by instance name and placed by fixed origin. Hooks are
+# sourced inside a procedure, so shared values live in ::plan.
+
+set block [ord::get_db_block]
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set ::plan(width)  [expr {double([$die dx]) / $units}]
+set ::plan(height) [expr {double([$die dy]) / $units}]
+
+proc plan_inst {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        utl::error FLW 931 "macro query $pattern found [llength $found] instances"
+    }
+    return [lindex $found 0]
+}
+
+proc plan_size {inst} {
+    set master [$inst getMaster]
+    set units  [[ord::get_db_tech] getDbUnitsPerMicron]
+    return [list [expr {double([$master getWidth]) / $units}] [expr {double([$master getHeight]) / $units}]]
+}
+
+proc plan_place {pattern x y orientation} {
+    set inst [plan_inst $pattern]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+    return $inst
+}
+
+proc plan_blockage {x1 y1 x2 y2 soft} {
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    set blockage [odb::dbBlockage_create [ord::get_db_block] \
+        [expr {round($x1 * $units)}] [expr {round($y1 * $units)}] \
+        [expr {round($x2 * $units)}] [expr {round($y2 * $units)}]]
+    if {$soft} {
+        $blockage setSoft
+    }
+}
+
+# A hard ring around a macro keeps cells off its pins' access.
+proc plan_halo {inst halo} {
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    set box   [$inst getBBox]
+    set x1 [expr {double([$box xMin]) / $units}]
+    set y1 [expr {double([$box yMin]) / $units}]
+    set x2 [expr {double([$box xMax]) / $units}]
+    set y2 [expr {double([$box yMax]) / $units}]
+    plan_blockage [expr {max(0.0, $x1 - $halo)}] [expr {max(0.0, $y1 - $halo)}] \
+        [expr {min($::plan(width), $x2 + $halo)}] [expr {min($::plan(height), $y2 + $halo)}] 0
+}
+
+# ----------------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------------
+
+# Two columns of two, 30 um apart. The west copies are mirrored about the
+# y axis, so their west-edge pins face the spine as the east copies' do.
+lassign [plan_size [plan_inst u_corr0]] corr_width corr_height
+set channel    30.0
+set north_y    [expr {$::plan(height) - $corr_height}]
+set south_y    [expr {$north_y - $channel - $corr_height}]
+set east_x     [expr {$::plan(width) - $corr_width}]
+
+plan_place u_corr0 0.0     $north_y MY
+plan_place u_corr2 0.0     $south_y MY
+plan_place u_corr1 $east_x $north_y R0
+plan_place u_corr3 $east_x $south_y R0
+
+# ----------------------------------------------------------------------------
+# Banks
+# ----------------------------------------------------------------------------
+
+# Stacked top to bottom in the middle of the spine. Each bank's top edge
+# sits 0.8 um above a multiple of 6.9 um, which keeps its pins on the
+# router's tracks, and the gaps stay near 60 um.
+lassign [plan_size [plan_inst u_bank0*]] bank_width bank_height
+set bank_x [expr {0.46 * round(($::plan(width) - $bank_width) / 2 / 0.46)}]
+set bank_y {}
+foreach target {1456.0 980.0 503.0 26.0} {
+    set top [expr {6.9 * round(($target + $bank_height - 0.8) / 6.9) + 0.8}]
+    lappend bank_y [expr {$top - $bank_height}]
+}
+
+set banks {}
+foreach index {0 1 2 3} y $bank_y {
+    lappend banks [plan_place u_bank${index}* $bank_x $y R0]
+}
+
+# Soft blockages keep logic out of the channels between banks, where global
+# routing otherwise overflows at their mouths.
+foreach upper [lrange $banks 0 2] lower [lrange $banks 1 3] {
+    set top    [expr {double([[$upper getBBox] yMin]) / $units}]
+    set bottom [expr {double([[$lower getBBox] yMax]) / $units}]
+    plan_blockage $bank_x $bottom [expr {$bank_x + $bank_width}] $top 1
+}
+
+# ----------------------------------------------------------------------------
+# Window maps
+# ----------------------------------------------------------------------------
+
+# One in each strip under the partition columns, flush with the south edge
+# and next to the spine.
+lassign [plan_size [plan_inst u_wmap0*]] map_width map_height
+set west_map_x [expr {0.46 * floor(($corr_width - $map_width) / 0.46)}]
+set east_map_x [expr {0.46 * ceil($east_x / 0.46)}]
+set wmap0 [plan_place u_wmap0* $west_map_x 0.0 R0]
+set wmap1 [plan_place u_wmap1* $east_map_x 0.0 R0]
+
+# ----------------------------------------------------------------------------
+# Halos
+# ----------------------------------------------------------------------------
+
+foreach inst [concat $banks [list $wmap0 $wmap1]] {
+    plan_halo $inst 10.0
+}
+foreach pattern {u_corr0 u_corr1 u_corr2 u_corr3} {
+    plan_halo [plan_inst $pattern] 5.0
+}

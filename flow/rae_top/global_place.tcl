@@ -1,0 +1,6 @@
+# ============================================================================
+# global_place.tcl -- top hooks after global placement
+# ============================================================================
+
+source flow/rae_top/scan.tcl
+source flow/rae_top/spares.tcl
