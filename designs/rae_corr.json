@@ -10,21 +10,54 @@
     "rtl/rae_corr.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 13.333, "target_ns": 13.333}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 13.333,
+      "target_ns": 13.333
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "rae_corr_tb",
-    "files": ["tb/rae_corr_tb.sv"],
+    "files": [
+      "tb/rae_corr_tb.sv"
+    ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/corr_case_samples.hex",
+      "tests/cases/corr_case_expect.hex"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=loads",
+      "+test=idle",
+      "+test=ready",
+      "+test=reset",
+      "+test=case"
+    ]
   },
   "spec": "doc/interface.rst",
-  "model": null,
+  "model": "model/rae_lane.py",
   "macros": [],
   "platform": "sky130hd",
-  "flow": {"config": "flow/rae_corr/config.mk", "sdc": ["constraints/rae_corr.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/rae_corr/config.mk",
+    "sdc": [
+      "constraints/rae_corr.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
