@@ -30,7 +30,6 @@ place_inputs     = flow/common/scan_stitch.tcl flow/$(1)/scan.tcl flow/common/pa
                    $(wildcard flow/$(1)/spares.tcl flow/$(1)/global_place.tcl)
 cts_inputs       = flow/common/post_cts.tcl
 grt_inputs       = flow/common/pre_global_route.tcl flow/common/post_global_route.tcl
-route_inputs     = $(wildcard flow/$(1)/eco.tcl)
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -61,7 +60,7 @@ $(1)-grt: $(1)-cts
 
 $(1)-route: $(1)-grt
 	$(STAGE) $(1) route grt $(call results,$(1))/5_route.odb \
-	    "do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc" $(call route_inputs,$(1))
+	    "do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
 
 $(1)-finish: $(1)-route
 	$(STAGE) $(1) finish route $(call results,$(1))/6_final.gds \

@@ -8,18 +8,18 @@
     "build/eco/src/rtl/rae_fifo.sv",
     "build/eco/src/rtl/rae_sram_256x32.sv",
     "build/eco/src/rtl/rae_sram_512x32.sv",
-    "build/eco/src/rtl/rae_sample_sync.sv",
-    "build/eco/src/rtl/rae_window_builder.sv",
-    "build/eco/src/rtl/rae_result.sv",
-    "build/eco/src/rtl/rae_regs.sv",
     "build/eco/src/rtl/rae_ca_code.sv",
     "build/eco/src/rtl/rae_corr_lane.sv",
     "build/eco/src/rtl/rae_corr_ctrl.sv",
     "build/eco/src/rtl/rae_corr_dump.sv",
     "build/eco/src/rtl/rae_corr.sv",
+    "build/eco/src/rtl/rae_sample_sync.sv",
+    "build/eco/src/rtl/rae_window_builder.sv",
     "build/eco/src/rtl/rae_sched_prefetch.sv",
     "build/eco/src/rtl/rae_lane_sched.sv",
     "build/eco/src/rtl/rae_sprt.sv",
+    "build/eco/src/rtl/rae_result.sv",
+    "build/eco/src/rtl/rae_regs.sv",
     "build/eco/src/rtl/rae_top.sv"
   ],
   "inc": [],
@@ -66,7 +66,11 @@
   },
   "spec": "build/eco/src/doc/interface.rst",
   "model": null,
-  "macros": [],
+  "macros": [
+    "sky130_sram_1kbyte_1rw1r_32x256_8",
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "rae_corr"
+  ],
   "platform": "sky130hd",
   "flow": {
     "config": "flow/rae_top/config.mk",

@@ -43,7 +43,7 @@
  
      def words(self):
          return {1: self.accept, 2: self.reject,
-@@ -298,6 +299,7 @@
+@@ -290,6 +291,7 @@
              part.generation = generation
          self.batches = []
          self.results = []
@@ -51,7 +51,7 @@
          self.decisions = {}
          self.done_at = None
          self.decided_to = -1
-@@ -400,6 +402,9 @@
+@@ -392,6 +394,9 @@
              state = ACCEPTED
          elif llr_sum <= -registers.reject:
              state = REJECTED
@@ -97,7 +97,7 @@
      def batch(self, seed_words, send_at, last_index=None):
          """Seeds sent from the given sample indices (one for all, or one each).
  
-@@ -349,10 +354,10 @@
+@@ -353,10 +358,10 @@
      s = Scenario("regs", stream)
      s.op(5, OP_MASTER, data=1)
      resets = {ID: ID_VALUE, ACCEPT: 0x800, REJECT: 0x400, LLR: 0x300, STATUS: 0,
@@ -110,7 +110,7 @@
          s.read(10, addr, 0)
  
      # read-back, unlisted bits and ignored writes
-@@ -370,22 +375,28 @@
+@@ -374,22 +379,28 @@
      s.read(20, OVERRUN, 0xEDCBA987)
      s.write(20, RELOAD_MAX, 0xFF)
      s.read(20, RELOAD_MAX, 0)
@@ -140,7 +140,7 @@
  
      # satellite overflow: 17 one-block seeds
      seeds = [absent_seed(1 + n, 100 * n, 0.0, 0, 0) for n in range(17)]
-@@ -510,7 +521,49 @@
+@@ -514,7 +525,49 @@
      return s
  
  

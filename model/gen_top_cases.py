@@ -442,7 +442,7 @@ def switch(stream):
     s.op(9207 + 300, OP_RECEIVED_UPTO, data=2 * EPOCH)
     s.op(9207 + 300, OP_PART_COUNT, 1, data=48 + 8)
     s.op(9207 + 300, OP_OVERRUN_DELTA, data=0, mask=0)
-    s.op(2 * EPOCH + 100, OP_SEED_READY)
+    s.op(9207 + 300, OP_SEED_READY)
     s.segment.model.run(9207 + 320)
     s.segment.keep_all = True
     s.finish(9207 + 320, prefix=True)
@@ -450,8 +450,8 @@ def switch(stream):
 
 
 def resets(stream):
-    """A core reset just after p1's first dump, with a seed and a register
-    access in the first cycle after it; a front-end reset in mid-search; a
+    """A core reset in mid-search, with seeds and a register access in
+    flight, then a seed and a register access in the first cycle after it; a front-end reset in mid-search; a
     complete map dropped by a stopped front end; and a window searched to its
     end, with a block revisited."""
     s = Scenario("resets", stream)
@@ -460,10 +460,10 @@ def resets(stream):
     s.thresholds(10, changed)
     batch_a = mark_last([real_seed(1, 14, 1, 1), real_seed(5, 14, 1, 1), real_seed(6, 6, 0, 1)])
     s.batch(batch_a, 100)
-    s.op(4900, OP_READY, data=READY_TOGGLE)
-    s.seeds.append((0, 5117, batch_a[0]))
-    s.seeds.append((0, 5119, batch_a[1]))
-    s.core_reset(5119, hold_cycles=30)
+    s.op(1100, OP_READY, data=READY_TOGGLE)
+    s.seeds.append((0, 1195, batch_a[0]))
+    s.seeds.append((0, 1197, batch_a[1]))
+    s.core_reset(1197, hold_cycles=30)
 
     # 17 seeds, the first taken in the first cycle: 256 blocks from the
     # first 16 only if each seed is taken exactly once

@@ -761,7 +761,7 @@ module rae_lane_sched
           map_epochs[m] <= map_epochs[m] + 9'd1;
         end
       end
-      if (map_done && !last_seed) begin
+      if ((map_done || fe_lost) && !last_seed) begin
         reference_open <= 1'b0;
       end
     end

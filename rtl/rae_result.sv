@@ -114,8 +114,8 @@ module rae_result
   // ==========================================================================
 
   // The queue holds the request with its cell phase. The satellite fields
-  // are looked up as a request leaves the queue, so the window builder keeps
-  // a map's table while map_results shows requests of that map here.
+  // are looked up after a request leaves the queue, so the window builder
+  // keeps a map's table while map_results shows requests of that map here.
   typedef struct packed {
     logic        map;
     logic [3:0]  sat;
@@ -202,9 +202,15 @@ module rae_result
   );
 
   // ==========================================================================
-  // Satellite lookup
+  // Queue head and satellite lookup
   // ==========================================================================
 
+  // The head of the queue is registered before the lookup, so the queue's
+  // read multiplexer and the table multiplexer across the die fall in
+  // different cycles. Each stage loads when the one after it can.
+  logic        head_valid;
+  logic        head_load;
+  entry_t      head;
   logic        lookup_valid;
   logic        lookup_load;
   logic        output_load;
@@ -218,7 +224,20 @@ module rae_result
   logic        lookup_gen;
 
   assign lookup_load = !lookup_valid || output_load;
-  assign queue_pop   = lookup_load && queue_count != 6'd0;
+  assign head_load   = !head_valid || lookup_load;
+  assign queue_pop   = head_load && queue_count != 6'd0;
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      head       <= '0;
+    end else if (head_load) begin
+      head_valid <= queue_count != 6'd0;
+      if (queue_pop) begin
+        head <= queue_head;
+      end
+    end
+  end
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -232,16 +251,16 @@ module rae_result
       lookup_dwell   <= '0;
       lookup_gen     <= 1'b0;
     end else if (lookup_load) begin
-      lookup_valid <= queue_count != 6'd0;
-      if (queue_pop) begin
-        lookup_prn     <= sat_prn[queue_head.map][queue_head.sat];
-        lookup_doppler <= sat_doppler[queue_head.map][queue_head.sat][23:8];
-        lookup_step    <= sat_step[queue_head.map][queue_head.sat];
-        lookup_sat     <= queue_head.sat;
-        lookup_bin     <= queue_head.bin;
-        lookup_phase   <= queue_head.phase;
-        lookup_dwell   <= queue_head.dwell;
-        lookup_gen     <= queue_head.gen;
+      lookup_valid <= head_valid;
+      if (head_valid) begin
+        lookup_prn     <= sat_prn[head.map][head.sat];
+        lookup_doppler <= sat_doppler[head.map][head.sat][23:8];
+        lookup_step    <= sat_step[head.map][head.sat];
+        lookup_sat     <= head.sat;
+        lookup_bin     <= head.bin;
+        lookup_phase   <= head.phase;
+        lookup_dwell   <= head.dwell;
+        lookup_gen     <= head.gen;
       end
     end
   end
@@ -250,6 +269,8 @@ module rae_result
   // Requests held by map
   // ==========================================================================
 
+  // The queue and the head register are counted by map. A request leaves
+  // the count when its satellite fields are looked up.
   logic [1:0][5:0] queue_map_count;
   logic [1:0]      queue_map_push;
   logic [1:0]      queue_map_pop;
@@ -264,7 +285,7 @@ module rae_result
         end
       end
       queue_map_push[m] = stage_valid && (stage.map == 1'(m));
-      queue_map_pop[m]  = queue_pop && (queue_head.map == 1'(m));
+      queue_map_pop[m]  = lookup_load && head_valid && (head.map == 1'(m));
       map_results[m]    = slot_map[m] || queue_map_push[m] || (queue_map_count[m] != 6'd0);
     end
   end
@@ -345,6 +366,7 @@ module rae_result
   assign unit_enable = (|res_req_valid)
                      | (|slot_full)
                      | (reserved != 6'd0)
+                     | head_valid
                      | lookup_valid
                      | res_valid
                      | valid_seen;

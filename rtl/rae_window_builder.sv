@@ -153,6 +153,8 @@ module rae_window_builder
   logic        ready_next;
   logic        last_pending;
   logic        last_pending_next;
+  logic        batch_lost;
+  logic        batch_drop;
   logic        leave_wait;
   logic        switch_seen;
   logic        build_sel;
@@ -180,11 +182,16 @@ module rae_window_builder
   assign table_write = seed_pop && !sat_count[4];
   assign leave_wait  = (state == S_WAIT) && ((switch_done && !switch_seen) || fe_lost);
 
+  // A loss after the last seed of a batch drops its map, complete or not,
+  // because the map's reference sample lies before the loss. A batch whose
+  // last seed comes after the loss is kept.
+  assign batch_drop = (state == S_DONE) && (batch_lost || fe_lost);
+
   always_comb begin
     last_pending_next = last_pending;
     if (last_seed) begin
       last_pending_next = 1'b1;
-    end else if (leave_wait) begin
+    end else if (leave_wait || batch_drop) begin
       last_pending_next = 1'b0;
     end
   end
@@ -239,6 +246,7 @@ module rae_window_builder
     if (!rst_n) begin
       state          <= S_IDLE;
       last_pending   <= 1'b0;
+      batch_lost     <= 1'b0;
       switch_seen    <= 1'b0;
       build_sel      <= 1'b0;
       batch_open     <= 1'b0;
@@ -264,6 +272,9 @@ module rae_window_builder
       block_overflow <= 1'b0;
     end else begin
       last_pending   <= last_pending_next;
+      if (fe_lost && last_pending && (state != S_WAIT)) begin
+        batch_lost <= 1'b1;
+      end
       map_wr_en      <= 1'b0;
       map_done       <= 1'b0;
       sat_overflow   <= 1'b0;
@@ -332,15 +343,20 @@ module rae_window_builder
         end
 
         S_DONE: begin
-          map_done              <= 1'b1;
-          map_done_sel          <= build_sel;
-          map_blocks[build_sel] <= block_count;
-          build_sel             <= ~build_sel;
-          batch_open            <= 1'b0;
-          sat_count             <= '0;
-          block_count           <= '0;
-          switch_seen           <= 1'b1;
-          state                 <= S_WAIT;
+          batch_open  <= 1'b0;
+          batch_lost  <= 1'b0;
+          sat_count   <= '0;
+          block_count <= '0;
+          if (batch_drop) begin
+            state <= S_IDLE;
+          end else begin
+            map_done              <= 1'b1;
+            map_done_sel          <= build_sel;
+            map_blocks[build_sel] <= block_count;
+            build_sel             <= ~build_sel;
+            switch_seen           <= 1'b1;
+            state                 <= S_WAIT;
+          end
         end
 
         // seed_ready stays low until every partition has switched
@@ -424,5 +440,14 @@ module rae_window_builder
       assign sat_step[map][sat]    = step;
     end
   end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  // no satellite table is written while a dwell or a result still reads it
+  table_in_use : assert property (@(posedge clk)
+    !(table_write && map_busy[build_sel]))
+    else $error("rae_window_builder: satellite table written while map %0d is busy", build_sel);
 
 endmodule

@@ -100,8 +100,7 @@ module power_window;
   end
 endmodule
 """ % (bench_top, dut)
-    with open(path, "w") as handle:
-        handle.write(text)
+    verilog_netlist.write_if_changed(path, text)
 
 
 def figures(text):
@@ -293,8 +292,14 @@ def main():
              "--output-split-ctrace", "2000", "-CFLAGS", "-O1",
              "-Mdir", os.path.join(work, "obj"), "-o", "power_sim",
              ] + options.bench + [wrapper, models, gate_models, sram_models, stubs] + netlists
-    seconds = run(build, os.path.join(work, "verilator.log"), options.timeout)
-    print("verilator build: %.0f s" % seconds)
+    # The netlist build takes most of an hour at the top, so it is kept while
+    # no source is newer.
+    sources = [path for path in build[1:] if os.path.isfile(path)]
+    if os.path.isfile(binary) and os.path.getmtime(binary) > max(os.path.getmtime(path) for path in sources):
+        print("verilator build: up to date")
+    else:
+        seconds = run(build, os.path.join(work, "verilator.log"), options.timeout)
+        print("verilator build: %.0f s" % seconds)
 
     scope = ("power_window", "bench", options.dut)
     tcl = []

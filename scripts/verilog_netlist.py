@@ -358,15 +358,29 @@ def liberty_models(liberty, work):
     Integrated clock gates have no function in Liberty and are left out.
     """
     models = os.path.join(work, "cells.v")
+    fresh = os.path.join(work, "cells.new.v")
     log = os.path.join(work, "cells.log")
     if shutil.which("yosys") is None or not os.path.isfile(liberty):
         return None
     command = ["yosys", "-q", "-l", log, "-p",
-               "read_liberty -ignore_miss_func %s; write_verilog -noattr %s" % (liberty, models)]
+               "read_liberty -ignore_miss_func %s; write_verilog -noattr %s" % (liberty, fresh)]
     result = subprocess.run(command, stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT)
-    if result.returncode != 0 or not os.path.isfile(models):
+    if result.returncode != 0 or not os.path.isfile(fresh):
         return None
+    with open(fresh) as handle:
+        write_if_changed(models, handle.read())
+    os.remove(fresh)
     return models
+
+
+def write_if_changed(path, text):
+    """Keeps an unchanged file's time stamp, so that builds from it are kept."""
+    if os.path.isfile(path):
+        with open(path) as handle:
+            if handle.read() == text:
+                return
+    with open(path, "w") as handle:
+        handle.write(text)
 
 
 def write_stubs(modules, known, path):
@@ -382,15 +396,16 @@ def write_stubs(modules, known, path):
             widths.setdefault(cell, {})
             for pin, bits in pins.items():
                 widths[cell][pin] = max(widths[cell].get(pin, 0), len(bits))
-    with open(path, "w") as handle:
-        for cell, pins in sorted(widths.items()):
-            names = sorted(pins)
-            handle.write("module %s (%s);\n" % (cell, ", ".join(names)))
-            for pin in names:
-                width = pins[pin]
-                declared = "[%d:0] " % (width - 1) if width > 1 else ""
-                handle.write("  input %s%s;\n" % (declared, pin))
-            handle.write("endmodule\n")
+    lines = []
+    for cell, pins in sorted(widths.items()):
+        names = sorted(pins)
+        lines.append("module %s (%s);" % (cell, ", ".join(names)))
+        for pin in names:
+            width = pins[pin]
+            declared = "[%d:0] " % (width - 1) if width > 1 else ""
+            lines.append("  input %s%s;" % (declared, pin))
+        lines.append("endmodule")
+    write_if_changed(path, "".join(line + "\n" for line in lines))
     return sorted(widths)
 
 

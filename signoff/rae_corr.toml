@@ -80,3 +80,13 @@ reason = "scan flip-flops are swapped in after the floorplan and the six chains 
 what   = "unread_input"
 names  = ["scan_mode"]
 reason = "the partition has no reset synchronizer to bypass; scan_mode is kept so that every partition copy has the top's test pins"
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# Bit 0 of a value and of its negation are equal, so synthesis keeps one
+# register for each such pair in every lane's carrier wipe-off.
+[[retimed]]
+registers = ["g_lane*.u_lane.wiped_i[0]", "g_lane*.u_lane.wiped_q[0]", "g_lane*.u_lane.wiped_i_negated[0]", "g_lane*.u_lane.wiped_q_negated[0]"]
+reason    = "synthesis merges bit 0 of each wiped sample with bit 0 of its negation"

@@ -91,10 +91,10 @@ module rae_corr_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  // Every test ends well inside 10 epochs.
+  // Every test ends well inside 12 epochs.
   initial begin
     #1;
-    #(10.0 * RATE_DEN * period_ns);
+    #(12.0 * RATE_DEN * period_ns);
     $display("ERROR watchdog expired at cycle %0d", cycle);
     $display("BENCH FAIL");
     $finish;
@@ -883,6 +883,12 @@ module rae_corr_tb;
     wait_sample(0);
     if (overruns - overruns_before != 1)
       error($sformatf("bench: %0d overruns, expected 1", overruns - overruns_before));
+
+    // held over one more epoch start, the order must survive it
+    overruns_before = overruns;
+    wait_sample(0);
+    if (overruns - overruns_before != 6)
+      error($sformatf("bench: %0d overruns, expected 6", overruns - overruns_before));
     steps(5);
     ready_request = 1'b1;
     wait_burst();

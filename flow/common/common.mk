@@ -64,6 +64,15 @@ export HOLD_SLACK_MARGIN      = 0.05
 export SETUP_SLACK_MARGIN     = 0.05
 
 # ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Routed nets and antenna diodes add load after the last repair, which put
+# 156 pins over the slew limit at sign-off; repair leaves room for them.
+export SLEW_MARGIN = 30
+export CAP_MARGIN  = 20
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 

@@ -80,7 +80,22 @@ proc scan_bands {insts count column_um} {
 # Stitching
 # ----------------------------------------------------------------------------
 
-# The net that a scan input port feeds, past its port buffer if it has one.
+# A buffer beside a port, so that no port meets logic directly.
+proc scan_port_buffer {name input output} {
+    set block  [ord::get_db_block]
+    set name   [string map {[ _ ] {}} $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2] $name]
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $output
+    set pin [lindex [concat [$input getBTerms] [$output getBTerms]] 0]
+    set box [[lindex [$pin getBPins] 0] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+# The net that a scan input port feeds, past its port buffer, which is
+# added if placement left the port without one.
 proc scan_input_net {port} {
     set bterm [[ord::get_db_block] findBTerm $port]
     if {$bterm eq "NULL"} {
@@ -95,7 +110,9 @@ proc scan_input_net {port} {
             }
         }
     }
-    return $net
+    set buffered [odb::dbNet_create [ord::get_db_block] [string map {[ _ ] {}} "${port}_buffered"]]
+    scan_port_buffer "${port}_buffer" $net $buffered
+    return $buffered
 }
 
 # Drops a tie cell once nothing is left on its output.
@@ -114,7 +131,8 @@ proc scan_drop_tie {inst} {
 }
 
 # Hands a scan output port, tied low in the RTL, to the data net of the
-# chain's last flip-flop. A port buffer stays and is fed from that net.
+# chain's last flip-flop through a port buffer, the one placement added or
+# a new one.
 proc scan_output_from {port data_net} {
     set bterm [[ord::get_db_block] findBTerm $port]
     if {$bterm eq "NULL"} {
@@ -128,19 +146,14 @@ proc scan_output_from {port data_net} {
         }
     }
     if {$driver eq ""} {
-        $bterm disconnect
-        $bterm connect $data_net
+        scan_port_buffer "${port}_buffer" $data_net $net
         return
     }
     set cell [$driver getInst]
     if {[string match sky130_fd_sc_hd__conb_* [[$cell getMaster] getName]]} {
         $driver disconnect
-        $bterm disconnect
-        $bterm connect $data_net
-        if {[llength [$net getITerms]] == 0} {
-            odb::dbNet_destroy $net
-        }
         scan_drop_tie $cell
+        scan_port_buffer "${port}_buffer" $data_net $net
         return
     }
     set input [$cell findITerm A]

@@ -39,7 +39,7 @@ if [ "$previous" != "-" ]; then
     fi
     previous_hash=$(cat "$stamps/$previous.sha")
 fi
-hash=$( { echo "$previous_hash"; sha256sum "$@"; } | sha256sum | cut -d' ' -f1)
+hash=$( { echo "$previous_hash"; if [ $# -gt 0 ]; then sha256sum "$@"; fi; } | sha256sum | cut -d' ' -f1)
 
 if [ -f "$stamps/$stage.sha" ] && [ "$(cat "$stamps/$stage.sha")" = "$hash" ] && [ -f "$output" ]; then
     echo "$level $stage: inputs unchanged, $output kept"
