@@ -24,28 +24,82 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 13.333, "target_ns": 13.333},
-    {"port": "fe_clk", "period_ns": 61.094, "target_ns": 61.094}
+    {
+      "port": "clk",
+      "period_ns": 13.333,
+      "target_ns": 13.333
+    },
+    {
+      "port": "fe_clk",
+      "period_ns": 61.094,
+      "target_ns": 61.094
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "fe_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fe_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "rae_top_tb",
-    "files": ["tb/rae_top_tb.sv"],
+    "files": [
+      "tb/rae_top_tb.sv"
+    ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/top_stream.hex",
+      "tests/cases/top_workload_ops.hex",
+      "tests/cases/top_workload_seeds.hex",
+      "tests/cases/top_workload_results.hex",
+      "tests/cases/top_idle_ops.hex",
+      "tests/cases/top_idle_seeds.hex",
+      "tests/cases/top_idle_results.hex",
+      "tests/cases/top_regs_ops.hex",
+      "tests/cases/top_regs_seeds.hex",
+      "tests/cases/top_regs_results.hex",
+      "tests/cases/top_switch_ops.hex",
+      "tests/cases/top_switch_seeds.hex",
+      "tests/cases/top_switch_results.hex",
+      "tests/cases/top_resets_ops.hex",
+      "tests/cases/top_resets_seeds.hex",
+      "tests/cases/top_resets_results.hex"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=regs",
+      "+test=switch",
+      "+test=resets"
+    ]
   },
   "spec": "doc/interface.rst",
-  "model": null,
+  "model": "model/rae_engine.py",
   "macros": [
     "sky130_sram_1kbyte_1rw1r_32x256_8",
     "sky130_sram_2kbyte_1rw1r_32x512_8",
     "rae_corr"
   ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/rae_top/config.mk", "sdc": ["constraints/rae_top.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/rae_top/config.mk",
+    "sdc": [
+      "constraints/rae_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
