@@ -145,8 +145,11 @@ The frequency of bin ``d`` of satellite ``i``, in units of 1/256 Hz, is
 ``seed_ready`` is low while ``rst_n`` is asserted and for the first cycle after
 its release. After the last seed of a batch it stays low until the new window
 map has been built and all four partitions have switched to it (section
-"Search"). Seeds of one batch may arrive with gaps of any length. The window map
-is complete within 512 cycles of the last seed's transfer.
+"Search"). It also stays low after a transfer for one cycle, and before the
+first seed of a batch while cells or results of the window that last used the
+idle map are still waiting to be decided or sent. Seeds of one batch may arrive
+with gaps of any length. The window map is complete within 512 cycles of the
+last seed's transfer.
 
 Search
 ======
@@ -369,7 +372,9 @@ sample in the core domain, counted once per gap and only after a first sample
 has arrived since the last core reset or loss. It parks every lane, drops the
 window and any complete map not yet switched to, sets ``fe_lost``, and restarts
 the common sample index at 0 with the next sample. A batch still being
-received is taken and searched once samples resume. Every cell already
+received is taken and searched once samples resume. A batch whose last seed
+was transferred before the loss is dropped, even while its map is still being
+written. Every cell already
 captured in a shadow is still dumped, decided and reported. The engine then
 waits for a new seed batch, and ``seed_ready`` rises if no batch is being
 taken.

@@ -47,6 +47,7 @@ module rae_lane_sched
   output logic [PARTS-1:0]              dump_expected,
   output logic [PARTS-1:0]              stale_pending,
   output logic [1:0]                    map_held,
+  output logic [PARTS-1:0]              record_held,
 
   // SPRT feedback
   input  logic [PARTS-1:0]              lane_received,
@@ -106,6 +107,10 @@ module rae_lane_sched
   logic [PARTS-1:0][LANES-1:0]        capture;
   logic [PARTS-1:0][LANES-1:0]        overrun;
   logic [PARTS-1:0][LANES-1:0]        settle;
+  logic [PARTS-1:0][LANES-1:0]        decided_here;
+  logic [PARTS-1:0][LANES-1:0]        defer_start;
+  logic [PARTS-1:0][LANES-1:0]        record_update;
+  logic [PARTS-1:0][LANES-1:0]        deferred;
 
   // load window
   logic [1:0]                         engine_part;
@@ -331,7 +336,10 @@ module rae_lane_sched
         cap_stale[p][l]   = lane_gen[p][l] != part_gen[p];
         capture[p][l]     = part_epoch[p] && lane_active[p][l] && !dump_pending[p][l];
         overrun[p][l]     = part_epoch[p] && lane_active[p][l] && dump_pending[p][l];
-        settle[p][l]      = outstanding[p][l] != 2'd0;
+        settle[p][l]        = outstanding[p][l] != 2'd0;
+        decided_here[p][l]  = lane_decided[p] && (decided_lane[p] == 3'(l));
+        defer_start[p][l]   = capture[p][l] && settle[p][l] && !decided_here[p][l];
+        record_update[p][l] = (capture[p][l] && !defer_start[p][l]) || (deferred[p][l] && decided_here[p][l]);
         park_needed[p][l] = lane_active[p][l]
                          && (drop_park[p][l]
                           || (stale[p][l] && want[p][l] && !(window_open && (engine_part == 2'(p)))));
@@ -638,6 +646,7 @@ module rae_lane_sched
       own_live     <= '0;
       outstanding  <= '0;
       dump_pending <= '0;
+      deferred     <= '0;
       want         <= '0;
       drop_park    <= '0;
     end else begin
@@ -647,7 +656,14 @@ module rae_lane_sched
           // dwell capture at the epoch start
           if (capture[p][l]) begin
             dump_pending[p][l] <= 1'b1;
-            lane_gen[p][l]     <= load_gen[p][l];
+          end
+          if (record_update[p][l]) begin
+            lane_gen[p][l] <= load_gen[p][l];
+          end
+          if (defer_start[p][l]) begin
+            deferred[p][l] <= 1'b1;
+          end else if (decided_here[p][l]) begin
+            deferred[p][l] <= 1'b0;
           end
           if (lane_received[p] && (received_lane[p] == 3'(l))) begin
             dump_pending[p][l] <= 1'b0;
@@ -713,7 +729,11 @@ module rae_lane_sched
 
   // Record fields are read only with cells of a captured dwell. The capture
   // record keeps the block of the dwell in the shadow while a switch loads
-  // the lane with a block of the new window.
+  // the lane with a block of the new window. A lane can capture while its
+  // previous burst is received but not yet decided (the result link held
+  // not ready after a switch). Its record then changes only when that burst
+  // is decided, and record_held keeps the partition's dump stopped until
+  // then, so the SPRT reads each burst's own record.
   always_ff @(posedge gclk) begin
     if (do_assign) begin
       load_map[engine_part][sel_lane]   <= head_map;
@@ -723,7 +743,7 @@ module rae_lane_sched
     end
     for (int p = 0; p < PARTS; p++) begin
       for (int l = 0; l < LANES; l++) begin
-        if (capture[p][l]) begin
+        if (record_update[p][l]) begin
           lane_map[p][l]   <= load_map[p][l];
           lane_sat[p][l]   <= load_sat[p][l];
           lane_bin[p][l]   <= load_bin[p][l];
@@ -831,6 +851,12 @@ module rae_lane_sched
     end
   end
 
+  always_comb begin
+    for (int p = 0; p < PARTS; p++) begin
+      record_held[p] = |deferred[p];
+    end
+  end
+
   // maps still named by undecided dwells
   always_comb begin
     map_held = '0;
@@ -889,6 +915,19 @@ module rae_lane_sched
       if (do_assign) begin
         reload_cycles <= (reload_count > 8'd253) ? 8'd255 : reload_count + 8'd2;
       end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+
+  // A lane whose record waits for its previous burst keeps its next burst
+  // in the shadow, so it never captures again before the wait ends.
+  for (genvar p = 0; p < PARTS; p++) begin : g_record_check
+    for (genvar l = 0; l < LANES; l++) begin : g_lane
+      record_wait : assert property (@(posedge clk) !(capture[p][l] && deferred[p][l]))
+        else $error("rae_lane_sched: partition %0d lane %0d captured while its record waits", p, l);
     end
   end
 

@@ -22,6 +22,7 @@ module rae_sprt
   input  logic                      pre_epoch,
   input  logic                      dump_expected,
   input  logic                      stale_pending,
+  input  logic                      record_held,
   input  logic                      gen,
   input  logic [23:0]               accept,
   input  logic [23:0]               reject,
@@ -198,6 +199,7 @@ module rae_sprt
   // --------------------------------------------------------------------------
 
   assign gate_en = dump_expected
+                || record_held
                 || clearing
                 || clear_wanted
                 || (gen_seen != gen)
@@ -316,7 +318,7 @@ module rae_sprt
         buffer_head <= buffer_head + 2'd1;
       end
       buffer_count <= buffer_count_next;
-      dmp_ready    <= !pre_epoch && (3'(BUFFER_DEPTH) - buffer_count_next >= 3'(READY_ROOM));
+      dmp_ready    <= !pre_epoch && !record_held && (3'(BUFFER_DEPTH) - buffer_count_next >= 3'(READY_ROOM));
     end
   end
 

@@ -208,6 +208,7 @@ module rae_top
   logic [PARTS-1:0]                   dump_expected;
   logic [PARTS-1:0]                   stale_pending;
   logic [1:0]                         map_held;
+  logic [PARTS-1:0]                   record_held;
   logic [PARTS-1:0]                   lane_received;
   logic [PARTS-1:0][2:0]              received_lane;
   logic [PARTS-1:0]                   lane_decided;
@@ -252,6 +253,7 @@ module rae_top
     .dump_expected     (dump_expected),
     .stale_pending     (stale_pending),
     .map_held          (map_held),
+    .record_held       (record_held),
     .lane_received     (lane_received),
     .received_lane     (received_lane),
     .lane_decided      (lane_decided),
@@ -461,6 +463,7 @@ module rae_top
     .gen           (part_gen[0]),
     .dump_expected (dump_expected[0]),
     .stale_pending (stale_pending[0]),
+    .record_held   (record_held[0]),
     .accept        (accept),
     .reject        (reject),
     .llr_offset    (llr_offset),
@@ -509,6 +512,7 @@ module rae_top
     .gen           (part_gen[1]),
     .dump_expected (dump_expected[1]),
     .stale_pending (stale_pending[1]),
+    .record_held   (record_held[1]),
     .accept        (accept),
     .reject        (reject),
     .llr_offset    (llr_offset),
@@ -557,6 +561,7 @@ module rae_top
     .gen           (part_gen[2]),
     .dump_expected (dump_expected[2]),
     .stale_pending (stale_pending[2]),
+    .record_held   (record_held[2]),
     .accept        (accept),
     .reject        (reject),
     .llr_offset    (llr_offset),
@@ -605,6 +610,7 @@ module rae_top
     .gen           (part_gen[3]),
     .dump_expected (dump_expected[3]),
     .stale_pending (stale_pending[3]),
+    .record_held   (record_held[3]),
     .accept        (accept),
     .reject        (reject),
     .llr_offset    (llr_offset),
