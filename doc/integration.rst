@@ -12,39 +12,43 @@ Block
 =====
 
 Balmhorn-RAE is delivered as one hard block, ``rae_top``, of
-2,470 x 1,900 um in sky130hd. It contains four placed instances of the
+2,470.20 x 1,901.28 um in sky130hd. It contains four placed instances of the
 hardened correlator partition ``rae_corr`` and six OpenRAM SRAMs, and it runs
 at 75 MHz. Its ports, transfer rules and registers are given in the
 Balmhorn-RAE interface specification, and its implementation in the
 Balmhorn-RAE specification.
 
-The outline is the plan's, fixed at RTL freeze. The die size and the figures
-marked as estimates below will be confirmed by the first complete build.
+The outline is fixed at RTL freeze and is derived in the specification,
+section "Floorplan". The top has been floorplanned on it but not yet routed,
+so its timing, power and IR-drop figures are still to come. The partition has
+been routed and has not yet passed sign-off.
 
 Views
 =====
 
-``make signoff`` builds every level from a clean checkout and writes the
-hand-off views to ``build/views/``. The views are listed below. Corners are
-named as the kit's Liberty files end: ``ss_100C_1v60``, ``tt_025C_1v80`` and
-``ff_n40C_1v95``.
+``make views`` writes the hand-off views of each level to
+``build/rae_top/views/`` and ``build/rae_corr/views/``, and ``make signoff``
+builds every level from a clean checkout. The views of the top are listed
+below. Each corner is one of ``slow`` (ss, 1.60 V, 100 C, maximum RC),
+``typical`` (tt, 1.80 V, 25 C) and ``fast`` (ff, 1.95 V, -40 C, minimum RC).
 
-=========  ====================================  ==========================================
-View       File                                  Notes
-=========  ====================================  ==========================================
-GDS        ``rae_top.gds``                       Partitions and SRAMs merged in
-LEF        ``rae_top.lef``                       Abstract, with obstructions on met1 to met5
-Liberty    ``rae_top_CORNER.lib``                One per corner, timing model of the block
-Netlist    ``rae_top.v``                         Final netlist, partitions as instances
-SPEF       ``rae_top_CORNER.spef``               One per corner, with ``rae_corr_CORNER.spef``
-SDC        ``rae_top_func.sdc``,                 One per mode
-           ``rae_top_shift.sdc``
-=========  ====================================  ==========================================
+=========  ===========================  ==============================================
+View       File                         Notes
+=========  ===========================  ==============================================
+GDS        ``rae_top.gds``              Partitions and SRAMs merged in
+LEF        ``rae_top.lef``              Abstract, with obstructions on met1 to met5
+Liberty    ``rae_top_CORNER.lib``       One per corner, timing model of the block
+Netlist    ``rae_top.v``                Final netlist, partitions as instances
+SPEF       ``rae_top_CORNER.spef``      One per corner, extracted from the final
+                                        layout
+SDC        ``rae_top.sdc``              Functional mode, as written by the flow
+=========  ===========================  ==============================================
 
-The partitions' own netlists and SPEF are delivered beside the top's, for
-flat timing. The SRAMs have a typical Liberty view only, so every timing arc
-that passes through a macro rests on that view derated by 10% and is an
-estimate.
+The partitions' own views (``rae_corr.*``) are delivered beside the top's, for
+flat timing. Both modes are given by ``constraints/rae_top.sdc``, which takes
+the mode from the sign-off environment and otherwise times ``func``. The SRAMs
+have a typical Liberty view only, so every timing arc that passes through a
+macro rests on that view derated by 10% and is an estimate.
 
 After the engineering change, the views are those of the change's database.
 Its outline, pins and partitions are those of the signed-off block.
@@ -79,15 +83,15 @@ Every port is registered next to its pin. Each input is timed with a
 ``sky130_fd_sc_hd__buf_2`` driver, and each output with a 20 fF load. The
 budgets are listed below by interface.
 
-=================  =====  ========  ============  ============  ============
-Interface          Edge   Clock     Mode          Input delay   Output delay
-=================  =====  ========  ============  ============  ============
-``smp_*``          west   fe_clk    func          24.0 ns
-``seed_*``         west   clk       func          5.3 ns        5.3 ns
-``res_*``          east   clk       func          6.0 ns        6.0 ns
-``reg_*``          east   clk       func          6.7 ns        6.7 ns
-``scan_*``         south  own       shift         20 ns         20 ns
-=================  =====  ========  ============  ============  ============
+=================  =====  ========  ============  ============
+Interface          Edge   Clock     Input delay   Output delay
+=================  =====  ========  ============  ============
+``smp_*``          west   fe_clk    24.0 ns
+``seed_*``         west   clk       5.3 ns        5.3 ns
+``res_*``          east   clk       6.0 ns        6.0 ns
+``reg_*``          east   clk       6.7 ns        6.7 ns
+``scan_*``         south  own       6.7 ns        6.7 ns
+=================  =====  ========  ============  ============
 
 The minimum input and output delay is 0 ns. The ready signals of the seed and
 result links carry their link's budget. The register port's master sits
@@ -97,16 +101,18 @@ clocks and resets included, is given in the interface specification, section
 
 The registers on the port paths are held to the sign-off's bound on clock
 skew at port registers, so the chip can count every budget from one arrival
-time per clock. A scan port is timed against the clock of its chain.
+time per clock. Every budget applies in both modes. A scan port is timed
+against the clock of its chain and is held to the register port's budget.
 
 Power
 =====
 
-The block's grid uses met4 and met5 straps. Met5 runs east to west, and the
-supply pins are the ends of the met5 straps at the west and east edges of the
-block, for VDD and VSS. The chip's grid must join the block there. The block
-routes signals on met1 to met5 and obstructs these layers over its whole
-area, so no chip wiring may cross it.
+The block's grid uses met4 and met5 straps, 1.60 um wide. Met5 runs east to
+west on a 27.20 um pitch, and the supply pins are the ends of the met5 straps
+at the west and east edges of the block, VSS from y = 13.6 um and VDD from
+y = 27.2 um. The chip's grid must join the block there. The block routes
+signals on met1 to met5 and obstructs these layers over its whole area, so no
+chip wiring may cross it.
 
 The block's static drop is at most 3% of the supply, counted from the met5
 strap ends, and is split between the partitions (1%) and the top (2%) as the
@@ -116,22 +122,23 @@ ends is outside this budget and must be met by the chip's grid.
 Partitions
 ==========
 
-The four partitions are placed as listed below. Coordinates are the plan's
-first placement, at the lower-left corner of each instance, in micrometres
-from the block's south-west corner. The partition's size is derived in the
-specification, section "Floorplan".
+The four partitions are placed by fixed origin as listed below. Coordinates
+are those of ``flow/rae_top/floorplan.tcl``, at the lower-left corner of each
+instance, in micrometres from the block's south-west corner. The partition
+is a 628.32 um square, derived in the specification, section "Floorplan".
 
-============  ========  ================  ===========
-Instance      Place     Origin (x, y)     Orientation
-============  ========  ================  ===========
-``u_corr0``   NW        0, 1,260          MY
-``u_corr1``   NE        1,830, 1,260      R0
-``u_corr2``   SW        0, 590            MY
-``u_corr3``   SE        1,830, 590        R0
-============  ========  ================  ===========
+============  ========  ===================  ===========
+Instance      Place     Origin (x, y)        Orientation
+============  ========  ===================  ===========
+``u_corr0``   NW        0, 1,272.96          MY
+``u_corr1``   NE        1,841.88, 1,272.96   R0
+``u_corr2``   SW        0, 614.72            MY
+``u_corr3``   SE        1,841.88, 614.72     R0
+============  ========  ===================  ===========
 
 The west instances are mirrored so that the partition's one pin plan faces
-the central spine from both columns.
+the central spine from both columns. The two partitions of a column are
+29.92 um apart.
 
 Scan
 ====
@@ -139,7 +146,8 @@ Scan
 The block has 25 scan chains on ``scan_in[24:0]`` and ``scan_out[24:0]``.
 Chains 0 to 23 are clocked by ``clk`` and chain 24 by ``fe_clk``. Their
 composition is given in the interface specification, section "Top-level
-ports", and their estimated lengths in the specification, section "Scan".
+ports", and their lengths in the specification, section "Scan". The longest
+is estimated at about 1,100 flip-flops until the top's chains are stitched.
 
 Shift runs at 20 MHz on both clocks with ``scan_en`` and ``scan_mode`` at 1,
 which opens every clock gate. Lockup latches inside the block join the top's

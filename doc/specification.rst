@@ -26,23 +26,27 @@ power, scan and timing budgets, and how each is verified.
 
 The design is built in sky130hd at 75 MHz as two levels. Four copies of one
 hardened correlator partition are placed in two columns, one on each side of a
-central spine that holds the six SRAMs and the top-level logic. The levels are
-listed below. Level and clock names are fixed, because the sign-off limits use
-them.
+central spine that holds the six SRAMs and the top-level logic. Level and
+clock names are fixed, because the sign-off limits use them.
 
-====================  ============  ===========================  ==========================
-Level                 Module        Instances                    Planned cells (estimate)
-====================  ============  ===========================  ==========================
-Correlator partition  ``rae_corr``  ``u_corr0`` to ``u_corr3``   16,000 each
-Top                   ``rae_top``   one                          15,000 own cells
-====================  ============  ===========================  ==========================
+The levels are listed below with the plan's cell counts and those of the
+first synthesis. The partition figure is from run C3 and the top figure from
+the top flow's synthesis report. Neither counts scan cells, which replace
+flip-flops one for one, or the buffers added later.
 
-Placed cells total 4 x 16,000 + 15,000 = 79,000. The cell counts are the
-plan's estimates and will be replaced by the figures of the first synthesis.
+====================  ============  ==========================  ===============  ===============
+Level                 Module        Instances                   Plan (estimate)  Synthesized
+====================  ============  ==========================  ===============  ===============
+Correlator partition  ``rae_corr``  ``u_corr0`` to ``u_corr3``  16,000 each      17,280 each
+Top                   ``rae_top``   one                         15,000           34,028
+====================  ============  ==========================  ===============  ===============
 
-The sizing parameter is ``LANES`` in package ``rae_pkg`` (4 to 8, default 6).
-It is set after the first synthesis to bring ``rae_corr`` nearest 16,000
-cells, and is never overridden at an instance. Every figure below is given for
+The synthesized netlists hold 4 x 17,280 + 34,028 = 103,148 standard cells,
+against the plan's 79,000. The top's excess is an open deviation, described
+in section "Top logic size".
+
+The sizing parameter is ``LANES`` in package ``rae_pkg`` (4 to 8). It is 6,
+and it is never overridden at an instance. Every figure below is given for
 six lanes.
 
 Units and data flow
@@ -63,12 +67,12 @@ Sample synchronizer      ``rae_sample_sync``       top        Captures I/Q on ``
 Window builder           ``rae_window_builder``    top        Accepts seeds, keeps a 16-entry satellite table
                                                               per map, writes one descriptor per block into the
                                                               idle window map
-Lane scheduler           ``rae_lane_sched``        top        Sweeps the active map, keeps a live bit per block,
-                                                              prefetches descriptors, wakes and loads partitions
+Lane scheduler           ``rae_lane_sched``,       top        Sweeps the active map, keeps a live bit per block,
+                         ``rae_sched_prefetch``               prefetches descriptors, wakes and loads partitions
 SPRT updater (x4)        ``rae_sprt``              top        Envelope, LLR increment, read-modify-write of the
                                                               cell word in its bank, decision
-Result and registers     ``rae_result``,           top        Result FIFO and link, register port, thresholds,
-                         ``rae_regs``                         status and performance counters
+Result and registers     ``rae_result``,           top        Shared result queue and link, register port,
+                         ``rae_regs``                         thresholds, status and performance counters
 Lane (x ``LANES``)       ``rae_corr_lane``         partition  Carrier NCO and wipe-off, C/A code generator
                                                               (``rae_ca_code``) with code NCO, 8 half-chip taps,
                                                               8 complex (16 real) 16-bit accumulators, shadows
@@ -82,8 +86,9 @@ Epochs and decision rate
 The core clock gives 75,000,000 / 4,092,000 = 18.33 cycles per sample, so one
 epoch of 4,092 samples is exactly 75,000 cycles. Each partition integrates over
 its own epoch, and the four epochs are staggered by 1,023 samples
-(18,750 cycles). A partition's dump burst lasts about 50 cycles, so only one
-partition dumps and reloads at a time and the four dump buses never compete
+(18,750 cycles). A partition's dump burst ends 51 cycles after its epoch
+start (partition testbench, workload run), so only one partition dumps and
+reloads at a time and the four dump buses never compete
 for the spine. The stagger is 255.75 chips, off the half-chip grid, so code
 phases are carried to a quarter chip (one sample).
 
@@ -109,39 +114,64 @@ next live block, so the live bits are current when it chooses. The bank keeps
 each cell's sum, dwell count and state between visits, and a decided cell is
 never updated or reported again.
 
-The path from a lane's dump to its new assignment is budgeted below. The
-scheduler keeps descriptors prefetched for each partition, so no window-map
-read sits on this path.
+The path from a lane's dump to its new assignment is listed below, with the
+plan's budget and the measured figures. The scheduler keeps descriptors
+prefetched for each partition, so no window-map read sits on this path. The
+partition's share is the partition testbench's ``dump_cycles``, from the
+epoch start at its pins to the last of its 48 cells. The total is the top
+testbench's ``reload_cycles`` (register RELOAD_MAX), both from their workload
+runs.
 
-==================================================================  ========
-Step                                                                Cycles
-==================================================================  ========
-Shadow capture, then dump serialization of 6 lanes x 8 cells        1 + 48
-Dump register to SPRT input, bank read, LLR, update and decision    5
-Live bit updated, prefetched descriptor selected, load composed     3
-Load register to partition, lane load                               2
-Total                                                               59
-==================================================================  ========
+======================================================================  ===============  ========
+Step                                                                    Plan (estimate)  Measured
+======================================================================  ===============  ========
+Shadow capture, then dump serialization of 6 lanes x 8 cells            1 + 48           51
+Dump register to SPRT input, bank read, LLR, update and decision        5
+Live bit updated, prefetched descriptor selected, load composed         3
+Load register to partition, lane load                                   2
+Top's share, from the last cell to the lane load                        10               9
+Total                                                                   59               60
+======================================================================  ===============  ========
 
-With ``L`` lanes the path is 8 L + 11 cycles against a limit of
-60 + 8 (L - 6) = 8 L + 12, so the margin is one cycle at every lane count and
-no stage can be added to this path. The limit is the specification's
-(at most 60 cycles with six lanes, when no other partition is reloading).
+The limit is the specification's, at most 60 cycles with six lanes when no
+other partition is reloading, and eight more for each added lane. The path
+is at the limit, so no stage can be added to it. The plan's figure of
+8 L + 11 cycles for ``L`` lanes has not been measured at any other lane count.
 
 A loaded lane slews its code generator at the core clock, one chip per cycle,
-to the block's code phase, and starts accumulating at sample 64 after its
-partition's epoch start. That start sample is the same for every lane and
-every reload. It is late enough for the longest reload and the longest slew
-together, because 60 + 1,023 = 1,083 cycles fit in 64 x 18.33 = 1,173 cycles
-with 90 cycles to spare. The load carries the code phase propagated to the
-start sample, so every dwell covers the same samples in all lanes and adjacent
-blocks stay on one half-chip grid. The latest sample at which a load can be
-issued follows from this margin and is given in the interface specification,
-section "Sweep and lane assignment".
+to the block's code phase, then fills its 15-position delay line, and starts
+accumulating at sample 64 after its partition's epoch start. That start
+sample is the same for every lane and every reload. It is late enough for the
+longest reload and the longest slew together, because
+60 + 1,023 + 15 = 1,098 cycles fit in 64 x 18.33 = 1,173 cycles with 75 to
+spare. The load carries the code phase at the start sample, so every dwell
+covers the same samples in all lanes and adjacent blocks stay on one
+half-chip grid. The latest sample at which a load can be issued is given in
+the interface specification, section "Sweep and lane assignment".
 
 Each lane's clock gate opens on a load of that lane and while it slews, as
 well as on sample strobes. Without the first two, back-to-back loads of
 different lanes would be lost before the next strobe.
+
+Lane pipeline
+-------------
+
+A sample arrives every 18.33 cycles, and each lane takes four edges to
+process it. The wipe-off products are registered on the first edge. Each
+16-bit accumulator is then added in three segments (bits 4:0, 9:5 and 15:10),
+one segment an edge with a registered carry. The 24-bit carrier phase is
+added in four 6-bit segments in the same way. Run C2 gives the reason. The
+first netlist added each product into its accumulator in one cycle and missed
+setup by 0.39 ns after the clock tree, and the pipelined lane brought the
+worst register-to-register path from 10.70 ns to 5.81 ns (slow corner,
+ideal clocks) without a timing exception.
+
+The code NCO advances one quarter chip a sample within a dwell. Code Doppler
+moves the code by less than 0.1 quarter chip in one dwell, so the drift
+between dwells is carried in the load's ``g0``, which the scheduler computes.
+The arithmetic is given in the interface specification, sections "Lane
+arithmetic" and "Partition ports". The load record is 48 bits wide and holds
+no code rate.
 
 Wake, window switch and errors
 ------------------------------
@@ -152,18 +182,28 @@ the interface specification gives in section "Partition ports". An ungated
 register captures it and opens the root gate, so the load pin registers are
 clocked when the load arrives.
 
-A seed batch replaces the whole window. When the builder has finished the idle
-map, each partition switches at its next epoch start and every lane is loaded
-from the new map. ``seed_ready`` stays low until all four partitions have
-switched, so the builder never writes a map that is being swept. Each bank
-word carries the window's generation bit, and a word of the other generation
-reads as empty, so the banks are never cleared.
+A seed batch replaces the whole window. Each partition switches to the new
+map at an epoch start, and every lane is loaded from it or parked without
+waiting for the cells dumped at that start. The scheduler keeps a record for
+each lane of the block whose dwell is in its shadow, apart from the lane's
+current load, so every dumped cell is decided in the window of the block
+that its lane held when it captured the cell. The switch sample and the
+generation are given in the interface specification, section "Window
+switch".
+
+Once every cell of the old window has been decided, each SPRT updater writes
+all 512 words of its bank as empty words of the new generation, which takes
+512 cycles, before it decides a cell of the new window. It does the same
+after a core reset. ``seed_ready`` stays low until all four partitions have
+switched, and also while a dwell or a result of an older window still uses
+the satellite table of the map that the next batch would overwrite.
 
 A lane whose shadow still holds cells at its next epoch start discards the new
 dwell and keeps its block. The burst in flight is never restarted, so no cell
-enters the read-modify-write twice. The observable behaviour of overruns,
-sample loss, overflows and resets is given in the interface specification,
-sections "Dwell" and "Errors and resets".
+enters the read-modify-write twice. The four SPRT updaters share one result
+queue of 32 records. The observable behaviour of overruns, result
+backpressure, sample loss and overflows is given in the interface
+specification, sections "Dwell", "Results" and "Errors and resets".
 
 Memories
 ========
@@ -223,6 +263,26 @@ balanced to the partitions' registers, taking each partition's own insertion
 delay into account, so that the registers of both levels share one mean
 arrival.
 
+In the partition, the two ungated pin registers (the ``ld_run`` capture and
+the root enable) must reach the same insertion delay as the registers behind
+the gates. The tree builder balances their branch against the three gate
+levels below the root gate, and in run C3 it put 16 delay buffers on that
+branch, which clocked them 0.55 ns after the mean at the slow corner against
+the sign-off's 0.3 ns bound on port skew. After the tree is built,
+``flow/rae_corr/clock_tree.tcl`` removes delay buffers from that branch,
+nearest the root first, until the two registers are within half a buffer of
+the mean. In the partition run after C3 it removed two, which brought them
+from 0.48 ns to 0.06 ns after the mean of 4.23 ns at the slow corner (the
+run's clock tree log). The same script moves any register left on a branch
+net to the nearest leaf buffer, because one such register had 211 ps of clock
+slew at the typical corner in run C3.
+
+At the top, the tree builder would clock the SRAMs with the partitions, early
+by the partitions' insertion delay. The SRAM clock pins are therefore held off
+the tree builder (``flow/rae_top/pre_cts.tcl``) and joined afterwards to the
+nearest ungated leaf of the register tree (``flow/rae_top/clock_tree.tcl``),
+so each SRAM is clocked with the registers at its pins.
+
 Sample crossing
 ---------------
 
@@ -241,10 +301,15 @@ Clock gates
 
 Every clock gate is the kit's ``sky130_fd_sc_hd__sdlclkp`` behind
 ``rae_clock_gate``, with its test enable on ``scan_en``. Each partition has a
-root gate at its clock pin, a gate per lane and gates on the shadows. The root
-gate's enable comes from an ungated register that is set by a load and cleared
-when every lane is parked. The top gates the builder, scheduler, SPRT
-updaters and result path, each by its own enable.
+root gate at its clock pin, six gates in each lane (the lane, its block
+registers, the three accumulator segments and the shadow) and one on the
+serializer's output registers, 38 in all (run C3). The root gate's
+enable is an ungated register that is high while ``ld_run`` is high, any lane
+is active, any shadow holds cells or ``dmp_valid`` is high. It resets to 1,
+so the partition is clocked in the first cycles after a reset, and closes two
+cycles later if ``ld_run`` is low. The top gates the builder, scheduler, SPRT
+updaters and result path, each by its own enable (95 gates in the top flow's
+synthesis).
 
 Resets
 ------
@@ -253,10 +318,14 @@ Resets
 assert asynchronously and are released through a reset synchronizer
 (``rae_reset_sync``) in their own domain, in ``rae_top``. Each partition takes
 the top's synchronized core reset at its ``rst_n`` pin and has no synchronizer
-of its own. ``scan_mode`` bypasses both synchronizers. A core reset alone
-leaves sample capture running and drops every transfer in flight, and a
-front-end reset alone is handled as a sample loss. No port accepts a transfer
-while the logic behind it is in reset.
+of its own. ``scan_mode`` bypasses both synchronizers.
+
+A core reset alone leaves sample capture running, clears the window and the
+registers, and drops every transfer in flight. A front-end reset alone stops
+the sample stream and is handled as a sample loss, however short it is. No
+port accepts a transfer while the logic behind it is in reset. The exact
+outcome of each reset, including the samples that are not counted after it,
+is given in the interface specification, section "Errors and resets".
 
 Modes
 -----
@@ -272,89 +341,141 @@ Partition
 ---------
 
 A partition is square, at 52% utilization when the floorplan is made, counted
-with its scan flip-flops and clock gates in place. The trial netlist has plain
-flip-flops, so 6.26 um\ :sup:`2` is added for each one (``sdfxtp_1`` against
-``dfxtp_1``) before the side is set.
+with its scan flip-flops and clock gates in place. The synthesized netlist
+has plain flip-flops, so the area of each scan twin over its plain flip-flop
+is added before the side is set. The side is derived below from the run C3
+netlist, and ``flow/rae_corr/config.mk`` holds the same figures.
 
-The plan's estimate is worked through below, and will be replaced by the
-figures of the first synthesis.
+====================================================================  ========================
+Quantity (run C3)                                                     Value
+====================================================================  ========================
+Synthesized cell area, 17,280 cells                                   177,223.7 um\ :sup:`2`
+Scan area, 4,425 x 6.256 um\ :sup:`2` (``sdfxtp``, ``sdfrtp``)        27,682.8 um\ :sup:`2`
+Scan area, 4 x 7.507 um\ :sup:`2` (``sdfstp_1``)                      30.0 um\ :sup:`2`
+Cell area with scan                                                   204,936.5 um\ :sup:`2`
+Core area at 52%, 204,936.5 / 0.52                                    394,108.7 um\ :sup:`2`
+Side, square root of 394,108.7 um\ :sup:`2`                           627.8 um
+Side, taken to 231 rows of 2.72 um                                    628.32 um
+Utilization at 628.32 um, 204,936.5 / 394,786.0                       51.9%
+====================================================================  ========================
 
-==========================================================  ====================
-Quantity (plan's estimate)                                  Value
-==========================================================  ====================
-Cell area without scan, 16,000 cells                        182,900 um\ :sup:`2`
-Flip-flops                                                  about 4,340
-Scan area, 4,340 x 6.26 um\ :sup:`2`                        27,200 um\ :sup:`2`
-Cell area with scan                                         210,100 um\ :sup:`2`
-Core area at 52%, 210,100 / 0.52                            404,000 um\ :sup:`2`
-Side, square root of 404,000 um\ :sup:`2`                   635.6 um
-Side, rounded up                                            640 um
-Utilization at 640 um, 210,100 / 409,600                    51.3%
-==========================================================  ====================
-
-Sizing the side from the area without scan would give 593 um and a starting
-utilization near 60%, which rises to 67 to 70% after taps, clock tree and
-repair.
+The plan's estimate of 16,000 cells and 4,340 flip-flops gave a 640 um side.
+The netlist of run C3 has 4,429 flip-flops and 38 clock gates. The floorplan
+rules check measured 52.55% on the placed database of the partition run
+after C3, with the taps and the scan chains in place, and the routed
+partition of run C3 is at 59.6%.
 
 The partition's pins all lie on its west edge, with the clock pin at the
-middle of that edge. The dump serializer, load capture and root gate lie in a
-band along the pin edge. The lanes are placed in two columns of three behind
-it.
+middle of that edge. No region is set for any unit. Because synthesis keeps
+each lane's hierarchy, the placer puts the cells of each lane together, but
+it does not arrange the six lanes in two columns of three, nor the dump
+serializer, load capture and root gate in a band along the pin edge, as the
+plan had them. An attempt with an inclusive region for each unit stopped
+global placement (GPL-0301), so the regions were dropped. This is a deviation
+from the plan. Run C3 routed the partition without overflow and met setup
+with +3.30 ns at the slow corner, so the lane columns are not needed for
+timing.
 
 Top
 ---
 
 The top is a 1.3:1 rectangle, wider than tall. Its height is set by the four
-banks stacked in the spine, and its width follows from the ratio.
+banks stacked in the spine, and its width follows from the ratio. Both sides
+are whole rows and sites, 699 rows of 2.72 um and 5,370 sites of 0.46 um. The
+outline as built (``flow/rae_top/config.mk`` and ``flow/rae_top/floorplan.tcl``)
+is derived below. Each bank's top edge is held 0.8 um above a multiple of
+6.9 um to keep its pins on the router's tracks, so the channels between the
+banks differ slightly.
 
-===================================================  ================
-Quantity                                             Value (um)
-===================================================  ================
-Four banks, 4 x 416.5                                1,666
-Three channels between banks, 3 x 60                 180
-Margins at the south and north ends                  54
-Height                                               1,900
-Width, 1.3 x 1,900                                   2,470
-Spine width, 2,470 - 2 x 640                         1,190
-Room beside each bank, (1,190 - 683.1) / 2           253.5
-West column, 560 + 30 + 640 + 30 + 640               1,900
-===================================================  ================
+======================================================  ================
+Quantity                                                Value (um)
+======================================================  ================
+Four banks, 4 x 416.54                                  1,666.16
+Channels between banks, 59.46 + 60.14 + 59.46           179.06
+Margins at the south and north ends, 25.99 + 30.07      56.06
+Height, 699 x 2.72                                      1,901.28
+Width, 5,370 x 0.46                                     2,470.20
+Ratio, 2,470.20 / 1,901.28                              1.30
+Spine width, 2,470.20 - 2 x 628.32                      1,213.56
+Room beside each bank, west and east of 683.10          265.07, 265.39
+Column, 614.72 + 628.32 + 29.92 + 628.32                1,901.28
+======================================================  ================
 
-The regions of the top are listed below. Coordinates are the plan's first
-placement, in micrometres from the south-west corner.
+The regions of the top are listed below, in micrometres from the south-west
+corner, as placed by ``flow/rae_top/floorplan.tcl``.
 
-============  ===============  ===============================  =================================================
-Region        x                y                                Contents
-============  ===============  ===============================  =================================================
-West column   0 to 640         1,260 to 1,900, 590 to 1,230     ``u_corr0`` (north) and ``u_corr2`` (south), MY
-West strip    0 to 640         0 to 560                         ``u_wmap0``, window builder, sample synchronizer
-Spine         640 to 1,830     0 to 1,900                       ``u_bank0`` to ``u_bank3`` north to south, R0,
-                                                                each SPRT updater beside its bank on its
-                                                                partition's side, lane scheduler at the south end
-East strip    1,830 to 2,470   0 to 560                         ``u_wmap1``, result FIFO, registers
-East column   1,830 to 2,470   1,260 to 1,900, 590 to 1,230     ``u_corr1`` (north) and ``u_corr3`` (south), R0
-============  ===============  ===============================  =================================================
+============  =====================  ======================  ==============================================
+Region        x                      y                       Contents
+============  =====================  ======================  ==============================================
+West column   0 to 628.32            1,272.96 to 1,901.28,   ``u_corr0`` (north) and ``u_corr2`` (south),
+                                     614.72 to 1,243.04      MY
+West strip    0 to 628.32            0 to 614.72             ``u_wmap0`` at x 148.15, y 183.07, window
+                                                             builder, sample synchronizer, west ports
+Spine         628.32 to 1,841.88     0 to 1,901.28           ``u_bank0`` to ``u_bank3`` north to south at
+                                                             x 893.39, R0, SPRT updaters, lane scheduler
+East strip    1,841.88 to 2,470.20   0 to 614.72             ``u_wmap1`` at x 1,842.79, y 183.07, result
+                                                             queue, registers, east ports
+East column   1,841.88 to 2,470.20   1,272.96 to 1,901.28,   ``u_corr1`` (north) and ``u_corr3`` (south),
+                                     614.72 to 1,243.04      R0
+============  =====================  ======================  ==============================================
 
-The channel between the two partitions of a column and the channel between a
-column and its strip are 30 um, the specification's maximum. They are plain
-channels with no macro or partition logic. The macros are placed by fixed
-origin with halos, and soft blockages keep logic out of the channels between
-the banks.
+Every macro and partition is placed by fixed origin, and the macro placer is
+not run. The channel between the two partitions of a column is 29.92 um,
+within the specification's 30 um, and is a plain channel with no macro. The
+partitions keep a 5 um halo and the SRAMs a 10 um halo. Soft blockages over
+the channels between the banks keep logic out of them, because global
+routing overflowed at their mouths without them. The window maps are raised
+to y = 183.07 um, just under the partition columns, so that their port-0 pins
+on the south and west sides face the builder, the result path and the ports
+below them.
 
-The die is 2,470 x 1,900 = 4,693,000 um\ :sup:`2`. The partitions take
-1,638,400 um\ :sup:`2` and the six macros 1,519,500 um\ :sup:`2`, which
-leaves about 1,535,000 um\ :sup:`2` for the top's own logic of about
-200,000 um\ :sup:`2` (15,000 cells at the partition's average of
-13 um\ :sup:`2`, an estimate). The outline is therefore set by the macros and
-the partitions, not by the top's cell area.
+The die is 2,470.20 x 1,901.28 = 4,696,542 um\ :sup:`2`. The partitions take
+4 x 394,786 = 1,579,144 um\ :sup:`2` and the six macros
+1,519,579 um\ :sup:`2`, which leaves 1,597,819 um\ :sup:`2` for the top's
+own logic. The top flow's synthesis gives 363,567 um\ :sup:`2` of standard
+cells for it before scan (34,028 cells), and the 8,647 scan twins add about
+54,000 um\ :sup:`2` more. The outline is therefore set by the macros and the
+partitions, not by the top's cell area, even at the cell count below.
+
+Top logic size
+--------------
+
+The top's own logic is about twice the plan's estimate. The top flow's
+synthesis gives 34,028 standard cells, against the plan's 15,000 and the
+sign-off limits' ``cells = 30000``, which is written there as a ceiling of
+twice the plan. This is an open deviation. The sign-off command allows
+synthesized cells up to 1.5 times that setting, so the count does not fail
+sign-off by itself, but it stands above the ceiling that the limits state. The units' shares are listed below from a Yosys
+estimate of the RTL (RTL V8) with its hierarchy kept and the typical corner's
+library, which gives 27,518 cells in all (27,556 when flattened). The flow's
+synthesis script gives more cells than this estimate, and only its figure is
+checked.
+
+=====================================================  =================
+Unit (RTL estimate)                                    Cells
+=====================================================  =================
+Lane scheduler with prefetch                           about 11,300
+SPRT updaters, four                                    about 9,200
+Result unit with its queue of 32 records               about 3,700
+Window builder with its seed queue                     about 2,200
+Registers                                              about 800
+Sample synchronizer, reset synchronizers and the rest  about 300
+=====================================================  =================
+
+The scheduler and the SPRT updaters together hold three quarters of the
+top's logic. The figures rest on a different synthesis script from the
+flow's and are estimates.
 
 Pins and mirrored instances
 ---------------------------
 
 The seed and sample ports are on the west edge of the top and the result and
 register ports on the east edge, toward the front end, the navigation DMA and
-the tracking channels. ``clk``, ``rst_n`` and the scan ports are on the south
-edge under the spine. The full list is in the interface specification,
+the tracking channels. Both groups start 20 um above the south edge, under the
+window map of their strip, on met3. ``clk`` is on the south edge at the
+middle of the spine, with ``rst_n``, ``scan_en`` and ``scan_mode`` beside it,
+and the scan ports of the west and east partitions lie under the spine on
+their own side, on met2. The full list is in the interface specification,
 section "Top-level ports".
 
 ``u_corr0`` and ``u_corr2`` are placed MY, mirrored about the y axis, and
@@ -372,9 +493,28 @@ Grid
 ----
 
 The partition's grid uses met1 rails and met4 straps, and its supply pins are
-on met4. The partition routes on met1 to met4. The top's grid uses met4 and
-met5 straps and joins the partitions and the SRAMs from met5. The top routes
-on met1 to met5.
+the met4 straps alone. Because the core fills the die, the grid generator also
+makes pin shapes where the met1 rails meet the edge, and
+``flow/rae_corr/pdn_pins.tcl`` removes them. The partition routes on met1 to
+met4.
+
+The top's grid is listed below (``flow/rae_top/pdn.tcl``). The top routes on
+met1 to met5.
+
+======  ==================================  ==========  ==========
+Layer   Use                                 Width (um)  Pitch (um)
+======  ==================================  ==========  ==========
+met1    Rails under the standard cells      0.48        2.72
+met4    Straps, north to south              1.60        27.14
+met5    Straps, east to west                1.60        27.20
+======  ==================================  ==========  ==========
+
+The partitions and the SRAMs each have a macro grid of their own. Where a
+top met5 strap crosses a partition's met4 supply pin or a met4 side of an
+SRAM's ``vccd1`` and ``vssd1`` rings, the two are joined by via4. The grid
+generator left out 48 such vias where a met5 strap only partly overlaps the
+edge of a partition (PDN-0110 warnings in the top's floorplan log), and the
+grid check of the top's sign-off has not yet been run on it.
 
 Met5 runs east to west in this kit, so the top's met5 straps end at the west
 and east edges. These strap ends are the top's feed points, where the chip's
@@ -399,6 +539,9 @@ Total                                  3%        54 mV
 Each SRAM is taken as drawing 5 mW, so the six macros draw
 6 x 5 / 1.80 = 16.7 mA together.
 
+The partition's drop in run C3 was 0.008%, fed at its met4 supply pins, within
+its 1%. The top's drop has not been measured yet.
+
 Idle power
 ----------
 
@@ -418,8 +561,9 @@ epoch counter is clocked on sample strobes only, and the register file and
 status counters only on a port write or a counted event.
 
 The plan's estimate is about 8% with these gates and 20% without them. The
-ratio is measured on the first synthesized netlist and again on the final
-netlists, and the measured figure replaces the estimate.
+ratio has not yet been measured on the two levels together, because the top
+has no final netlist. The routed partition of run C3 drew 4.97 mW with the
+workload activity. The measured ratio will replace the estimate.
 
 Scan
 ====
@@ -430,26 +574,32 @@ chains. The top has 24 chains on ``clk``, each joining one partition chain
 to a segment of top flip-flops, and one chain on ``fe_clk``. Their order at the
 ports is given in the interface specification, section "Top-level ports".
 
-The chain lengths are worked through below with the plan's estimates, to be
-replaced by the figures of the scan insertion.
+The chain lengths are worked through below. The partition figures are
+measured, from run C3 and the floorplan rules check of the partition. The top
+segments are an estimate from the top flow's synthesis, which has 8,647
+flip-flops, 8 of them on ``fe_clk``, until the top's chains are stitched.
 
-=======================================================  ============
-Quantity (plan's estimate)                               Flip-flops
-=======================================================  ============
-Partition flip-flops                                     4,340
-Per partition chain, 4,340 / 6                           724
-Top flip-flops on ``clk``                                4,000
-Top segment per chain, 4,000 / 24                        167
-Longest chain, 724 + 167                                 891
-=======================================================  ============
+=========================================================  ============
+Quantity                                                   Flip-flops
+=========================================================  ============
+Partition flip-flops (run C3)                              4,429
+Per partition chain, measured                              738 to 739
+Top flip-flops on ``clk`` (top synthesis)                  8,639
+Top segment per chain, 8,639 / 24 (estimate)               about 360
+Longest chain, 739 + 360 (estimate)                        about 1,099
+Chain 24, on ``fe_clk`` (top synthesis)                    8
+=========================================================  ============
 
-With four chains per partition, each would hold 1,085 partition flip-flops
-plus about 250 top flip-flops, over the 1,200 limit.
+The plan counted 4,000 top flip-flops and a longest chain of 891. With the
+top at twice the plan's size the longest chain comes within about 100 of the
+1,200 limit. With four chains per partition each would hold about 1,107
+partition flip-flops plus about 540 top flip-flops, far over it.
 
-A lockup latch, open while the clock is low, is placed wherever a chain
-crosses between the top's tree and a partition's tree, in either direction.
-It gives half a shift period (25 ns) of hold margin against the difference in
-insertion delay between the trees.
+A lockup latch (``sky130_fd_sc_hd__dlxtn_1``), open while the clock is low, is
+placed where each chain passes from its top segment into the partition. It
+gives half a shift period (25 ns) of hold margin against the difference in
+insertion delay between the trees. The partition's chains drive the top's
+scan outputs directly.
 
 No chain ends on a synchronizer's first stage. The stages of a synchronizer
 are stitched in order, so the first stage's output drives only the second
@@ -458,8 +608,9 @@ stage in both modes and never reaches a scan output.
 Timing budgets
 ==============
 
-Every partition input except ``clk`` is captured in a register next to its
-pin, and every partition output is driven by a register next to its pin. The
+Every partition input except ``clk``, ``rst_n``, ``scan_en`` and
+``scan_mode`` is captured in a register next to its pin, and every partition
+output is driven by a register next to its pin. The
 top drives and captures each of them in a register of its own. The boundary
 is budgeted against the mean clock arrival at the partition's port registers,
 and the top's share of the period is the partition's input and output delay.
@@ -497,35 +648,36 @@ Testbenches
 A Python reference model, built from the interface specification, comes
 before the RTL. Each level has its own self-checking testbench, and the top's
 testbench drives the whole engine through its ports only and scores results
-against the model. The partition testbench (``tb/rae_corr_tb.sv``) and the top
-testbench (``tb/rae_top_tb.sv``) have the runs listed below.
+against the cases that the model writes (``tests/cases/``). The partition
+testbench (``tb/rae_corr_tb.sv``) has the runs ``workload``, ``loads``,
+``idle``, ``ready``, ``reset`` and ``case``. The top testbench
+(``tb/rae_top_tb.sv``) has the runs listed below.
 
-=====================  =========================================================
-Run                    Purpose
-=====================  =========================================================
-Partition runs         Back-to-back loads, wake and first load after reset,
-                       overrun, workload
-``+test=workload``     Sustained search of several epochs. Prints
-                       ``FIGURE decisions_per_epoch`` (from the DECISIONS
-                       register, checked against the testbench's own count of
-                       results) and ``FIGURE reload_cycles`` (from RELOAD_MAX).
-                       Gives the full-load activity
-``+test=idle``         Samples running, no seeds, every lane parked. Gives the
-                       idle activity
-Register port          Back-to-back reads and writes, clear-on-read status
-Result backpressure    ``res_ready`` held low for more than an epoch
-Window switch          A second batch during a switch, a batch with gaps
-Front-end reset        Reset alone in mid-search, stopped ``fe_clk``, a sample
-                       in the first cycle after the reset ends
-Core reset             Reset alone in mid-traffic, an access in the first cycle
-                       after the reset ends
-Overflow               More than 16 satellites and more than 256 blocks
-New window after idle  A satellite in each partition, every block searched,
-                       each accepted phase within a quarter chip of the truth
-=====================  =========================================================
+==================  ==============================================================
+Run                 Content
+==================  ==============================================================
+``+test=workload``  A full window of 256 blocks searched for several epochs with
+                    ``res_ready`` toggling. Prints ``FIGURE decisions_per_epoch``
+                    (DECISIONS, checked against the model) and
+                    ``FIGURE reload_cycles`` (RELOAD_MAX), and gives the
+                    full-load activity
+``+test=idle``      Samples running, no seeds, every lane parked. Gives the idle
+                    activity
+``+test=regs``      Register read-back, unlisted bits and ignored writes, a batch
+                    of 17 seeds, and a sample loss from a stopped front end
+                    before the map is switched to
+``+test=switch``    A batch with gaps, a second batch of more than 16 satellites
+                    and 256 blocks sent during the switch, and the result link
+                    held not ready for more than an epoch
+``+test=resets``    A core reset in mid-search with seeds and a register access
+                    in flight, then both in the first cycle after it, a
+                    front-end reset in mid-search, a complete map dropped by a
+                    stopped front end, and a window searched to its end
+==================  ==============================================================
 
 The workload must give at least 192 decisions per epoch and at most 60 reload
-cycles.
+cycles. Its run on the RTL gives exactly 192 and 60, so the reload path is at
+its limit. The partition testbench's workload run gives ``dump_cycles`` of 51.
 
 Sign-off
 --------
@@ -554,21 +706,55 @@ The project's own scripts cover the rest:
 Each target that is not met yet is listed in ``signoff/pending`` with its
 figure.
 
+The sign-off command was run on the routed partition of run C3 by check
+group. Its figures are listed below.
+
+==============================  ==============  ==============
+Figure (run C3)                 Slow (ss)       Fast (ff)
+==============================  ==============  ==============
+Setup slack, ``func``           +3.30 ns        +5.18 ns
+Hold slack, ``func``            +0.013 ns       +0.048 ns
+Setup slack, ``shift``          +39.97 ns       +41.85 ns
+Utilization, routed             59.6%
+Router violations, DRC          0, 0
+Static IR drop                  0.008%
+Power, workload                 4.97 mW
+==============================  ==============  ==============
+
+Two check groups failed in run C3 and stand in ``signoff/pending``. The
+clocks group failed on port skew (0.548 ns at the slow corner against
+0.3 ns, from the ungated branch described in section "Clocks") and on one
+leaf's slew (211 ps at the typical corner against 150 ps). The electrical
+group failed on 156 pins over their slew limit and 8 over capacitance after
+routing and antenna repair, and on 8 scan ports without a port buffer. The
+partition run after C3 carries the fixes. The top has no layout through
+routing yet, so none of its figures is measured.
+
+The following deviations from the plan are open:
+
+* The top's own logic synthesizes to 34,028 cells against the plan's 15,000
+  (section "Top logic size").
+* The partition's lanes are not placed in two columns of three (section
+  "Partition").
+* The reload path measures 60 cycles, at its limit, where the plan had one
+  cycle of margin (section "Sweep and reload").
+
 Engineering change
 ==================
 
 After sign-off, road testing adds a truncated test. A cell whose dwell count
 reaches a programmable limit is forced to reject, and the reject is flagged in
-status. The register and status bit that the change adds will be given in the
-interface specification with the change.
+status. The register (DWELL_LIMIT) and the status bit (``truncated``) that the
+change adds are given in the change's patch to the interface specification.
 
 The change lies in the four SPRT updaters and the register map, all in
 ``rae_top``. Each SPRT updater needs a 5-bit comparison of the updated dwell
 count with the limit and a forced reject into the state, a few tens of gates,
-and the register map needs the limit register and the status bit. Spare gates
-and flip-flops are placed beside each SPRT updater and beside the registers
-from the first floorplan, so the change can be made with outline, pins and
-partition databases unchanged.
+and the register map needs the limit register and the status bit. After
+global placement, ``flow/rae_top/spares.tcl`` places 34 spare gates and 6
+spare flip-flops at the centre of each SPRT updater's cells, their inputs
+tied low, so the change can be made with outline, pins and partition
+databases unchanged.
 
 The frozen design's RTL and scripts stay as they are, so ``make`` still
 rebuilds the signed-off database. The change is a script that runs on that
