@@ -24,11 +24,12 @@ synth_inputs     = designs/$(1).json $(call json_files,$(1)) flow/common/common.
                    flow/$(1)/config.mk constraints/common.sdc constraints/$(1).sdc \
                    $(wildcard build/$(1)/kit/*)
 floorplan_inputs = flow/common/scan_swap.tcl flow/$(1)/pins.tcl flow/$(1)/pdn.tcl \
-                   $(wildcard flow/$(1)/floorplan.tcl)
+                   $(wildcard flow/$(1)/floorplan.tcl flow/$(1)/pdn_pins.tcl)
 place_inputs     = flow/common/scan_stitch.tcl flow/$(1)/scan.tcl flow/common/padding.tcl \
                    flow/common/supplies.tcl \
                    $(wildcard flow/$(1)/spares.tcl flow/$(1)/global_place.tcl)
-cts_inputs       = flow/common/post_cts.tcl
+cts_inputs       = flow/common/post_cts.tcl $(wildcard flow/$(1)/clock_tree.tcl) \
+                   $(wildcard flow/$(1)/pre_cts.tcl)
 grt_inputs       = flow/common/pre_global_route.tcl flow/common/post_global_route.tcl
 
 # ----------------------------------------------------------------------------

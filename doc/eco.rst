@@ -73,3 +73,100 @@ the limit is reached, after it (set), and on the next read (clear), the
 DECISIONS count of the epoch in which the rejects fall, and the result
 records. The five runs of the frozen bench pass unchanged on the patched RTL,
 each with DWELL_LIMIT at 0.
+
+Database change
+===============
+
+The ECO starts from the top's routed database (``6_final.odb`` of the flow),
+and the frozen RTL and flow scripts are left as they are, so ``make`` still
+rebuilds that database. ``make eco`` runs the steps below in this order.
+
+#. ``eco-synth`` synthesizes the patched copy with the top's own flow
+   configuration (``flow/rae_top/config.mk``), only ``VERILOG_FILES`` being
+   replaced.
+#. ``eco/changed.tcl`` (Yosys) elaborates each unit that the patch touches
+   from the frozen and from the patched sources, maps both to single-bit
+   gates and compares them register by register (``equiv_simple`` and
+   ``equiv_induct``). Every register and clock gate enable that a changed
+   signal reaches is listed, with every register that only the patched unit
+   has.
+#. ``eco/cones.tcl`` (OpenROAD) reads the patched netlist and writes the
+   fan-in cone of each listed register, down to registers, clock gates,
+   macros, ports and ties, as a file of ECO commands.
+#. ``eco/eco.tcl`` (OpenROAD) applies them to a copy of the routed database,
+   as described below.
+#. The flow's own report and GDS steps (``do-6_report``, ``do-gds``) write
+   ``6_final.odb``, ``.def``, ``.v`` and ``.gds`` under ``build/eco/flow/``.
+
+Register names match between the two syntheses, while gate and net names do
+not. A cone gate is therefore made only where the frozen database has no net
+of the same name, and only named nets that no change reaches are taken from
+the database. Each changed register keeps its cell, and its D pin is moved
+to the new cone. A new register takes a free spare flip-flop of the same
+cell within 400 um, and its name, or else a new cell. The old cone is then
+swept: a gate whose outputs drive nothing is removed, and its inputs are
+tested in turn. Registers, clock gates, macros and spares are never
+removed.
+
+A new cell is placed at the mean place of the cells that it shares a net
+with, nets of more than 16 pins aside. A new pin on a buffered net (a clock
+tree, the reset tree) is moved to the branch whose driver is nearest, so
+that a new register hangs on a leaf of its clock gate's tree and not on the
+gate's output. Every frozen cell is LOCKED while the legalizer runs, so only
+new cells move. Fill is removed first, the changed nets lose their wires and
+are routed again between ``global_route -start_incremental`` and
+``-end_incremental`` followed by ``detailed_route``, antennas are checked
+and repaired for up to three rounds, and fill is placed again.
+
+The registers that the change reaches are listed below, for each SPRT
+updater (``u_sprt0`` to ``u_sprt3``) and for ``u_regs``.
+
+==================================  ======  =====================================
+Register                            Kind    Reason
+==================================  ======  =====================================
+``bank_wr_data[30]``                change  Rejected state bit of the written word
+``lane_live_acc[5:0]``              change  A rejected cell is no longer live
+``decided_live``                    change  The scheduler's live bit of the lane
+``truncated``                       new     Pulse for the status bit
+``u_regs.dwell_limit[4:0]``         new     DWELL_LIMIT
+``u_regs.sticky[4]``                new     STATUS bit 4
+``u_regs.reg_rdata[4:0]``           change  Read data of STATUS and DWELL_LIMIT
+``u_regs.u_status_gate`` enable     change  The status clock also runs on a
+                                            truncation
+==================================  ======  =====================================
+
+Note that ``bank_wr_data[29]`` (the accepted bit) is not reached, because an
+accepted cell is never forced.
+
+Hold on the new paths is repaired after global routing with buffers and the
+flow's margin of 0.05 ns, and the buffers are legalized in the same way.
+Setup is not repaired, because a repair would resize frozen cells.
+
+Targets and sign-off
+====================
+
+The make targets of the change are defined in ``flow/eco.mk`` and are listed
+below. Each one runs the targets above it.
+
+=========================  ==========================================================
+Target                     Result
+=========================  ==========================================================
+``eco-src``                Patched copy and bench cases in ``build/eco/src/``
+``eco-bench``              Top bench runs on the patched RTL (Verilator)
+``eco-synth``              Netlist of the patched RTL, ``build/eco/synth/``
+``eco-cones``              ``build/eco/changed.txt`` and ``build/eco/cones.tcl``
+``eco``                    ECO database, DEF, netlist and GDS, ``build/eco/flow/``
+``signoff-rae_top_eco``    Sign-off of the ECO
+=========================  ==========================================================
+
+The ECO is signed off by ``signoff/rae_top_eco.toml``. It includes the
+specification's locked limits of the top unchanged, takes its design from
+``designs/rae_top_eco.json``, which names the patched copy of the RTL and of
+the bench, and names the ECO's netlist, database and GDS as its files. Its
+modes, macros, port budgets, scan and crossings follow the frozen top's
+configuration. The synthesized netlist of the patched RTL is the reference
+of the equivalence check. The frozen table compares the ECO's layout with
+the frozen top's routed database and keeps ports, pin shapes, pin order,
+outline and the placement of every frozen cell, the four partitions
+included. The spares that become registers, the fill and the removed dead
+gates are the exceptions, with their reason.

@@ -29,6 +29,12 @@ foreach net [$block getNets] {
     }
 }
 
+# every cell of the frozen database, by its handle
+set frozen [dict create]
+foreach inst [$block getInsts] {
+    dict set frozen $inst 1
+}
+
 set report [open $::env(ECO_OUT)/reports/eco.txt w]
 proc note {text} {
     puts $::report $text
@@ -135,7 +141,7 @@ proc eco_net {spec} {
             if {[dict exists $::register_def $name]} {
                 return [new_net [lindex [dict get $::register_def $name] 1]]
             }
-            set inst [$::block findInst $name]
+            set inst [frozen_inst $name]
             if {$inst ne "NULL"} {
                 return [[$inst findITerm $pin] getNet]
             }
@@ -189,6 +195,24 @@ proc location {inst} {
 # Registers and clock gates
 # ----------------------------------------------------------------------------
 
+# Frozen registers by name without the cell kind that synthesis appends
+# ($_DFF_P_), which can differ between the two syntheses.
+set frozen_registers [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^(.*)\$_[A-Z0-9_]+_$} [$inst getName] -> register]} {
+        dict set frozen_registers $register $inst
+    }
+}
+
+proc frozen_inst {name} {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL" && [regexp {^(.*)\$_[A-Z0-9_]+_$} $name -> register]
+        && [dict exists $::frozen_registers $register]} {
+        set inst [dict get $::frozen_registers $register]
+    }
+    return $inst
+}
+
 set old_nets {}
 set new_registers {}
 set changed_registers 0
@@ -196,7 +220,7 @@ set changed_registers 0
 # New registers first, so that the cones can read them.
 dict for {name definition} $register_def {
     lassign $definition master q_net pins
-    if {[$block findInst $name] ne "NULL"} {
+    if {[frozen_inst $name] ne "NULL"} {
         continue
     }
     set inst [odb::dbInst_create $block [$db findMaster $master] $name]
@@ -207,7 +231,7 @@ dict for {name definition} $register_def {
 
 dict for {name definition} $register_def {
     lassign $definition master q_net pins
-    set inst [$block findInst $name]
+    set inst [frozen_inst $name]
     if {$inst in $new_registers} {
         foreach {pin spec} $pins {
             [$inst findITerm $pin] connect [eco_net $spec]
@@ -289,6 +313,7 @@ while {[llength $work] > 0} {
         }
     }
     puts $removed_list [$inst getName]
+    dict unset frozen $inst
     odb::dbInst_destroy $inst
     incr removed
     lappend work {*}$inputs
@@ -453,20 +478,22 @@ note "pins moved to a nearer branch: $moved_pins"
 # Legalization
 # ----------------------------------------------------------------------------
 
-# Only new cells move: every other cell is LOCKED around the legalizer and
+# Only new cells move: every frozen cell is LOCKED around the legalizer and
 # gets its own status back afterwards.
-set status [dict create]
-foreach inst [$block getInsts] {
-    if {$inst ni $made_cells} {
+proc legalize {} {
+    set status [dict create]
+    dict for {inst unused} $::frozen {
         dict set status $inst [$inst getPlacementStatus]
         $inst setPlacementStatus LOCKED
     }
+    detailed_placement
+    dict for {inst placement} $status {
+        $inst setPlacementStatus $placement
+    }
 }
+
 source flow/common/padding.tcl
-detailed_placement
-dict for {inst placement} $status {
-    $inst setPlacementStatus $placement
-}
+legalize
 if {[catch {check_placement -verbose} message]} {
     note "placement check: $message"
 }
@@ -509,8 +536,36 @@ if {$routed} {
     }
     global_route -end_incremental
 
-    set drt_args [list -output_drc $::env(ECO_OUT)/reports/drc.rpt -droute_end_iter 64 \
-        -via_in_pin_bottom_layer met1 -via_in_pin_top_layer met1 -verbose 1]
+    # Hold on the new paths is repaired with buffers and the flow's margin,
+    # as the flow does after global routing. Hold repair only adds buffers,
+    # so no frozen cell changes.
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -global_routing
+    note "before repair, setup WNS [format %.3f [sta::worst_slack -max]] ns, hold WNS [format %.3f [sta::worst_slack -min]] ns (global route)"
+    global_route -start_incremental
+    repair_timing -hold -hold_margin 0.05
+    set buffers {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $frozen $inst] && $inst ni $made_cells && $inst ni $spares} {
+            lappend buffers $inst
+        }
+    }
+    # The legalizer crashes with every cell locked, so it runs only for new buffers.
+    if {[llength $buffers] > 0} {
+        legalize
+    }
+    foreach inst $buffers {
+        foreach term [$inst getITerms] {
+            if {[$term getNet] ne "NULL" && ![[$term getNet] isSpecial] && [[$term getNet] getWire] ne "NULL"} {
+                odb::dbWire_destroy [[$term getNet] getWire]
+            }
+        }
+    }
+    global_route -end_incremental
+    lappend made_cells {*}$buffers
+    note "hold buffers added: [llength $buffers]"
+
+    set drt_args [list -output_drc $::env(ECO_OUT)/reports/drc.rpt -droute_end_iter 64 -verbose 1]
     detailed_route {*}$drt_args
 
     # Rerouted long nets can break the antenna rule again.

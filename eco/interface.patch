@@ -1,6 +1,6 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -265,6 +265,9 @@
+@@ -268,6 +268,9 @@
  * ``sum' = sum + delta``, saturated to 24 bits signed
  * ``dwell' = min(dwell + 1, 31)``
  * accepted if ``sum' >= ACCEPT``, else rejected if ``sum' <= -REJECT``, else undecided
@@ -10,7 +10,7 @@
  
  The word is written back with the current generation. Every such update counts
  as one decision. An accepted cell produces one result.
-@@ -322,6 +325,7 @@
+@@ -325,6 +328,7 @@
  0x0006   DECISIONS    RO    0x00000000   [15:0] decisions in the last complete common epoch
  0x0007   RELOAD_MAX   RW    0x00000000   [7:0] longest reload, cycles. A write clears it
  0x0008   RESULTS      RO    0x00000000   Results transferred, 32 bits, wraps
@@ -18,7 +18,7 @@
  =======  ===========  ====  ===========  ==================================================
  
  STATUS has the following bits and ignores writes. Sticky bits are cleared by a
-@@ -335,10 +339,15 @@
+@@ -338,10 +342,15 @@
  1    ``sat_overflow``    sticky  More than 16 seeds in a batch
  2    ``block_overflow``  sticky  More than 256 blocks in a batch
  3    ``window_done``     sticky  No live block left in the window

@@ -82,7 +82,7 @@
    end
 --- a/rtl/rae_sprt.sv
 +++ b/rtl/rae_sprt.sv
-@@ -27,6 +27,7 @@
+@@ -28,6 +28,7 @@
    input  logic [23:0]               reject,
    input  logic [16:0]               llr_offset,
    input  logic [2:0]                llr_shift,
@@ -90,7 +90,7 @@
  
    // lane records
    input  logic [LANES-1:0]          lane_map,
-@@ -50,6 +51,7 @@
+@@ -51,6 +52,7 @@
    output logic [2:0]                decided_lane,
    output logic                      decided_live,
    output logic                      decision,
@@ -98,7 +98,7 @@
  
    // result request
    output logic                      res_req_valid,
-@@ -176,6 +178,7 @@
+@@ -177,6 +179,7 @@
    logic                        is_reject;
    logic [1:0]                  new_state;
    logic [4:0]                  new_dwell;
@@ -106,7 +106,7 @@
    logic                        update;
    logic                        cell_live;
    logic [LANES-1:0]            lane_live_acc;
-@@ -468,8 +471,10 @@
+@@ -470,8 +473,10 @@
      end
    end
  
@@ -118,7 +118,7 @@
    assign update    = inc_valid && !inc_skip;
    assign cell_live = update && (new_state == STATE_OPEN);
  
-@@ -477,9 +482,11 @@
+@@ -479,9 +484,11 @@
      if (!rst_n) begin
        bank_wr_en <= 1'b0;
        decision   <= 1'b0;
@@ -132,7 +132,7 @@
  
 --- a/rtl/rae_top.sv
 +++ b/rtl/rae_top.sv
-@@ -391,7 +391,9 @@
+@@ -393,7 +393,9 @@
    logic [23:0] reject;
    logic [16:0] llr_offset;
    logic [2:0]  llr_shift;
@@ -142,7 +142,7 @@
    logic        result_sent;
  
    rae_regs u_regs (
-@@ -408,12 +410,14 @@
+@@ -410,12 +412,14 @@
      .reject            (reject),
      .llr_offset        (llr_offset),
      .llr_shift         (llr_shift),
@@ -157,7 +157,7 @@
      .fe_lost           (fe_lost),
      .sat_overflow      (sat_overflow),
      .block_overflow    (block_overflow),
-@@ -465,6 +469,7 @@
+@@ -468,6 +472,7 @@
      .reject        (reject),
      .llr_offset    (llr_offset),
      .llr_shift     (llr_shift),
@@ -165,7 +165,7 @@
      .lane_map      (lane_map[0]),
      .lane_gen      (lane_gen[0]),
      .lane_sat      (lane_sat[0]),
-@@ -482,6 +487,7 @@
+@@ -485,6 +490,7 @@
      .decided_lane  (decided_lane[0]),
      .decided_live  (decided_live[0]),
      .decision      (decision[0]),
@@ -173,7 +173,7 @@
      .res_req_valid (res_req_valid[0]),
      .res_req_ready (res_req_ready[0]),
      .res_req_map   (res_req_map[0]),
-@@ -513,6 +519,7 @@
+@@ -517,6 +523,7 @@
      .reject        (reject),
      .llr_offset    (llr_offset),
      .llr_shift     (llr_shift),
@@ -181,7 +181,7 @@
      .lane_map      (lane_map[1]),
      .lane_gen      (lane_gen[1]),
      .lane_sat      (lane_sat[1]),
-@@ -530,6 +537,7 @@
+@@ -534,6 +541,7 @@
      .decided_lane  (decided_lane[1]),
      .decided_live  (decided_live[1]),
      .decision      (decision[1]),
@@ -189,7 +189,7 @@
      .res_req_valid (res_req_valid[1]),
      .res_req_ready (res_req_ready[1]),
      .res_req_map   (res_req_map[1]),
-@@ -561,6 +569,7 @@
+@@ -566,6 +574,7 @@
      .reject        (reject),
      .llr_offset    (llr_offset),
      .llr_shift     (llr_shift),
@@ -197,7 +197,7 @@
      .lane_map      (lane_map[2]),
      .lane_gen      (lane_gen[2]),
      .lane_sat      (lane_sat[2]),
-@@ -578,6 +587,7 @@
+@@ -583,6 +592,7 @@
      .decided_lane  (decided_lane[2]),
      .decided_live  (decided_live[2]),
      .decision      (decision[2]),
@@ -205,7 +205,7 @@
      .res_req_valid (res_req_valid[2]),
      .res_req_ready (res_req_ready[2]),
      .res_req_map   (res_req_map[2]),
-@@ -609,6 +619,7 @@
+@@ -615,6 +625,7 @@
      .reject        (reject),
      .llr_offset    (llr_offset),
      .llr_shift     (llr_shift),
@@ -213,7 +213,7 @@
      .lane_map      (lane_map[3]),
      .lane_gen      (lane_gen[3]),
      .lane_sat      (lane_sat[3]),
-@@ -626,6 +637,7 @@
+@@ -632,6 +643,7 @@
      .decided_lane  (decided_lane[3]),
      .decided_live  (decided_live[3]),
      .decision      (decision[3]),

@@ -8,7 +8,7 @@
    localparam byte OP_END            = 8'hFE;
  
    localparam logic [15:0] ADDR_OVERRUN    = 16'h0005;
-@@ -628,6 +629,15 @@
+@@ -658,6 +659,15 @@
          if (!near)
            fail($sformatf("PRN %0d not reported within a quarter chip of %0d", addr, data));
        end
@@ -97,7 +97,7 @@
      def batch(self, seed_words, send_at, last_index=None):
          """Seeds sent from the given sample indices (one for all, or one each).
  
-@@ -353,10 +358,10 @@
+@@ -360,10 +365,10 @@
      s = Scenario("regs", stream)
      s.op(5, OP_MASTER, data=1)
      resets = {ID: ID_VALUE, ACCEPT: 0x800, REJECT: 0x400, LLR: 0x300, STATUS: 0,
@@ -110,7 +110,7 @@
          s.read(10, addr, 0)
  
      # read-back, unlisted bits and ignored writes
-@@ -374,22 +379,28 @@
+@@ -381,22 +386,28 @@
      s.read(20, OVERRUN, 0xEDCBA987)
      s.write(20, RELOAD_MAX, 0xFF)
      s.read(20, RELOAD_MAX, 0)
@@ -140,7 +140,7 @@
  
      # satellite overflow: 17 one-block seeds
      seeds = [absent_seed(1 + n, 100 * n, 0.0, 0, 0) for n in range(17)]
-@@ -514,7 +525,49 @@
+@@ -532,7 +543,49 @@
      return s
  
  

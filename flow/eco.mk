@@ -35,9 +35,11 @@ ECO_LEFS      = $(PLATFORM_LEF)/sky130_fd_sc_hd.tlef $(PLATFORM_LEF)/sky130_fd_s
 
 eco_json = $(shell $(ECO_PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join($(2)))' $(1))
 
-# Units whose RTL the patch changes, and their instances in the top.
+# Units whose RTL the patch changes, and their instances in the top. The
+# parenthesis of an instance is kept in a variable, away from make's parser.
 ECO_MODULES   = $(filter-out rae_top,$(shell sed -n 's|^+++ b/rtl/\(.*\)\.sv$$|\1|p' eco/rtl.patch))
-ECO_INSTANCES = $(shell sed -n 's/^  \(rae_[a-z0-9_]*\) \(u_[a-z0-9_]*\) (.*/\1 \2/p' $(ECO_SRC)/rtl/rae_top.sv)
+eco_paren    := (
+ECO_INSTANCES = $(shell sed -n 's/^  \(rae_[a-z0-9_]*\) \(u_[a-z0-9_]*\) $(eco_paren).*/\1 \2/p' $(ECO_SRC)/rtl/rae_top.sv)
 
 # ----------------------------------------------------------------------------
 # Patched sources

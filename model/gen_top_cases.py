@@ -87,7 +87,7 @@ def make_stream():
 STEP_1KHZ = 125
 
 
-def real_seed(sat, uc, ud, target_block, target_bin=0, last=False):
+def real_seed(sat, uc, ud, target_block, target_bin=0, last=False, step=STEP_1KHZ):
     """Seed of a stream satellite whose true cell lies in block target_block
     of bin target_bin, at tap 3, with the Doppler on that bin's centre."""
     prn, phase, doppler_hz, _ = SATELLITES[sat]
@@ -95,8 +95,8 @@ def real_seed(sat, uc, ud, target_block, target_bin=0, last=False):
         raise ValueError("true cell outside the seed's window")
     start = phase - 6 - 16 * target_block
     seed_phase = (start + 2 * uc) % EPOCH
-    doppler = int(round(doppler_hz * 256)) - 2048 * STEP_1KHZ * target_bin
-    return engine.pack_seed(prn, seed_phase, doppler, uc, ud, STEP_1KHZ, last)
+    doppler = int(round(doppler_hz * 256)) - 2048 * step * target_bin
+    return engine.pack_seed(prn, seed_phase, doppler, uc, ud, step, last)
 
 
 def absent_seed(prn, phase, doppler_hz, uc, ud, last=False):
@@ -207,17 +207,17 @@ class Scenario:
         self.op(at, OP_CORE_RESET, read_addr, arg=hold_cycles)
         self.new_segment(engine.Registers(), None, False)
 
-    def _after_loss(self, at, code, data):
+    def _after_loss(self, at, code, data, arg=0):
         self.end_segment(at)
         model = self.segment.model
-        self.op(at, code, data=data)
+        self.op(at, code, data=data, arg=arg)
         self.new_segment(model.registers_at(at), model.generations(), True)
 
     def fe_reset(self, at, hold_ns):
         self._after_loss(at, OP_FE_RESET, hold_ns)
 
-    def fe_stop(self, at, stop_ns):
-        self._after_loss(at, OP_FE_STOP, stop_ns)
+    def fe_stop(self, at, stop_ns, hold_reset=False):
+        self._after_loss(at, OP_FE_STOP, stop_ns, arg=1 if hold_reset else 0)
 
     def finish(self, at, prefix=False):
         self.end_segment(at)
@@ -288,17 +288,24 @@ class Scenario:
 # Scenarios
 # ----------------------------------------------------------------------------
 
-EVERYTHING = engine.Registers(accept=0, reject=0x400, llr_offset=0, llr_shift=0)
 # every cell decided at its first dwell, accepted when its envelope is 448 or
 # more, so about two in five noise cells are reported
 ENVELOPE_SIGN = engine.Registers(accept=0, reject=0, llr_offset=448, llr_shift=2)
 FINISHING  = engine.Registers(accept=1000, reject=450, llr_offset=3300, llr_shift=0)
+# every cell decided at its first dwell, rejected below an envelope of 126
+NEARLY_EVERYTHING = engine.Registers(accept=0, reject=0, llr_offset=126, llr_shift=0)
+
+# Bin steps of the real seeds in the workload, in units of 8 Hz. They put
+# cells of corr0 lane 0 and corr3 lane 5 within about 100 below the accept
+# threshold, where a single wrong carry or octant in those lanes changes a
+# decision.
+WORKLOAD_STEPS = [190, 130, STEP_1KHZ, 90]
 
 
 def workload_seeds():
     seeds = []
     for sat in range(4):
-        seeds.append(real_seed(sat, 14, 1, sat))
+        seeds.append(real_seed(sat, 14, 1, sat, step=WORKLOAD_STEPS[sat]))
     for sat in range(4, 8):
         seeds.append(real_seed(sat, 30, 2, 2 * (sat - 4) + 1))
     for n in range(8):
@@ -322,15 +329,15 @@ def workload(stream):
     s.decisions(2 * EPOCH + 200)
     s.op(2 * EPOCH, OP_TIME, arg=TIME_WORKLOAD_START)
     s.op(3 * EPOCH, OP_TIME, arg=TIME_WORKLOAD_END)
-    steady = s.decisions(3 * EPOCH + 200, figure=True)
+    steady = s.decisions(3 * EPOCH + 40, figure=True)
     assert steady == 192, steady
-    s.op(3 * EPOCH + 200, OP_RELOAD, RELOAD_MAX, RELOAD_BOUND)
-    s.op(3 * EPOCH + 200, OP_RESULTS, RESULTS)
-    s.read(3 * EPOCH + 200, STATUS, SEARCHING, 0xFFFF)
-    s.read(3 * EPOCH + 200, OVERRUN, 0)
-    s.end_segment(3 * EPOCH + 220)
+    s.op(3 * EPOCH + 40, OP_RELOAD, RELOAD_MAX, RELOAD_BOUND)
+    s.op(3 * EPOCH + 40, OP_RESULTS, RESULTS)
+    s.read(3 * EPOCH + 40, STATUS, SEARCHING, 0xFFFF)
+    s.read(3 * EPOCH + 40, OVERRUN, 0)
+    s.end_segment(3 * EPOCH + 60)
     assert s.truths(range(4)) == {0, 1, 2, 3}
-    s.finish(3 * EPOCH + 220)
+    s.finish(3 * EPOCH + 60)
     return s
 
 
@@ -340,12 +347,12 @@ def idle(stream):
     s.read(20, STATUS, 0)
     s.op(60, OP_SEED_READY)
     s.op(100, OP_TIME, arg=TIME_IDLE_START)
-    s.op(800, OP_TIME, arg=TIME_IDLE_END)
+    s.op(500, OP_TIME, arg=TIME_IDLE_END)
     for addr in (STATUS, OVERRUN, DECISIONS, RELOAD_MAX, RESULTS):
-        s.read(810, addr, 0)
-    s.read(810, ACCEPT, 0x800)
-    s.op(810, OP_SEED_READY)
-    s.finish(820)
+        s.read(510, addr, 0)
+    s.read(510, ACCEPT, 0x800)
+    s.op(510, OP_SEED_READY)
+    s.finish(520)
     return s
 
 
@@ -411,7 +418,7 @@ def switch(stream):
     """A batch with gaps, a second batch (overflowing) sent during the switch,
     and the result link held not ready for more than an epoch."""
     s = Scenario("switch", stream)
-    s.thresholds(10, EVERYTHING)
+    s.thresholds(10, NEARLY_EVERYTHING)
     prns = (6, 8, 10, 14, 15, 16, 17, 18, 20, 25, 21, 23)
     batch_a = mark_last([absent_seed(prn, 331 * n + 11, 1000.0 * (n % 5) - 2000.0, 7, 0)
                          for n, prn in enumerate(prns)])
@@ -419,51 +426,61 @@ def switch(stream):
     assert len(window.blocks) == 24
     s.op(501, OP_SEED_READY_LOW, data=EPOCH)
 
-    # eight two-block satellites, then eight of 32 blocks; the first seed's
-    # phase of 4,093 is reduced to 1
+    # eight small satellites, then eight of 32 blocks. The first has three
+    # blocks, so each lane of p0 holds another satellite after the switch,
+    # and its phase of 4,093 is reduced to 1.
     prns = (26, 27, 28, 29, 31, 32, 4, 5)
     seeds = [absent_seed(prn, 509 * n + 3, 500.0 * (n - 4), 7, 0) for n, prn in enumerate(prns)]
-    seeds[0] = engine.pack_seed(26, 4093, -1000 * 256, 7, 0, STEP_1KHZ)
+    seeds[0] = engine.pack_seed(26, 4093, -1000 * 256, 8, 0, STEP_1KHZ)
     seeds += [absent_seed(2 + n, 250 * n + 3, 500.0 * (n - 4), 127, 0) for n in range(8)]
     seeds.append(absent_seed(11, 99, 2000.0, 63, 0))
     batch_b = mark_last(seeds)
     window = s.batch(batch_b, 1500, last_index=EPOCH + 2)
     assert window.sat_overflow and window.block_overflow and len(window.blocks) == 256
-    assert window.blocks[0].start_phase == (1 - 14) % EPOCH
+    assert window.blocks[0].start_phase == (1 - 16) % EPOCH
     s.op(EPOCH + 200, OP_SEED_READY_LOW, data=2 * EPOCH)
     s.read(EPOCH + 300, STATUS, SAT_OVERFLOW | BLOCK_OVERFLOW, STICKY)
     s.read(EPOCH + 300, STATUS, 0, STICKY)
 
-    # results held back from p1's dump at 5115 to after its next epoch start
+    # Results are held back from p1's dump at 5115 until after p2's next
+    # epoch start. Rejecting a few cells moves the stop to the last taps of
+    # p1's lane 5, whose burst is then received but undecided when that lane
+    # captures again at 9207. p2's lanes, whose dump at 6138 meets a full
+    # queue, overrun at 10230.
     s.read(4900, OVERRUN, 0)
     s.op(5050, OP_READY, data=READY_LOW)
-    s.op(9207 + 60, OP_OVERRUN_DELTA, data=6, mask=1)
-    s.op(9207 + 100, OP_READY, data=READY_HIGH)
-    s.op(9207 + 300, OP_RECEIVED_UPTO, data=2 * EPOCH)
-    s.op(9207 + 300, OP_PART_COUNT, 1, data=48 + 8)
-    s.op(9207 + 300, OP_OVERRUN_DELTA, data=0, mask=0)
-    s.op(9207 + 300, OP_SEED_READY)
-    s.segment.model.run(9207 + 320)
+    s.op(9207 + 60, OP_OVERRUN_DELTA, data=6, mask=0)
+    s.op(10230 + 60, OP_OVERRUN_DELTA, data=6, mask=1)
+    s.op(10230 + 100, OP_READY, data=READY_HIGH)
+    s.op(10230 + 180, OP_RECEIVED_UPTO, data=2 * EPOCH)
+    s.segment.model.run(9207)
+    window_a = sum(1 for result in s.segment.model.results
+                   if result.partition == 1 and result.epoch_start == 5115)
+    s.op(10230 + 180, OP_PART_COUNT, 1, data=window_a + 8)
+    s.op(10230 + 180, OP_OVERRUN_DELTA, data=0, mask=0)
+    s.op(10230 + 180, OP_SEED_READY)
+    s.segment.model.run(10230 + 200)
     s.segment.keep_all = True
-    s.finish(9207 + 320, prefix=True)
+    s.finish(10230 + 200, prefix=True)
     return s
 
 
 def resets(stream):
     """A core reset in mid-search, with seeds and a register access in
-    flight, then a seed and a register access in the first cycle after it; a front-end reset in mid-search; a
-    complete map dropped by a stopped front end; and a window searched to its
-    end, with a block revisited."""
+    flight, then a seed and a register access in the first cycle after it; a
+    front-end reset in mid-search; a map dropped while it is written, by a
+    front end that stops and is reset while stopped; and a window searched to
+    its end, with a block revisited."""
     s = Scenario("resets", stream)
     s.op(0, OP_LATE_LIMIT, data=900)
     changed = engine.Registers(accept=0x700, reject=0x300, llr_offset=0x380, llr_shift=0)
     s.thresholds(10, changed)
     batch_a = mark_last([real_seed(1, 14, 1, 1), real_seed(5, 14, 1, 1), real_seed(6, 6, 0, 1)])
     s.batch(batch_a, 100)
-    s.op(1100, OP_READY, data=READY_TOGGLE)
-    s.seeds.append((0, 1195, batch_a[0]))
-    s.seeds.append((0, 1197, batch_a[1]))
-    s.core_reset(1197, hold_cycles=30)
+    s.op(1000, OP_READY, data=READY_TOGGLE)
+    s.seeds.append((0, 1095, batch_a[0]))
+    s.seeds.append((0, 1097, batch_a[1]))
+    s.core_reset(1097, hold_cycles=30)
 
     # 17 seeds, the first taken in the first cycle: 256 blocks from the
     # first 16 only if each seed is taken exactly once
@@ -478,24 +495,29 @@ def resets(stream):
                         (DECISIONS, 0)):
         s.read(40, addr, value)
     s.read(40, STATUS, BUILDING, STICKY | SEARCHING | BUILDING)
-    s.op(62, OP_SEED_READY_LOW, data=1200)
+    s.op(62, OP_SEED_READY_LOW, data=1100)
     s.read(200, STATUS, SAT_OVERFLOW, STICKY | SEARCHING | BUILDING)
-    s.fe_reset(1200, 10000)
+    s.fe_reset(1100, 10000)
 
     s.op(0, OP_LATE_LIMIT, data=900)
     s.read(10, STATUS, FE_LOST, STICKY | SEARCHING)
     s.read(10, STATUS, 0, STICKY)
     s.decisions(10)
     s.op(20, OP_SEED_READY)
-    s.batch(mark_last([real_seed(2, 14, 1, 1), real_seed(7, 14, 1, 1)]), 50)
-    s.fe_stop(500, 5000)
+
+    # One seed of 255 blocks, whose map is still being written when the
+    # front end stops. The map is dropped with the window before it.
+    window = s.batch(mark_last([absent_seed(20, 1500, 0.0, 1019, 0)]), 50)
+    assert len(window.blocks) == 255
+    s.fe_stop(51, 5000, hold_reset=True)
 
     s.op(0, OP_LATE_LIMIT, data=900)
     s.thresholds(0, FINISHING)
     seeds = [real_seed(2, 3, 0, 0), offset_seed(5, 3, 300.0), absent_seed(9, 2222, 1000.0, 3, 0),
-             real_seed(0, 3, 0, 0), absent_seed(13, 1111, -1000.0, 3, 0), offset_seed(7, 3, -300.0)]
+             real_seed(0, 3, 0, 0), absent_seed(13, 1111, -1000.0, 3, 0), offset_seed(7, 3, -300.0),
+             absent_seed(11, 3900, 2000.0, 3, 0)]
     window = s.batch(mark_last(seeds), 0, last_index=0)
-    assert len(window.blocks) == 6
+    assert len(window.blocks) == 7
     s.read(10, STATUS, FE_LOST, STICKY)
     s.op(20, OP_SEED_READY_LOW, data=EPOCH)
     s.op(EPOCH + 100, OP_SEED_READY)
@@ -504,13 +526,13 @@ def resets(stream):
     s.op(2 * EPOCH + 100, OP_RELOAD, RELOAD_MAX, RELOAD_BOUND)
     done = s.segment.model.run(9207 + 300, stop_when_done=True)
     assert done == 9207, done
-    s.read(done + 150, STATUS, WINDOW_DONE, STICKY)
-    s.read(done + 150, STATUS, 0, STICKY)
-    s.op(done + 150, OP_RESULTS, RESULTS)
-    s.op(done + 150, OP_SEED_READY)
-    s.end_segment(done + 300)
+    s.read(done + 60, STATUS, WINDOW_DONE, STICKY)
+    s.read(done + 60, STATUS, 0, STICKY)
+    s.op(done + 60, OP_RESULTS, RESULTS)
+    s.op(done + 60, OP_SEED_READY)
+    s.end_segment(done + 80)
     assert s.truths((2, 5, 0, 7)) == {0, 1, 3}
-    s.finish(done + 300)
+    s.finish(done + 80)
     return s
 
 

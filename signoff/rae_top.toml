@@ -118,10 +118,85 @@ load_ff   = 20
 # ----------------------------------------------------------------------------
 
 # The chip grid meets the block at the ends of the met5 straps, which run
-# east to west in this kit, so the feed points are on the west and east
-# edges.
+# east to west in this kit, so the feed points are the west and east ends
+# of every full-width strap (VDD from y = 27.2 um, VSS from 13.6 um, both
+# on a 27.2 um pitch).
 [power]
 mode = "func"
+sources.VDD = [
+    ["met5", 1.0, 27.2], ["met5", 2469.2, 27.2], ["met5", 1.0, 54.4], ["met5", 2469.2, 54.4],
+    ["met5", 1.0, 81.6], ["met5", 2469.2, 81.6], ["met5", 1.0, 108.8], ["met5", 2469.2, 108.8],
+    ["met5", 1.0, 136.0], ["met5", 2469.2, 136.0], ["met5", 1.0, 163.2], ["met5", 2469.2, 163.2],
+    ["met5", 1.0, 190.4], ["met5", 2469.2, 190.4], ["met5", 1.0, 217.6], ["met5", 2469.2, 217.6],
+    ["met5", 1.0, 244.8], ["met5", 2469.2, 244.8], ["met5", 1.0, 272.0], ["met5", 2469.2, 272.0],
+    ["met5", 1.0, 299.2], ["met5", 2469.2, 299.2], ["met5", 1.0, 326.4], ["met5", 2469.2, 326.4],
+    ["met5", 1.0, 353.6], ["met5", 2469.2, 353.6], ["met5", 1.0, 380.8], ["met5", 2469.2, 380.8],
+    ["met5", 1.0, 408.0], ["met5", 2469.2, 408.0], ["met5", 1.0, 435.2], ["met5", 2469.2, 435.2],
+    ["met5", 1.0, 462.4], ["met5", 2469.2, 462.4], ["met5", 1.0, 489.6], ["met5", 2469.2, 489.6],
+    ["met5", 1.0, 516.8], ["met5", 2469.2, 516.8], ["met5", 1.0, 544.0], ["met5", 2469.2, 544.0],
+    ["met5", 1.0, 571.2], ["met5", 2469.2, 571.2], ["met5", 1.0, 598.4], ["met5", 2469.2, 598.4],
+    ["met5", 1.0, 625.6], ["met5", 2469.2, 625.6], ["met5", 1.0, 652.8], ["met5", 2469.2, 652.8],
+    ["met5", 1.0, 680.0], ["met5", 2469.2, 680.0], ["met5", 1.0, 707.2], ["met5", 2469.2, 707.2],
+    ["met5", 1.0, 734.4], ["met5", 2469.2, 734.4], ["met5", 1.0, 761.6], ["met5", 2469.2, 761.6],
+    ["met5", 1.0, 788.8], ["met5", 2469.2, 788.8], ["met5", 1.0, 816.0], ["met5", 2469.2, 816.0],
+    ["met5", 1.0, 843.2], ["met5", 2469.2, 843.2], ["met5", 1.0, 870.4], ["met5", 2469.2, 870.4],
+    ["met5", 1.0, 897.6], ["met5", 2469.2, 897.6], ["met5", 1.0, 924.8], ["met5", 2469.2, 924.8],
+    ["met5", 1.0, 952.0], ["met5", 2469.2, 952.0], ["met5", 1.0, 979.2], ["met5", 2469.2, 979.2],
+    ["met5", 1.0, 1006.4], ["met5", 2469.2, 1006.4], ["met5", 1.0, 1033.6], ["met5", 2469.2, 1033.6],
+    ["met5", 1.0, 1060.8], ["met5", 2469.2, 1060.8], ["met5", 1.0, 1088.0], ["met5", 2469.2, 1088.0],
+    ["met5", 1.0, 1115.2], ["met5", 2469.2, 1115.2], ["met5", 1.0, 1142.4], ["met5", 2469.2, 1142.4],
+    ["met5", 1.0, 1169.6], ["met5", 2469.2, 1169.6], ["met5", 1.0, 1196.8], ["met5", 2469.2, 1196.8],
+    ["met5", 1.0, 1224.0], ["met5", 2469.2, 1224.0], ["met5", 1.0, 1251.2], ["met5", 2469.2, 1251.2],
+    ["met5", 1.0, 1278.4], ["met5", 2469.2, 1278.4], ["met5", 1.0, 1305.6], ["met5", 2469.2, 1305.6],
+    ["met5", 1.0, 1332.8], ["met5", 2469.2, 1332.8], ["met5", 1.0, 1360.0], ["met5", 2469.2, 1360.0],
+    ["met5", 1.0, 1387.2], ["met5", 2469.2, 1387.2], ["met5", 1.0, 1414.4], ["met5", 2469.2, 1414.4],
+    ["met5", 1.0, 1441.6], ["met5", 2469.2, 1441.6], ["met5", 1.0, 1468.8], ["met5", 2469.2, 1468.8],
+    ["met5", 1.0, 1496.0], ["met5", 2469.2, 1496.0], ["met5", 1.0, 1523.2], ["met5", 2469.2, 1523.2],
+    ["met5", 1.0, 1550.4], ["met5", 2469.2, 1550.4], ["met5", 1.0, 1577.6], ["met5", 2469.2, 1577.6],
+    ["met5", 1.0, 1604.8], ["met5", 2469.2, 1604.8], ["met5", 1.0, 1632.0], ["met5", 2469.2, 1632.0],
+    ["met5", 1.0, 1659.2], ["met5", 2469.2, 1659.2], ["met5", 1.0, 1686.4], ["met5", 2469.2, 1686.4],
+    ["met5", 1.0, 1713.6], ["met5", 2469.2, 1713.6], ["met5", 1.0, 1740.8], ["met5", 2469.2, 1740.8],
+    ["met5", 1.0, 1768.0], ["met5", 2469.2, 1768.0], ["met5", 1.0, 1795.2], ["met5", 2469.2, 1795.2],
+    ["met5", 1.0, 1822.4], ["met5", 2469.2, 1822.4], ["met5", 1.0, 1849.6], ["met5", 2469.2, 1849.6],
+    ["met5", 1.0, 1876.8], ["met5", 2469.2, 1876.8],
+]
+sources.VSS = [
+    ["met5", 1.0, 13.6], ["met5", 2469.2, 13.6], ["met5", 1.0, 40.8], ["met5", 2469.2, 40.8],
+    ["met5", 1.0, 68.0], ["met5", 2469.2, 68.0], ["met5", 1.0, 95.2], ["met5", 2469.2, 95.2],
+    ["met5", 1.0, 122.4], ["met5", 2469.2, 122.4], ["met5", 1.0, 149.6], ["met5", 2469.2, 149.6],
+    ["met5", 1.0, 176.8], ["met5", 2469.2, 176.8], ["met5", 1.0, 204.0], ["met5", 2469.2, 204.0],
+    ["met5", 1.0, 231.2], ["met5", 2469.2, 231.2], ["met5", 1.0, 258.4], ["met5", 2469.2, 258.4],
+    ["met5", 1.0, 285.6], ["met5", 2469.2, 285.6], ["met5", 1.0, 312.8], ["met5", 2469.2, 312.8],
+    ["met5", 1.0, 340.0], ["met5", 2469.2, 340.0], ["met5", 1.0, 367.2], ["met5", 2469.2, 367.2],
+    ["met5", 1.0, 394.4], ["met5", 2469.2, 394.4], ["met5", 1.0, 421.6], ["met5", 2469.2, 421.6],
+    ["met5", 1.0, 448.8], ["met5", 2469.2, 448.8], ["met5", 1.0, 476.0], ["met5", 2469.2, 476.0],
+    ["met5", 1.0, 503.2], ["met5", 2469.2, 503.2], ["met5", 1.0, 530.4], ["met5", 2469.2, 530.4],
+    ["met5", 1.0, 557.6], ["met5", 2469.2, 557.6], ["met5", 1.0, 584.8], ["met5", 2469.2, 584.8],
+    ["met5", 1.0, 612.0], ["met5", 2469.2, 612.0], ["met5", 1.0, 639.2], ["met5", 2469.2, 639.2],
+    ["met5", 1.0, 666.4], ["met5", 2469.2, 666.4], ["met5", 1.0, 693.6], ["met5", 2469.2, 693.6],
+    ["met5", 1.0, 720.8], ["met5", 2469.2, 720.8], ["met5", 1.0, 748.0], ["met5", 2469.2, 748.0],
+    ["met5", 1.0, 775.2], ["met5", 2469.2, 775.2], ["met5", 1.0, 802.4], ["met5", 2469.2, 802.4],
+    ["met5", 1.0, 829.6], ["met5", 2469.2, 829.6], ["met5", 1.0, 856.8], ["met5", 2469.2, 856.8],
+    ["met5", 1.0, 884.0], ["met5", 2469.2, 884.0], ["met5", 1.0, 911.2], ["met5", 2469.2, 911.2],
+    ["met5", 1.0, 938.4], ["met5", 2469.2, 938.4], ["met5", 1.0, 965.6], ["met5", 2469.2, 965.6],
+    ["met5", 1.0, 992.8], ["met5", 2469.2, 992.8], ["met5", 1.0, 1020.0], ["met5", 2469.2, 1020.0],
+    ["met5", 1.0, 1047.2], ["met5", 2469.2, 1047.2], ["met5", 1.0, 1074.4], ["met5", 2469.2, 1074.4],
+    ["met5", 1.0, 1101.6], ["met5", 2469.2, 1101.6], ["met5", 1.0, 1128.8], ["met5", 2469.2, 1128.8],
+    ["met5", 1.0, 1156.0], ["met5", 2469.2, 1156.0], ["met5", 1.0, 1183.2], ["met5", 2469.2, 1183.2],
+    ["met5", 1.0, 1210.4], ["met5", 2469.2, 1210.4], ["met5", 1.0, 1237.6], ["met5", 2469.2, 1237.6],
+    ["met5", 1.0, 1264.8], ["met5", 2469.2, 1264.8], ["met5", 1.0, 1292.0], ["met5", 2469.2, 1292.0],
+    ["met5", 1.0, 1319.2], ["met5", 2469.2, 1319.2], ["met5", 1.0, 1346.4], ["met5", 2469.2, 1346.4],
+    ["met5", 1.0, 1373.6], ["met5", 2469.2, 1373.6], ["met5", 1.0, 1400.8], ["met5", 2469.2, 1400.8],
+    ["met5", 1.0, 1428.0], ["met5", 2469.2, 1428.0], ["met5", 1.0, 1455.2], ["met5", 2469.2, 1455.2],
+    ["met5", 1.0, 1482.4], ["met5", 2469.2, 1482.4], ["met5", 1.0, 1509.6], ["met5", 2469.2, 1509.6],
+    ["met5", 1.0, 1536.8], ["met5", 2469.2, 1536.8], ["met5", 1.0, 1564.0], ["met5", 2469.2, 1564.0],
+    ["met5", 1.0, 1591.2], ["met5", 2469.2, 1591.2], ["met5", 1.0, 1618.4], ["met5", 2469.2, 1618.4],
+    ["met5", 1.0, 1645.6], ["met5", 2469.2, 1645.6], ["met5", 1.0, 1672.8], ["met5", 2469.2, 1672.8],
+    ["met5", 1.0, 1700.0], ["met5", 2469.2, 1700.0], ["met5", 1.0, 1727.2], ["met5", 2469.2, 1727.2],
+    ["met5", 1.0, 1754.4], ["met5", 2469.2, 1754.4], ["met5", 1.0, 1781.6], ["met5", 2469.2, 1781.6],
+    ["met5", 1.0, 1808.8], ["met5", 2469.2, 1808.8], ["met5", 1.0, 1836.0], ["met5", 2469.2, 1836.0],
+    ["met5", 1.0, 1863.2], ["met5", 2469.2, 1863.2], ["met5", 1.0, 1890.4], ["met5", 2469.2, 1890.4],
+]
 
 # ----------------------------------------------------------------------------
 # Scan and resets

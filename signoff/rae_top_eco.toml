@@ -23,8 +23,8 @@ gds   = "build/eco/flow/results/sky130hd/rae_top/eco/6_final.gds"
 [frozen]
 start  = "build/rae_top/results/sky130hd/rae_top/base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["spare_*"]
-reason = "spare flip-flops beside the SPRT updaters become the new truncated and dwell-limit registers under those names, and the gates of the replaced cones are removed"
+except = ["spare_*", "FILLER_*"]
+reason = "spare flip-flops beside the SPRT updaters become new registers under the registers' names, fill is removed and placed again around the new cells, and the gates of the replaced cones are removed"
 
 # ----------------------------------------------------------------------------
 # ECO figures

@@ -118,6 +118,7 @@ module rae_top_tb;
   int fe_edges = 0;
   bit counting = 1'b0;
   bit fe_release_request = 1'b0;
+  bit fe_release_loss = 1'b1;
 
 
   task automatic fail(input string text);
@@ -194,13 +195,18 @@ module rae_top_tb;
     end
   endtask
 
+  // The front end leaves reset one edge before a strobe phase, so a strobe
+  // meets the second fe_clk edge after the release, which must not be
+  // captured.
   always @(negedge fe_clk) begin
     if (fe_release_request) begin
       fe_rst_n = 1'b1;
-      fe_phase = 0;
+      fe_phase = 3;
       fe_edges = 0;
-      segment++;
-      sample_next = 0;
+      if (fe_release_loss) begin
+        segment++;
+        sample_next = 0;
+      end
       fe_release_request = 1'b0;
     end
     drive_sample();
@@ -314,7 +320,18 @@ module rae_top_tb;
   logic [31:0] rdata_seen = 32'd0;
   int        late_check_at = 0;
 
+  // res_ready enables the result output register, so an offered result
+  // stays on the pins until the cycle after res_ready was seen high.
+  bit          offered = 1'b0;
+  logic [47:0] offered_data = 48'd0;
+
   always @(negedge clk) begin
+    if (checks_on && !in_reset && offered && !res_ready
+        && !(res_valid === 1'b1 && res_data === offered_data))
+      fail("result withdrawn or changed while res_ready was low");
+    offered = !in_reset && res_valid === 1'b1;
+    offered_data = res_data;
+
     if (ready_mode == 2)
       res_ready = ($urandom % 4) != 0;
     else
@@ -467,6 +484,10 @@ module rae_top_tb;
   task automatic release_core_reset();
     @(posedge fe_clk iff (smp_strobe && fe_rst_n));
     repeat (8) @(posedge clk);
+    start_segment();
+  endtask
+
+  task automatic start_segment();
     @(negedge clk);
     segment++;
     sample_next = 0;
@@ -503,11 +524,14 @@ module rae_top_tb;
   task automatic fe_reset(input int hold_ns);
     fe_rst_n = 1'b0;
     wait_ns(hold_ns);
+    fe_release_loss = 1'b1;
     fe_release_request = 1'b1;
     wait (!fe_release_request);
   endtask
 
-  task automatic fe_stop(input int stop_ns);
+  // With hold_reset the front end is also reset while its clock is stopped,
+  // after the gap has been detected, and released once the clock runs.
+  task automatic fe_stop(input int stop_ns, input bit hold_reset);
     @(negedge fe_clk);
     fe_clk_run = 1'b0;
     #1500.0;
@@ -516,6 +540,8 @@ module rae_top_tb;
     sample_next = 0;
     if (smp_strobe)
       {smp_i, smp_q} = stream[0];
+    if (hold_reset)
+      fe_rst_n = 1'b0;
     fork
       begin
         wait_ns(stop_ns - 1500);
@@ -523,6 +549,10 @@ module rae_top_tb;
             && int'(seeds[seed_index][119:96]) == 0)
           fail("seeds sent during the stopped front end were not taken");
         fe_clk_run = 1'b1;
+        if (hold_reset) begin
+          fe_release_loss = 1'b0;
+          fe_release_request = 1'b1;
+        end
       end
     join_none
   endtask
@@ -579,7 +609,7 @@ module rae_top_tb;
       end
       OP_CORE_RESET: core_reset(arg, addr);
       OP_FE_RESET: fe_reset(int'(data));
-      OP_FE_STOP: fe_stop(int'(data));
+      OP_FE_STOP: fe_stop(int'(data), arg[0]);
       OP_READY: ready_mode = int'(data);
       OP_RESULTS: begin
         reg_read(ADDR_RESULTS, value, aligned);
@@ -687,18 +717,23 @@ module rae_top_tb;
     if (ops[0] === '1)
       fail($sformatf("no operations for test %s", test_name));
 
-    // power-up: both resets, then the front end, then the core
+    // power-up: both resets, then the core, then the front end
     #1.0;
     rst_n = 1'b0;
     fe_rst_n = 1'b0;
     repeat (8) @(negedge clk);
     checks_on = 1'b1;
     #200.0;
-    fe_rst_n = 1'b1;
-    repeat (12) @(posedge fe_clk);
     counting = 1'b1;
     segment = -1;
-    release_core_reset();
+    start_segment();
+    fork
+      begin
+        repeat (16) @(negedge clk);
+        fe_release_loss = 1'b0;
+        fe_release_request = 1'b1;
+      end
+    join_none
 
     op_index = 0;
     forever begin

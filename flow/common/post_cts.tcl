@@ -2,6 +2,12 @@
 # post_cts.tcl -- port budgets on the built tree, then timing repair
 # ============================================================================
 
+# Level's own tree adjustments
+set tree_script flow/$::env(DESIGN_NAME)/clock_tree.tcl
+if {[file exists $tree_script]} {
+    source $tree_script
+}
+
 # Port budgets count from the mean clock arrival, which exists only now, so
 # the constraints are read again before the tree's timing is repaired.
 set ::clock_tree_built 1

@@ -103,7 +103,7 @@ proc scan_input_net {port} {
     }
     set net [$bterm getNet]
     foreach term [$net getITerms] {
-        if {[$term isInputSignal] && [string match sky130_fd_sc_hd__buf_* [[$term getInst] getMaster] getName]]} {
+        if {[$term isInputSignal] && [string match sky130_fd_sc_hd__buf_* [[[$term getInst] getMaster] getName]]} {
             set output [[$term getInst] findITerm X]
             if {[$output getNet] ne "NULL"} {
                 return [$output getNet]

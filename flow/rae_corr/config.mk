@@ -41,6 +41,8 @@ export ADDER_MAP_FILE =
 export DIE_AREA  = 0 0 628.32 628.32
 export CORE_AREA = 0 0 628.32 628.32
 
+export POST_PDN_TCL = flow/rae_corr/pdn_pins.tcl
+
 # ----------------------------------------------------------------------------
 # Placement and routing
 # ----------------------------------------------------------------------------

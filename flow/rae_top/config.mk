@@ -22,18 +22,21 @@ SRAMS      = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 CORR_VIEWS = build/rae_corr/views
 SRAM_LIBS  = $(foreach sram,$(SRAMS),$(KIT)/$(sram)_TT_1p8V_25C.lib)
 
-ifeq ($(RAE_EARLY),1)
-# The early netlist keeps rae_corr a black box, for constraint checks
-# before the partition has views.
+# Synthesis keeps rae_corr a black box from its RTL ports: the slang
+# reader gives its instances a parameter that the Liberty cell lacks, which
+# stops the hierarchy check ahead of any hook. The partition's views are
+# read by OpenROAD only, one Liberty view per corner.
 export SYNTH_BLACKBOXES     = rae_corr
-export ADDITIONAL_LEFS      = $(foreach sram,$(SRAMS),$(KIT)/$(sram).lef)
 export ADDITIONAL_LIBS      = $(SRAM_LIBS)
+export ADDITIONAL_SLOW_LIBS = $(SRAM_LIBS) $(CORR_VIEWS)/rae_corr_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_LIBS) $(CORR_VIEWS)/rae_corr_fast.lib
+
+ifeq ($(RAE_EARLY),1)
+# The early netlist is checked before the partition has views.
+export ADDITIONAL_LEFS      = $(foreach sram,$(SRAMS),$(KIT)/$(sram).lef)
 else
 export ADDITIONAL_LEFS      = $(foreach sram,$(SRAMS),$(KIT)/$(sram).lef) $(KIT)/rae_corr.lef
 export ADDITIONAL_GDS       = $(foreach sram,$(SRAMS),$(SRAM_HOME)/gds/$(sram).gds) $(CORR_VIEWS)/rae_corr.gds
-export ADDITIONAL_LIBS      = $(SRAM_LIBS) $(CORR_VIEWS)/rae_corr_typical.lib
-export ADDITIONAL_SLOW_LIBS = $(SRAM_LIBS) $(CORR_VIEWS)/rae_corr_slow.lib
-export ADDITIONAL_FAST_LIBS = $(SRAM_LIBS) $(CORR_VIEWS)/rae_corr_fast.lib
 endif
 
 # ----------------------------------------------------------------------------
@@ -54,6 +57,11 @@ export DIE_AREA            = 0 0 2470.20 1901.28
 export CORE_AREA           = 0 0 2470.20 1901.28
 export MACRO_PLACEMENT_TCL = flow/rae_top/floorplan.tcl
 
+# Every macro is fixed by the script, and the macro placer then only checks
+# that the cells fit outside the macros' halos. The stock 40 um halo leaves
+# too little room, so it is set to the script's SRAM halo.
+export MACRO_PLACE_HALO    = 10 10
+
 # ----------------------------------------------------------------------------
 # Placement and routing
 # ----------------------------------------------------------------------------
@@ -63,6 +71,10 @@ export PLACE_DENSITY     = 0.45
 
 # Scan chains and the ECO spares follow global placement.
 export POST_GLOBAL_PLACE_TCL = flow/rae_top/global_place.tcl
+
+# SRAM clock pins are held off the tree builder, and clock_tree.tcl joins
+# them to the register tree ahead of the port budgets and repair.
+export PRE_CTS_TCL = flow/rae_top/pre_cts.tcl
 
 # Partition instances lose the slang reader's stray parameter.
 export SYNTH_CANONICALIZE_TCL = flow/rae_top/synth_canonicalize.tcl

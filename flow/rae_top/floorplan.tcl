@@ -107,13 +107,18 @@ foreach upper [lrange $banks 0 2] lower [lrange $banks 1 3] {
 # Window maps
 # ----------------------------------------------------------------------------
 
-# One in each strip under the partition columns, flush with the south edge
-# and next to the spine.
+# One in each strip under the partition columns, next to the spine and
+# raised to the channel under the column. Port 0 pins lie on the south and
+# west sides, so the builder, the result path and the ports sit below and
+# beside each map. The top edge follows the banks' 6.9 um rule.
 lassign [plan_size [plan_inst u_wmap0*]] map_width map_height
+set strip_top  [expr {$south_y - $channel}]
+set map_top    [expr {6.9 * floor(($strip_top - 0.8) / 6.9) + 0.8}]
+set map_y      [expr {$map_top - $map_height}]
 set west_map_x [expr {0.46 * floor(($corr_width - $map_width) / 0.46)}]
 set east_map_x [expr {0.46 * ceil($east_x / 0.46)}]
-set wmap0 [plan_place u_wmap0* $west_map_x 0.0 R0]
-set wmap1 [plan_place u_wmap1* $east_map_x 0.0 R0]
+set wmap0 [plan_place u_wmap0* $west_map_x $map_y R0]
+set wmap1 [plan_place u_wmap1* $east_map_x $map_y R0]
 
 # ----------------------------------------------------------------------------
 # Halos
@@ -124,4 +129,76 @@ foreach inst [concat $banks [list $wmap0 $wmap1]] {
 }
 foreach pattern {u_corr0 u_corr1 u_corr2 u_corr3} {
     plan_halo [plan_inst $pattern] 5.0
+}
+
+# ----------------------------------------------------------------------------
+# High-fanout nets
+# ----------------------------------------------------------------------------
+
+# scan_en and the synchronized core reset reach about 8,700 and 3,100 pins
+# across the die. Left whole, the resizer's delay calculation on them stalled
+# timing-driven placement, so each gets a buffer for every unit and one for
+# every 64 loads of a unit in name order. Placement pulls each buffer to its
+# loads, and repair sizes the tree. Partition pins stay on the trunk.
+proc fanout_tree {net_name group_size} {
+    set block [ord::get_db_block]
+    set db    [ord::get_db]
+    set trunk [$block findNet $net_name]
+    if {$trunk eq "NULL"} {
+        utl::error FLW 937 "fanout tree: net $net_name not found"
+    }
+    set unit_master  [$db findMaster sky130_fd_sc_hd__buf_8]
+    set group_master [$db findMaster sky130_fd_sc_hd__buf_4]
+
+    array set loads {}
+    foreach term [$trunk getITerms] {
+        set inst [$term getInst]
+        if {![$term isInputSignal] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set name [$inst getName]
+        set unit [expr {[string first . $name] > 0 ? [lindex [split $name .] 0] : "top"}]
+        lappend loads($unit) [list $name $term]
+    }
+
+    set buffers 0
+    foreach unit [lsort [array names loads]] {
+        set unit_net [odb::dbNet_create $block "${net_name}_$unit"]
+        set buffer   [odb::dbInst_create $block $unit_master "${net_name}_buffer_$unit"]
+        [$buffer findITerm A] connect $trunk
+        [$buffer findITerm X] connect $unit_net
+        incr buffers
+
+        set members [lsort -index 0 $loads($unit)]
+        for {set first 0} {$first < [llength $members]} {incr first $group_size} {
+            set index      [expr {$first / $group_size}]
+            set group_net  [odb::dbNet_create $block "${net_name}_${unit}_$index"]
+            set group_cell [odb::dbInst_create $block $group_master "${net_name}_buffer_${unit}_$index"]
+            [$group_cell findITerm A] connect $unit_net
+            [$group_cell findITerm X] connect $group_net
+            incr buffers
+            foreach member [lrange $members $first [expr {$first + $group_size - 1}]] {
+                set term [lindex $member 1]
+                $term disconnect
+                $term connect $group_net
+            }
+        }
+    }
+    utl::info FLW 938 "fanout tree: $net_name split over $buffers buffers"
+}
+
+fanout_tree scan_en 64
+fanout_tree core_rst_n 64
+
+# ----------------------------------------------------------------------------
+# Macro placer
+# ----------------------------------------------------------------------------
+
+# The flow runs the macro placer after this script. Every macro is fixed by
+# now, yet its area check stops the flow (MPL-0065) even at a target
+# utilization of 0.9 with about 1.4 mm2 free outside the halos, so the
+# command is replaced for the rest of this step.
+rename rtl_macro_placer rtl_macro_placer_stock
+proc rtl_macro_placer {args} {
+    utl::info FLW 936 "macro placer skipped: every macro is placed by floorplan.tcl"
 }

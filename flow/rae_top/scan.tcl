@@ -7,15 +7,55 @@ source flow/common/scan_stitch.tcl
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
+# The timer's names lack the database's escapes on bus indices, so each
+# register is mapped to its instance directly rather than by name.
 proc domain_flops {clock} {
     set insts {}
     foreach cell [all_registers -clock $clock -cells] {
-        set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+        set inst [sta::sta_to_db_inst $cell]
         if {$inst ne "NULL" && [string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} {
             lappend insts $inst
         }
     }
     return $insts
+}
+
+# Moves each synchronizer's second stage (q or sync) right behind its
+# first stage (meta), so the first stage drives only the second in both
+# modes.
+proc keep_stages_together {chains} {
+    set firsts {}
+    foreach chain $chains {
+        foreach inst $chain {
+            if {[regexp {^(.*)\.meta\$_} [$inst getName] -> prefix]} {
+                lappend firsts $prefix
+            }
+        }
+    }
+    set seconds {}
+    foreach chain $chains {
+        foreach inst $chain {
+            if {[regexp {^(.*)\.(q|sync)\$_} [$inst getName] -> prefix] && $prefix in $firsts} {
+                dict set seconds $prefix $inst
+            }
+        }
+    }
+    set result {}
+    foreach chain $chains {
+        set kept {}
+        foreach inst $chain {
+            set name [$inst getName]
+            if {[regexp {^(.*)\.(q|sync)\$_} $name -> prefix] && [dict exists $seconds $prefix]} {
+                continue
+            }
+            lappend kept $inst
+            if {[regexp {^(.*)\.meta\$_} $name -> prefix] && [dict exists $seconds $prefix]} {
+                lappend kept [dict get $seconds $prefix]
+            }
+        }
+        lappend result $kept
+    }
+    return $result
 }
 
 proc sort_by {insts axis} {
@@ -43,12 +83,17 @@ set quadrants [list \
 
 set latch_master [$db findMaster sky130_fd_sc_hd__dlxtn_1]
 
+set segments {}
 for {set partition 0} {$partition < 4} {incr partition} {
-    set corr     [$block findInst u_corr$partition]
-    set segments [scan_bands [lindex $quadrants $partition] 6 20.0]
+    lappend segments {*}[scan_bands [lindex $quadrants $partition] 6 20.0]
+}
+set segments [keep_stages_together $segments]
+
+for {set partition 0} {$partition < 4} {incr partition} {
+    set corr [$block findInst u_corr$partition]
     for {set chain 0} {$chain < 6} {incr chain} {
         set index   [expr {6 * $partition + $chain}]
-        set members [lindex $segments $chain]
+        set members [lindex $segments $index]
         set corr_in [$corr findITerm "scan_in\[$chain\]"]
 
         set last_q [scan_stitch [scan_input_net "scan_in\[$index\]"] $members]
@@ -77,7 +122,7 @@ for {set partition 0} {$partition < 4} {incr partition} {
 
 # The fe_clk flip-flops form a chain of their own. It must not end on a
 # synchronizer's first stage, whose only load is its second stage.
-set front [lindex [scan_bands [domain_flops fe_clk] 1 20.0] 0]
+set front [lindex [keep_stages_together [scan_bands [domain_flops fe_clk] 1 20.0]] 0]
 if {[string match *meta* [[lindex $front end] getName]]} {
     set front [concat [lrange $front 0 end-2] [lindex $front end] [lindex $front end-1]]
 }

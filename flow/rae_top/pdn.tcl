@@ -1,0 +1,60 @@
+# ============================================================================
+# pdn.tcl -- top power grid, met4 and met5 straps
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+
+# standard cells
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VPWR$} -power
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VPB$}
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VGND$} -ground
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VNB$}
+
+# partitions
+add_global_connection -net VDD -inst_pattern {^u_corr[0-3]$} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {^u_corr[0-3]$} -pin_pattern {^VSS$} -ground
+
+# SRAMs, whose supplies are named for the chip's own rails
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^vccd1$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^vssd1$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+
+# Met5 runs east to west in this kit. The strap ends on the west and east
+# edges are the block's pins, where the chip grid feeds it.
+define_pdn_grid -name top_grid -voltage_domains CORE -pins met5
+
+add_pdn_stripe -grid top_grid -layer met1 -width 0.48 -followpins
+add_pdn_stripe -grid top_grid -layer met4 -width 1.60 -pitch 27.14 -offset 13.57
+add_pdn_stripe -grid top_grid -layer met5 -width 1.60 -pitch 27.20 -offset 13.60
+
+add_pdn_connect -grid top_grid -layers {met1 met4}
+add_pdn_connect -grid top_grid -layers {met4 met5}
+
+# ----------------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------------
+
+# Each partition's met4 straps are its supply pins. The top's met5 straps
+# cross them in both orientations and are joined by via4 where they meet.
+define_pdn_grid -name partition_grid -voltage_domains CORE -macro -cells rae_corr \
+    -orient {R0 MY} -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
+add_pdn_connect -grid partition_grid -layers {met4 met5}
+
+# ----------------------------------------------------------------------------
+# SRAMs
+# ----------------------------------------------------------------------------
+
+# The macros' vccd1 and vssd1 rings have met4 sides, which the met5 straps
+# cross.
+define_pdn_grid -name sram_grid -voltage_domains CORE -macro \
+    -cells {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8} \
+    -orient {R0} -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
+add_pdn_connect -grid sram_grid -layers {met4 met5}
