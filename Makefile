@@ -27,7 +27,7 @@ floorplan_inputs = flow/common/scan_swap.tcl flow/$(1)/pins.tcl flow/$(1)/pdn.tc
                    $(wildcard flow/$(1)/floorplan.tcl flow/$(1)/pdn_pins.tcl)
 place_inputs     = flow/common/scan_stitch.tcl flow/$(1)/scan.tcl flow/common/padding.tcl \
                    flow/common/supplies.tcl \
-                   $(wildcard flow/$(1)/spares.tcl flow/$(1)/global_place.tcl)
+                   $(wildcard flow/$(1)/spares.tcl flow/$(1)/global_place.tcl flow/$(1)/pin_registers.tcl)
 cts_inputs       = flow/common/post_cts.tcl $(wildcard flow/$(1)/clock_tree.tcl) \
                    $(wildcard flow/$(1)/pre_cts.tcl)
 grt_inputs       = flow/common/pre_global_route.tcl flow/common/post_global_route.tcl
@@ -127,7 +127,18 @@ signoff-rae_corr: rae_corr-finish
 signoff-rae_top: rae_top-finish
 	signoff run signoff/rae_top.toml
 
-signoff: signoff-rae_corr signoff-rae_top
+# Every level is built first, then each is judged in order (the top's
+# levels check reads the partition's run), and the project's own scripts
+# follow. A failing level does not stop the others; the target fails at
+# the end if any did.
+signoff:
+	$(MAKE) rae_corr rae_top views eco
+	status=0; \
+	signoff run signoff/rae_corr.toml || status=1; \
+	signoff run signoff/rae_top.toml || status=1; \
+	signoff run signoff/rae_top_eco.toml || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Continuous integration

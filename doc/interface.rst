@@ -295,8 +295,8 @@ Results of one partition leave in the order in which its cells were decided.
 The order of results of different partitions that are decided at the same time
 is free. The four SPRT updaters share one result queue of 32 records. How many
 dumped cells an updater takes while the result link is held not ready is not
-specified beyond this: it takes none while the queue is full, no cell is lost or
-decided twice, and a discarded dwell is counted in OVERRUN. ``res_valid`` is low while ``rst_n`` is asserted, and a core reset drops
+specified beyond this: no cell is lost or decided twice, and a discarded dwell
+is counted in OVERRUN. ``res_valid`` is low while ``rst_n`` is asserted, and a core reset drops
 every result not yet transferred.
 
 Register port

@@ -317,6 +317,7 @@ module rae_top_tb;
   bit        ack_seen = 1'b0;
   bit        req_edge = 1'b0;
   bit        req_edge_before = 1'b0;
+  bit        seed_taken = 1'b0;
   logic [31:0] rdata_seen = 32'd0;
   int        late_check_at = 0;
 
@@ -345,6 +346,8 @@ module rae_top_tb;
       end else begin
         if (cycles_since_release <= 0 && seed_ready)
           fail("seed_ready high in the first cycle after reset");
+        if (seed_taken && seed_ready)
+          fail("seed_ready high in the cycle after a transfer");
         if (cycles_since_release < 2)
           cycles_since_release++;
 
@@ -378,6 +381,7 @@ module rae_top_tb;
   always @(posedge clk) begin
     req_edge_before <= req_edge;
     req_edge <= reg_req;
+    seed_taken <= !in_reset && seed_valid && seed_ready === 1'b1;
   end
 
   // --------------------------------------------------------------------------
