@@ -1,0 +1,43 @@
+.. ============================================================================
+.. runs.rst -- table of flow and sign-off runs
+.. ============================================================================
+
+==================
+Balmhorn-RAE runs
+==================
+
+Every run that decided something is listed below, failed ones too, with the
+commit of the inputs it was made from. Slack is at the slow corner (ss,
+1.60 V, 100 C) in mode ``func`` unless stated, hold at the fast corner. A
+record of each run is in the file named in the last column.
+
+Layout runs are listed in the first table.
+
+=====  ========  ==================  ==========  ========  ==========  ========  =====  ==========  =====================================
+Run    Level     Stage reached       WNS (ns)    TNS (ns)  Hold (ns)   Overflow  DRC    Area (um2)  Record
+=====  ========  ==================  ==========  ========  ==========  ========  =====  ==========  =====================================
+C1     rae_corr  synthesis           +0.97       0         n/a         n/a       n/a    190,150     ``c1_partition_synthesis.rst``
+C2     rae_corr  clock tree          -0.39       -3.61     n/a         n/a       n/a    227,889     ``c2_partition_first_placement.rst``
+C3     rae_corr  sign-off            +3.30       0         +0.013      0         0      228,594     ``c3_partition_first_route.rst``
+C4     rae_corr  sign-off            +3.25       0         +0.036      0         0      237,507     ``c4_partition_closure.rst``
+T1     rae_top   global placement    -7.4        n/a       n/a         n/a       n/a    n/a         ``t1_top_placement.rst``
+=====  ========  ==================  ==========  ========  ==========  ========  =====  ==========  =====================================
+
+Function and power runs are listed in the second table.
+
+=====  ========  ========================================  ==============================================  ==================================
+Run    Level     Checks                                    Result                                          Record
+=====  ========  ========================================  ==============================================  ==================================
+F1     rae_corr  lock, design, bench, coverage, mutants    pass: 100% lines and branches, 29/30, 19/20      this table
+F2     rae_top   lock, design, bench, coverage, mutants    fail: mutants 23/30 (bar 26), 15/20              this table
+F3     rae_top   lock, design, bench, coverage, mutants    pass: 97.9% lines, 96.8% branches, 27/30, 16/20  this table
+P1     both      idle power, synthesized netlists          4.94% of full load (limit 15%), estimate         ``p1_idle_power_synthesized.rst``
+=====  ========  ========================================  ==============================================  ==================================
+
+F1 is sign-off run ``int_corr_function`` (commit bdc7a2d), F2 is
+``int_top_function`` (commit 7673ee4) and F3 is ``tb_top2_4`` (commit
+62228da). The sign-off command's output folders are under
+``build/signoff_runs/`` and are not committed. F2 led to sharper checks in
+the top testbench: a stall placed where a lane's burst is received but not
+decided at its next capture, cells just under the accept threshold, and
+checks on a held result and on ``seed_ready`` after every transfer.
