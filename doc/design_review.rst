@@ -14,7 +14,7 @@ Review of the plan
 The design review of the plan worked concrete cases through the plan and
 recomputed its budgets, with no flow run. It found the faults below. Each fix
 is part of the Balmhorn-RAE specification. A finding stays open until the test
-or run named beside it has passed.
+or run named beside it has passed. Run names refer to the table of runs.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +36,7 @@ or run named beside it has passed.
      - Partition testbench (``tb/rae_corr_tb.sv``), back-to-back loads. Top
        testbench (``tb/rae_top_tb.sv``), ``+test=workload`` with
        ``FIGURE reload_cycles``.
-     - open
+     - closed: partition bench loads run passes; top workload reload 60 cycles (F3)
    * - R2
      - With every lane parked the root gate was closed, so the first one-cycle
        load after idle or after reset was captured late and lost, and its
@@ -46,7 +46,7 @@ or run named beside it has passed.
        partition, and an ungated register opens the root gate.
      - Partition testbench, wake and first load after reset. Top testbench,
        new window after idle with a satellite in each partition.
-     - open
+     - closed: partition bench idle and reset runs pass (F1)
    * - R3
      - Code phases referred to the epoch start while lanes started at
        different samples, and the 1,023-sample stagger is 255.75 chips.
@@ -57,7 +57,7 @@ or run named beside it has passed.
      - Top testbench, new window after idle with a satellite in each
        partition (reported phase within a quarter chip), and
        ``+test=workload`` against the reference model.
-     - open
+     - closed: top bench reports the true cell of every partition within a quarter chip (F3)
    * - R4
      - A lane that kept its block until all 8 cells were final dumped decided
        cells again. With 7 cells rejected at the first dwell and one taking
@@ -69,7 +69,7 @@ or run named beside it has passed.
      - Top testbench, ``+test=workload`` with
        ``FIGURE decisions_per_epoch`` (at least 192), each accepted cell
        reported once.
-     - open
+     - closed: 192 decisions per epoch, each accepted cell reported once (F3)
    * - R5
      - With the register port registered at both ends, ``reg_req`` was still
        seen high after ``reg_ack``. The access ran twice, the next read
@@ -78,7 +78,7 @@ or run named beside it has passed.
      - Four-phase handshake. ``reg_ack`` is held until ``reg_req`` is seen
        low.
      - Top testbench, register port.
-     - open
+     - closed: top bench register run passes (F3)
    * - R6
      - With ``res_ready`` low the SPRT stalled inside a dump burst. The next
        strobe overwrote unread shadows, and a restarted burst could update one
@@ -87,7 +87,7 @@ or run named beside it has passed.
      - A lane with a full shadow at its epoch start discards the new dwell and
        counts an overrun. A burst is never restarted.
      - Top testbench, result backpressure. Partition testbench, overrun.
-     - open
+     - closed: top bench switch run with res_ready held low passes (F3)
    * - R7
      - Partitions switched maps at staggered epoch starts, so a seed arriving
        then had to be written into the map being swept, and a batch sent with
@@ -96,7 +96,7 @@ or run named beside it has passed.
      - A last bit ends a batch. ``seed_ready`` stays low from a map's
        completion until all four partitions have switched.
      - Top testbench, window switch.
-     - open
+     - closed: top bench switch run passes (F3)
    * - R8
      - A 10 us front-end reset lost about 41 samples while the codes moved on,
        and lanes added new dwells to sums built at another phase.
@@ -104,7 +104,7 @@ or run named beside it has passed.
      - A front-end reset or sample loss parks every lane, drops the window,
        sets a sticky status bit and restarts the sample index.
      - Top testbench, front-end reset.
-     - open
+     - closed: top bench reset run passes (F3)
    * - R9
      - Idle power came to about 20% of full load, because the register file,
        status counters and epoch counter ran on the ungated clock.
@@ -113,7 +113,7 @@ or run named beside it has passed.
        and counters on a port write or a counted event.
      - Own script, idle power against full load (``+test=idle`` and
        ``+test=workload`` activity).
-     - open
+     - open: 4.94% on the synthesized netlists (P1), final netlists not run
    * - R10
      - A partition side sized from a netlist without scan gave 593 um and 60%
        starting utilization, 67 to 70% after taps, tree and repair.
@@ -122,14 +122,14 @@ or run named beside it has passed.
        (6.26 um\ :sup:`2` added per flip-flop).
      - Own script, floorplan rules (utilization at floorplan counted with scan
        cells).
-     - open
+     - closed: 52.55% with scan cells at floorplan (C4)
    * - R11
      - The lane was given 16 complex accumulators, twice the 8 cells that the
        dump carries.
      - minor
      - 8 complex (16 real) 16-bit accumulators per lane.
      - Partition synthesis report, flip-flops per lane.
-     - open
+     - closed: 256 accumulator flip-flops per lane (C3)
    * - R12
      - Partition chains of about 1,085 flip-flops plus about 250 top
        flip-flops each exceeded the 1,200-flip-flop chain length.
@@ -137,14 +137,14 @@ or run named beside it has passed.
      - Six chains per partition.
      - Own script, scan shift simulation through every chain, with chain
        lengths.
-     - open
+     - open: partition chains of 739 shifted (C3 netlist); top chains traced, longest 1,099 (T1), not shifted
    * - R13
      - Met5 runs east to west in sky130, so the top's met5 straps end at the
        west and east edges, not the north and south.
      - minor
      - Feed points at the west and east ends of the met5 straps.
      - Sign-off of ``rae_top``, ir check with the strap ends as power sources.
-     - open
+     - open: the top ir check has not been run
 
 The review also recomputed the top outline and spine stack, the pin counts on
 each edge, the port budgets, the half-cycle SRAM read, one-cycle wire hops
@@ -174,97 +174,97 @@ interface specification.
      - serious
      - Each SPRT updater clears its bank after the old window's last decision and after reset. The first window after reset has generation 1.
      - Top testbench, window switch run (a short window between two full ones) and core reset run.
-     - open
+     - closed: top bench switch and reset runs pass (F3)
    * - I2
      - A lane whose load missed k = 5 at a switch kept its old block, and its next dwell was written into the new window's cells of the same slot.
      - serious
      - At a switch every lane is loaded from the new map or parked by k = 5, and every cell is decided in the window its lane held at capture.
      - Top testbench, window switch run and result backpressure run.
-     - open
+     - closed: top bench switch run passes (F3)
    * - I3
      - Code Doppler with a floor was 0 for r >= 0 and -1 for r < 0, so every tap ran a quarter chip late for negative Doppler, and drift between visits was never carried.
      - serious
      - Rounded code Doppler inside a dwell, and g0 carries the drift from the window's reference sample.
      - Partition testbench, workload run with negative and positive code rates. Top testbench, workload run compared with the model.
-     - open
+     - closed: partition case run and top workload run match the model (F1, F3)
    * - I4
      - RELOAD_MAX counted from the driven epoch start plus 3 and read 61 for the plan's 59-cycle path.
      - serious
      - Count plus 1, park loads left out, saturating at 255.
      - Top testbench, ``FIGURE reload_cycles``.
-     - open
+     - closed: RELOAD_MAX reads 60 (F3)
    * - I5
      - The switch epoch depended on the builder's latency, and a map completed 10 cycles before an epoch start could not raise ``ld_run`` one sample ahead.
      - serious
      - A partition switches at its first epoch start 32 samples or more after the last seed, and the map is complete within 512 cycles.
      - Top testbench, workload run (every result predicted) and new window after idle.
-     - open
+     - closed: every result of the workload run predicted (F3)
    * - I6
      - A front-end reset of two cycles lost one sample without a flag, and which sample became index 0 after each reset was not defined.
      - serious
      - Every front-end reset is a loss. The strobes and samples just after each reset's release are not taken, by a stated rule.
      - Top testbench, front-end reset and core reset runs.
-     - open
+     - closed: top bench reset run passes (F3)
    * - I7
      - Under result backpressure the outcome depended on an unstated queue depth and take rule.
      - serious
      - One shared queue of 32 records. Which cells are taken under backpressure is declared free, within stated invariants.
      - Top testbench, result backpressure run (invariants).
-     - open
+     - closed: top bench switch run, invariants (F3)
    * - I8
      - After a stopped burst, the order of leftover cells against new captures, and the cell that ``dmp_first`` marks, were undefined.
      - serious
      - Leftover cells first in their own order, then the new captures. ``dmp_first`` marks the first cell after each epoch start.
      - Partition testbench, overrun run.
-     - open
+     - closed: partition bench ready run passes (F1)
    * - I9
      - Loss outcomes were missing: cells still in shadows, a pending map, a loss before any sample, DECISIONS at the restart, and a hold that never ended.
      - minor
      - Every captured cell is dumped and decided, a loss drops any complete map, loss is armed by a first sample, the restart counts as a wrap, and the hold is released.
      - Top testbench, front-end reset run.
-     - open
+     - closed: top bench reset run passes (F3)
    * - I10
      - Park loads after a loss came at any k and overflowed RELOAD_MAX.
      - minor
      - Park loads are not counted, and the count saturates.
      - Top testbench, front-end reset run.
-     - open
+     - closed: top bench reset run passes (F3)
    * - I11
      - Unlisted register bits, writes to STATUS, a write meeting an increment, the STATUS sample cycle and a master re-raising ``reg_req`` early were undefined.
      - minor
      - Each is now defined.
      - Top testbench, register port run.
-     - open
+     - closed: top bench register run passes (F3)
    * - I12
      - A seed of +30 kHz with 15 bins of 2,040 Hz gave a bin frequency that aliased in the 16-bit result field.
      - minor
      - Valid seeds are bounded.
      - Interface specification, section Seeds (no test, a limit on the input).
-     - open
+     - closed: a limit on the input, stated in the interface specification
    * - I13
      - A code uncertainty of 1,023 half chips gave 2,048 cells on 2,046 phases, so one cell was searched twice.
      - minor
      - Valid seeds have at most 1,019. Larger values are documented as giving duplicates.
      - Interface specification, section Seeds (no test, a limit on the input).
-     - open
+     - closed: a limit on the input, stated in the interface specification
    * - I14
      - A sleeping partition's ``scan_en`` pin register sat behind the closed root gate, so the test enable never reached the gates.
      - minor
      - Clocks, resets, ``scan_en`` and ``scan_mode`` are not pin-registered.
      - Own script, scan shift simulation through every chain.
-     - open
+     - open: partition scan shift passes (C3 netlist); top not shifted
    * - I15
      - The root gate could close with the last cell still in the output register, so ``dmp_valid`` stayed high.
      - minor
      - The clock stops only once ``dmp_valid`` is low too.
      - Partition testbench, wake run.
-     - open
+     - closed: partition bench idle run passes (F1)
    * - I16
      - Whether a leftover cell could launch on the capture edge depended on unstated latencies, so the two sides could disagree on an overrun.
      - minor
      - ``dmp_ready`` rises only the cycle after the epoch start is driven, and the partition decides at the edge after its pin register.
      - Partition testbench, overrun run. Top testbench, result backpressure run.
-     - open
+     - closed: partition bench ready run and top switch run pass (F1, F3)
 
 The same review found the field widths, frequency words, phase convention,
 octant table, accumulator and LLR ranges, the normal reload and slew budgets,

@@ -2,9 +2,9 @@
 .. eco.rst -- truncated-test engineering change on the signed-off top
 .. ============================================================================
 
-==============================================
+===============================================
 Balmhorn-RAE engineering change: truncated test
-==============================================
+===============================================
 
 .. sectnum::
 
@@ -109,7 +109,11 @@ tested in turn. Registers, clock gates, macros and spares are never
 removed.
 
 A new cell is placed at the mean place of the cells that it shares a net
-with, nets of more than 16 pins aside. A new pin on a buffered net (a clock
+with, frozen cells counting four times. Nets of more than 16 pins and the
+nets of new registers are left out, because DWELL_LIMIT reaches all four
+updaters and would pull each compare away from its updater. Design repair
+then buffers the new nets and sizes the new drivers, with every frozen cell
+and every net without a new pin marked do-not-touch. A new pin on a buffered net (a clock
 tree, the reset tree) is moved to the branch whose driver is nearest, so
 that a new register hangs on a leaf of its clock gate's tree and not on the
 gate's output. Every frozen cell is LOCKED while the legalizer runs, so only
@@ -170,3 +174,80 @@ the frozen top's routed database and keeps ports, pin shapes, pin order,
 outline and the placement of every frozen cell, the four partitions
 included. The spares that become registers, the fill and the removed dead
 gates are the exceptions, with their reason.
+
+Runs
+====
+
+The top's routed database did not exist yet when the change was prepared,
+so the ECO was tried on the top's global-placement database
+(``3_3_place_gp.odb``, before the flow's own design repair and clock tree),
+where the routing steps do not run. The routing, hold repair and finishing
+steps were tried on the routed partition instead. The runs are listed
+below.
+
+=============================================  ==========================================
+Run                                            Result
+=============================================  ==========================================
+``make eco-bench``                             Six runs pass, ``truncate`` included
+``signoff --only design,bench``                PASS, 14 of 14 and 10 of 10 items
+``signoff --only coverage``                    PASS
+``signoff --only mutants``                     FAIL, 25 of 30 caught (26 needed),
+                                               control logic passes
+``make eco-cones``                             47 registers, 1 gate enable, 870 cone
+                                               cells
+``eco.tcl`` on the top's ``3_3_place_gp.odb``  See the next table
+``signoff --early`` on that ECO database       PASS: lock, placement (taps), sdc,
+                                               constrained, exceptions
+Incremental route of one new buffer,           0 violations, 0 antenna violations,
+routed ``rae_corr``                            16 min on two threads
+Flow finish steps on that database             ``6_final`` database, DEF, netlist,
+                                               SPEF and GDS written
+=============================================  ==========================================
+
+The bench runs took 46 s together on a loaded machine, and sign-off notes
+that more than 40 s slows gate simulation and mutants. The ``truncate`` run
+is about 10 s of that. The five surviving mutants lie in ``rae_corr_lane``,
+``rae_lane_sched``, ``rae_reset_sync`` and ``rae_sync2``, none of which the
+change touches.
+
+The trial on the placed top gave the figures below. The slack is from
+placement parasitics with ideal clocks, at the 47 changed and new register
+inputs, before and after the ECO on the same unrepaired database.
+
+=================================  ===========  ===========
+Figure                             Before       After
+=================================  ===========  ===========
+Registers changed or added         0            37 and 10
+Cells added                        0            869
+Spare flip-flops used              0            6
+Dead gates removed                 0            294
+Nets to route again                0            1,547
+Worst setup slack at ECO inputs    -9.70 ns     -8.87 ns
+Worst hold slack at ECO inputs     +0.25 ns     +0.28 ns
+=================================  ===========  ===========
+
+Design repair stopped with RSZ-3006 after two buffers on that database,
+because a frozen net that still lacked the flow's own repair needed a buffer
+in front of a frozen pin. On the routed database the frozen nets are already
+repaired.
+
+The following was not run, because it needs the ECO's routed database:
+``make eco`` to the end, ``signoff-rae_top_eco`` for gate simulation,
+equivalence, structure, crossings, frozen, timing, layout, DRC and LVS, and
+the project's own scan, four-state and flat timing checks on the ECO. No
+figure of this document is a sign-off result of the ECO database.
+
+Open items
+==========
+
+* The ten new registers are plain flip-flops (the spares are ``dfrtp_1``),
+  so they are on no scan chain.
+* The frozen table's exceptions must list the dead gates that the ECO
+  removes, from ``build/eco/reports/removed.txt`` of the run on the routed
+  top, or the placement item fails.
+* The RTL, bench and model were still being changed while the patches were
+  written. The patches must be made again against the sources from which
+  the routed top is built, if those differ.
+* Design repair of the ECO's nets stops at the first net that needs a
+  buffer in front of a frozen pin (RSZ-3006), and the ECO then goes on
+  without the rest of the repair.

@@ -186,11 +186,6 @@ proc make_cell {name output_net} {
     return $net
 }
 
-proc location {inst} {
-    lassign [$inst getLocation] x y
-    return [list $x $y]
-}
-
 # ----------------------------------------------------------------------------
 # Registers and clock gates
 # ----------------------------------------------------------------------------
@@ -329,8 +324,10 @@ note "dead gates removed: $removed"
 # ----------------------------------------------------------------------------
 
 # Each new cell starts at the mean place of the placed cells that it shares
-# a net with, nets of more than 16 pins aside, and the mean is taken again
-# as its neighbours settle.
+# a net with, and the mean is taken again as its neighbours settle. Frozen
+# cells count four times. Nets of more than 16 pins, and the nets of new
+# registers (DWELL_LIMIT reaches all four updaters), are left out for every
+# cell but their driver, or they would pull a cone away from its updater.
 proc neighbours {inst} {
     set found {}
     foreach term [$inst getITerms] {
@@ -338,10 +335,19 @@ proc neighbours {inst} {
         if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 16} {
             continue
         }
+        set driver [driver_of $net]
+        if {$driver ne "" && ![string match *dbBTerm* $driver]
+            && [$driver getInst] ne $inst && [$driver getInst] in $::new_registers} {
+            continue
+        }
         foreach other [$net getITerms] {
             set cell [$other getInst]
-            if {$cell ne $inst && [$cell isPlaced]} {
-                lappend found $cell
+            if {$cell eq $inst || ![$cell isPlaced]} {
+                continue
+            }
+            lappend found $cell
+            if {[dict exists $::frozen $cell]} {
+                lappend found $cell $cell $cell
             }
         }
     }
@@ -370,6 +376,7 @@ for {set pass 0} {$pass < 8} {incr pass} {
 # a new register and its name.
 set spares {}
 set spares_used 0
+set repair_buffers 0
 foreach inst $new_registers {
     lassign [$inst getLocation] x y
     set best ""
@@ -491,6 +498,45 @@ proc legalize {} {
         $inst setPlacementStatus $placement
     }
 }
+
+# Nets of the new cells are buffered and new drivers sized as the flow's
+# placement does. Frozen cells and the nets that no new cell touches are
+# marked do-not-touch meanwhile, so the repair stays on the ECO's nets. A
+# net that needs a buffer before a frozen pin stops the repair with
+# RSZ-3006, so the repair is caught and reported.
+set open_nets [dict create]
+foreach inst $made_cells {
+    foreach term [$inst getITerms] {
+        if {[$term getNet] ne "NULL"} {
+            dict set open_nets [$term getNet] 1
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $open_nets $net]} {
+        $net setDoNotTouch 1
+    }
+}
+dict for {inst unused} $frozen {
+    $inst setDoNotTouch 1
+}
+estimate_parasitics -placement
+if {[catch {repair_design} message]} {
+    note "design repair stopped: $message"
+}
+dict for {inst unused} $frozen {
+    $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+    $net setDoNotTouch 0
+}
+foreach inst [$block getInsts] {
+    if {![dict exists $frozen $inst] && $inst ni $made_cells} {
+        lappend made_cells $inst
+        incr repair_buffers
+    }
+}
+note "buffers added by design repair: $repair_buffers"
 
 source flow/common/padding.tcl
 legalize

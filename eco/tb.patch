@@ -140,7 +140,7 @@
  
      # satellite overflow: 17 one-block seeds
      seeds = [absent_seed(1 + n, 100 * n, 0.0, 0, 0) for n in range(17)]
-@@ -532,7 +543,49 @@
+@@ -536,7 +547,49 @@
      return s
  
  

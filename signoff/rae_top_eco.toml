@@ -18,8 +18,8 @@ gds   = "build/eco/flow/results/sky130hd/rae_top/eco/6_final.gds"
 # ----------------------------------------------------------------------------
 
 # Only the new cells are placed, so no cell of the frozen top moves. The
-# dead gates that the ECO removes are listed by flow/eco.mk in
-# build/eco/reports/removed.txt and taken over below.
+# dead gates that the ECO removes are written by eco/eco.tcl to
+# build/eco/reports/removed.txt, and belong in the exceptions below.
 [frozen]
 start  = "build/rae_top/results/sky130hd/rae_top/base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]

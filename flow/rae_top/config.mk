@@ -57,9 +57,8 @@ export DIE_AREA            = 0 0 2470.20 1901.28
 export CORE_AREA           = 0 0 2470.20 1901.28
 export MACRO_PLACEMENT_TCL = flow/rae_top/floorplan.tcl
 
-# Every macro is fixed by the script, and the macro placer then only checks
-# that the cells fit outside the macros' halos. The stock 40 um halo leaves
-# too little room, so it is set to the script's SRAM halo.
+# The script's own SRAM halo. floorplan.tcl places every macro and then
+# stands in for the macro placer.
 export MACRO_PLACE_HALO    = 10 10
 
 # ----------------------------------------------------------------------------
@@ -68,6 +67,17 @@ export MACRO_PLACE_HALO    = 10 10
 
 export MAX_ROUTING_LAYER = met5
 export PLACE_DENSITY     = 0.45
+
+# Timing-driven placement spent over ten minutes in its first resizer pass
+# on the 2.4 mm die without a progress line, so placement is driven by wire
+# length and the boundary registers are moved to their pins by hook.
+export GPL_TIMING_DRIVEN = 0
+
+# The flow times scan_en and scan_mode free against clk, and their paths
+# into the fe_clk domain can't be met there (sign-off pins both ports). A
+# full repair spent its time on them, so each repair takes the worst 5% of
+# the failing endpoints.
+export TNS_END_PERCENT = 5
 
 # Scan chains and the ECO spares follow global placement.
 export POST_GLOBAL_PLACE_TCL = flow/rae_top/global_place.tcl

@@ -131,6 +131,11 @@ foreach pattern {u_corr0 u_corr1 u_corr2 u_corr3} {
     plan_halo [plan_inst $pattern] 5.0
 }
 
+# Rows under the halos are cut here, ahead of the flow's tap insertion,
+# which otherwise puts locked taps inside the hard blockages and fails the
+# placement check (DPL-0033).
+cut_rows -halo_width_x 10.0 -halo_width_y 10.0
+
 # ----------------------------------------------------------------------------
 # High-fanout nets
 # ----------------------------------------------------------------------------

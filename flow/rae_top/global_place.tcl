@@ -2,5 +2,6 @@
 # global_place.tcl -- top hooks after global placement
 # ============================================================================
 
+source flow/rae_top/pin_registers.tcl
 source flow/rae_top/scan.tcl
 source flow/rae_top/spares.tcl
