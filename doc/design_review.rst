@@ -270,3 +270,56 @@ The same review found the field widths, frequency words, phase convention,
 octant table, accumulator and LLR ranges, the normal reload and slew budgets,
 the loss threshold, the dump hold-off, the sweep rule with few live blocks,
 DECISIONS in normal running and the register handshake to hold.
+
+Second review of the plan
+=========================
+
+A second review worked six more cases through the plan. They are listed
+below against the design as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 25 22 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - Window 1 leaves slot 40 of bank 0 rejected, window 2 never writes it, and window 3, of the same generation bit, reads the slot as already rejected and never searches it. A core reset alone does the same.
+     - serious
+     - Fixed by the bank clear of finding I1: each SPRT updater writes every word empty after the old window's last decision and after reset.
+     - Top testbench switch and reset runs (F3).
+     - closed
+   * - S2
+     - A seed's code phase applies at common sample 0 of the engine's epoch, which restarts after a core reset or a sample loss and is not visible at any port, so the navigation filter can't know the reference of a seed or a result.
+     - serious
+     - None yet. The suggested fix counts samples modulo 4,092 on fe_clk from the front-end reset's release, untouched by core resets and gaps, and carries the epoch mark across with the sample.
+     - None yet.
+     - open
+   * - S3
+     - With few live blocks, one block could be loaded into several lanes and the same samples counted twice or six times.
+     - serious
+     - Already handled: a lane takes only a live block that no other lane holds, and parks when none is left (interface specification, section Sweep and lane assignment).
+     - Top testbench reset run, a window searched to its end with a block revisited (F3).
+     - closed
+   * - S4
+     - A result stall shorter than an epoch delays a load past the start sample, so the lane starts with a stale phase or dumps an empty dwell.
+     - serious
+     - Already handled: a load is issued only while k is at most 5, and a lane whose load would be later keeps its block for one more full dwell.
+     - Partition testbench loads run (F1). Top testbench switch run with a stall (F3).
+     - closed
+   * - S5
+     - Lanes could not be parked in mid-dwell, so after a front-end reset old lanes dumped into the next window.
+     - serious
+     - Already handled: the load record has a park bit that stops a lane at once, the scheduler parks every active lane on a loss, and the partition clock runs until every shadow is sent.
+     - Top testbench reset run (F3). Partition testbench loads run (F1).
+     - closed
+   * - S6
+     - A sleeping partition whose root clock is stopped misses the epoch start of its switch and counts from a stale sample.
+     - serious
+     - Already handled: ld_run rises at least one sample period before the epoch start at which a sleeping partition is loaded.
+     - Partition testbench idle run (F1).
+     - closed

@@ -9,7 +9,7 @@ Balmhorn-RAE documents
 Balmhorn-RAE is the satellite reacquisition engine of a dead-reckoning GNSS
 receiver, built in sky130hd at 75 MHz. Its documents are the following.
 
-* `Balmhorn-RAE specification <specification.rst>`_: design, floorplan,
+* `Balmhorn-RAE specification <plan.rst>`_: design, floorplan,
   clocking, power, scan, budgets and sign-off
 * `Balmhorn-RAE interface specification <interface.rst>`_: ports, formats,
   registers and the arithmetic of every observable value

@@ -1,5 +1,5 @@
 .. ============================================================================
-.. specification.rst -- design, floorplan, clocking and sign-off plan
+.. plan.rst -- design, floorplan, clocking and sign-off plan
 .. ============================================================================
 
 ============================
