@@ -269,7 +269,10 @@ values ``I`` and ``Q``:
 * ``dwell' = min(dwell + 1, 31)``
 * accepted if ``sum' >= ACCEPT``, else rejected if ``sum' <= -REJECT``, else undecided
 
-The word is written back with the current generation. Every such update counts
+The word is written back with the current generation. A write to ACCEPT,
+REJECT or LLR while dumped cells are being decided applies to each of those
+cells either before or after the write, so the settings should be changed
+only while no window is searched. Every such update counts
 as one decision. An accepted cell produces one result.
 
 Results

@@ -126,50 +126,63 @@ module rae_sprt
   logic [ACC_W-1:0]            mag_i;
   logic [ACC_W-1:0]            mag_q;
 
-  // stage 2: larger and smaller magnitude
+  // stage 2: larger magnitude minus offset, smaller magnitude
+  logic [25:0]                 q_less_i;
+  logic                        i_larger;
+  logic [25:0]                 i_less_offset;
+  logic [25:0]                 q_less_offset;
   logic                        order_valid;
   logic [2:0]                  order_lane;
   logic [2:0]                  order_tap;
   logic [5:0]                  order_slot;
-  logic [ACC_W-1:0]            order_max;
+  logic [17:0]                 order_base;
   logic [ACC_W-2:0]            order_half;
 
-  // stage 3: envelope minus offset, bank word at the macro pins
+  // stage 3: LLR increment, bank word at the macro pins
+  logic [25:0]                 envelope_total;
+  logic [17:0]                 shifted;
+  logic [15:0]                 delta;
   logic                        env_valid;
   logic [2:0]                  env_lane;
   logic [2:0]                  env_tap;
   logic [5:0]                  env_slot;
-  logic [17:0]                 env_diff;
+  logic [15:0]                 env_delta;
   logic [31:0]                 word;
 
   // word decode
   logic                        cell_gen;
   logic                        word_match;
   logic                        word_final;
-  logic [23:0]                 word_sum;
   logic [4:0]                  word_dwell;
-  logic [17:0]                 shifted;
-  logic [15:0]                 delta;
+  logic [25:0]                 stored_wide;
+  logic [25:0]                 delta_wide;
+  logic [25:0]                 stored_plus_delta;
+  logic [25:0]                 accept_save;
+  logic [25:0]                 accept_carry;
+  logic [25:0]                 to_accept;
+  logic [25:0]                 reject_save;
+  logic [25:0]                 reject_carry;
+  logic [25:0]                 less_one_save;
+  logic [25:0]                 less_one_carry;
+  logic [25:0]                 to_reject;
+  logic [25:0]                 empty_to_accept;
+  logic [25:0]                 empty_to_reject;
 
-  // stage 4: increment and sums against the thresholds
+  // stage 4: new sum and threshold tests
   logic                        inc_valid;
   logic [2:0]                  inc_lane;
   logic [2:0]                  inc_tap;
   logic [5:0]                  inc_slot;
   logic                        inc_skip;
   logic                        inc_gen;
-  logic [15:0]                 inc_delta;
   logic [25:0]                 inc_sum;
-  logic [25:0]                 inc_to_accept;
-  logic [25:0]                 inc_to_reject;
+  logic                        inc_below_accept;
+  logic                        inc_below_reject;
   logic [4:0]                  inc_dwell;
   logic                        inc_accept_high;
   logic                        inc_reject_low;
 
   // decision
-  logic [25:0]                 new_sum;
-  logic                        below_accept;
-  logic                        below_reject;
   logic                        over_high;
   logic                        over_low;
   logic [23:0]                 sat_sum;
@@ -193,6 +206,38 @@ module rae_sprt
   logic [1:0][2:0]             map_count;
   logic [1:0]                  map_push;
   logic [1:0]                  map_pop;
+
+  // --------------------------------------------------------------------------
+  // Prefix adder
+  // --------------------------------------------------------------------------
+
+  // Synthesis maps a plain '+' to a ripple chain of about 0.8 ns a bit at the
+  // slow corner, which the wide adds of stages 2 to 4 can't afford, so their
+  // carries are formed here in Kogge-Stone levels. Unused high bits are
+  // trimmed in synthesis.
+  function automatic logic [25:0] prefix_add(input logic [25:0] left,
+                                             input logic [25:0] right,
+                                             input logic        carry_in);
+    logic [25:0] propagate;
+    logic [25:0] group_propagate;
+    logic [25:0] group_generate;
+    logic [25:0] carry;
+
+    propagate         = left ^ right;
+    group_propagate   = propagate;
+    group_generate    = left & right;
+    group_generate[0] = group_generate[0] | (propagate[0] & carry_in);
+
+    for (int span = 1; span < 26; span = span * 2) begin
+      for (int i = 25; i >= span; i--) begin
+        group_generate[i]  = group_generate[i] | (group_propagate[i] & group_generate[i - span]);
+        group_propagate[i] = group_propagate[i] & group_propagate[i - span];
+      end
+    end
+
+    carry = {group_generate[24:0], carry_in};
+    return propagate ^ carry;
+  endfunction
 
   // --------------------------------------------------------------------------
   // Clock gate
@@ -354,8 +399,15 @@ module rae_sprt
   assign bank_rd_addr = {mag_slot, mag_tap};
 
   // --------------------------------------------------------------------------
-  // Stage 2: larger and smaller magnitude
+  // Stage 2: larger magnitude minus offset, smaller magnitude
   // --------------------------------------------------------------------------
+
+  // The offset is taken from both magnitudes while they are compared, so
+  // stage 3 has room for the shift and saturation.
+  assign i_less_offset = prefix_add(26'(mag_i), ~26'(llr_offset), 1'b1);
+  assign q_less_offset = prefix_add(26'(mag_q), ~26'(llr_offset), 1'b1);
+  assign q_less_i      = prefix_add(26'(mag_q), ~26'(mag_i), 1'b1);
+  assign i_larger      = q_less_i[25];
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -369,13 +421,26 @@ module rae_sprt
     order_lane <= mag_lane;
     order_tap  <= mag_tap;
     order_slot <= mag_slot;
-    order_max  <= (mag_i > mag_q) ? mag_i : mag_q;
-    order_half <= (mag_i > mag_q) ? mag_q[ACC_W-1:1] : mag_i[ACC_W-1:1];
+    order_base <= i_larger ? i_less_offset[17:0] : q_less_offset[17:0];
+    order_half <= i_larger ? mag_q[ACC_W-1:1] : mag_i[ACC_W-1:1];
   end
 
   // --------------------------------------------------------------------------
-  // Stage 3: envelope minus offset, bank word
+  // Stage 3: LLR increment and bank word
   // --------------------------------------------------------------------------
+
+  assign envelope_total = prefix_add(26'(order_base), 26'(order_half), 1'b0);
+  assign shifted        = signed'(envelope_total[17:0]) >>> llr_shift;
+
+  always_comb begin
+    if ((signed'(shifted) > 18'sd32767)) begin
+      delta = 16'h7fff;
+    end else if (signed'(shifted) < -18'sd32768) begin
+      delta = 16'h8000;
+    end else begin
+      delta = shifted[15:0];
+    end
+  end
 
   // The bank word register takes the read data straight from the macro pins.
   always_ff @(posedge gclk) begin
@@ -391,34 +456,50 @@ module rae_sprt
   end
 
   always_ff @(posedge gclk) begin
-    env_lane <= order_lane;
-    env_tap  <= order_tap;
-    env_slot <= order_slot;
-    env_diff <= {2'b00, order_max} + {3'b000, order_half} - {1'b0, llr_offset};
+    env_lane  <= order_lane;
+    env_tap   <= order_tap;
+    env_slot  <= order_slot;
+    env_delta <= delta;
   end
 
   // --------------------------------------------------------------------------
-  // Word decode and LLR increment
+  // Stage 4: word decode, new sum and threshold tests
   // --------------------------------------------------------------------------
 
   // A word of another generation than the cell's window reads as empty.
   assign cell_gen   = lane_gen[env_lane];
   assign word_match = word[31] == cell_gen;
   assign word_final = word_match && (word[30:29] != STATE_OPEN);
-  assign word_sum   = word_match ? word[23:0] : 24'd0;
   assign word_dwell = word_match ? word[28:24] : 5'd0;
 
-  assign shifted = signed'(env_diff) >>> llr_shift;
+  // Sums and threshold tests are formed for the stored sum and for an empty
+  // word alike, and the generation match selects at the register. The match
+  // has some 60 loads, so it is kept off the adder inputs.
+  assign stored_wide       = 26'(signed'(word[23:0]));
+  assign delta_wide        = 26'(signed'(env_delta));
+  assign stored_plus_delta = prefix_add(stored_wide, delta_wide, 1'b0);
 
-  always_comb begin
-    if ((signed'(shifted) > 18'sd32767)) begin
-      delta = 16'h7fff;
-    end else if (signed'(shifted) < -18'sd32768) begin
-      delta = 16'h8000;
-    end else begin
-      delta = shifted[15:0];
-    end
-  end
+  // stored sum + delta - accept
+  assign accept_save  = stored_wide ^ delta_wide ^ ~{2'b00, accept};
+  assign accept_carry = {(stored_wide[24:0] & delta_wide[24:0])
+                       | (stored_wide[24:0] & ~{1'b0, accept})
+                       | (delta_wide[24:0] & ~{1'b0, accept}), 1'b1};
+  assign to_accept    = prefix_add(accept_save, accept_carry, 1'b0);
+
+  // stored sum + delta + reject - 1, the -1 as a second carry-save row
+  assign reject_save    = stored_wide ^ delta_wide ^ {2'b00, reject};
+  assign reject_carry   = {(stored_wide[24:0] & delta_wide[24:0])
+                         | (stored_wide[24:0] & {1'b0, reject})
+                         | (delta_wide[24:0] & {1'b0, reject}), 1'b0};
+  assign less_one_save  = ~(reject_save ^ reject_carry);
+  assign less_one_carry = {reject_save[24:0] | reject_carry[24:0], 1'b0};
+  assign to_reject      = prefix_add(less_one_save, less_one_carry, 1'b0);
+
+  // empty word: delta - accept and delta + reject - 1
+  assign empty_to_accept = prefix_add(delta_wide, ~{2'b00, accept}, 1'b1);
+  assign empty_to_reject = prefix_add(~(delta_wide ^ {2'b00, reject}),
+                                      {delta_wide[24:0] | {1'b0, reject}, 1'b0},
+                                      1'b0);
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -429,30 +510,25 @@ module rae_sprt
   end
 
   always_ff @(posedge gclk) begin
-    inc_lane        <= env_lane;
-    inc_tap         <= env_tap;
-    inc_slot        <= env_slot;
-    inc_skip        <= word_final;
-    inc_gen         <= cell_gen;
-    inc_delta       <= delta;
-    inc_dwell       <= word_dwell;
-    inc_sum         <= 26'(signed'(word_sum));
-    inc_to_accept   <= 26'(signed'(word_sum)) - {2'b00, accept};
-    inc_to_reject   <= 26'(signed'(word_sum)) + {2'b00, reject} - 26'd1;
-    inc_accept_high <= accept[23];
-    inc_reject_low  <= (reject <= 24'h800000);
+    inc_lane         <= env_lane;
+    inc_tap          <= env_tap;
+    inc_slot         <= env_slot;
+    inc_skip         <= word_final;
+    inc_gen          <= cell_gen;
+    inc_dwell        <= word_dwell;
+    inc_sum          <= word_match ? stored_plus_delta : delta_wide;
+    inc_below_accept <= word_match ? to_accept[25] : empty_to_accept[25];
+    inc_below_reject <= word_match ? to_reject[25] : empty_to_reject[25];
+    inc_accept_high  <= accept[23];
+    inc_reject_low   <= (reject <= 24'h800000);
   end
 
   // --------------------------------------------------------------------------
   // Decision
   // --------------------------------------------------------------------------
 
-  assign new_sum       = inc_sum + 26'(signed'(inc_delta));
-  assign below_accept  = (signed'(inc_to_accept) + 26'(signed'(inc_delta))) < 26'sd0;
-  assign below_reject  = (signed'(inc_to_reject) + 26'(signed'(inc_delta))) < 26'sd0;
-
-  assign over_high = !new_sum[25] && (new_sum[24:23] != 2'b00);
-  assign over_low  = new_sum[25] && (new_sum[24:23] != 2'b11);
+  assign over_high = !inc_sum[25] && (inc_sum[24:23] != 2'b00);
+  assign over_low  = inc_sum[25] && (inc_sum[24:23] != 2'b11);
 
   always_comb begin
     if (over_high) begin
@@ -464,9 +540,9 @@ module rae_sprt
       is_accept = 1'b0;
       is_reject = inc_reject_low;
     end else begin
-      sat_sum   = new_sum[23:0];
-      is_accept = !below_accept;
-      is_reject = below_reject;
+      sat_sum   = inc_sum[23:0];
+      is_accept = !inc_below_accept;
+      is_reject = inc_below_reject;
     end
   end
 
