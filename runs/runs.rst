@@ -20,7 +20,7 @@ C1     rae_corr  synthesis           +0.97       0         n/a         n/a      
 C2     rae_corr  clock tree          -0.39       -3.61     n/a         n/a       n/a    227,889     ``c2_partition_first_placement.rst``
 C3     rae_corr  sign-off            +3.30       0         +0.013      0         0      228,594     ``c3_partition_first_route.rst``
 C4     rae_corr  sign-off            +3.25       0         +0.036      0         0      237,507     ``c4_partition_closure.rst``
-T1     rae_top   global placement    -7.4        n/a       n/a         n/a       n/a    n/a         ``t1_top_placement.rst``
+T1     rae_top   global route, stop  -5.39       -5,409    +0.047      ~50,000   n/a    n/a         ``t1_top_placement.rst``
 =====  ========  ==================  ==========  ========  ==========  ========  =====  ==========  =====================================
 
 Function and power runs are listed in the second table.

@@ -67,7 +67,17 @@ ss      -5.39           -5,409          +0.113
 ff      +2.75           0               +0.047
 ======  ==============  ==============  ==============
 
-The run was taken on to global routing to exercise the rest of the flow.
+The run was taken on to global routing and stopped there, because it did
+not converge: the total overflow stayed near 50,000 after the first 30
+extra iterations and again with the clock's non-default rules dropped. The
+overflow lies in the south strips (5,047 and 4,786 in 250 um tiles under the
+window builder in the west and the result unit in the east) and across the
+spine over and between the banks (1,300 to 2,000 a tile). All east-west
+traffic between the scheduler, the SPRT updaters and the partitions crosses
+the spine through the three 60 um bank channels and met5 only. The next
+floorplan has to give that traffic room (wider bank channels, the scheduler
+and result logic nearer the partitions they serve, or fewer wires across,
+for example a load record per column instead of one shared register).
 Detailed routing and sign-off of the top were not run. The early sign-off
 run on the placed database (``int_top_early_placed``) passed lock, taps,
 sdc, constrained and exceptions.
