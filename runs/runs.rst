@@ -9,7 +9,8 @@ Balmhorn-RAE runs
 Every run that decided something is listed below, failed ones too, with the
 commit of the inputs it was made from. Slack is at the slow corner (ss,
 1.60 V, 100 C) in mode ``func`` unless stated, hold at the fast corner. A
-record of each run is in the file named in the last column.
+record of each run is in the file named in the last column. T1 and T2
+are timed with placement parasitics, T1 after its clock tree.
 
 Layout runs are listed in the first table.
 
@@ -21,6 +22,7 @@ C2     rae_corr  clock tree          -0.39       -3.61     n/a         n/a      
 C3     rae_corr  sign-off            +3.30       0         +0.013      0         0      228,594     ``c3_partition_first_route.rst``
 C4     rae_corr  sign-off            +3.25       0         +0.036      0         0      237,507     ``c4_partition_closure.rst``
 T1     rae_top   global route, stop  -5.39       -5,409    +0.047      ~50,000   n/a    n/a         ``t1_top_placement.rst``
+T2     rae_top   placement           -5.38       -3,209    n/a         n/a       n/a    n/a         ``t2_top_v9_placement.rst``
 =====  ========  ==================  ==========  ========  ==========  ========  =====  ==========  =====================================
 
 Function and power runs are listed in the second table.

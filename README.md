@@ -8,7 +8,7 @@ The picture is the routed correlator partition of run C4 (628.32 um square, pins
 
 ## Status
 
-The correlator partition is signed off: the sign-off command gave SIGNOFF PASS on it (run `rae_corr_full`, commit e915e1b). The top and the engineering change are **not signed off**. The top was placed and its clock tree built from RTL V8, but it missed setup at the slow corner by about 5 ns in the SPRT updaters' decision stage (run T1). RTL V9 (commit 68b6083) restructures that stage at the same latency, which takes the updater's worst path from 16.2 ns to 9.8 ns with ideal clocks; V9 has not been laid out through the clock tree yet. The top's global route did not converge (overflow about 50,000 across the spine and in the south strips), so its routing and sign-off have not been run. The engineering change is scripted and its bench passes, but it has not been applied to a routed top. Every open item stands in `signoff/pending` with its figure and cause.
+The correlator partition is signed off: the sign-off command gave SIGNOFF PASS on it (run `rae_corr_full`, commit e915e1b). The top and the engineering change are **not signed off**. The top was placed and its clock tree built from RTL V8, but it missed setup at the slow corner by about 5 ns in the SPRT updaters' decision stage (run T1). RTL V9 (commit 68b6083) restructures that stage at the same latency, which takes the updater's worst path from 16.2 ns to 9.8 ns with ideal clocks; At placement, V9 cuts the updaters' failing endpoints from about 1,080 to 190 (run T2); the lane scheduler's shared load registers now lead, at -5.38 ns. The top's global route did not converge (overflow about 50,000 across the spine and in the south strips), so its routing and sign-off have not been run. The engineering change is scripted and its bench passes, but it has not been applied to a routed top. Every open item stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
@@ -26,7 +26,7 @@ The targets are those of the Balmhorn-RAE specification and the locked limits of
 | Partition outline, utilization with scan cells | square, 52% | 628.32 um, 52.55% | C4, `check-rules-corr` | met |
 | Partition scan chains | at most about 1,200 flops | 6 chains, longest 739 | C4, `check-rules-corr` | met |
 | Partition bench, coverage, mutants | pass, 90%, 26/30 and 14/20 | pass, 100% lines and branches, 29/30 and 19/20 | C4, `rae_corr_full` | met |
-| Top setup, func, ss | slack >= 0 | -5.39 ns after the tree (placement parasitics, RTL V8) | T1 | open |
+| Top setup, func, ss | slack >= 0 | -5.39 ns after the tree (RTL V8); -5.38 ns at placement (RTL V9) | T1, T2 | open |
 | Top hold | slack >= 0 | +0.047 ns at ff after the tree (placement parasitics) | T1 | open |
 | Top port budgets, skew, electrical, IR 2%, DRC, LVS | specification's limits | not run: global route overflow about 50,000 | T1 | open |
 | Top bench, coverage, mutants | pass, 90%, 26/30 and 14/20 | pass, 97.9% and 96.8%, 27/30 and 16/20 | F3, `tb_top2_4` | met |
