@@ -83,10 +83,12 @@ module rae_lane_sched
   logic [PARTS-1:0]                   switch_pending;
   logic [PARTS-1:0]                   switch_now;
   logic [PARTS-1:0]                   armed;
+  logic [PARTS-1:0]                   armed_next;
   logic                               pending_map;
   logic [8:0]                         switch_blocks;
-  logic [6:0]                         switch_slots;
-  logic [63:0]                        switch_live;
+  logic [63:0]                        switch_below;
+  logic [63:0]                        switch_edge;
+  logic [PARTS-1:0][63:0]             switch_live;
 
   // lane state and load records
   logic [PARTS-1:0][LANES-1:0]        lane_active;
@@ -111,6 +113,7 @@ module rae_lane_sched
   logic [PARTS-1:0][LANES-1:0]        defer_start;
   logic [PARTS-1:0][LANES-1:0]        record_update;
   logic [PARTS-1:0][LANES-1:0]        deferred;
+  logic [PARTS-1:0][LANES-1:0]        holding;
 
   // load window
   logic [1:0]                         engine_part;
@@ -119,9 +122,22 @@ module rae_lane_sched
   logic                               index_last;
   logic [3:0]                         since_sample;
   logic                               window_open;
+  logic                               window_open_next;
 
-  // held blocks of the engine partition
+  // select copies of the served partition
+  logic [PARTS-1:0]                   serve_part;
+  logic [PARTS-1:0]                   skip_part;
+  logic [PARTS-1:0]                   serve_open;
+  logic [PARTS-1:0]                   serve_pick;
+  logic [PARTS-1:0]                   skip_open;
+
+  // served partition, as the prefetch sees it
   logic [63:0]                        held;
+  logic [63:0]                        served_live;
+  logic [5:0]                         served_last;
+  logic [5:0]                         choice_last;
+  logic [LANES-1:0]                   served_holding;
+  logic [LANES-1:0][5:0]              served_slot;
 
   // prefetch queue
   logic                               reset_queue;
@@ -138,12 +154,14 @@ module rae_lane_sched
   logic [4:0]                         head_bin;
   logic [11:0]                        head_phase;
   logic [LD_W-2:0]                    head_record;
+  logic [5:0]                         record_slot;
   logic [5:0]                         frontier;
   logic                               exhausted;
 
   // lane selection
   logic                               sel_valid;
   logic [2:0]                         sel_lane;
+  logic [LANES-1:0]                   sel_onehot;
   logic [5:0]                         sel_own;
   logic                               sel_own_live;
   logic                               sel_direct;
@@ -159,15 +177,20 @@ module rae_lane_sched
   logic                               pick;
   logic [2:0]                         pick_lane;
   logic                               pick_found;
+  logic [LANES-1:0]                   want_ready;
+  logic [LANES-1:0]                   want_first;
   logic [2:0]                         want_lane;
   logic                               want_found;
   logic [2:0]                         direct_lane;
   logic                               direct_found;
+  logic [PARTS-1:0][LANES-1:0]        pick_at;
   logic                               pick_own_live;
+  logic [5:0]                         pick_slot;
 
   // choice
   logic                               sel_active;
   logic                               sel_stale;
+  logic                               open_epoch;
   logic                               own_ok;
   logic                               own_first;
   logic                               act_ok;
@@ -179,6 +202,14 @@ module rae_lane_sched
   logic                               consume;
   logic                               choose_load;
   logic                               own_skipped;
+  logic                               release_want;
+
+  // lane writes of the choice
+  logic [PARTS-1:0]                   assign_part;
+  logic [PARTS-1:0]                   park_part;
+  logic [PARTS-1:0]                   keep_part;
+  logic [PARTS-1:0]                   load_part;
+  logic [PARTS-1:0]                   release_part;
 
   // park loads outside the choice
   logic [PARTS-1:0]                   park_issue;
@@ -197,7 +228,6 @@ module rae_lane_sched
   logic                               lost;
   logic [PARTS-1:0][2:0]              overrun_count;
   logic [7:0]                         reload_count;
-  logic [LD_W-1:0]                    load_data;
 
   // --------------------------------------------------------------------------
   // Cyclic intervals
@@ -293,34 +323,51 @@ module rae_lane_sched
     end
   end
 
+  assign window_open_next = index_early || (index_last && (since_sample < 4'(DEADLINE_TAIL)));
+
+  // ld_run must have been up since the sample before an epoch start for the
+  // partition to see that start, so loads wait for armed
+  always_comb begin
+    for (int p = 0; p < PARTS; p++) begin
+      armed_next[p] = armed[p];
+      if (!ld_run[p]) begin
+        armed_next[p] = 1'b0;
+      end else if (smp_valid && (smp_index == 12'((p * PART_STAGGER + EPOCH_SAMPLES - 1) % EPOCH_SAMPLES))) begin
+        armed_next[p] = 1'b1;
+      end
+    end
+  end
+
+  // The served partition drives several hundred selects. Each group of
+  // consumers takes its own copy, and every copy is a different function of
+  // index_part (inverted, or qualified by the window or armed), because
+  // synthesis merges registers that have equal inputs.
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       since_sample <= '1;
       window_open  <= 1'b0;
+      armed        <= '0;
       engine_part  <= '0;
+      serve_part   <= 4'b0001;
+      skip_part    <= 4'b1110;
+      serve_open   <= '0;
+      serve_pick   <= '0;
+      skip_open    <= '1;
     end else begin
       if (smp_valid) begin
         since_sample <= '0;
       end else if (since_sample != '1) begin
         since_sample <= since_sample + 4'd1;
       end
-      window_open <= index_early || (index_last && (since_sample < 4'(DEADLINE_TAIL)));
+      window_open <= window_open_next;
+      armed       <= armed_next;
       engine_part <= index_part;
-    end
-  end
-
-  // ld_run must have been up since the sample before an epoch start for the
-  // partition to see that start, so loads wait for armed
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      armed <= '0;
-    end else begin
       for (int p = 0; p < PARTS; p++) begin
-        if (!ld_run[p]) begin
-          armed[p] <= 1'b0;
-        end else if (smp_valid && (smp_index == 12'((p * PART_STAGGER + EPOCH_SAMPLES - 1) % EPOCH_SAMPLES))) begin
-          armed[p] <= 1'b1;
-        end
+        serve_part[p] <= index_part == 2'(p);
+        skip_part[p]  <= index_part != 2'(p);
+        serve_open[p] <= window_open_next && (index_part == 2'(p));
+        serve_pick[p] <= window_open_next && (index_part == 2'(p)) && armed_next[p];
+        skip_open[p]  <= !(window_open_next && (index_part == 2'(p)));
       end
     end
   end
@@ -340,9 +387,9 @@ module rae_lane_sched
         decided_here[p][l]  = lane_decided[p] && (decided_lane[p] == 3'(l));
         defer_start[p][l]   = capture[p][l] && settle[p][l] && !decided_here[p][l];
         record_update[p][l] = (capture[p][l] && !defer_start[p][l]) || (deferred[p][l] && decided_here[p][l]);
-        park_needed[p][l] = lane_active[p][l]
-                         && (drop_park[p][l]
-                          || (stale[p][l] && want[p][l] && !(window_open && (engine_part == 2'(p)))));
+        holding[p][l]       = lane_active[p][l] && !stale[p][l];
+        park_needed[p][l]   = lane_active[p][l]
+                           && (drop_park[p][l] || (stale[p][l] && want[p][l] && !serve_open[p]));
       end
     end
   end
@@ -360,35 +407,57 @@ module rae_lane_sched
     end
   end
 
-  // Live slots of a new window: slot s of partition p if 4 s + p < blocks.
-  // Epoch starts never meet, so one vector serves the partition that switches.
+  // Live slots of a new window: slot s of partition p if 4 s + p < blocks,
+  // that is s below blocks / 4, or s equal to it when p is below blocks mod 4.
   assign switch_blocks = map_blocks[pending_map];
-  assign switch_slots  = (switch_blocks > 9'(engine_part)) ? 7'((switch_blocks - 9'(engine_part) + 9'd3) >> 2) : 7'd0;
 
-  // thermometer built from the two octal digits of the slot count
+  // thermometer and edge built from the two octal digits of blocks / 4
   always_comb begin
+    logic [6:0] quarter;
     logic [7:0] high_below;
     logic [7:0] high_equal;
     logic [7:0] low_below;
+    logic [7:0] low_equal;
+    quarter = switch_blocks[8:2];
     for (int d = 0; d < 8; d++) begin
-      high_below[d] = 4'(d) < switch_slots[6:3];
-      high_equal[d] = 4'(d) == switch_slots[6:3];
-      low_below[d]  = 3'(d) < switch_slots[2:0];
+      high_below[d] = 4'(d) < quarter[6:3];
+      high_equal[d] = 4'(d) == quarter[6:3];
+      low_below[d]  = 3'(d) < quarter[2:0];
+      low_equal[d]  = 3'(d) == quarter[2:0];
     end
     for (int s = 0; s < 64; s++) begin
-      switch_live[s] = high_below[s / 8] || (high_equal[s / 8] && low_below[s % 8]);
+      switch_below[s] = high_below[s / 8] || (high_equal[s / 8] && low_below[s % 8]);
+      switch_edge[s]  = high_equal[s / 8] && low_equal[s % 8];
+    end
+    for (int p = 0; p < PARTS; p++) begin
+      switch_live[p] = switch_below | (switch_edge & {64{2'(p) < switch_blocks[1:0]}});
     end
   end
 
   // --------------------------------------------------------------------------
-  // Held blocks of the served partition
+  // Served partition for the prefetch
   // --------------------------------------------------------------------------
+
+  always_comb begin
+    served_live    = '0;
+    served_last    = '0;
+    served_holding = '0;
+    served_slot    = '0;
+    for (int p = 0; p < PARTS; p++) begin
+      served_live    = served_live | (live[p] & ~{64{skip_part[p]}});
+      served_last    = served_last | (last[p] & {6{serve_part[p]}});
+      served_holding = served_holding | (holding[p] & {LANES{serve_part[p]}});
+      for (int l = 0; l < LANES; l++) begin
+        served_slot[l] = served_slot[l] | (lane_slot[p][l] & {6{serve_part[p]}});
+      end
+    end
+  end
 
   always_comb begin
     held = '0;
     for (int l = 0; l < LANES; l++) begin
-      if (lane_active[engine_part][l] && !stale[engine_part][l]) begin
-        held[lane_slot[engine_part][l]] = 1'b1;
+      if (served_holding[l]) begin
+        held[served_slot[l]] = 1'b1;
       end
     end
   end
@@ -397,15 +466,19 @@ module rae_lane_sched
   // Prefetch
   // --------------------------------------------------------------------------
 
+  // the slot as written into lane and partition state, apart from the one
+  // that the choice compares
+  assign record_slot = head_record[LD_W-2 -: 6];
+
   rae_sched_prefetch u_prefetch (
     .clk         (gclk),
     .rst_n       (rst_n),
     .part        (engine_part),
     .part_map    (part_map[engine_part]),
     .epochs      (load_epochs),
-    .live        (live[engine_part]),
+    .live        (served_live),
     .held        (held),
-    .last        (last[engine_part]),
+    .last        (served_last),
     .flush       (flush),
     .flush_last  (flush_last),
     .pop         (pop),
@@ -433,32 +506,74 @@ module rae_lane_sched
   // Lane selection
   // --------------------------------------------------------------------------
 
+  // serve_pick already holds window_open and armed for the served partition,
+  // so every term of the pick carries them
+  always_comb begin
+    want_ready = '0;
+    for (int p = 0; p < PARTS; p++) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (serve_pick[p] && want[p][l] && (!settle[p][l] || stale[p][l] || !lane_active[p][l])) begin
+          want_ready[l] = 1'b1;
+        end
+      end
+    end
+  end
+
   always_comb begin
     want_found = 1'b0;
     want_lane  = '0;
+    want_first = LANES'(1);
     for (int l = LANES - 1; l >= 0; l--) begin
-      if (want[engine_part][l]
-          && (!settle[engine_part][l] || stale[engine_part][l] || !lane_active[engine_part][l])) begin
+      if (want_ready[l]) begin
         want_found = 1'b1;
         want_lane  = 3'(l);
+        want_first = LANES'(1) << l;
       end
     end
   end
 
   // a burst decided in this cycle goes straight to the choice when no other
   // lane waits, which saves the cycle through the want flags
-  assign direct_lane  = decided_lane[engine_part];
-  assign direct_found = lane_decided[engine_part] && choose_eligible[engine_part];
+  always_comb begin
+    direct_found = 1'b0;
+    direct_lane  = '0;
+    for (int p = 0; p < PARTS; p++) begin
+      if (serve_pick[p]) begin
+        direct_found = lane_decided[p] && choose_eligible[p];
+        direct_lane  = decided_lane[p];
+      end
+    end
+  end
 
-  assign pick_found    = want_found || direct_found;
-  assign pick_lane     = want_found ? want_lane : direct_lane;
-  assign pick_own_live = own_live[engine_part][want_lane];
+  assign pick_found = want_found || direct_found;
+  assign pick_lane  = want_found ? want_lane : direct_lane;
+
+  // picked lane of the served partition, one bit per lane of each partition
+  always_comb begin
+    pick_own_live = 1'b0;
+    pick_slot     = '0;
+    for (int p = 0; p < PARTS; p++) begin
+      for (int l = 0; l < LANES; l++) begin
+        pick_at[p][l] = serve_pick[p] && (want_found ? want_first[l] : (decided_lane[p] == 3'(l)));
+        if (pick_at[p][l]) begin
+          pick_slot = lane_slot[p][l];
+        end
+        if (serve_pick[p] && want_first[l]) begin
+          pick_own_live = own_live[p][l];
+        end
+      end
+    end
+  end
 
   assign pick = pick_found
              && (!sel_valid || consume)
-             && window_open
-             && armed[engine_part]
              && !reset_queue;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      sel_onehot[l] = sel_lane == 3'(l);
+    end
+  end
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -474,7 +589,7 @@ module rae_lane_sched
       end else if (pick) begin
         sel_valid    <= 1'b1;
         sel_lane     <= pick_lane;
-        sel_own      <= lane_slot[engine_part][pick_lane];
+        sel_own      <= pick_slot;
         sel_own_live <= pick_own_live;
         sel_direct   <= !want_found;
       end else if (sel_direct) begin
@@ -491,11 +606,28 @@ module rae_lane_sched
   // Choice: own released block, prefetched block or park
   // --------------------------------------------------------------------------
 
-  assign sel_active = lane_active[engine_part][sel_lane];
-  assign sel_stale  = stale[engine_part][sel_lane];
+  // The choice acts only in an open window, so it reads the served
+  // partition through skip_open. A release can come after the window has
+  // closed, and reads it through engine_part.
+  always_comb begin
+    sel_active  = 1'b0;
+    sel_stale   = 1'b0;
+    choice_last = '0;
+    open_epoch  = 1'b0;
+    for (int p = 0; p < PARTS; p++) begin
+      if (!skip_open[p]) begin
+        sel_active  = lane_active[p][sel_lane];
+        sel_stale   = stale[p][sel_lane];
+        choice_last = last[p];
+        open_epoch  = part_epoch[p];
+      end
+    end
+  end
+
   assign own_ok     = sel_live && sel_active && !sel_stale;
-  assign own_first  = own_ok && (head_none || (head_ready && between_full(last[engine_part], sel_own, head_slot)));
-  assign act_ok     = sel_valid && window_open && !part_epoch[engine_part] && !reset_queue;
+  assign own_first  = own_ok && (head_none || (head_ready && between_full(choice_last, sel_own, head_slot)));
+  // switch_now needs an epoch start, so the choice can leave it out of reset_queue
+  assign act_ok     = sel_valid && window_open && !open_epoch && !fe_lost && (engine_part == index_part);
 
   assign do_keep    = act_ok && own_first;
   assign do_assign  = act_ok && !own_first && head_ready;
@@ -505,6 +637,20 @@ module rae_lane_sched
   assign consume    = do_keep || do_assign || do_park || do_idle || do_release;
   assign choose_load = do_assign || do_park;
   assign pop        = do_assign;
+
+  assign release_want = do_release && !fe_lost && (!lane_active[engine_part][sel_lane] || stale[engine_part][sel_lane]);
+
+  // do_assign, do_keep and do_park imply an open window, so serve_open
+  // stands for the served partition in their writes
+  always_comb begin
+    for (int p = 0; p < PARTS; p++) begin
+      assign_part[p]  = do_assign && serve_open[p];
+      park_part[p]    = do_park && serve_open[p];
+      keep_part[p]    = do_keep && serve_open[p];
+      load_part[p]    = choose_load && serve_open[p];
+      release_part[p] = release_want && (engine_part == 2'(p));
+    end
+  end
 
   // A released block that is still live becomes a candidate again. A search
   // in flight is repeated, and the queue is rebuilt when the block lies where
@@ -555,33 +701,27 @@ module rae_lane_sched
   // Load registers
   // --------------------------------------------------------------------------
 
-  // one data register feeds all four partitions, since at most one
-  // non-park load is issued per cycle
+  // Each partition has its own data register, placed at its pins, and loaded
+  // only with a load for that partition.
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      ld_valid  <= '0;
-      ld_lane   <= '0;
-      load_data <= '0;
+      ld_valid <= '0;
+      ld_lane  <= '0;
+      ld_data  <= '0;
     end else begin
       for (int p = 0; p < PARTS; p++) begin
-        ld_valid[p] <= park_issue[p] || (choose_load && (engine_part == 2'(p)));
-        if (choose_load && (engine_part == 2'(p))) begin
+        ld_valid[p] <= park_issue[p] || load_part[p];
+        if (load_part[p]) begin
           ld_lane[p] <= sel_lane;
         end else if (park_issue[p]) begin
           ld_lane[p] <= park_lane[p];
         end
+        if (assign_part[p]) begin
+          ld_data[p] <= {1'b0, head_record};
+        end else if (park_part[p] || park_issue[p]) begin
+          ld_data[p] <= {1'b1, (LD_W - 1)'(0)};
+        end
       end
-      if (do_assign) begin
-        load_data <= {1'b0, head_record};
-      end else if (do_park || (|park_issue)) begin
-        load_data <= {1'b1, (LD_W - 1)'(0)};
-      end
-    end
-  end
-
-  always_comb begin
-    for (int p = 0; p < PARTS; p++) begin
-      ld_data[p] = load_data;
     end
   end
 
@@ -609,8 +749,7 @@ module rae_lane_sched
                         && lane_active[p][decided_lane[p]]
                         && !stale[p][decided_lane[p]]
                         && !cap_stale[p][decided_lane[p]]
-                        && window_open
-                        && (engine_part == 2'(p));
+                        && serve_open[p];
     end
   end
 
@@ -628,7 +767,7 @@ module rae_lane_sched
         late_current[p] <= !cap_stale[p][decided_lane[p]];
         late_slot[p]    <= lane_slot[p][decided_lane[p]];
         late_want[p]    <= lane_decided[p] && choose_eligible[p]
-                        && !(pick && !want_found && (engine_part == 2'(p)));
+                        && !(pick && !want_found && serve_open[p]);
       end
     end
   end
@@ -703,26 +842,26 @@ module rae_lane_sched
             want[p][l]      <= 1'b0;
             drop_park[p][l] <= lane_active[p][l] && !(park_issue[p] && (park_lane[p] == 3'(l)));
           end
-        end
-      end
 
-      // choice
-      if (pick) begin
-        want[engine_part][pick_lane] <= 1'b0;
-      end
-      if (do_release && !fe_lost && (!sel_active || sel_stale)) begin
-        want[engine_part][sel_lane] <= 1'b1;
-      end
-      if (do_assign) begin
-        lane_active[engine_part][sel_lane] <= 1'b1;
-        lane_slot[engine_part][sel_lane]   <= head_slot;
-        load_gen[engine_part][sel_lane]    <= part_gen[engine_part];
-        own_live[engine_part][sel_lane]    <= 1'b0;
-        drop_park[engine_part][sel_lane]   <= 1'b0;
-      end
-      if (do_park) begin
-        lane_active[engine_part][sel_lane] <= 1'b0;
-        drop_park[engine_part][sel_lane]   <= 1'b0;
+          // choice
+          if (pick && pick_at[p][l]) begin
+            want[p][l] <= 1'b0;
+          end
+          if (release_part[p] && sel_onehot[l]) begin
+            want[p][l] <= 1'b1;
+          end
+          if (assign_part[p] && sel_onehot[l]) begin
+            lane_active[p][l] <= 1'b1;
+            lane_slot[p][l]   <= record_slot;
+            load_gen[p][l]    <= part_gen[p];
+            own_live[p][l]    <= 1'b0;
+            drop_park[p][l]   <= 1'b0;
+          end
+          if (park_part[p] && sel_onehot[l]) begin
+            lane_active[p][l] <= 1'b0;
+            drop_park[p][l]   <= 1'b0;
+          end
+        end
       end
     end
   end
@@ -735,14 +874,14 @@ module rae_lane_sched
   // is decided, and record_held keeps the partition's dump stopped until
   // then, so the SPRT reads each burst's own record.
   always_ff @(posedge gclk) begin
-    if (do_assign) begin
-      load_map[engine_part][sel_lane]   <= head_map;
-      load_sat[engine_part][sel_lane]   <= head_sat;
-      load_bin[engine_part][sel_lane]   <= head_bin;
-      load_phase[engine_part][sel_lane] <= head_phase;
-    end
     for (int p = 0; p < PARTS; p++) begin
       for (int l = 0; l < LANES; l++) begin
+        if (assign_part[p] && sel_onehot[l]) begin
+          load_map[p][l]   <= head_map;
+          load_sat[p][l]   <= head_sat;
+          load_bin[p][l]   <= head_bin;
+          load_phase[p][l] <= head_phase;
+        end
         if (record_update[p][l]) begin
           lane_map[p][l]   <= load_map[p][l];
           lane_sat[p][l]   <= load_sat[p][l];
@@ -814,7 +953,7 @@ module rae_lane_sched
         end
 
         if (switch_now[p]) begin
-          live[p]           <= switch_live;
+          live[p]           <= switch_live[p];
           last[p]           <= 6'd63;
           part_map[p]       <= pending_map;
           part_gen[p]       <= !part_gen[p];
@@ -827,11 +966,13 @@ module rae_lane_sched
         end
       end
 
-      if (do_keep) begin
-        last[engine_part] <= sel_own;
-      end
-      if (do_assign) begin
-        last[engine_part] <= head_slot;
+      for (int p = 0; p < PARTS; p++) begin
+        if (keep_part[p]) begin
+          last[p] <= sel_own;
+        end
+        if (assign_part[p]) begin
+          last[p] <= record_slot;
+        end
       end
 
       // A loss in the cycle the map is done drops it, as the builder does.

@@ -59,6 +59,7 @@ module rae_sched_prefetch
   logic [1:0][11:0]  entry_g0;
   logic [1:0][23:0]  entry_w;
   logic              head;
+  logic              head_inverted;
   logic              tail;
 
   // search stage
@@ -92,6 +93,9 @@ module rae_sched_prefetch
   logic [3:0]        desc_sat;
   logic [4:0]        desc_bin;
   logic [11:0]       desc_phase;
+  logic [4:0]        desc_prn;
+  logic [23:0]       desc_doppler;
+  logic [7:0]        desc_step;
 
   logic              table_valid;
   logic              table_entry;
@@ -287,6 +291,12 @@ module rae_sched_prefetch
   assign desc_bin   = desc[16:12];
   assign desc_phase = desc[11:0];
 
+  // Each map's table is looked up from its own descriptor register and the
+  // map is chosen last, to keep desc_map off the wide table selects.
+  assign desc_prn     = desc_map ? sat_prn[1][desc1[20:17]]     : sat_prn[0][desc0[20:17]];
+  assign desc_doppler = desc_map ? sat_doppler[1][desc1[20:17]] : sat_doppler[0][desc0[20:17]];
+  assign desc_step    = desc_map ? sat_step[1][desc1[20:17]]    : sat_step[0][desc0[20:17]];
+
   // --------------------------------------------------------------------------
   // Satellite table and code position
   // --------------------------------------------------------------------------
@@ -310,8 +320,8 @@ module rae_sched_prefetch
 
   always_ff @(posedge clk) begin
     table_entry   <= desc_entry;
-    table_doppler <= sat_doppler[desc_map][desc_sat];
-    table_step    <= sat_step[desc_map][desc_sat];
+    table_doppler <= desc_doppler;
+    table_step    <= desc_step;
     table_bin     <= desc_bin;
     table_g0_sum  <= {1'b0, desc_phase} + {1'b0, g0_offset};
   end
@@ -410,20 +420,23 @@ module rae_sched_prefetch
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      entry_used  <= '0;
-      entry_ready <= '0;
-      head        <= 1'b0;
-      tail        <= 1'b0;
+      entry_used    <= '0;
+      entry_ready   <= '0;
+      head          <= 1'b0;
+      head_inverted <= 1'b1;
+      tail          <= 1'b0;
     end else if (flush) begin
-      entry_used  <= '0;
-      entry_ready <= '0;
-      head        <= 1'b0;
-      tail        <= 1'b0;
+      entry_used    <= '0;
+      entry_ready   <= '0;
+      head          <= 1'b0;
+      head_inverted <= 1'b1;
+      tail          <= 1'b0;
     end else begin
       if (pop) begin
         entry_used[head]  <= 1'b0;
         entry_ready[head] <= 1'b0;
         head              <= !head;
+        head_inverted     <= !head_inverted;
       end
       if (found) begin
         entry_used[tail] <= 1'b1;
@@ -445,7 +458,7 @@ module rae_sched_prefetch
       entry_sat[desc_entry]   <= desc_sat;
       entry_bin[desc_entry]   <= desc_bin;
       entry_phase[desc_entry] <= desc_phase;
-      entry_prn[desc_entry]   <= sat_prn[desc_map][desc_sat];
+      entry_prn[desc_entry]   <= desc_prn;
     end
     if (table_valid) begin
       entry_g0[table_entry] <= g0;
@@ -462,14 +475,17 @@ module rae_sched_prefetch
   // Head
   // --------------------------------------------------------------------------
 
+  // The head's fields are selected by an inverted copy of head, which keeps
+  // the load on head itself small for the choice that reads head_ready and
+  // head_slot. It is inverted because synthesis merges equal registers.
   assign busy        = search_valid || (|entry_used);
   assign head_ready  = entry_ready[head];
   assign head_none   = !entry_used[head] && !search_valid && exhausted;
   assign head_slot   = entry_slot[head];
-  assign head_map    = entry_map[head];
-  assign head_sat    = entry_sat[head];
-  assign head_bin    = entry_bin[head];
-  assign head_phase  = entry_phase[head];
-  assign head_record = {entry_slot[head], entry_prn[head], entry_g0[head], entry_w[head]};
+  assign head_map    = entry_map[!head_inverted];
+  assign head_sat    = entry_sat[!head_inverted];
+  assign head_bin    = entry_bin[!head_inverted];
+  assign head_phase  = entry_phase[!head_inverted];
+  assign head_record = {entry_slot[!head_inverted], entry_prn[!head_inverted], entry_g0[!head_inverted], entry_w[!head_inverted]};
 
 endmodule
