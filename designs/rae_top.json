@@ -69,7 +69,10 @@
       "tests/cases/top_switch_results.hex",
       "tests/cases/top_resets_ops.hex",
       "tests/cases/top_resets_seeds.hex",
-      "tests/cases/top_resets_results.hex"
+      "tests/cases/top_resets_results.hex",
+      "tests/cases/top_phase_ops.hex",
+      "tests/cases/top_phase_seeds.hex",
+      "tests/cases/top_phase_results.hex"
     ],
     "seconds": 40,
     "plusargs": [
@@ -77,7 +80,8 @@
       "+test=idle",
       "+test=regs",
       "+test=switch",
-      "+test=resets"
+      "+test=resets",
+      "+test=phase"
     ]
   },
   "spec": "doc/interface.rst",

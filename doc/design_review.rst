@@ -296,9 +296,9 @@ below against the design as it stands.
    * - S2
      - A seed's code phase applies at common sample 0 of the engine's epoch, which restarts after a core reset or a sample loss and is not visible at any port, so the navigation filter can't know the reference of a seed or a result.
      - serious
-     - None yet. The suggested fix counts samples modulo 4,092 on fe_clk from the front-end reset's release, untouched by core resets and gaps, and carries the epoch mark across with the sample.
-     - None yet.
-     - open
+     - The front-end domain counts captured samples modulo 4,092 from the release of ``fe_rst_n``, untouched by core resets and gaps, and carries a mark for count 0 across with each sample. The core starts its common index only at a marked sample, so every common epoch starts at front-end count 0 and seed and result phases refer to a sample with count 0 (interface specification, sections Samples, Seeds, and Errors and resets).
+     - Top testbench, ``+test=phase``: real satellites found after a core reset and after a stream gap, each followed by a wait for the next mark, scored against the model's cases. Top testbench resets and regs runs, with the stream driven by the front-end count.
+     - closed: top bench phase run passes (F4)
    * - S3
      - With few live blocks, one block could be loaded into several lanes and the same samples counted twice or six times.
      - serious

@@ -83,12 +83,33 @@ Code       Value
 ``2'b11``  -3
 =========  ======
 
-A sample reaches the core domain 3 to 5 ``clk`` cycles after its capture. The
-top numbers samples with a common index ``n`` from 0 to 4,091, which wraps.
-Index 0 is the first sample after reset or after a front-end loss (section
-"Errors and resets"). Partition ``p`` (0 to 3) starts its epoch at the sample
-with ``n = 1,023 p``, and the partition-relative index ``k`` of a sample is
+The front-end domain numbers the samples that it captures with a front-end
+count ``c`` from 0 to 4,091, which wraps. The first sample captured after the
+release of ``fe_rst_n`` has ``c = 0``, and only a front-end reset restarts the
+count. A core reset or a gap in the stream leaves it as it is. A front end
+whose first strobe comes at the third ``fe_clk`` edge after the release or
+later therefore has ``c = 0`` on that strobe. Each sample carries a mark across
+to the core domain, set when its count is 0, and reaches the core domain 3 to 5
+``clk`` cycles after its capture.
+
+The core numbers the samples that it takes with a common index ``n`` from 0 to
+4,091, which wraps. The index starts at a marked sample and counts every
+sample after it, so ``n`` equals ``c`` for every sample taken, and every common
+epoch starts at a sample with ``c = 0``. The index starts at the first marked
+sample after a core reset or a sample loss (section "Errors and resets").
+Samples that reach the core before that are not taken. They are not counted,
+do not reach the partitions and do not arm the loss detection. This lasts at
+most 4,092 samples (1 ms) after a core reset or a gap, and ends at once after
+a front-end reset, whose first captured sample is marked.
+
+Partition ``p`` (0 to 3) starts its epoch at the sample with ``n = 1,023 p``,
+and the partition-relative index ``k`` of a sample is
 ``(n - 1,023 p) mod 4,092``.
+
+The navigation filter relates its predictions to the engine through the
+front-end count, which it keeps as the number of samples captured since the
+release of ``fe_rst_n``, modulo 4,092. Seed and result phases refer to a
+sample with ``c = 0`` (section "Seeds").
 
 Seeds
 =====
@@ -109,11 +130,23 @@ Bits       Field
 7:0        Doppler bin step ``s``, units of 8 Hz
 =========  ======================================================================
 
-The code phase ``phi`` of a satellite means that the common sample ``n``
-carries chip ``floor(((n + phi) mod 4,092) / 4)`` of its C/A code at the
-window's reference sample. The reference sample is common sample 0 of the
-common epoch in which the last seed of the batch is transferred. Code Doppler
-moves the phase from there on (section "Lane arithmetic").
+The code phase ``phi`` of a satellite means that, at the window's reference
+sample, the sample with front-end count ``c`` carries chip
+``floor(((c + phi) mod 4,092) / 4)`` of its C/A code. The reference sample is
+the last sample with ``n = 0`` taken before the last seed of the batch is
+transferred. If the common index has not started at that transfer, the
+reference sample lies 4,092 samples before the sample at which it starts.
+Code Doppler moves the phase from the reference sample on (section "Partition
+ports"). The phase reported in a result is that of its cell at the same
+reference sample.
+
+To place a seed, the navigation filter therefore predicts the code phase at
+the reference sample, which is the last sample with ``c = 0`` before it sends
+the last seed of the batch whenever samples are being taken. It reads a
+result's phase against the same sample. A last seed sent within a few cycles
+of such a sample can be referred to either side of it (section "Window
+switch"), which moves the phase by the code Doppler of one epoch, below 0.1
+quarter chip.
 
 A valid seed has ``|doppler| / 256 + 8 s ud < 32,768`` Hz, so that every bin
 frequency fits the result record, and ``uc`` of at most 1,019. With a larger
@@ -157,11 +190,12 @@ Search
 Window switch
 -------------
 
-Let ``L`` be the number of samples that have reached the core since the last
-restart of the common index when the last seed of a batch is transferred. Each
-partition switches to the new window at its first epoch start that is sample
-``L + 32`` or later. A last seed transferred within 5 cycles of a sample
-reaching the core may be counted on either side of that sample.
+Let ``L`` be the number of samples that the core has taken since the common
+index started when the last seed of a batch is transferred, or 0 if the index
+has not started. Each partition switches to the new window at its first epoch
+start that is sample ``L + 32`` or later. A last seed transferred within 5
+cycles of a sample reaching the core may be counted on either side of that
+sample.
 
 At its switch, every lane of the partition is loaded from the new map, or parked,
 while ``k`` is at most 5, without waiting for the cells dumped at that epoch
@@ -200,12 +234,13 @@ Dwell
 -----
 
 A lane that is loaded and has slewed its code generator accumulates the samples
-``k = 64`` to ``k = 4,091`` of each epoch (4,028 samples). At the next epoch start
-(``k = 0``) it copies its accumulators to its shadow registers and clears them. If
-the shadow still holds cells that have not been dumped, the new dwell is
-discarded instead, the lane keeps its block, and the overrun counter is
-incremented once for that lane. A lane that has not been given a new block
-accumulates another dwell of its current block.
+``k = 64`` to ``k = 4,091`` of each epoch (4,028 samples). Its first sample, the
+start sample, has the front-end count ``(1,023 p + 64) mod 4,092`` in partition
+``p``. At the next epoch start (``k = 0``) it copies its accumulators to its
+shadow registers and clears them. If the shadow still holds cells that have
+not been dumped, the new dwell is discarded instead, the lane keeps its block,
+and the overrun counter is incremented once for that lane. A lane that has not
+been given a new block accumulates another dwell of its current block.
 
 Lane arithmetic
 ---------------
@@ -345,9 +380,9 @@ Bit  Name                Kind    Set by
 9    ``building``        live    A window map is being built
 ===  ==================  ======  ====================================================
 
-DECISIONS is loaded at each wrap of the common sample index with the count of
-decisions made by all four partitions since the previous wrap, and the restart
-of the index after a sample loss counts as a wrap. RELOAD_MAX holds the longest
+DECISIONS is loaded at every sample taken with ``n = 0``, the one at which the
+common index starts included, with the count of decisions made by all four
+partitions since it was last loaded. RELOAD_MAX holds the longest
 reload since it was last cleared: the cycles from the top driving a partition's
 epoch start to the top driving a load with ``park`` clear for one of its lanes,
 plus 1 for the lane load, saturating at 255. Writes to RO registers are ignored.
@@ -361,26 +396,29 @@ Errors and resets
 asserts asynchronously and is released through a two-stage synchronizer in its
 own domain, which ``scan_mode`` bypasses.
 
-A core reset alone leaves sample capture running. It clears the window, the
-registers and every transfer in flight. Samples that reach the core within 3
-cycles of the release of ``rst_n`` are not counted, and the common sample index
-starts at 0 with the first sample after that.
+A core reset alone leaves sample capture and the front-end count running. It
+clears the window, the registers and every transfer in flight. The common
+index starts at the next marked sample. A marked sample that reaches the core
+within 3 cycles of the release of ``rst_n`` is not taken, and the index then
+starts 4,092 samples later.
 
-A front-end reset alone stops the sample stream, and the core always handles
-it as a sample loss, however short it is. Strobes at the first two ``fe_clk``
-edges after ``fe_rst_n`` rises are not captured.
+A front-end reset alone stops the sample stream and restarts the front-end
+count. Once the common index has started, the core always handles it as a
+sample loss, however short it is. Strobes at the first two ``fe_clk`` edges
+after ``fe_rst_n`` rises are not captured.
 
 A sample loss is a front-end reset or a gap of more than 40 cycles with no
-sample in the core domain, counted once per gap and only after a first sample
-has arrived since the last core reset or loss. It parks every lane, drops the
-window and any complete map not yet switched to, sets ``fe_lost``, and restarts
-the common sample index at 0 with the next sample. A batch still being
-received is taken and searched once samples resume. A batch whose last seed
-was transferred before the loss is dropped, even while its map is still being
-written. Every cell already
-captured in a shadow is still dumped, decided and reported. The engine then
-waits for a new seed batch, and ``seed_ready`` rises if no batch is being
-taken.
+sample in the core domain. It is counted once per gap, and only while the
+common index runs. It parks every lane, drops the window and any complete map
+not yet switched to, sets ``fe_lost``, and stops the common index. The index
+starts again at the next marked sample, which is the first sample after a
+front-end reset. After a gap it comes within 4,092 samples of the stream
+resuming, because the front-end count goes on from where the gap left it. A
+batch still being received is taken and searched once the index has started
+again. A batch whose last seed was transferred before the loss is dropped,
+even while its map is still being written. Every cell already captured in a
+shadow is still dumped, decided and reported. The engine then waits for a new
+seed batch, and ``seed_ready`` rises if no batch is being taken.
 
 If the result link is held not ready, the SPRT stops taking dumped cells once
 its result queue is full. Cells are never lost or decided twice; a lane whose
@@ -437,9 +475,10 @@ The code position at the dwell's first sample carries the code Doppler from the
 window's reference sample:
 ``g0 = (block start phase + 1,023 p + 64 + floor((N r + 2^23) / 2^24)) mod 4,092``
 with the code rate ``r = (f * 11) >>> 18`` (12 bits, signed) and
-``N = 4,092 E + 1,023 p + 64``, where ``E`` is the number of wraps of the
-common index from the reference sample to the epoch start of the dwell, held at
-511 once it gets there.
+``N = 4,092 E + 1,023 p + 64``, the number of samples from the window's
+reference sample (section "Seeds") to the dwell's start sample. ``E`` is the
+number of whole common epochs from the reference sample to the epoch start of
+the dwell, held at 511 once it gets there.
 
 A load with ``park`` clear makes the lane drop any dwell in progress, slew its
 code generator and start at the next ``k = 64``. A park load stops the lane at
@@ -462,5 +501,5 @@ also holds ``dmp_ready`` low from the sample before each epoch start of the
 partition until the cycle after it has driven that start, so that no cell is in
 flight at an epoch start and both sides agree on which shadows are full. The
 partition decides captures and overruns at the edge after its ``smp_epoch`` pin
-register. After a sample loss the hold is not applied to the restart sample,
-because every lane is parked then.
+register. The hold is not applied to the sample at which the common index
+starts, because every lane is parked then.

@@ -84,7 +84,8 @@ Epochs and decision rate
 ------------------------
 
 The core clock gives 75,000,000 / 4,092,000 = 18.33 cycles per sample, so one
-epoch of 4,092 samples is exactly 75,000 cycles. Each partition integrates over
+epoch of 4,092 samples is exactly 75,000 cycles. The common epoch starts at
+the sample that the front end counts as 0. Each partition integrates over
 its own epoch, and the four epochs are staggered by 1,023 samples
 (18,750 cycles). A partition's dump burst ends 51 cycles after its epoch
 start (partition testbench, workload run), so only one partition dumps and
@@ -291,10 +292,22 @@ and hold the sample for the four ``fe_clk`` cycles (244 ns) up to the next
 strobe. The toggle crosses through a two-stage synchronizer (``rae_sync2``),
 and the core reads the held sample only after the synchronized toggle has
 changed. A bound of one core period (13.333 ns) on every path from the
-front-end pin registers to their first core register therefore guarantees
-that the held data have settled when they are read. Hold is not checked on
-these paths. The constraint is listed in the Balmhorn-RAE integration notes,
-section "Timing exceptions".
+front-end pin registers to their first core register therefore guarantees that
+the held data have settled when they are read. Hold is not checked on these
+paths. The constraint is listed in the Balmhorn-RAE integration notes, section
+"Timing exceptions".
+
+The front-end domain also counts the captured samples modulo 4,092 from the
+release of ``fe_rst_n``, and holds a mark with each sample that is set when
+the count is 0. The mark is held and read exactly as the sample is, so it adds
+no crossing of its own. The counter steps in the ``fe_clk`` cycle after each
+capture, while the toggle and the count's lowest bit differ. Because 4,092 is
+even, the two bits agree between captures, and the strobe pin drives no
+register beyond the pin registers. The core starts its common index only at a
+marked sample, so its epochs follow the front-end count through core resets
+and gaps. The navigation filter keeps the same count, and the reference of
+seed and result phases is a sample with count 0, as the interface
+specification gives in sections "Samples" and "Seeds".
 
 Clock gates
 -----------
@@ -309,7 +322,8 @@ is active, any shadow holds cells or ``dmp_valid`` is high. It resets to 1,
 so the partition is clocked in the first cycles after a reset, and closes two
 cycles later if ``ld_run`` is low. The top gates the builder, scheduler, SPRT
 updaters and result path, each by its own enable (95 gates in the top flow's
-synthesis).
+synthesis). The front-end sample count has one more gate, on ``fe_clk``, open
+in the cycle after each capture.
 
 Resets
 ------
@@ -320,12 +334,14 @@ assert asynchronously and are released through a reset synchronizer
 the top's synchronized core reset at its ``rst_n`` pin and has no synchronizer
 of its own. ``scan_mode`` bypasses both synchronizers.
 
-A core reset alone leaves sample capture running, clears the window and the
-registers, and drops every transfer in flight. A front-end reset alone stops
-the sample stream and is handled as a sample loss, however short it is. No
-port accepts a transfer while the logic behind it is in reset. The exact
-outcome of each reset, including the samples that are not counted after it,
-is given in the interface specification, section "Errors and resets".
+A core reset alone leaves sample capture and the front-end count running,
+clears the window and the registers, and drops every transfer in flight. The
+core then waits for the next sample with count 0, up to 1 ms, before it counts
+samples again. A front-end reset alone stops the sample stream, restarts the
+front-end count and is handled as a sample loss, however short it is. No port
+accepts a transfer while the logic behind it is in reset. The exact outcome of
+each reset, including the samples that are not taken after it, is given in
+the interface specification, section "Errors and resets".
 
 Modes
 -----
@@ -577,7 +593,8 @@ ports is given in the interface specification, section "Top-level ports".
 The chain lengths are worked through below. The partition figures are
 measured, from run C3 and the floorplan rules check of the partition. The top
 segments are an estimate from the top flow's synthesis, which has 8,647
-flip-flops, 8 of them on ``fe_clk``, until the top's chains are stitched.
+flip-flops, 8 of them on ``fe_clk``, until the top's chains are stitched. The
+front-end sample count added 13 flip-flops on ``fe_clk`` after that synthesis.
 
 =========================================================  ============
 Quantity                                                   Flip-flops
@@ -587,7 +604,7 @@ Per partition chain, measured                              738 to 739
 Top flip-flops on ``clk`` (top synthesis)                  8,639
 Top segment per chain, 8,639 / 24 (estimate)               about 360
 Longest chain, 739 + 360 (estimate)                        about 1,099
-Chain 24, on ``fe_clk`` (top synthesis)                    8
+Chain 24, on ``fe_clk`` (RTL, with the sample count)       21
 =========================================================  ============
 
 The plan counted 4,000 top flip-flops and a longest chain of 891. With the

@@ -55,6 +55,10 @@ STICKY = 0xF
 # a load is in time until sample k = 6 arrives, plus 1 for the lane load
 RELOAD_BOUND = (6 * 75000 + 4091) // 4092 + 1
 
+# A core reset is released and a stopped front end halts within this many
+# samples of its operation. A mark closer than that could fall either side.
+MARK_MARGIN = 8
+
 # ----------------------------------------------------------------------------
 # Sample stream
 # ----------------------------------------------------------------------------
@@ -122,11 +126,12 @@ def mark_last(seeds):
 # ----------------------------------------------------------------------------
 
 class Segment:
-    """Samples between two restarts of the common index."""
+    """Samples from one start of the common index to the next reset or loss."""
 
-    def __init__(self, number, stream, registers, generations, after_loss):
+    def __init__(self, number, stream, registers, generations, after_loss, first_count):
         self.number = number
-        self.model = engine.Engine(stream, registers, generations)
+        self.model = engine.Engine(stream, registers, generations, first_count)
+        self.first_count = first_count
         self.after_loss = after_loss
         self.end = None
         self.keep_all = False
@@ -139,15 +144,24 @@ class Scenario:
         self.ops = []
         self.seeds = []
         self.segments = []
-        self.new_segment(engine.Registers(), None, False)
+        self.new_segment(engine.Registers(), None, False, 0)
 
     @property
     def segment(self):
         return self.segments[-1]
 
-    def new_segment(self, registers, generations, after_loss):
+    def new_segment(self, registers, generations, after_loss, first_count):
         self.segments.append(Segment(len(self.segments), self.stream, registers, generations,
-                                     after_loss))
+                                     after_loss, first_count))
+
+    def next_mark(self, at):
+        """Front-end count of the first mark after a core reset or a stopped
+        front end at index at, while the front-end count runs on."""
+        count = self.segment.first_count + at
+        mark = engine.start_count(count + 1)
+        if mark - count <= MARK_MARGIN:
+            raise ValueError("%s: index %d too close to a mark" % (self.name, at))
+        return mark
 
     def op(self, at, code, addr=0, data=0, mask=0xFFFFFFFF, arg=0):
         self.ops.append((self.segment.number, at, code, arg, addr, mask, data))
@@ -203,21 +217,24 @@ class Scenario:
         self.segment.end = at
 
     def core_reset(self, at, hold_cycles=24, read_addr=RESULTS):
+        mark = self.next_mark(at)
         self.end_segment(at)
         self.op(at, OP_CORE_RESET, read_addr, arg=hold_cycles)
-        self.new_segment(engine.Registers(), None, False)
+        self.new_segment(engine.Registers(), None, False, mark)
 
-    def _after_loss(self, at, code, data, arg=0):
+    def _after_loss(self, at, code, data, arg, first_count):
         self.end_segment(at)
         model = self.segment.model
         self.op(at, code, data=data, arg=arg)
-        self.new_segment(model.registers_at(at), model.generations(), True)
+        self.new_segment(model.registers_at(at), model.generations(), True, first_count)
 
     def fe_reset(self, at, hold_ns):
-        self._after_loss(at, OP_FE_RESET, hold_ns)
+        self._after_loss(at, OP_FE_RESET, hold_ns, 0, 0)
 
     def fe_stop(self, at, stop_ns, hold_reset=False):
-        self._after_loss(at, OP_FE_STOP, stop_ns, arg=1 if hold_reset else 0)
+        # A front end reset while stopped counts from 0 again.
+        mark = 0 if hold_reset else self.next_mark(at)
+        self._after_loss(at, OP_FE_STOP, stop_ns, 1 if hold_reset else 0, mark)
 
     def finish(self, at, prefix=False):
         self.end_segment(at)
@@ -255,6 +272,9 @@ class Scenario:
         path = os.path.join(folder, "top_%s_ops.hex" % self.name)
         with open(path, "w") as out:
             out.write(HEADER + "\n")
+            for segment in self.segments:
+                out.write("// segment %d: index 0 at front-end count %d\n"
+                          % (segment.number, segment.first_count))
             out.write("// segment at op arg addr mask data\n")
             ops = sorted(self.ops, key=lambda op: (op[0], op[1], op[2] == OP_END))
             for seg, at, code, arg, addr, mask, data in ops:
@@ -511,12 +531,14 @@ def resets(stream):
     assert len(window.blocks) == 255
     s.fe_stop(51, 5000, hold_reset=True)
 
+    # Sent while the front end is stopped, before the index starts again, so
+    # the window refers to the epoch before the first mark.
     s.op(0, OP_LATE_LIMIT, data=900)
     s.thresholds(0, FINISHING)
     seeds = [real_seed(2, 3, 0, 0), offset_seed(5, 3, 300.0), absent_seed(9, 2222, 1000.0, 3, 0),
              real_seed(0, 3, 0, 0), absent_seed(13, 1111, -1000.0, 3, 0), offset_seed(7, 3, -300.0),
              absent_seed(11, 3900, 2000.0, 3, 0)]
-    window = s.batch(mark_last(seeds), 0, last_index=0)
+    window = s.batch(mark_last(seeds), 0, last_index=engine.BEFORE_START)
     assert len(window.blocks) == 7
     s.read(10, STATUS, FE_LOST, STICKY)
     s.op(20, OP_SEED_READY_LOW, data=EPOCH)
@@ -536,7 +558,34 @@ def resets(stream):
     return s
 
 
-SCENARIOS = (workload, idle, regs, switch, resets)
+def phase(stream):
+    """Real satellites found after a core reset and after a stream gap, each
+    of which leaves the common index waiting for the next mark. A design
+    that restarted its index at another sample would see every satellite
+    shifted by the front-end samples in between."""
+    s = Scenario("phase", stream)
+    s.core_reset(4000, hold_cycles=30)
+
+    # a filler block in partition 0, then one satellite in each other partition
+    for sats, gap_at in (((0, 4, 2), 7300), ((3, 6, 1), None)):
+        s.op(0, OP_LATE_LIMIT, data=900)
+        s.thresholds(10, ENVELOPE_SIGN)
+        seeds = [absent_seed(9, 2222, 1000.0, 3, 0)]
+        seeds += [real_seed(sat, 3, 0, 0) for sat in sats]
+        window = s.batch(mark_last(seeds), 100)
+        assert [block.partition for block in window.blocks] == [0, 1, 2, 3]
+        s.op(101, OP_SEED_READY_LOW, data=EPOCH)
+        s.read(7200, STATUS, SEARCHING, STICKY | SEARCHING | BUILDING)
+        s.end_segment(7250)
+        assert s.truths(sats) == {1, 2, 3}
+        if gap_at is not None:
+            s.fe_stop(gap_at, 2000)
+            s.read(10, STATUS, FE_LOST, STICKY)
+    s.finish(7300)
+    return s
+
+
+SCENARIOS = (workload, idle, regs, switch, resets, phase)
 
 
 # ----------------------------------------------------------------------------
@@ -553,7 +602,8 @@ def main():
     stream = make_stream()
     with open(os.path.join(args.out, "top_stream.hex"), "w") as out:
         out.write(HEADER + "\n")
-        out.write("// one sample a line: {smp_i, smp_q}, %d samples, repeated\n" % len(stream))
+        out.write("// one sample a line: {smp_i, smp_q} by front-end count since the release\n")
+        out.write("// of fe_rst_n, %d samples, repeated\n" % len(stream))
         for code in stream:
             out.write("%x\n" % code)
     model_stream = engine.Stream(stream)

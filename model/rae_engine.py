@@ -24,6 +24,9 @@ TAPS          = lane.TAPS
 MAX_SATS      = 16
 MAX_BLOCKS    = 256
 
+# L of a last seed transferred before the common index starts
+BEFORE_START  = -1
+
 ACCEPTED  = lane.ACCEPTED
 REJECTED  = lane.REJECTED
 UNDECIDED = lane.UNDECIDED
@@ -200,7 +203,8 @@ def dwell_cells(prn, g0, w, i_values, q_values):
 # ----------------------------------------------------------------------------
 
 class Stream:
-    """Sample codes ({I, Q}, two bits each) repeated with their own length."""
+    """Sample codes ({I, Q}, two bits each) by front-end count since the
+    release of fe_rst_n, repeated with their own length."""
 
     def __init__(self, codes):
         codes = np.asarray(codes, dtype=np.int64)
@@ -212,9 +216,14 @@ class Stream:
         self.q_values = values[codes & 3]
 
     def epoch(self, start):
-        """Sample values k = 0 to 4,091 of the epoch starting at index start."""
+        """Sample values k = 0 to 4,091 of the epoch starting at front-end count start."""
         index = (start + np.arange(EPOCH_SAMPLES)) % len(self.codes)
         return self.i_values[index], self.q_values[index]
+
+
+def start_count(count):
+    """Front-end count of the first marked sample at or after count."""
+    return -(-count // EPOCH_SAMPLES) * EPOCH_SAMPLES
 
 
 # ----------------------------------------------------------------------------
@@ -272,17 +281,21 @@ class Partition:
 # ----------------------------------------------------------------------------
 
 class Engine:
-    """One stretch of samples between restarts of the common sample index.
+    """One stretch of samples from a start of the common sample index.
 
-    Sample index a counts from 0 at the first sample of the stretch, so n is
-    a mod 4,092. A batch is given with L, the samples that had reached the
-    core when its last seed was transferred. Loads always arrive in time.
-    Partition generations carry over from the stretch before, and are all 0
-    after a core reset.
+    The stretch starts at a marked sample, front-end count first_count since
+    the release of fe_rst_n (a multiple of 4,092). Sample index a counts from
+    0 there, so n is a mod 4,092. A batch is given with L, the samples that
+    the core had taken when its last seed was transferred, or BEFORE_START.
+    Loads always arrive in time. Partition generations carry over from the
+    stretch before, and are all 0 after a core reset.
     """
 
-    def __init__(self, stream, registers=None, generations=None):
+    def __init__(self, stream, registers=None, generations=None, first_count=0):
+        if first_count % EPOCH_SAMPLES:
+            raise ValueError("a stretch starts at a marked sample")
         self.stream = stream
+        self.first_count = first_count
         self.registers = registers or Registers()
         self.register_changes = []
         self.partitions = [Partition(p) for p in range(PARTS)]
@@ -344,7 +357,7 @@ class Engine:
     def _pending_batch(self, part, start):
         chosen = None
         for number, (last_index, _) in enumerate(self.batches):
-            if start >= last_index + 32 and number > part.taken:
+            if start >= max(last_index, 0) + 32 and number > part.taken:
                 chosen = number
         return chosen
 
@@ -357,7 +370,7 @@ class Engine:
         # dumps of the epoch that ends here, lane 0 first
         dwell_start = start - EPOCH_SAMPLES
         if dumped:
-            i_values, q_values = self.stream.epoch(dwell_start)
+            i_values, q_values = self.stream.epoch(self.first_count + dwell_start)
         for lane_number in dumped:
             block = part.slots[part.lanes[lane_number]]
             _, w, r = lane.load_words(block.start_phase, part.number, block.frequency)
@@ -376,6 +389,7 @@ class Engine:
         # window switch
         if pending is not None:
             part.taken = pending
+            # A last seed before the start refers to the epoch before it.
             last_index, window = self.batches[pending]
             part.switch(window, EPOCH_SAMPLES * (last_index // EPOCH_SAMPLES))
 
@@ -459,6 +473,38 @@ def selftest():
         reference = lane.lane_dwell_reference(5, 4000, w, 0, values, others)
     check(dwell_cells(5, 4000, w, values, others) == reference, "dwell against rae_lane")
     check(engine.done_at == 20460, "window finished at %s" % engine.done_at)
+
+    # stretches start on front-end count 0
+    check([start_count(c) for c in (0, 1, 1097, 4092, 4093)] == [0, 4092, 4092, 4092, 8184],
+          "first marked sample")
+    try:
+        Engine(stream, first_count=1097)
+        check(False, "a stretch off a mark is refused")
+    except ValueError:
+        pass
+    codes = [(7 * k + k // 3) % 16 for k in range(2 * EPOCH_SAMPLES)]
+    rotated = codes[EPOCH_SAMPLES:] + codes[:EPOCH_SAMPLES]
+    seeds = [pack_seed(3, 900, 1500 * 256, 60, 0, 1, last=True)]
+    outcomes = []
+    for codes_used, first_count in ((codes, EPOCH_SAMPLES), (rotated, 0)):
+        engine = Engine(Stream(codes_used), Registers(accept=0, reject=0, llr_offset=300),
+                        first_count=first_count)
+        engine.add_batch(10, seeds)
+        engine.run(EPOCH_SAMPLES * 3)
+        outcomes.append([(r.partition, r.epoch_start, r.record) for r in engine.results])
+    check(outcomes[0] == outcomes[1] and outcomes[0], "stream read from the stretch's count")
+
+    # a last seed before the start: switch as L = 0, reference one epoch earlier
+    engine = Engine(stream, Registers(accept=0, reject=0x400, llr_offset=0))
+    engine.add_batch(BEFORE_START, [pack_seed(1, 200, 0, 319, 0, 1, last=True)])
+    engine.run(EPOCH_SAMPLES + 10)
+    check([part.taken for part in engine.partitions] == [0, 0, 0, 0], "switch before the start")
+    check(all(part.reference == -EPOCH_SAMPLES for part in engine.partitions),
+          "reference before the start")
+    engine = Engine(stream)
+    engine.add_batch(0, [pack_seed(1, 200, 0, 319, 0, 1, last=True)])
+    engine.run(EPOCH_SAMPLES - 1)
+    check([part.taken for part in engine.partitions] == [-1, 0, 0, 0], "partition 0 waits for 4,092")
 
     for text in failures:
         print("FAIL " + text)

@@ -1,5 +1,5 @@
 // ============================================================================
-// rae_sample_sync.sv -- sample capture, crossing, index and broadcast
+// rae_sample_sync.sv -- sample capture, count, crossing and broadcast
 // ============================================================================
 
 module rae_sample_sync
@@ -40,24 +40,59 @@ module rae_sample_sync
   // The pin registers are the crossing's source: the toggle flips and the
   // data is held at the capturing edge, and both stay stable for the four
   // fe_clk cycles between strobes.
-  logic       fe_toggle;
-  logic [1:0] fe_hold_i;
-  logic [1:0] fe_hold_q;
-  logic       fe_running;
+  logic        fe_toggle;
+  logic [1:0]  fe_hold_i;
+  logic [1:0]  fe_hold_q;
+  logic        fe_hold_mark;
+  logic        fe_running;
+  logic [11:0] fe_to_mark;
 
   always_ff @(posedge fe_clk or negedge fe_rst_n) begin
     if (!fe_rst_n) begin
-      fe_toggle  <= 1'b0;
-      fe_hold_i  <= 2'b00;
-      fe_hold_q  <= 2'b00;
-      fe_running <= 1'b0;
+      fe_toggle    <= 1'b0;
+      fe_hold_i    <= 2'b00;
+      fe_hold_q    <= 2'b00;
+      fe_hold_mark <= 1'b0;
+      fe_running   <= 1'b0;
     end else begin
       fe_running <= 1'b1;
       if (fe_strobe) begin
-        fe_toggle <= ~fe_toggle;
-        fe_hold_i <= fe_i;
-        fe_hold_q <= fe_q;
+        fe_toggle    <= ~fe_toggle;
+        fe_hold_i    <= fe_i;
+        fe_hold_q    <= fe_q;
+        fe_hold_mark <= (fe_to_mark == '0);
       end
+    end
+  end
+
+  // ==========================================================================
+  // Front-end sample count
+  // ==========================================================================
+
+  // The count is kept as the samples left to the next mark, so one zero test
+  // gives both the mark and the reload. It steps one fe_clk cycle after each
+  // capture, while the toggle differs from its lowest bit, so the strobe pin
+  // drives no more registers. The two bits agree between captures because
+  // 4,092 is even.
+  logic count_step;
+  logic count_clk;
+
+  assign count_step = fe_toggle ^ fe_to_mark[0];
+
+  rae_clock_gate u_count_gate (
+    .clk     (fe_clk),
+    .en      (count_step),
+    .test_en (scan_en),
+    .gclk    (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge fe_rst_n) begin
+    if (!fe_rst_n) begin
+      fe_to_mark <= '0;
+    end else if (fe_to_mark == '0) begin
+      fe_to_mark <= LAST_INDEX;
+    end else begin
+      fe_to_mark <= fe_to_mark - 12'd1;
     end
   end
 
@@ -110,6 +145,8 @@ module rae_sample_sync
   // Loss detection
   // ==========================================================================
 
+  // stream_up is set by the first marked sample and means the common index
+  // runs. Samples before it are not taken and arm no loss.
   logic       stream_up;
   logic [5:0] gap_cycles;
   logic       loss;
@@ -124,7 +161,7 @@ module rae_sample_sync
     end else begin
       fe_lost <= loss;
       if (sample_pulse) begin
-        stream_up  <= 1'b1;
+        stream_up  <= stream_up | fe_hold_mark;
         gap_cycles <= 6'd1;
       end else if (loss) begin
         stream_up  <= 1'b0;
@@ -166,11 +203,13 @@ module rae_sample_sync
     end
   end
 
+  // The mark is read in the cycle of sample_pulse, as the held sample is, so
+  // the toggle synchronizer covers it too.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       smp_valid <= 1'b0;
     end else begin
-      smp_valid <= sample_pulse;
+      smp_valid <= sample_pulse & (stream_up | fe_hold_mark);
     end
   end
 

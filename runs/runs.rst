@@ -33,12 +33,14 @@ Run    Level     Checks                                    Result               
 F1     rae_corr  lock, design, bench, coverage, mutants    pass: 100% lines and branches, 29/30, 19/20       this table
 F2     rae_top   lock, design, bench, coverage, mutants    fail: mutants 23/30 (bar 26), 15/20               this table
 F3     rae_top   lock, design, bench, coverage, mutants    pass: 97.9% lines, 96.8% branches, 27/30, 16/20   this table
+F4     rae_top   lock, design, bench                       pass: six runs, the phase run among them          this table
 P1     both      idle power, synthesized netlists          4.94% of full load (limit 15%), estimate          ``p1_idle_power_synthesized.rst``
 =====  ========  ========================================  ================================================  ==================================
 
-F1 is sign-off run ``int_corr_function`` (commit bdc7a2d), F2 i                                              s
-``int_top_function`` (commit 7673ee4) and F3 is ``tb_top2_4`` (commit
-62228da). The sign-off command's output folders are under
+F1 is sign-off run ``int_corr_function`` (commit bdc7a2d), F2 is
+``int_top_function`` (commit 7673ee4), F3 is ``tb_top2_4`` (commit 62228da)
+and F4 is ``top_bench_v10``, on RTL V10 with the front-end sample count
+(commit named in the README). The sign-off command's output folders are under
 ``build/signoff_runs/`` and are not committed. F2 led to sharper checks in
 the top testbench: a stall placed where a lane's burst is received but not
 decided at its next capture, cells just under the accept threshold, and

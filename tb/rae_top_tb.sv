@@ -10,7 +10,8 @@ module rae_top_tb;
   // Case files and operation codes (written by model/gen_top_cases.py)
   // --------------------------------------------------------------------------
 
-  localparam int STREAM_LEN  = 3 * 4092;
+  localparam int EPOCH       = 4092;
+  localparam int STREAM_LEN  = 3 * EPOCH;
   localparam int MAX_OPS     = 256;
   localparam int MAX_SEEDS   = 64;
   localparam int MAX_RESULTS = 2048;
@@ -109,21 +110,25 @@ module rae_top_tb;
   bit    keep_going = 1'b0;
   int    failures = 0;
 
-  // sample_next is the segment index of the next sample the design will count.
+  // fe_count is the front-end count before its mod 4,092, and picks the stream
+  // sample. sample_next is the segment index of the next sample the design will
+  // take, and stays 0 while the index waits for a marked sample after a restart.
   // A strobe within two fe_clk edges of the front-end reset release meets the
-  // synchronized reset still asserted, so it is driven but never counted.
+  // synchronized reset still asserted, so it is driven but never captured.
   int segment = 0;
   int sample_next = 0;
+  int fe_count = 0;
+  bit awaiting_mark = 1'b1;
   int fe_phase = 0;
   int fe_edges = 0;
   bit counting = 1'b0;
   bit fe_release_request = 1'b0;
-  bit fe_release_loss = 1'b1;
+  bit fe_release_loss = 1'b0;
 
 
   task automatic fail(input string text);
-    $display("BENCH FAIL %s: %s (segment %0d, sample %0d, %0.1f ns)", test_name, text, segment,
-             sample_next - 1, $realtime);
+    $display("BENCH FAIL %s: %s (segment %0d, sample %0d, count %0d, %0.1f ns)", test_name, text,
+             segment, sample_next - 1, fe_count % EPOCH, $realtime);
     failures++;
     if (!keep_going || failures >= 20) begin
       $finish;
@@ -186,7 +191,7 @@ module rae_top_tb;
     if (fe_phase == 0) begin
       smp_strobe = 1'b1;
       if (counting && fe_edges >= 2)
-        {smp_i, smp_q} = stream[sample_next % STREAM_LEN];
+        {smp_i, smp_q} = stream[fe_count % STREAM_LEN];
       else
         {smp_i, smp_q} = 4'($urandom);
     end else begin
@@ -203,9 +208,11 @@ module rae_top_tb;
       fe_rst_n = 1'b1;
       fe_phase = 3;
       fe_edges = 0;
+      fe_count = 0;
       if (fe_release_loss) begin
         segment++;
         sample_next = 0;
+        awaiting_mark = 1'b1;
       end
       fe_release_request = 1'b0;
     end
@@ -215,8 +222,13 @@ module rae_top_tb;
   always @(posedge fe_clk) begin
     if (fe_rst_n)
       fe_edges++;
-    if (smp_strobe && fe_rst_n && fe_edges >= 3 && counting)
-      sample_next++;
+    if (smp_strobe && fe_rst_n && fe_edges >= 3 && counting) begin
+      if (awaiting_mark && fe_count % EPOCH == 0)
+        awaiting_mark = 1'b0;
+      if (!awaiting_mark)
+        sample_next++;
+      fe_count++;
+    end
     fe_phase = (fe_phase + 1) % 4;
   end
 
@@ -227,6 +239,7 @@ module rae_top_tb;
   int exp_count = 0;
   int part_list [4][$];
   bit [47:0] received [$];
+  int received_segment [$];
   int received_count = 0;
   int part_received [4] = '{0, 0, 0, 0};
   int late_limit = 0;
@@ -280,6 +293,7 @@ module rae_top_tb;
     if (verbose)
       $display("result %0d partition %0d: %s (sample %0d)", received_count, found,
                record_text(record), sample_next);
+    received_segment.push_back(exp_segment(part_list[found][0]));
     void'(part_list[found].pop_front());
     received.push_back(record);
     received_count++;
@@ -484,7 +498,8 @@ module rae_top_tb;
   // --------------------------------------------------------------------------
 
   // The core reset is released about eight cycles after a sample capture, so
-  // that sample is lost in reset and the next one, ten cycles later, is n = 0.
+  // that sample is lost in reset and the next one, ten cycles later, is the
+  // first that can start the index. It starts at the next marked sample.
   task automatic release_core_reset();
     @(posedge fe_clk iff (smp_strobe && fe_rst_n));
     repeat (8) @(posedge clk);
@@ -495,6 +510,7 @@ module rae_top_tb;
     @(negedge clk);
     segment++;
     sample_next = 0;
+    awaiting_mark = 1'b1;
     counting = 1'b1;
     received_count = 0;
     rst_n = 1'b1;
@@ -525,27 +541,33 @@ module rae_top_tb;
     release_core_reset();
   endtask
 
+  // A front-end reset is a loss only while the index runs
   task automatic fe_reset(input int hold_ns);
+    fe_release_loss = !awaiting_mark;
     fe_rst_n = 1'b0;
     wait_ns(hold_ns);
-    fe_release_loss = 1'b1;
     fe_release_request = 1'b1;
     wait (!fe_release_request);
   endtask
 
   // With hold_reset the front end is also reset while its clock is stopped,
-  // after the gap has been detected, and released once the clock runs.
+  // after the gap has been detected, and released once the clock runs. The
+  // count goes on after a gap without reset, so the index may wait up to an
+  // epoch for its mark.
   task automatic fe_stop(input int stop_ns, input bit hold_reset);
     @(negedge fe_clk);
     fe_clk_run = 1'b0;
     #1500.0;
     @(negedge clk);
-    segment++;
-    sample_next = 0;
-    if (smp_strobe)
-      {smp_i, smp_q} = stream[0];
-    if (hold_reset)
+    if (!awaiting_mark) begin
+      segment++;
+      sample_next = 0;
+      awaiting_mark = 1'b1;
+    end
+    if (hold_reset) begin
+      fe_release_loss = 1'b0;
       fe_rst_n = 1'b0;
+    end
     fork
       begin
         wait_ns(stop_ns - 1500);
@@ -553,10 +575,8 @@ module rae_top_tb;
             && int'(seeds[seed_index][119:96]) == 0)
           fail("seeds sent during the stopped front end were not taken");
         fe_clk_run = 1'b1;
-        if (hold_reset) begin
-          fe_release_loss = 1'b0;
+        if (hold_reset)
           fe_release_request = 1'b1;
-        end
       end
     join_none
   endtask
@@ -650,17 +670,21 @@ module rae_top_tb;
                            exp_start(part_list[p][0]),
                            record_text(expects[part_list[p][0]][47:0])));
       end
+      // Only this segment's results count, so a satellite found before a
+      // restart can't stand in for one that the restarted index missed.
       OP_TRUTH: begin
         bit near;
         near = 1'b0;
         foreach (received[n]) begin
           int distance;
-          distance = (int'(received[n][42:31]) - int'(data) + 4092) % 4092;
-          if (int'(received[n][47:43]) + 1 == int'(addr) && (distance <= 1 || distance == 4091))
+          distance = (int'(received[n][42:31]) - int'(data) + EPOCH) % EPOCH;
+          if (received_segment[n] == segment && int'(received[n][47:43]) + 1 == int'(addr)
+              && (distance <= 1 || distance == EPOCH - 1))
             near = 1'b1;
         end
         if (!near)
-          fail($sformatf("PRN %0d not reported within a quarter chip of %0d", addr, data));
+          fail($sformatf("PRN %0d not reported within a quarter chip of %0d in segment %0d", addr,
+                         data, segment));
       end
       OP_MASTER: master_mode = int'(data);
       OP_PART_COUNT: begin
@@ -734,7 +758,6 @@ module rae_top_tb;
     fork
       begin
         repeat (16) @(negedge clk);
-        fe_release_loss = 1'b0;
         fe_release_request = 1'b1;
       end
     join_none
