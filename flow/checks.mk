@@ -109,6 +109,124 @@ check-idle-power-synth:
 	  --work $(CHECK_OUT)/rae_top/idle_power_synth
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The top adds each partition's insertion, from the partition's session at
+# the same corner, to the arrival at the partition's clock pin. Setting
+# TOP_CLOCK_PARASITICS=placement runs the top on placement estimates, which
+# never passes. A session that ends without a PASS line fails.
+CLOCK_CORNERS ?= ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+CLOCK_OUT     ?= $(CHECK_OUT)/clock_tree
+CORR_VIEWS    ?= build/rae_corr/views
+
+CORR_CLOCK_DB         ?= $(CORR_RESULTS)/6_final.odb
+CORR_CLOCK_PARASITICS ?= $(CORR_SIGNOFF)/parasitics
+CORR_CLOCK_SDC        ?= constraints/rae_corr.sdc
+TOP_CLOCK_DB          ?= $(TOP_RESULTS)/6_final.odb
+TOP_CLOCK_PARASITICS  ?= $(TOP_SIGNOFF)/parasitics
+TOP_CLOCK_SDC         ?= constraints/rae_top.sdc
+
+.PHONY: check-clock-tree check-clock-tree-corr check-clock-tree-top
+check-clock-tree: check-clock-tree-corr check-clock-tree-top
+
+check-clock-tree-corr:
+	@mkdir -p $(CLOCK_OUT)
+	@status=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	  log=$(CLOCK_OUT)/rae_corr.$$corner.log; \
+	  CLOCK_LEVEL=rae_corr CLOCK_CORNER=$$corner CLOCK_DB=$(CORR_CLOCK_DB) CLOCK_PARASITICS=$(CORR_CLOCK_PARASITICS) \
+	  CLOCK_SDC=$(CORR_CLOCK_SDC) CLOCK_TABLE=$(CLOCK_OUT)/rae_corr.$$corner.table \
+	    timeout 1800 openroad -exit -no_init scripts/clock_tree.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^(FIGURE|FAIL|PASS)' $$log || true; \
+	  if ! grep -q '^PASS clock_tree' $$log; then \
+	    status=1; \
+	    grep -q '^FAIL' $$log || echo "FAIL clock_tree: rae_corr at $$corner stopped without a verdict (see $$log)"; \
+	  fi; \
+	done; \
+	exit $$status
+
+check-clock-tree-top: check-clock-tree-corr
+	@status=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	  log=$(CLOCK_OUT)/rae_top.$$corner.log; \
+	  CLOCK_LEVEL=rae_top CLOCK_CORNER=$$corner CLOCK_DB=$(TOP_CLOCK_DB) CLOCK_PARASITICS=$(TOP_CLOCK_PARASITICS) \
+	  CLOCK_SDC=$(TOP_CLOCK_SDC) CLOCK_PARTITION_DB=$(CORR_CLOCK_DB) \
+	  CLOCK_PARTITION_TABLE=$(CLOCK_OUT)/rae_corr.$$corner.table CLOCK_PARTITION_VIEWS=$(CORR_VIEWS) \
+	    timeout 1800 openroad -exit -no_init scripts/clock_tree.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^(FIGURE|FAIL|PASS)' $$log || true; \
+	  if ! grep -q '^PASS clock_tree' $$log; then \
+	    status=1; \
+	    grep -q '^FAIL' $$log || echo "FAIL clock_tree: rae_top at $$corner stopped without a verdict (see $$log)"; \
+	  fi; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Static IR drop of both levels
+# ----------------------------------------------------------------------------
+
+# Each level's sign-off run judges its own share (1% and 2%), and their
+# drops add at the partitions' cells.
+.PHONY: check-ir-sum
+check-ir-sum:
+	$(CHECK_PYTHON) scripts/ir_sum.py --limit-pct 3.0 \
+	  --level rae_corr=$(CORR_SIGNOFF) --level rae_top=$(TOP_SIGNOFF)
+
+# ----------------------------------------------------------------------------
+# Planted faults
+# ----------------------------------------------------------------------------
+
+# Each fault is planted in a copy of its check's inputs under FAULT_OUT, after
+# the check has passed on the originals. The target passes only when the
+# check then fails with the line that names the fault, so a check that stops
+# for any other reason fails it.
+FAULT_OUT ?= $(CHECK_OUT)/faults
+
+.PHONY: check-faults fault-clock-spef-cut fault-partition-clock-late fault-ir-drop-over
+check-faults: fault-clock-spef-cut fault-partition-clock-late fault-ir-drop-over
+
+fault-clock-spef-cut: check-clock-tree-corr
+	rm -rf $(FAULT_OUT)/clock_spef_cut
+	mkdir -p $(FAULT_OUT)/clock_spef_cut/parasitics
+	for corner in $(CLOCK_CORNERS); do \
+	  cp $(CORR_CLOCK_PARASITICS)/$$corner.spef $(FAULT_OUT)/clock_spef_cut/parasitics/; \
+	done
+	$(CHECK_PYTHON) tests/faults/clock_spef_cut.py $(FAULT_OUT)/clock_spef_cut/parasitics
+	@if $(MAKE) --no-print-directory check-clock-tree-corr CLOCK_OUT=$(FAULT_OUT)/clock_spef_cut \
+	    CORR_CLOCK_PARASITICS=$(FAULT_OUT)/clock_spef_cut/parasitics > $(FAULT_OUT)/clock_spef_cut/check.log 2>&1; then \
+	  echo "FAIL faults: check-clock-tree-corr passed with the clock nets cut from its parasitics"; exit 1; \
+	fi
+	grep '^FAIL clock_tree: .* clock nets of rae_corr have no parasitics' $(FAULT_OUT)/clock_spef_cut/check.log
+
+fault-partition-clock-late: check-clock-tree-top
+	rm -rf $(FAULT_OUT)/partition_clock_late
+	mkdir -p $(FAULT_OUT)/partition_clock_late/parasitics
+	for corner in $(CLOCK_CORNERS); do \
+	  cp $(TOP_CLOCK_PARASITICS)/$$corner.spef $(FAULT_OUT)/partition_clock_late/parasitics/; \
+	done
+	$(CHECK_PYTHON) tests/faults/partition_clock_late.py $(FAULT_OUT)/partition_clock_late/parasitics u_corr3
+	@if $(MAKE) --no-print-directory check-clock-tree-top CLOCK_OUT=$(FAULT_OUT)/partition_clock_late \
+	    TOP_CLOCK_PARASITICS=$(FAULT_OUT)/partition_clock_late/parasitics > $(FAULT_OUT)/partition_clock_late/check.log 2>&1; then \
+	  echo "FAIL faults: check-clock-tree-top passed with u_corr3 clocked late"; exit 1; \
+	fi
+	grep '^FAIL clock_tree: the top registers facing u_corr3 arrive' $(FAULT_OUT)/partition_clock_late/check.log
+
+fault-ir-drop-over: check-ir-sum
+	rm -rf $(FAULT_OUT)/ir_drop_over
+	mkdir -p $(FAULT_OUT)/ir_drop_over/rae_corr/ir $(FAULT_OUT)/ir_drop_over/rae_top/ir
+	cp $(CORR_SIGNOFF)/report.json $(FAULT_OUT)/ir_drop_over/rae_corr/
+	cp $(CORR_SIGNOFF)/ir/*.log $(FAULT_OUT)/ir_drop_over/rae_corr/ir/
+	cp $(TOP_SIGNOFF)/report.json $(FAULT_OUT)/ir_drop_over/rae_top/
+	cp $(TOP_SIGNOFF)/ir/*.log $(FAULT_OUT)/ir_drop_over/rae_top/ir/
+	$(CHECK_PYTHON) tests/faults/ir_drop_over.py $(FAULT_OUT)/ir_drop_over/rae_corr
+	@if $(MAKE) --no-print-directory check-ir-sum CORR_SIGNOFF=$(FAULT_OUT)/ir_drop_over/rae_corr \
+	    TOP_SIGNOFF=$(FAULT_OUT)/ir_drop_over/rae_top > $(FAULT_OUT)/ir_drop_over/check.log 2>&1; then \
+	  echo "FAIL faults: check-ir-sum passed with a drop of 3.1% planted in rae_corr"; exit 1; \
+	fi
+	grep '^FAIL ir_sum: .* across both levels, above 3.0%' $(FAULT_OUT)/ir_drop_over/check.log
+
+# ----------------------------------------------------------------------------
 # Groups
 # ----------------------------------------------------------------------------
 
@@ -117,4 +235,5 @@ check-idle-power-synth:
 checks-ci: check-rules-corr
 
 checks: check-rules-corr check-rules-top check-scan-corr check-scan-top \
-        check-control-x-corr check-control-x-top check-flat-timing check-idle-power
+        check-control-x-corr check-control-x-top check-flat-timing check-idle-power \
+        check-clock-tree check-ir-sum
