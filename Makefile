@@ -22,15 +22,27 @@ json_files = $(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.loa
 synth_inputs     = designs/$(1).json $(call json_files,$(1)) flow/common/common.mk \
                    $(wildcard flow/$(1)/synth_canonicalize.tcl) \
                    flow/$(1)/config.mk constraints/common.sdc constraints/$(1).sdc \
-                   $(wildcard build/$(1)/kit/*)
+                   $(sram_views_$(1))
 floorplan_inputs = flow/common/scan_swap.tcl flow/$(1)/pins.tcl flow/$(1)/pdn.tcl \
-                   $(wildcard flow/$(1)/floorplan.tcl flow/$(1)/pdn_pins.tcl)
+                   $(wildcard flow/$(1)/floorplan.tcl flow/$(1)/floorplan.mk flow/$(1)/pdn_pins.tcl) \
+                   $(partition_views_$(1))
+
+# Synthesis reads only the SRAM copies, and rae_corr stays a black box from
+# its RTL ports, so the top is synthesized before the partition has views.
+# Its abstract and Liberty views come in at the floorplan.
+SRAM_NAMES = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+sram_views_rae_top = $(foreach sram,$(SRAM_NAMES),build/rae_top/kit/$(sram).lef \
+                       build/rae_top/kit/$(sram)_TT_1p8V_25C.lib)
+partition_views_rae_top = build/rae_top/kit/rae_corr.lef \
+                          $(foreach corner,slow typical fast,build/rae_corr/views/rae_corr_$(corner).lib)
 place_inputs     = flow/common/scan_stitch.tcl flow/$(1)/scan.tcl flow/common/padding.tcl \
+                   $(wildcard flow/$(1)/fanout_trees.tcl flow/$(1)/sprt_fold.tcl) \
                    flow/common/supplies.tcl \
                    $(wildcard flow/$(1)/spares.tcl flow/$(1)/global_place.tcl flow/$(1)/pin_registers.tcl)
 cts_inputs       = flow/common/post_cts.tcl $(wildcard flow/$(1)/clock_tree.tcl) \
                    $(wildcard flow/$(1)/pre_cts.tcl)
-grt_inputs       = flow/common/pre_global_route.tcl flow/common/post_global_route.tcl
+grt_inputs       = flow/common/pre_global_route.tcl flow/common/post_global_route.tcl \
+                   $(wildcard flow/$(1)/pre_global_route.tcl)
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -39,13 +51,14 @@ grt_inputs       = flow/common/pre_global_route.tcl flow/common/post_global_rout
 define level_rules
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-finish $(1)
 
-$(1)-synth: $(1)-kit
-	$(STAGE) $(1) synth - $(call results,$(1))/1_synth.odb \
-	    "do-yosys-canonicalize do-yosys do-1_synth" $(call synth_inputs,$(1))
+$(1)-synth: $(1)-synth-kit
+	$(STAGE) $(1) synth - $(call results,$(1))/1_2_yosys.v \
+	    "do-yosys-canonicalize do-yosys" $(call synth_inputs,$(1))
 
-$(1)-floorplan: $(1)-synth
+# The netlist's database reads every abstract, so it opens the floorplan.
+$(1)-floorplan: $(1)-synth $(1)-kit
 	$(STAGE) $(1) floorplan synth $(call results,$(1))/2_floorplan.odb \
-	    do-floorplan $(call floorplan_inputs,$(1))
+	    "do-1_synth do-floorplan" $(call floorplan_inputs,$(1))
 
 $(1)-place: $(1)-floorplan
 	$(STAGE) $(1) place floorplan $(call results,$(1))/3_place.odb \
@@ -77,15 +90,19 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # ----------------------------------------------------------------------------
 
 # The partition uses the kit as installed.
-.PHONY: rae_corr-kit
-rae_corr-kit:
+.PHONY: rae_corr-kit rae_corr-synth-kit
+rae_corr-kit rae_corr-synth-kit:
 	@mkdir -p build/rae_corr/kit
 
 # The top's SRAM views lose their 0.04 ns pin slew limit and gain antenna
 # gate areas, and the partition's abstract joins them. The partition views
 # come from rae_corr-views, or from rae_corr-views-cts before routing.
-.PHONY: rae_top-kit
-rae_top-kit:
+.PHONY: rae_top-kit rae_top-synth-kit
+rae_top-synth-kit:
+	@mkdir -p build/rae_top/kit
+	tclsh flow/common/kit_copies.tcl build/rae_top/kit -
+
+rae_top-kit: build/rae_corr/views/rae_corr.lef
 	@mkdir -p build/rae_top/kit
 	tclsh flow/common/kit_copies.tcl build/rae_top/kit build/rae_corr/views
 
@@ -116,9 +133,18 @@ rae_corr-views-cts: rae_corr-cts
 .PHONY: views
 views: $(addsuffix -views,$(LEVELS))
 
+# A clean checkout builds the partition's views before the top needs them.
+build/rae_corr/views/rae_corr.lef:
+	$(MAKE) rae_corr-views
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
+
+# The top's feed points in signoff/rae_top.toml are this target's output.
+.PHONY: power-sources
+power-sources: rae_top-floorplan
+	POWER_ODB=$(call results,rae_top)/2_floorplan.odb openroad -exit -no_init scripts/power_sources.tcl
 
 .PHONY: signoff signoff-rae_corr signoff-rae_top
 signoff-rae_corr: rae_corr-finish
@@ -132,7 +158,7 @@ signoff-rae_top: rae_top-finish
 # follow. A failing level does not stop the others; the target fails at
 # the end if any did.
 signoff:
-	$(MAKE) rae_corr rae_top views eco
+	$(MAKE) rae_corr rae_corr-views rae_top rae_top-views eco
 	status=0; \
 	signoff run signoff/rae_corr.toml || status=1; \
 	signoff run signoff/rae_top.toml || status=1; \

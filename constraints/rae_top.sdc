@@ -39,6 +39,12 @@ if {$scan_pinned} {
     # chains open and reset synchronizers bypassed, or func with both idle.
     set_case_analysis $scan_value [get_ports scan_en]
     set_case_analysis $scan_value [get_ports scan_mode]
+} else {
+    # The flow leaves both ports free so that shift paths get hold repair.
+    # Their setup paths into the fe_clk chain and reset are timed there
+    # between the unrelated func clocks and can't be met, and they exist
+    # only in shift, where sign-off times them with both clocks at 50 ns.
+    set_false_path -setup -from [get_ports {scan_en scan_mode}] -to [get_clocks fe_clk]
 }
 
 # ----------------------------------------------------------------------------

@@ -12,7 +12,7 @@ Block
 =====
 
 Balmhorn-RAE is delivered as one hard block, ``rae_top``, of
-2,470.20 x 1,901.28 um in sky130hd. It contains four placed instances of the
+2,899.38 x 2,230.40 um in sky130hd. It contains four placed instances of the
 hardened correlator partition ``rae_corr`` and six OpenRAM SRAMs, and it runs
 at 75 MHz. Its ports, transfer rules and registers are given in the
 Balmhorn-RAE interface specification, and its implementation in the

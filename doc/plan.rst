@@ -396,25 +396,30 @@ Top
 ---
 
 The top is a 1.3:1 rectangle, wider than tall. Its height is set by the four
-banks stacked in the spine, and its width follows from the ratio. Both sides
-are whole rows and sites, 699 rows of 2.72 um and 5,370 sites of 0.46 um. The
-outline as built (``flow/rae_top/config.mk`` and ``flow/rae_top/floorplan.tcl``)
-is derived below. Each bank's top edge is held 0.8 um above a multiple of
-6.9 um to keep its pins on the router's tracks, so the channels between the
-banks differ slightly.
+banks stacked in the spine with a channel above each and a band under the
+lowest, and its width follows from the ratio. Both sides are whole rows and
+sites, 820 rows of 2.72 um and 6,303 sites of 0.46 um. The outline as built
+(``flow/rae_top/floorplan.mk`` and ``flow/rae_top/floorplan.tcl``) is derived
+below. The channels between banks carry every net between the west and east
+halves of the spine apart from met5 over the banks, so they are about 100 um
+wide rather than the 60 um that the banks' own pins need (run T4), and the
+channel above the highest bank takes its north-edge pins. The macro
+placement command aligns each bank's pins to the routing tracks, which moves
+it by up to 0.5 um from the requested origin.
 
 ======================================================  ================
 Quantity                                                Value (um)
 ======================================================  ================
 Four banks, 4 x 416.54                                  1,666.16
-Channels between banks, 59.46 + 60.14 + 59.46           179.06
-Margins at the south and north ends, 25.99 + 30.07      56.06
-Height, 699 x 2.72                                      1,901.28
-Width, 5,370 x 0.46                                     2,470.20
-Ratio, 2,470.20 / 1,901.28                              1.30
-Spine width, 2,470.20 - 2 x 628.32                      1,213.56
-Room beside each bank, west and east of 683.10          265.07, 265.39
-Column, 614.72 + 628.32 + 29.92 + 628.32                1,901.28
+Channels between banks, 3 x 100.94                      302.82
+Channel above the highest bank                          69.51
+Band under the lowest bank                              191.91
+Height, 820 x 2.72                                      2,230.40
+Width, 6,303 x 0.46                                     2,899.38
+Ratio, 2,899.38 / 2,230.40                              1.30
+Spine width, 2,899.38 - 2 x 628.32                      1,642.74
+Room beside each bank, west and east of 683.10          480.35, 479.29
+Column, 943.84 + 628.32 + 29.92 + 628.32                2,230.40
 ======================================================  ================
 
 The regions of the top are listed below, in micrometres from the south-west
@@ -423,16 +428,16 @@ corner, as placed by ``flow/rae_top/floorplan.tcl``.
 ============  =====================  ======================  ==============================================
 Region        x                      y                       Contents
 ============  =====================  ======================  ==============================================
-West column   0 to 628.32            1,272.96 to 1,901.28,   ``u_corr0`` (north) and ``u_corr2`` (south),
-                                     614.72 to 1,243.04      MY
-West strip    0 to 628.32            0 to 614.72             ``u_wmap0`` at x 148.15, y 183.07, window
+West column   0 to 628.32            1,602.08 to 2,230.40,   ``u_corr0`` (north) and ``u_corr2`` (south),
+                                     943.84 to 1,572.16      MY
+West strip    0 to 628.32            0 to 943.84             ``u_wmap0`` at x 148.15, y 514.23, window
                                                              builder, sample synchronizer, west ports
-Spine         628.32 to 1,841.88     0 to 1,901.28           ``u_bank0`` to ``u_bank3`` north to south at
-                                                             x 893.39, R0, SPRT updaters, lane scheduler
-East strip    1,841.88 to 2,470.20   0 to 614.72             ``u_wmap1`` at x 1,842.79, y 183.07, result
+Spine         628.32 to 2,271.06     0 to 2,230.40           ``u_bank0`` to ``u_bank3`` north to south at
+                                                             x 1,108.67, R0, SPRT updaters, lane scheduler
+East strip    2,271.06 to 2,899.38   0 to 943.84             ``u_wmap1`` at x 2,271.51, y 514.23, result
                                                              queue, registers, east ports
-East column   1,841.88 to 2,470.20   1,272.96 to 1,901.28,   ``u_corr1`` (north) and ``u_corr3`` (south),
-                                     614.72 to 1,243.04      R0
+East column   2,271.06 to 2,899.38   1,602.08 to 2,230.40,   ``u_corr1`` (north) and ``u_corr3`` (south),
+                                     943.84 to 1,572.16      R0
 ============  =====================  ======================  ==============================================
 
 Every macro and partition is placed by fixed origin, and the macro placer is
@@ -441,17 +446,35 @@ within the specification's 30 um, and is a plain channel with no macro. The
 partitions keep a 5 um halo and the SRAMs a 10 um halo. Soft blockages over
 the channels between the banks keep logic out of them, because global
 routing overflowed at their mouths without them. The window maps are raised
-to y = 183.07 um, just under the partition columns, so that their port-0 pins
+to y = 514.23 um, just under the partition columns, so that their port-0 pins
 on the south and west sides face the builder, the result path and the ports
 below them.
 
-The die is 2,470.20 x 1,901.28 = 4,696,542 um\ :sup:`2`. The partitions take
+Each SPRT updater reads and writes only its own bank, whose write port lies
+on the bank's west and south sides and whose read port lies on its east and
+north sides. Left free, the placer split the west updaters across the bank
+column (run T3). After global placement, ``flow/rae_top/sprt_fold.tcl``
+therefore reflects each updater's registers that lie on the far side of the
+bank column into the strip on its partition's side (west for ``u_sprt0`` and
+``u_sprt2``, east for ``u_sprt1`` and ``u_sprt3``), level with its bank and
+half of each channel beside it, holds them there and runs global placement
+again, so that the updater's logic follows its registers. Placement regions
+would do the same, but the global placer counts every fixed cell of the core
+into each region and diverges (GPL-0304). The scheduler, which serves all
+four partitions, is not held.
+
+The top's met5 straps are 3.2 um wide every 54.4 um for each supply, the
+same metal as 1.6 um every 27.2 um, so that they block a quarter rather than
+half of the met5 tracks over the banks, where met5 is the only routing
+layer.
+
+The die is 2,899.38 x 2,230.40 = 6,466,777 um\ :sup:`2`. The partitions take
 4 x 394,786 = 1,579,144 um\ :sup:`2` and the six macros
-1,519,579 um\ :sup:`2`, which leaves 1,597,819 um\ :sup:`2` for the top's
+1,519,579 um\ :sup:`2`, which leaves 3,368,054 um\ :sup:`2` for the top's
 own logic. The top flow's synthesis gives 363,567 um\ :sup:`2` of standard
-cells for it before scan (34,028 cells), and the 8,647 scan twins add about
-54,000 um\ :sup:`2` more. The outline is therefore set by the macros and the
-partitions, not by the top's cell area, even at the cell count below.
+cells for it before scan (34,028 cells, RTL V8), and the 8,647 scan twins add
+about 54,000 um\ :sup:`2` more. The outline is therefore set by the macros,
+the partitions and the routing channels, not by the top's cell area.
 
 Top logic size
 --------------

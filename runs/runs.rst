@@ -9,8 +9,9 @@ Balmhorn-RAE runs
 Every run that decided something is listed below, failed ones too, with the
 commit of the inputs it was made from. Slack is at the slow corner (ss,
 1.60 V, 100 C) in mode ``func`` unless stated, hold at the fast corner. A
-record of each run is in the file named in the last column. T1 and T2
-are timed with placement parasitics, T1 after its clock tree.
+record of each run is in the file named in the last column. T1 to T4
+are timed with placement parasitics, T1 and T3 after the clock tree, and
+their overflow is from a global-route probe or the flow's stopped route.
 
 Layout runs are listed in the first table.
 
@@ -23,6 +24,8 @@ C3     rae_corr  sign-off            +3.30       0         +0.013      0        
 C4     rae_corr  sign-off            +3.25       0         +0.036      0         0      237,507     ``c4_partition_closure.rst``
 T1     rae_top   global route, stop  -5.39       -5,409    +0.047      ~50,000   n/a    n/a         ``t1_top_placement.rst``
 T2     rae_top   placement           -5.38       -3,209    n/a         n/a       n/a    n/a         ``t2_top_v9_placement.rst``
+T3     rae_top   clock tree, stop    -3.94       -1,820    n/a         20,885    n/a    n/a         ``t3_top_floorplan.rst``
+T4     rae_top   placement           -2.82       -360.5    n/a         35,954    n/a    n/a         ``t4_top_v10_placement.rst``
 =====  ========  ==================  ==========  ========  ==========  ========  =====  ==========  =====================================
 
 Function and power runs are listed in the second table.

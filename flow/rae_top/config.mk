@@ -50,11 +50,9 @@ export ADDER_MAP_FILE =
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# A 1.3:1 outline, its height set by the four banks stacked in the spine:
-# 4 x 416.5 um of bank, three channels of about 60 um and margins. Both
-# sides are whole sites and rows (5,370 x 0.46 um, 699 x 2.72 um).
-export DIE_AREA            = 0 0 2470.20 1901.28
-export CORE_AREA           = 0 0 2470.20 1901.28
+# The outline lives with the floorplan's own inputs, so that a change of
+# outline does not run synthesis again.
+include flow/rae_top/floorplan.mk
 export MACRO_PLACEMENT_TCL = flow/rae_top/floorplan.tcl
 
 # The script's own SRAM halo. floorplan.tcl places every macro and then
@@ -73,18 +71,17 @@ export PLACE_DENSITY     = 0.45
 # length and the boundary registers are moved to their pins by hook.
 export GPL_TIMING_DRIVEN = 0
 
-# The flow times scan_en and scan_mode free against clk, and their paths
-# into the fe_clk domain can't be met there (sign-off pins both ports). A
-# full repair spent its time on them, so each repair takes the worst 5% of
-# the failing endpoints.
-export TNS_END_PERCENT = 5
 
-# Scan chains and the ECO spares follow global placement.
+# Boundary registers, the scan enable and reset trees, scan chains and the
+# ECO spares follow global placement.
 export POST_GLOBAL_PLACE_TCL = flow/rae_top/global_place.tcl
 
 # SRAM clock pins are held off the tree builder, and clock_tree.tcl joins
 # them to the register tree ahead of the port budgets and repair.
 export PRE_CTS_TCL = flow/rae_top/pre_cts.tcl
+
+# Routing resources for the top, whose logic lies in strips between macros.
+export PRE_GLOBAL_ROUTE_TCL = flow/rae_top/pre_global_route.tcl
 
 # Partition instances lose the slang reader's stray parameter.
 export SYNTH_CANONICALIZE_TCL = flow/rae_top/synth_canonicalize.tcl

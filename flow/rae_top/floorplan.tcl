@@ -79,15 +79,22 @@ plan_place u_corr3 $east_x $south_y R0
 # Banks
 # ----------------------------------------------------------------------------
 
-# Stacked top to bottom in the middle of the spine. Each bank's top edge
-# sits 0.8 um above a multiple of 6.9 um, which keeps its pins on the
-# router's tracks, and the gaps stay near 60 um.
+# Stacked top to bottom in the middle of the spine, with a channel above
+# the highest bank for its north-edge pins and a band across the whole spine
+# under the lowest. The channels carry every net between the west and east
+# halves of the spine apart from met5 over the banks, so they are 100 um
+# rather than the 60 um that the banks' own pins need (run T4). Each bank's
+# top edge sits 0.8 um above a multiple of 6.9 um, which keeps its pins on
+# the router's tracks.
 lassign [plan_size [plan_inst u_bank0*]] bank_width bank_height
-set bank_x [expr {0.46 * round(($::plan(width) - $bank_width) / 2 / 0.46)}]
-set bank_y {}
-foreach target {1456.0 980.0 503.0 26.0} {
-    set top [expr {6.9 * round(($target + $bank_height - 0.8) / 6.9) + 0.8}]
+set bank_x   [expr {0.46 * round(($::plan(width) - $bank_width) / 2 / 0.46)}]
+set bank_gap 100.0
+set bank_y   {}
+set top      [expr {$::plan(height) - 66.0}]
+foreach index {0 1 2 3} {
+    set top [expr {6.9 * floor(($top - 0.8) / 6.9) + 0.8}]
     lappend bank_y [expr {$top - $bank_height}]
+    set top [expr {$top - $bank_height - $bank_gap}]
 }
 
 set banks {}
@@ -135,65 +142,6 @@ foreach pattern {u_corr0 u_corr1 u_corr2 u_corr3} {
 # which otherwise puts locked taps inside the hard blockages and fails the
 # placement check (DPL-0033).
 cut_rows -halo_width_x 10.0 -halo_width_y 10.0
-
-# ----------------------------------------------------------------------------
-# High-fanout nets
-# ----------------------------------------------------------------------------
-
-# scan_en and the synchronized core reset reach about 8,700 and 3,100 pins
-# across the die. Left whole, the resizer's delay calculation on them stalled
-# timing-driven placement, so each gets a buffer for every unit and one for
-# every 64 loads of a unit in name order. Placement pulls each buffer to its
-# loads, and repair sizes the tree. Partition pins stay on the trunk.
-proc fanout_tree {net_name group_size} {
-    set block [ord::get_db_block]
-    set db    [ord::get_db]
-    set trunk [$block findNet $net_name]
-    if {$trunk eq "NULL"} {
-        utl::error FLW 937 "fanout tree: net $net_name not found"
-    }
-    set unit_master  [$db findMaster sky130_fd_sc_hd__buf_8]
-    set group_master [$db findMaster sky130_fd_sc_hd__buf_4]
-
-    array set loads {}
-    foreach term [$trunk getITerms] {
-        set inst [$term getInst]
-        if {![$term isInputSignal] || [[$inst getMaster] isBlock]} {
-            continue
-        }
-        set name [$inst getName]
-        set unit [expr {[string first . $name] > 0 ? [lindex [split $name .] 0] : "top"}]
-        lappend loads($unit) [list $name $term]
-    }
-
-    set buffers 0
-    foreach unit [lsort [array names loads]] {
-        set unit_net [odb::dbNet_create $block "${net_name}_$unit"]
-        set buffer   [odb::dbInst_create $block $unit_master "${net_name}_buffer_$unit"]
-        [$buffer findITerm A] connect $trunk
-        [$buffer findITerm X] connect $unit_net
-        incr buffers
-
-        set members [lsort -index 0 $loads($unit)]
-        for {set first 0} {$first < [llength $members]} {incr first $group_size} {
-            set index      [expr {$first / $group_size}]
-            set group_net  [odb::dbNet_create $block "${net_name}_${unit}_$index"]
-            set group_cell [odb::dbInst_create $block $group_master "${net_name}_buffer_${unit}_$index"]
-            [$group_cell findITerm A] connect $unit_net
-            [$group_cell findITerm X] connect $group_net
-            incr buffers
-            foreach member [lrange $members $first [expr {$first + $group_size - 1}]] {
-                set term [lindex $member 1]
-                $term disconnect
-                $term connect $group_net
-            }
-        }
-    }
-    utl::info FLW 938 "fanout tree: $net_name split over $buffers buffers"
-}
-
-fanout_tree scan_en 64
-fanout_tree core_rst_n 64
 
 # ----------------------------------------------------------------------------
 # Macro placer

@@ -33,7 +33,12 @@ define_pdn_grid -name top_grid -voltage_domains CORE -pins met5
 
 add_pdn_stripe -grid top_grid -layer met1 -width 0.48 -followpins
 add_pdn_stripe -grid top_grid -layer met4 -width 1.60 -pitch 27.14 -offset 13.57
-add_pdn_stripe -grid top_grid -layer met5 -width 1.60 -pitch 27.20 -offset 13.60
+
+# Over the banks met5 is the only routing layer. Straps of 1.6 um every
+# 27.2 um took half of its 3.4 um tracks there and the crossing nets
+# overflowed (run T3), so the same metal is drawn as 3.2 um straps every
+# 54.4 um, which blocks a quarter of the tracks.
+add_pdn_stripe -grid top_grid -layer met5 -width 3.20 -pitch 54.40 -offset 27.20
 
 add_pdn_connect -grid top_grid -layers {met1 met4}
 add_pdn_connect -grid top_grid -layers {met4 met5}

@@ -106,7 +106,8 @@ foreach chain {6 7 8 9 10 11 18 19 20 21 22 23} {
 }
 
 # Each group starts beside the bank above it, clear of its write pins.
-set spine_west 640.0
-set spine_east [expr {$die_width - 640.0}]
+set corr_master [[[ord::get_db_block] findInst u_corr0] getMaster]
+set spine_west  [expr {double([$corr_master getWidth]) / $units}]
+set spine_east  [expr {$die_width - $spine_west}]
 place_south $west_scan [expr {$spine_west + 200.0}] -1
 place_south $east_scan [expr {$spine_east - 200.0}] 1

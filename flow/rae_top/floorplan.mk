@@ -1,0 +1,11 @@
+# ============================================================================
+# floorplan.mk -- top outline
+# ============================================================================
+
+# A 1.3:1 outline, its height set by the four banks stacked in the spine
+# (4 x 416.5 um of bank, three channels of about 100 um and one of about
+# 70 um above them) and a band of about 190 um under them for the
+# scheduler and the east-west traffic. Both sides are whole sites and rows
+# (6,303 x 0.46 um, 820 x 2.72 um).
+export DIE_AREA            = 0 0 2899.38 2230.40
+export CORE_AREA           = 0 0 2899.38 2230.40
