@@ -72,7 +72,11 @@
       "tests/cases/top_resets_results.hex",
       "tests/cases/top_phase_ops.hex",
       "tests/cases/top_phase_seeds.hex",
-      "tests/cases/top_phase_results.hex"
+      "tests/cases/top_phase_results.hex",
+      "tests/cases/top_sweep_stream.hex",
+      "tests/cases/top_sweep_ops.hex",
+      "tests/cases/top_sweep_seeds.hex",
+      "tests/cases/top_sweep_results.hex"
     ],
     "seconds": 40,
     "plusargs": [
@@ -81,7 +85,8 @@
       "+test=regs",
       "+test=switch",
       "+test=resets",
-      "+test=phase"
+      "+test=phase",
+      "+test=sweep +stream=sweep"
     ]
   },
   "spec": "doc/interface.rst",

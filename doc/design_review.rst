@@ -323,3 +323,27 @@ below against the design as it stands.
      - Already handled: ld_run rises at least one sample period before the epoch start at which a sleeping partition is loaded.
      - Partition testbench idle run (F1).
      - closed
+
+Findings of verification
+========================
+
+The project's own verification found the case below after the plan was
+fixed. It is listed with the review findings because it bears on a bound of
+the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 25 22 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - V1
+     - When lanes give up blocks that are still live, each following load waits for the prefetch queue to be built again, and RELOAD_MAX reads up to 80 cycles against the specification's 60. Every load still arrives before its epoch start and every result matches the model.
+     - moderate
+     - None yet. The 60-cycle bound holds in the sustained workload (60 cycles). A fix would keep the prefetch queue across a give-up, which changes the scheduler.
+     - Top testbench ``+test=sweep`` reports RELOAD_MAX (sign-off figure ``bench_max_reload_cycles``), but does not hold it to 60.
+     - open

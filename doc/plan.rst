@@ -713,11 +713,22 @@ Run                 Content
                     in flight, then both in the first cycle after it, a
                     front-end reset in mid-search, a complete map dropped by a
                     stopped front end, and a window searched to its end
+``+test=phase``     Real satellites found after a core reset and after a stream
+                    gap, each followed by a wait for the next marked sample,
+                    with seed and result phases referred to front-end count 0
+``+test=sweep``     Seven or eight blocks for each partition, whose cells take
+                    several dwells, so that lanes give up, revisit and keep
+                    live blocks, and one strong satellite whose tap reaches
+                    about 23,100 against a raised accept threshold
 ==================  ==============================================================
 
 The workload must give at least 192 decisions per epoch and at most 60 reload
 cycles. Its run on the RTL gives exactly 192 and 60, so the reload path is at
-its limit. The partition testbench's workload run gives ``dump_cycles`` of 51.
+its limit. In the sweep run RELOAD_MAX reads 80 cycles, because each load
+after a lane gives up a live block waits for the prefetch queue to be built
+again. Every load still arrives before its epoch and every result matches
+the model, but the 60-cycle bound of the specification is not met in that
+case. This is listed as open in the design review table (finding V1). The partition testbench's workload run gives ``dump_cycles`` of 51.
 
 Sign-off
 --------

@@ -79,9 +79,19 @@ SATELLITES = (
 )
 
 
-def make_stream():
-    i_codes, q_codes = lane.generate_samples(EPOCH * STREAM_EPOCHS, SATELLITES, seed=STREAM_SEED)
+def make_stream(satellites=SATELLITES):
+    i_codes, q_codes = lane.generate_samples(EPOCH * STREAM_EPOCHS, satellites, seed=STREAM_SEED)
     return [(i << 2) | q for i, q in zip(i_codes, q_codes)]
+
+
+def write_stream(folder, name, stream):
+    path = os.path.join(folder, "top_stream.hex" if name is None else "top_%s_stream.hex" % name)
+    with open(path, "w") as out:
+        out.write(HEADER + "\n")
+        out.write("// one sample a line: {smp_i, smp_q} by front-end count since the release\n")
+        out.write("// of fe_rst_n, %d samples, repeated\n" % len(stream))
+        for code in stream:
+            out.write("%x\n" % code)
 
 
 # ----------------------------------------------------------------------------
@@ -91,10 +101,11 @@ def make_stream():
 STEP_1KHZ = 125
 
 
-def real_seed(sat, uc, ud, target_block, target_bin=0, last=False, step=STEP_1KHZ):
+def real_seed(sat, uc, ud, target_block, target_bin=0, last=False, step=STEP_1KHZ,
+              satellites=SATELLITES):
     """Seed of a stream satellite whose true cell lies in block target_block
     of bin target_bin, at tap 3, with the Doppler on that bin's centre."""
-    prn, phase, doppler_hz, _ = SATELLITES[sat]
+    prn, phase, doppler_hz, _ = satellites[sat]
     if not 0 <= target_block < (2 * uc + 8) // 8 or abs(target_bin) > ud:
         raise ValueError("true cell outside the seed's window")
     start = phase - 6 - 16 * target_block
@@ -248,14 +259,14 @@ class Scenario:
                     rows.append((segment.number, result))
         return rows
 
-    def truths(self, satellites):
+    def truths(self, satellites, table=SATELLITES):
         """Every listed satellite has an accepted cell within a quarter chip,
         and the partitions that hold those cells."""
         parts = set()
         rows = [(result.partition, engine.unpack_result(result.record))
                 for _, result in self.results()]
         for sat in satellites:
-            prn, phase = SATELLITES[sat][:2]
+            prn, phase = table[sat][:2]
             near = [part for part, row in rows if row["prn"] == prn
                     and min((row["phase"] - phase) % EPOCH, (phase - row["phase"]) % EPOCH) <= 1]
             if not near:
@@ -585,7 +596,56 @@ def phase(stream):
     return s
 
 
-SCENARIOS = (workload, idle, regs, switch, resets, phase)
+# The sweep stream adds one satellite strong enough to drive a tap
+# accumulator past 16,384, the top quarter of its range.
+SWEEP_SATELLITES = SATELLITES + ((5, 2000, 0.0, 3.0),)
+STRONG = len(SATELLITES)
+
+# Noise cells take one to a few dwells to be decided either way. While the
+# strong cell's first dwell is decided, ACCEPT lies between its increment
+# (about 28,600) and the saturated one, so it is accepted at its second visit.
+SLOW = engine.Registers(accept=200, reject=200, llr_offset=470, llr_shift=0)
+STRONG_ONCE = engine.Registers(accept=30000, reject=200, llr_offset=470, llr_shift=0)
+SWEEP_END = 2 * STAGGER + 3 * EPOCH + 60
+
+
+def sweep(stream):
+    """Seven or eight blocks in each partition for six lanes, with cells that
+    take several dwells, so that lanes give up blocks that are still live,
+    the sweep wraps past them, and lanes keep their own blocks once few are
+    left. A lane that keeps its block must not move another partition's
+    place in its sweep. The strong satellite's cell is decided in partition
+    2, near the top of the accumulator range."""
+    s = Scenario("sweep", stream)
+    s.op(0, OP_LATE_LIMIT, data=900)
+    s.thresholds(10, SLOW)
+    seeds = [absent_seed(14, 2459, 0.0, 3, 0), absent_seed(17, 3781, 0.0, 3, 0),
+             real_seed(STRONG, 3, 0, 0, satellites=SWEEP_SATELLITES),
+             absent_seed(2, 118, 0.0, 54, 0), absent_seed(6, 969, -2000.0, 30, 0),
+             absent_seed(8, 1409, -2000.0, 23, 0)]
+    window = s.batch(mark_last(seeds), 100)
+    assert window.blocks[2].prn == SWEEP_SATELLITES[STRONG][0] and window.blocks[2].partition == 2
+    s.op(101, OP_SEED_READY_LOW, data=EPOCH)
+
+    # the strong block's first dwell is decided at p2's epoch start 6,138
+    s.thresholds(2 * STAGGER + EPOCH - 400, STRONG_ONCE)
+    s.thresholds(2 * STAGGER + EPOCH + 400, SLOW)
+    s.read(2 * EPOCH + 200, STATUS, SEARCHING, STICKY | SEARCHING | BUILDING)
+    s.decisions(2 * EPOCH + 200)
+    s.decisions(3 * EPOCH + 200)
+    s.op(SWEEP_END, OP_RELOAD, RELOAD_MAX, RELOAD_BOUND)
+    s.op(SWEEP_END, OP_RESULTS, RESULTS)
+    s.read(SWEEP_END, OVERRUN, 0)
+    s.end_segment(SWEEP_END)
+    assert s.truths([STRONG], SWEEP_SATELLITES) == {2}
+    s.finish(SWEEP_END)
+    return s
+
+
+SCENARIOS = (workload, idle, regs, switch, resets, phase, sweep)
+
+# runs with a stream of their own
+OWN_STREAMS = {"sweep": SWEEP_SATELLITES}
 
 
 # ----------------------------------------------------------------------------
@@ -599,19 +659,18 @@ def main():
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 
-    stream = make_stream()
-    with open(os.path.join(args.out, "top_stream.hex"), "w") as out:
-        out.write(HEADER + "\n")
-        out.write("// one sample a line: {smp_i, smp_q} by front-end count since the release\n")
-        out.write("// of fe_rst_n, %d samples, repeated\n" % len(stream))
-        for code in stream:
-            out.write("%x\n" % code)
-    model_stream = engine.Stream(stream)
+    streams = {None: make_stream()}
+    for name, satellites in OWN_STREAMS.items():
+        streams[name] = make_stream(satellites)
+    for name, codes in streams.items():
+        write_stream(args.out, name, codes)
+    model_streams = {name: engine.Stream(codes) for name, codes in streams.items()}
 
     for build in SCENARIOS:
         if args.only and build.__name__ not in args.only:
             continue
-        scenario = build(model_stream)
+        name = build.__name__
+        scenario = build(model_streams[name if name in OWN_STREAMS else None])
         scenario.write_files(args.out)
         print(scenario.summary())
     return 0

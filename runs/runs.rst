@@ -37,14 +37,28 @@ F1     rae_corr  lock, design, bench, coverage, mutants    pass: 100% lines and 
 F2     rae_top   lock, design, bench, coverage, mutants    fail: mutants 23/30 (bar 26), 15/20               this table
 F3     rae_top   lock, design, bench, coverage, mutants    pass: 97.9% lines, 96.8% branches, 27/30, 16/20   this table
 F4     rae_top   lock, design, bench                       pass: six runs, the phase run among them          this table
+F5     rae_top   lock, design, bench, coverage, mutants    pass: 98.7% lines, 97.4% branches, 27/30, 16/20   this table
 P1     both      idle power, synthesized netlists          4.94% of full load (limit 15%), estimate          ``p1_idle_power_synthesized.rst``
 =====  ========  ========================================  ================================================  ==================================
 
 F1 is sign-off run ``int_corr_function`` (commit bdc7a2d), F2 is
 ``int_top_function`` (commit 7673ee4), F3 is ``tb_top2_4`` (commit 62228da)
 and F4 is ``top_bench_v10``, on RTL V10 with the front-end sample count
-(commit named in the README). The sign-off command's output folders are under
+(commit 9121438). F5 is ``top_function2``, on RTL V10 with the seventh top
+bench run (``+test=sweep``), which took the mutant score from 25/30 on RTL V10
+back to 27/30. The sign-off command's output folders are under
 ``build/signoff_runs/`` and are not committed. F2 led to sharper checks in
 the top testbench: a stall placed where a lane's burst is received but not
 decided at its next capture, cells just under the accept threshold, and
 checks on a held result and on ``seed_ready`` after every transfer.
+
+Seven mutants survive F5. Four could be caught at the ports but no run
+reaches their state: two need a narrow prefetch-queue state (a wrapped queue
+with one slot pattern, or a flush in the one cycle a record is mid-pipeline),
+one needs a selection left unused when the load window closes (that path is
+not covered), and one only shifts choice timing after a result-link stall,
+where the model does not predict the order. Three (an inverted synchronizer
+output, an unreset mark register, and a second park load while no samples
+arrive) are taken as equivalent at the ports by reasoning, not by a proof,
+because the equivalence proofs did not finish at this size. The sweep run
+also reads RELOAD_MAX = 80 cycles (design review finding V1).

@@ -715,6 +715,7 @@ module rae_top_tb;
 
   initial begin : sequence_main
     string path;
+    string stream_name;
     int op_index;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -730,7 +731,10 @@ module rae_top_tb;
     for (int n = 0; n < MAX_OPS; n++) ops[n] = '1;
     for (int n = 0; n < MAX_SEEDS; n++) seeds[n] = '1;
     for (int n = 0; n < MAX_RESULTS; n++) expects[n] = '1;
+    // sample stream, the run's own where it names one
     path = {cases, "/top_stream.hex"};
+    if ($value$plusargs("stream=%s", stream_name))
+      path = {cases, "/top_", stream_name, "_stream.hex"};
     $readmemh(path, stream);
     path = {cases, "/top_", test_name, "_ops.hex"};
     $readmemh(path, ops);
