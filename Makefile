@@ -19,7 +19,7 @@ json_files = $(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.loa
 # Stage inputs
 # ----------------------------------------------------------------------------
 
-synth_inputs     = designs/$(1).json $(call json_files,$(1)) flow/common/common.mk \
+synth_inputs     = $(call json_files,$(1)) flow/common/common.mk \
                    $(wildcard flow/$(1)/synth_canonicalize.tcl) \
                    flow/$(1)/config.mk constraints/common.sdc constraints/$(1).sdc \
                    $(sram_views_$(1))
@@ -27,7 +27,9 @@ floorplan_inputs = flow/common/scan_swap.tcl flow/$(1)/pins.tcl flow/$(1)/pdn.tc
                    $(wildcard flow/$(1)/floorplan.tcl flow/$(1)/floorplan.mk flow/$(1)/pdn_pins.tcl) \
                    $(partition_views_$(1))
 
-# Synthesis reads only the SRAM copies, and rae_corr stays a black box from
+# The design description's file list is hashed through the files, so that
+# a change to its bench section does not run synthesis again. Synthesis
+# reads only the SRAM copies, and rae_corr stays a black box from
 # its RTL ports, so the top is synthesized before the partition has views.
 # Its abstract and Liberty views come in at the floorplan.
 SRAM_NAMES = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
