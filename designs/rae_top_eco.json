@@ -53,7 +53,34 @@
       "build/eco/src/tb/rae_top_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "build/eco/src/tests/cases/top_stream.hex",
+      "build/eco/src/tests/cases/top_workload_ops.hex",
+      "build/eco/src/tests/cases/top_workload_seeds.hex",
+      "build/eco/src/tests/cases/top_workload_results.hex",
+      "build/eco/src/tests/cases/top_idle_ops.hex",
+      "build/eco/src/tests/cases/top_idle_seeds.hex",
+      "build/eco/src/tests/cases/top_idle_results.hex",
+      "build/eco/src/tests/cases/top_regs_ops.hex",
+      "build/eco/src/tests/cases/top_regs_seeds.hex",
+      "build/eco/src/tests/cases/top_regs_results.hex",
+      "build/eco/src/tests/cases/top_switch_ops.hex",
+      "build/eco/src/tests/cases/top_switch_seeds.hex",
+      "build/eco/src/tests/cases/top_switch_results.hex",
+      "build/eco/src/tests/cases/top_resets_ops.hex",
+      "build/eco/src/tests/cases/top_resets_seeds.hex",
+      "build/eco/src/tests/cases/top_resets_results.hex",
+      "build/eco/src/tests/cases/top_phase_ops.hex",
+      "build/eco/src/tests/cases/top_phase_seeds.hex",
+      "build/eco/src/tests/cases/top_phase_results.hex",
+      "build/eco/src/tests/cases/top_sweep_stream.hex",
+      "build/eco/src/tests/cases/top_sweep_ops.hex",
+      "build/eco/src/tests/cases/top_sweep_seeds.hex",
+      "build/eco/src/tests/cases/top_sweep_results.hex",
+      "build/eco/src/tests/cases/top_truncate_ops.hex",
+      "build/eco/src/tests/cases/top_truncate_seeds.hex",
+      "build/eco/src/tests/cases/top_truncate_results.hex"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload +cases=build/eco/src/tests/cases",
@@ -61,11 +88,13 @@
       "+test=regs +cases=build/eco/src/tests/cases",
       "+test=switch +cases=build/eco/src/tests/cases",
       "+test=resets +cases=build/eco/src/tests/cases",
+      "+test=phase +cases=build/eco/src/tests/cases",
+      "+test=sweep +stream=sweep +cases=build/eco/src/tests/cases",
       "+test=truncate +cases=build/eco/src/tests/cases"
     ]
   },
   "spec": "build/eco/src/doc/interface.rst",
-  "model": null,
+  "model": "build/eco/src/model/rae_engine.py",
   "macros": [
     "sky130_sram_1kbyte_1rw1r_32x256_8",
     "sky130_sram_2kbyte_1rw1r_32x512_8",

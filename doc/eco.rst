@@ -71,8 +71,9 @@ third dwell. The limit is then written 0, so partition 2 passes its second
 dwell and reports PRN 24 at its third. The run checks the STATUS bit before
 the limit is reached, after it (set), and on the next read (clear), the
 DECISIONS count of the epoch in which the rejects fall, and the result
-records. The five runs of the frozen bench pass unchanged on the patched RTL,
-each with DWELL_LIMIT at 0.
+records. The seven runs of the frozen bench pass on the patched RTL with
+DWELL_LIMIT at 0. Their cases are written again by the patched model, so every
+STATUS read in them also checks that bit 4 stays clear.
 
 Database change
 ===============
@@ -178,37 +179,53 @@ gates are the exceptions, with their reason.
 Runs
 ====
 
+The patches were first written against RTL V8 and its five-run bench. They
+were made again against RTL V10, the seven-run bench with ``phase`` and
+``sweep``, and the interface specification that refers phases to the
+front-end count. Only the patched bench and the sign-off's design and bench
+checks have been repeated on the patches as they stand.
+
 The top's routed database did not exist yet when the change was prepared,
 so the ECO was tried on the top's global-placement database
 (``3_3_place_gp.odb``, before the flow's own design repair and clock tree),
 where the routing steps do not run. The routing, hold repair and finishing
 steps were tried on the routed partition instead. The runs are listed
-below.
+below with the RTL version that they used.
 
-=============================================  ==========================================
-Run                                            Result
-=============================================  ==========================================
-``make eco-bench``                             Six runs pass, ``truncate`` included
-``signoff --only design,bench``                PASS, 14 of 14 and 10 of 10 items
-``signoff --only coverage``                    PASS
-``signoff --only mutants``                     FAIL, 25 of 30 caught (26 needed),
-                                               control logic passes
-``make eco-cones``                             47 registers, 1 gate enable, 870 cone
-                                               cells
-``eco.tcl`` on the top's ``3_3_place_gp.odb``  See the next table
-``signoff --early`` on that ECO database       PASS: lock, placement (taps), sdc,
-                                               constrained, exceptions
-Incremental route of one new buffer,           0 violations, 0 antenna violations,
-routed ``rae_corr``                            16 min on two threads
-Flow finish steps on that database             ``6_final`` database, DEF, netlist,
-                                               SPEF and GDS written
-=============================================  ==========================================
+=============================================  =========  ==========================================
+Run                                            RTL        Result
+=============================================  =========  ==========================================
+``make eco-bench``                             V10        Eight runs pass, ``truncate`` included
+``signoff --only lock,design,bench``           V10        PASS, 1 of 1, 14 of 14 and 12 of 12 items
+``make eco-bench``                             V8         Six runs pass, ``truncate`` included
+``signoff --only coverage``                    V8         PASS
+``signoff --only mutants``                     V8         FAIL, 25 of 30 caught (26 needed),
+                                                          control logic passes
+``make eco-cones``                             V8         47 registers, 1 gate enable, 870 cone
+                                                          cells
+``eco.tcl`` on the top's ``3_3_place_gp.odb``  V8         See the next table
+``signoff --early`` on that ECO database       V8         PASS: lock, placement (taps), sdc,
+                                                          constrained, exceptions
+Incremental route of one new buffer,           partition  0 violations, 0 antenna violations,
+routed ``rae_corr``                                       16 min on two threads
+Flow finish steps on that database             partition  ``6_final`` database, DEF, netlist,
+                                                          SPEF and GDS written
+=============================================  =========  ==========================================
 
-The bench runs took 46 s together on a loaded machine, and sign-off notes
-that more than 40 s slows gate simulation and mutants. The ``truncate`` run
-is about 10 s of that. The five surviving mutants lie in ``rae_corr_lane``,
+On RTL V10 the eight runs take 29.5 s of simulation together in the
+sign-off's bench check, under the 40 s that sign-off allows for all runs,
+because gate simulation and mutants repeat them. The ``truncate`` run is
+4.7 s of that. In
+the mutant run on RTL V8 the five survivors lay in ``rae_corr_lane``,
 ``rae_lane_sched``, ``rae_reset_sync`` and ``rae_sync2``, none of which the
 change touches.
+
+The patched bench was also built on the frozen RTL V10 to see that it fails
+without the change. The ``regs`` run then fails on DWELL_LIMIT reading 0, and
+the ``truncate`` run fails on that read, on STATUS bit 4 staying clear and on
+two results of PRN 12 that should have been rejected. With the compare in
+``rae_sprt`` changed from ``>=`` to ``>``, the ``truncate`` run fails on the
+same STATUS read and the same two results.
 
 The trial on the placed top gave the figures below. The slack is from
 placement parasitics with ideal clocks, at the 47 changed and new register
@@ -245,9 +262,11 @@ Open items
 * The frozen table's exceptions must list the dead gates that the ECO
   removes, from ``build/eco/reports/removed.txt`` of the run on the routed
   top, or the placement item fails.
-* The RTL, bench and model were still being changed while the patches were
-  written. The patches must be made again against the sources from which
-  the routed top is built, if those differ.
+* The patches are made against RTL V10 and its seven-run bench. If the
+  routed top is built from later sources, the patches must be made again
+  against those.
+* Coverage, mutants, ``make eco-cones`` and the trial on the placed top have
+  not been repeated on RTL V10, so their figures above are those of RTL V8.
 * Design repair of the ECO's nets stops at the first net that needs a
   buffer in front of a frozen pin (RSZ-3006), and the ECO then goes on
   without the rest of the repair.

@@ -98,7 +98,7 @@
  
    // result request
    output logic                      res_req_valid,
-@@ -177,6 +179,7 @@
+@@ -190,6 +192,7 @@
    logic                        is_reject;
    logic [1:0]                  new_state;
    logic [4:0]                  new_dwell;
@@ -106,7 +106,7 @@
    logic                        update;
    logic                        cell_live;
    logic [LANES-1:0]            lane_live_acc;
-@@ -470,8 +473,10 @@
+@@ -546,8 +549,10 @@
      end
    end
  
@@ -118,7 +118,7 @@
    assign update    = inc_valid && !inc_skip;
    assign cell_live = update && (new_state == STATE_OPEN);
  
-@@ -479,9 +484,11 @@
+@@ -555,9 +560,11 @@
      if (!rst_n) begin
        bank_wr_en <= 1'b0;
        decision   <= 1'b0;

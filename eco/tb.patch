@@ -1,6 +1,6 @@
 --- a/tb/rae_top_tb.sv
 +++ b/tb/rae_top_tb.sv
-@@ -34,6 +34,7 @@
+@@ -35,6 +35,7 @@
    localparam byte OP_TRUTH          = 8'h11;
    localparam byte OP_MASTER         = 8'h12;
    localparam byte OP_PART_COUNT     = 8'h13;
@@ -8,15 +8,15 @@
    localparam byte OP_END            = 8'hFE;
  
    localparam logic [15:0] ADDR_OVERRUN    = 16'h0005;
-@@ -658,6 +659,15 @@
-         if (!near)
-           fail($sformatf("PRN %0d not reported within a quarter chip of %0d", addr, data));
+@@ -686,6 +687,15 @@
+           fail($sformatf("PRN %0d not reported within a quarter chip of %0d in segment %0d", addr,
+                          data, segment));
        end
 +      OP_NOT_REPORTED: begin
 +        foreach (received[n]) begin
 +          int distance;
-+          distance = (int'(received[n][42:31]) - int'(data) + 4092) % 4092;
-+          if (int'(received[n][47:43]) + 1 == int'(addr) && (distance <= 1 || distance == 4091))
++          distance = (int'(received[n][42:31]) - int'(data) + EPOCH) % EPOCH;
++          if (int'(received[n][47:43]) + 1 == int'(addr) && (distance <= 1 || distance == EPOCH - 1))
 +            fail($sformatf("PRN %0d reported within a quarter chip of %0d: %s", addr, data,
 +                           record_text(received[n])));
 +        end
@@ -26,7 +26,7 @@
          if (part_received[addr[1:0]] < int'(data))
 --- a/model/rae_engine.py
 +++ b/model/rae_engine.py
-@@ -30,13 +30,14 @@
+@@ -33,13 +33,14 @@
  
  
  class Registers:
@@ -43,7 +43,7 @@
  
      def words(self):
          return {1: self.accept, 2: self.reject,
-@@ -290,6 +291,7 @@
+@@ -303,6 +304,7 @@
              part.generation = generation
          self.batches = []
          self.results = []
@@ -51,7 +51,7 @@
          self.decisions = {}
          self.done_at = None
          self.decided_to = -1
-@@ -392,6 +394,9 @@
+@@ -406,6 +408,9 @@
              state = ACCEPTED
          elif llr_sum <= -registers.reject:
              state = REJECTED
@@ -86,7 +86,7 @@
  
  # a load is in time until sample k = 6 arrives, plus 1 for the lane load
  RELOAD_BOUND = (6 * 75000 + 4091) // 4092 + 1
-@@ -163,6 +164,10 @@
+@@ -188,6 +189,10 @@
              self.write(at, addr, value)
          self.segment.model.set_registers(at, registers)
  
@@ -97,7 +97,7 @@
      def batch(self, seed_words, send_at, last_index=None):
          """Seeds sent from the given sample indices (one for all, or one each).
  
-@@ -360,10 +365,10 @@
+@@ -391,10 +396,10 @@
      s = Scenario("regs", stream)
      s.op(5, OP_MASTER, data=1)
      resets = {ID: ID_VALUE, ACCEPT: 0x800, REJECT: 0x400, LLR: 0x300, STATUS: 0,
@@ -110,7 +110,7 @@
          s.read(10, addr, 0)
  
      # read-back, unlisted bits and ignored writes
-@@ -381,22 +386,28 @@
+@@ -412,22 +417,28 @@
      s.read(20, OVERRUN, 0xEDCBA987)
      s.write(20, RELOAD_MAX, 0xFF)
      s.read(20, RELOAD_MAX, 0)
@@ -140,11 +140,11 @@
  
      # satellite overflow: 17 one-block seeds
      seeds = [absent_seed(1 + n, 100 * n, 0.0, 0, 0) for n in range(17)]
-@@ -536,7 +547,49 @@
+@@ -642,7 +653,49 @@
      return s
  
  
--SCENARIOS = (workload, idle, regs, switch, resets)
+-SCENARIOS = (workload, idle, regs, switch, resets, phase, sweep)
 +def truncate(stream):
 +    """A dwell limit of 2 rejects every undecided cell of p1 at its second
 +    dwell, PRN 12's true cell among them. The limit is then cleared, so p2's
@@ -178,8 +178,8 @@
 +    s.end_segment(end)
 +    truncated = s.segment.model.truncations
 +    assert len(truncated) == 16 and {part for part, _ in truncated} == {1}, truncated
-+    prn, phase = SATELLITES[1][:2]
-+    s.op(end, OP_NOT_REPORTED, prn, phase)
++    prn, true_phase = SATELLITES[1][:2]
++    s.op(end, OP_NOT_REPORTED, prn, true_phase)
 +    assert s.truths([3]) == {2}
 +    assert all(engine.unpack_result(result.record)["dwell"] == 3 for _, result in s.results())
 +    s.read(end, STATUS, SEARCHING, STICKY | SEARCHING)
@@ -187,7 +187,7 @@
 +    return s
 +
 +
-+SCENARIOS = (workload, idle, regs, switch, resets, truncate)
++SCENARIOS = (workload, idle, regs, switch, resets, phase, sweep, truncate)
  
- 
- # ----------------------------------------------------------------------------
+ # runs with a stream of their own
+ OWN_STREAMS = {"sweep": SWEEP_SATELLITES}

@@ -149,6 +149,91 @@ load_ff   = 20
 # edges.
 [power]
 mode = "func"
+sources.VDD = [
+    ["met5", 1.0, 54.4], ["met5", 2898.4, 54.4],
+    ["met5", 1.0, 108.8], ["met5", 2898.4, 108.8],
+    ["met5", 1.0, 163.2], ["met5", 2898.4, 163.2],
+    ["met5", 1.0, 217.6], ["met5", 2898.4, 217.6],
+    ["met5", 1.0, 272.0], ["met5", 2898.4, 272.0],
+    ["met5", 1.0, 326.4], ["met5", 2898.4, 326.4],
+    ["met5", 1.0, 380.8], ["met5", 2898.4, 380.8],
+    ["met5", 1.0, 435.2], ["met5", 2898.4, 435.2],
+    ["met5", 1.0, 489.6], ["met5", 2898.4, 489.6],
+    ["met5", 1.0, 544.0], ["met5", 2898.4, 544.0],
+    ["met5", 1.0, 598.4], ["met5", 2898.4, 598.4],
+    ["met5", 1.0, 652.8], ["met5", 2898.4, 652.8],
+    ["met5", 1.0, 707.2], ["met5", 2898.4, 707.2],
+    ["met5", 1.0, 761.6], ["met5", 2898.4, 761.6],
+    ["met5", 1.0, 816.0], ["met5", 2898.4, 816.0],
+    ["met5", 1.0, 870.4], ["met5", 2898.4, 870.4],
+    ["met5", 1.0, 924.8], ["met5", 2898.4, 924.8],
+    ["met5", 1.0, 979.2], ["met5", 2898.4, 979.2],
+    ["met5", 1.0, 1033.6], ["met5", 2898.4, 1033.6],
+    ["met5", 1.0, 1088.0], ["met5", 2898.4, 1088.0],
+    ["met5", 1.0, 1142.4], ["met5", 2898.4, 1142.4],
+    ["met5", 1.0, 1196.8], ["met5", 2898.4, 1196.8],
+    ["met5", 1.0, 1251.2], ["met5", 2898.4, 1251.2],
+    ["met5", 1.0, 1305.6], ["met5", 2898.4, 1305.6],
+    ["met5", 1.0, 1360.0], ["met5", 2898.4, 1360.0],
+    ["met5", 1.0, 1414.4], ["met5", 2898.4, 1414.4],
+    ["met5", 1.0, 1468.8], ["met5", 2898.4, 1468.8],
+    ["met5", 1.0, 1523.2], ["met5", 2898.4, 1523.2],
+    ["met5", 1.0, 1577.6], ["met5", 2898.4, 1577.6],
+    ["met5", 1.0, 1632.0], ["met5", 2898.4, 1632.0],
+    ["met5", 1.0, 1686.4], ["met5", 2898.4, 1686.4],
+    ["met5", 1.0, 1740.8], ["met5", 2898.4, 1740.8],
+    ["met5", 1.0, 1795.2], ["met5", 2898.4, 1795.2],
+    ["met5", 1.0, 1849.6], ["met5", 2898.4, 1849.6],
+    ["met5", 1.0, 1904.0], ["met5", 2898.4, 1904.0],
+    ["met5", 1.0, 1958.4], ["met5", 2898.4, 1958.4],
+    ["met5", 1.0, 2012.8], ["met5", 2898.4, 2012.8],
+    ["met5", 1.0, 2067.2], ["met5", 2898.4, 2067.2],
+    ["met5", 1.0, 2121.6], ["met5", 2898.4, 2121.6],
+    ["met5", 1.0, 2176.0], ["met5", 2898.4, 2176.0],
+]
+sources.VSS = [
+    ["met5", 1.0, 27.2], ["met5", 2898.4, 27.2],
+    ["met5", 1.0, 81.6], ["met5", 2898.4, 81.6],
+    ["met5", 1.0, 136.0], ["met5", 2898.4, 136.0],
+    ["met5", 1.0, 190.4], ["met5", 2898.4, 190.4],
+    ["met5", 1.0, 244.8], ["met5", 2898.4, 244.8],
+    ["met5", 1.0, 299.2], ["met5", 2898.4, 299.2],
+    ["met5", 1.0, 353.6], ["met5", 2898.4, 353.6],
+    ["met5", 1.0, 408.0], ["met5", 2898.4, 408.0],
+    ["met5", 1.0, 462.4], ["met5", 2898.4, 462.4],
+    ["met5", 1.0, 516.8], ["met5", 2898.4, 516.8],
+    ["met5", 1.0, 571.2], ["met5", 2898.4, 571.2],
+    ["met5", 1.0, 625.6], ["met5", 2898.4, 625.6],
+    ["met5", 1.0, 680.0], ["met5", 2898.4, 680.0],
+    ["met5", 1.0, 734.4], ["met5", 2898.4, 734.4],
+    ["met5", 1.0, 788.8], ["met5", 2898.4, 788.8],
+    ["met5", 1.0, 843.2], ["met5", 2898.4, 843.2],
+    ["met5", 1.0, 897.6], ["met5", 2898.4, 897.6],
+    ["met5", 1.0, 952.0], ["met5", 2898.4, 952.0],
+    ["met5", 1.0, 1006.4], ["met5", 2898.4, 1006.4],
+    ["met5", 1.0, 1060.8], ["met5", 2898.4, 1060.8],
+    ["met5", 1.0, 1115.2], ["met5", 2898.4, 1115.2],
+    ["met5", 1.0, 1169.6], ["met5", 2898.4, 1169.6],
+    ["met5", 1.0, 1224.0], ["met5", 2898.4, 1224.0],
+    ["met5", 1.0, 1278.4], ["met5", 2898.4, 1278.4],
+    ["met5", 1.0, 1332.8], ["met5", 2898.4, 1332.8],
+    ["met5", 1.0, 1387.2], ["met5", 2898.4, 1387.2],
+    ["met5", 1.0, 1441.6], ["met5", 2898.4, 1441.6],
+    ["met5", 1.0, 1496.0], ["met5", 2898.4, 1496.0],
+    ["met5", 1.0, 1550.4], ["met5", 2898.4, 1550.4],
+    ["met5", 1.0, 1604.8], ["met5", 2898.4, 1604.8],
+    ["met5", 1.0, 1659.2], ["met5", 2898.4, 1659.2],
+    ["met5", 1.0, 1713.6], ["met5", 2898.4, 1713.6],
+    ["met5", 1.0, 1768.0], ["met5", 2898.4, 1768.0],
+    ["met5", 1.0, 1822.4], ["met5", 2898.4, 1822.4],
+    ["met5", 1.0, 1876.8], ["met5", 2898.4, 1876.8],
+    ["met5", 1.0, 1931.2], ["met5", 2898.4, 1931.2],
+    ["met5", 1.0, 1985.6], ["met5", 2898.4, 1985.6],
+    ["met5", 1.0, 2040.0], ["met5", 2898.4, 2040.0],
+    ["met5", 1.0, 2094.4], ["met5", 2898.4, 2094.4],
+    ["met5", 1.0, 2148.8], ["met5", 2898.4, 2148.8],
+    ["met5", 1.0, 2203.2], ["met5", 2898.4, 2203.2],
+]
 
 # ----------------------------------------------------------------------------
 # Scan and resets
