@@ -38,10 +38,11 @@ sram_views_rae_top = $(foreach sram,$(SRAM_NAMES),build/rae_top/kit/$(sram).lef 
 partition_views_rae_top = build/rae_top/kit/rae_corr.lef \
                           $(foreach corner,slow typical fast,build/rae_corr/views/rae_corr_$(corner).lib)
 place_inputs     = flow/common/scan_stitch.tcl flow/$(1)/scan.tcl flow/common/padding.tcl \
-                   $(wildcard flow/$(1)/fanout_trees.tcl flow/$(1)/sprt_fold.tcl) \
+                   $(wildcard flow/$(1)/place.mk flow/$(1)/fanout_trees.tcl flow/$(1)/sprt_fold.tcl flow/$(1)/shared_registers.tcl \
+                     flow/$(1)/detail_place.tcl) \
                    flow/common/supplies.tcl \
                    $(wildcard flow/$(1)/spares.tcl flow/$(1)/global_place.tcl flow/$(1)/pin_registers.tcl)
-cts_inputs       = flow/common/post_cts.tcl $(wildcard flow/$(1)/clock_tree.tcl) \
+cts_inputs       = flow/common/post_cts.tcl $(wildcard flow/$(1)/clock_tree.tcl flow/$(1)/cts.mk) \
                    $(wildcard flow/$(1)/pre_cts.tcl)
 grt_inputs       = flow/common/pre_global_route.tcl flow/common/post_global_route.tcl \
                    $(wildcard flow/$(1)/pre_global_route.tcl)

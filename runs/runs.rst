@@ -9,8 +9,8 @@ Balmhorn-RAE runs
 Every run that decided something is listed below, failed ones too, with the
 commit of the inputs it was made from. Slack is at the slow corner (ss,
 1.60 V, 100 C) in mode ``func`` unless stated, hold at the fast corner. A
-record of each run is in the file named in the last column. T1 to T4
-are timed with placement parasitics, T1 and T3 after the clock tree, and
+record of each run is in the file named in the last column. T1 to T6
+are timed with placement parasitics, T1, T3, T5 and T6 after the clock tree, and
 their overflow is from a global-route probe or the flow's stopped route.
 
 Layout runs are listed in the first table.
@@ -26,6 +26,8 @@ T1     rae_top   global route, stop  -5.39       -5,409    +0.047      ~50,000  
 T2     rae_top   placement           -5.38       -3,209    n/a         n/a       n/a    n/a         ``t2_top_v9_placement.rst``
 T3     rae_top   clock tree, stop    -3.94       -1,820    n/a         20,885    n/a    n/a         ``t3_top_floorplan.rst``
 T4     rae_top   placement           -2.82       -360.5    n/a         35,954    n/a    n/a         ``t4_top_v10_placement.rst``
+T5     rae_top   global route, stop  -1.78       n/a       n/a         ~19,000   n/a    n/a         ``t5_top_wide_channels.rst``
+T6     rae_top   global route, stop  -1.65       n/a       n/a         ~3,900    n/a    n/a         ``t6_top_density_ndr.rst``
 =====  ========  ==================  ==========  ========  ==========  ========  =====  ==========  =====================================
 
 Function and power runs are listed in the second table.

@@ -90,3 +90,65 @@ foreach term $::sram_clock_terms {
         [[$term getInst] getName] [[$term getMTerm] getName] [$best getName] \
         [expr {$best_distance / double([[ord::get_db_tech] getDbUnitsPerMicron])}]]
 }
+
+# ----------------------------------------------------------------------------
+# Threshold gates
+# ----------------------------------------------------------------------------
+
+# The register file's accept and reject gates were clocked about 2.6 ns
+# after the SPRT updaters' gates, behind a chain of the builder's delay
+# buffers, and the thresholds missed setup into the updaters by 1.65 ns
+# (run T6). Each threshold gate is moved to the leaf of clk whose arrival
+# is nearest the mean arrival at the updaters' gates, and hold is repaired
+# after.
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+
+set target {}
+foreach gate [get_cells -quiet {u_sprt*.u_gate.u_icg}] {
+    lappend target [get_property [get_pins [get_full_name $gate]/CLK] arrival_max_rise]
+}
+if {[llength $target] != 4} {
+    utl::error FLW 964 "threshold gates: found [llength $target] updater gates"
+}
+set target [expr {[tcl::mathop::+ {*}$target] / 4.0}]
+
+set candidates {}
+foreach net [ungated_leaves clk] {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            set pin [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+            lappend candidates [list $net [get_property $pin arrival_max_rise] {*}[[$term getInst] getLocation]]
+        }
+    }
+}
+
+foreach name {u_regs.u_accept_gate.u_icg u_regs.u_reject_gate.u_icg u_regs.u_llr_gate.u_icg} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        utl::error FLW 965 "threshold gates: $name not found"
+    }
+    set term [$inst findITerm CLK]
+    set before [get_property [get_pins $name/CLK] arrival_max_rise]
+    lassign [$inst getLocation] gate_x gate_y
+
+    # the nearest leaf within 0.3 ns of the target, else the closest in time
+    set best ""
+    foreach candidate $candidates {
+        lassign $candidate net arrival x y
+        set error    [expr {abs($arrival - $target)}]
+        set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+        set score    [expr {$error < 0.3 ? $distance : 1e12 + $error}]
+        if {$best eq "" || $score < $best_score} {
+            set best $net
+            set best_score $score
+            set best_arrival $arrival
+        }
+    }
+    if {$before - $target > 0.3} {
+        $term disconnect
+        $term connect $best
+        utl::info FLW 966 [format "%s moved to %s, leaf at %.2f ns for %.2f ns, gate was at %.2f ns" \
+            $name [$best getName] $best_arrival $target $before]
+    }
+}

@@ -60,25 +60,15 @@ export MACRO_PLACEMENT_TCL = flow/rae_top/floorplan.tcl
 export MACRO_PLACE_HALO    = 10 10
 
 # ----------------------------------------------------------------------------
-# Placement and routing
+# Placement, clock tree and routing
 # ----------------------------------------------------------------------------
 
 export MAX_ROUTING_LAYER = met5
-export PLACE_DENSITY     = 0.45
 
-# Timing-driven placement spent over ten minutes in its first resizer pass
-# on the 2.4 mm die without a progress line, so placement is driven by wire
-# length and the boundary registers are moved to their pins by hook.
-export GPL_TIMING_DRIVEN = 0
-
-
-# Boundary registers, the scan enable and reset trees, scan chains and the
-# ECO spares follow global placement.
-export POST_GLOBAL_PLACE_TCL = flow/rae_top/global_place.tcl
-
-# SRAM clock pins are held off the tree builder, and clock_tree.tcl joins
-# them to the register tree ahead of the port budgets and repair.
-export PRE_CTS_TCL = flow/rae_top/pre_cts.tcl
+# The settings of each stage live with that stage's own inputs, so that a
+# change to one of them does not run synthesis again.
+include flow/rae_top/place.mk
+include flow/rae_top/cts.mk
 
 # Routing resources for the top, whose logic lies in strips between macros.
 export PRE_GLOBAL_ROUTE_TCL = flow/rae_top/pre_global_route.tcl

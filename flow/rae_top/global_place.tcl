@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/rae_top/sprt_fold.tcl
+source flow/rae_top/shared_registers.tcl
 source flow/rae_top/pin_registers.tcl
 source flow/rae_top/fanout_trees.tcl
 source flow/rae_top/scan.tcl
