@@ -45,7 +45,7 @@ place_inputs     = flow/common/scan_stitch.tcl flow/$(1)/scan.tcl flow/common/pa
 cts_inputs       = flow/common/post_cts.tcl $(wildcard flow/$(1)/clock_tree.tcl flow/$(1)/cts.mk) \
                    $(wildcard flow/$(1)/pre_cts.tcl)
 grt_inputs       = flow/common/pre_global_route.tcl flow/common/post_global_route.tcl \
-                   $(wildcard flow/$(1)/pre_global_route.tcl)
+                   $(wildcard flow/$(1)/pre_global_route.tcl flow/$(1)/post_global_route.tcl)
 
 # ----------------------------------------------------------------------------
 # Stages

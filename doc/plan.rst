@@ -282,7 +282,14 @@ At the top, the tree builder would clock the SRAMs with the partitions, early
 by the partitions' insertion delay. The SRAM clock pins are therefore held off
 the tree builder (``flow/rae_top/pre_cts.tcl``) and joined afterwards to the
 nearest ungated leaf of the register tree (``flow/rae_top/clock_tree.tcl``),
-so each SRAM is clocked with the registers at its pins.
+so each SRAM is clocked with the registers at its pins. The same script
+moves the register file's threshold gates (accept, reject, and the LLR
+offset and shift) to the leaf of ``clk`` whose arrival is nearest the mean
+of the four SPRT updaters' gates, because the tree builder had put two of
+them behind a chain of delay buffers, 2.6 ns after the updaters that read
+the thresholds (run T6). The top's tree is built on default wires, since
+the wider rule on its 1,326 clock nets held global route at about 58,000
+overflow (run T5).
 
 Sample crossing
 ---------------
@@ -462,6 +469,17 @@ again, so that the updater's logic follows its registers. Placement regions
 would do the same, but the global placer counts every fixed cell of the core
 into each region and diverges (GPL-0304). The scheduler, which serves all
 four partitions, is not held.
+
+The registers of the accept, reject and offset thresholds and the LLR shift
+are written through the register port by the east edge but read by all four
+updaters, so ``flow/rae_top/shared_registers.tcl`` moves each of them to the
+centre of its loads, beside the bank column. Placement runs at a target
+density of 0.35, because at 0.45 the window builder packed under the lowest
+bank and overflowed global route there (run T5). Placement repair buffers
+long nets along straight paths, and those buffers that land in the channels
+between banks would join wires across the banks, where no vertical track is
+free. ``flow/rae_top/detail_place.tcl`` moves them beside the bank column
+before detailed placement (run T7).
 
 The top's met5 straps are 3.2 um wide every 54.4 um for each supply, the
 same metal as 1.6 um every 27.2 um, so that they block a quarter rather than

@@ -9,11 +9,14 @@ Balmhorn-RAE runs
 Every run that decided something is listed below, failed ones too, with the
 commit of the inputs it was made from. Slack is at the slow corner (ss,
 1.60 V, 100 C) in mode ``func`` unless stated, hold at the fast corner. A
-record of each run is in the file named in the last column. T1 to T6
-are timed with placement parasitics, T1, T3, T5 and T6 after the clock tree, and
+record of each run is in the file named in the last column. T1 to T7
+are timed with placement parasitics, T1, T3, T5, T6 and T7 after the clock tree, and
 their overflow is from a global-route probe or the flow's stopped route.
 
-Layout runs are listed in the first table.
+Layout runs are listed in the first table. C5 is the partition rebuilt from
+the committed files of commit 9121438 and judged by a whole sign-off run
+(SIGNOFF PASS, every figure equal to C4's in ``runs/signoff.csv``); its area
+is the sign-off figure ``cell_area_um2``.
 
 =====  ========  ==================  ==========  ========  ==========  ========  =====  ==========  =====================================
 Run    Level     Stage reached       WNS (ns)    TNS (ns)  Hold (ns)   Overflow  DRC    Area (um2)  Record
@@ -22,12 +25,14 @@ C1     rae_corr  synthesis           +0.97       0         n/a         n/a      
 C2     rae_corr  clock tree          -0.39       -3.61     n/a         n/a       n/a    227,889     ``c2_partition_first_placement.rst``
 C3     rae_corr  sign-off            +3.30       0         +0.013      0         0      228,594     ``c3_partition_first_route.rst``
 C4     rae_corr  sign-off            +3.25       0         +0.036      0         0      237,507     ``c4_partition_closure.rst``
+C5     rae_corr  sign-off            +3.25       0         +0.036      0         0      230,948     this table
 T1     rae_top   global route, stop  -5.39       -5,409    +0.047      ~50,000   n/a    n/a         ``t1_top_placement.rst``
 T2     rae_top   placement           -5.38       -3,209    n/a         n/a       n/a    n/a         ``t2_top_v9_placement.rst``
 T3     rae_top   clock tree, stop    -3.94       -1,820    n/a         20,885    n/a    n/a         ``t3_top_floorplan.rst``
 T4     rae_top   placement           -2.82       -360.5    n/a         35,954    n/a    n/a         ``t4_top_v10_placement.rst``
 T5     rae_top   global route, stop  -1.78       n/a       n/a         ~19,000   n/a    n/a         ``t5_top_wide_channels.rst``
 T6     rae_top   global route, stop  -1.65       n/a       n/a         ~3,900    n/a    n/a         ``t6_top_density_ndr.rst``
+T7     rae_top   global route        -1.04       n/a       n/a         2,586     n/a    n/a         ``t7_top_buffers_gates.rst``
 =====  ========  ==================  ==========  ========  ==========  ========  =====  ==========  =====================================
 
 Function and power runs are listed in the second table.

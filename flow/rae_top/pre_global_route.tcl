@@ -14,3 +14,24 @@ set_global_routing_layer_adjustment met4 0.10
 set_global_routing_layer_adjustment met5 0.10
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# The router swung between about 1,000 and 3,000 overflow over its last
+# iterations and ended at 2,586, mostly where the partitions' pins and the
+# channel between the middle banks meet the west strip (run T7). The rest
+# is left to the detailed router, whose result the DRC checks judge. The
+# command clears the setting at every call, and the flow's incremental
+# routes don't give it, so each call here adds it.
+rename global_route global_route_stock
+proc global_route {args} {
+    if {"-allow_congestion" ni $args} {
+        lappend args -allow_congestion
+    }
+    global_route_stock {*}$args
+}
+
+# Every incremental global route after a repair ran its congestion
+# iterations again on that residue and took 15 to 20 minutes (run T7), so
+# the flow's repairs at this stage are left out and the top's own hook only
+# repairs antennas. Timing is repaired on the routed database.
+set ::env(SKIP_INCREMENTAL_REPAIR) 1
+set ::env(POST_GLOBAL_ROUTE_TCL) flow/rae_top/post_global_route.tcl

@@ -1,0 +1,64 @@
+.. ============================================================================
+.. t7_top_buffers_gates.rst -- top with buffers off the bank column
+.. ============================================================================
+
+=====================================================
+Run T7: buffers off the bank column, threshold gates
+=====================================================
+
+Run T7 took run T6 with two changes: before detailed placement every buffer
+and inverter in the bank column's channels moves to the nearer side of the
+column (1,106 moved), and after the clock tree the register file's three
+threshold gates move to a leaf of ``clk`` timed like the SPRT updaters'
+gates (commit 27deb45). Placement is shown in ``t7_top_placement.png``.
+
+1. Clock tree
+=============
+
+.. code-block:: text
+
+   [INFO FLW-0966] u_regs.u_accept_gate.u_icg moved to delaynet_18_clk, leaf at 6.46 ns for 6.34 ns, gate was at 9.20 ns
+   [INFO FLW-0966] u_regs.u_reject_gate.u_icg moved to delaynet_18_clk, leaf at 6.46 ns for 6.34 ns, gate was at 9.20 ns
+   [INFO FLW-0966] u_regs.u_llr_gate.u_icg moved to delaynet_28_clk, leaf at 6.13 ns for 6.34 ns, gate was at 7.09 ns
+
+Timed in mode ``func`` after the tree, with the scan ports held by case
+analysis and placement parasitics:
+
+=================================  ==========  ==========  ==========
+Quantity                           T5          T6          T7
+=================================  ==========  ==========  ==========
+Failing endpoints                  18          6           12
+Worst setup slack                  -1.78 ns    -1.65 ns    -1.04 ns
+Worst path                         thresholds  accept      offset
+=================================  ==========  ==========  ==========
+
+The worst path left is ``u_regs.offset_delta[4]`` into ``u_sprt0.order_base``
+(-1.04 ns); the others are within 0.19 ns.
+
+2. Global route
+===============
+
+===================  ============  ============
+Congestion report    T6            T7
+===================  ============  ============
+Iteration 5          10,752        6,542
+Iteration 10         4,052         1,271
+Iteration 15         3,926         1,068
+Iteration 20         n/a           980
+Final (30)           n/a           2,586
+===================  ============  ============
+
+The vertical columns over the middle banks are gone. The router reached 980
+overflow at iteration 20 and then rose again to 2,586 at its end. What is
+left lies over the west partitions, where nets that can't cross the spine
+are sent across a partition with no vertical track, and along the west edge
+of the bank column over the two lower banks.
+
+The flow's global route stops on any overflow, and each incremental route
+after a repair ran its congestion iterations again on the residue, 15 to
+20 minutes each. The top's global route now allows the residue and leaves
+it to the detailed router, the flow's repairs at this stage are left out,
+and the top's own hook repairs antennas only, which inserted 3,100 diodes.
+
+Not done when this record was written: detailed routing and every sign-off
+check of the top.
