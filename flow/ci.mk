@@ -12,6 +12,7 @@ CI_OUT ?= build/signoff_runs
 .PHONY: ci-model
 ci-model:
 	$(PYTHON) model/rae_lane.py --selftest
+	$(PYTHON) model/rae_engine.py --selftest
 
 # ----------------------------------------------------------------------------
 # Design, testbench and mutants
@@ -22,7 +23,7 @@ ci-model:
 ci-function:
 	signoff run signoff/rae_corr.toml --only lock,design,bench,coverage,mutants \
 	    --out $(CI_OUT)/ci_rae_corr_function
-	signoff run signoff/rae_top.toml --only lock,design,bench \
+	signoff run signoff/rae_top.toml --only lock,design,bench,coverage,mutants \
 	    --out $(CI_OUT)/ci_rae_top_function
 
 # ----------------------------------------------------------------------------
