@@ -57,8 +57,10 @@ of the bank column over the two lower banks.
 The flow's global route stops on any overflow, and each incremental route
 after a repair ran its congestion iterations again on the residue, 15 to
 20 minutes each. The top's global route now allows the residue and leaves
-it to the detailed router, the flow's repairs at this stage are left out,
-and the top's own hook repairs antennas only, which inserted 3,100 diodes.
+it to the detailed router, and the flow's repairs at this stage are left
+out. Antenna repair after global route inserted 3,100 diodes, and routing
+them on the congested residue had not finished after 64 minutes, so it was
+stopped and antennas are left to the repair after detailed routing.
 
 Not done when this record was written: detailed routing and every sign-off
 check of the top.

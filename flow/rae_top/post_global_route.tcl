@@ -1,8 +1,10 @@
 # ============================================================================
-# post_global_route.tcl -- top antenna repair after global route
+# post_global_route.tcl -- top checks after global route
 # ============================================================================
 
-repair_antennas -iterations 1 -ratio_margin 30
+# Antenna repair here inserted 3,100 diodes, and routing them on the
+# congested residue ran for over an hour (run T7), so antennas are repaired
+# after detailed routing, where the flow repairs and routes them again.
 check_placement -verbose
 global_connect
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log

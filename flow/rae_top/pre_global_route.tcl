@@ -32,6 +32,6 @@ proc global_route {args} {
 # Every incremental global route after a repair ran its congestion
 # iterations again on that residue and took 15 to 20 minutes (run T7), so
 # the flow's repairs at this stage are left out and the top's own hook only
-# repairs antennas. Timing is repaired on the routed database.
+# checks. Timing and antennas are repaired after detailed routing.
 set ::env(SKIP_INCREMENTAL_REPAIR) 1
 set ::env(POST_GLOBAL_ROUTE_TCL) flow/rae_top/post_global_route.tcl
