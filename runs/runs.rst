@@ -11,7 +11,8 @@ commit of the inputs it was made from. Slack is at the slow corner (ss,
 1.60 V, 100 C) in mode ``func`` unless stated, hold at the fast corner. A
 record of each run is in the file named in the last column. T1 to T7
 are timed with placement parasitics, T1, T3, T5, T6 and T7 after the clock tree, and
-their overflow is from a global-route probe or the flow's stopped route.
+their overflow is from a global-route probe or the flow's stopped route. T7's
+DRC count is the detailed router's own count after 19 iterations.
 
 Layout runs are listed in the first table. C5 is the partition rebuilt from
 the committed files of commit 9121438 and judged by a whole sign-off run
@@ -32,7 +33,7 @@ T3     rae_top   clock tree, stop    -3.94       -1,820    n/a         20,885   
 T4     rae_top   placement           -2.82       -360.5    n/a         35,954    n/a    n/a         ``t4_top_v10_placement.rst``
 T5     rae_top   global route, stop  -1.78       n/a       n/a         ~19,000   n/a    n/a         ``t5_top_wide_channels.rst``
 T6     rae_top   global route, stop  -1.65       n/a       n/a         ~3,900    n/a    n/a         ``t6_top_density_ndr.rst``
-T7     rae_top   global route        -1.04       n/a       n/a         2,586     n/a    n/a         ``t7_top_buffers_gates.rst``
+T7     rae_top   detailed, stopped   -1.04       n/a       n/a         2,586     1,516  n/a         ``t7_top_buffers_gates.rst``
 =====  ========  ==================  ==========  ========  ==========  ========  =====  ==========  =====================================
 
 Function and power runs are listed in the second table.

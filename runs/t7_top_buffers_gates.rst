@@ -62,5 +62,30 @@ out. Antenna repair after global route inserted 3,100 diodes, and routing
 them on the congested residue had not finished after 64 minutes, so it was
 stopped and antennas are left to the repair after detailed routing.
 
-Not done when this record was written: detailed routing and every sign-off
-check of the top.
+3. Detailed route
+=================
+
+Detailed routing started from that global route with 1,194 net and 1,510
+pin antenna violations still open. Its violation count by optimization
+iteration fell quickly and then slowly:
+
+==========  ===========
+Iteration   Violations
+==========  ===========
+0           41,032
+3           3,286
+5           2,049
+10          1,813
+15          1,540
+19          1,516
+==========  ===========
+
+At about two minutes an iteration, the router's remaining iterations and
+the antenna repair after them did not fit in the time left, and the run was
+stopped with the work. There is no routed top database yet.
+
+Not done: a finished detailed route, the flow's antenna repair after it,
+timing on extracted parasitics, and every sign-off check of the top. The
+slow tail of the detailed route follows the 2,586 global-route overflow, so
+the next step is to remove that residue (the router treats met5 over the
+banks as blocked, see run T6) rather than to route longer.

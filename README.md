@@ -12,7 +12,7 @@ The correlator partition is signed off: the sign-off command gave SIGNOFF PASS o
 
 RTL V10 (commits 966d8f8 and 9121438) restructures the lane scheduler for 75 MHz and refers seed and result phases to a front-end sample count, which closes review finding S2. The top bench has seven runs and meets the mutant bars (27/30 and 16/20, run F5). Its new sweep run shows a reload of 80 cycles after lanes give up live blocks, above the specification's 60 (review finding V1, open).
 
-The top floorplan was reworked over runs T3 to T7. The die is now 2,899.38 x 2,230.40 um with 100 um channels between the banks, each SPRT updater is held to its partition's side, and the clock tree is built on default wires. After its clock tree the top misses setup in mode `func` on 12 endpoints, by 1.04 ns at worst, from the register file's thresholds into the updaters (run T7, placement parasitics). Global route still ends with 2,586 overflow (run T7), which is left to the detailed router; the routed result and the top's sign-off are not in this commit. The engineering change's patches apply to RTL V10 and its bench passes eight runs, but it has not been applied to a routed top. Every open item stands in `signoff/pending` with its figure and cause.
+The top floorplan was reworked over runs T3 to T7. The die is now 2,899.38 x 2,230.40 um with 100 um channels between the banks, each SPRT updater is held to its partition's side, and the clock tree is built on default wires. After its clock tree the top misses setup in mode `func` on 12 endpoints, by 1.04 ns at worst, from the register file's thresholds into the updaters (run T7, placement parasitics). Global route still ends with 2,586 overflow (run T7). Detailed routing from it fell from 41,032 to 1,516 violations in 19 iterations and was stopped unfinished, so there is no routed top, and the top's sign-off run, flat timing, idle power on final netlists and the engineering change on a routed top have not been run. The engineering change's patches apply to RTL V10 and its bench passes eight runs, but it has not been applied to a routed top. Every open item stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
@@ -34,7 +34,7 @@ The targets are those of the Balmhorn-RAE specification and the locked limits of
 | Top setup, func, ss | slack >= 0 | -1.04 ns after the tree, 12 endpoints (placement parasitics) | T7 | open |
 | Top hold | slack >= 0 | not measured on a routed top | none | open |
 | Top port budgets, skew, electrical, IR 2%, DRC, LVS | specification's limits | not run: the top is not routed | T7 | open |
-| Top global route | no overflow | 2,586 | T7 | open |
+| Top global route, detailed route | no overflow, no violation | 2,586 overflow; 1,516 router violations after 19 iterations, stopped | T7 | open |
 | Top bench, coverage, mutants | pass, 90%, 26/30 and 14/20 | pass, 98.7% and 97.4%, 27/30 and 16/20 | F5, `top_function2` | met |
 | Top outline, channels between partitions | 1.3:1, at most 30 um | 1.2999:1, 29.92 um | T7 | met |
 | Top scan chains, shift | at most about 1,200 flops | 25 chains, longest 1,095, shift intact on the placed top | T7, `check-scan-top` | met on the placed top |
