@@ -36,7 +36,9 @@ SRAM_NAMES = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 sram_views_rae_top = $(foreach sram,$(SRAM_NAMES),build/rae_top/kit/$(sram).lef \
                        build/rae_top/kit/$(sram)_TT_1p8V_25C.lib)
 partition_views_rae_top = build/rae_top/kit/rae_corr.lef \
-                          $(foreach corner,slow typical fast,build/rae_corr/views/rae_corr_$(corner).lib)
+                          $(foreach corner,slow typical fast,build/rae_corr/views/rae_corr_$(corner).lib) \
+                          $(foreach master,$(SRAM_NAMES) rae_corr,build/rae_top/kit/route/$(master).lef) \
+                          build/rae_top/kit/route/met4_obstructions.tcl flow/common/route_obstructions.py
 place_inputs     = flow/common/scan_stitch.tcl flow/$(1)/scan.tcl flow/common/padding.tcl \
                    $(wildcard flow/$(1)/place.mk flow/$(1)/fanout_trees.tcl flow/$(1)/sprt_fold.tcl flow/$(1)/shared_registers.tcl \
                      flow/$(1)/detail_place.tcl) \
@@ -105,9 +107,12 @@ rae_top-synth-kit:
 	@mkdir -p build/rae_top/kit
 	tclsh flow/common/kit_copies.tcl build/rae_top/kit -
 
+# The flow itself reads routing copies of the macros' views, whose met4
+# obstructions the floorplan draws instead (flow/common/route_obstructions.py).
 rae_top-kit: build/rae_corr/views/rae_corr.lef
 	@mkdir -p build/rae_top/kit
 	tclsh flow/common/kit_copies.tcl build/rae_top/kit build/rae_corr/views
+	$(PYTHON_EXE) flow/common/route_obstructions.py build/rae_top/kit $(SRAM_NAMES) rae_corr
 
 
 

@@ -9,3 +9,11 @@
 # (6,303 x 0.46 um, 820 x 2.72 um).
 export DIE_AREA            = 0 0 2899.38 2230.40
 export CORE_AREA           = 0 0 2899.38 2230.40
+
+# The flow reads the routing copies of the macros' views, without their met4
+# obstructions, which floorplan.tcl draws as the top's own (see
+# flow/common/route_obstructions.py). Sign-off keeps the kit copies. The
+# early netlist check reads no partition view.
+ifneq ($(RAE_EARLY),1)
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(KIT)/route/$(sram).lef) $(KIT)/route/rae_corr.lef
+endif

@@ -144,6 +144,57 @@ foreach pattern {u_corr0 u_corr1 u_corr2 u_corr3} {
 cut_rows -halo_width_x 10.0 -halo_width_y 10.0
 
 # ----------------------------------------------------------------------------
+# Routing obstructions over the macros
+# ----------------------------------------------------------------------------
+
+# The global router closes met5 over any macro with a met4 obstruction, as
+# the top routing layer, though neither the banks nor the partitions draw
+# on met5 (run T7). The flow reads routing copies of their views without
+# the met4 obstruction (flow/common/route_obstructions.py), and the same
+# metal, less each macro's own met4 pins, is drawn here as the top's
+# routing obstruction, so that met4 stays closed over the macros for the
+# power grid and both routers while met5 opens to the global router.
+set obstruction_table build/rae_top/kit/route/met4_obstructions.tcl
+if {![file exists $obstruction_table]} {
+    utl::error FLW 982 "$obstruction_table is missing: make rae_top-kit writes it"
+}
+source $obstruction_table
+set met4 [[ord::get_db_tech] findLayer met4]
+set drawn 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        continue
+    }
+    if {![dict exists $::route_obstructions [$master getName]]} {
+        utl::error FLW 983 "no met4 routing obstruction for macro master [$master getName]"
+    }
+    set box    [$inst getBBox]
+    set orient [$inst getOrient]
+    foreach rect [dict get $::route_obstructions [$master getName]] {
+        lassign $rect x1 y1 x2 y2
+        switch -- $orient {
+            R0 {
+                set left  [expr {[$box xMin] + round($x1 * $units)}]
+                set right [expr {[$box xMin] + round($x2 * $units)}]
+            }
+            MY {
+                set left  [expr {[$box xMax] - round($x2 * $units)}]
+                set right [expr {[$box xMax] - round($x1 * $units)}]
+            }
+            default {
+                utl::error FLW 984 "[$inst getName]: orientation $orient has no obstruction transform"
+            }
+        }
+        set bottom [expr {max(0, [$box yMin] + round($y1 * $units))}]
+        set top    [expr {min(round($::plan(height) * $units), [$box yMin] + round($y2 * $units))}]
+        odb::dbObstruction_create $block $met4 $left $bottom $right $top
+        incr drawn
+    }
+}
+utl::info FLW 985 "$drawn met4 routing obstructions drawn over the macros"
+
+# ----------------------------------------------------------------------------
 # Macro placer
 # ----------------------------------------------------------------------------
 
