@@ -48,6 +48,12 @@ cts_inputs       = flow/common/post_cts.tcl $(wildcard flow/$(1)/clock_tree.tcl 
                    $(wildcard flow/$(1)/pre_cts.tcl)
 grt_inputs       = flow/common/pre_global_route.tcl flow/common/post_global_route.tcl \
                    $(wildcard flow/$(1)/pre_global_route.tcl flow/$(1)/post_global_route.tcl)
+route_inputs     = $(wildcard flow/$(1)/post_detail_route.tcl)
+
+# A level's own hook after detailed routing (the top's timing closure) is
+# given to the flow on its command line, so that the settings every stage
+# reads stay unchanged.
+route_hook = $(if $(wildcard flow/$(1)/post_detail_route.tcl),POST_DETAIL_ROUTE_TCL=flow/$(1)/post_detail_route.tcl)
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -79,7 +85,7 @@ $(1)-grt: $(1)-cts
 
 $(1)-route: $(1)-grt
 	$(STAGE) $(1) route grt $(call results,$(1))/5_route.odb \
-	    "do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
+	    "do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc $(call route_hook,$(1))" $(call route_inputs,$(1))
 
 $(1)-finish: $(1)-route
 	$(STAGE) $(1) finish route $(call results,$(1))/6_final.gds \

@@ -152,3 +152,42 @@ foreach name {u_regs.u_accept_gate.u_icg u_regs.u_reject_gate.u_icg u_regs.u_llr
             $name [$best getName] $best_arrival $target $before]
     }
 }
+
+# ----------------------------------------------------------------------------
+# Clock port buffers
+# ----------------------------------------------------------------------------
+
+# The tree's root buffer stands at the middle of its sinks, above the lowest
+# bank, and the clk port, at the middle of the south edge under that bank,
+# drove 0.25 pF round it from its buf_2 model driver: 1.9 ns of slew at the
+# port against the SDC's 1.5 ns (run T8, global-route parasitics). A
+# clkbuf_16 next to each clock port now takes that wire; it sits ahead of
+# the whole tree, so every sink, partition clock pins included, moves by
+# the same delay and the tree's balance stands.
+set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set site_width    [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height    [[[lindex [$block getRows] 0] getSite] getHeight]
+set die           [$block getDieArea]
+foreach port {clk fe_clk} {
+    set bterm    [$block findBTerm $port]
+    set tree_net [$bterm getNet]
+    set port_net [odb::dbNet_create $block "${port}_port"]
+    $port_net setSigType CLOCK
+    $bterm disconnect
+    $bterm connect $port_net
+    set inst [odb::dbInst_create $block $buffer_master "${port}_port_buffer"]
+    [$inst findITerm A] connect $port_net
+    [$inst findITerm X] connect $tree_net
+    # inside the core beside the pin; the legalizer after this hook moves
+    # it onto a free site
+    set box [$bterm getBBox]
+    set x [expr {min(max([$box xMin], [$die xMin] + 2 * $row_height), [$die xMax] - 2 * $row_height - [$buffer_master getWidth])}]
+    set y [expr {min(max([$box yMin], [$die yMin] + $row_height), [$die yMax] - 2 * $row_height)}]
+    set x [expr {$x - $x % $site_width}]
+    set y [expr {$y - $y % $row_height}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    utl::info FLW 967 [format "%s: port buffer %s at (%.1f, %.1f) um" $port [$inst getName] \
+        [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+global_connect

@@ -2,12 +2,25 @@
 # post_global_route.tcl -- top checks after global route
 # ============================================================================
 
-# Antenna repair here inserted 3,100 diodes, and routing them on the
-# congested residue ran for over an hour (run T7), so antennas are repaired
-# after detailed routing, where the flow repairs and routes them again.
+# Diode repair here inserted 3,100 diodes on run T7's congested residue and
+# 4,067 on run T8's, and routing them ran for over an hour and over 20
+# minutes, so diodes are repaired after detailed routing, where the flow
+# repairs and routes them again. When the global route was clean enough
+# for the flow's repairs (see pre_global_route.tcl), the violations are cut
+# here by jumpers, which change routes only.
+if {$::rae_antenna_jumpers} {
+    repair_antennas -jumper_only -iterations 1 -ratio_margin 30
+}
 check_placement -verbose
 global_connect
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
-estimate_parasitics -global_routing
+
+# After the jumpers the estimator refused the global routes (EST-0005, run
+# T8), so the report below falls back to placement parasitics; the routes
+# and guides that the detailed router reads are those saved by the repair.
+estimate_parasitics -placement
+if {[catch {estimate_parasitics -global_routing} message]} {
+    utl::warn FLW 995 "slack below on placement parasitics: $message"
+}
 report_worst_slack -max
 report_worst_slack -min

@@ -37,10 +37,18 @@ set ::env(SLEW_MARGIN) 50
 # the macros the whole global route took 4 minutes and left 218 overflow,
 # 97 summed over the cells of its congestion report (run T8). So the
 # flow's repairs at this stage and the antenna repair run when that sum is
-# at most 500; otherwise the top's own hook only checks, and timing and
-# antennas are repaired after detailed routing.
+# at most 500; otherwise timing is repaired after detailed routing.
+#
+# Antennas: the flow's repair after global route found 1,721 violations,
+# inserted 1,385 jumpers and 4,067 diodes, and its incremental route of the
+# moved cells had not ended after 20 minutes (run T8). So each input of a
+# partition or SRAM, whose run-time view gives it only 0.06 um2 of gate,
+# gets a diode beside it before the route (below), the top's hook after
+# the route inserts jumpers only, which move no cell, and the diodes still
+# needed are left to the flow's repair after detailed routing.
 set ::env(SKIP_INCREMENTAL_REPAIR) 1
 set ::env(POST_GLOBAL_ROUTE_TCL) flow/rae_top/post_global_route.tcl
+set ::rae_antenna_jumpers 0
 
 rename global_route global_route_stock
 proc global_route {args} {
@@ -62,11 +70,66 @@ proc global_route {args} {
         }
         close $handle
         if {$overflow <= 500} {
-            utl::info FLW 987 "global route overflow $overflow: the flow's repairs and antenna repair follow"
+            utl::info FLW 987 "global route overflow $overflow: the flow's repairs and the antenna jumpers follow"
             set ::env(SKIP_INCREMENTAL_REPAIR) 0
-            set ::env(POST_GLOBAL_ROUTE_TCL) flow/common/post_global_route.tcl
+            set ::rae_antenna_jumpers 1
         } else {
             utl::warn FLW 988 "global route overflow $overflow ($report): repairs left to after detailed routing"
         }
     }
 }
+
+# ----------------------------------------------------------------------------
+# Diodes at the macros' inputs
+# ----------------------------------------------------------------------------
+
+# One diode on each net into a partition or SRAM input, clock pins aside,
+# placed just outside the macro's halo in front of the pin; the legalizer
+# puts it on the nearest free site.
+set block  [ord::get_db_block]
+set diode  [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set margin [expr {12 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+set count  0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$term getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        if {[regexp {^(clk|clk0|clk1)$} [[$term getMTerm] getName]]} {
+            continue
+        }
+        lassign [$term getAvgXY] found x y
+        if {!$found} {
+            utl::error FLW 989 "[$inst getName]/[[$term getMTerm] getName] has no pin shape"
+        }
+        # out through the nearest edge
+        set to_west  [expr {$x - [$box xMin]}]
+        set to_east  [expr {[$box xMax] - $x}]
+        set to_south [expr {$y - [$box yMin]}]
+        set to_north [expr {[$box yMax] - $y}]
+        set nearest [lindex [lsort -real [list $to_west $to_east $to_south $to_north]] 0]
+        if {$nearest == $to_west} {
+            set x [expr {[$box xMin] - $margin}]
+        } elseif {$nearest == $to_east} {
+            set x [expr {[$box xMax] + $margin}]
+        } elseif {$nearest == $to_south} {
+            set y [expr {[$box yMin] - $margin}]
+        } else {
+            set y [expr {[$box yMax] + $margin}]
+        }
+        set cell [odb::dbInst_create $block $diode "macro_antenna_$count"]
+        [$cell findITerm DIODE] connect $net
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        incr count
+    }
+}
+global_connect
+detailed_placement
+check_placement -verbose
+utl::info FLW 990 "$count diodes placed at partition and SRAM inputs"

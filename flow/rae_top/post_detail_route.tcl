@@ -1,0 +1,115 @@
+# ============================================================================
+# post_detail_route.tcl -- timing closure on the routed top
+# ============================================================================
+
+# Sourced after detailed routing and its antenna repair. Timing is judged on
+# parasitics extracted from the routes. Where setup misses in mode func or
+# hold misses in the flow's own view, the misses are repaired by sizing and
+# buffering, the cells are legalized, and every net of a changed or new cell
+# loses its wires and is routed again. Setup is judged with the scan ports
+# held (mode func), since the flow's view times paths from scan_en into the
+# partitions that exist in neither sign-off mode; hold is judged in the
+# flow's view, which holds the shift paths of both modes.
+#
+# A repair that stops on an error leaves the routed top as it was, with a
+# warning; sign-off then judges the routes without the closure.
+
+set block [ord::get_db_block]
+
+proc closure_snapshot {} {
+    set cells [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    return $cells
+}
+
+proc closure_constraints {mode} {
+    if {$mode eq "flow"} {
+        unset -nocomplain ::env(SIGNOFF_MODE)
+    } else {
+        set ::env(SIGNOFF_MODE) $mode
+    }
+    set ::clock_tree_built 1
+    source $::env(RAE_SDC)
+    set_propagated_clock [all_clocks]
+}
+
+proc closure_extract {} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+}
+
+proc closure_slacks {} {
+    closure_constraints func
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    closure_constraints flow
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    return [list $setup $hold]
+}
+
+set before [closure_snapshot]
+closure_extract
+lassign [closure_slacks] setup_func hold_flow
+utl::info FLW 991 [format "routed top before closure: func setup %.3f ns, hold %.3f ns (extracted)" \
+    $setup_func $hold_flow]
+
+if {$setup_func >= 0 && $hold_flow >= 0} {
+    utl::info FLW 992 "routed top meets setup and hold: no closure repair"
+} else {
+    # The router follows every netlist change from here; the residue of the
+    # congestion, if any, is left to the detailed router as in the route.
+    global_route -start_incremental
+    set failed [catch {
+        # repairs size against estimates; the routes judge them afterwards
+        if {[catch {estimate_parasitics -global_routing} message]} {
+            utl::warn FLW 997 "closure repair on placement parasitics: $message"
+            estimate_parasitics -placement
+        }
+        if {$setup_func < 0} {
+            closure_constraints func
+            repair_timing_helper -setup
+        }
+        closure_constraints flow
+        repair_timing_helper -hold
+        set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+        detailed_placement
+        check_placement -verbose
+        global_connect
+    } message]
+    if {$failed} {
+        utl::warn FLW 996 "closure repair stopped: $message"
+    }
+
+    # Nets of every resized, moved or new cell are routed again.
+    set after   [closure_snapshot]
+    set touched [dict create]
+    dict for {name state} $after {
+        if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+            continue
+        }
+        foreach term [[$block findInst $name] getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    global_route -end_incremental -allow_congestion
+    if {[dict size $touched]} {
+        dict for {name net} $touched {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        utl::info FLW 993 "closure: [dict size $touched] nets of changed cells routed again"
+        detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_closure.rpt \
+            -output_maze $::env(RESULTS_DIR)/maze_closure.log -verbose 1
+        closure_extract
+        lassign [closure_slacks] setup_func hold_flow
+        utl::info FLW 994 [format "routed top after closure: func setup %.3f ns, hold %.3f ns (extracted)" \
+            $setup_func $hold_flow]
+    }
+}
+unset -nocomplain ::env(SIGNOFF_MODE)
