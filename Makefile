@@ -48,12 +48,13 @@ cts_inputs       = flow/common/post_cts.tcl $(wildcard flow/$(1)/clock_tree.tcl 
                    $(wildcard flow/$(1)/pre_cts.tcl)
 grt_inputs       = flow/common/pre_global_route.tcl flow/common/post_global_route.tcl \
                    $(wildcard flow/$(1)/pre_global_route.tcl flow/$(1)/post_global_route.tcl)
-route_inputs     = $(wildcard flow/$(1)/post_detail_route.tcl)
+route_inputs     = $(wildcard flow/$(1)/pre_detail_route.tcl flow/$(1)/post_detail_route.tcl)
 
-# A level's own hook after detailed routing (the top's timing closure) is
-# given to the flow on its command line, so that the settings every stage
-# reads stay unchanged.
-route_hook = $(if $(wildcard flow/$(1)/post_detail_route.tcl),POST_DETAIL_ROUTE_TCL=flow/$(1)/post_detail_route.tcl)
+# A level's own hooks around detailed routing (the top's: congestion allowed
+# to the router, timing closure after it) are given to the flow on its
+# command line, so that the settings every stage reads stay unchanged.
+route_hook = $(if $(wildcard flow/$(1)/pre_detail_route.tcl),PRE_DETAIL_ROUTE_TCL=flow/$(1)/pre_detail_route.tcl) \
+             $(if $(wildcard flow/$(1)/post_detail_route.tcl),POST_DETAIL_ROUTE_TCL=flow/$(1)/post_detail_route.tcl)
 
 # ----------------------------------------------------------------------------
 # Stages

@@ -8,6 +8,10 @@
 include = "signoff/rae_top.limits.toml"
 design  = "designs/rae_top_eco.json"
 
+# The top is read flat with four partitions and six SRAMs, about three
+# times the partition's layout; every tool's time-out is stretched to match.
+patience = 3
+
 [files]
 synth = "build/eco/synth/results/sky130hd/rae_top/eco/1_2_yosys.v"
 odb   = "build/eco/flow/results/sky130hd/rae_top/eco/6_final.odb"
