@@ -808,6 +808,37 @@ The following deviations from the plan are open:
 * The reload path measures 60 cycles, at its limit, where the plan had one
   cycle of margin (section "Sweep and reload").
 
+RTL freeze
+==========
+
+The RTL is frozen at version V10, the files under ``rtl/`` as of commit
+9121438 (V10 itself is commit 966d8f8; 9121438 refers seed and result
+phases to the front-end sample count, review finding S2). The first full
+pass of both levels (runs C3 to C5 and T1 to T8) asked for no further RTL
+change. Any later change to ``rtl/`` needs a reason from a report, a review
+finding or a failing test, named in its commit. Coverage of both levels
+runs in continuous integration from the freeze on (``make ci``).
+
+The outlines are frozen with the RTL:
+
+==========================  =====================  ============================================
+Outline                     Size                   Derivation
+==========================  =====================  ============================================
+``rae_corr``                628.32 x 628.32 um     square; the run C3 netlist with scan
+                                                   flip-flops at 52% starting utilization
+                                                   (section "Partition"), taken to 231 rows
+``rae_top``                 2,899.38 x 2,230.40 um height from the four banks stacked in the
+                                                   spine with their channels and the band under
+                                                   them (section "Top"); width from the 1.3:1
+                                                   rule, 1.2999:1 in whole sites and rows
+==========================  =====================  ============================================
+
+Two findings stand against the frozen RTL and are not fixed in it: review
+finding V1 (a reload of up to 80 cycles after lanes give up live blocks,
+against 60) and the top's own cell count of 35,450 against the ceiling of
+30,000 (section "Top logic size"). Either fix changes the lane scheduler,
+and each would be made, if at all, with that finding as its reason.
+
 Engineering change
 ==================
 

@@ -27,3 +27,11 @@ foreach net [$block getNets] {
 }
 utl::info FLW 998 "$redone guides marked congested written again unmarked"
 grt::set_allow_congestion 1
+
+# The flow's diode repair after detailed routing inserted 2,377 diodes on
+# the top, and its second detailed route of the moved cells' nets had not
+# converged after 35 minutes, 298 violations left and one thread busy
+# (run T8). On the top, antennas are left at what the diodes before global
+# route and the jumpers after it reach, and the remainder is reported by
+# check_antennas (drt_antennas.log) and judged by sign-off.
+set ::env(MAX_REPAIR_ANTENNAS_ITER_DRT) ""
