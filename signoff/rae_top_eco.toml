@@ -243,6 +243,15 @@ sources.VSS = [
 # Scan and resets
 # ----------------------------------------------------------------------------
 
+# Each chain that passes from the top's clock tree into a partition's
+# goes through a negative-level lockup latch (sky130_fd_sc_hd__dlxtn_1),
+# so that the partition's later clock can't take the top's last bit in the
+# same shift cycle (flow/rae_top/scan.tcl).
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "scan lockup latches between the top's clock tree and each partition's, one for each chain that enters a partition"
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
@@ -257,9 +266,9 @@ reason = "sample toggle and front-end running flag, each into a two-stage synchr
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_sample_sync.fe_hold_i", "u_sample_sync.fe_hold_q"]
+from   = ["u_sample_sync.fe_hold_i", "u_sample_sync.fe_hold_q", "u_sample_sync.fe_hold_mark"]
 modes  = ["func"]
-reason = "the held sample is read only after its toggle has passed the synchronizer, and stays stable for four fe_clk cycles"
+reason = "the held sample and its epoch mark are read only after their toggle has passed the synchronizer, and stay stable for four fe_clk cycles"
 
 [[crossing]]
 scheme = "reset"

@@ -15,15 +15,6 @@ proc draw_picture {} {
     gui::set_display_controls "Misc/Scale bar" visible true
     gui::set_display_controls "Misc/Highlight selected" visible true
 
-    # routed levels: the signal routing on the upper layers under the cells
-    if {[info exists ::env(PICTURE_ROUTING)] && $::env(PICTURE_ROUTING)} {
-        foreach layer {met4 met5} {
-            gui::set_display_controls "Layers/$layer" visible true
-        }
-        gui::set_display_controls "Nets/Power" visible false
-        gui::set_display_controls "Nets/Ground" visible false
-    }
-
     # one highlight group for each unit, found by instance name
     set group 0
     foreach pattern [split $::env(PICTURE_GROUPS)] {

@@ -169,15 +169,21 @@ set site_width    [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height    [[[lindex [$block getRows] 0] getSite] getHeight]
 set die           [$block getDieArea]
 foreach port {clk fe_clk} {
-    set bterm    [$block findBTerm $port]
-    set tree_net [$bterm getNet]
-    set port_net [odb::dbNet_create $block "${port}_port"]
-    $port_net setSigType CLOCK
-    $bterm disconnect
-    $bterm connect $port_net
+    # The port's net keeps the port's name, as the netlist writer needs;
+    # the tree's loads move to a net of their own behind the buffer (run T8
+    # moved the port instead, and its netlist tied the port to the buffer's
+    # output).
+    set port_net [[$block findBTerm $port] getNet]
+    set tree_net [odb::dbNet_create $block "${port}_buffered"]
+    $tree_net setSigType CLOCK
+    foreach term [$port_net getITerms] {
+        $term disconnect
+        $term connect $tree_net
+    }
     set inst [odb::dbInst_create $block $buffer_master "${port}_port_buffer"]
     [$inst findITerm A] connect $port_net
     [$inst findITerm X] connect $tree_net
+    set bterm [$block findBTerm $port]
     # inside the core beside the pin; the legalizer after this hook moves
     # it onto a free site
     set box [$bterm getBBox]
