@@ -57,19 +57,23 @@ sdc  = ["constraints/rae_top.sdc"]
 # Macros
 # ----------------------------------------------------------------------------
 
+# The layout is made with the routing copies of the macro views, whose met4
+# obstruction the floorplan draws as the top's own routing obstruction
+# (flow/common/route_obstructions.py); the copies are otherwise the kit's
+# views with antenna gate areas, and the GDS carries every macro's met4.
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef  = "build/rae_top/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef  = "build/rae_top/kit/route/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 lib  = { typical = "build/rae_top/kit/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib" }
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef  = "build/rae_top/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef  = "build/rae_top/kit/route/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 lib  = { typical = "build/rae_top/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" }
 
 [[macro]]
 name = "rae_corr"
-lef  = "build/rae_top/kit/rae_corr.lef"
+lef  = "build/rae_top/kit/route/rae_corr.lef"
 gds  = "build/rae_corr/views/rae_corr.gds"
 lib  = { slow = "build/rae_corr/views/rae_corr_slow.lib", typical = "build/rae_corr/views/rae_corr_typical.lib", fast = "build/rae_corr/views/rae_corr_fast.lib" }
 

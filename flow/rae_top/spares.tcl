@@ -54,6 +54,12 @@ foreach updater {0 1 2 3} {
             }
             $spare setLocation $x $y
             $spare setPlacementStatus PLACED
+            # A dont_touch cell is skipped by global_connect, which left the
+            # supply pins of every spare gate on no net (sign-off grid check,
+            # run T8), so they are joined here.
+            foreach {pin net} {VPWR VDD VPB VDD VGND VSS VNB VSS} {
+                [$spare findITerm $pin] connect [$block findNet $net]
+            }
             # The tree builder stops at a dont_touch flip-flop, so only
             # gates are kept from the optimizer.
             if {![string match *df* $master]} {
