@@ -327,9 +327,10 @@ below against the design as it stands.
 Findings of verification
 ========================
 
-The project's own verification found the case below after the plan was
-fixed. It is listed with the review findings because it bears on a bound of
-the specification.
+The project's own verification and the first whole sign-off run of the
+routed top (run T8) found the cases below after the plan was fixed. They are
+listed with the review findings because they bear on a bound of the
+specification or on the design's behaviour.
 
 .. list-table::
    :header-rows: 1
@@ -346,4 +347,10 @@ the specification.
      - moderate
      - None yet. The 60-cycle bound holds in the sustained workload (60 cycles). A fix would keep the prefetch queue across a give-up, which changes the scheduler.
      - Top testbench ``+test=sweep`` reports RELOAD_MAX (sign-off figure ``bench_max_reload_cycles``), but does not hold it to 60.
+     - open
+   * - V2
+     - In gate-level simulation of the synthesized top with random initial register state (sign-off gatesim, seeds 2 and 3), a result (prn 1, phase 2309, generation 0) leaves the result port 0.3 us after reset, where the bench expects none; the runs fail. With all registers starting at one, with the random state of seed 1, and in RTL simulation, the runs pass. Some state that decides a result is not reset.
+     - serious
+     - None yet: the register has not been found. The fix is an RTL change after freeze, with this failing test as its reason.
+     - Sign-off gatesim on the synthesized netlist, top bench runs ``workload``, ``switch``, ``resets`` and ``sweep``.
      - open

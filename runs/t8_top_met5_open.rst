@@ -127,3 +127,81 @@ carry a congestion mark (37,541 of 510,170), at its route check and again
 in the detailed router (DRT-0352). The slack report now falls back to
 placement parasitics, and ``flow/rae_top/pre_detail_route.tcl`` writes the
 marked guides again unmarked.
+
+6. Detailed route and finish
+============================
+
+.. code-block:: text
+
+   [INFO FLW-0998] 37541 guides marked congested written again unmarked
+   [INFO DRT-0199]   Number of violations = 36809.      (iteration 0)
+   [INFO DRT-0199]   Number of violations = 1370.       (iteration 3)
+   [INFO DRT-0199]   Number of violations = 3.          (iteration 64)
+   Took 2154 seconds: detailed_route ...
+   [INFO FLW-0991] routed top before closure: func setup 0.804 ns, hold -1.083 ns (extracted)
+   [INFO RSZ-0033] No hold violations found.
+   [INFO ANT-0002] Found 639 net violations.
+
+A first route with the flow's diode repair after detailed routing inserted
+2,377 diodes, and the second detailed route that the repair starts had 298
+violations left after 35 minutes with one thread busy; it was stopped, and
+the top now leaves that repair out. The closure hook judged on extracted
+parasitics (hold -1.08 ns) but repaired on global-route estimates, which
+showed no hold miss, so it changed nothing. The flow's finish wrote the GDS
+(``6_final.gds``, 150 MB) at 58% utilization. The picture
+``runs/t8_top_routed.png`` is the flow's own routing image of the final
+report (``final_routing.webp.png``), scaled to 700 pixels with ImageMagick.
+
+Own timing runs on the routed database (``5_route.odb``, OpenRCX
+extraction, one corner a session, no OCV derate):
+
+=============  ==========  =========  ========================
+Corner, mode   Setup (ns)  Hold (ns)  Hold endpoints failing
+=============  ==========  =========  ========================
+ss, func       +0.80       -1.08      252
+ff, func       +4.55       -0.47      350
+ff, shift      +22.88      -0.47      350
+=============  ==========  =========  ========================
+
+The worst hold path runs from ``u_sched.u_prefetch.map_rd_addr[9]``,
+clocked at 3.19 ns through the scheduler's gate, into ``u_wmap1``'s
+address, whose clock pin hangs on the ungated register tree at 5.55 ns
+behind twenty delay buffers that the tree builder put in towards the
+partitions' insertion delay.
+
+7. Whole sign-off run
+=====================
+
+``signoff run signoff/rae_top.toml -j 8`` on the finished database. The
+checks that had reported when this record was written:
+
+.. code-block:: text
+
+   PASS  lock, design, size, bench, coverage, placement, parasitics, corners,
+         constrained, exceptions, sdc, power, mutants
+   FAIL  structure    fail latch: 24 latches not listed under [[allow]] (scan_lockup_*)
+                      fail undriven: clk_port_buffer.A, fe_clk_port_buffer.A
+                      fail drivers: clk, fe_clk
+   FAIL  crossings    u_sample_sync.fe_hold_mark (fe_clk) to u_sample_sync.stream_up (clk)
+   FAIL  antenna      639 nets break an antenna rule
+   FAIL  slack        setup/func/ss_100C_1v60: -1.3476 ns, u_regs.offset_delta[1] to
+                      u_sprt3.order_base[16]; 307 of 17774 endpoints miss
+                      pulse_width/func/ss_100C_1v60: -1.4537 ns, u_sample_sync.part_pre_epoch[3]/CLK
+   FAIL  grid         448 supply pins are on no net (spare_*)
+   FAIL  gatesim      synth/test=workload, switch, resets, sweep: fail from seed2, seed3
+   FAIL  clocks       port_skew/func/ss: 1.5987 ns (at most 0.5); slew/func/tt: 3352.3 ps (at most 150)
+   FAIL  macros       the obstructions on met4 differ from the LEF the layout was made with
+   FAIL  equiv        24 of 638 macro inputs differ: u_corr*/scan_in[*]
+   FAIL  rtl          17 of 8639 registers' next states are undecided
+   FAIL  routing      Min_Area/met3: 2891; NS_Metal/met1: 3; Short/met4 and Metal_Spacing/met5: net1933
+
+Each failure stands in ``signoff/pending`` with its cause. Fixed for the
+next run: the port nets keep the port names (structure), the lockups are
+listed and the epoch mark joins its crossing, the spare gates' supplies are
+joined (grid), sign-off reads the routing copies of the macro views
+(macros), and the closure hook no longer extracts, since the extraction
+dropped the router's patches (routing, minimum area). Open without a fix
+yet: setup behind the hold buffer, hold at the SRAM clock pins, clock slew
+and port skew, antennas, the gate-level failure with random initial state
+(review finding V2), and the equivalence points of the scan lockups and of
+the prefetch registers.

@@ -4,7 +4,7 @@ Balmhorn-RAE is the satellite reacquisition engine of a dead-reckoning GNSS rece
 
 ![Balmhorn-RAE correlator partition, routed](runs/layout.png)
 
-The picture is the routed correlator partition of run C4 (628.32 um square, pins on the west edge), drawn by `flow/common/picture.tcl` with each lane in its own colour and the dump serializer and control in blue along the pin edge. The top's placement of run T7 is in `runs/t7_top_placement.png`, with the registers of the four SPRT updaters, the scheduler (orange), the window builder, the result path and the register file highlighted; the top has no routed layout yet.
+The picture is the routed correlator partition of run C4 (628.32 um square, pins on the west edge), drawn by `flow/common/picture.tcl` with each lane in its own colour and the dump serializer and control in blue along the pin edge. The routed top of run T8 is in `runs/t8_top_routed.png` (the flow's own routing picture, scaled): the four partitions in the corners, the four banks in the spine and the two window maps under the partitions, with the nets between the spine's halves crossing the banks on met5.
 
 ## Status
 
@@ -12,11 +12,15 @@ The correlator partition is signed off: the sign-off command gave SIGNOFF PASS o
 
 RTL V10 (commits 966d8f8 and 9121438) restructures the lane scheduler for 75 MHz and refers seed and result phases to a front-end sample count, which closes review finding S2. The top bench has seven runs and meets the mutant bars (27/30 and 16/20, run F5). Its new sweep run shows a reload of 80 cycles after lanes give up live blocks, above the specification's 60 (review finding V1, open).
 
-The top floorplan was reworked over runs T3 to T7. The die is now 2,899.38 x 2,230.40 um with 100 um channels between the banks, each SPRT updater is held to its partition's side, and the clock tree is built on default wires. After its clock tree the top misses setup in mode `func` on 12 endpoints, by 1.04 ns at worst, from the register file's thresholds into the updaters (run T7, placement parasitics). Global route still ends with 2,586 overflow (run T7). Detailed routing from it fell from 41,032 to 1,516 violations in 19 iterations and was stopped unfinished, so there is no routed top, and the top's sign-off run, flat timing, idle power on final netlists and the engineering change on a routed top have not been run. The engineering change's patches apply to RTL V10 and its bench passes eight runs, but it has not been applied to a routed top. Every open item stands in `signoff/pending` with its figure and cause.
+The top floorplan was reworked over runs T3 to T7 (die 2,899.38 x 2,230.40 um, 100 um channels between the banks). Run T8 (commits 2b9f99b to 60502b5) found why the top's global route never converged: OpenROAD's global router closes the top routing layer over every macro with an obstruction on the layer below it, so met5 was shut over all four partitions and six SRAMs though none draws on it. The flow now reads routing copies of the macro views without their met4 obstruction and draws that metal as the top's own routing obstruction, and met4 and met5 keep every track. Global route overflow fell from 2,586 (T7) to 181 in 4 minutes, and the detailed route from 36,809 to 3 violations in 36 minutes (T7: 1,516, stopped). The clock ports have buffers (the clk port net had 1.9 ns of slew), and each partition and SRAM input a diode.
+
+The routed top of run T8 went through a whole sign-off run (`signoff run signoff/rae_top.toml`). LVS, the bench, coverage and mutants pass on it; structure, crossings, antennas, slack, grid, gate-level simulation, clocks, macros, equivalence, RTL match and routing fail, each listed with its figure and cause in `signoff/pending` and `runs/t8_top_met5_open.rst`. Setup misses in mode `func` at the slow corner by 1.35 ns on 307 endpoints, the worst behind a 1.3 ns hold buffer; hold misses at the SRAM clock pins, which hang on the ungated register tree that the tree builder delayed towards the partitions' insertion delay (own runs: 252 endpoints to -1.08 ns at ss); the clock trees miss the 150 ps slew limit on 577 pins and the port-register skew limit by 1.1 ns; 639 nets break the antenna rule. Gate-level simulation of the synthesized top fails four runs with random initial register state (review finding V2, open). Five of the causes are fixed in commits 14af729 and 21d45e9 (port net names, lockups and epoch-mark listing, spare supplies, the routing copies of the macro views, no extraction in the closure hook), and run T9 with them was under way at this commit. Flat timing, idle power on final netlists and the engineering change on a routed top have not been run.
+
+RTL freeze is declared at V10 (`doc/plan.rst`, section "RTL freeze"), with the outlines frozen: `rae_corr` 628.32 um square (52% starting utilization with scan cells) and `rae_top` 2,899.38 x 2,230.40 um (1.2999:1).
 
 ## Targets and results
 
-The targets are those of the Balmhorn-RAE specification and the locked limits of each level. Figures name the run that made them (records in `runs/`).
+The targets are those of the Balmhorn-RAE specification and the locked limits of each level. Figures name the run that made them (records in `runs/`, with the commit of each run in `runs/runs.rst`). Run T8 is the top built from commit 60502b5 and judged by its whole sign-off run; the partition figures are from runs C4 (commit e915e1b) and C5 (commit 9121438).
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
@@ -31,12 +35,15 @@ The targets are those of the Balmhorn-RAE specification and the locked limits of
 | Partition scan chains, shift | at most about 1,200 flops | 6 chains, longest 739, shift intact | C5, `check-scan-corr` | met |
 | Partition control outputs after reset | no unknown | none in 3,012 cycles | C5, `check-control-x-corr` | met |
 | Partition bench, coverage, mutants | pass, 90%, 26/30 and 14/20 | pass, 100% lines and branches, 29/30 and 19/20 | C4, C5 | met |
-| Top setup, func, ss | slack >= 0 | -1.04 ns after the tree, 12 endpoints (placement parasitics) | T7 | open |
-| Top hold | slack >= 0 | not measured on a routed top | none | open |
-| Top port budgets, skew, electrical, IR 2%, DRC, LVS | specification's limits | not run: the top is not routed | T7 | open |
-| Top global route, detailed route | no overflow, no violation | 2,586 overflow; 1,516 router violations after 19 iterations, stopped | T7 | open |
+| Top setup, func, ss | slack >= 0 | -1.35 ns, 307 endpoints (sign-off; own run without OCV: +0.80 ns) | T8 | open |
+| Top hold | slack >= 0 | -1.08 ns at ss on 252 endpoints, -0.47 ns at ff on 350 (worst: a window map's address, its clock 2.4 ns after the scheduler's) | T8 | open |
+| Top LVS | clean | clean (12 of 12) | T8 sign-off | met |
+| Top port-register skew, clock slew | 0.5 ns, 150 ps | 1.60 ns at ss; 3.35 ns, 577 pins over | T8 sign-off | open |
+| Top DRC, IR 2%, electrical, port budgets | specification's limits | not reported when this was written | T8 sign-off | open |
+| Top global route, detailed route | no overflow, no violation | 181 overflow; 3 router violations after 64 iterations; sign-off routing check 2,891 met3 minimum-area (patches dropped by extraction) | T8 | open |
 | Top bench, coverage, mutants | pass, 90%, 26/30 and 14/20 | pass, 98.7% and 97.4%, 27/30 and 16/20 | F5, `top_function2` | met |
-| Top outline, channels between partitions | 1.3:1, at most 30 um | 1.2999:1, 29.92 um | T7 | met |
+| Top outline, channels between partitions | 1.3:1, at most 30 um | 1.2999:1, 29.92 um | T7, T8 | met |
+| Top antennas | none | 639 nets (sign-off antenna check) | T8 sign-off | open |
 | Top scan chains, shift | at most about 1,200 flops | 25 chains, longest 1,095, shift intact on the placed top | T7, `check-scan-top` | met on the placed top |
 | Top control outputs after reset | no unknown | none in 3,012 cycles on the synthesized netlist | T7, `check-control-x-top` | open: final netlist not run |
 | Decisions per epoch | at least 192 | 192 | F5, top bench workload | met |
