@@ -13,9 +13,8 @@ record of each run is in the file named in the last column. T1 to T7
 are timed with placement parasitics, T1, T3, T5, T6 and T7 after the clock tree, and
 their overflow is from a global-route probe or the flow's stopped route. T7's
 DRC count is the detailed router's own count after 19 iterations. T8 is the
-top built from commit 60502b5: its WNS is the sign-off run's, its hold the
-worst of the project's own timing run on the routed database at the slow
-corner (extracted, no OCV), its DRC count the detailed router's own at the
+top built from commit 60502b5: its WNS and hold are the sign-off run's,
+its DRC count the detailed router's own at the
 end of its route, and its area the flow's design area; its whole sign-off
 run is recorded in ``t8_top_met5_open.rst``.
 
@@ -39,7 +38,7 @@ T4     rae_top   placement           -2.82       -360.5    n/a         35,954   
 T5     rae_top   global route, stop  -1.78       n/a       n/a         ~19,000   n/a    n/a         ``t5_top_wide_channels.rst``
 T6     rae_top   global route, stop  -1.65       n/a       n/a         ~3,900    n/a    n/a         ``t6_top_density_ndr.rst``
 T7     rae_top   detailed, stopped   -1.04       n/a       n/a         2,586     1,516  n/a         ``t7_top_buffers_gates.rst``
-T8     rae_top   sign-off            -1.35       n/a       -1.08       181       3      3,738,433   ``t8_top_met5_open.rst``
+T8     rae_top   sign-off            -1.35       n/a       +0.001      181       3      3,738,433   ``t8_top_met5_open.rst``
 =====  ========  ==================  ==========  ========  ==========  ========  =====  ==========  =====================================
 
 Function and power runs are listed in the second table.

@@ -163,7 +163,9 @@ ff, func       +4.55       -0.47      350
 ff, shift      +22.88      -0.47      350
 =============  ==========  =========  ========================
 
-The worst hold path runs from ``u_sched.u_prefetch.map_rd_addr[9]``,
+The sign-off run's hold check passes (+0.001 ns), so these hold figures of
+the own runs are not confirmed by it; the difference has not been
+explained. The own runs' worst hold path runs from ``u_sched.u_prefetch.map_rd_addr[9]``,
 clocked at 3.19 ns through the scheduler's gate, into ``u_wmap1``'s
 address, whose clock pin hangs on the ungated register tree at 5.55 ns
 behind twenty delay buffers that the tree builder put in towards the
@@ -172,13 +174,13 @@ partitions' insertion delay.
 7. Whole sign-off run
 =====================
 
-``signoff run signoff/rae_top.toml -j 8`` on the finished database. The
-checks that had reported when this record was written:
+``signoff run signoff/rae_top.toml -j 8`` on the finished database, 23
+minutes. Hold passes at +0.001 ns (sign-off figure ``hold_slack_ns``).
 
 .. code-block:: text
 
    PASS  lock, design, size, bench, coverage, placement, parasitics, corners,
-         constrained, exceptions, sdc, power, mutants
+         constrained, exceptions, sdc, power, mutants, levels, goals
    FAIL  structure    fail latch: 24 latches not listed under [[allow]] (scan_lockup_*)
                       fail undriven: clk_port_buffer.A, fe_clk_port_buffer.A
                       fail drivers: clk, fe_clk
@@ -194,14 +196,41 @@ checks that had reported when this record was written:
    FAIL  equiv        24 of 638 macro inputs differ: u_corr*/scan_in[*]
    FAIL  rtl          17 of 8639 registers' next states are undecided
    FAIL  routing      Min_Area/met3: 2891; NS_Metal/met1: 3; Short/met4 and Metal_Spacing/met5: net1933
+   PASS  lvs          12 of 12 items passed
+   FAIL  drc          m1.1: 6; m3.6: 2891; m5.2: 1
+   ERROR ir           the current of spare_0_0 ... and 109 more cannot be counted (supply pins on no net)
+   ERROR electrical   [[timing.macro_pin]] u_wmap*/u_macro/* matches no macro or pad pin
+   ERROR record       runs/signoff.csv has no row for rae_top
+   SIGNOFF FAIL rae_top (not signed off): 16 passed; failed: gatesim, equiv, rtl, structure,
+         crossings, macros, grid, routing, antenna, ir, drc, slack, clocks, electrical, record
 
 Each failure stands in ``signoff/pending`` with its cause. Fixed for the
 next run: the port nets keep the port names (structure), the lockups are
 listed and the epoch mark joins its crossing, the spare gates' supplies are
-joined (grid), sign-off reads the routing copies of the macro views
+joined (grid, ir), the SRAM pins are named as the flat netlist has them
+(electrical), sign-off reads the routing copies of the macro views
 (macros), and the closure hook no longer extracts, since the extraction
 dropped the router's patches (routing, minimum area). Open without a fix
-yet: setup behind the hold buffer, hold at the SRAM clock pins, clock slew
+yet: setup behind the hold buffer, clock slew
 and port skew, antennas, the gate-level failure with random initial state
 (review finding V2), and the equivalence points of the scan lockups and of
 the prefetch registers.
+
+8. Next steps from this run
+===========================
+
+* Hold at the SRAMs, if the own runs' figures stand against sign-off's:
+  ``clock_tree.tcl`` hangs each SRAM clock pin on the
+  nearest ungated leaf; it should take the leaf whose arrival is nearest
+  the arrivals of the registers at the SRAM's pins (the scheduler's and the
+  window builder's gated trees), which the extraction puts 2.4 ns earlier.
+* The flow's repairs judged hold and setup on global-route estimates, which
+  differ from the extraction by more than a nanosecond on this top (setup
+  -1.08 ns estimated against +0.80 ns extracted; hold clean estimated
+  against -1.08 ns extracted). A closure stage that reads a SPEF written by
+  a separate extraction session, so that the router's patches survive,
+  would repair on the routed figures.
+* Clock slew: 577 clock pins over 150 ps at tt; the tree's leaf clusters
+  and the re-hung SRAM and threshold-gate pins load single leaves.
+* Antennas: a repair after detailed routing that places diodes in free
+  sites without moving other cells, so that its route stays incremental.

@@ -80,7 +80,7 @@ lib  = { slow = "build/rae_corr/views/rae_corr_slow.lib", typical = "build/rae_c
 # The run-time SRAM views drop the kit's 0.04 ns input slew limit, which no
 # driver meets; the pins are held to the SDC's 1.5 ns instead.
 [[timing.macro_pin]]
-name   = ["u_wmap*/u_macro/*", "u_bank*/u_macro/*"]
+name   = ["u_wmap*.u_macro/*", "u_bank*.u_macro/*"]
 reason = "the SRAM Liberty's 0.04 ns pin slew limit is below any driver's output slew; the pins are held to the SDC's max transition"
 
 # ----------------------------------------------------------------------------

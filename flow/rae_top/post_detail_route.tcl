@@ -12,9 +12,9 @@
 # judged in the flow's view, which holds the shift paths of both modes.
 #
 # Extraction is not used here: in run T8 it showed hold misses that the
-# estimates don't (up to 1.08 ns), but it drops the detailed router's
-# patches, and sign-off then found 2,891 met3 minimum-area violations in
-# the written database. A repair that stops on an error leaves the routed
+# estimates don't (up to 1.08 ns, which the sign-off run did not confirm),
+# but it drops the detailed router's patches, and sign-off then found 2,891
+# met3 minimum-area violations in the written database. A repair that stops on an error leaves the routed
 # top as it was, with a warning.
 
 set block [ord::get_db_block]

@@ -14,7 +14,7 @@ RTL V10 (commits 966d8f8 and 9121438) restructures the lane scheduler for 75 MHz
 
 The top floorplan was reworked over runs T3 to T7 (die 2,899.38 x 2,230.40 um, 100 um channels between the banks). Run T8 (commits 2b9f99b to 60502b5) found why the top's global route never converged: OpenROAD's global router closes the top routing layer over every macro with an obstruction on the layer below it, so met5 was shut over all four partitions and six SRAMs though none draws on it. The flow now reads routing copies of the macro views without their met4 obstruction and draws that metal as the top's own routing obstruction, and met4 and met5 keep every track. Global route overflow fell from 2,586 (T7) to 181 in 4 minutes, and the detailed route from 36,809 to 3 violations in 36 minutes (T7: 1,516, stopped). The clock ports have buffers (the clk port net had 1.9 ns of slew), and each partition and SRAM input a diode.
 
-The routed top of run T8 went through a whole sign-off run (`signoff run signoff/rae_top.toml`). LVS, the bench, coverage and mutants pass on it; structure, crossings, antennas, slack, grid, gate-level simulation, clocks, macros, equivalence, RTL match and routing fail, each listed with its figure and cause in `signoff/pending` and `runs/t8_top_met5_open.rst`. Setup misses in mode `func` at the slow corner by 1.35 ns on 307 endpoints, the worst behind a 1.3 ns hold buffer; hold misses at the SRAM clock pins, which hang on the ungated register tree that the tree builder delayed towards the partitions' insertion delay (own runs: 252 endpoints to -1.08 ns at ss); the clock trees miss the 150 ps slew limit on 577 pins and the port-register skew limit by 1.1 ns; 639 nets break the antenna rule. Gate-level simulation of the synthesized top fails four runs with random initial register state (review finding V2, open). Five of the causes are fixed in commits 14af729 and 21d45e9 (port net names, lockups and epoch-mark listing, spare supplies, the routing copies of the macro views, no extraction in the closure hook), and run T9 with them was under way at this commit. Flat timing, idle power on final netlists and the engineering change on a routed top have not been run.
+The routed top of run T8 went through a whole sign-off run (`signoff run signoff/rae_top.toml`, SIGNOFF FAIL before the pending list was brought up to date). LVS, the bench, coverage, mutants and hold pass on it (hold +0.001 ns); structure, crossings, antennas, setup, grid, gate-level simulation, clocks, macros, equivalence, RTL match, routing, DRC, IR, electrical and the record fail or could not run, each listed with its figure and cause in `signoff/pending` and `runs/t8_top_met5_open.rst`. Setup misses in mode `func` at the slow corner by 1.35 ns on 307 endpoints, the worst behind a 1.3 ns hold buffer; the clock trees miss the 150 ps slew limit on 577 pins and the port-register skew limit by 1.1 ns; 639 nets break the antenna rule; DRC finds 2,891 met3 minimum-area errors, because the closure hook's extraction dropped the router's patches, and 7 others. Gate-level simulation of the synthesized top fails four runs with random initial register state (review finding V2, open). Seven of the causes are fixed in commits 14af729 and 21d45e9 and the configuration (port net names, lockups and epoch-mark listing, spare supplies, the routing copies of the macro views, no extraction in the closure hook, the SRAM pin pattern), and run T9 with them was under way at this commit. Flat timing, idle power on final netlists and the engineering change on a routed top have not been run.
 
 RTL freeze is declared at V10 (`doc/plan.rst`, section "RTL freeze"), with the outlines frozen: `rae_corr` 628.32 um square (52% starting utilization with scan cells) and `rae_top` 2,899.38 x 2,230.40 um (1.2999:1).
 
@@ -36,10 +36,11 @@ The targets are those of the Balmhorn-RAE specification and the locked limits of
 | Partition control outputs after reset | no unknown | none in 3,012 cycles | C5, `check-control-x-corr` | met |
 | Partition bench, coverage, mutants | pass, 90%, 26/30 and 14/20 | pass, 100% lines and branches, 29/30 and 19/20 | C4, C5 | met |
 | Top setup, func, ss | slack >= 0 | -1.35 ns, 307 endpoints (sign-off; own run without OCV: +0.80 ns) | T8 | open |
-| Top hold | slack >= 0 | -1.08 ns at ss on 252 endpoints, -0.47 ns at ff on 350 (worst: a window map's address, its clock 2.4 ns after the scheduler's) | T8 | open |
+| Top hold, all corners and modes | slack >= 0 | +0.001 ns | T8 sign-off | met |
 | Top LVS | clean | clean (12 of 12) | T8 sign-off | met |
 | Top port-register skew, clock slew | 0.5 ns, 150 ps | 1.60 ns at ss; 3.35 ns, 577 pins over | T8 sign-off | open |
-| Top DRC, IR 2%, electrical, port budgets | specification's limits | not reported when this was written | T8 sign-off | open |
+| Top DRC | no violation | 2,891 met3 minimum area (patches dropped), 6 met1 width, 1 met5 spacing | T8 sign-off | open |
+| Top IR 2%, electrical | specification's limits | could not run: spare gates without supplies; SRAM pin pattern | T8 sign-off | open |
 | Top global route, detailed route | no overflow, no violation | 181 overflow; 3 router violations after 64 iterations; sign-off routing check 2,891 met3 minimum-area (patches dropped by extraction) | T8 | open |
 | Top bench, coverage, mutants | pass, 90%, 26/30 and 14/20 | pass, 98.7% and 97.4%, 27/30 and 16/20 | F5, `top_function2` | met |
 | Top outline, channels between partitions | 1.3:1, at most 30 um | 1.2999:1, 29.92 um | T7, T8 | met |
