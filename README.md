@@ -40,7 +40,8 @@ The targets are those of the Balmhorn-RAE specification and the locked limits of
 | Top LVS | clean | clean (12 of 12) | T8 sign-off | met |
 | Top port-register skew, clock slew | 0.5 ns, 150 ps | 1.60 ns at ss; 3.35 ns, 577 pins over | T8 sign-off | open |
 | Top DRC | no violation | 2,891 met3 minimum area (patches dropped), 6 met1 width, 1 met5 spacing | T8 sign-off | open |
-| Top IR 2%, electrical | specification's limits | could not run: spare gates without supplies; SRAM pin pattern | T8 sign-off | open |
+| Top IR 2% | 2% | could not run: spare gates without supplies | T8 sign-off | open |
+| Top slew, capacitance | Liberty and SDC limits | 38 pins over the slew limit (worst 4.87 ns), 7 over capacitance (SRAM pin pattern corrected, `--only electrical`) | T8 sign-off | open |
 | Top global route, detailed route | no overflow, no violation | 181 overflow; 3 router violations after 64 iterations; sign-off routing check 2,891 met3 minimum-area (patches dropped by extraction) | T8 | open |
 | Top bench, coverage, mutants | pass, 90%, 26/30 and 14/20 | pass, 98.7% and 97.4%, 27/30 and 16/20 | F5, `top_function2` | met |
 | Top outline, channels between partitions | 1.3:1, at most 30 um | 1.2999:1, 29.92 um | T7, T8 | met |
