@@ -92,6 +92,51 @@ foreach term $::sram_clock_terms {
 }
 
 # ----------------------------------------------------------------------------
+# Clock port buffers
+# ----------------------------------------------------------------------------
+
+# The tree's root buffer stands at the middle of its sinks, above the lowest
+# bank, and the clk port, at the middle of the south edge under that bank,
+# drove 0.25 pF round it from its buf_2 model driver: 1.9 ns of slew at the
+# port against the SDC's 1.5 ns (run T8, global-route parasitics). A
+# clkbuf_16 next to each clock port now takes that wire. It comes ahead of
+# the balance below, since it moved the partitions' clock pins by 1.33 ns
+# and the units' registers by 0.9 to 1.5 ns (trial on run T13's placement).
+set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set site_width    [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height    [[[lindex [$block getRows] 0] getSite] getHeight]
+set die           [$block getDieArea]
+foreach port {clk fe_clk} {
+    # The port's net keeps the port's name, as the netlist writer needs;
+    # the tree's loads move to a net of their own behind the buffer (run T8
+    # moved the port instead, and its netlist tied the port to the buffer's
+    # output).
+    set port_net [[$block findBTerm $port] getNet]
+    set tree_net [odb::dbNet_create $block "${port}_buffered"]
+    $tree_net setSigType CLOCK
+    foreach term [$port_net getITerms] {
+        $term disconnect
+        $term connect $tree_net
+    }
+    set inst [odb::dbInst_create $block $buffer_master "${port}_port_buffer"]
+    [$inst findITerm A] connect $port_net
+    [$inst findITerm X] connect $tree_net
+    set bterm [$block findBTerm $port]
+    # inside the core beside the pin; the legalizer after this hook moves
+    # it onto a free site
+    set box [$bterm getBBox]
+    set x [expr {min(max([$box xMin], [$die xMin] + 2 * $row_height), [$die xMax] - 2 * $row_height - [$buffer_master getWidth])}]
+    set y [expr {min(max([$box yMin], [$die yMin] + $row_height), [$die yMax] - 2 * $row_height)}]
+    set x [expr {$x - $x % $site_width}]
+    set y [expr {$y - $y % $row_height}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    utl::info FLW 967 [format "%s: port buffer %s at (%.1f, %.1f) um" $port [$inst getName] \
+        [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+global_connect
+
+# ----------------------------------------------------------------------------
 # Distant sinks
 # ----------------------------------------------------------------------------
 
@@ -155,14 +200,14 @@ proc cone {net} {
     return [list $nets $sinks $corr]
 }
 
-proc split_distant_sinks {with_buffers} {
+proc split_distant_sinks {} {
     set block      [ord::get_db_block]
     set far_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
     set reach      [expr {80 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
     set far_nets   0
     set first      $::far_index
     foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK"} {
+        if {[$net getSigType] ne "CLOCK" || [dict exists $::flat_nets [$net getName]]} {
             continue
         }
         set driver [$net getFirstOutput]
@@ -176,8 +221,7 @@ proc split_distant_sinks {with_buffers} {
             if {![$term isInputSignal]} {
                 continue
             }
-            set buffer [is_tree_buffer [$term getInst]]
-            if {!$with_buffers && $buffer} {
+            if {[is_tree_buffer [$term getInst]]} {
                 continue
             }
             lassign [$term getAvgXY] found x y
@@ -187,7 +231,7 @@ proc split_distant_sinks {with_buffers} {
             set sink [list $term $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
             if {abs($x - $driver_x) > $reach || abs($y - $driver_y) > $reach} {
                 lappend far $sink
-            } elseif {!$buffer} {
+            } else {
                 lappend near $sink
             }
         }
@@ -237,22 +281,17 @@ proc split_distant_sinks {with_buffers} {
     utl::info FLW 970 "distant sinks: [expr {$::far_index - $first}] buffers on $far_nets clock nets"
 }
 
+# Tree buffers are left out of every pass. Run T12 counted them in the
+# first one, which put a buffer at each level of the ungated register
+# tree's H-tree and clocked its registers 3 ns late.
 set ::far_index 0
-split_distant_sinks 1
+set ::flat_nets [dict create]
+split_distant_sinks
 
 # ----------------------------------------------------------------------------
-# Subtree balance
+# Target arrival
 # ----------------------------------------------------------------------------
 
-# The tree builder balances each gated subtree on its own. In run T9 the
-# units' registers were clocked between 6.2 and 7.9 ns at ss (placement
-# parasitics), the partitions' registers at 6.2 ns, and hold repair put
-# delay cells of 1.3 ns at the outputs of the early registers, which then
-# missed setup. Each clock gate, and each buffer of the ungated tree that
-# drives registers, is moved to the tap of the ungated tree that clocks its
-# registers nearest the partitions' mean register arrival (clock pin arrival
-# plus the max_clock_tree_path of the partition's slow view), within 600 um
-# and where that gains at least 0.25 ns. Hold is repaired after.
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 
@@ -269,12 +308,10 @@ if {![regexp {timing_type\s*:\s*max_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*
     utl::error FLW 964 "no max_clock_tree_path in $corr_lib"
 }
 
-proc balance_subtrees {insertion} {
-    set block [ord::get_db_block]
-    estimate_parasitics -placement
-
+# mean register arrival inside the partitions, and each partition's figure
+proc partition_target {insertion} {
     set arrivals {}
-    foreach inst [$block getInsts] {
+    foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getName] eq "rae_corr"} {
             lappend arrivals [expr {[term_arrival [$inst findITerm clk]] + $insertion}]
         }
@@ -282,7 +319,181 @@ proc balance_subtrees {insertion} {
     if {[llength $arrivals] != 4} {
         utl::error FLW 965 "subtree balance: found [llength $arrivals] partitions"
     }
-    set target [expr {[tcl::mathop::+ {*}$arrivals] / 4.0}]
+    return [list [expr {[tcl::mathop::+ {*}$arrivals] / 4.0}] $arrivals]
+}
+
+# ----------------------------------------------------------------------------
+# Register tree delay
+# ----------------------------------------------------------------------------
+
+# The tree builder gives the ungated registers a tree of their own (clk_regs)
+# and matches its root, not its leaves, to the partitions' insertion delay
+# through a chain of delay buffers. In run T13 that root was clocked at
+# 6.40 ns and its registers 1.8 to 2.2 ns later, at 8.1 to 8.6 ns at ss
+# against 6.4 ns for the partitions' registers, and the register port's pin
+# registers set the top's port skew. Buffers of the chain are taken out,
+# nearest the port first, where they stand packed as pure delay, until the
+# tree's mean register arrival is within half a buffer of the target.
+set register_root [$block findNet clk_regs]
+if {$register_root eq "NULL"} {
+    utl::error FLW 971 "no register tree (clk_regs) from the tree builder"
+}
+set register_sinks [lindex [cone $register_root] 1]
+
+set delay_chain {}
+set net $register_root
+while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} {
+        break
+    }
+    set loads 0
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal]} {
+            incr loads
+        }
+    }
+    if {$loads != 1} {
+        break
+    }
+    set delay_chain [linsert $delay_chain 0 [$driver getInst]]
+    set net [[[$driver getInst] findITerm A] getNet]
+}
+# the buffer that drives clk_regs stays as the tree's root
+set delay_chain [lrange $delay_chain 0 end-1]
+
+proc register_offset {sinks insertion} {
+    set total 0.0
+    foreach term $sinks {
+        set total [expr {$total + [term_arrival $term]}]
+    }
+    return [expr {$total / [llength $sinks] - [lindex [partition_target $insertion] 0]}]
+}
+
+estimate_parasitics -placement
+set offset [register_offset $register_sinks $insertion]
+utl::info FLW 972 [format "register tree: %d registers %.2f ns after the target, %d delay buffers ahead of its root" \
+    [llength $register_sinks] $offset [llength $delay_chain]]
+foreach buffer $delay_chain {
+    set input_net  [[$buffer findITerm A] getNet]
+    set output_net [[$buffer findITerm X] getNet]
+    set step [expr {[term_arrival [$buffer findITerm X]] - [term_arrival [$buffer findITerm A]]}]
+    if {$offset < $step / 2} {
+        break
+    }
+    foreach term [$output_net getITerms] {
+        if {[$term getInst] ne $buffer} {
+            $term disconnect
+            $term connect $input_net
+        }
+    }
+    set name [$buffer getName]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output_net
+    estimate_parasitics -placement
+    set offset [register_offset $register_sinks $insertion]
+    utl::info FLW 973 [format "%s removed, register tree now %.2f ns after the target" $name $offset]
+}
+
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# Clock pins of the clk registers and gates on paths from and to the top's
+# data ports, by the name the timer gives them. Sign-off holds these within
+# 0.5 ns of their mean. The flow leaves the test ports free, which opens a
+# path from rst_n through the reset bypass to every register, so the query
+# is made in func with both held at 0.
+proc port_clock_pins {} {
+    set test_ports [get_ports {scan_en scan_mode}]
+    set_case_analysis 0 $test_ports
+    set cells {}
+    foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max \
+                      -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        set clock [get_property $path endpoint_clock]
+        if {$clock ne "NULL" && [get_name $clock] eq "clk"} {
+            lappend cells [get_cells -of_objects [get_property $path endpoint]]
+        }
+    }
+    foreach path [find_timing_paths -to [all_outputs] -path_delay max \
+                      -group_path_count 100000 -endpoint_path_count 1000] {
+        set clock [get_property $path startpoint_clock]
+        if {$clock ne "NULL" && [get_name $clock] eq "clk"} {
+            lappend cells [get_cells -of_objects [get_property $path startpoint]]
+        }
+    }
+    unset_case_analysis $test_ports
+
+    set pins [dict create]
+    foreach cell $cells {
+        set pin [get_pins -quiet "[get_full_name $cell]/CLK"]
+        if {$pin ne "" && ![string match u_corr* [get_full_name $cell]]} {
+            dict set pins [get_full_name $pin] 1
+        }
+    }
+    return $pins
+}
+
+proc is_port_pin {term} {
+    set pin [sta::find_pin "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+    return [dict exists $::port_pins [get_full_name $pin]]
+}
+
+estimate_parasitics -placement
+set ::port_pins [port_clock_pins]
+utl::info FLW 974 "[dict size $::port_pins] clock pins of port registers and gates"
+
+# A gate whose enable comes from a port is itself a port register, and in
+# run T13 its registers were clocked 1.7 ns after it (u_result's queue gate,
+# behind a buffer level and the distant-sink buffers). Such a gate drives
+# its registers directly, so the two lie about one gate delay apart, and
+# its net is left out of the distant-sink step.
+foreach inst [$block getInsts] {
+    if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {![is_port_pin [$inst findITerm CLK]]} {
+        continue
+    }
+    set gated [output_net $inst]
+    lassign [cone $gated] nets sinks corr
+    foreach sink $sinks {
+        if {[$sink getNet] ne $gated} {
+            $sink disconnect
+            $sink connect $gated
+        }
+    }
+    dict set ::flat_nets [$gated getName] 1
+    utl::info FLW 975 "[$inst getName]: [llength $sinks] registers on its output"
+}
+
+# ----------------------------------------------------------------------------
+# Subtree balance
+# ----------------------------------------------------------------------------
+
+# The tree builder balances each gated subtree on its own. In run T9 the
+# units' registers were clocked between 6.2 and 7.9 ns at ss (placement
+# parasitics), the partitions' registers at 6.2 ns, and hold repair put
+# delay cells of 1.3 ns at the outputs of the early registers, which then
+# missed setup. Each clock gate, and each buffer of the ungated tree that
+# drives registers, is moved to the tap of the ungated tree that clocks its
+# registers nearest the partitions' mean register arrival (clock pin arrival
+# plus the max_clock_tree_path of the partition's slow view), within 600 um
+# and where that gains at least 0.25 ns. Hold is repaired after.
+#
+# Where the nearest tap is early, the node takes it with clock buffers
+# ahead of it at the node, each worth 0.22 ns at ss (clkbuf_2 into one
+# clock pin, measured in a trial on run T13's placement), which places a
+# node more exactly than a distant tap.
+set ::pad_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2]
+set ::pad_step   0.22
+set ::pad_index  0
+
+proc balance_subtrees {insertion} {
+    set block [ord::get_db_block]
+    estimate_parasitics -placement
+
+    lassign [partition_target $insertion] target arrivals
 
     # taps: nets of the ungated tree below the port buffer, with the arrival at
     # their driver's output
@@ -322,7 +533,7 @@ proc balance_subtrees {insertion} {
     foreach term $nodes {
         set inst [$term getInst]
         if {[string match sky130_sram_* [[$inst getMaster] getName]]} {
-            lappend plans [list $term $target 1]
+            lappend plans [list $term $target 1 0]
             continue
         }
         lassign [cone [output_net $inst]] nets sinks corr
@@ -332,12 +543,24 @@ proc balance_subtrees {insertion} {
         foreach net $nets {
             dict set below [$net getName] 1
         }
-        set sum 0.0
+        # A node that clocks port registers is placed for those alone, and a
+        # gate whose enable comes from a port counts its own pin among them.
+        set ports {}
         foreach sink $sinks {
+            if {[is_port_pin $sink]} {
+                lappend ports $sink
+            }
+        }
+        if {[is_port_pin $term]} {
+            lappend ports $term
+        }
+        set measured [expr {[llength $ports] ? $ports : $sinks}]
+        set sum 0.0
+        foreach sink $measured {
             set sum [expr {$sum + [term_arrival $sink]}]
         }
-        set offset [expr {$sum / [llength $sinks] - [term_arrival $term]}]
-        lappend plans [list $term [expr {$target - $offset}] [llength $sinks]]
+        set offset [expr {$sum / [llength $measured] - [term_arrival $term]}]
+        lappend plans [list $term [expr {$target - $offset}] [llength $sinks] [llength $ports]]
     }
 
     set taps {}
@@ -358,10 +581,15 @@ proc balance_subtrees {insertion} {
     set kept   0
     set loads  [dict create]
     foreach plan $plans {
-        lassign $plan term wanted count
+        lassign $plan term wanted count ports
         set inst [$term getInst]
         set now  [term_arrival $term]
-        if {abs($now - $wanted) <= 0.25} {
+
+        # Port nodes are placed more finely and may reach further, since
+        # the register port's pins stand 800 um from the nearest early tap.
+        set gain  [expr {$ports ? 0.15 : 0.25}]
+        set reach [expr {$ports ? 900 : 600}]
+        if {abs($now - $wanted) <= $gain} {
             continue
         }
         # Each 100 um of new wire counts as 50 ps of error. A tap beyond
@@ -373,7 +601,7 @@ proc balance_subtrees {insertion} {
         foreach tap $taps {
             lassign $tap net arrival x y
             set distance [expr {(abs($x - $node_x) + abs($y - $node_y)) / double($units)}]
-            if {$distance > 600} {
+            if {$distance > $reach} {
                 continue
             }
             if {[dict exists $loads [$net getName]] && [dict get $loads [$net getName]] >= 6} {
@@ -382,24 +610,42 @@ proc balance_subtrees {insertion} {
             if {abs($x - $node_x) > 80 * $units || abs($y - $node_y) > 80 * $units} {
                 set arrival [expr {$arrival + $far_delay + 0.0006 * $distance}]
             }
-            set score [expr {abs($arrival - $wanted) + $distance / 2000.0}]
+            set pad 0
+            if {$arrival < $wanted - $::pad_step / 2} {
+                set pad [expr {min(6, round(($wanted - $arrival) / $::pad_step))}]
+                set arrival [expr {$arrival + $pad * $::pad_step}]
+            }
+            set score [expr {abs($arrival - $wanted) + $distance / 2000.0 + 0.02 * $pad}]
             if {$best eq "" || $score < $best_score} {
                 set best $net
                 set best_score $score
                 set best_distance $distance
                 set best_arrival $arrival
+                set best_pad $pad
             }
         }
-        if {$best eq "" || abs($now - $wanted) - abs($best_arrival - $wanted) < 0.25} {
+        if {$best eq "" || abs($now - $wanted) - abs($best_arrival - $wanted) < $gain} {
             incr kept
             continue
         }
         $term disconnect
-        $term connect $best
         dict incr loads [$best getName]
+        set source $best
+        for {set i 0} {$i < $best_pad} {incr i} {
+            set buffer [odb::dbInst_create $block $::pad_master "clkpad_$::pad_index"]
+            set output [odb::dbNet_create $block "clkpad_net_$::pad_index"]
+            $output setSigType CLOCK
+            incr ::pad_index
+            [$buffer findITerm A] connect $source
+            [$buffer findITerm X] connect $output
+            $buffer setLocation $node_x $node_y
+            $buffer setPlacementStatus PLACED
+            set source $output
+        }
+        $term connect $source
         incr moved
-        utl::info FLW 966 [format "%s (%d registers) to %s, %.0f um: tap %.2f ns for %.2f ns, was %.2f ns" \
-            [$inst getName] $count [$best getName] $best_distance $best_arrival $wanted $now]
+        utl::info FLW 966 [format "%s (%d registers, %d at ports) to %s, %.0f um, %d pad buffers: %.2f ns for %.2f ns, was %.2f ns" \
+            [$inst getName] $count $ports [$best getName] $best_distance $best_pad $best_arrival $wanted $now]
     }
 
     # buffers left without loads go, up their chains
@@ -434,56 +680,151 @@ proc balance_subtrees {insertion} {
     utl::info FLW 969 [format "partition clock pins at %s ns" [lmap arrival $arrivals {format %.2f [expr {$arrival - $insertion}]}]]
     utl::info FLW 968 [format "subtree balance: target %.2f ns, %d moved, %d without a tap, %d idle buffers removed" \
         $target $moved $kept $removed]
-    return $target
 }
 
-# A second pass corrects what the first one's wire estimates missed.
-foreach pass {1 2} {
-    set target [balance_subtrees $insertion]
-    split_distant_sinks 0
+# Later passes correct what the earlier ones' wire estimates missed.
+foreach pass {1 2 3} {
+    balance_subtrees $insertion
+    split_distant_sinks
 }
 
 # ----------------------------------------------------------------------------
-# Clock port buffers
+# Early port registers
 # ----------------------------------------------------------------------------
 
-# The tree's root buffer stands at the middle of its sinks, above the lowest
-# bank, and the clk port, at the middle of the south edge under that bank,
-# drove 0.25 pF round it from its buf_2 model driver: 1.9 ns of slew at the
-# port against the SDC's 1.5 ns (run T8, global-route parasitics). A
-# clkbuf_16 next to each clock port now takes that wire; it sits ahead of
-# the whole tree, so every sink, partition clock pins included, moves by
-# the same delay and the tree's balance stands.
-set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-set site_width    [[[lindex [$block getRows] 0] getSite] getWidth]
-set row_height    [[[lindex [$block getRows] 0] getSite] getHeight]
-set die           [$block getDieArea]
-foreach port {clk fe_clk} {
-    # The port's net keeps the port's name, as the netlist writer needs;
-    # the tree's loads move to a net of their own behind the buffer (run T8
-    # moved the port instead, and its netlist tied the port to the buffer's
-    # output).
-    set port_net [[$block findBTerm $port] getNet]
-    set tree_net [odb::dbNet_create $block "${port}_buffered"]
-    $tree_net setSigType CLOCK
-    foreach term [$port_net getITerms] {
-        $term disconnect
-        $term connect $tree_net
+# Sign-off measures port registers from the mean arrival of all the top's
+# own registers. After the balance, port registers still lay between 5.6
+# and 7.6 ns in a trial on run T13's placement, where small groups on
+# distant-sink buffers came early and no tap fitted. Each leaf net whose
+# port registers lie more than 0.15 ns ahead of that mean gets clock
+# buffers ahead of its driver, at the driver, one per step of the first
+# one's measured delay.
+proc register_mean {} {
+    set total 0.0
+    set count 0
+    set queue [list [[[ord::get_db_block] findBTerm clk] getNet]]
+    set seen  [dict create]
+    while {[llength $queue]} {
+        set net   [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} {
+                continue
+            }
+            set inst   [$term getInst]
+            set master [[$inst getMaster] getName]
+            if {[is_tree_buffer $inst] || [string match sky130_fd_sc_hd__sdlclkp_* $master]} {
+                set next [output_net $inst]
+                if {$next ne "" && ![dict exists $seen [$next getName]]} {
+                    dict set seen [$next getName] 1
+                    lappend queue $next
+                }
+            } elseif {[string match sky130_fd_sc_hd__*df* $master]} {
+                set total [expr {$total + [term_arrival $term]}]
+                incr count
+            }
+        }
     }
-    set inst [odb::dbInst_create $block $buffer_master "${port}_port_buffer"]
-    [$inst findITerm A] connect $port_net
-    [$inst findITerm X] connect $tree_net
-    set bterm [$block findBTerm $port]
-    # inside the core beside the pin; the legalizer after this hook moves
-    # it onto a free site
-    set box [$bterm getBBox]
-    set x [expr {min(max([$box xMin], [$die xMin] + 2 * $row_height), [$die xMax] - 2 * $row_height - [$buffer_master getWidth])}]
-    set y [expr {min(max([$box yMin], [$die yMin] + $row_height), [$die yMax] - 2 * $row_height)}]
-    set x [expr {$x - $x % $site_width}]
-    set y [expr {$y - $y % $row_height}]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    utl::info FLW 967 [format "%s: port buffer %s at (%.1f, %.1f) um" $port [$inst getName] \
-        [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    return [expr {$total / $count}]
 }
-global_connect
+
+# Leaf nets with port registers, and their mean arrival. A gate that is a
+# port register counts at the middle between its own pin and its
+# registers, which follow it on a net of their own.
+proc port_arrivals {} {
+    set rows {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK" || [dict exists $::flat_nets [$net getName]]} {
+            continue
+        }
+        set ports {}
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal] || ![is_port_pin $term]} {
+                continue
+            }
+            set arrival [term_arrival $term]
+            set gated [output_net [$term getInst]]
+            if {$gated ne "" && [dict exists $::flat_nets [$gated getName]]} {
+                set below {}
+                foreach sink [$gated getITerms] {
+                    if {[$sink isInputSignal] && [is_port_pin $sink]} {
+                        lappend below [term_arrival $sink]
+                    }
+                }
+                if {[llength $below]} {
+                    set arrival [expr {($arrival + [tcl::mathop::+ {*}$below] / [llength $below]) / 2}]
+                }
+            }
+            lappend ports $arrival
+        }
+        if {[llength $ports]} {
+            lappend rows [list $net [expr {[tcl::mathop::+ {*}$ports] / [llength $ports]}] [llength $ports]]
+        }
+    }
+    return $rows
+}
+
+# median, earliest and latest arrival over every port register
+proc port_spread {} {
+    set all {}
+    foreach name [dict keys $::port_pins] {
+        lappend all [get_property [sta::find_pin $name] arrival_max_rise]
+    }
+    set all [lsort -real $all]
+    return [list [lindex $all [expr {[llength $all] / 2}]] [lindex $all 0] [lindex $all end]]
+}
+
+estimate_parasitics -placement
+set rows [port_arrivals]
+lassign [port_spread] median earliest latest
+utl::info FLW 976 [format "port registers: median %.2f ns, from %.2f to %.2f ns" $median $earliest $latest]
+
+set delay_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2]
+set step   0.0
+set delays 0
+set port_target [register_mean]
+utl::info FLW 978 [format "port register target %.2f ns, the mean of the top's registers" $port_target]
+# delay already added above a net, since one leaf net can lie below another
+set added_above [dict create]
+foreach row [lsort -real -index 1 $rows] {
+    lassign $row net mean count
+    if {[dict exists $added_above [$net getName]]} {
+        set mean [expr {$mean + [dict get $added_above [$net getName]]}]
+    }
+    if {$mean > $port_target - 0.15} {
+        continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    set input  [expr {[string match sky130_fd_sc_hd__sdlclkp_* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    set term   [$driver findITerm $input]
+    set added 0
+    set wanted 1
+    while {$added < $wanted} {
+        set buffer [odb::dbInst_create $block $delay_master "clkport_$delays"]
+        set output [odb::dbNet_create $block "clkport_net_$delays"]
+        $output setSigType CLOCK
+        incr delays
+        incr added
+        [$buffer findITerm A] connect [$term getNet]
+        $term disconnect
+        $term connect $output
+        [$buffer findITerm X] connect $output
+        $buffer setLocation {*}[$driver getLocation]
+        $buffer setPlacementStatus PLACED
+        if {$step == 0} {
+            estimate_parasitics -placement
+            set step [expr {[term_arrival [$buffer findITerm X]] - [term_arrival [$buffer findITerm A]]}]
+            utl::info FLW 977 [format "clock buffer step %.2f ns" $step]
+        }
+        set wanted [expr {max(1, round(($port_target - $mean) / $step))}]
+    }
+    foreach below [lindex [cone $net] 0] {
+        dict incr added_above [$below getName] 0
+        dict set added_above [$below getName] [expr {[dict get $added_above [$below getName]] + $added * $step}]
+    }
+}
+
+estimate_parasitics -placement
+lassign [port_spread] median earliest latest
+utl::info FLW 976 [format "port registers: median %.2f ns, from %.2f to %.2f ns, %d clock buffers added" \
+    $median $earliest $latest $delays]
