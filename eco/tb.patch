@@ -1,14 +1,14 @@
 --- a/tb/rae_top_tb.sv
 +++ b/tb/rae_top_tb.sv
-@@ -35,6 +35,7 @@
-   localparam byte OP_TRUTH          = 8'h11;
+@@ -36,6 +36,7 @@
    localparam byte OP_MASTER         = 8'h12;
    localparam byte OP_PART_COUNT     = 8'h13;
-+  localparam byte OP_NOT_REPORTED   = 8'h14;
+   localparam byte OP_MARK_RESET     = 8'h14;
++  localparam byte OP_NOT_REPORTED   = 8'h15;
    localparam byte OP_END            = 8'hFE;
  
    localparam logic [15:0] ADDR_OVERRUN    = 16'h0005;
-@@ -686,6 +687,15 @@
+@@ -712,6 +713,15 @@
            fail($sformatf("PRN %0d not reported within a quarter chip of %0d in segment %0d", addr,
                           data, segment));
        end
@@ -24,54 +24,17 @@
        OP_MASTER: master_mode = int'(data);
        OP_PART_COUNT: begin
          if (part_received[addr[1:0]] < int'(data))
---- a/model/rae_engine.py
-+++ b/model/rae_engine.py
-@@ -33,13 +33,14 @@
- 
- 
- class Registers:
--    """Search thresholds as held in ACCEPT, REJECT and LLR."""
-+    """Search thresholds as held in ACCEPT, REJECT, LLR and DWELL_LIMIT."""
- 
--    def __init__(self, accept=0x800, reject=0x400, llr_offset=0x300, llr_shift=0):
-+    def __init__(self, accept=0x800, reject=0x400, llr_offset=0x300, llr_shift=0, dwell_limit=0):
-         self.accept = accept & 0xFFFFFF
-         self.reject = reject & 0xFFFFFF
-         self.llr_offset = llr_offset & 0x1FFFF
-         self.llr_shift = llr_shift & 7
-+        self.dwell_limit = dwell_limit & 0x1F
- 
-     def words(self):
-         return {1: self.accept, 2: self.reject,
-@@ -303,6 +304,7 @@
-             part.generation = generation
-         self.batches = []
-         self.results = []
-+        self.truncations = []
-         self.decisions = {}
-         self.done_at = None
-         self.decided_to = -1
-@@ -406,6 +408,9 @@
-             state = ACCEPTED
-         elif llr_sum <= -registers.reject:
-             state = REJECTED
-+        elif registers.dwell_limit and dwell >= registers.dwell_limit:
-+            state = REJECTED
-+            self.truncations.append((part.number, start))
-         part.bank[address] = (state, dwell, llr_sum)
-         if state == ACCEPTED:
-             record = result_record(block, tap, dwell, part.generation)
 --- a/model/gen_top_cases.py
 +++ b/model/gen_top_cases.py
-@@ -38,6 +38,7 @@
- OP_TRUTH          = 0x11
+@@ -39,6 +39,7 @@
  OP_MASTER         = 0x12
  OP_PART_COUNT     = 0x13
-+OP_NOT_REPORTED   = 0x14
+ OP_MARK_RESET     = 0x14
++OP_NOT_REPORTED   = 0x15
  OP_END            = 0xFE
  
  READY_LOW, READY_HIGH, READY_TOGGLE = 0, 1, 2
-@@ -46,11 +47,11 @@
+@@ -47,11 +48,11 @@
  TIME_WORKLOAD_START, TIME_WORKLOAD_END, TIME_IDLE_START, TIME_IDLE_END = 0, 1, 2, 3
  
  # register map
@@ -86,7 +49,7 @@
  
  # a load is in time until sample k = 6 arrives, plus 1 for the lane load
  RELOAD_BOUND = (6 * 75000 + 4091) // 4092 + 1
-@@ -188,6 +189,10 @@
+@@ -189,6 +190,10 @@
              self.write(at, addr, value)
          self.segment.model.set_registers(at, registers)
  
@@ -97,7 +60,7 @@
      def batch(self, seed_words, send_at, last_index=None):
          """Seeds sent from the given sample indices (one for all, or one each).
  
-@@ -391,10 +396,10 @@
+@@ -397,10 +402,10 @@
      s = Scenario("regs", stream)
      s.op(5, OP_MASTER, data=1)
      resets = {ID: ID_VALUE, ACCEPT: 0x800, REJECT: 0x400, LLR: 0x300, STATUS: 0,
@@ -110,7 +73,7 @@
          s.read(10, addr, 0)
  
      # read-back, unlisted bits and ignored writes
-@@ -412,22 +417,28 @@
+@@ -418,22 +423,28 @@
      s.read(20, OVERRUN, 0xEDCBA987)
      s.write(20, RELOAD_MAX, 0xFF)
      s.read(20, RELOAD_MAX, 0)
@@ -140,7 +103,7 @@
  
      # satellite overflow: 17 one-block seeds
      seeds = [absent_seed(1 + n, 100 * n, 0.0, 0, 0) for n in range(17)]
-@@ -642,7 +653,49 @@
+@@ -670,7 +681,49 @@
      return s
  
  
@@ -191,3 +154,40 @@
  
  # runs with a stream of their own
  OWN_STREAMS = {"sweep": SWEEP_SATELLITES}
+--- a/model/rae_engine.py
++++ b/model/rae_engine.py
+@@ -33,13 +33,14 @@
+ 
+ 
+ class Registers:
+-    """Search thresholds as held in ACCEPT, REJECT and LLR."""
++    """Search thresholds as held in ACCEPT, REJECT, LLR and DWELL_LIMIT."""
+ 
+-    def __init__(self, accept=0x800, reject=0x400, llr_offset=0x300, llr_shift=0):
++    def __init__(self, accept=0x800, reject=0x400, llr_offset=0x300, llr_shift=0, dwell_limit=0):
+         self.accept = accept & 0xFFFFFF
+         self.reject = reject & 0xFFFFFF
+         self.llr_offset = llr_offset & 0x1FFFF
+         self.llr_shift = llr_shift & 7
++        self.dwell_limit = dwell_limit & 0x1F
+ 
+     def words(self):
+         return {1: self.accept, 2: self.reject,
+@@ -303,6 +304,7 @@
+             part.generation = generation
+         self.batches = []
+         self.results = []
++        self.truncations = []
+         self.decisions = {}
+         self.done_at = None
+         self.decided_to = -1
+@@ -406,6 +408,9 @@
+             state = ACCEPTED
+         elif llr_sum <= -registers.reject:
+             state = REJECTED
++        elif registers.dwell_limit and dwell >= registers.dwell_limit:
++            state = REJECTED
++            self.truncations.append((part.number, start))
+         part.bank[address] = (state, dwell, llr_sum)
+         if state == ACCEPTED:
+             record = result_record(block, tap, dwell, part.generation)

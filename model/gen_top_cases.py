@@ -38,6 +38,7 @@ OP_RECEIVED_UPTO  = 0x10
 OP_TRUTH          = 0x11
 OP_MASTER         = 0x12
 OP_PART_COUNT     = 0x13
+OP_MARK_RESET     = 0x14
 OP_END            = 0xFE
 
 READY_LOW, READY_HIGH, READY_TOGGLE = 0, 1, 2
@@ -239,8 +240,8 @@ class Scenario:
         self.op(at, code, data=data, arg=arg)
         self.new_segment(model.registers_at(at), model.generations(), True, first_count)
 
-    def fe_reset(self, at, hold_ns):
-        self._after_loss(at, OP_FE_RESET, hold_ns, 0, 0)
+    def fe_reset(self, at, hold_ns, delay_cycles=0):
+        self._after_loss(at, OP_FE_RESET, hold_ns, delay_cycles, 0)
 
     def fe_stop(self, at, stop_ns, hold_reset=False):
         # A front end reset while stopped counts from 0 again.
@@ -374,6 +375,11 @@ def workload(stream):
 
 def idle(stream):
     s = Scenario("idle", stream)
+
+    # The first marked sample is lost to a front-end reset before the index
+    # starts on it, which is no sample loss. The index starts again at the
+    # first sample after the release, which has count 0 as well.
+    s.op(0, OP_MARK_RESET, data=500)
     s.read(20, ID, ID_VALUE)
     s.read(20, STATUS, 0)
     s.op(60, OP_SEED_READY)
@@ -608,6 +614,20 @@ SLOW = engine.Registers(accept=200, reject=200, llr_offset=470, llr_shift=0)
 STRONG_ONCE = engine.Registers(accept=30000, reject=200, llr_offset=470, llr_shift=0)
 SWEEP_END = 2 * STAGGER + 3 * EPOCH + 60
 
+# The first window is cut by a front-end reset while partition 3 reloads at
+# 7,161. The reset follows that sample's capture by 58 cycles, which puts the
+# loss on a record in mid-flight in the prefetch while a lane's burst is
+# still to be decided. The placement rests on the RTL's cycle timing.
+LOSS_AT = 3 * STAGGER + EPOCH
+LOSS_DELAY = 58
+
+
+def sweep_seeds():
+    return mark_last([absent_seed(14, 2459, 0.0, 3, 0), absent_seed(17, 3781, 0.0, 3, 0),
+                      real_seed(STRONG, 3, 0, 0, satellites=SWEEP_SATELLITES),
+                      absent_seed(2, 118, 0.0, 54, 0), absent_seed(6, 969, -2000.0, 30, 0),
+                      absent_seed(8, 1409, -2000.0, 23, 0)])
+
 
 def sweep(stream):
     """Seven or eight blocks in each partition for six lanes, with cells that
@@ -615,17 +635,25 @@ def sweep(stream):
     the sweep wraps past them, and lanes keep their own blocks once few are
     left. A lane that keeps its block must not move another partition's
     place in its sweep. The strong satellite's cell is decided in partition
-    2, near the top of the accumulator range."""
+    2, near the top of the accumulator range. The window is first searched
+    until a front-end reset during partition 3's reloads, after which no lane
+    may dwell until the same batch is sent again."""
     s = Scenario("sweep", stream)
     s.op(0, OP_LATE_LIMIT, data=900)
     s.thresholds(10, SLOW)
-    seeds = [absent_seed(14, 2459, 0.0, 3, 0), absent_seed(17, 3781, 0.0, 3, 0),
-             real_seed(STRONG, 3, 0, 0, satellites=SWEEP_SATELLITES),
-             absent_seed(2, 118, 0.0, 54, 0), absent_seed(6, 969, -2000.0, 30, 0),
-             absent_seed(8, 1409, -2000.0, 23, 0)]
-    window = s.batch(mark_last(seeds), 100)
+    s.batch(sweep_seeds(), 100)
+    s.op(101, OP_SEED_READY_LOW, data=EPOCH)
+    s.fe_reset(LOSS_AT, 300, LOSS_DELAY)
+
+    # same samples from front-end count 0, same window
+    s.op(0, OP_LATE_LIMIT, data=900)
+    s.read(10, STATUS, FE_LOST, STICKY | SEARCHING)
+    s.decisions(10)
+    s.thresholds(10, SLOW)
+    window = s.batch(sweep_seeds(), 100)
     assert window.blocks[2].prn == SWEEP_SATELLITES[STRONG][0] and window.blocks[2].partition == 2
     s.op(101, OP_SEED_READY_LOW, data=EPOCH)
+    s.decisions(EPOCH + 200)
 
     # the strong block's first dwell is decided at p2's epoch start 6,138
     s.thresholds(2 * STAGGER + EPOCH - 400, STRONG_ONCE)

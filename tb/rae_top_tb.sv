@@ -35,6 +35,7 @@ module rae_top_tb;
   localparam byte OP_TRUTH          = 8'h11;
   localparam byte OP_MASTER         = 8'h12;
   localparam byte OP_PART_COUNT     = 8'h13;
+  localparam byte OP_MARK_RESET     = 8'h14;
   localparam byte OP_END            = 8'hFE;
 
   localparam logic [15:0] ADDR_OVERRUN    = 16'h0005;
@@ -124,6 +125,8 @@ module rae_top_tb;
   bit counting = 1'b0;
   bit fe_release_request = 1'b0;
   bit fe_release_loss = 1'b0;
+  bit mark_reset_armed = 1'b0;
+  bit mark_reset_hit = 1'b0;
 
 
   task automatic fail(input string text);
@@ -223,8 +226,12 @@ module rae_top_tb;
     if (fe_rst_n)
       fe_edges++;
     if (smp_strobe && fe_rst_n && fe_edges >= 3 && counting) begin
-      if (awaiting_mark && fe_count % EPOCH == 0)
-        awaiting_mark = 1'b0;
+      if (awaiting_mark && fe_count % EPOCH == 0) begin
+        if (mark_reset_armed)
+          mark_reset_hit = 1'b1;
+        else
+          awaiting_mark = 1'b0;
+      end
       if (!awaiting_mark)
         sample_next++;
       fe_count++;
@@ -550,6 +557,21 @@ module rae_top_tb;
     wait (!fe_release_request);
   endtask
 
+  // The reset meets the marked sample after it has passed the toggle
+  // synchronizer's first stage and before the core reads it, so the core
+  // must read the mark as cleared, leave the index waiting and count no loss.
+  task automatic mark_reset(input int hold_ns);
+    if (!awaiting_mark)
+      fail("front-end reset at a mark while the index runs");
+    mark_reset_armed = 1'b1;
+    wait (mark_reset_hit);
+    mark_reset_armed = 1'b0;
+    mark_reset_hit = 1'b0;
+    repeat (2) @(posedge clk);
+    @(negedge clk);
+    fe_reset(hold_ns);
+  endtask
+
   // With hold_reset the front end is also reset while its clock is stopped,
   // after the gap has been detected, and released once the clock runs. The
   // count goes on after a gap without reset, so the index may wait up to an
@@ -632,8 +654,12 @@ module rae_top_tb;
         endcase
       end
       OP_CORE_RESET: core_reset(arg, addr);
-      OP_FE_RESET: fe_reset(int'(data));
+      OP_FE_RESET: begin
+        repeat (arg) @(negedge clk);
+        fe_reset(int'(data));
+      end
       OP_FE_STOP: fe_stop(int'(data), arg[0]);
+      OP_MARK_RESET: mark_reset(int'(data));
       OP_READY: ready_mode = int'(data);
       OP_RESULTS: begin
         reg_read(ADDR_RESULTS, value, aligned);
