@@ -31,7 +31,11 @@ synthesized to the same netlist as T10 and was stopped at placement. T12 is
 the top built from commit 19d0953 (RTL V12): its WNS and TNS are the flow's
 own after the global route's setup repair. It was stopped after its
 incremental global route of the antenna repair's 4,242 diodes had run for
-over 80 minutes, so it has no detailed route or sign-off run. C6 is
+over 80 minutes, so it has no detailed route or sign-off run. T13 is the
+top built from commit e4cc67b on partition C6's views, with the first
+pass of distant-sink buffers left off the tree buffers, and judged by a
+whole sign-off run (``build/signoff_runs/t13_whole``, not recorded): its
+overflow is the global route's, its DRC count the detailed router's own. C6 is
 the partition hardened again from commit f7a6bca for RTL V11, judged by a
 whole sign-off run: every check passes but the port-register skew at ss
 (0.481 ns against 0.3 ns), listed in ``signoff/pending``.
@@ -62,6 +66,8 @@ C6     rae_corr  sign-off            +1.28       0         +0.015      0        
 T10    rae_top   global route, fail  -5.52       -134.0    n/a         241       n/a    n/a         this table
 T11    rae_top   placement, stopped  n/a         n/a       n/a         n/a       n/a    n/a         ``t12_top_v12.rst``
 T12    rae_top   global route, stop  -2.49       -4.7      n/a         147       n/a    n/a         ``t12_top_v12.rst``
+T13    rae_top   sign-off            -1.74       -88.9     -0.117      91        26     3,769,145   ``t13_t14_top_port_clocks.rst``
+C7     rae_corr  sign-off            +1.61       0         +0.035      0         0      232,716     ``c7_partition_port_skew.rst``
 =====  ========  ==================  ==========  ========  ==========  ========  =====  ==========  =====================================
 
 Function and power runs are listed in the second table.
@@ -76,6 +82,7 @@ F4     rae_top   lock, design, bench                       pass: six runs, the p
 F5     rae_top   lock, design, bench, coverage, mutants    pass: 98.7% lines, 97.4% branches, 27/30, 16/20   this table
 F6     rae_top   lock, design, bench                       pass on RTL V12: seven runs                       this table
 F7     rae_top   lock, design, bench, coverage, mutants    pass on RTL V12: 98.7%, 97.4%, 26/30, 16/20       this table
+F8     rae_top   lock, design, bench, coverage, mutants    pass on RTL V12: 98.7%, 97.4%, 26/30, 18/20       this table
 G1     rae_top   gatesim, synthesized netlist              pass on RTL V12: seven runs, seeds 1-3 and ones   ``t12_top_v12.rst``
 P1     both      idle power, synthesized netlists          4.94% of full load (limit 15%), estimate          ``p1_idle_power_synthesized.rst``
 =====  ========  ========================================  ================================================  ==================================
@@ -93,8 +100,37 @@ checks on a held result and on ``seed_ready`` after every transfer.
 
 F7 is CI's run ``ci_rae_top_function`` in a fresh clone of commit 9180c81
 (RTL V12). Eight mutants survive it (4 of 30 and 4 of 20), one more than
-F5's seven, and F7's survivors have not been read yet, so none has a
-better test.
+F5's seven.
+
+F8 is ``signoff run signoff/rae_top.toml --only
+lock,design,bench,coverage,mutants`` after the bench was sharpened for F7's
+survivors. The command drew the same mutants, and two more are caught. The
+idle run now starts with a front-end reset two to four core cycles after a
+marked sample is captured, which catches a mark register left without reset
+(control 103, taken as equivalent after F5). The sweep run now resets the
+front end 58 cycles after sample 7,161 and sends its batch again, which
+catches a prefetch record that survives the flush (control 107). That case
+hits the mutant at that one delay only (56, 57, 59 and 60 miss it), so a
+timing change in the scheduler would call for a new delay. Both checks fail
+on a mutated copy and pass on the RTL. The seven runs took 32.5 s together.
+
+Six survive F8. Three are taken as equivalent at the ports by reasoning,
+not by a proof: the inverted toggle synchronizer output (18) cancels in the
+edge detector, and its one extra pulse falls while ``rst_n`` holds the core;
+the park guard of the selected lane (94) only moves a park load a few
+cycles after a loss, and every lane is parked before the restarted index
+brings an epoch start; copy 0 of the stuck ``skip_open`` selection (31) is
+overridden by the served partition's own copy later in the loop. The
+report does not say which copy of 31 is mutated; copy 3 is caught by the
+sweep run by hand, and copies 1 and 2 would be visible but no run reaches
+them, so if the survivor is one of those it is a miss. Three are visible
+at the ports and no run reaches their state, and they are listed as misses:
+a parked lane still selected when the load window closes (26; the last load
+of a switch comes at least 54 cycles before the window closes in every
+run), a head slot bit that matters only when one lane chooses last in one
+epoch and first in the next (1), and an outstanding count lost under a
+result stall whose next burst is decided inside the lane's own load window
+(106).
 
 Seven mutants survive F5. Four could be caught at the ports but no run
 reaches their state: two need a narrow prefetch-queue state (a wrapped queue
