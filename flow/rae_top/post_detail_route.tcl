@@ -114,3 +114,53 @@ if {$setup_func >= 0 && $hold_flow >= 0} {
     }
 }
 unset -nocomplain ::env(SIGNOFF_MODE)
+
+# ----------------------------------------------------------------------------
+# Router shorts
+# ----------------------------------------------------------------------------
+
+# Run T13's router stopped with 26 violations, among them six shorts on met5
+# between signal nets and the grid's straps, and sign-off then timed a
+# nor2_4 at 3.5 ns behind one of them. The signal nets of every short the
+# router reports lose their wires and are routed again, in up to two rounds.
+proc shorted_nets {report} {
+    set nets [dict create]
+    if {![file exists $report]} {
+        return $nets
+    }
+    set file [open $report]
+    set short 0
+    while {[gets $file line] >= 0} {
+        if {[regexp {violation type: (\S+)} $line -> type]} {
+            set short [expr {$type eq "Short"}]
+        } elseif {$short && [regexp {srcs:} $line]} {
+            foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+                set net [[ord::get_db_block] findNet $name]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set nets $name $net
+                }
+            }
+        }
+    }
+    close $file
+    return $nets
+}
+
+set report $::env(REPORTS_DIR)/5_route_drc_closure.rpt
+if {![file exists $report]} {
+    set report $::env(REPORTS_DIR)/5_route_drc.rpt
+}
+for {set round 1} {$round <= 2} {incr round} {
+    set shorted [shorted_nets $report]
+    utl::info FLW 999 "router shorts, round $round: [dict size $shorted] signal nets"
+    if {![dict size $shorted]} {
+        break
+    }
+    dict for {name net} $shorted {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    set report $::env(REPORTS_DIR)/5_route_drc_shorts_$round.rpt
+    detailed_route -output_drc $report -verbose 1
+}
