@@ -257,10 +257,10 @@ names  = ["scan_lockup_*"]
 reason = "scan lockup latches between the top's clock tree and each partition's, one for each chain that enters a partition"
 
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_corr*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and the chains stitched by location after global placement"
+reason = "scan flip-flops are swapped in after the floorplan and the chains stitched by location after global placement; each partition's scan inputs, wired to the top's scan ports in the RTL, are fed by the top's chains through a lockup latch, and with scan_en at 0 a partition reads them nowhere, so they are held at 0 on both sides"
 
 [[crossing]]
 scheme = "synchroniser"
