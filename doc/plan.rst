@@ -264,32 +264,36 @@ balanced to the partitions' registers, taking each partition's own insertion
 delay into account, so that the registers of both levels share one mean
 arrival.
 
-In the partition, the two ungated pin registers (the ``ld_run`` capture and
-the root enable) must reach the same insertion delay as the registers behind
-the gates. The tree builder balances their branch against the three gate
-levels below the root gate, and in run C3 it put 16 delay buffers on that
-branch, which clocked them 0.55 ns after the mean at the slow corner against
-the sign-off's 0.3 ns bound on port skew. After the tree is built,
-``flow/rae_corr/clock_tree.tcl`` removes delay buffers from that branch,
-nearest the root first, until the two registers are within half a buffer of
-the mean. In the partition run after C3 it removed two, which brought them
-from 0.48 ns to 0.06 ns after the mean of 4.23 ns at the slow corner (the
-run's clock tree log). The same script moves any register left on a branch
-net to the nearest leaf buffer, because one such register had 211 ps of clock
-slew at the typical corner in run C3.
+Sign-off holds each port register within 0.3 ns (partition) or 0.5 ns (top)
+of the mean arrival of all registers of its level. In the partition the tree
+builder treats the 37 lane and dump gates as the sinks of the root gate's
+tree and balances them in whole delay buffers of 0.22 to 0.37 ns at the slow
+corner, which left the dump output gate's 45 port registers 0.48 ns after
+the mean in run C6. After the tree is built, ``flow/rae_corr/clock_tree.tcl``
+moves every gate whose port registers lie more than 0.15 ns from the mean to
+the tap of the root gate's tree that brings them nearest it, and removes
+delay buffers from the ungated branch and from the root gate's own branch,
+nearest the root first, until their registers are within half a buffer of
+the mean (0.209 ns at ss in run C7). The same script moves any register left
+on a branch net to the nearest leaf buffer, because one such register had
+211 ps of clock slew at the typical corner in run C3.
 
 At the top, the tree builder would clock the SRAMs with the partitions, early
 by the partitions' insertion delay. The SRAM clock pins are therefore held off
 the tree builder (``flow/rae_top/pre_cts.tcl``) and joined afterwards to the
 nearest ungated leaf of the register tree (``flow/rae_top/clock_tree.tcl``),
-so each SRAM is clocked with the registers at its pins. The same script
-moves the register file's threshold gates (accept, reject, and the LLR
-offset and shift) to the leaf of ``clk`` whose arrival is nearest the mean
-of the four SPRT updaters' gates, because the tree builder had put two of
-them behind a chain of delay buffers, 2.6 ns after the updaters that read
-the thresholds (run T6). The top's tree is built on default wires, since
-the wider rule on its 1,326 clock nets held global route at about 58,000
-overflow (run T5).
+so each SRAM is clocked with the registers at its pins. The same script then
+places a clock buffer beside each clock port, gives every group of sinks
+more than 80 um from its driver a buffer of its own, and trims the delay
+chain that the builder puts ahead of its register tree until that tree's
+registers meet the partitions' mean register arrival (pin arrival plus the
+partition view's ``max_clock_tree_path``). Each clock gate, SRAM clock pin
+and leaf buffer is then moved to the tap of the ungated tree that brings its
+registers, or its port registers where it has any, nearest that arrival,
+with clock buffers at the node where the nearest tap is early. Leaf nets of
+port registers still early after that get clock buffers ahead of their
+driver. The top's tree is built on default wires, since the wider rule on
+its 1,326 clock nets held global route at about 58,000 overflow (run T5).
 
 Sample crossing
 ---------------
