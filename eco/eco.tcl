@@ -29,12 +29,6 @@ foreach net [$block getNets] {
     }
 }
 
-# every cell of the frozen database, by its handle
-set frozen [dict create]
-foreach inst [$block getInsts] {
-    dict set frozen $inst 1
-}
-
 set report [open $::env(ECO_OUT)/reports/eco.txt w]
 proc note {text} {
     puts $::report $text
@@ -51,7 +45,13 @@ set_global_routing_layer_adjustment met5 0.15
 
 if {$routed} {
     remove_fillers
-    global_route -start_incremental
+}
+
+# Every cell of the frozen database, by its handle. The fillers are gone
+# first, since a handle of a removed filler crashed the legalizer.
+set frozen [dict create]
+foreach inst [$block getInsts] {
+    dict set frozen $inst 1
 }
 
 # ----------------------------------------------------------------------------
@@ -499,11 +499,12 @@ proc legalize {} {
     }
 }
 
-# Nets of the new cells are buffered and new drivers sized as the flow's
-# placement does. Frozen cells and the nets that no new cell touches are
-# marked do-not-touch meanwhile, so the repair stays on the ECO's nets. A
-# net that needs a buffer before a frozen pin stops the repair with
-# RSZ-3006, so the repair is caught and reported.
+# Nets of the new cells are buffered and their drivers sized as the
+# flow's placement does. The nets that no new cell touches are marked
+# do-not-touch meanwhile, so the repair stays on the ECO's nets. Frozen
+# cells are left free, since a buffer ahead of a frozen pin stopped the
+# whole repair with RSZ-3006 (run E1), and the legalizer keeps them in
+# place.
 set open_nets [dict create]
 foreach inst $made_cells {
     foreach term [$inst getITerms] {
@@ -517,15 +518,9 @@ foreach net [$block getNets] {
         $net setDoNotTouch 1
     }
 }
-dict for {inst unused} $frozen {
-    $inst setDoNotTouch 1
-}
 estimate_parasitics -placement
 if {[catch {repair_design} message]} {
     note "design repair stopped: $message"
-}
-dict for {inst unused} $frozen {
-    $inst setDoNotTouch 0
 }
 foreach net [$block getNets] {
     $net setDoNotTouch 0
@@ -575,20 +570,12 @@ foreach name $touched {
 note "nets rerouted: [dict size $reroute]"
 
 if {$routed} {
-    dict for {name net} $reroute {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    global_route -end_incremental
-
     # Hold on the new paths is repaired with buffers and the flow's margin,
-    # as the flow does after global routing. Hold repair only adds buffers,
-    # so no frozen cell changes.
+    # on placement parasitics, ahead of the one global route. Buffers added
+    # after a global route were left without guides (DRT-0222, run E1).
     set_propagated_clock [all_clocks]
-    estimate_parasitics -global_routing
-    note "before repair, setup WNS [format %.3f [sta::worst_slack -max]] ns, hold WNS [format %.3f [sta::worst_slack -min]] ns (global route)"
-    global_route -start_incremental
+    estimate_parasitics -placement
+    note "before repair, setup WNS [format %.3f [sta::worst_slack -max]] ns, hold WNS [format %.3f [sta::worst_slack -min]] ns (placement)"
     repair_timing -hold -hold_margin 0.05
     set buffers {}
     foreach inst [$block getInsts] {
@@ -602,14 +589,26 @@ if {$routed} {
     }
     foreach inst $buffers {
         foreach term [$inst getITerms] {
-            if {[$term getNet] ne "NULL" && ![[$term getNet] isSpecial] && [[$term getNet] getWire] ne "NULL"} {
-                odb::dbWire_destroy [[$term getNet] getWire]
+            set net [$term getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set reroute [$net getName] $net
             }
         }
     }
-    global_route -end_incremental
     lappend made_cells {*}$buffers
     note "hold buffers added: [llength $buffers]"
+
+    dict for {name net} $reroute {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+
+    # An incremental global route over the cone edits crashed the router
+    # when it ended (run E1, after 155 dead gates were removed), so the
+    # guides come from a whole global route. The detailed router keeps the
+    # frozen nets' wires and routes the nets without them.
+    global_route -allow_congestion
 
     set drt_args [list -output_drc $::env(ECO_OUT)/reports/drc.rpt -droute_end_iter 64 -verbose 1]
     detailed_route {*}$drt_args

@@ -35,7 +35,13 @@ over 80 minutes, so it has no detailed route or sign-off run. T13 is the
 top built from commit e4cc67b on partition C6's views, with the first
 pass of distant-sink buffers left off the tree buffers, and judged by a
 whole sign-off run (``build/signoff_runs/t13_whole``, not recorded): its
-overflow is the global route's, its DRC count the detailed router's own. C6 is
+overflow is the global route's, its DRC count the detailed router's own. T14
+is the top built from commit f3c3ef0 on partition C7's views, with the
+router-shorts step of commit a84283c; its WNS, TNS and hold are the flow's
+estimate after detailed routing, where its closure repair crashed, and its
+DRC count is the router's own. E1 is the engineering change applied to
+T13's database; its WNS and hold are on placement parasitics before its
+hold repair. C6 is
 the partition hardened again from commit f7a6bca for RTL V11, judged by a
 whole sign-off run: every check passes but the port-register skew at ss
 (0.481 ns against 0.3 ns), listed in ``signoff/pending``.
@@ -68,6 +74,8 @@ T11    rae_top   placement, stopped  n/a         n/a       n/a         n/a      
 T12    rae_top   global route, stop  -2.49       -4.7      n/a         147       n/a    n/a         ``t12_top_v12.rst``
 T13    rae_top   sign-off            -1.74       -88.9     -0.117      91        26     3,769,145   ``t13_t14_top_port_clocks.rst``
 C7     rae_corr  sign-off            +1.61       0         +0.035      0         0      232,716     ``c7_partition_port_skew.rst``
+T14    rae_top   detailed, crashed   -0.995      -9.8      -0.143      166       11     n/a         ``t13_t14_top_port_clocks.rst``
+E1     rae_top   ECO detailed, stop  -5.79       n/a       -0.573      n/a       n/a    n/a         ``e1_eco_first_routed.rst``
 =====  ========  ==================  ==========  ========  ==========  ========  =====  ==========  =====================================
 
 Function and power runs are listed in the second table.

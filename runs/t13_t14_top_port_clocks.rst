@@ -104,3 +104,23 @@ detailed route stage also runs the router-shorts step now in
 ``flow/rae_top/post_detail_route.tcl``: the signal nets of every short in
 the router's report lose their wires and are routed again, in up to two
 rounds.
+
+Its clock tree step reported the port registers between 5.98 and 7.75 ns
+against a mean of 6.51 ns for all the top's registers (placement
+parasitics, before the hold repair), against 5.3 to 8.6 ns in T13. The
+global route left 166 overflow and met setup and hold in the flow's view
+after its repairs. The detailed router reached 11 violations. The
+closure step after it then estimated -0.995 ns setup (40 endpoints) and
+-0.143 ns hold, and its setup repair crashed in the incremental router's
+pin access, before the routed database was written:
+
+.. code-block:: text
+
+   Signal 11 received
+    3# drt::FlexGCWorker::Impl::initDesign(drt::frDesign const*, bool)
+    5# drt::FlexPA::genPatternsGC(...)
+   Command terminated by signal 11
+   Elapsed time: 47:50.09[h:]min:sec.
+
+The closure repair was then left out of ``post_detail_route.tcl`` and the
+route stage started again from T14's global route (run T14b).

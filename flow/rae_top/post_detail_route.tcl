@@ -60,8 +60,16 @@ lassign [closure_slacks] setup_func hold_flow
 utl::info FLW 991 [format "routed top before closure: func setup %.3f ns, hold %.3f ns (estimated)" \
     $setup_func $hold_flow]
 
+# Run T14's closure crashed in the incremental router's pin access during
+# its setup repair (signal 11 in FlexPA), after 48 minutes of detailed
+# routing and before the routed database was written. The repair is left
+# out until it is moved to a stage of its own on the saved database, and
+# the routed top's misses go to sign-off as they are.
+set closure_repair 0
 if {$setup_func >= 0 && $hold_flow >= 0} {
     utl::info FLW 992 "routed top meets setup and hold: no closure repair"
+} elseif {!$closure_repair} {
+    utl::warn FLW 979 "closure repair left out: setup and hold misses stay for sign-off"
 } else {
     # The router follows every netlist change from here; the residue of the
     # congestion, if any, is left to the detailed router as in the route.
