@@ -4,7 +4,7 @@ Balmhorn-RAE is the satellite reacquisition engine of a dead-reckoning GNSS rece
 
 ![Balmhorn-RAE correlator partition, routed](runs/layout.png)
 
-The picture is the routed correlator partition of run C4 (628.32 um square, pins on the west edge), drawn by `flow/common/picture.tcl` with each lane in its own colour and the dump serializer and control in blue along the pin edge. The routed top of run T8 is in `runs/t8_top_routed.png` (the flow's own routing picture, scaled): the four partitions in the corners, the four banks in the spine and the two window maps under the partitions, with the nets between the spine's halves crossing the banks on met5.
+The picture is the routed correlator partition of run C4 (628.32 um square, pins on the west edge), drawn by `flow/common/picture.tcl` with each lane in its own colour and the dump serializer and control in blue along the pin edge. The routed top of run T13 is in `runs/t13_top_routed.png`, drawn by the same script: the four partitions in the outer columns (green), the four banks in the spine, the two window maps under the lower partitions (blue), and the units' cells in their own colours (SPRT updaters yellow, lane scheduler green, builder pink, result queue orange).
 
 ## Status
 
