@@ -277,17 +277,100 @@ set drt_args [list -output_drc $reports/5_4_closure_drc.rpt \
 if {[info exists ::env(OR_SEED)] && $::env(OR_SEED) ne ""} {
     lappend drt_args -or_seed $::env(OR_SEED)
 }
-# Should a pin still find no access point (DRT-1231), every signal net
-# loses its wires and the router routes the whole level again from the
-# guides, as the closing notes of the sign-off command describe.
-if {[catch {detailed_route {*}$drt_args} message]} {
-    utl::warn FLW 994 "closure route stopped ($message): every signal net is routed again from its guides"
+# The database before the router, for trials of the route step alone.
+write_db $results/5_4_closure_placed.odb
+
+# The router can stop with DRT-1231 (a pin without access point) on a cell
+# that the closure neither sized nor moved: T15's second closure stopped on
+# u_sched.live[239]/RESET_B. The pins that it names lose the wires of every
+# net at their cell and at the cells within 5 um, and of every net whose
+# guides pass within 5 um of the cell, and the route runs again,
+# as the closing notes of the sign-off command advise; the router's output
+# is kept (tee) to read the names. After five such rounds every signal net
+# loses its wires and the level is routed again from the guides.
+proc closure_route_attempt {} {
+    set ::closure_drt_rc [catch {detailed_route {*}$::drt_args} ::closure_drt_message]
+}
+
+proc closure_cell_nets {block inst reach} {
+    set nets [dict create]
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    foreach other [$block getInsts] {
+        set obox [$other getBBox]
+        if {[$obox xMin] > $x1 || [$obox xMax] < $x0 || [$obox yMin] > $y1 || [$obox yMax] < $y0} {
+            continue
+        }
+        if {[[$other getMaster] isBlock]} {
+            continue
+        }
+        foreach term [$other getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    # Wires that only pass over the cell are found by their guides.
     foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        if {[$net isSpecial] || [dict exists $nets [$net getName]]} {
+            continue
+        }
+        foreach guide [$net getGuides] {
+            set gbox [$guide getBox]
+            if {[$gbox xMin] <= $x1 && [$gbox xMax] >= $x0 && [$gbox yMin] <= $y1 && [$gbox yMax] >= $y0} {
+                dict set nets [$net getName] $net
+                break
+            }
+        }
+    }
+    return $nets
+}
+
+set route_round 0
+while {1} {
+    tee -variable drt_output closure_route_attempt
+    if {!$closure_drt_rc} {
+        break
+    }
+    incr route_round
+    set pins {}
+    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $drt_output] {
+        lappend pins $pin
+    }
+    unset drt_output
+    if {$route_round > 5 || ![llength $pins]} {
+        utl::warn FLW 994 "closure route stopped ($closure_drt_message, round $route_round): every signal net is routed again from its guides"
+        foreach net [$block getNets] {
+            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        detailed_route {*}$drt_args
+        break
+    }
+    set redone [dict create]
+    foreach pin $pins {
+        set slash [string last / $pin]
+        set name [string range $pin 0 [expr {$slash - 1}]]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $name]]
+        }
+        if {$inst eq "NULL"} {
+            utl::error FLW 999 "closure route: no cell for pin $pin named by the router"
+        }
+        set redone [dict merge $redone [closure_cell_nets $block $inst $reach]]
+    }
+    dict for {name net} $redone {
+        if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    detailed_route {*}$drt_args
+    utl::warn FLW 999 "closure route stopped ($closure_drt_message) at [join $pins {, }]: [dict size $redone] nets at those cells routed again (round $route_round)"
 }
 check_antennas -report_file $reports/5_4_closure_antennas.log
 
