@@ -130,6 +130,30 @@ proc driver_of {net} {
     return ""
 }
 
+# A new load taps a net ahead of the frozen top's hold buffers, whose delay
+# serves only the old short paths: in run E3 the dwell count reached the
+# new compare through a dlygate4sd3_1 driving nine loads, 2.1 ns of the
+# 5.2 ns that the change missed setup by. Hold on the new paths is repaired
+# after placement.
+proc ahead_of_hold {net} {
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq "" || [string match *dbBTerm* $driver]} {
+            return $net
+        }
+        set inst [$driver getInst]
+        if {![string match hold* [$inst getName]] ||
+            ![regexp {__(dlygate|buf|clkbuf|dlymetal)} [[$inst getMaster] getName]]} {
+            return $net
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return $net
+        }
+        set net [$input getNet]
+    }
+}
+
 # Database net for a net of the patched netlist, making its driver if the
 # database has no such net.
 proc eco_net {spec} {
@@ -152,11 +176,11 @@ proc eco_net {spec} {
             }
             set inst [frozen_inst $name]
             if {$inst ne "NULL"} {
-                return [[$inst findITerm $pin] getNet]
+                return [ahead_of_hold [[$inst findITerm $pin] getNet]]
             }
             set net [$::block findNet $net_name]
             if {$net ne "NULL" && [driver_of $net] ne ""} {
-                return $net
+                return [ahead_of_hold $net]
             }
             utl::error FLW 971 "no driver for $name/$pin ($net_name) in the database"
         }
@@ -167,7 +191,7 @@ proc eco_net {spec} {
             }
             set net [$::block findNet $name]
             if {$keep && $net ne "NULL" && [driver_of $net] ne ""} {
-                return $net
+                return [ahead_of_hold $net]
             }
             return [make_cell [dict get $::net_driver $name] $name]
         }
@@ -548,6 +572,51 @@ note "buffers added by design repair: $repair_buffers"
 
 source flow/common/padding.tcl
 legalize
+
+# Setup of the change's own paths
+# The new cells are sized and their nets buffered on the legalized places.
+# Frozen cells and the nets without a new pin are do-not-touch meanwhile,
+# so the repair stays on the change.
+set open_nets [dict create]
+foreach inst $made_cells {
+    foreach term [$inst getITerms] {
+        if {[$term getNet] ne "NULL"} {
+            dict set open_nets [$term getNet] 1
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $open_nets $net]} {
+        $net setDoNotTouch 1
+    }
+}
+dict for {inst unused} $frozen {
+    $inst setDoNotTouch 1
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+note "placed change before its setup repair: setup WNS [format %.3f [sta::worst_slack -max]] ns"
+if {[catch {repair_design} message]} {
+    note "design repair on the placed change stopped: $message"
+}
+if {[catch {repair_timing -setup -setup_margin 0.05 -skip_last_gasp} message]} {
+    note "setup repair on the placed change stopped: $message"
+}
+foreach net [$block getNets] {
+    $net setDoNotTouch 0
+}
+dict for {inst unused} $frozen {
+    $inst setDoNotTouch 0
+}
+set setup_buffers 0
+foreach inst [$block getInsts] {
+    if {![dict exists $frozen $inst] && $inst ni $made_cells} {
+        lappend made_cells $inst
+        incr setup_buffers
+    }
+}
+note "buffers added by the setup repair: $setup_buffers"
+legalize
 if {[catch {check_placement -verbose} message]} {
     note "placement check: $message"
 }
@@ -588,6 +657,9 @@ if {$routed} {
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
     note "before repair, setup WNS [format %.3f [sta::worst_slack -max]] ns, hold WNS [format %.3f [sta::worst_slack -min]] ns (placement)"
+    report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} \
+        -digits 3 > $::env(ECO_OUT)/reports/setup_placed.rpt
+    write_db $::env(ECO_OUT)/eco_placed.odb
     repair_timing -hold -hold_margin 0.05
     set buffers {}
     foreach inst [$block getInsts] {
@@ -636,15 +708,25 @@ if {$routed} {
         detailed_route {*}$drt_args
     }
 
-    # Rerouted long nets can break the antenna rule again.
-    for {set round 0} {$round < 3} {incr round} {
-        set violations [check_antennas -report_file $::env(ECO_OUT)/reports/antenna_$round.rpt]
-        note "antenna round $round: $violations violating nets"
-        if {$violations == 0} {
-            break
+    # Antennas are judged on the change's own nets. The frozen top's nets
+    # keep their state (a diode repair over the whole level would move
+    # frozen cells), and sign-off judges every net.
+    # A fault in this report stops the change only after its database is
+    # written, so that the routed result can be read.
+    if {[catch {
+        check_antennas -report_file $::env(ECO_OUT)/reports/antenna.rpt
+        set antenna_nets {}
+        set antenna_file [open $::env(ECO_OUT)/reports/antenna.rpt]
+        foreach line [split [read $antenna_file] "\n"] {
+            if {[regexp {^Net: (\S+)} $line -> name] && [dict exists $reroute $name]} {
+                lappend antenna_nets $name
+            }
         }
-        repair_antennas -iterations 5 -ratio_margin 30
-        detailed_route {*}$drt_args
+        close $antenna_file
+        note "changed nets over the antenna ratio: [llength $antenna_nets] [lrange $antenna_nets 0 19]"
+    } message]} {
+        set ::antenna_error "$message: $::errorInfo"
+        note "antenna report failed: $::antenna_error"
     }
 
     filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
@@ -672,3 +754,6 @@ note "hold WNS (placement parasitics): [format %.3f [sta::worst_slack -min]] ns"
 
 write_db $::env(ECO_RESULT)
 close $report
+if {[info exists ::antenna_error]} {
+    error "eco: antenna report failed after the database was written: $::antenna_error"
+}

@@ -4,7 +4,9 @@
 
 ECO_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 ECO_OUT    ?= build/eco
-ECO_SRC    ?= $(ECO_OUT)/src
+# The ECO's design description names its files under build/eco/src, so
+# the patched copy stays there when ECO_OUT is moved.
+ECO_SRC     = build/eco/src
 ECO_DESIGN ?= designs/rae_top_eco.json
 
 # frozen top from the flow

@@ -38,7 +38,51 @@ add_pdn_stripe -grid top_grid -layer met4 -width 1.60 -pitch 27.14 -offset 13.57
 # 27.2 um took half of its 3.4 um tracks there and the crossing nets
 # overflowed (run T3), so the same metal is drawn as 3.2 um straps every
 # 54.4 um, which blocks a quarter of the tracks.
-add_pdn_stripe -grid top_grid -layer met5 -width 3.20 -pitch 54.40 -offset 27.20
+#
+# The SRAMs' signal pins are met4 rows 1.06 um deep along their south and
+# north edges, reached from met5 through via4. A strap over or beside such a
+# row shorts the router's access there (runs T13 to T15: 27.2 um put a strap
+# under the bottom pin row of banks 1 and 3). The offset is therefore the
+# one, on a 0.2 um step, that leaves the widest gap between every strap edge
+# and every SRAM pin row of the placed floorplan.
+proc pdn_met5_offset {width half_pitch} {
+    set block [ord::get_db_block]
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    set rows {}
+    foreach inst [$block getInsts] {
+        if {![string match sky130_sram_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set south [expr {double([$box yMin]) / $units}]
+        set north [expr {double([$box yMax]) / $units}]
+        lappend rows [list $south [expr {$south + 1.06}]] [list [expr {$north - 1.06}] $north]
+    }
+    if {![llength $rows]} {
+        error "pdn: no SRAM placed before the met5 straps"
+    }
+    set best_offset {}
+    set best_gap -1e9
+    for {set step 0} {$step < round($half_pitch / 0.2)} {incr step} {
+        set offset [expr {0.2 * $step + $width / 2.0}]
+        set gap 1e9
+        foreach row $rows {
+            lassign $row low high
+            set k [expr {floor(($low - $offset) / $half_pitch)}]
+            foreach centre [list [expr {$offset + $k * $half_pitch}] [expr {$offset + ($k + 1) * $half_pitch}]] {
+                set row_gap [expr {max($low - ($centre + $width / 2.0), ($centre - $width / 2.0) - $high)}]
+                set gap [expr {min($gap, $row_gap)}]
+            }
+        }
+        if {$gap > $best_gap} {
+            set best_gap $gap
+            set best_offset $offset
+        }
+    }
+    utl::info FLW 904 [format "met5 strap offset %.2f um, %.2f um from the nearest SRAM pin row" $best_offset $best_gap]
+    return [format %.2f $best_offset]
+}
+add_pdn_stripe -grid top_grid -layer met5 -width 3.20 -pitch 54.40 -offset [pdn_met5_offset 3.20 27.20]
 
 add_pdn_connect -grid top_grid -layers {met1 met4}
 add_pdn_connect -grid top_grid -layers {met4 met5}
