@@ -68,3 +68,29 @@ and the run was stopped in the first round's diode repair, since diodes
 on the frozen top's nets are no part of the change and would move frozen
 cells. No ECO database was written. The antenna rounds are to be held to
 the change's own nets before the next run.
+
+Run E3: the worst path read, and the antenna count held to the change
+=====================================================================
+
+E3 ran ``make eco`` again on a copy of T15a's finished top, with the
+antenna rounds replaced by ``check_antennas`` over the level and a count
+of the change's own rerouted nets, and with the setup report and database
+of the placed change kept before the hold repair. The worst setup path on
+placement estimates, -5.198 ns, was read: ``u_sprt2.inc_dwell[3]`` to
+``u_sprt2.lane_live_acc[4]``, through a hold buffer of the frozen top
+(``hold5589``, dlygate4sd3_1) that the new logic had been hung behind with
+nine loads, 2.1 ns in that cell alone, and through weak cells that the
+change placed (an a21oi_1 at 2.97 ns of slew and a chain of maj3_1). The
+detailed route completed its 64 iterations and the hold repair reached
++0.050 ns on placement estimates. The script then stopped after the
+route with a Tcl error (``invalid command name "tes"``) before it wrote its
+database, and the machine was lost before the line was found in the log.
+
+Two fixes follow (commit a16635b): a new load taps its net ahead of any
+hold buffer of the frozen top, and the placed change has a setup repair of
+its own (design repair and ``repair_timing -setup`` with 0.05 ns of
+margin, every other net and every frozen cell marked do-not-touch) before
+it is legalized again. The antenna report is now run so that a fault in it
+stops the change only after the database is written. The line that failed
+in E3 was not found in the current script by reading it; the next run will
+show whether it is gone.

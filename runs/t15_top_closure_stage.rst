@@ -203,3 +203,93 @@ finished top, and the figures of this session are T15a's.
 * Antenna repair after detailed routing has not been tried at the top
   since run T8; the engineering change's antenna rounds are to be held to
   its own nets.
+
+7. Run T15c: the closure with the pin-access step
+=================================================
+
+The closure stage was run a third time on T15's routed database (commit
+c3f16e7). Where the router names pins without access point (DRT-1231), the
+stage now takes its own log of the router (``tee -variable``), destroys
+the wires of the nets of that cell, of the cells within 5 um of it and of
+the nets whose guides pass within 5 um, and routes again, up to five
+rounds, before it falls back to the whole level (FLW 999, FLW 994). It
+writes ``5_4_closure_placed.odb`` before the router, so that the router can
+be tried again alone.
+
+.. code-block:: text
+
+   extracted before the change     setup -1.785 ns, hold -0.147 ns
+   port registers                  69 outside the window, 41 late on 11 new branches,
+                                   13 clock buffers, 1 gated net buffered
+   setup repair                    164 resized, 12 cloned, 35 pin swaps: -0.757 ns
+   hold repair                     52 buffers: +0.051 ns
+   changed cells, rerouted nets    204, 3,261
+   DRT-1231                        one round, at u_sched.live[239], 85 nets routed again
+   router                          12 violations (6 shorts on met4, 6 on met5)
+   check_antennas                  710 nets, 882 pins
+   after the closure (estimate)    setup -0.208 ns (TNS -1.02 ns), hold -0.241 ns (TNS -16.84 ns)
+
+The pin-access step worked: one round of 85 nets, and the route finished
+where T15's second closure had stalled for over an hour. The layout
+picture of the finished top is byte for byte that of T15
+(``runs/t15_top_routed.png``), so no new one is committed.
+
+A whole sign-off run of the finished T15c top (``signoff run
+signoff/rae_top.toml --record``) was started and read while it ran: lock,
+design, size, bench, structure, crossings, equivalence, coverage,
+placement, parasitics, corners, power, gate-level simulation, macros,
+exceptions, constraints, SDC and RTL passed, and grid and IR passed (no
+cut-off supply, since the closure no longer uses probe cells). Its open
+items as read:
+
+.. code-block:: text
+
+   antenna                 710 nets, worst _00064_ on met3, 534.69 against 400
+   electrical, ss          slew on 85 pins (worst wire850/A 5.824 ns), capacitance on 18
+                           (worst wire851/X 861.8 fF)
+   electrical, tt and ff   tt 41 slew and 6 capacitance; ff 7 and 1
+   setup, func, ss         -2.1475 ns on 70 of 17,910 endpoints (TNS -79.42 ns),
+                           worst u_sprt3.decided_lane[1] to u_sched.sel_own[3]
+   hold, ff                -0.0014 ns on 1 endpoint in func and shift
+                           (u_sprt3.bank_wr_addr[8] to u_sched.u_prefetch.table_bin[0])
+   clock-pin slew, tt      243.48 ps on 45 pins (T15a: 427 ps), worst u_regs.wdata_pin[30]
+   port-register skew      pass at every corner, both modes
+   routing                 4 shorts on met4 and 6 on met5: net1401 and
+                           u_sched.u_prefetch.desc_step[4] at bank 3's bottom pin row
+                           (y about 192.6 um), net3051 at bank 2's (y 708.45 um), VDD and VSS
+
+The machine that held the run stopped before the sign-off run reached its
+verdict, and its build folder was lost with it: no T15c row reached
+``runs/signoff.csv``, the drc, lvs, levels and mutants items were not read,
+and the own checks were not run on T15c. The figures above are those read
+from the run's output before the stop.
+
+What T15c shows:
+
+* The worst setup path at sign-off is the same as T15a's (-2.15 ns against
+  -2.12 ns), while the closure's own estimate after its route was -0.208
+  ns. The closure's repairs work on the extracted parasitics of the route
+  it repairs, but the worst path at sign-off is not among its repairs, so
+  the closure and sign-off disagree on that path; it is to be read on the
+  next finished top.
+* Every short lies at an SRAM's bottom pin row under a met5 strap. The met5
+  offset is now chosen from the placed macros (commit a16635b), 3.6 um
+  clear of every SRAM pin row on the current floorplan (FLW 904 in the
+  floorplan log), for the next run from the floorplan.
+* The clock-pin slew at tt fell from 427 to 243 ps with the port-gate net
+  buffered, still over 150 ps.
+
+8. Idle power, read on T15a
+===========================
+
+The idle figure (9.58 mW, of it 8.91 mW in the clock network) was taken
+apart by the instances of the idle run's power report on T15a's sign-off
+output: the delay chain that matches the top register tree's root to the
+partitions' insertion delay (91 buffers, 2.57 mW, mostly the switching of
+about 0.33 pF of wire a buffer), the distant-sink buffers (718 cells, 1.38
+mW), the partitions' own clock cells (1.24 mW, 0.31 mW each), the pad
+buffers (183 cells, 1.09 mW), the leaf buffers (0.72 mW), the upper levels
+of the top register tree (0.68 mW) and the port buffers (0.17 mW). The limit
+is 6.63 mW (15% of 44.20 mW); the top's ungated register tree and its delay
+chain alone exceed it. Only a gate on the top's register tree in idle, an
+RTL change, would meet the limit; it is not made in this pass.
