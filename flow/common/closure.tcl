@@ -164,6 +164,17 @@ if {$clock_moves} {
     set clock_nets [closure_clock_repair]
 }
 
+# Slew and capacitance on the extracted parasitics come first. Run T15c's
+# sign-off read 85 pins over the slew limit at ss (worst 5.8 ns, on a
+# repeater chain of the global route's repair) that the global route's
+# estimate had not shown.
+closure_constraints func
+if {[catch {repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)} message]} {
+    utl::warn FLW 905 "repair_design on extracted parasitics stopped ($message): repeated on global-route estimates"
+    estimate_parasitics -global_routing
+    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+}
+
 if {$setup < 0} {
     closure_constraints func
     closure_repair -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
