@@ -115,7 +115,14 @@ or run named beside it has passed. Run names refer to the table of runs.
        ``+test=workload`` activity).
      - open: 21.66% on the final netlists of run T15a (4.94% on the
        synthesized netlists, P1); the clock network takes 8.91 of the
-       9.58 mW in idle
+       9.58 mW in idle, of which the delay chain matching the top register
+       tree to the partitions takes 2.57 mW and the rest of the top's
+       ungated register tree, its distant-sink and pad buffers 4.04 mW
+       (the partitions' own clock cells 1.24 mW)
+       (run record "Run T15: the top with a closure stage of its own", section
+       "Idle power, read on T15a");
+       only a gate on the top's register tree in idle would reach the
+       limit of 6.63 mW, and it is not made
    * - R10
      - A partition side sized from a netlist without scan gave 593 um and 60%
        starting utilization, 67 to 70% after taps, tree and repair.
