@@ -268,12 +268,12 @@ What T15c shows:
 
 * The worst setup path at sign-off is the same as T15a's (-2.15 ns against
   -2.12 ns), while the closure's own estimate after its route was -0.208
-  ns. The closure's repairs work on the extracted parasitics of the route
-  it repairs, but the worst path at sign-off is not among its repairs, so
-  the closure and sign-off disagree on that path; it is to be read on the
-  next finished top.
-* Every short lies at an SRAM's bottom pin row under a met5 strap. The met5
-  offset is now chosen from the placed macros (commit a16635b), 3.6 um
+  ns. The closure repairs on the extracted parasitics of the route it
+  repairs, yet the worst path at sign-off is as bad as before its
+  repairs; the path was not read before the run was lost, and is to be
+  read on the next finished top.
+* The shorts that the run listed lie at SRAMs' bottom pin rows under met5
+  straps. The met5 offset is now chosen from the placed macros (commit a16635b), 3.6 um
   clear of every SRAM pin row on the current floorplan (FLW 904 in the
   floorplan log), for the next run from the floorplan.
 * The clock-pin slew at tt fell from 427 to 243 ps with the port-gate net

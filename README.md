@@ -4,11 +4,11 @@ Balmhorn-RAE is the satellite reacquisition engine of a dead-reckoning GNSS rece
 
 ![Balmhorn-RAE correlator partition, routed](runs/layout.png)
 
-The picture is the routed correlator partition of run C4 (628.32 um square, pins on the west edge), drawn by `flow/common/picture.tcl` with each lane in its own colour and the dump serializer and control in blue along the pin edge. The routed top of run T15a is in `runs/t15_top_routed.png` (that of run T13 in `runs/t13_top_routed.png`), drawn by the same script: the four partitions in the outer columns (green), the four banks in the spine, the two window maps under the lower partitions (blue), and the units' cells in their own colours (SPRT updaters yellow, lane scheduler green, builder pink, result queue orange).
+The picture is the routed correlator partition of run C4 (628.32 um square, pins on the west edge), drawn by `flow/common/picture.tcl` with each lane in its own colour and the dump serializer and control in blue along the pin edge. The routed top of run T15a is in `runs/t15_top_routed.png` (run T15c's picture is the same) (that of run T13 in `runs/t13_top_routed.png`), drawn by the same script: the four partitions in the outer columns (green), the four banks in the spine, the two window maps under the lower partitions (blue), and the units' cells in their own colours (SPRT updaters yellow, lane scheduler green, builder pink, result queue orange).
 
 ## Status
 
-Nothing is signed off at this commit. The correlator partition passes its whole sign-off run on RTL V11 (SIGNOFF PASS, runs C7 and C8, recorded in `runs/signoff.csv`). The top and the engineering change are not signed off.
+Nothing is signed off at this commit but the correlator partition. The partition passes its whole sign-off run on RTL V11 (SIGNOFF PASS, runs C7, C8 and C9, recorded in `runs/signoff.csv`); run C9 rebuilt it from the committed files on a new machine with every recorded figure equal. The top and the engineering change are not signed off.
 
 RTL V10 was frozen after the first full pass (`doc/plan.rst`, section "RTL freeze"). Three changes followed, each for a failing check:
 
@@ -20,9 +20,11 @@ Run C7 rebuilt the partition's clock tree step so that every clock gate of port 
 
 The top now has a closure stage of its own after the route (`flow/common/closure.tcl`, `runs/t15_top_closure_stage.rst`): each corner is extracted in a session of its own, port registers outside 0.4 ns of the mean clock arrival get their own clock branch or delay, and setup and hold are repaired as an engineering change on the saved routed database. Run T15 is the top rebuilt from synthesis on partition C8 with this stage. Its first complete closure (T15a, commit 32999e3) was judged by a trial sign-off run on a copy of its database (`build/signoff_runs/t15a`, not recorded): the port-register skew items pass for the first time at every corner and in both modes, where T13 read 2.21 ns against 0.5 ns. Still open on T15a: clock-pin slew at tt (427 ps against 150 ps on 45 pins, on a port gate that drives 17 registers over 200 um directly), setup (-2.12 ns, 68 endpoints), hold (-0.044 ns at tt, 13 endpoints), eight router shorts (three nets at the bottom pin rows of banks 3 and 1, where met5 straps run under the pins, and one at a probe cell), 706 antenna nets, slew and capacitance on long repeater chains, and the supply check, which a probe cell that the first closure sized a buffer into (wire459, `probec_p_8`) cut off. The closure stage now leaves out the platform's don't-use cells and buffers long port-gate nets. T15's second closure with both repeated the first one's repairs, stopped again on a pin without access (DRT-1231), and its whole reroute from the guides stalled at its 50th iteration with 101 violations; it was stopped, so T15 has no finished top and the top's figures here are T15a's. The next steps are listed at the end of `runs/t15_top_closure_stage.rst`: the pin-access stop, the met5 straps under two banks' pin rows, the tree's clock slew and idle power, and antennas.
 
+Run T15c (commit c3f16e7) is T15's third closure, with a pin-access step: where the router names a pin without access point (DRT-1231), the nets at that cell and within 5 um of it are routed again, and one such round of 85 nets let the route finish. Its whole sign-off run was read in part before its machine stopped and lost the run and its build folder (`runs/t15_top_closure_stage.rst`, section "Run T15c"): the supply and IR checks pass again, the clock-pin slew at tt fell to 243 ps, setup stayed at -2.15 ns on the same path as T15a although the closure's own estimate read -0.21 ns, hold missed by 1.4 ps at ff on one endpoint, and 710 antenna nets, 85 slew pins at ss and 10 shorts stood, the listed ones at SRAM pin rows under met5 straps. The met5 offset is now chosen from the placed SRAMs (3.63 um clear of every pin row), and the closure repairs slew and capacitance on its extracted parasitics first. Run T16 rebuilt the top with that grid (`runs/t16_top_met5_offset.rst`): no router violation lay at an SRAM pin row in its detailed route, but its placement came out differently, its global route overflowed 524 against T15's 166, above the 500 at which the flow repairs timing and antennas after global routing, and its detailed route was stopped in its 14th iteration at 263 violations, most of them over bank 2 and in the congested band. A trial of the same inputs with the old offset repeated T15's placement and its overflow of 166, so the move of the straps alone changed the placement. T16 has no finished top; the top's figures below are T15a's and T15c's.
+
 ## Targets and results
 
-The targets are those of the Balmhorn-RAE specification and the locked limits of each level. Figures name the run that made them (records in `runs/`, with the commit of each run in `runs/runs.rst`). The partition figures are from run C7 (commit f3c3ef0, RTL V11) and its recorded whole sign-off run, which run C8 repeated figure for figure; the top figures are from run T15a (commit 32999e3, RTL V12, partition C8), judged by a trial whole sign-off run on a copy of its database (`build/signoff_runs/t15a`, not recorded), unless stated. T15a is not the recorded top: it carries two probe cells that the closure stage now leaves out.
+The targets are those of the Balmhorn-RAE specification and the locked limits of each level. Figures name the run that made them (records in `runs/`, with the commit of each run in `runs/runs.rst`). The partition figures are from run C7 (commit f3c3ef0, RTL V11) and its recorded whole sign-off run, which runs C8 and C9 (commit 27c33ac) repeated figure for figure. The top figures are from run T15c (commit c3f16e7, RTL V12, partition C8) where its whole sign-off run was read before its machine stopped, and otherwise from run T15a (commit 32999e3), judged by a trial whole sign-off run on a copy of its database (not recorded); neither is the recorded top (`runs/signoff.csv` holds T14b's figures).
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
@@ -32,16 +34,16 @@ The targets are those of the Balmhorn-RAE specification and the locked limits of
 | Partition slew, capacitance, fanout, IR, DRC, LVS, antennas | as locked | all pass | C7 sign-off | met |
 | Partition equivalence and RTL match | proved | proved | C7 sign-off | met |
 | Partition outline, utilization with scan cells | square, 52% | 628.32 um, 52.55% | C4, `check-rules-corr` | met |
-| Partition scan chains, shift | at most about 1,200 flops | 6 chains, longest 739, shift intact | C8, `check-scan-corr` | met |
-| Partition control outputs after reset | no unknown | none in 3,012 cycles | C8, `check-control-x-corr` | met |
+| Partition scan chains, shift | at most about 1,200 flops | 6 chains, longest 739, shift intact | C8, C9, `check-scan-corr` | met |
+| Partition control outputs after reset | no unknown | none in 3,012 cycles | C8, C9, `check-control-x-corr` | met |
 | Partition bench, coverage, mutants, gate-level simulation | pass, 90%, 26/30 and 14/20, pass | pass, 100% lines and branches, 29/30 and 19/20, pass | C7 sign-off | met |
-| Top setup, func, ss | slack >= 0 | -2.12 ns, 68 endpoints (T13: -1.74 ns, 238) | T15a trial sign-off | open |
-| Top hold, all corners and modes | slack >= 0 | -0.044 ns (tt), -0.022 ns (ff), 13 endpoints | T15a trial sign-off | open |
-| Top port-register skew, clock slew | 0.5 ns, 150 ps | within 0.5 ns at every corner (T13: 2.21 ns); 427 ps at tt on 45 pins | T15a trial sign-off | skew met on the trial, slew open |
-| Top routing, LVS | no violation | 8 shorts (bank 3's pin row, one probe cell); LVS 2 opens and 3 shorts | T15a trial sign-off | open |
-| Top DRC, IR | no violation, 2% | 4 spacing faults, all at the two probe cells; IR not run, supplies cut at the probe cells (T13: 0; 0.30%) | T15a trial sign-off | open |
-| Top slew, capacitance | Liberty and SDC limits | 86 pins over the slew limit at ss (worst 5.68 ns), 18 over capacitance | T15a trial sign-off | open |
-| Top antennas | none | 706 nets | T15a trial sign-off | open |
+| Top setup, func, ss | slack >= 0 | -2.15 ns, 70 endpoints, TNS -79.42 ns (T15a: -2.12 ns, 68) | T15c sign-off, read in part | open |
+| Top hold, all corners and modes | slack >= 0 | -0.0014 ns at ff on 1 endpoint (T15a: -0.044 ns at tt, 13) | T15c sign-off, read in part | open |
+| Top port-register skew, clock slew | 0.5 ns, 150 ps | within 0.5 ns at every corner (T13: 2.21 ns); 243 ps at tt on 45 pins (T15a: 427 ps) | T15c sign-off, read in part | skew met, slew open |
+| Top routing, LVS | no violation | 10 shorts, those listed at SRAM pin rows under met5 straps (T15c); LVS 2 opens and 3 shorts (T15a; T15c's not read) | T15c, T15a | open |
+| Top DRC, IR | no violation, 2% | DRC: 4 spacing faults at two probe cells (T15a; T15c's not read); supply and IR checks pass (T15c) | T15a, T15c | DRC open, IR met on T15c |
+| Top slew, capacitance | Liberty and SDC limits | 85 pins over the slew limit at ss (worst 5.82 ns), 18 over capacitance | T15c sign-off, read in part | open |
+| Top antennas | none | 710 nets (worst ratio 534.69 against 400) | T15c sign-off, read in part | open |
 | Top equivalence, RTL match, structure, crossings | proved, clean | pass | T15a trial sign-off | met on the trial |
 | Top bench, coverage, mutants | pass, 90%, 26/30 and 14/20 | pass, 98.7% and 97.4%, 26/30 and 18/20 (RTL V12) | F8 | met |
 | Top gate-level simulation, random starts | pass | synthesized and final netlists, all runs pass | T15a trial sign-off | met on the trial |
@@ -55,7 +57,7 @@ The targets are those of the Balmhorn-RAE specification and the locked limits of
 | Static IR drop of both levels added | 3% | partition 0.011%, top 0.30% (separate runs; `check-ir-sum` not run) | C6, T13 | open |
 | Top own cells | 30,000 ceiling, 15,000 planned | 40,733 logic cells (46,554 with buffers); sign-off's size check passes at 1.5 times the ceiling | T13, T15a sign-off | open against the specification |
 | Partition cells | 16,000 planned | 17,323 synthesized | C7 | estimate exceeded by 8% |
-| Engineering change sign-off | SIGNOFF PASS, same limits | bench passes eight runs (`make eco-bench`); run E1 on the routed top of T13 stopped in its route; run E2 on a copy of T15a routed its 947 changed nets to 9 router violations and was stopped in antenna rounds that reach the frozen top's nets; no ECO database yet | E1, E2 | open |
+| Engineering change sign-off | SIGNOFF PASS, same limits | bench passes eight runs (`make eco-bench`); run E1 on the routed top of T13 stopped in its route; run E2 on a copy of T15a routed its 947 changed nets to 9 router violations; run E3 routed them and reached hold +0.050 ns, then stopped on a Tcl error before writing its database; no ECO database yet | E1, E2, E3 | open |
 
 ## Building
 
