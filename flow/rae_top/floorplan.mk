@@ -17,3 +17,7 @@ export CORE_AREA           = 0 0 2899.38 2230.40
 ifneq ($(RAE_EARLY),1)
 export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(KIT)/route/$(sram).lef) $(KIT)/route/rae_corr.lef
 endif
+
+# The met5 strap offset (flow/rae_top/pdn.tcl): empty to take the one with
+# the widest gap to the SRAM pin rows, or a figure in um to draw by hand.
+export RAE_MET5_OFFSET =

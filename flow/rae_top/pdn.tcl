@@ -82,7 +82,15 @@ proc pdn_met5_offset {width half_pitch} {
     utl::info FLW 904 [format "met5 strap offset %.2f um, %.2f um from the nearest SRAM pin row" $best_offset $best_gap]
     return [format %.2f $best_offset]
 }
-add_pdn_stripe -grid top_grid -layer met5 -width 3.20 -pitch 54.40 -offset [pdn_met5_offset 3.20 27.20]
+# RAE_MET5_OFFSET (flow/rae_top/floorplan.mk) sets the offset by hand when
+# it is not empty; the floorplan log says which offset was drawn.
+if {[info exists ::env(RAE_MET5_OFFSET)] && $::env(RAE_MET5_OFFSET) ne ""} {
+    set met5_offset [format %.2f $::env(RAE_MET5_OFFSET)]
+    utl::info FLW 906 "met5 strap offset $met5_offset um, set by RAE_MET5_OFFSET"
+} else {
+    set met5_offset [pdn_met5_offset 3.20 27.20]
+}
+add_pdn_stripe -grid top_grid -layer met5 -width 3.20 -pitch 54.40 -offset $met5_offset
 
 add_pdn_connect -grid top_grid -layers {met1 met4}
 add_pdn_connect -grid top_grid -layers {met4 met5}
