@@ -20,4 +20,4 @@ endif
 
 # The met5 strap offset (flow/rae_top/pdn.tcl): empty to take the one with
 # the widest gap to the SRAM pin rows, or a figure in um to draw by hand.
-export RAE_MET5_OFFSET =
+export RAE_MET5_OFFSET = 27.20

@@ -80,6 +80,138 @@ proc global_route {args} {
 }
 
 # ----------------------------------------------------------------------------
+# Met5 straps at the SRAM pin rows
+# ----------------------------------------------------------------------------
+# The SRAMs' signal pins are met4 rows along their south and north edges,
+# reached from met5 through via4. A via4 there takes a met5 pad of 1.42 um
+# (0.8 um cut, 0.31 um enclosure), 0.18 um wider than the 1.06 um row on
+# each side, and the pad keeps 1.6 um, the met5 spacing, from any strap.
+# A strap edge nearer a row than 1.8 um thus closes the row's access from
+# above; with the straps at 27.2 um this held at banks 1 to 3, where the
+# router's shorts of runs T13 to T15c lay. The straps are drawn before
+# placement, whose routability estimate reads them: the offset chosen
+# clear of every row (19.40 um) moved the placement, whose global route
+# overflowed 524 against T15's 166 (run T16). So the offset stays at
+# 27.20 um (RAE_MET5_OFFSET in flow/rae_top/floorplan.mk), and such a
+# strap's segment over the row's span is taken out here, after placement
+# and before global route. The rest of the strap stays joined to the grid
+# through its other met4 crossings and feeds from its ends on the die edge.
+
+proc rae_met5_cuts {clearance} {
+    set block [ord::get_db_block]
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    set clear [expr {round($clearance * $units)}]
+    set met5  [[ord::get_db_tech] findLayer met5]
+    if {$met5 eq "NULL"} {
+        utl::error FLW 907 "met5 cuts: no met5 layer"
+    }
+
+    # Pin rows: the union of the signal pins along each SRAM edge
+    set rows {}
+    foreach inst [$block getInsts] {
+        if {![string match sky130_sram_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach side {south north} {
+            set x1 {}
+            foreach term [$inst getITerms] {
+                if {[[$term getMTerm] getSigType] ne "SIGNAL"} {
+                    continue
+                }
+                set pin [$term getBBox]
+                if {$side eq "south" && [$pin yMin] - [$box yMin] > $units} {
+                    continue
+                }
+                if {$side eq "north" && [$box yMax] - [$pin yMax] > $units} {
+                    continue
+                }
+                if {$x1 eq ""} {
+                    lassign [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]] x1 y1 x2 y2
+                } else {
+                    set x1 [expr {min($x1, [$pin xMin])}]
+                    set y1 [expr {min($y1, [$pin yMin])}]
+                    set x2 [expr {max($x2, [$pin xMax])}]
+                    set y2 [expr {max($y2, [$pin yMax])}]
+                }
+            }
+            if {$x1 ne ""} {
+                lappend rows [list "[$inst getName] $side" $x1 $y1 $x2 $y2]
+            }
+        }
+    }
+    if {![llength $rows]} {
+        utl::error FLW 908 "met5 cuts: no SRAM pin row found"
+    }
+
+    set cut_count 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            # Windows of this net's straps that lie too near a row
+            set windows {}
+            foreach sbox [$swire getWires] {
+                if {[$sbox isVia] || [$sbox getTechLayer] ne $met5} {
+                    continue
+                }
+                set sx1 [$sbox xMin]; set sy1 [$sbox yMin]
+                set sx2 [$sbox xMax]; set sy2 [$sbox yMax]
+                foreach row $rows {
+                    lassign $row name rx1 ry1 rx2 ry2
+                    if {$sy1 >= $ry2 + $clear || $sy2 <= $ry1 - $clear} {
+                        continue
+                    }
+                    set wx1 [expr {max($sx1, $rx1 - $clear)}]
+                    set wx2 [expr {min($sx2, $rx2 + $clear)}]
+                    if {$wx1 >= $wx2} {
+                        continue
+                    }
+                    lappend windows [list $sbox $wx1 $sy1 $wx2 $sy2 $name]
+                }
+            }
+            foreach window $windows {
+                lassign $window sbox wx1 wy1 wx2 wy2 name
+                set sx1 [$sbox xMin]; set sx2 [$sbox xMax]
+                set type [$sbox getWireShapeType]
+                # vias whose met5 shape lies in the window go with it
+                foreach via [$swire getWires] {
+                    if {![$via isVia]} {
+                        continue
+                    }
+                    set master [$via getTechVia]
+                    if {$master eq "NULL"} {
+                        set master [$via getBlockVia]
+                    }
+                    if {[[$master getTopLayer] getName] ne "met5"} {
+                        continue
+                    }
+                    if {[$via xMax] > $wx1 && [$via xMin] < $wx2 && [$via yMax] > $wy1 && [$via yMin] < $wy2} {
+                        odb::dbSBox_destroy $via
+                    }
+                }
+                odb::dbSBox_destroy $sbox
+                if {$wx1 > $sx1} {
+                    odb::dbSBox_create $swire $met5 $sx1 $wy1 $wx1 $wy2 $type
+                }
+                if {$sx2 > $wx2} {
+                    odb::dbSBox_create $swire $met5 $wx2 $wy1 $sx2 $wy2 $type
+                }
+                utl::info FLW 909 [format "met5 %s strap y %.2f to %.2f cut from x %.2f to %.2f at %s pin row" \
+                    [$net getName] [expr {double($wy1) / $units}] [expr {double($wy2) / $units}] \
+                    [expr {double($wx1) / $units}] [expr {double($wx2) / $units}] $name]
+                incr cut_count
+            }
+        }
+    }
+    utl::info FLW 910 "met5 cuts: $cut_count strap segments taken out near [llength $rows] SRAM pin rows"
+    return $cut_count
+}
+
+rae_met5_cuts 1.8
+
+# ----------------------------------------------------------------------------
 # Diodes at the macros' inputs
 # ----------------------------------------------------------------------------
 
