@@ -72,3 +72,89 @@ antenna jumpers followed:
 
 The stage took 83 minutes, from 18:50 to 20:13 of the machine's clock,
 beside CI run F14 for its first 45 minutes.
+
+3. Detailed route
+=================
+
+The route stage started from T17's global route with the flow's repairs
+and 1,346 jumpers, at eight threads, beside the engineering change's
+synthesis of its patched RTL (four threads) for its first 40 minutes. The
+router's violations after each iteration:
+
+.. code-block:: text
+
+   45712 18509 17037 3268 853 335 214 133 121 110 95 86 85 85 61 61 50 119
+   82 79 79 46 46 46 46 55 55 49 49 48 42 42 21 33 33 17 17 17 17 17 17 17
+   17 12 12 12 12 12 12 12 12 12 12 12 12 (to the 64th iteration)
+
+It took 110 minutes (T15's: 40 minutes to 10 violations). After its 10th
+iteration 75 of the 95 violations lay at y = 1,100 to 1,250 um: via stacks
+of four nets dropped from met5 through bank 2's met2 to met4 obstructions
+at y = 1,113 to 1,117 um, under the VSS strap at y = 1,113.6 to 1,116.8 um, whose
+north edge lies 9.1 um inside the bank's north edge (y = 1,125.93 um), and a net over partition
+``u_corr2`` at x = 410 to 450 um. The route ended with 12 met5 shorts,
+each between a signal net and a strap:
+
+.. code-block:: text
+
+   y 1113.6, VSS strap over bank 2 (not cut)     clknet_1_0_0_u_sched.gclk, net2148, net432,
+                                                 u_sprt2.u_stored_plus_delta.left[11]
+   y 1140.8 to 1195.2, straps over u_corr2       _04051_ (3 shorts)
+   y 1222.4, VSS strap cut at bank 1's row       net1352 (x 1302.4)
+   y 705.6, VDD strap cut at bank 2's row        net4760, net4468 (2), net938 (x 1252.7 to 1600.7)
+
+so no short lies at an SRAM pin row, where T15c's lay, but six of the
+twelve lie on the span of a cut strap: the router reports a met5 short
+with VDD or VSS of the strap's full height (3.2 um) and 1.6 um wide, where
+the database holds no met5 of that net after the cut. The met4 straps
+that ended in the removed via4 still reach up to the cut strap's span
+(y = 706.79 and 708.80 um under bank 2), as stubs without a via. The
+cause of these six reports was not found in this session: either the
+router still sees the removed segment, or a via4 of the signal net lands
+on such a stub. The flow reported before closure:
+
+.. code-block:: text
+
+   [INFO FLW-0991] routed top before closure: func setup -0.582 ns, hold 0.051 ns (estimated)
+   [INFO ANT-0002] Found 685 net violations.
+
+4. Closure stage
+================
+
+The closure stage (``flow/common/closure.tcl``) read the routed top on
+parasitics extracted per corner in sessions of their own, and its first
+step since commit 27c33ac, a design repair on those parasitics, ran for
+the first time:
+
+.. code-block:: text
+
+   [INFO FLW-0980] routed rae_top before closure: func setup -1.780 ns (TNS -191.20), hold -0.522 ns (TNS -1.01), extracted
+   [INFO FLW-0984] port-register clocks: 339 port registers from 7.067 to 9.373 ns, mean of all registers 7.658 ns, 57 outside +/-0.40 ns
+   [INFO FLW-0985] port-register clocks: 29 late registers on 9 new branches, 0 without an earlier net within 700 um, 14 clock buffers on 9 early leaf nets
+   [INFO RSZ-0034] Found 60 slew violations.
+   [INFO RSZ-0036] Found 5 capacitance violations.
+   [INFO RSZ-0039] Resized 25 instances.
+       final |       0 |     123 |        1 |      7 |    38 |    +0.0% |   -0.767 |       -6.9 |       -7.2 |     19 | u_corr1/rst_n
+   [INFO RSZ-0032] Inserted 70 hold buffers.
+   [INFO FLW-0980] cells new or resized: 213
+   [INFO FLW-0980] nets routed again: 3463
+   [WARNING FLW-0999] closure route stopped (DRT-1231) at u_builder.g_map\[0\].g_sat\[5\].doppler\[21\]$_DFF_PN0_/RESET_B: 105 nets at those cells routed again (round 1)
+
+The extracted figures before the closure (-1.780 ns setup, -0.522 ns
+hold) are worse than the route stage's global-route estimate (-0.582 ns,
++0.051 ns). The setup repair on extracted parasitics ended at -0.767 ns
+on the reset input of partition ``u_corr1``, and its log warned 1,000
+times that it could not buffer a net (RSZ-0075, among others on
+``wire434``, ``_27982_`` and ``wire4477``). The hold repair reported that
+it had no estimated parasitics and used wire-load models (EST-0027), so
+its +0.050 ns is not on the extracted parasitics; this is a fault of the
+stage to be looked into. The design repair resized 25 cells and inserted
+no buffer.
+
+The closure's router, after the pin-access round, read these violations
+after each iteration (to the 46th at 23:23 of the machine's clock):
+
+.. code-block:: text
+
+   17380 3791 2750 478 199 68 64 59 57 57 39 39 23 23 21 21 20 45 41 41 39
+   39 24 24 24 50 50 40 40 39 39 39 26 46 46 25 25 25 25 25 25 28 25 25 25 25

@@ -20,7 +20,9 @@ Run C7 rebuilt the partition's clock tree step so that every clock gate of port 
 
 The top now has a closure stage of its own after the route (`flow/common/closure.tcl`, `runs/t15_top_closure_stage.rst`): each corner is extracted in a session of its own, port registers outside 0.4 ns of the mean clock arrival get their own clock branch or delay, and setup and hold are repaired as an engineering change on the saved routed database. Run T15 is the top rebuilt from synthesis on partition C8 with this stage. Its first complete closure (T15a, commit 32999e3) was judged by a trial sign-off run on a copy of its database (`build/signoff_runs/t15a`, not recorded): the port-register skew items pass for the first time at every corner and in both modes, where T13 read 2.21 ns against 0.5 ns. Still open on T15a: clock-pin slew at tt (427 ps against 150 ps on 45 pins, on a port gate that drives 17 registers over 200 um directly), setup (-2.12 ns, 68 endpoints), hold (-0.044 ns at tt, 13 endpoints), eight router shorts (three nets at the bottom pin rows of banks 3 and 1, where met5 straps run under the pins, and one at a probe cell), 706 antenna nets, slew and capacitance on long repeater chains, and the supply check, which a probe cell that the first closure sized a buffer into (wire459, `probec_p_8`) cut off. The closure stage now leaves out the platform's don't-use cells and buffers long port-gate nets. T15's second closure with both repeated the first one's repairs, stopped again on a pin without access (DRT-1231), and its whole reroute from the guides stalled at its 50th iteration with 101 violations; it was stopped, so T15 has no finished top and the top's figures here are T15a's. The next steps are listed at the end of `runs/t15_top_closure_stage.rst`: the pin-access stop, the met5 straps under two banks' pin rows, the tree's clock slew and idle power, and antennas.
 
-Run T15c (commit c3f16e7) is T15's third closure, with a pin-access step: where the router names a pin without access point (DRT-1231), the nets at that cell and within 5 um of it are routed again, and one such round of 85 nets let the route finish. Its whole sign-off run was read in part before its machine stopped and lost the run and its build folder (`runs/t15_top_closure_stage.rst`, section "Run T15c"): the supply and IR checks pass again, the clock-pin slew at tt fell to 243 ps, setup stayed at -2.15 ns on the same path as T15a although the closure's own estimate read -0.21 ns, hold missed by 1.4 ps at ff on one endpoint, and 710 antenna nets, 85 slew pins at ss and 10 shorts stood, the listed ones at SRAM pin rows under met5 straps. The met5 offset is now chosen from the placed SRAMs (3.63 um clear of every pin row), and the closure repairs slew and capacitance on its extracted parasitics first. Run T16 rebuilt the top with that grid (`runs/t16_top_met5_offset.rst`): no router violation lay at an SRAM pin row in its detailed route, but its placement came out differently, its global route overflowed 524 against T15's 166, above the 500 at which the flow repairs timing and antennas after global routing, and its detailed route was stopped in its 14th iteration at 263 violations, most of them over bank 2 and in the congested band. A trial of the same inputs with the old offset repeated T15's placement and its overflow of 166, so the move of the straps alone changed the placement. T16 has no finished top; the top's figures below are T15a's and T15c's.
+Run T15c (commit c3f16e7) is T15's third closure, with a pin-access step: where the router names a pin without access point (DRT-1231), the nets at that cell and within 5 um of it are routed again, and one such round of 85 nets let the route finish. Its whole sign-off run was read in part before its machine stopped and lost the run and its build folder (`runs/t15_top_closure_stage.rst`, section "Run T15c"): the supply and IR checks pass again, the clock-pin slew at tt fell to 243 ps, setup stayed at -2.15 ns on the same path as T15a although the closure's own estimate read -0.21 ns, hold missed by 1.4 ps at ff on one endpoint, and 710 antenna nets, 85 slew pins at ss and 10 shorts stood, the listed ones at SRAM pin rows under met5 straps. The met5 offset is now chosen from the placed SRAMs (3.63 um clear of every pin row), and the closure repairs slew and capacitance on its extracted parasitics first. Run T16 rebuilt the top with that grid (`runs/t16_top_met5_offset.rst`): no router violation lay at an SRAM pin row in its detailed route, but its placement came out differently, its global route overflowed 524 against T15's 166, above the 500 at which the flow repairs timing and antennas after global routing, and its detailed route was stopped in its 14th iteration at 263 violations, most of them over bank 2 and in the congested band. A trial of the same inputs with the old offset repeated T15's placement and its overflow of 166, so the move of the straps alone changed the placement. T16 has no finished top.
+
+Run T17 (commit e66bbe4, `runs/t17_top_met5_cuts.rst`) keeps the met5 straps at 27.20 um, where the placement is T15's, and takes out after placement each strap segment nearer an SRAM pin row than 1.8 um (the met5 spacing and the via4 pad's overhang): five segments, under the south pin rows of banks 1 to 3 and both window maps. Its global route overflowed 86 (T15: 166). Its detailed route ended after 64 iterations at 12 met5 shorts between signal nets and straps, none at an SRAM pin row, but six on the span of a cut strap, where the database holds no met5 of that supply; their cause was not found. Its closure stage read -1.78 ns setup and -0.52 ns hold on extracted parasitics before its repairs and -0.77 ns setup after them (on the reset input of `u_corr1`); its router was at 25 violations after 46 iterations when this was written, so T17 has no finished top and no sign-off run yet, and the top's figures below are still T15a's and T15c's. The hold repair of that stage reported that it ran on wire-load models (EST-0027), which is open.
 
 ## Targets and results
 
@@ -57,6 +59,7 @@ The targets are those of the Balmhorn-RAE specification and the locked limits of
 | Static IR drop of both levels added | 3% | partition 0.011%, top 0.30% (separate runs; `check-ir-sum` not run) | C6, T13 | open |
 | Top own cells | 30,000 ceiling, 15,000 planned | 40,733 logic cells (46,554 with buffers); sign-off's size check passes at 1.5 times the ceiling | T13, T15a sign-off | open against the specification |
 | Partition cells | 16,000 planned | 17,323 synthesized | C7 | estimate exceeded by 8% |
+| Top bench run time | all runs of one bench under 40 s | 92 to 103 s for the seven runs in CI, one after another (sign-off notes it); F8 read 32.5 s | F12, F13, F14 | open |
 | Engineering change sign-off | SIGNOFF PASS, same limits | bench passes eight runs (`make eco-bench`); run E1 on the routed top of T13 stopped in its route; run E2 on a copy of T15a routed its 947 changed nets to 9 router violations; run E3 routed them and reached hold +0.050 ns, then stopped on a Tcl error before writing its database; no ECO database yet | E1, E2, E3 | open |
 
 ## Building
