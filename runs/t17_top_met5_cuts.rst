@@ -145,10 +145,11 @@ hold) are worse than the route stage's global-route estimate (-0.582 ns,
 +0.051 ns). The setup repair on extracted parasitics ended at -0.767 ns
 on the reset input of partition ``u_corr1``, and its log warned 1,000
 times that it could not buffer a net (RSZ-0075, among others on
-``wire434``, ``_27982_`` and ``wire4477``). The hold repair reported that
-it had no estimated parasitics and used wire-load models (EST-0027), so
-its +0.050 ns is not on the extracted parasitics; this is a fault of the
-stage to be looked into. The design repair resized 25 cells and inserted
+``wire434``, ``_27982_`` and ``wire4477``). Between the setup and the hold repair the log reads EST-0027 (no
+estimated parasitics, wire-load models used). The other nets keep their
+extracted parasitics, so the warning likely covers the nets that the setup
+repair changed, but which nets were timed on wire-load models, and so how
+far the hold repair's +0.050 ns can be trusted, was not traced. The design repair resized 25 cells and inserted
 no buffer.
 
 The closure's router, after the pin-access round, read these violations
