@@ -159,3 +159,34 @@ after each iteration (to the 46th at 23:23 of the machine's clock):
 
    17380 3791 2750 478 199 68 64 59 57 57 39 39 23 23 21 21 20 45 41 41 39
    39 24 24 24 50 50 40 40 39 39 39 26 46 46 25 25 25 25 25 25 28 25 25 25 25
+   19 19 19 30 25 25 25 19 19 19 23 22 22 19 19 (61 iterations)
+
+Its 62nd iteration had run for 17 minutes at 17 violations when this
+record was last written (00:29 of the machine's clock, the closure in its
+2 h 26 min). The iterations from the 40th on each took 1 to 17 minutes
+and left 17 to 30 violations.
+
+5. State and next steps
+=======================
+
+T17 has no finished top and no sign-off run: its closure stage had not
+ended when the session's time ran out, and the figures above are the
+stage's own. What T17 showed and calls for:
+
+* The cuts took the met5 straps off the SRAM pin rows without moving the
+  placement, and the global route's overflow fell from 166 to 86. No
+  router violation of T17 lies at an SRAM pin row.
+* The route stage's 12 met5 shorts against straps are not at pin rows,
+  and six of them lie on the span of a cut strap, where no met5 of the
+  supply remains in the database. The met4 stubs left under each cut (up
+  to y = 708.80 um under bank 2) and the router's own view of the supply
+  there are to be read before the next route; trimming the met4 straps
+  back to their last via4 with the cut is the first candidate.
+* The closure router spends over an hour on some 20 violations, as T15's
+  closures did. The route stage's own residue (12) goes into it, so the
+  shorts above are to be cleared in the route stage first.
+* The closure's EST-0027 warning before its hold repair is to be traced.
+* Next: finish T17 from its closure database when the stage ends, run the
+  whole sign-off with ``--record``, the own checks on its output, and the
+  engineering change (whose patched synthesis and cones, ``make
+  eco-cones``, ran beside T17's route).

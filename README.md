@@ -22,7 +22,7 @@ The top now has a closure stage of its own after the route (`flow/common/closure
 
 Run T15c (commit c3f16e7) is T15's third closure, with a pin-access step: where the router names a pin without access point (DRT-1231), the nets at that cell and within 5 um of it are routed again, and one such round of 85 nets let the route finish. Its whole sign-off run was read in part before its machine stopped and lost the run and its build folder (`runs/t15_top_closure_stage.rst`, section "Run T15c"): the supply and IR checks pass again, the clock-pin slew at tt fell to 243 ps, setup stayed at -2.15 ns on the same path as T15a although the closure's own estimate read -0.21 ns, hold missed by 1.4 ps at ff on one endpoint, and 710 antenna nets, 85 slew pins at ss and 10 shorts stood, the listed ones at SRAM pin rows under met5 straps. The met5 offset is now chosen from the placed SRAMs (3.63 um clear of every pin row), and the closure repairs slew and capacitance on its extracted parasitics first. Run T16 rebuilt the top with that grid (`runs/t16_top_met5_offset.rst`): no router violation lay at an SRAM pin row in its detailed route, but its placement came out differently, its global route overflowed 524 against T15's 166, above the 500 at which the flow repairs timing and antennas after global routing, and its detailed route was stopped in its 14th iteration at 263 violations, most of them over bank 2 and in the congested band. A trial of the same inputs with the old offset repeated T15's placement and its overflow of 166, so the move of the straps alone changed the placement. T16 has no finished top.
 
-Run T17 (commit e66bbe4, `runs/t17_top_met5_cuts.rst`) keeps the met5 straps at 27.20 um, where the placement is T15's, and takes out after placement each strap segment nearer an SRAM pin row than 1.8 um (the met5 spacing and the via4 pad's overhang): five segments, under the south pin rows of banks 1 to 3 and both window maps. Its global route overflowed 86 (T15: 166). Its detailed route ended after 64 iterations at 12 met5 shorts between signal nets and straps, none at an SRAM pin row, but six on the span of a cut strap, where the database holds no met5 of that supply; their cause was not found. Its closure stage read -1.78 ns setup and -0.52 ns hold on extracted parasitics before its repairs and -0.77 ns setup after them (on the reset input of `u_corr1`); its router was at 25 violations after 46 iterations when this was written, so T17 has no finished top and no sign-off run yet, and the top's figures below are still T15a's and T15c's. Before its hold repair that stage warned that it had no estimated parasitics and used wire-load models (EST-0027); which nets that covered was not traced, and it is open.
+Run T17 (commit e66bbe4, `runs/t17_top_met5_cuts.rst`) keeps the met5 straps at 27.20 um, where the placement is T15's, and takes out after placement each strap segment nearer an SRAM pin row than 1.8 um (the met5 spacing and the via4 pad's overhang): five segments, under the south pin rows of banks 1 to 3 and both window maps. Its global route overflowed 86 (T15: 166). Its detailed route ended after 64 iterations at 12 met5 shorts between signal nets and straps, none at an SRAM pin row, but six on the span of a cut strap, where the database holds no met5 of that supply; their cause was not found. Its closure stage read -1.78 ns setup and -0.52 ns hold on extracted parasitics before its repairs and -0.77 ns setup after them (on the reset input of `u_corr1`); its router was at 17 violations in its 62nd iteration, 2 h 26 min into the stage, when the session's time ran out, so T17 has no finished top and no sign-off run, and the top's figures below are still T15a's and T15c's. Before its hold repair that stage warned that it had no estimated parasitics and used wire-load models (EST-0027); which nets that covered was not traced, and it is open.
 
 ## Targets and results
 
