@@ -106,7 +106,7 @@ T15c   rae_top   sign-off, cut off   -2.15       -79.42    -0.0014     166      
 E3     rae_top   ECO detailed, fail  -5.20       n/a       +0.050      n/a       n/a    n/a         ``e1_eco_first_routed.rst``
 C9     rae_corr  sign-off            +1.61       0         +0.035      0         0      232,716     this table
 T16    rae_top   detailed, stopped   -3.04       n/a       -0.68       524       263    n/a         ``t16_top_met5_offset.rst``
-T17    rae_top   closure, cut off     -0.767      -6.9      n/a         86        12     n/a         ``t17_top_met5_cuts.rst``
+T17    rae_top   closure, cut off    -0.767      -6.9      n/a         86        12     n/a         ``t17_top_met5_cuts.rst``
 =====  ========  ==================  ==========  ========  ==========  ========  =====  ==========  =====================================
 
 Function and power runs are listed in the second table.
