@@ -283,8 +283,11 @@ note "nets routed again: [dict size $touched]"
 
 global_route -end_incremental -allow_congestion
 
+# The router stops after 24 iterations: run T17's closure reached 20
+# violations in its 16th and then moved between 19 and 25 through its 62nd,
+# 1 h 40 min later, and what it leaves stands in the route report.
 set drt_args [list -output_drc $reports/5_4_closure_drc.rpt \
-                  -droute_end_iter 64 -verbose 1]
+                  -droute_end_iter 24 -verbose 1]
 if {[info exists ::env(OR_SEED)] && $::env(OR_SEED) ne ""} {
     lappend drt_args -or_seed $::env(OR_SEED)
 }
