@@ -96,6 +96,61 @@ proc global_route {args} {
 # strap's segment over the row's span is taken out here, after placement
 # and before global route. The rest of the strap stays joined to the grid
 # through its other met4 crossings and feeds from its ends on the die edge.
+#
+# Over a bank met5 is the only routing layer, so a net that crosses the
+# bank on a met5 track and ends at a pin row reaches the row by a jog
+# against the layer's direction. Run T17 cut only the straps within 1.8 um
+# of a row, and its router left four shorts where such jogs crossed the
+# VSS strap 8.1 um inside bank 2's north row (y 1113.6 to 1116.8 um), which
+# leaves two met5 tracks between strap and row. Straps whose edge lies
+# within 10 um of a row are therefore cut over the row's span and 10 um
+# either side: twelve segments on the placement of runs T15 and T17.
+
+# The grid's pins (define_pdn_grid -pins met5) are shapes over each whole
+# strap, which the cut above leaves in place: the router of run T17 read
+# them as supply metal and left six shorts on the spans of cut straps. A
+# pin shape over a cut window is cut with its strap. Returns the number
+# of pin shapes cut; a cut strap without one is an error.
+proc rae_met5_pin_cut {net met5 wx1 wy1 wx2 wy2} {
+    set cut 0
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            set boxes {}
+            set hit 0
+            foreach box [$bpin getBoxes] {
+                set layer [$box getTechLayer]
+                set coords [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                lassign $coords bx1 by1 bx2 by2
+                if {$layer eq $met5 && $by1 < $wy2 && $by2 > $wy1 && $bx1 < $wx2 && $bx2 > $wx1} {
+                    incr hit
+                    if {$bx1 < $wx1} {
+                        lappend boxes [list $layer $bx1 $by1 $wx1 $by2]
+                    }
+                    if {$bx2 > $wx2} {
+                        lappend boxes [list $layer $wx2 $by1 $bx2 $by2]
+                    }
+                } else {
+                    lappend boxes [list $layer {*}$coords]
+                }
+            }
+            if {!$hit} {
+                continue
+            }
+            set status [$bpin getPlacementStatus]
+            odb::dbBPin_destroy $bpin
+            foreach box $boxes {
+                set copy [odb::dbBPin_create $bterm]
+                odb::dbBox_create $copy {*}$box
+                $copy setPlacementStatus $status
+            }
+            incr cut $hit
+        }
+    }
+    if {!$cut} {
+        utl::error FLW 911 "met5 cuts: no pin shape of [$net getName] over the cut window"
+    }
+    return $cut
+}
 
 proc rae_met5_cuts {clearance} {
     set block [ord::get_db_block]
@@ -198,9 +253,10 @@ proc rae_met5_cuts {clearance} {
                 if {$sx2 > $wx2} {
                     odb::dbSBox_create $swire $met5 $wx2 $wy1 $sx2 $wy2 $type
                 }
-                utl::info FLW 909 [format "met5 %s strap y %.2f to %.2f cut from x %.2f to %.2f at %s pin row" \
+                set pin_cuts [rae_met5_pin_cut $net $met5 $wx1 $wy1 $wx2 $wy2]
+                utl::info FLW 909 [format "met5 %s strap y %.2f to %.2f cut from x %.2f to %.2f at %s pin row, %d pin shapes cut" \
                     [$net getName] [expr {double($wy1) / $units}] [expr {double($wy2) / $units}] \
-                    [expr {double($wx1) / $units}] [expr {double($wx2) / $units}] $name]
+                    [expr {double($wx1) / $units}] [expr {double($wx2) / $units}] $name $pin_cuts]
                 incr cut_count
             }
         }
@@ -209,7 +265,7 @@ proc rae_met5_cuts {clearance} {
     return $cut_count
 }
 
-rae_met5_cuts 1.8
+rae_met5_cuts 10
 
 # ----------------------------------------------------------------------------
 # Diodes at the macros' inputs
