@@ -59,7 +59,7 @@ The targets are those of the Balmhorn-RAE specification and the locked limits of
 | Static IR drop of both levels added | 3% | partition 0.011%, top 0.30% (separate runs; `check-ir-sum` not run) | C6, T13 | open |
 | Top own cells | 30,000 ceiling, 15,000 planned | 40,733 logic cells (46,554 with buffers); sign-off's size check passes at 1.5 times the ceiling | T13, T15a sign-off | open against the specification |
 | Partition cells | 16,000 planned | 17,323 synthesized | C7 | estimate exceeded by 8% |
-| Top bench run time | all runs of one bench under 40 s | 92 to 103 s for the seven runs in CI, one after another (sign-off notes it); F8 read 32.5 s | F12, F13, F14 | open |
+| Top bench run time | all runs of one bench under 40 s | 76 to 83 s alone under load (F15), 92 to 103 s in CI (F12 to F14), 32.5 s in F8; the RTL's gated clocks and the sign-off command's SRAM models take 95% of it, the bench 5% (`runs/f15_top_bench_profile.rst`) | F15, F12 to F14 | open |
 | Engineering change sign-off | SIGNOFF PASS, same limits | bench passes eight runs (`make eco-bench`); run E1 on the routed top of T13 stopped in its route; run E2 on a copy of T15a routed its 947 changed nets to 9 router violations; run E3 routed them and reached hold +0.050 ns, then stopped on a Tcl error before writing its database; no ECO database yet | E1, E2, E3 | open |
 
 ## Building
