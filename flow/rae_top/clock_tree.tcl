@@ -563,13 +563,16 @@ proc balance_subtrees {insertion} {
         lappend plans [list $term [expr {$target - $offset}] [llength $sinks] [llength $ports]]
     }
 
+    # A pad buffer's net is no tap: in run T17 later passes hung sinks up
+    # to 1,100 um away on clkbuf_2 pads, which sign-off read at 3.8 ns of
+    # slew at ss.
     set taps {}
     foreach net $ungated {
         if {[dict exists $below [$net getName]]} {
             continue
         }
         set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
+        if {$driver eq "NULL" || [[$driver getInst] getMaster] eq $::pad_master} {
             continue
         }
         lappend taps [list $net [term_arrival $driver] {*}[[$driver getInst] getLocation]]
