@@ -415,3 +415,127 @@ proc closure_clock_repair {} {
         $moved_pins $branches $unplaced $::clock_reach_um $count [dict size $early_nets]]
     return [dict keys $rerouted]
 }
+
+# ----------------------------------------------------------------------------
+# Weak and long clock nets
+# ----------------------------------------------------------------------------
+
+# Run T17c's sign-off read clock-pin slew over 150 ps at tt on 42 register
+# pins, below clkbuf_2 pad and skew buffers that drive up to ten registers
+# over 110 um and below a branch buffer (clkbuf_8) 681 um from its
+# registers, and up to 2.2 ns at tt where a later pass of the tree step
+# took a pad buffer's net as the tap of a sink 1,100 um away. A clock net
+# whose sinks see more than 0.22 ns at ss (about 150 ps at tt) and whose
+# driver is a buffer smaller than clkbuf_16 gets a clkbuf_16 in the
+# driver's place. Where a clkbuf_16 already drives and its sinks see more
+# than 1.0 ns, the sinks beyond 300 um get a clkbuf_16 of their own, half
+# way between the driver and their middle. Both change the arrival on
+# those branches, so the port registers are surveyed after them.
+set ::clock_slew_limit  0.22
+set ::clock_long_limit  1.0
+set ::clock_long_reach  300.0
+
+proc clock_sink_slew {net} {
+    set worst 0.0
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} {
+            continue
+        }
+        set pin [clock_pin_of $term]
+        if {$pin eq "" || $pin eq "NULL"} {
+            continue
+        }
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst} {
+            set worst $slew
+        }
+    }
+    return $worst
+}
+
+# Planned repairs, by kind: {size INST} or {split NET}.
+proc closure_clock_slew_plan {} {
+    set plan {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [clock_driver $net]
+        if {$driver eq ""} {
+            continue
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^sky130_fd_sc_hd__clkbuf_(\d+)$} $master match strength]} {
+            continue
+        }
+        set slew [clock_sink_slew $net]
+        if {$strength < 16 && $slew > $::clock_slew_limit} {
+            lappend plan [list size $inst $slew]
+        } elseif {$strength == 16 && $slew > $::clock_long_limit} {
+            lappend plan [list split $net $slew]
+        }
+    }
+    return $plan
+}
+
+proc closure_clock_slew_repair {plan} {
+    set block  [ord::get_db_block]
+    set strong [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+    set units  [$block getDbUnitsPerMicron]
+    set rerouted [dict create]
+    set sized 0
+    set split 0
+    foreach item $plan {
+        lassign $item kind object slew
+        if {$kind eq "size"} {
+            $object swapMaster $strong
+            dict set rerouted [[clock_output $object] getName] 1
+            foreach term [$object getITerms] {
+                if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+                    dict set rerouted [[$term getNet] getName] 1
+                }
+            }
+            incr sized
+            continue
+        }
+        set net $object
+        lassign [clock_xy [clock_driver $net]] dx dy
+        set far {}
+        set sx 0.0
+        set sy 0.0
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} {
+                continue
+            }
+            lassign [clock_xy $term] px py
+            if {abs($px - $dx) + abs($py - $dy) > $::clock_long_reach} {
+                lappend far $term
+                set sx [expr {$sx + $px}]
+                set sy [expr {$sy + $py}]
+            }
+        }
+        if {![llength $far]} {
+            continue
+        }
+        set mx [expr {($dx + $sx / [llength $far]) / 2}]
+        set my [expr {($dy + $sy / [llength $far]) / 2}]
+        set buffer [odb::dbInst_create $block $strong "clklong_$split"]
+        set output [odb::dbNet_create $block "clklong_net_$split"]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
+        $buffer setLocation [expr {int($mx * $units)}] [expr {int($my * $units)}]
+        $buffer setPlacementStatus PLACED
+        foreach term $far {
+            $term disconnect
+            $term connect $output
+        }
+        dict set rerouted [$net getName] 1
+        dict set rerouted [$output getName] 1
+        incr split
+    }
+    global_connect
+    utl::info FLW 914 "weak and long clock nets: $sized drivers sized to clkbuf_16, $split nets split"
+    return [dict keys $rerouted]
+}
