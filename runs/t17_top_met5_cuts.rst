@@ -190,3 +190,104 @@ stage's own. What T17 showed and calls for:
   whole sign-off with ``--record``, the own checks on its output, and the
   engineering change (whose patched synthesis and cones, ``make
   eco-cones``, ran beside T17's route).
+
+6. Run T17c: the closure capped and the top judged
+==================================================
+
+T17's closure was run again on its saved route with the router capped at
+24 iterations (commit dbccacf), since its first closure had reached 20
+violations in its 16th iteration and then moved between 17 and 30 for
+another 1 h 40 min. The stage repeated the first closure's repairs to the
+cell (213 cells new or resized, 3,463 nets routed again), and its router
+ended after 24 iterations at 24 violations (22 shorts, 2 spacing), about
+an hour after the stage began. The flow finished the top, and the whole
+sign-off run was recorded (``--record``, ``runs/signoff.csv``):
+
+.. code-block:: text
+
+   OPEN  antenna      0 of 1 items passed
+           fail nets: 690 nets break an antenna rule: _00168_ on met3 at u_regs.reject_delta[10]$_DFF_PN0_/D (ratio 483.17, at most 400.00)
+   OPEN  slack        42 of 45 items passed
+           fail setup/func/ss_100C_1v60: -0.96104 ns, u_sched.part_gen[3]$_DFFE_PN0P_/Q to u_sched.sel_own[4]$_DFFE_PN0P_/D; 53 of 17910 endpoints miss, by 12.6 ns in all
+           fail hold/func/tt_025C_1v80: -0.004711 ns, u_sprt3.mag_tap[2]$_DFF_P_/Q to u_bank3.u_macro/addr1[2]; 1 of 17902 endpoints miss
+   OPEN  clocks       14 of 16 items passed
+           fail slew/func/tt_025C_1v80: 259.51 ps (at most 150), u_result.queue_map_count[8]$_DFFE_PN0P_/CLK; 42 of 8648 pins over
+   OPEN  routing      4 of 8 items passed
+           fail shorts: 14 shorts: VSS to _04051_ on met4 at 424.580 1140.700 um, VDD to _04051_ on met5 at 424.580 1141.150 um, VDD to net3250 on met5 at 1186.785 707.200 um, ...
+   OPEN  lvs          11 of 12 items passed
+   PASS  drc          3 of 3 items passed, 3583 s
+   PASS  ir           2 of 2 items passed
+   FAIL  levels       1 of 2 items passed
+           fail pending/*: nothing fails under the pending row rae_top:levels: remove the row
+   FAIL  record       0 of 1 items passed
+           fail pending/*: nothing fails under the pending row rae_top:record: remove the row
+   SIGNOFF FAIL rae_top (not signed off): 24 passed; failed: levels, record; open: routing, antenna, lvs, slack, clocks, electrical
+
+The two failures are pending rows that nothing failed under any longer:
+the partition levels and the record now pass. The rows were removed, and
+``signoff run --only lock,levels`` then passed; the whole run was not
+repeated, so its recorded verdict stays FAIL. The figures against T15c,
+the last top judged whole:
+
+==============================  ==================  ==================
+Item                            T15c                T17c
+==============================  ==================  ==================
+Setup, func, ss                 -2.148 ns, 70       -0.961 ns, 53
+Setup TNS                       -79.42 ns           -12.6 ns
+Hold                            -0.0014 ns (ff)     -0.0047 ns (tt)
+Clock-pin slew, tt              243 ps, 45 pins     260 ps, 42 pins
+Router shorts                   10                  14
+DRC                             not read            pass
+LVS                             not read            1 short
+Antenna nets                    710                 690
+Slew pins over, ss              85                  53
+==============================  ==================  ==================
+
+``runs/t17c_top_routed.png`` is the finished top, drawn by
+``flow/common/picture.tcl`` with the partitions green, the banks yellow,
+the window maps teal, the SPRT updaters orange, the lane scheduler pink,
+the builder light green and the result queue brown.
+
+7. Causes found on T17c, and run T18
+====================================
+
+The six shorts on the spans of cut straps lie under the grid's pin
+shapes. ``define_pdn_grid -pins met5`` draws a pin over each whole strap,
+and the cut took the strap's wire but left its pin (a probe of T17's
+database read ``VSS met5 0.0 1222.4 2899.38 1225.6`` over bank 1's cut),
+which the router reads as supply metal. The cut now takes the pin shape
+with the strap (commit e1bfebb). The four shorts over bank 2's north edge
+are met5 jogs, against the layer's direction, from tracks over the bank
+up to the pin row across the VSS strap 8.1 um inside it, since met5 is the
+only routing layer over a bank. Straps within 10 um of a pin row are now
+cut over the row's span and 10 um either side, twelve segments in all.
+The three shorts of ``_04051_`` lie along u_corr2's pin edge, where the
+net runs north on met5 and met4 over the partition's supply; no change
+is made for them yet.
+
+The slew misses are of two kinds. ``net4757`` is a buf_16 driving nine
+sinks over 1,245 um, which the closure's design repair did not buffer
+(RSZ-0075). The clock misses are on weak drivers: clkbuf_2 pad and skew
+buffers driving up to ten registers, a clkbuf_8 branch buffer 681 um from
+its registers, and pad buffers whose nets a later balance pass of the tree
+step took as taps for sinks up to 1,100 um away (clkpad_284 to clkfar_780,
+3.78 ns at ss). The tree step no longer takes a pad's net as a tap (commit
+e557654, for the next run from the tree). The closure now sizes each clock
+driver smaller than clkbuf_16 whose sinks see over 0.22 ns at ss to
+clkbuf_16, and splits clkbuf_16 nets whose sinks see over 1.0 ns (commit
+17b9640). On T17c's sign-off parasitics that step sized 31 drivers and
+split 4 nets, and moved 30 port registers out of the 0.4 ns window, which
+the closure's port-register step then takes back.
+
+The closure also adds antenna diodes after its timing route, with every
+placed cell locked, and routes once more. On T17's routed top
+``repair_antennas`` put 2,405 diodes on its 685 nets in 76 s and moved no
+other cell; a trial of the second route on that database is recorded in
+section 8.
+
+Run T18 is T17's placement and tree with the pin-shape cut and the 10 um
+cuts from its global route on (commit e1bfebb), and the closure files of
+commit 17b9640. Its global route overflowed 90 (T17: 86), left 602
+antenna nets after its jumpers, and read +0.19 ns setup and -0.11 ns hold
+on placement parasitics.
+

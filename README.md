@@ -4,7 +4,7 @@ Balmhorn-RAE is the satellite reacquisition engine of a dead-reckoning GNSS rece
 
 ![Balmhorn-RAE correlator partition, routed](runs/layout.png)
 
-The picture is the routed correlator partition of run C4 (628.32 um square, pins on the west edge), drawn by `flow/common/picture.tcl` with each lane in its own colour and the dump serializer and control in blue along the pin edge. The routed top of run T15a is in `runs/t15_top_routed.png` (run T15c's picture is the same) (that of run T13 in `runs/t13_top_routed.png`), drawn by the same script: the four partitions in the outer columns (green), the four banks in the spine, the two window maps under the lower partitions (blue), and the units' cells in their own colours (SPRT updaters yellow, lane scheduler green, builder pink, result queue orange).
+The picture is the routed correlator partition of run C4 (628.32 um square, pins on the west edge), drawn by `flow/common/picture.tcl` with each lane in its own colour and the dump serializer and control in blue along the pin edge. The routed top of run T17c is in `runs/t17c_top_routed.png` (that of run T15a in `runs/t15_top_routed.png`), drawn by the same script: the four partitions in the outer columns (green), the four banks in the spine (yellow), the two window maps under the lower partitions (teal), and the units' cells in their own colours (SPRT updaters orange, lane scheduler pink, builder light green, result queue brown).
 
 ## Status
 
@@ -22,11 +22,11 @@ The top now has a closure stage of its own after the route (`flow/common/closure
 
 Run T15c (commit c3f16e7) is T15's third closure, with a pin-access step: where the router names a pin without access point (DRT-1231), the nets at that cell and within 5 um of it are routed again, and one such round of 85 nets let the route finish. Its whole sign-off run was read in part before its machine stopped and lost the run and its build folder (`runs/t15_top_closure_stage.rst`, section "Run T15c"): the supply and IR checks pass again, the clock-pin slew at tt fell to 243 ps, setup stayed at -2.15 ns on the same path as T15a although the closure's own estimate read -0.21 ns, hold missed by 1.4 ps at ff on one endpoint, and 710 antenna nets, 85 slew pins at ss and 10 shorts stood, the listed ones at SRAM pin rows under met5 straps. The met5 offset is now chosen from the placed SRAMs (3.63 um clear of every pin row), and the closure repairs slew and capacitance on its extracted parasitics first. Run T16 rebuilt the top with that grid (`runs/t16_top_met5_offset.rst`): no router violation lay at an SRAM pin row in its detailed route, but its placement came out differently, its global route overflowed 524 against T15's 166, above the 500 at which the flow repairs timing and antennas after global routing, and its detailed route was stopped in its 14th iteration at 263 violations, most of them over bank 2 and in the congested band. A trial of the same inputs with the old offset repeated T15's placement and its overflow of 166, so the move of the straps alone changed the placement. T16 has no finished top.
 
-Run T17 (commit e66bbe4, `runs/t17_top_met5_cuts.rst`) keeps the met5 straps at 27.20 um, where the placement is T15's, and takes out after placement each strap segment nearer an SRAM pin row than 1.8 um (the met5 spacing and the via4 pad's overhang): five segments, under the south pin rows of banks 1 to 3 and both window maps. Its global route overflowed 86 (T15: 166). Its detailed route ended after 64 iterations at 12 met5 shorts between signal nets and straps, none at an SRAM pin row, but six on the span of a cut strap, where the database holds no met5 of that supply; their cause was not found. Its closure stage read -1.78 ns setup and -0.52 ns hold on extracted parasitics before its repairs and -0.77 ns setup after them (on the reset input of `u_corr1`); its router was at 17 violations in its 62nd iteration, 2 h 26 min into the stage, when the session's time ran out, so T17 has no finished top and no sign-off run, and the top's figures below are still T15a's and T15c's. Before its hold repair that stage warned that it had no estimated parasitics and used wire-load models (EST-0027); which nets that covered was not traced, and it is open.
+Run T17 (commit e66bbe4, `runs/t17_top_met5_cuts.rst`) keeps the met5 straps at 27.20 um, where the placement is T15's, and takes out after placement each strap segment nearer an SRAM pin row than 1.8 um. Its global route overflowed 86 (T15: 166), and its route ended at 12 met5 shorts, none at a pin row. Its first closure ran out of time in its router. Run T17c is that closure again with the router capped at 24 iterations (commit dbccacf), finished and judged by a whole sign-off run, the first recorded for the top since T14b: setup -0.961 ns on 53 endpoints (T15c: -2.15 ns on 70), hold -0.0047 ns on one endpoint, DRC and IR pass, 14 router shorts and one LVS short through them, 690 antenna nets, clock-pin slew 260 ps at tt, and 53 pins over the slew limit at ss. Its verdict reads FAIL only because two pending rows (levels, record) no longer had anything failing under them; they are removed. The shorts on cut spans came from the grid's pin shapes, which the cut had left over the straps, and the clock slew from weak pad, skew and branch buffers. Run T18 cuts the pin shapes with the straps and every strap within 10 um of a pin row, and its closure sizes weak clock drivers and adds antenna diodes with a second route (commits e1bfebb and 17b9640).
 
 ## Targets and results
 
-The targets are those of the Balmhorn-RAE specification and the locked limits of each level. Figures name the run that made them (records in `runs/`, with the commit of each run in `runs/runs.rst`). The partition figures are from run C7 (commit f3c3ef0, RTL V11) and its recorded whole sign-off run, which runs C8 and C9 (commit 27c33ac) repeated figure for figure. The top figures are from run T15c (commit c3f16e7, RTL V12, partition C8) where its whole sign-off run was read before its machine stopped, and otherwise from run T15a (commit 32999e3), judged by a trial whole sign-off run on a copy of its database (not recorded); neither is the recorded top (`runs/signoff.csv` holds T14b's figures).
+The targets are those of the Balmhorn-RAE specification and the locked limits of each level. Figures name the run that made them (records in `runs/`, with the commit of each run in `runs/runs.rst`). The partition figures are from run C7 (commit f3c3ef0, RTL V11) and its recorded whole sign-off run, which runs C8 and C9 (commit 27c33ac) repeated figure for figure. The top figures are from run T17c (closure of commit dbccacf on the route of run T17, commit e66bbe4, RTL V12, partition C9), whose whole sign-off run is recorded in `runs/signoff.csv`, and where a row says so from run T15a (commit 32999e3), judged by a trial whole sign-off run on a copy of its database.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
@@ -39,21 +39,21 @@ The targets are those of the Balmhorn-RAE specification and the locked limits of
 | Partition scan chains, shift | at most about 1,200 flops | 6 chains, longest 739, shift intact | C8, C9, `check-scan-corr` | met |
 | Partition control outputs after reset | no unknown | none in 3,012 cycles | C8, C9, `check-control-x-corr` | met |
 | Partition bench, coverage, mutants, gate-level simulation | pass, 90%, 26/30 and 14/20, pass | pass, 100% lines and branches, 29/30 and 19/20, pass | C7 sign-off | met |
-| Top setup, func, ss | slack >= 0 | -2.15 ns, 70 endpoints, TNS -79.42 ns (T15a: -2.12 ns, 68) | T15c sign-off, read in part | open |
-| Top hold, all corners and modes | slack >= 0 | -0.0014 ns at ff on 1 endpoint (T15a: -0.044 ns at tt, 13) | T15c sign-off, read in part | open |
-| Top port-register skew, clock slew | 0.5 ns, 150 ps | within 0.5 ns at every corner (T13: 2.21 ns); 243 ps at tt on 45 pins (T15a: 427 ps) | T15c sign-off, read in part | skew met, slew open |
-| Top routing, LVS | no violation | 10 shorts, those listed at SRAM pin rows under met5 straps (T15c); LVS 2 opens and 3 shorts (T15a; T15c's not read) | T15c, T15a | open |
-| Top DRC, IR | no violation, 2% | DRC: 4 spacing faults at two probe cells (T15a; T15c's not read); supply and IR checks pass (T15c) | T15a, T15c | DRC open, IR met on T15c |
-| Top slew, capacitance | Liberty and SDC limits | 85 pins over the slew limit at ss (worst 5.82 ns), 18 over capacitance | T15c sign-off, read in part | open |
-| Top antennas | none | 710 nets (worst ratio 534.69 against 400) | T15c sign-off, read in part | open |
-| Top equivalence, RTL match, structure, crossings | proved, clean | pass | T15a trial sign-off | met on the trial |
+| Top setup, func, ss | slack >= 0 | -0.961 ns, 53 endpoints, TNS -12.6 ns (T15c: -2.15 ns, 70) | T17c sign-off | open |
+| Top hold, all corners and modes | slack >= 0 | -0.0047 ns at tt on 1 endpoint | T17c sign-off | open |
+| Top port-register skew, clock slew | 0.5 ns, 150 ps | within 0.5 ns at every corner; 260 ps at tt on 42 pins | T17c sign-off | skew met, slew open |
+| Top routing, LVS | no violation | 14 shorts: on cut strap spans under the grid's pin shapes, over bank 2's north pin row, and along u_corr2's pin edge; LVS 1 short through them | T17c sign-off | open |
+| Top DRC, IR | no violation, 2% | DRC passes; supply and IR checks pass | T17c sign-off | met |
+| Top slew, capacitance | Liberty and SDC limits | 53 pins over the slew limit at ss (worst 4.26 ns), 6 over capacitance | T17c sign-off | open |
+| Top antennas | none | 690 nets (worst ratio 483.17 against 400) | T17c sign-off | open |
+| Top equivalence, RTL match, structure, crossings | proved, clean | pass | T17c sign-off | met |
 | Top bench, coverage, mutants | pass, 90%, 26/30 and 14/20 | pass, 98.7% and 97.4%, 26/30 and 18/20 (RTL V12) | F8 | met |
-| Top gate-level simulation, random starts | pass | synthesized and final netlists, all runs pass | T15a trial sign-off | met on the trial |
+| Top gate-level simulation, random starts | pass | synthesized and final netlists, all runs pass | T17c sign-off | met |
 | Top outline, channels between partitions | 1.3:1, at most 30 um | 1.2999:1, 29.92 um | T7, T8 | met |
 | Top scan chains, shift | at most about 1,200 flops | 25 chains, longest 1,098, shift intact on the final netlist | T15a, `check-scan-top` | met on the trial |
 | Top control outputs after reset | no unknown | none in 3,012 cycles on the final netlist | T15a, `check-control-x-top` | met on the trial |
-| Decisions per epoch | at least 192 | 192 | T15a trial sign-off bench | met |
-| Reload, dump to new load | at most 60 cycles | 60 in the workload, 80 in the sweep run | T15a trial sign-off bench, F5 | open (V1) |
+| Decisions per epoch | at least 192 | 192 | T17c sign-off bench | met |
+| Reload, dump to new load | at most 60 cycles | 60 in the workload, 80 in the sweep run | T17c sign-off bench, F5 | open (V1) |
 | Idle power against full load | at most 15% | 21.66% (idle 9.58 mW, of it 8.91 mW in the clock network, against 44.20 mW); the synthesized estimate without a tree was 4.94% (P1) | T15a, `check-idle-power` | open |
 | Flat timing across both levels, extracted | slack >= 0 | setup -2.115 ns (ss), hold -0.093 ns (tt) | T15a, `check-flat-timing` | open |
 | Static IR drop of both levels added | 3% | partition 0.011%, top 0.30% (separate runs; `check-ir-sum` not run) | C6, T13 | open |
