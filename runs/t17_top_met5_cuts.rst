@@ -279,15 +279,41 @@ clkbuf_16, and splits clkbuf_16 nets whose sinks see over 1.0 ns (commit
 split 4 nets, and moved 30 port registers out of the 0.4 ns window, which
 the closure's port-register step then takes back.
 
-The closure also adds antenna diodes after its timing route, with every
-placed cell locked, and routes once more. On T17's routed top
-``repair_antennas`` put 2,405 diodes on its 685 nets in 76 s and moved no
-other cell; a trial of the second route on that database is recorded in
-section 8.
+The closure also adds antenna diodes, with every placed cell locked. On
+T17's routed top ``repair_antennas`` put 2,405 diodes on its 685 nets in
+76 s and moved no other cell. Section 8 records a trial of their route.
 
 Run T18 is T17's placement and tree with the pin-shape cut and the 10 um
 cuts from its global route on (commit e1bfebb), and the closure files of
 commit 17b9640. Its global route overflowed 90 (T17: 86), left 602
 antenna nets after its jumpers, and read +0.19 ns setup and -0.11 ns hold
 on placement parasitics.
+
+8. Trial of the antenna diodes' route
+=====================================
+
+A trial session on T17's routed database (``5_3_fillcell.odb``) took the
+fillers out, put the diodes in as above, and ran the closure's own route
+loop on the routed wires, capped at 10 iterations, on 4 threads beside
+runs T17c's sign-off and T18's global route:
+
+.. code-block:: text
+
+   [INFO FLW-0980] antenna repair: 685 nets over the rule, 2405 diodes
+   [WARNING FLW-0999] closure route stopped (DRT-1231) at u_builder.g_map\[0\].g_sat\[5\].doppler\[21\]$_DFF_PN0_/RESET_B: 108 nets at those cells routed again (round 1)
+   antenna pass took 5508 s
+   [INFO ANT-0002] Found 123 net violations.
+
+The router's count per iteration was 16430, 2567, 1947, then 171, 129,
+82, 81, 81 and 60 after the tenth. The diodes took the nets over the
+rule from 685 to 123; the rest are nets whose new wires broke the rule
+again or that carried diodes before (GRT-0243). A second route after the
+closure's own would add about an hour to the stage, so the closure of
+commit 17b9640 was changed before T18 reached it: the diodes go in after
+the incremental global route starts, before the timing repair, and their
+nets are routed with the change in the stage's one route. A trial of that
+order on T17's database put the same 2,405 diodes in 45 s, and every
+diode lay inside a guide of its net after the incremental global route.
+The diodes' neighbours are not routed again, unlike those of the timing
+repair's cells.
 

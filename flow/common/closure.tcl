@@ -10,8 +10,8 @@
 #   fillers out, incremental global route started from the saved guides,
 #   repair_timing, legalization of the new and resized cells only (every
 #   other cell LOCKED), wires of every net whose pins changed destroyed,
-#   incremental global route ended, detailed route, antenna diodes and a
-#   second detailed route, fillers, supplies.
+#   incremental global route ended, detailed route, fillers, supplies.
+#   Antenna diodes join the change before the timing repair.
 #
 # A level may add its own clock step (flow/LEVEL/closure_clocks.tcl), whose
 # moves come before the timing repair. Setup is judged with the scan ports
@@ -125,8 +125,9 @@ if {[file exists $clock_hook]} {
         set clock_slew_plan [closure_clock_slew_plan]
     }
 }
-if {$setup >= 0 && $hold >= 0 && !$clock_moves && ![llength $clock_slew_plan] && !$trial} {
-    note "setup and hold met: the routed database is kept"
+set antenna_nets [check_antennas]
+if {$setup >= 0 && $hold >= 0 && !$clock_moves && ![llength $clock_slew_plan] && !$antenna_nets && !$trial} {
+    note "setup, hold and antennas met: the routed database is kept"
     file copy -force $results/5_3_fillcell.odb $results/5_4_closure.odb
     finish_closure
 }
@@ -161,6 +162,36 @@ proc closure_repair {args} {
         estimate_parasitics -global_routing
         repair_timing {*}$args
     }
+}
+
+# Antenna diodes
+# Run T17c's sign-off found 690 nets over the antenna rule, spread over
+# the logic's own registers, where the route stage's jumpers had left
+# them. Each such net gets diodes at its gates from its routed wires, with
+# every placed cell LOCKED so that no other cell moves (2,405 diodes on
+# T17's route), and is routed again with the timing change. A diode's
+# neighbours keep their wires: in a trial on T17's routed top the router
+# connected those diodes after one pin-access round, as the closure's own
+# route needs.
+set diode_cells [dict create]
+if {$antenna_nets} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set diodes [repair_antennas -ratio_margin 0]
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    foreach inst [$block getInsts] {
+        if {![dict exists $frozen $inst]} {
+            dict set diode_cells $inst 1
+        }
+    }
+    note "antenna repair: $antenna_nets nets over the rule, $diodes diodes"
 }
 
 # Clock moves come first, so that the timing repair sees them. The level's
@@ -252,6 +283,9 @@ set neighbours 0
 foreach inst [$block getInsts] {
     if {[dict exists $frozen $inst] && [dict get $frozen $inst] eq
         [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        continue
+    }
+    if {[dict exists $diode_cells $inst]} {
         continue
     }
     set box [$inst getBBox]
@@ -355,82 +389,47 @@ proc closure_cell_nets {block inst reach} {
     return $nets
 }
 
-# Antenna diodes
-# Sign-off of run T15c found 710 nets over the antenna rule, and run T17's
-# route left 685 by check_antennas, spread over the logic's own registers.
-# After the timing change is routed, each such net gets diodes at its
-# gates (repair_antennas, 2,405 on T17's routed top, no other cell moved
-# with every placed cell LOCKED), and the router runs once more, which
-# leaves every other net's wires as they are. The database before the
-# diodes is kept for a restart.
-foreach route_pass {timing antenna} {
-    if {$route_pass eq "antenna"} {
-        if {[file exists $reports/5_4_closure_drc.rpt]} {
-            file copy -force $reports/5_4_closure_drc.rpt $reports/5_4_closure_drc_timing.rpt
-        }
-        set antenna_nets [check_antennas]
-        write_db $results/5_4_closure_timing_routed.odb
-        if {!$antenna_nets} {
-            break
-        }
-        set locked {}
-        foreach inst [$block getInsts] {
-            if {[$inst getPlacementStatus] eq "PLACED"} {
-                $inst setPlacementStatus LOCKED
-                lappend locked $inst
-            }
-        }
-        set diodes [repair_antennas -ratio_margin 0]
-        foreach inst $locked {
-            $inst setPlacementStatus PLACED
-        }
-        note "antenna repair: $antenna_nets nets over the rule, $diodes diodes"
-        if {!$diodes} {
-            break
-        }
+set route_round 0
+while {1} {
+    tee -variable drt_output closure_route_attempt
+    if {!$closure_drt_rc} {
+        break
     }
-    set route_round 0
-    while {1} {
-        tee -variable drt_output closure_route_attempt
-        if {!$closure_drt_rc} {
-            break
-        }
-        incr route_round
-        set pins {}
-        foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $drt_output] {
-            lappend pins $pin
-        }
-        unset drt_output
-        if {$route_round > 5 || ![llength $pins]} {
-            utl::warn FLW 994 "closure route stopped ($closure_drt_message, round $route_round): every signal net is routed again from its guides"
-            foreach net [$block getNets] {
-                if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                }
-            }
-            detailed_route {*}$drt_args
-            break
-        }
-        set redone [dict create]
-        foreach pin $pins {
-            set slash [string last / $pin]
-            set name [string range $pin 0 [expr {$slash - 1}]]
-            set inst [$block findInst $name]
-            if {$inst eq "NULL"} {
-                set inst [$block findInst [string map {\\ {}} $name]]
-            }
-            if {$inst eq "NULL"} {
-                utl::error FLW 999 "closure route: no cell for pin $pin named by the router"
-            }
-            set redone [dict merge $redone [closure_cell_nets $block $inst $reach]]
-        }
-        dict for {name net} $redone {
-            if {[$net getWire] ne "NULL"} {
+    incr route_round
+    set pins {}
+    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $drt_output] {
+        lappend pins $pin
+    }
+    unset drt_output
+    if {$route_round > 5 || ![llength $pins]} {
+        utl::warn FLW 994 "closure route stopped ($closure_drt_message, round $route_round): every signal net is routed again from its guides"
+        foreach net [$block getNets] {
+            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
             }
         }
-        utl::warn FLW 999 "closure route stopped ($closure_drt_message) at [join $pins {, }]: [dict size $redone] nets at those cells routed again (round $route_round)"
+        detailed_route {*}$drt_args
+        break
     }
+    set redone [dict create]
+    foreach pin $pins {
+        set slash [string last / $pin]
+        set name [string range $pin 0 [expr {$slash - 1}]]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $name]]
+        }
+        if {$inst eq "NULL"} {
+            utl::error FLW 999 "closure route: no cell for pin $pin named by the router"
+        }
+        set redone [dict merge $redone [closure_cell_nets $block $inst $reach]]
+    }
+    dict for {name net} $redone {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    utl::warn FLW 999 "closure route stopped ($closure_drt_message) at [join $pins {, }]: [dict size $redone] nets at those cells routed again (round $route_round)"
 }
 check_antennas -report_file $reports/5_4_closure_antennas.log
 
