@@ -424,6 +424,11 @@ while {1} {
         }
         set redone [dict merge $redone [closure_cell_nets $block $inst $reach]]
     }
+    # The router can stop inside an iteration (run T18's first closure, in
+    # its third), which leaves the changed nets half routed; a second
+    # attempt from that state was still at 5,143 violations after nine
+    # iterations. The changed nets lose their wires again with the others.
+    set redone [dict merge $redone $touched]
     dict for {name net} $redone {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
