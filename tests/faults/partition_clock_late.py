@@ -4,8 +4,10 @@
 # ============================================================================
 
 # Rewrites every SPEF of the top's parasitics folder with the resistance of
-# the net into one partition's clock pin raised a thousandfold, so that the
-# registers of that copy arrive well after the top registers facing them.
+# the net into one partition's clock pin raised a thousandfold, and to at
+# least 200 kohm a resistor, so that the registers of that copy arrive well
+# after the top registers facing them. Run T17c's clkbuf_16 stood next to
+# the pin on 40 ohm, which a thousandfold moved by under 0.1 ns.
 
 import os
 import re
@@ -14,6 +16,7 @@ import sys
 folder = sys.argv[1]
 instance = sys.argv[2] if len(sys.argv) > 2 else "u_corr3"
 SCALE = 1000.0
+FLOOR_OHM = 200e3
 count = 0
 for name in sorted(os.listdir(folder)):
     if not name.endswith(".spef"):
@@ -29,8 +32,14 @@ for name in sorted(os.listdir(folder)):
         sys.exit("%d nets reach %s/clk in %s" % (len(nets), instance, path))
     net = nets[0]
     head, resistors = net.group().split("*RES", 1)
-    resistors = re.sub(r"^(\d+ \S+ \S+ )(\S+)$", lambda line: "%s%g" % (line.group(1), float(line.group(2)) * SCALE),
-                       resistors, flags=re.M)
+    unit = re.search(r"^\*R_UNIT\s+(\S+)\s+(\S+)", text, re.M)
+    ohms = float(unit.group(1)) * {"OHM": 1.0, "KOHM": 1e3, "MOHM": 1e6}[unit.group(2).upper()] if unit else 1.0
+    floor = FLOOR_OHM / ohms
+    resistors, changed = re.subn(r"^(\d+ \S+ \S+ )(\S+)[ \t]*$",
+                                 lambda line: "%s%g" % (line.group(1), max(float(line.group(2)) * SCALE, floor)),
+                                 resistors, flags=re.M)
+    if changed == 0:
+        sys.exit("no resistor of the net into %s/clk found in %s" % (instance, path))
     text = text[:net.start()] + head + "*RES" + resistors + text[net.end():]
     with open(path, "w") as handle:
         handle.write(text)
