@@ -426,7 +426,7 @@ while {1} {
     }
     # The router can stop inside an iteration (run T18's first closure, in
     # its third), which leaves the changed nets half routed; a second
-    # attempt from that state was still at 5,143 violations after nine
+    # attempt from that state was still at 5,143 violations after seven
     # iterations. The changed nets lose their wires again with the others.
     set redone [dict merge $redone $touched]
     dict for {name net} $redone {

@@ -1,0 +1,76 @@
+.. ============================================================================
+.. t18_top_pin_cuts.rst -- run T18, met5 pin cuts and closure repairs
+.. ============================================================================
+
+====================================================================
+Run T18: met5 pin shapes cut, weak clock drivers and antenna diodes
+====================================================================
+
+1. Inputs
+=========
+
+T18 is run T17's placement and clock tree (commit e66bbe4, partition C9)
+routed again from its global route with two changes to the met5 cuts
+(commit e1bfebb), and finished by the closure of commit ca2e551:
+
+* the grid's pin shape over a cut strap is cut with the strap, since
+  T17c's six shorts on cut spans lay under pin shapes that the cut had
+  left (``runs/t17_top_met5_cuts.rst``, section 7);
+* every strap within 10 um of an SRAM pin row is cut over the row's span
+  and 10 um either side, twelve segments against T17's five;
+* the closure sizes clock drivers whose sinks see more than 0.22 ns at ss
+  to clkbuf_16, splits clkbuf_16 nets whose sinks see more than 1.0 ns,
+  and puts antenna diodes on the nets over the rule before its timing
+  repair.
+
+The tree step's change of commit e557654 (no tap on a pad buffer's net)
+is not in T18, whose tree is T17's.
+
+2. Global and detailed route
+============================
+
+.. code-block:: text
+
+   [INFO FLW-0910] met5 cuts: 12 strap segments taken out near 12 SRAM pin rows
+   [INFO FLW-0987] global route overflow 90: the flow's repairs and the antenna jumpers follow
+   [INFO GRT-0302] Inserted 1369 jumpers for 1156 nets.
+   [INFO ANT-0002] Found 602 net violations.
+   worst slack max 0.19
+   worst slack min -0.11
+
+The detailed route's count fell to 2 by its 43rd iteration and stayed
+there to its 64th (T17: 12). Both are met5 shorts of
+``clknet_0_u_sample_sync.sample_clk``, against the VSS strap at y 1168.0
+and the VDD strap at y 1195.2 um, at x 434 um along u_corr2's pin edge,
+where T17's ``_04051_`` shorted too. No short lies on a cut span or over
+bank 2's north pin row. The route stage's estimate before the closure was
+-0.216 ns setup and -0.037 ns hold.
+
+3. Closure
+==========
+
+.. code-block:: text
+
+   [INFO FLW-0980] routed rae_top before closure: func setup -0.700 ns (TNS -34.15), hold 0.017 ns (TNS 0.00), extracted
+   [INFO FLW-0984] port-register clocks: 339 port registers from 7.108 to 8.970 ns, mean of all registers 7.621 ns, 67 outside +/-0.40 ns
+   [INFO ANT-0002] Found 734 net violations.
+   [INFO GRT-0015] Inserted 2499 diodes.
+   [INFO FLW-0914] weak and long clock nets: 28 drivers sized to clkbuf_16, 5 nets split
+   [INFO FLW-0984] port-register clocks: 339 port registers from 6.334 to 8.658 ns, mean of all registers 7.498 ns, 94 outside +/-0.40 ns
+   [INFO FLW-0985] port-register clocks: 70 late registers on 15 new branches, 1 without an earlier net within 700 um, 25 clock buffers on 11 early leaf nets
+   [INFO FLW-0980] cells new or resized: 2824
+   [INFO FLW-0980] nets routed again: 5398
+
+The extracted setup before the closure was -0.700 ns, against T17's
+-1.780 ns on the same placement. The setup repair ended at +0.031 ns and
+the hold repair put in 173 buffers, both with wire-load models on the
+nets that the repair had changed (EST-0027).
+
+The first closure's router stopped inside its third iteration with
+DRT-1231 on ``u_builder.map_wr_data[23]/RESET_B``. Its retry destroyed
+the wires of the 55 nets at that cell only, and started from the
+half-routed state of the other changed nets: its count read 35925, 10843,
+9520, 5917, 5415, 5210, 5143 after its seventh iteration, against 17380,
+3791, 2750, 478, 199 and 68 in T17c's closure. It was stopped. The retry
+now destroys every changed net's wires again (commit ca2e551), and
+the closure was run again from its start.
