@@ -67,10 +67,25 @@ the hold repair put in 173 buffers, both with wire-load models on the
 nets that the repair had changed (EST-0027).
 
 The first closure's router stopped inside its third iteration with
-DRT-1231 on ``u_builder.map_wr_data[23]/RESET_B``. Its retry destroyed
-the wires of the 55 nets at that cell only, and started from the
-half-routed state of the other changed nets: its count read 35925, 10843,
-9520, 5917, 5415, 5210, 5143 after its seventh iteration, against 17380,
-3791, 2750, 478, 199 and 68 in T17c's closure. It was stopped. The retry
-now destroys every changed net's wires again (commit ca2e551), and
-the closure was run again from its start.
+DRT-1231 on ``u_builder.map_wr_data[23]/RESET_B`` (an sdfrtp_4 at x 1452.7,
+y 620.2 um, in the channel between banks 3 and 2, with a clkbuf_16 of the
+tree and four of the new diodes within 3 um). Its retry in the same
+session, with the wires of the 55 nets at that cell destroyed, read
+35925, 10843, 9520, 5917, 5415, 5210 and 5143 after seven iterations,
+against 30924 and 5905 for the first attempt and 17380, 3791, 2750, 478,
+199 and 68 in T17c's closure, and was stopped. The retry was then made to
+destroy every changed net's wires again (commit ca2e551), on the reading
+that the failed attempt had left them half routed, and the closure was run
+again from its start. It repeated the first attempt to the cell (30924,
+5905, DRT-1231 at the same pin), and its retry read 35925 again after its
+first iteration, so the failed attempt had left nothing in the database
+and that reading was wrong: the retry in the same session starts from the
+same wires and still converges far more slowly than a first attempt. In
+T17c's closure and in the diode trial the router stopped before its first
+iteration, in pin access, and the retry converged. The second closure was
+stopped in its retry's first iteration.
+
+A trial session on the closure's saved database before its route
+(``5_4_closure_placed.odb``) destroys the wires of the same 55 nets and
+routes in a fresh session, to see whether a new session converges as a
+first attempt does.

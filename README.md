@@ -22,7 +22,7 @@ The top now has a closure stage of its own after the route (`flow/common/closure
 
 Run T15c (commit c3f16e7) is T15's third closure, with a pin-access step: where the router names a pin without access point (DRT-1231), the nets at that cell and within 5 um of it are routed again, and one such round of 85 nets let the route finish. Its whole sign-off run was read in part before its machine stopped and lost the run and its build folder (`runs/t15_top_closure_stage.rst`, section "Run T15c"): the supply and IR checks pass again, the clock-pin slew at tt fell to 243 ps, setup stayed at -2.15 ns on the same path as T15a although the closure's own estimate read -0.21 ns, hold missed by 1.4 ps at ff on one endpoint, and 710 antenna nets, 85 slew pins at ss and 10 shorts stood, the listed ones at SRAM pin rows under met5 straps. The met5 offset is now chosen from the placed SRAMs (3.63 um clear of every pin row), and the closure repairs slew and capacitance on its extracted parasitics first. Run T16 rebuilt the top with that grid (`runs/t16_top_met5_offset.rst`): no router violation lay at an SRAM pin row in its detailed route, but its placement came out differently, its global route overflowed 524 against T15's 166, above the 500 at which the flow repairs timing and antennas after global routing, and its detailed route was stopped in its 14th iteration at 263 violations, most of them over bank 2 and in the congested band. A trial of the same inputs with the old offset repeated T15's placement and its overflow of 166, so the move of the straps alone changed the placement. T16 has no finished top.
 
-Run T17 (commit e66bbe4, `runs/t17_top_met5_cuts.rst`) keeps the met5 straps at 27.20 um, where the placement is T15's, and takes out after placement each strap segment nearer an SRAM pin row than 1.8 um. Its global route overflowed 86 (T15: 166), and its route ended at 12 met5 shorts, none at a pin row. Its first closure ran out of time in its router. Run T17c is that closure again with the router capped at 24 iterations (commit dbccacf), finished and judged by a whole sign-off run, the first recorded for the top since T14b: setup -0.961 ns on 53 endpoints (T15c: -2.15 ns on 70), hold -0.0047 ns on one endpoint, DRC and IR pass, 14 router shorts and one LVS short through them, 690 antenna nets, clock-pin slew 260 ps at tt, and 53 pins over the slew limit at ss. Its verdict reads FAIL only because two pending rows (levels, record) no longer had anything failing under them; they are removed. The shorts on cut spans came from the grid's pin shapes, which the cut had left over the straps, and the clock slew from weak pad, skew and branch buffers. Run T18 cuts the pin shapes with the straps and every strap within 10 um of a pin row, and its closure sizes weak clock drivers and adds antenna diodes with a second route (commits e1bfebb and 17b9640).
+Run T17 (commit e66bbe4, `runs/t17_top_met5_cuts.rst`) keeps the met5 straps at 27.20 um, where the placement is T15's, and takes out after placement each strap segment nearer an SRAM pin row than 1.8 um. Its global route overflowed 86 (T15: 166), and its route ended at 12 met5 shorts, none at a pin row. Its first closure ran out of time in its router. Run T17c is that closure again with the router capped at 24 iterations (commit dbccacf), finished and judged by a whole sign-off run, the first recorded for the top since T14b: setup -0.961 ns on 53 endpoints (T15c: -2.15 ns on 70), hold -0.0047 ns on one endpoint, DRC and IR pass, 14 router shorts and one LVS short through them, 690 antenna nets, clock-pin slew 260 ps at tt, and 53 pins over the slew limit at ss. Its verdict reads FAIL only because two pending rows (levels, record) no longer had anything failing under them; they are removed. The shorts on cut spans came from the grid's pin shapes, which the cut had left over the straps, and the clock slew from weak pad, skew and branch buffers. Run T18 (`runs/t18_top_pin_cuts.rst`) cuts the pin shapes with the straps and every strap within 10 um of a pin row (commit e1bfebb): its detailed route ended at 2 violations (T17: 12), none on a cut span or at a pin row, and its closure read -0.700 ns setup extracted before its repairs (T17: -1.780 ns). Its closure (commit ca2e551) sizes weak clock drivers and puts 2,499 antenna diodes in with the timing change, but its router stopped inside its third iteration on a pin without access point, and its retry in the same session converged far more slowly than a first attempt, so T18 has no finished top at this commit.
 
 ## Targets and results
 
