@@ -89,3 +89,27 @@ A trial session on the closure's saved database before its route
 (``5_4_closure_placed.odb``) destroys the wires of the same 55 nets and
 routes in a fresh session, to see whether a new session converges as a
 first attempt does.
+
+The trial read 30964, 5882, 4559 and 956 after its first four iterations
+(8 threads, beside the engineering change's route) and passed the third
+iteration without DRT-1231, so a fresh session with those nets' wires
+destroyed converges as a first attempt does. Its end is recorded below
+if it came before this record was last written.
+
+4. State and next steps
+=======================
+
+T18 has no finished top and no sign-off run. What it showed:
+
+* With the pin shapes cut and the straps within 10 um of a pin row cut,
+  the route stage ended at 2 violations against T17's 12, and none lies
+  on a cut span or at a pin row. The two left are the sample clock net's
+  jogs along u_corr2's pin edge, where T17's ``_04051_`` shorted too.
+* Extracted setup before the closure improved from -1.780 ns (T17) to
+  -0.700 ns on the same placement, with hold at +0.017 ns.
+* The closure's route retry must run in a fresh session. The stage is to
+  be split at ``5_4_closure_placed.odb``: a route script that, on
+  DRT-1231, destroys the wires at the named cells, writes that database
+  again and leaves it to a new session, up to five times.
+* The net along u_corr2's pin edge and the tree step's pad taps (commit
+  e557654, not in T18) remain for the next run from the tree.
