@@ -94,3 +94,37 @@ it is legalized again. The antenna report is now run so that a fault in it
 stops the change only after the database is written. The line that failed
 in E3 was not found in the current script by reading it; the next run will
 show whether it is gone.
+
+Run E4: the first engineering change database
+=============================================
+
+E4 applies the change (``make eco``, eco/eco.tcl as of commit a16635b, the
+patched synthesis and cones made again) to a copy of run T17c's finished
+top. The script ran to its end for the first time, wrote its database,
+and the flow's final report and GDS steps finished it:
+
+.. code-block:: text
+
+   [INFO FLW-0970] registers changed: 37, registers added: 10, clock gates changed: 1
+   [INFO FLW-0970] cells added: 405 (cone cells defined: 400)
+   [INFO FLW-0970] dead gates removed: 152
+   [INFO FLW-0970] placed change before its setup repair: setup WNS -5.636 ns
+   [INFO FLW-0970] buffers added by the setup repair: 17
+   [INFO FLW-0970] new cells: 502, 4575.6 um2
+   [INFO FLW-0970] nets rerouted: 965
+   [INFO FLW-0970] before repair, setup WNS -0.068 ns, hold WNS -0.026 ns (placement)
+   [INFO FLW-0970] hold buffers added: 37
+   [INFO ANT-0002] Found 750 net violations.
+   [INFO FLW-0970] changed nets over the antenna ratio: 67
+   [INFO FLW-0970] setup WNS (placement parasitics): -0.068 ns
+   [INFO FLW-0970] hold WNS (placement parasitics): 0.050 ns
+
+The change's own setup repair took the placed change from -5.636 ns to
+-0.068 ns on placement parasitics, where E3 had read -5.198 ns, so the
+fixes of commit a16635b held. The router ended its 64 iterations at 16
+violations; which of them are the frozen top's own was not read. Of
+the 750 nets over the antenna ratio, 67 are nets that the change routed;
+the frozen top had 690.
+The Tcl error of E3 did not recur. The change's sign-off run was started
+on this database (``build/signoff_runs/e4``) and had not ended when this
+record was written.
