@@ -90,11 +90,11 @@ A trial session on the closure's saved database before its route
 routes in a fresh session, to see whether a new session converges as a
 first attempt does.
 
-The trial read 30964, 5882, 4559 and 956 after its first four iterations
-(8 threads, beside the engineering change's route) and passed the third
-iteration without DRT-1231, so a fresh session with those nets' wires
-destroyed converges as a first attempt does. Its end is recorded below
-if it came before this record was last written.
+The trial (8 threads, beside the engineering change's route) passed the
+third iteration without DRT-1231 and read 30964, 5882, 4559, 956, 454,
+249, 182, 123, 104 and 88 after its first ten, where T17c's closure read
+57, so a fresh session with those nets' wires destroyed converges as a
+first attempt does. It was stopped there to free the machine for CI.
 
 4. State and next steps
 =======================
