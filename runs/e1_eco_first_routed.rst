@@ -125,6 +125,33 @@ fixes of commit a16635b held. The router ended its 64 iterations at 16
 violations; which of them are the frozen top's own was not read. Of
 the 750 nets over the antenna ratio, 67 are nets that the change routed;
 the frozen top had 690.
-The Tcl error of E3 did not recur. The change's sign-off run was started
-on this database (``build/signoff_runs/e4``) and had not ended when this
-record was written.
+The Tcl error of E3 did not recur. The change's sign-off run on this
+database (``build/signoff_runs/e4``, not recorded) had read these items
+when this record was last written, with routing, DRC, LVS and IR still
+running:
+
+.. code-block:: text
+
+   FAIL  slack        37 of 45 items passed
+           fail setup/func/ss_100C_1v60: -18.511 ns, u_regs.dwell_limit[0]$_DFFE_PN0P_/Q to u_sprt2.lane_live_acc[3]$_DFFE_PN0P_/D; 114 of 17921 endpoints miss
+           fail hold/func/ss_100C_1v60: -0.77165 ns, u_sprt2.dump_slot[4]$_DFF_P_/Q to u_sprt2.mag_slot[4]$_DFF_P_/D; 32 of 17912 endpoints miss
+   FAIL  electrical   7 of 19 items passed
+           fail slew/func/ss_100C_1v60: 362 pins over; worst eco__54612_/A3 10.99 ns (at most 1.5)
+           fail capacitance/func/ss_100C_1v60: 81 pins over; worst u_regs.dwell_limit[4]$_DFFE_PN0P_/Q 903.9 fF (at most 203.3)
+   FAIL  frozen       4 of 6 items passed
+           fail placement: 152 changes: _42752_ (removed), _54762_ (removed), ...
+           fail listed: 1 frozen.except names that match no change: FILLER_*
+   FAIL  clocks       13 of 16 items passed
+           fail port_skew/func/ss_100C_1v60/clk: 0.51649 ns (at most 0.5), u_regs.reg_rdata[2]$_DFFE_PN0P_/CLK
+           fail slew/func/tt_025C_1v80: 938.45 ps (at most 150), u_sprt3.truncated$_DFF_PN0_/CLK; 64 of 8658 pins over
+   FAIL  antenna      0 of 1 items passed (750 nets)
+
+The placement-parasitic figures of the script (-0.068 ns setup) hid what
+extraction shows: the change's new loads on the register file's
+``dwell_limit`` outputs reach the four SPRT updaters over the spine, 904 fF
+on one flip-flop output, and the new gates there see up to 11 ns of slew.
+The change's design repair buffers only its own new nets, and these are
+frozen nets with new loads. The frozen check counts the 152 dead gates
+that the change removed, which its configuration does not list, and a
+pattern for fillers that matches nothing. These misses are open and are
+listed in ``signoff/pending``.

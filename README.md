@@ -61,7 +61,7 @@ The targets are those of the Balmhorn-RAE specification and the locked limits of
 | Top own cells | 30,000 ceiling, 15,000 planned | 40,733 logic cells (46,554 with buffers); sign-off's size check passes at 1.5 times the ceiling | T13, T15a sign-off | open against the specification |
 | Partition cells | 16,000 planned | 17,323 synthesized | C7 | estimate exceeded by 8% |
 | Top bench run time | all runs of one bench under 40 s | 76 to 83 s alone under load (F15), 92 to 103 s in CI (F12 to F14), 32.5 s in F8; the RTL's gated clocks and the sign-off command's SRAM models take 95% of it, the bench 5% (`runs/f15_top_bench_profile.rst`) | F15, F12 to F14 | open |
-| Engineering change sign-off | SIGNOFF PASS, same limits | bench passes eight runs (`make eco-bench`); run E4 on a copy of T17c's top wrote the first ECO database and GDS (965 nets routed again, 16 router violations, setup -0.068 ns and hold +0.050 ns on placement parasitics); its sign-off run had not ended at this commit; E1 to E3 stopped before a database | E4, E1 to E3 | open |
+| Engineering change sign-off | SIGNOFF PASS, same limits | bench passes eight runs (`make eco-bench`); run E4 on a copy of T17c's top wrote the first ECO database and GDS (965 nets routed again, 16 router violations, setup -0.068 ns and hold +0.050 ns on placement parasitics); its sign-off run, read before it ended, fails setup by 18.5 ns on new loads of frozen register-file outputs, hold by 0.77 ns, slew, clocks, antennas and the frozen check (`runs/e1_eco_first_routed.rst`); E1 to E3 stopped before a database | E4, E1 to E3 | open |
 
 ## Building
 
