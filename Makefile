@@ -109,7 +109,8 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 rae_top-closure: rae_top-route
 	$(STAGE) rae_top closure route $(call results,rae_top)/5_4_closure.odb \
 	    "run RUN_SCRIPT=flow/common/closure.tcl RUN_LOG_NAME_STEM=5_4_closure" \
-	    flow/common/closure.tcl flow/common/closure_spef.tcl $(wildcard flow/rae_top/closure_clocks.tcl)
+	    flow/common/closure.tcl flow/common/closure_procs.tcl flow/common/closure_route.tcl \
+	    flow/common/closure_spef.tcl $(wildcard flow/rae_top/closure_clocks.tcl)
 
 # ----------------------------------------------------------------------------
 # Run-time kit copies

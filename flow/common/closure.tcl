@@ -10,7 +10,8 @@
 #   fillers out, incremental global route started from the saved guides,
 #   repair_timing, legalization of the new and resized cells only (every
 #   other cell LOCKED), wires of every net whose pins changed destroyed,
-#   incremental global route ended, detailed route, fillers, supplies.
+#   incremental global route ended, and the detailed route, fillers and
+#   supplies in a new session for each attempt (closure_route.tcl).
 #   Antenna diodes join the change before the timing repair.
 #
 # A level may add its own clock step (flow/LEVEL/closure_clocks.tcl), whose
@@ -47,30 +48,7 @@ proc finish_closure {} {
     exit
 }
 
-proc note {text} {
-    utl::info FLW 980 $text
-}
-
-proc closure_constraints {mode} {
-    if {$mode eq "flow"} {
-        unset -nocomplain ::env(SIGNOFF_MODE)
-    } else {
-        set ::env(SIGNOFF_MODE) $mode
-    }
-    set ::clock_tree_built 1
-    source $::env(RAE_SDC)
-    set_propagated_clock [all_clocks]
-}
-
-proc closure_slacks {} {
-    closure_constraints func
-    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-    set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
-    closure_constraints flow
-    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-    set hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
-    return [list $setup $setup_tns $hold $hold_tns]
-}
+source flow/common/closure_procs.tcl
 
 # ----------------------------------------------------------------------------
 # Parasitics
@@ -78,21 +56,8 @@ proc closure_slacks {} {
 
 set spef_slow $results/5_4_closure_slow.spef
 set spef_fast $results/5_4_closure_fast.spef
-proc extract_corner {corner rc spef} {
-    set ::env(CLOSURE_SPEF_DB)  $::env(RESULTS_DIR)/5_3_fillcell.odb
-    set ::env(CLOSURE_SPEF_RC)  $rc
-    set ::env(CLOSURE_SPEF_OUT) $spef
-    set log $::env(LOG_DIR)/5_4_closure_spef_$corner.log
-    if {[catch {exec openroad -exit -no_splash -no_init -threads $::env(NUM_CORES) \
-                    flow/common/closure_spef.tcl > $log 2>@1} message]} {
-        utl::error FLW 981 "extraction of corner $corner failed ($log): $message"
-    }
-    if {![file exists $spef]} {
-        utl::error FLW 982 "extraction of corner $corner wrote no $spef"
-    }
-}
-extract_corner slow max $spef_slow
-extract_corner fast min $spef_fast
+extract_corner $results/5_3_fillcell.odb slow max $spef_slow
+extract_corner $results/5_3_fillcell.odb fast min $spef_fast
 
 proc read_extracted {} {
     read_spef -corner slow $::spef_slow
@@ -328,130 +293,37 @@ note "nets routed again: [dict size $touched]"
 
 global_route -end_incremental -allow_congestion
 
-# The router stops after 24 iterations: run T17's closure reached 20
-# violations in its 16th and then moved between 19 and 25 through its 62nd,
-# 1 h 40 min later, and what it leaves stands in the route report.
-set drt_args [list -output_drc $reports/5_4_closure_drc.rpt \
-                  -droute_end_iter 24 -verbose 1]
-if {[info exists ::env(OR_SEED)] && $::env(OR_SEED) ne ""} {
-    lappend drt_args -or_seed $::env(OR_SEED)
-}
-# The database before the router, for trials of the route step alone.
+# The database before the router. Each attempt of the detailed route runs
+# in a session of its own (closure_route.tcl), which either writes the
+# closed database or names the pins without access point that stopped it
+# for the next attempt.
 write_db $results/5_4_closure_placed.odb
 
-# The router can stop with DRT-1231 (a pin without access point) on a cell
-# that the closure neither sized nor moved: T15's second closure stopped on
-# u_sched.live[239]/RESET_B. The pins that it names lose the wires of every
-# net at their cell and at the cells within 5 um, and of every net whose
-# guides pass within 5 um of the cell, and the route runs again,
-# as the closing notes of the sign-off command advise; the router's output
-# is kept (tee) to read the names. After five such rounds every signal net
-# loses its wires and the level is routed again from the guides.
-proc closure_route_attempt {} {
-    set ::closure_drt_rc [catch {detailed_route {*}$::drt_args} ::closure_drt_message]
+set pins_file $results/5_4_closure_pins.txt
+file delete -force $pins_file $results/5_4_closure_routed.odb
+proc pins_named {} {
+    if {![file exists $::pins_file]} {
+        return 0
+    }
+    set channel [open $::pins_file]
+    set count [llength [split [string trim [read $channel]] \n]]
+    close $channel
+    return $count
 }
 
-proc closure_cell_nets {block inst reach} {
-    set nets [dict create]
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $reach}]
-    set y0 [expr {[$box yMin] - $reach}]
-    set x1 [expr {[$box xMax] + $reach}]
-    set y1 [expr {[$box yMax] + $reach}]
-    foreach other [$block getInsts] {
-        set obox [$other getBBox]
-        if {[$obox xMin] > $x1 || [$obox xMax] < $x0 || [$obox yMin] > $y1 || [$obox yMax] < $y0} {
-            continue
-        }
-        if {[[$other getMaster] isBlock]} {
-            continue
-        }
-        foreach term [$other getITerms] {
-            set net [$term getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set nets [$net getName] $net
-            }
-        }
+set attempt 0
+while {![file exists $results/5_4_closure.odb]} {
+    incr attempt
+    if {$attempt > 5} {
+        utl::error FLW 918 "closure route: no routed database after five attempts"
     }
-    # Wires that only pass over the cell are found by their guides.
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [dict exists $nets [$net getName]]} {
-            continue
-        }
-        foreach guide [$net getGuides] {
-            set gbox [$guide getBox]
-            if {[$gbox xMin] <= $x1 && [$gbox xMax] >= $x0 && [$gbox yMin] <= $y1 && [$gbox yMax] >= $y0} {
-                dict set nets [$net getName] $net
-                break
-            }
-        }
+    set log $::env(LOG_DIR)/5_4_closure_route_$attempt.log
+    set named [pins_named]
+    note "closure route, attempt $attempt ($log)"
+    catch {exec openroad -exit -no_splash -no_init -threads $::env(NUM_CORES) \
+               flow/common/closure_route.tcl > $log 2>@1}
+    if {![file exists $results/5_4_closure.odb] && [pins_named] <= $named} {
+        utl::error FLW 919 "closure route attempt $attempt ended without a database or a new pin ($log)"
     }
-    return $nets
 }
-
-set route_round 0
-while {1} {
-    tee -variable drt_output closure_route_attempt
-    if {!$closure_drt_rc} {
-        break
-    }
-    incr route_round
-    set pins {}
-    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $drt_output] {
-        lappend pins $pin
-    }
-    unset drt_output
-    if {$route_round > 5 || ![llength $pins]} {
-        utl::warn FLW 994 "closure route stopped ($closure_drt_message, round $route_round): every signal net is routed again from its guides"
-        foreach net [$block getNets] {
-            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-        detailed_route {*}$drt_args
-        break
-    }
-    set redone [dict create]
-    foreach pin $pins {
-        set slash [string last / $pin]
-        set name [string range $pin 0 [expr {$slash - 1}]]
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {\\ {}} $name]]
-        }
-        if {$inst eq "NULL"} {
-            utl::error FLW 999 "closure route: no cell for pin $pin named by the router"
-        }
-        set redone [dict merge $redone [closure_cell_nets $block $inst $reach]]
-    }
-    # The router can stop inside an iteration (run T18's first closure, in
-    # its third), which leaves the changed nets half routed; a second
-    # attempt from that state was still at 5,143 violations after seven
-    # iterations. The changed nets lose their wires again with the others.
-    set redone [dict merge $redone $touched]
-    dict for {name net} $redone {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    utl::warn FLW 999 "closure route stopped ($closure_drt_message) at [join $pins {, }]: [dict size $redone] nets at those cells routed again (round $route_round)"
-}
-check_antennas -report_file $reports/5_4_closure_antennas.log
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-# The figures after the change are on the global routes' estimate, since
-# the extracted parasitics no longer hold for the nets routed again.
-estimate_parasitics -global_routing
-if {[file exists $clock_hook]} {
-    closure_clock_check
-}
-lassign [closure_slacks] setup setup_tns hold hold_tns
-note [format "routed %s after closure: func setup %.3f ns (TNS %.2f), hold %.3f ns (TNS %.2f), global-route estimates" \
-    $::env(DESIGN_NAME) $setup $setup_tns $hold $hold_tns]
-unset -nocomplain ::env(SIGNOFF_MODE)
-
-write_db $results/5_4_closure.odb
 finish_closure

@@ -1,0 +1,97 @@
+# ============================================================================
+# closure_procs.tcl -- procedures shared by the closure sessions
+# ============================================================================
+
+proc note {text} {
+    utl::info FLW 980 $text
+}
+
+# ----------------------------------------------------------------------------
+# Constraints and slacks
+# ----------------------------------------------------------------------------
+
+proc closure_constraints {mode} {
+    if {$mode eq "flow"} {
+        unset -nocomplain ::env(SIGNOFF_MODE)
+    } else {
+        set ::env(SIGNOFF_MODE) $mode
+    }
+    set ::clock_tree_built 1
+    source $::env(RAE_SDC)
+    set_propagated_clock [all_clocks]
+}
+
+proc closure_slacks {} {
+    closure_constraints func
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+    closure_constraints flow
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+    return [list $setup $setup_tns $hold $hold_tns]
+}
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+
+# Each corner is extracted from a saved database in a session of its own
+# (closure_spef.tcl), so that no closure session extracts into the
+# database that it writes.
+proc extract_corner {database corner rc spef} {
+    set ::env(CLOSURE_SPEF_DB)  $database
+    set ::env(CLOSURE_SPEF_RC)  $rc
+    set ::env(CLOSURE_SPEF_OUT) $spef
+    set log $::env(LOG_DIR)/[file rootname [file tail $spef]].log
+    file delete -force $spef
+    if {[catch {exec openroad -exit -no_splash -no_init -threads $::env(NUM_CORES) \
+                    flow/common/closure_spef.tcl > $log 2>@1} message]} {
+        utl::error FLW 981 "extraction of corner $corner failed ($log): $message"
+    }
+    if {![file exists $spef]} {
+        utl::error FLW 982 "extraction of corner $corner wrote no $spef"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Nets at a cell
+# ----------------------------------------------------------------------------
+
+# Nets with a pin on any cell within reach of the cell, and nets whose
+# guides pass within reach of it.
+proc closure_cell_nets {block inst reach} {
+    set nets [dict create]
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    foreach other [$block getInsts] {
+        set obox [$other getBBox]
+        if {[$obox xMin] > $x1 || [$obox xMax] < $x0 || [$obox yMin] > $y1 || [$obox yMax] < $y0} {
+            continue
+        }
+        if {[[$other getMaster] isBlock]} {
+            continue
+        }
+        foreach term [$other getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [dict exists $nets [$net getName]]} {
+            continue
+        }
+        foreach guide [$net getGuides] {
+            set gbox [$guide getBox]
+            if {[$gbox xMin] <= $x1 && [$gbox xMax] >= $x0 && [$gbox yMin] <= $y1 && [$gbox yMax] >= $y0} {
+                dict set nets [$net getName] $net
+                break
+            }
+        }
+    }
+    return $nets
+}
