@@ -136,6 +136,31 @@ if {$unannotated > 0} {
 # Constraints
 # ----------------------------------------------------------------------------
 
+# Port budgets count from the register that the top's own sign-off run put
+# nearest its mean clock arrival (its effective constraints for this mode
+# and corner). The sign-off helper's own choice here would average the
+# partitions' registers too, which in run T17c moved the mean at ss from
+# 7.6 ns to 6.59 ns and launched every input port 1 ns early.
+set effective $top_out/timing/$mode/$corner/effective.sdc
+require $effective "$top effective constraints"
+set channel [open $effective]
+set effective_text [read $channel]
+close $channel
+foreach clock {clk fe_clk} {
+    set pattern [format {-clock \[get_clocks \{%s\}\] [^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]} $clock]
+    if {![regexp -- $pattern $effective_text -> pin]} {
+        stop "no reference pin of $clock in $effective"
+    }
+    if {[get_pins -quiet $pin] eq ""} {
+        stop "reference pin $pin of $clock is not in the flat netlist"
+    }
+    set reference_pins($clock) $pin
+    puts "port budgets of $clock count from $pin"
+}
+proc at_mean_arrival {clock} {
+    return [list -clock $clock -reference_pin [get_pins $::reference_pins($clock)]]
+}
+
 # The constraints are read as sign-off reads them, after the clock tree.
 set ::env(SIGNOFF_MODE)   $mode
 set ::env(SIGNOFF_CORNER) $corner
@@ -167,6 +192,19 @@ foreach {check min_max} {setup -max hold -min} {
     set label ${mode}_${corner}
     puts [format "FIGURE flat_%s_wns_%s_ns %.3f" $check $label $worst]
     puts [format "FIGURE flat_%s_tns_%s_ns %.3f" $check $label $total]
+
+    # Register to register, apart from the port budgets
+    set internal [find_timing_paths -path_delay [string range $min_max 1 end] \
+                      -from [all_registers -clock_pins] -to [all_registers -data_pins]]
+    if {![llength $internal]} {
+        stop "no $check path between registers in $mode at $corner"
+    }
+    set register_worst 1e30
+    foreach path $internal {
+        set register_worst [expr {min($register_worst, [get_property $path slack])}]
+    }
+    puts [format "FIGURE flat_%s_register_wns_%s_ns %.3f" $check $label $register_worst]
+
     if {$worst < 0} {
         set failed 1
         puts [format "FAIL flat_timing: %s slack %.3f ns (TNS %.3f ns) in %s at %s" $check $worst $total $mode $corner]
