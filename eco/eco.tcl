@@ -362,22 +362,30 @@ note "dead gates removed: $removed"
 
 # Each new cell starts at the mean place of the placed cells that it shares
 # a net with, and the mean is taken again as its neighbours settle. Frozen
-# cells count four times. Nets of more than 16 pins, and the nets of new
-# registers (DWELL_LIMIT reaches all four updaters), are left out for every
-# cell but their driver, or they would pull a cone away from its updater.
+# cells count four times. Of a net with more than 16 pins only the driver
+# counts. Clock and reset pins and the nets of new registers are left out:
+# DWELL_LIMIT reaches all four updaters and the truncation pulses reach the
+# register file, and in run E4 those loads pulled the new registers into
+# the spine, up to 1,180 um from the clock nets that they were hung on.
 proc neighbours {inst} {
     set found {}
     foreach term [$inst getITerms] {
         set net [$term getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 16} {
+        if {$net eq "NULL" || [$net isSpecial] || [[$term getMTerm] getName] in {CLK RESET_B SET_B}} {
+            continue
+        }
+        if {[dict exists $::register_nets $net]} {
             continue
         }
         set driver [driver_of $net]
-        if {$driver ne "" && ![string match *dbBTerm* $driver]
-            && [$driver getInst] ne $inst && [$driver getInst] in $::new_registers} {
-            continue
+        set others [$net getITerms]
+        if {[llength $others] > 16} {
+            if {$driver eq "" || [string match *dbBTerm* $driver]} {
+                continue
+            }
+            set others [list $driver]
         }
-        foreach other [$net getITerms] {
+        foreach other $others {
             set cell [$other getInst]
             if {$cell eq $inst || ![$cell isPlaced]} {
                 continue
@@ -389,6 +397,30 @@ proc neighbours {inst} {
         }
     }
     return $found
+}
+
+# A new register's value reaches the four updaters through buffers and
+# inverters of its own, whose nets are left out as well.
+set register_nets [dict create]
+set work {}
+foreach inst $new_registers {
+    lappend work [[$inst findITerm Q] getNet]
+}
+while {[llength $work] > 0} {
+    set work [lassign $work net]
+    dict set register_nets $net 1
+    foreach term [$net getITerms] {
+        set cell [$term getInst]
+        if {![$term isInputSignal] || $cell ni $made_cells
+            || ![regexp {__(clk)?(buf|inv)_} [[$cell getMaster] getName]]} {
+            continue
+        }
+        foreach out [$cell getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL" && ![dict exists $register_nets [$out getNet]]} {
+                lappend work [$out getNet]
+            }
+        }
+    }
 }
 
 for {set pass 0} {$pass < 8} {incr pass} {
@@ -409,15 +441,46 @@ for {set pass 0} {$pass < 8} {incr pass} {
     }
 }
 
-# A free spare flip-flop of the same kind within 400 um takes the place of
-# a new register and its name.
+# Cells left without neighbours (the registers' buffers and inverters)
+# start at the driver of an input.
+for {set pass 0} {$pass < 8} {incr pass} {
+    foreach inst $made_cells {
+        if {[$inst isPlaced]} {
+            continue
+        }
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {![$term isInputSignal] || $net eq "NULL" || [$net isSpecial]} {
+                continue
+            }
+            set driver [driver_of $net]
+            if {$driver ne "" && ![string match *dbBTerm* $driver] && [[$driver getInst] isPlaced]} {
+                $inst setLocation {*}[[$driver getInst] getLocation]
+                $inst setPlacementStatus PLACED
+                break
+            }
+        }
+    }
+}
+set unplaced 0
+foreach inst $made_cells {
+    if {![$inst isPlaced]} {
+        incr unplaced
+    }
+}
+if {$unplaced > 0} {
+    utl::error FLW 972 "$unplaced new cells have no placed neighbour"
+}
+
+# A free spare flip-flop of the same kind within 100 um takes the place of
+# a new register and its name. The spare is a change from here on, so it
+# can be sized and legalized like a new cell.
 set spares {}
 set spares_used 0
-set repair_buffers 0
 foreach inst $new_registers {
     lassign [$inst getLocation] x y
     set best ""
-    set best_distance [expr {400 * $units}]
+    set best_distance [expr {100 * $units}]
     foreach spare [$block getInsts] {
         if {![string match spare_* [$spare getName]] || [$spare getMaster] ne [$inst getMaster]} {
             continue
@@ -449,6 +512,7 @@ foreach inst $new_registers {
     set made_cells [lsearch -all -inline -not -exact $made_cells $inst]
     set new_registers [lsearch -all -inline -not -exact $new_registers $inst]
     $best rename $name
+    dict unset frozen $best
     lappend spares $best
     incr spares_used
 }
@@ -487,26 +551,81 @@ proc branches {net} {
     return $found
 }
 
+# A leaf of a clock tree clocks registers itself and is driven by a clock
+# buffer of at least four times drive. In run E4 a new register on the
+# level-3 net of u_sprt2's tree had that net routed again 823 fF long, which
+# made a leaf behind it 3.4 ns late (hold -0.77 ns), and registers hung
+# 700 um and more from their nets' drivers broke the clock slew limit.
+proc clock_leaf {net} {
+    set driver [driver_of $net]
+    if {$driver eq "" || [string match *dbBTerm* $driver]
+        || ![regexp {__clkbuf_(4|8|16)$} [[[$driver getInst] getMaster] getName]]} {
+        return 0
+    }
+    foreach term [$net getITerms] {
+        if {[[$term getMTerm] getName] eq "CLK" && [[[$term getInst] getMaster] getType] ne "BLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Nearest register clock pin of a leaf, as {distance instance}
+proc nearest_sink {net x y} {
+    set best {}
+    foreach term [$net getITerms] {
+        if {[[$term getMTerm] getName] ne "CLK" || [$term getInst] in $::new_registers} {
+            continue
+        }
+        lassign [[$term getInst] getLocation] sx sy
+        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance [$term getInst]]
+        }
+    }
+    return $best
+}
+
+# A new register goes on the leaf with the nearest clock pin, and beside
+# that pin if it lies more than 20 um away, so that the leaf is not
+# stretched. A spare keeps its place.
 set moved_pins 0
+set moved_registers 0
+set clock_report [open $::env(ECO_OUT)/reports/clock_pins.txt w]
 foreach inst [concat $made_cells $spares] {
-    lassign [$inst getLocation] x y
-    foreach term [$inst getITerms] {
+    set terms [$inst getITerms]
+    set clock [$inst findITerm CLK]
+    if {$clock ne "NULL"} {
+        set terms [concat [list $clock] [lsearch -all -inline -not -exact $terms $clock]]
+    }
+    foreach term $terms {
+        lassign [$inst getLocation] x y
         set net [$term getNet]
         if {![$term isInputSignal] || $net eq "NULL" || [$net isSpecial] || [string match eco_* [$net getName]]} {
             continue
         }
         set best $net
         set best_distance ""
+        set sink ""
         foreach branch [branches $net] {
             set driver [driver_of $branch]
             if {$driver eq "" || [string match *dbBTerm* $driver]} {
                 continue
             }
-            lassign [[$driver getInst] getLocation] dx dy
-            set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+            if {$term eq $clock} {
+                if {![clock_leaf $branch]} {
+                    continue
+                }
+                lassign [nearest_sink $branch $x $y] distance cell
+            } else {
+                lassign [[$driver getInst] getLocation] dx dy
+                set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+                set cell ""
+            }
             if {$best_distance eq "" || $distance < $best_distance} {
                 set best $branch
                 set best_distance $distance
+                set sink $cell
             }
         }
         if {$best ne $net} {
@@ -514,12 +633,89 @@ foreach inst [concat $made_cells $spares] {
             $term connect $best
             incr moved_pins
         }
+        if {$term eq $clock} {
+            set moved ""
+            if {$sink ne "" && $best_distance > 20 * $units && $inst in $new_registers} {
+                $inst setLocation {*}[$sink getLocation]
+                incr moved_registers
+                set moved " (moved beside [$sink getName])"
+            }
+            set driver [driver_of $best]
+            set master [expr {$driver eq "" || [string match *dbBTerm* $driver] ? "port" : [[[$driver getInst] getMaster] getName]}]
+            puts $clock_report [format "%-40s %-36s %-26s %7.1f um%s" [$inst getName] [$best getName] $master \
+                [expr {$best_distance eq "" ? -1 : double($best_distance) / $units}] $moved]
+        }
     }
 }
-note "pins moved to a nearer branch: $moved_pins"
+close $clock_report
+note "pins moved to a nearer branch: $moved_pins, registers moved to their clock leaf: $moved_registers"
+
+# Frozen nets with new loads
+# A frozen net whose new loads lie more than 50 um from its driver gets a
+# buffer beside the driver for them. The frozen net then carries one short
+# stub more, and the buffer's net is the change's own to repair. In run E4
+# the design repair left such nets as they were, with their new loads up
+# to 1,100 um away.
+set frozen_nets [dict create]
+foreach net [$block getNets] {
+    if {![string match eco_* [$net getName]]} {
+        dict set frozen_nets $net 1
+    }
+}
+foreach inst [concat $made_cells $spares] {
+    foreach term [$inst getITerms] {
+        if {[$term getNet] ne "NULL" && [$term isOutputSignal]} {
+            dict unset frozen_nets [$term getNet]
+        }
+    }
+}
+
+set new_loads [dict create]
+foreach inst [concat $made_cells $spares] {
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net isSpecial] || ![$term isInputSignal]
+            || [[$term getMTerm] getName] eq "CLK" || ![dict exists $frozen_nets $net]} {
+            continue
+        }
+        dict lappend new_loads $net $term
+    }
+}
+
+set tap_buffers 0
+dict for {net terms} $new_loads {
+    set driver [driver_of $net]
+    if {$driver eq "" || [string match *dbBTerm* $driver]} {
+        continue
+    }
+    lassign [[$driver getInst] getLocation] dx dy
+    set far 0
+    foreach term $terms {
+        lassign [[$term getInst] getLocation] x y
+        if {abs($x - $dx) + abs($y - $dy) > 50 * $units} {
+            set far 1
+        }
+    }
+    if {!$far} {
+        continue
+    }
+    set tap [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_4] eco_tap_$tap_buffers]
+    set tap_net [odb::dbNet_create $block eco_tap_net_$tap_buffers]
+    [$tap findITerm A] connect $net
+    [$tap findITerm X] connect $tap_net
+    foreach term $terms {
+        $term disconnect
+        $term connect $tap_net
+    }
+    $tap setLocation $dx $dy
+    $tap setPlacementStatus PLACED
+    lappend made_cells $tap
+    incr tap_buffers
+}
+note "frozen nets buffered for their new loads: $tap_buffers"
 
 # ----------------------------------------------------------------------------
-# Legalization
+# Legalization and repair
 # ----------------------------------------------------------------------------
 
 # Only new cells move: every frozen cell is LOCKED around the legalizer and
@@ -536,87 +732,108 @@ proc legalize {} {
     }
 }
 
-# Nets of the new cells are buffered and their drivers sized as the
-# flow's placement does. The nets that no new cell touches are marked
-# do-not-touch meanwhile, so the repair stays on the ECO's nets. Frozen
-# cells are left free, since a buffer ahead of a frozen pin stopped the
-# whole repair with RSZ-3006 (run E1), and the legalizer keeps them in
-# place.
-set open_nets [dict create]
-foreach inst $made_cells {
-    foreach term [$inst getITerms] {
-        if {[$term getNet] ne "NULL"} {
-            dict set open_nets [$term getNet] 1
+# New cells that a repair added, as changes
+proc collect_new {} {
+    set added {}
+    foreach inst [$::block getInsts] {
+        if {![dict exists $::frozen $inst] && $inst ni $::made_cells && $inst ni $::spares} {
+            lappend added $inst
         }
     }
+    lappend ::made_cells {*}$added
+    return [llength $added]
 }
-foreach net [$block getNets] {
-    if {![$net isSpecial] && ![dict exists $open_nets $net]} {
-        $net setDoNotTouch 1
+
+# The change is repaired on the global routes' estimate. The incremental
+# route is ended over the placed change and started again, so that the
+# repair sees the detours that the congested top forces on new nets: in
+# run E4 the placement estimate read -0.068 ns and 130 fF on a dwell_limit
+# output that extraction read at -18.5 ns and 943 fF, routed 5.5 mm over
+# an HPWL of 740 um.
+proc reroute_change {} {
+    if {$::routed} {
+        global_route -end_incremental -allow_congestion
+        global_route -start_incremental -allow_congestion
+        estimate_parasitics -global_routing
+    } else {
+        estimate_parasitics -placement
     }
 }
-estimate_parasitics -placement
-if {[catch {repair_design} message]} {
-    note "design repair stopped: $message"
-}
-foreach net [$block getNets] {
-    $net setDoNotTouch 0
-}
-foreach inst [$block getInsts] {
-    if {![dict exists $frozen $inst] && $inst ni $made_cells} {
-        lappend made_cells $inst
-        incr repair_buffers
+
+# Only nets driven by a new cell are repaired, and the frozen cells are
+# do-not-touch meanwhile, so the repair stays on the change. Frozen loads
+# of those nets stay free, because a buffer in front of a do-not-touch pin
+# stops the whole repair (RSZ-3006, run E1).
+proc repair_change {args} {
+    set open_nets [dict create]
+    set free [dict create]
+    foreach inst [concat $::made_cells $::spares] {
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && [$term isOutputSignal]} {
+                dict set open_nets $net 1
+                foreach load [$net getITerms] {
+                    dict set free [$load getInst] 1
+                }
+            }
+        }
+    }
+    foreach net [$::block getNets] {
+        if {![$net isSpecial] && ![dict exists $open_nets $net]} {
+            $net setDoNotTouch 1
+        }
+    }
+    dict for {inst unused} $::frozen {
+        if {![dict exists $free $inst]} {
+            $inst setDoNotTouch 1
+        }
+    }
+    set status [catch {uplevel #0 $args} message]
+    foreach net [$::block getNets] {
+        $net setDoNotTouch 0
+    }
+    dict for {inst unused} $::frozen {
+        $inst setDoNotTouch 0
+    }
+    if {$status} {
+        note "[lindex $args 0] on the change stopped: $message"
     }
 }
-note "buffers added by design repair: $repair_buffers"
+
+set frozen_masters [dict create]
+dict for {inst unused} $frozen {
+    dict set frozen_masters $inst [$inst getMaster]
+}
 
 source flow/common/padding.tcl
-legalize
-
-# Setup of the change's own paths
-# The new cells are sized and their nets buffered on the legalized places.
-# Frozen cells and the nets without a new pin are do-not-touch meanwhile,
-# so the repair stays on the change.
-set open_nets [dict create]
-foreach inst $made_cells {
-    foreach term [$inst getITerms] {
-        if {[$term getNet] ne "NULL"} {
-            dict set open_nets [$term getNet] 1
-        }
-    }
-}
-foreach net [$block getNets] {
-    if {![$net isSpecial] && ![dict exists $open_nets $net]} {
-        $net setDoNotTouch 1
-    }
-}
-dict for {inst unused} $frozen {
-    $inst setDoNotTouch 1
-}
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-note "placed change before its setup repair: setup WNS [format %.3f [sta::worst_slack -max]] ns"
-if {[catch {repair_design} message]} {
-    note "design repair on the placed change stopped: $message"
-}
-if {[catch {repair_timing -setup -setup_margin 0.05 -skip_last_gasp} message]} {
-    note "setup repair on the placed change stopped: $message"
-}
-foreach net [$block getNets] {
-    $net setDoNotTouch 0
-}
-dict for {inst unused} $frozen {
-    $inst setDoNotTouch 0
-}
-set setup_buffers 0
-foreach inst [$block getInsts] {
-    if {![dict exists $frozen $inst] && $inst ni $made_cells} {
-        lappend made_cells $inst
-        incr setup_buffers
+legalize
+reroute_change
+note "placed change before its repair: setup WNS [format %.3f [sta::worst_slack -max]] ns"
+
+# Two rounds, since each repair moves the change and its routes with it.
+for {set round 1} {$round <= 2} {incr round} {
+    repair_change repair_design -slew_margin 30 -cap_margin 20
+    note "round $round, buffers added by design repair: [collect_new]"
+    # Moves that reconnect a frozen net (pin swaps, buffer removal,
+    # cloning) are left out: they stop on its do-not-touch state (ODB-0373).
+    repair_change repair_timing -setup -setup_margin 0.1 -skip_last_gasp -skip_pin_swap \
+        -skip_buffer_removal -skip_gate_cloning
+    note "round $round, buffers added by the setup repair: [collect_new]"
+    legalize
+    if {$round < 2} {
+        reroute_change
+        note "round $round, repaired change: setup WNS [format %.3f [sta::worst_slack -max]] ns"
     }
 }
-note "buffers added by the setup repair: $setup_buffers"
-legalize
+
+set resized {}
+dict for {inst master} $frozen_masters {
+    if {[$inst getMaster] ne $master} {
+        lappend resized [$inst getName]
+    }
+}
+note "frozen cells resized: [llength $resized] [lrange $resized 0 9]"
 if {[catch {check_placement -verbose} message]} {
     note "placement check: $message"
 }
@@ -635,52 +852,47 @@ note "new cells: [llength $made_cells], [format %.1f $area] um2"
 # Every net with a new, moved or lost pin loses its wires and is routed
 # again, together with the new nets.
 set reroute [dict create]
-foreach inst [concat $made_cells $spares] {
-    foreach term [$inst getITerms] {
-        set net [$term getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set reroute [$net getName] $net
+proc reroute_nets {cells} {
+    foreach inst $cells {
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set ::reroute [$net getName] $net
+            }
         }
     }
 }
+reroute_nets [concat $made_cells $spares]
 foreach name $touched {
     set net [$block findNet $name]
     if {$net ne "NULL"} {
         dict set reroute $name $net
     }
 }
-note "nets rerouted: [dict size $reroute]"
 
 if {$routed} {
-    # Hold on the new paths is repaired with buffers and the flow's margin,
-    # on placement parasitics, while the incremental global route follows.
-    set_propagated_clock [all_clocks]
-    estimate_parasitics -placement
-    note "before repair, setup WNS [format %.3f [sta::worst_slack -max]] ns, hold WNS [format %.3f [sta::worst_slack -min]] ns (placement)"
+    # Hold on the new paths is repaired with buffers and the flow's margin.
+    reroute_change
+    note "repaired change, setup WNS [format %.3f [sta::worst_slack -max]] ns (global routes)"
     report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} \
         -digits 3 > $::env(ECO_OUT)/reports/setup_placed.rpt
+    report_check_types -max_slew -max_capacitance -violators > $::env(ECO_OUT)/reports/electrical_placed.rpt
     write_db $::env(ECO_OUT)/eco_placed.odb
+
+    # On the global routes' estimate the frozen top's own routed nets read
+    # 880 hold misses that its sign-off does not show, so hold is judged on
+    # the placement estimate, as in run E4.
+    estimate_parasitics -placement
+    note "before the hold repair, hold WNS [format %.3f [sta::worst_slack -min]] ns (placement)"
     repair_timing -hold -hold_margin 0.05
-    set buffers {}
-    foreach inst [$block getInsts] {
-        if {![dict exists $frozen $inst] && $inst ni $made_cells && $inst ni $spares} {
-            lappend buffers $inst
-        }
-    }
+    set buffers [collect_new]
     # The legalizer crashes with every cell locked, so it runs only for new buffers.
-    if {[llength $buffers] > 0} {
+    if {$buffers > 0} {
         legalize
     }
-    foreach inst $buffers {
-        foreach term [$inst getITerms] {
-            set net [$term getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set reroute [$net getName] $net
-            }
-        }
-    }
-    lappend made_cells {*}$buffers
-    note "hold buffers added: [llength $buffers]"
+    reroute_nets $made_cells
+    note "hold buffers added: $buffers"
+    note "nets rerouted: [dict size $reroute]"
 
     dict for {name net} $reroute {
         if {[$net getWire] ne "NULL"} {
@@ -693,6 +905,8 @@ if {$routed} {
     # outside its net's guides (DRT-0222). The detailed router keeps the
     # frozen nets' wires and routes the nets without them.
     global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+    note "routed globally: setup WNS [format %.3f [sta::worst_slack -max]] ns, hold WNS [format %.3f [sta::worst_slack -min]] ns"
 
     set drt_args [list -output_drc $::env(ECO_OUT)/reports/drc.rpt -droute_end_iter 64 -verbose 1]
     # A pin without an access point (DRT-1231) stopped the top's closure
@@ -707,27 +921,84 @@ if {$routed} {
         }
         detailed_route {*}$drt_args
     }
+    write_db $::env(ECO_OUT)/eco_routed.odb
 
-    # Antennas are judged on the change's own nets. The frozen top's nets
-    # keep their state (a diode repair over the whole level would move
-    # frozen cells), and sign-off judges every net.
-    # A fault in this report stops the change only after its database is
-    # written, so that the routed result can be read.
-    if {[catch {
-        check_antennas -report_file $::env(ECO_OUT)/reports/antenna.rpt
-        set antenna_nets {}
-        set antenna_file [open $::env(ECO_OUT)/reports/antenna.rpt]
-        foreach line [split [read $antenna_file] "\n"] {
-            if {[regexp {^Net: (\S+)} $line -> name] && [dict exists $reroute $name]} {
-                lappend antenna_nets $name
+    # Antennas of the change
+    # Each pin over the ratio on a net of the change gets a diode beside
+    # it, and those nets are routed again. The frozen top's own nets keep
+    # their state, since a repair over the whole level would put diodes on
+    # its 690 nets, and sign-off judges every net.
+    proc antenna_pins {file} {
+        set pins [dict create]
+        set net ""
+        set pin ""
+        set handle [open $file]
+        foreach line [split [read $handle] "\n"] {
+            if {[regexp {^Net: (\S+)} $line -> net]} {
+                set pin ""
+            } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+            } elseif {[string match *VIOLATED* $line] && $pin ne "" && [dict exists $::reroute $net]} {
+                dict set pins $pin $net
             }
         }
-        close $antenna_file
-        note "changed nets over the antenna ratio: [llength $antenna_nets] [lrange $antenna_nets 0 19]"
-    } message]} {
-        set ::antenna_error "$message: $::errorInfo"
-        note "antenna report failed: $::antenna_error"
+        close $handle
+        return $pins
     }
+
+    # A fault in these rounds is noted and the database is still written,
+    # so that the routed result can be read.
+    set diodes 0
+    for {set round 1} {$round <= 2} {incr round} {
+        check_antennas -report_file $::env(ECO_OUT)/reports/antenna_$round.rpt
+        set pins [antenna_pins $::env(ECO_OUT)/reports/antenna_$round.rpt]
+        set nets [lsort -unique [dict values $pins]]
+        note "round $round: changed nets over the antenna ratio: [llength $nets] [lrange $nets 0 19]"
+        if {[llength $nets] == 0 || $round == 2} {
+            break
+        }
+
+        if {[catch {
+            global_route -start_incremental -allow_congestion
+            set placed {}
+            foreach inst [$block getInsts] {
+                if {[$inst getPlacementStatus] eq "PLACED"} {
+                    $inst setPlacementStatus LOCKED
+                    lappend placed $inst
+                }
+            }
+            dict for {pin name} $pins {
+                regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
+                set inst [$block findInst $inst_name]
+                set net  [$block findNet $name]
+                if {$inst eq "NULL" || $net eq "NULL"} {
+                    continue
+                }
+                set diode [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__diode_2] eco_diode_$diodes]
+                [$diode findITerm DIODE] connect $net
+                lassign [$inst getLocation] x y
+                $diode setLocation $x $y
+                $diode setPlacementStatus PLACED
+                lappend made_cells $diode
+                incr diodes
+            }
+            detailed_placement
+            foreach inst $placed {
+                $inst setPlacementStatus PLACED
+            }
+            foreach name $nets {
+                set net [$block findNet $name]
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+            global_route -end_incremental -allow_congestion
+            detailed_route -output_drc $::env(ECO_OUT)/reports/drc_antenna.rpt -droute_end_iter 10 -verbose 1
+        } message]} {
+            note "antenna round $round stopped: $message"
+            break
+        }
+    }
+    note "antenna diodes added: $diodes"
 
     filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 }
@@ -748,12 +1019,13 @@ global_connect
 # Results
 # ----------------------------------------------------------------------------
 
-estimate_parasitics -placement
-note "setup WNS (placement parasitics): [format %.3f [sta::worst_slack -max]] ns"
-note "hold WNS (placement parasitics): [format %.3f [sta::worst_slack -min]] ns"
+if {$routed} {
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
+}
+note "setup WNS (global routes): [format %.3f [sta::worst_slack -max]] ns"
+note "hold WNS (global routes): [format %.3f [sta::worst_slack -min]] ns"
 
 write_db $::env(ECO_RESULT)
 close $report
-if {[info exists ::antenna_error]} {
-    error "eco: antenna report failed after the database was written: $::antenna_error"
-}

@@ -4,6 +4,8 @@
 
 ECO_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 ECO_OUT    ?= build/eco
+# Threads of every ECO tool, held fixed so that a level flow can run beside it
+ECO_THREADS = 6
 # The ECO's design description names its files under build/eco/src, so
 # the patched copy stays there when ECO_OUT is moved.
 ECO_SRC     = build/eco/src
@@ -97,7 +99,7 @@ eco-bench: eco-src
 eco-synth: eco-src
 	mkdir -p $(ECO_SYNTH_HOME)
 	make -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/rae_top/config.mk \
-	    WORK_HOME=$(ECO_SYNTH_HOME) FLOW_VARIANT=eco NUM_CORES=4 \
+	    WORK_HOME=$(ECO_SYNTH_HOME) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS) \
 	    VERILOG_FILES="$(call eco_json,$(ECO_DESIGN),d["files"])" \
 	    do-yosys-canonicalize do-yosys > $(ECO_SYNTH_HOME)/synth.log 2>&1
 
@@ -131,11 +133,11 @@ eco: eco-cones
 	ECO_SLOW_LIBS="$(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ECO_SRAM_LIBS) $(CORR_VIEWS)/rae_corr_slow.lib" \
 	ECO_FAST_LIBS="$(KIT_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ECO_SRAM_LIBS) $(CORR_VIEWS)/rae_corr_fast.lib" \
 	ECO_OUT=$(ECO_OUT) ECO_RESULT=$(ECO_FLOW_RESULTS)/6_1_fill.odb \
-	    openroad -exit -no_init -threads 4 eco/eco.tcl > $(ECO_OUT)/logs/eco.log 2>&1
+	    openroad -exit -no_init -threads $(ECO_THREADS) eco/eco.tcl > $(ECO_OUT)/logs/eco.log 2>&1
 	cp $(ECO_START_SDC) $(ECO_FLOW_RESULTS)/6_1_fill.sdc
 	cp $(ECO_START_SDC) $(ECO_FLOW_RESULTS)/6_final.sdc
 	make -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/rae_top/config.mk \
-	    WORK_HOME=$(ECO_FLOW_HOME) FLOW_VARIANT=eco NUM_CORES=4 \
+	    WORK_HOME=$(ECO_FLOW_HOME) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS) \
 	    do-6_report do-gds > $(ECO_OUT)/logs/finish.log 2>&1
 
 # ----------------------------------------------------------------------------

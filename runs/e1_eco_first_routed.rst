@@ -155,3 +155,110 @@ frozen nets with new loads. The frozen check counts the 152 dead gates
 that the change removed, which its configuration does not list, and a
 pattern for fillers that matches nothing. These misses are open and are
 listed in ``signoff/pending``.
+
+Run E5: the change repaired on its global routes
+================================================
+
+E5 runs ``make eco`` again on a copy of run T17c's finished top, with
+``eco/eco.tcl``, ``flow/eco.mk`` and ``signoff/rae_top_eco.toml`` of the
+commit of this change, at six threads. Each fix below was first tried on
+a scratch copy of E4's start database, with the script stopped before
+its detailed route. The cones and the start database of E5 are
+identical to those of the trials and of E4.
+
+The setup, slew and capacitance misses of E4 come from the estimate that
+the change was repaired on. The script judged the placed change on
+placement parasitics, which read 130 fF on the output of
+``u_regs.dwell_limit[0]``. The router took that 740 um net 5.5 mm around
+the congested spine, and E4's extraction reads 943 fF there. The
+global-route estimate of E4's own routes agrees with its extraction on
+the longest nets of the change (about 0.9 pF on ``dwell_limit[0]``,
+``dwell_limit[4]`` and ``net5358``, 0.6 pF on ``eco__17586_``), so the
+change is now repaired on it. The incremental global route is ended over
+the placed change and started again before each of two repair rounds.
+Every net driven by a new cell is open to the repair, and every other
+frozen cell is do-not-touch. Loads that the change hangs on a frozen net
+more than 50 um from its driver are moved behind a new buffer beside that
+driver (58 nets), so that the frozen net gains one short stub and the
+buffer's net can be repaired as the change's own.
+
+The hold and clock misses come from the placement of the new registers.
+Each new register was pulled towards the loads of its own output, so the
+five ``dwell_limit`` registers, ``sticky[4]`` and the four ``truncated``
+registers sat in the spine, and the branch step then hung them on
+whichever clock net had the nearest driver. In E4's database the five
+``dwell_limit`` registers hang on ``clkfar_net_526`` (10 pins, 363 fF
+extracted) and ``sticky[4]`` on its status clock leaf, each about
+1,170 um from the net's driver; ``u_sprt3.truncated`` hangs 700 um from
+``clkbuf_leaf_77_u_sprt3.gclk``, and ``u_sprt2.truncated`` on
+``clknet_3_5__leaf_u_sprt2.gclk``, a level-3 net of u_sprt2's tree. That
+net was routed again with the new pin, and E4's hold path at ss shows
+what followed:
+
+.. code-block:: text
+
+     7  822.5563    0.4744    0.5821    7.4336 ^ clkbuf_3_5__f_u_sprt2.gclk/X (sky130_fd_sc_hd__clkbuf_16)
+     3   20.5489    0.1613    3.3805   10.8141 ^ clkbuf_leaf_42_u_sprt2.gclk/X (sky130_fd_sc_hd__clkbuf_16)
+                    0.1613    0.0005   10.8146 ^ u_sprt2.mag_slot[4]$_DFF_P_/CLK (sky130_fd_sc_hd__sdfxtp_4)
+                                       -0.7716   slack (VIOLATED)
+
+The leaf behind that net came 3.4 ns late, so ``mag_slot[4]`` missed
+hold. The port registers on ``clkfar_net_526`` came late in the same way
+(``reg_rdata[2]``, 0.516 ns of port skew). Placement now leaves out clock
+and reset pins and every net that carries a new register's value, so
+each register sits with the logic of its D input. Its clock pin then goes
+to the leaf of its own tree with the nearest register clock pin (a leaf
+drives register clock pins and is a clock buffer of drive 4 or more), and
+the register is moved beside that pin when it lies more than 20 um away.
+The spare flip-flops are sought within 100 um in place of 400 um, and
+none is used.
+
+The frozen table now lists the 152 removed dead gates by name, which are
+the same in the trials as in E4, and the patterns ``spare_*`` and
+``FILLER_*`` are gone, since neither matches a change. The dead gates are
+removed rather than kept, so that no gate without a load stays on the
+frozen nets.
+
+After the detailed route, each pin over the antenna ratio on a net that
+the change routed gets a diode (``sky130_fd_sc_hd__diode_2``) beside it,
+with every other cell LOCKED, and those nets are routed again in a
+detailed route of ten iterations. The frozen top's own nets keep their
+state. On E4's routed database the step found 17 of the new nets over
+the ratio (those named ``eco_*``), placed 17 diodes within 2.7 um of
+their pins and ended the incremental global route. The second detailed
+route was not tried.
+
+The trials gave the figures below, against E4. The trial figures are
+estimates from the global routes at ss, with the frozen start database
+estimated in the same way where it is shown, and are no sign-off result.
+
+==========================================  ======================  =========================
+Figure                                      E4                      E5 trial
+==========================================  ======================  =========================
+New registers' distance to the driver of    77 to 1,181 um          beside a register of the
+their clock net                                                     leaf (34 to 218 um before)
+Frozen nets buffered for their new loads    0                       58
+New cells before the hold repair            502 (4,576 um2)         562 (5,119 um2)
+Hold buffers                                37                      37
+Nets routed again                           965                     1,099
+Script's setup WNS before the hold repair   -0.068 ns (placement)   +1.237 ns (global routes)
+Setup at the change's endpoints             -18.511 ns (sign-off)   +1.340 ns
+Hold at the change's endpoints              -0.772 ns (sign-off)    +0.073 ns (start: +0.062)
+``dwell_limit`` outputs                     35 to 943 fF            19 to 142 fF
+Slew and capacitance violators              362 and 81 (sign-off)   42 and 6, the start's own
+Clock arrival of ``reg_rdata``              0.516 ns port skew      7.071 to 7.453 ns
+                                            (sign-off)              (start: 7.057 to 7.453)
+Frozen exceptions that match no change      1 (``FILLER_*``)        0
+==========================================  ======================  =========================
+
+E5's ``make eco`` started at 07:25 UTC (log ``build/logs/e5_eco.log``)
+and reached its detailed route at 07:32 with the trials' figures. Its
+detailed route, the antenna round and the sign-off run
+(``build/signoff_runs/e5``) had not ended when this record was written,
+so no sign-off figure of E5 is given here. Hold is still repaired on
+placement parasitics, because the global-route estimate reads 880 hold
+misses on the frozen top's own routed nets that its sign-off does not
+show; the change's endpoints were checked on the global routes instead.
+The method described in section "Database change" of the engineering
+change document predates these fixes and has not been brought up to
+date.
