@@ -104,24 +104,37 @@ not. A cone gate is therefore made only where the frozen database has no net
 of the same name, and only named nets that no change reaches are taken from
 the database. Each changed register keeps its cell, and its D pin is moved
 to the new cone. A new register takes a free spare flip-flop of the same
-cell within 400 um, and its name, or else a new cell. The old cone is then
+cell within 100 um, and its name, or else a new cell. The old cone is then
 swept: a gate whose outputs drive nothing is removed, and its inputs are
 tested in turn. Registers, clock gates, macros and spares are never
-removed.
+removed. Each removed gate is listed by name in the frozen exceptions of
+the change's sign-off configuration.
 
 A new cell is placed at the mean place of the cells that it shares a net
-with, frozen cells counting four times. Nets of more than 16 pins and the
-nets of new registers are left out, because DWELL_LIMIT reaches all four
-updaters and would pull each compare away from its updater. Design repair
-then buffers the new nets and sizes the new drivers, with every frozen cell
-and every net without a new pin marked do-not-touch. A new pin on a buffered net (a clock
-tree, the reset tree) is moved to the branch whose driver is nearest, so
-that a new register hangs on a leaf of its clock gate's tree and not on the
-gate's output. Every frozen cell is LOCKED while the legalizer runs, so only
-new cells move. Fill is removed first, the changed nets lose their wires and
-are routed again between ``global_route -start_incremental`` and
-``-end_incremental`` followed by ``detailed_route``, antennas are checked
-and repaired for up to three rounds, and fill is placed again.
+with, frozen cells counting four times. Nets of more than 16 pins, clock
+and reset pins, and the nets that carry a new register's value are left
+out, so that each new register sits with the logic of its D input and
+DWELL_LIMIT does not pull a compare away from its updater. A new
+register's clock pin goes to the leaf of its own clock tree with the
+nearest register clock pin, and the register is moved beside that pin
+when it lies more than 20 um away. Other new pins on a buffered net (the
+reset tree) go to the branch whose driver is nearest. New loads on a
+frozen net more than 50 um from its driver are moved behind a new buffer
+beside the driver, so that the frozen net gains one short stub only.
+
+The change is repaired on the global routes' estimate, since the top is
+congested and the placement estimate read a fifth of the extracted load
+on the longest new nets. The incremental global route is ended over the
+placed change and started again before each of two rounds of design and
+setup repair. Only nets driven by a new cell are repaired, and every
+other frozen cell is do-not-touch meanwhile. Hold is repaired on
+placement parasitics. Every frozen cell is LOCKED while the legalizer
+runs, so only new cells move. Fill is removed first, the changed nets lose
+their wires and are routed again between ``global_route
+-start_incremental`` and ``-end_incremental`` followed by
+``detailed_route``. Each pin over the antenna ratio on a net that the
+change routed then gets a diode beside it, with every other cell LOCKED,
+and those nets are routed again. Fill is placed again last.
 
 The registers that the change reaches are listed below, for each SPRT
 updater (``u_sprt0`` to ``u_sprt3``) and for ``u_regs``.
