@@ -23,17 +23,26 @@
 # of its own (closure_spef.tcl) and read here by corner, so this session
 # never extracts into the database that it writes.
 #
-# The stage's result is 5_4_closure.odb, copied to 5_route.odb for the
-# finishing stage; a level that meets both is written unchanged. The
+# The stage's result is 5_4_closure.odb (5_5_closure.odb in the second
+# round), copied to 5_route.odb for the finishing stage; a level that meets both is written unchanged. The
 # flow's run target hides the session's exit status, so the result is
 # removed first and written last: a session that stops leaves none.
 
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
-file delete -force $results/5_4_closure.odb
+
+# A second round (CLOSURE_STEM 5_5_closure) starts from the first round's
+# result and repairs timing only: the first round's clock branches had
+# wire-load models in its hold repair, and run T18 read -0.62 ns of hold
+# on shift paths once they were routed and extracted.
+set stem   [expr {[info exists ::env(CLOSURE_STEM)] ? $::env(CLOSURE_STEM) : "5_4_closure"}]
+set input  [expr {[info exists ::env(CLOSURE_INPUT)] ? $::env(CLOSURE_INPUT) : "5_3_fillcell.odb"}]
+set clocks [expr {$stem eq "5_4_closure"}]
+set ::env(CLOSURE_STEM) $stem
+file delete -force $results/$stem.odb
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+load_design $input 5_route.sdc
 set block [ord::get_db_block]
 
 # The flow's own cells to leave out, as its stages set them: the first
@@ -44,7 +53,7 @@ if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
 }
 
 proc finish_closure {} {
-    file copy -force $::env(RESULTS_DIR)/5_4_closure.odb $::env(RESULTS_DIR)/5_route.odb
+    file copy -force $::env(RESULTS_DIR)/$::stem.odb $::env(RESULTS_DIR)/5_route.odb
     exit
 }
 
@@ -54,10 +63,10 @@ source flow/common/closure_procs.tcl
 # Parasitics
 # ----------------------------------------------------------------------------
 
-set spef_slow $results/5_4_closure_slow.spef
-set spef_fast $results/5_4_closure_fast.spef
-extract_corner $results/5_3_fillcell.odb slow max $spef_slow
-extract_corner $results/5_3_fillcell.odb fast min $spef_fast
+set spef_slow $results/${stem}_slow.spef
+set spef_fast $results/${stem}_fast.spef
+extract_corner $results/$input slow max $spef_slow
+extract_corner $results/$input fast min $spef_fast
 
 proc read_extracted {} {
     read_spef -corner slow $::spef_slow
@@ -89,11 +98,15 @@ if {[file exists $clock_hook]} {
     if {[llength [info procs closure_clock_slew_plan]]} {
         set clock_slew_plan [closure_clock_slew_plan]
     }
+    if {!$clocks} {
+        set clock_moves 0
+        set clock_slew_plan {}
+    }
 }
 set antenna_nets [check_antennas]
 if {$setup >= 0 && $hold >= 0 && !$clock_moves && ![llength $clock_slew_plan] && !$antenna_nets && !$trial} {
     note "setup, hold and antennas met: the routed database is kept"
-    file copy -force $results/5_3_fillcell.odb $results/5_4_closure.odb
+    file copy -force $results/$input $results/$stem.odb
     finish_closure
 }
 
@@ -297,10 +310,10 @@ global_route -end_incremental -allow_congestion
 # in a session of its own (closure_route.tcl), which either writes the
 # closed database or names the pins without access point that stopped it
 # for the next attempt.
-write_db $results/5_4_closure_placed.odb
+write_db $results/${stem}_placed.odb
 
-set pins_file $results/5_4_closure_pins.txt
-file delete -force $pins_file $results/5_4_closure_routed.odb
+set pins_file $results/${stem}_pins.txt
+file delete -force $pins_file $results/${stem}_routed.odb
 proc pins_named {} {
     if {![file exists $::pins_file]} {
         return 0
@@ -312,18 +325,28 @@ proc pins_named {} {
 }
 
 set attempt 0
-while {![file exists $results/5_4_closure.odb]} {
+while {1} {
     incr attempt
     if {$attempt > 5} {
         utl::error FLW 918 "closure route: no routed database after five attempts"
     }
-    set log $::env(LOG_DIR)/5_4_closure_route_$attempt.log
+    set log $::env(LOG_DIR)/${stem}_route_$attempt.log
     set named [pins_named]
     note "closure route, attempt $attempt ($log)"
     catch {exec openroad -exit -no_splash -no_init -threads $::env(NUM_CORES) \
                flow/common/closure_route.tcl > $log 2>@1}
-    if {![file exists $results/5_4_closure.odb] && [pins_named] <= $named} {
+    if {[file exists $results/${stem}_routed.odb]} {
+        break
+    }
+    if {[pins_named] <= $named} {
         utl::error FLW 919 "closure route attempt $attempt ended without a database or a new pin ($log)"
     }
+}
+
+set log $::env(LOG_DIR)/${stem}_timing.log
+catch {exec openroad -exit -no_splash -no_init -threads $::env(NUM_CORES) \
+           flow/common/closure_timing.tcl > $log 2>@1}
+if {![file exists $results/$stem.odb]} {
+    utl::error FLW 920 "closure timing wrote no database ($log)"
 }
 finish_closure

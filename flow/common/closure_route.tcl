@@ -3,13 +3,14 @@
 # ============================================================================
 
 # Run by closure.tcl in a new session for each attempt, on the database
-# that the closure wrote before its router (5_4_closure_placed.odb).
+# that the closure wrote before its router (STEM_placed.odb).
 set results $::env(RESULTS_DIR)
+set stem    $::env(CLOSURE_STEM)
 set reports $::env(REPORTS_DIR)
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source flow/common/closure_procs.tcl
-load_design 5_4_closure_placed.odb 5_route.sdc
+load_design ${stem}_placed.odb 5_route.sdc
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
@@ -25,7 +26,7 @@ set units [$block getDbUnitsPerMicron]
 # cells within 5 um and passing within 5 um, before this attempt. A retry in
 # the stopped session itself, from the half-routed state, stalled above
 # 5,000 violations in T18, where a new session converged.
-set pins_file $results/5_4_closure_pins.txt
+set pins_file $results/${stem}_pins.txt
 set pins {}
 if {[file exists $pins_file]} {
     set channel [open $pins_file]
@@ -60,7 +61,7 @@ if {[llength $pins]} {
 # The router stops after 24 iterations: run T17's closure reached 20
 # violations in its 16th and then moved between 19 and 25 through its 62nd,
 # 1 h 40 min later, and what it leaves stands in the route report.
-set drt_args [list -output_drc $reports/5_4_closure_drc.rpt \
+set drt_args [list -output_drc $reports/${stem}_drc.rpt \
                   -droute_end_iter 24 -verbose 1]
 if {[info exists ::env(OR_SEED)] && $::env(OR_SEED) ne ""} {
     lappend drt_args -or_seed $::env(OR_SEED)
@@ -91,31 +92,8 @@ if {$drt_failed} {
 # Fill and supplies
 # ----------------------------------------------------------------------------
 
-check_antennas -report_file $reports/5_4_closure_antennas.log
+check_antennas -report_file $reports/${stem}_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-write_db $results/5_4_closure_routed.odb
-
-# ----------------------------------------------------------------------------
-# Timing after the change
-# ----------------------------------------------------------------------------
-
-set spef_slow $results/5_4_closure_routed_slow.spef
-set spef_fast $results/5_4_closure_routed_fast.spef
-extract_corner $results/5_4_closure_routed.odb slow max $spef_slow
-extract_corner $results/5_4_closure_routed.odb fast min $spef_fast
-read_spef -corner slow $spef_slow
-read_spef -corner fast $spef_fast
-
-set clock_hook flow/$::env(DESIGN_NAME)/closure_clocks.tcl
-if {[file exists $clock_hook]} {
-    source $clock_hook
-    closure_clock_check
-}
-lassign [closure_slacks] setup setup_tns hold hold_tns
-note [format "routed %s after closure: func setup %.3f ns (TNS %.2f), hold %.3f ns (TNS %.2f), extracted" \
-    $::env(DESIGN_NAME) $setup $setup_tns $hold $hold_tns]
-unset -nocomplain ::env(SIGNOFF_MODE)
-
-file rename -force $results/5_4_closure_routed.odb $results/5_4_closure.odb
+write_db $results/${stem}_routed.odb
