@@ -908,7 +908,9 @@ if {$routed} {
     estimate_parasitics -global_routing
     note "routed globally: setup WNS [format %.3f [sta::worst_slack -max]] ns, hold WNS [format %.3f [sta::worst_slack -min]] ns"
 
-    set drt_args [list -output_drc $::env(ECO_OUT)/reports/drc.rpt -droute_end_iter 64 -verbose 1]
+    # The router stops after 24 iterations, as in the top's closure stage,
+    # whose route of 5,400 nets came to 2 violations there in run T18.
+    set drt_args [list -output_drc $::env(ECO_OUT)/reports/drc.rpt -droute_end_iter 24 -verbose 1]
     # A pin without an access point (DRT-1231) stopped the top's closure
     # stage in run T15 until every signal net was routed again from its
     # guides; the change does the same.

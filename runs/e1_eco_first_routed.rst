@@ -251,11 +251,13 @@ Clock arrival of ``reg_rdata``              0.516 ns port skew      7.071 to 7.4
 Frozen exceptions that match no change      1 (``FILLER_*``)        0
 ==========================================  ======================  =========================
 
-E5's ``make eco`` started at 07:25 UTC (log ``build/logs/e5_eco.log``)
-and reached its detailed route at 07:32 with the trials' figures. Its
-detailed route, the antenna round and the sign-off run
-(``build/signoff_runs/e5``) had not ended when this record was written,
-so no sign-off figure of E5 is given here. Hold is still repaired on
+E5's first ``make eco`` reached its detailed route with the trials'
+figures and was stopped in its pin access, with the session that had
+started it. It was started again with the router capped at 24 iterations
+(E4 ran 64), as in the top's closure stage. Its detailed route, the
+antenna round and the sign-off run (``build/signoff_runs/e5``) had not
+ended when this record was written, so no sign-off figure of E5 is given
+here. Hold is still repaired on
 placement parasitics, because the global-route estimate reads 880 hold
 misses on the frozen top's own routed nets that its sign-off does not
 show; the change's endpoints were checked on the global routes instead.
