@@ -96,20 +96,91 @@ third iteration without DRT-1231 and read 30964, 5882, 4559, 956, 454,
 57, so a fresh session with those nets' wires destroyed converges as a
 first attempt does. It was stopped there to free the machine for CI.
 
-4. State and next steps
+4. Closure route in a new session
+=================================
+
+The closure was split at ``5_4_closure_placed.odb`` (commit a48cb78):
+each attempt of its detailed route runs in a new session
+(``flow/common/closure_route.tcl``), and an attempt that stops on DRT-1231
+writes the pins that it names for the next one, which first destroys the
+wires of the nets at those cells. The third closure repeated the first
+one's repairs figure for figure (2,824 cells new or resized, 5,398 nets
+routed again), and its first attempt stopped at the same pin after 30924
+and 5905 violations. The second attempt destroyed the wires of the same 55
+nets and converged:
+
+.. code-block:: text
+
+   [INFO FLW-0980] closure route: 55 nets at 1 pins without access routed again
+   violations by iteration: 30964 5882 4559 956 454 249 182 123 104 88 47 31 31 2 (2 to the 24th)
+   [INFO DRT-0267] cpu time = 02:14:12, elapsed time = 00:29:15
+   [INFO ANT-0002] Found 146 net violations.
+
+The two violations left are the route stage's own, the sample clock's
+met5 jog across the VSS and VDD straps at x 434 um over u_corr2, which no
+closure change touched. The session then stopped on a segmentation fault
+in OpenSTA (``Graph::pinVertices``, from ``get_property ... arrival``) in
+the clock check after the fill, with the routed database already saved.
+The same query ran in a new session once the constraints had been read
+again, so the figures are now read by ``flow/common/closure_timing.tcl`` in
+a session of its own, slacks first (commit 77e52e8). That script was run
+by hand on the saved database, the stage's stamp was written for the
+committed inputs, and make went on from there. On extracted parasitics
+the first round then read:
+
+.. code-block:: text
+
+   [INFO FLW-0980] routed rae_top after closure: func setup -0.257 ns (TNS -3.70), hold -0.624 ns (TNS -13.00), extracted
+   [INFO FLW-0984] port-register clocks: 339 port registers from 6.647 to 8.246 ns, mean of all registers 7.719 ns, 25 outside +/-0.40 ns
+
+The hold misses are scan shift paths into the result queue
+(``u_sprt3.inc_sum[14]`` to ``u_result.u_queue.g_entry[24].word[22]/SCD``,
+launch clock 6.10 ns, capture clock 7.90 ns at ss). The queue's registers
+came 1.8 ns later than their scan neighbours once the new clock branches
+were routed, and the hold repair had judged those branches on wire-load
+models (EST-0027). A second round of the closure (stage ``closure2``,
+``5_5_closure``) now starts from the first round's result and repairs
+setup and hold on its extracted parasitics, without moving any clock.
+
+A probe of the sample clock's jog: the global route plans the net's
+vertical step over u_corr2 in gcells of no met4 capacity (capacity 0,
+usage 1), because the channel along the partition's pin edge (x 627 to
+676 um, y 1159 to 1193 um) is full by one track. Closing the partition's
+and SRAMs' met4 supply pins for the routers (208 shapes) left the global
+route's overflow at 90 and the net on the same path, so that change was
+not kept.
+
+5. Second closure round
 =======================
 
-T18 has no finished top and no sign-off run. What it showed:
+The second round (commit 77e52e8) read the first round's result, put 832
+diodes on the 146 nets over the antenna ratio, repaired setup and hold on
+the extracted parasitics, and routed 3,042 nets again in one attempt
+(30 min at 8 threads):
 
-* With the pin shapes cut and the straps within 10 um of a pin row cut,
-  the route stage ended at 2 violations against T17's 12, and none lies
-  on a cut span or at a pin row. The two left are the sample clock net's
-  jogs along u_corr2's pin edge, where T17's ``_04051_`` shorted too.
-* Extracted setup before the closure improved from -1.780 ns (T17) to
-  -0.700 ns on the same placement, with hold at +0.017 ns.
-* The closure's route retry must run in a fresh session. The stage is to
-  be split at ``5_4_closure_placed.odb``: a route script that, on
-  DRT-1231, destroys the wires at the named cells, writes that database
-  again and leaves it to a new session, up to five times.
-* The net along u_corr2's pin edge and the tree step's pad taps (commit
-  e557654, not in T18) remain for the next run from the tree.
+.. code-block:: text
+
+   [INFO FLW-0980] antenna repair: 146 nets over the rule, 832 diodes
+   [INFO FLW-0980] cells new or resized: 1116
+   [INFO FLW-0980] nets routed again: 3042
+   violations by iteration: 14792 2510 1801 363 162 75 75 4 2 (2 to the 24th)
+   [INFO ANT-0002] Found 68 net violations.
+   [INFO FLW-0980] routed rae_top after closure: func setup -0.170 ns (TNS -1.26), hold -0.009 ns (TNS -0.01), extracted
+   [INFO FLW-0984] port-register clocks: 339 port registers from 6.595 to 8.361 ns, mean of all registers 7.771 ns, 25 outside +/-0.40 ns
+
+The two violations are again the sample clock's jog over u_corr2. The
+worst setup path is inside the lane scheduler (``u_sched.sel_lane[1]`` to
+``u_sched.load_phase[105]``), whose capture clock arrives 1.33 ns before
+its launch clock at ss. The worst hold path in the flow's view is
+``u_regs.wdata_pin[10]`` to ``u_regs.reg_rdata[27]`` (-0.009 ns).
+
+==========================================  ==============  ==============  ==============
+Figure (closure's own, extracted)           Before closure  First round     Second round
+==========================================  ==============  ==============  ==============
+Setup in func at ss                         -0.700 ns       -0.257 ns       -0.170 ns
+Setup TNS                                   -34.15 ns       -3.70 ns        -1.26 ns
+Hold, flow's view                           +0.017 ns       -0.624 ns       -0.009 ns
+Nets over the antenna ratio (router)        734             146             68
+Router violations                           2               2               2
+==========================================  ==============  ==============  ==============
+
