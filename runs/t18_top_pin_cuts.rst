@@ -184,3 +184,67 @@ Nets over the antenna ratio (router)        734             146             68
 Router violations                           2               2               2
 ==========================================  ==============  ==============  ==============
 
+6. Whole sign-off run
+=====================
+
+T18's finished top (the flow's finishing stage on the second round's
+database) was judged by a whole sign-off run with ``--record``, in a
+checkout of commit e1bfebb with the closure files, Makefile and pending
+list of commit 77e52e8 (the lock item reads N/A there, since that checkout
+has no locked copy beside it; the lock passes in the project's own
+checkout). The figures are in ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   OPEN  slack        42 of 45 items passed
+           fail setup/func/ss_100C_1v60: -0.18501 ns, u_sched.sel_lane[1] to u_sched.load_phase[105]; 11 of 17910 endpoints miss, by 1.423 ns in all
+           fail hold/func/ff_n40C_1v95: -0.017847 ns, u_regs.wdata_pin[10] to u_regs.reg_rdata[27]/SCD; 1 of 17902 endpoints miss
+   OPEN  clocks       12 of 16 items passed
+           fail port_skew/func/ss_100C_1v60/clk: 1.1271 ns (at most 0.5), u_sprt3.env_slot[5]/CLK at 6.283, mean 7.41; 12 of 337 port registers over
+           fail slew/func/tt_025C_1v80: 258.91 ps (at most 150), u_sprt2.bank_wr_data[27]/CLK; 20 of 8648 pins over
+   OPEN  antenna      0 of 1 items passed (68 nets)
+   OPEN  routing      4 of 6 items passed
+           fail shorts: 2 shorts: VDD to clknet_0_u_sample_sync.sample_clk on met5 at 434.700 1196.800 um, VSS to ... at 434.700 1169.600 um
+   OPEN  lvs          11 of 12 items passed (1 short, through the two router shorts)
+   OPEN  electrical   11 of 19 items passed (slew: 62 pins at ss, worst _32000_/A 4.513 ns; capacitance: 5 pins)
+   PASS  drc          3 of 3 items passed, 3689 s
+   PASS  ir           2 of 2 items passed
+   SIGNOFF OPEN rae_top (not signed off): 24 passed; open: routing, antenna, lvs, slack, clocks, electrical
+
+The table compares the recorded sign-off runs of T17c and T18.
+
+==========================================  ===================  ===================
+Item                                        T17c                 T18
+==========================================  ===================  ===================
+Setup in func at ss                         -0.961 ns, 53 ends   -0.185 ns, 11 ends
+Setup TNS                                   -12.6 ns             -1.42 ns
+Hold (worst corner)                         -0.0047 ns at tt     -0.0178 ns at ff
+Port-register skew at ss                    met                  1.127 ns, 12 regs
+Clock-pin slew at tt                        259.5 ps, 42 pins    258.9 ps, 20 pins
+Router shorts                               14                   2
+LVS shorts                                  1                    1
+Antenna nets                                690                  68
+Slew and capacitance pins at ss             53 and 6             62 and 5
+DRC, IR                                     pass                 pass
+Cell area                                   615,340 um2          629,230 um2
+==========================================  ===================  ===================
+
+7. State and next steps
+=======================
+
+T18 is the best top so far in setup, antennas, shorts and clock slew, and
+the closure now finishes on its own. Its port-register skew regressed:
+the first round moved 94 port registers' clocks with new buffers and
+branches judged on estimates, and the second round, which moves no clock,
+left 12 of them outside 0.5 ns. The next run is to:
+
+* let the second round move port-register clocks as well, and add a third
+  round that repairs timing only, so that each clock change is judged on
+  extracted parasitics before the hold repair relies on it;
+* route the sample clock's root net inside the channel along u_corr2's
+  pin edge (a trial on T18's second-round database replaces its guides
+  with its pins' bounding box, 6.9 um wider, and routes it alone), and
+  take in the tree step's pad taps (commit e557654, not in T18);
+* find why 62 pins at ss, mostly on repeater nets of the closure's
+  repairs, still exceed the slew limit after the design repair on
+  extracted parasitics.
