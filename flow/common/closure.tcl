@@ -32,12 +32,13 @@ set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 
 # A second round (CLOSURE_STEM 5_5_closure) starts from the first round's
-# result and repairs timing only: the first round's clock branches had
-# wire-load models in its hold repair, and run T18 read -0.62 ns of hold
-# on shift paths once they were routed and extracted.
+# result and repairs timing only, unless CLOSURE_CLOCKS is 1. The first
+# round's clock branches had wire-load models in its hold repair, and run
+# T18 read -0.62 ns of hold on shift paths once they were routed and
+# extracted.
 set stem   [expr {[info exists ::env(CLOSURE_STEM)] ? $::env(CLOSURE_STEM) : "5_4_closure"}]
 set input  [expr {[info exists ::env(CLOSURE_INPUT)] ? $::env(CLOSURE_INPUT) : "5_3_fillcell.odb"}]
-set clocks [expr {$stem eq "5_4_closure"}]
+set clocks [expr {[info exists ::env(CLOSURE_CLOCKS)] ? $::env(CLOSURE_CLOCKS) : $stem eq "5_4_closure"}]
 set ::env(CLOSURE_STEM) $stem
 file delete -force $results/$stem.odb
 
