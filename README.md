@@ -4,7 +4,7 @@ Balmhorn-RAE is the satellite reacquisition engine of a dead-reckoning GNSS rece
 
 ![Balmhorn-RAE correlator partition, routed](runs/layout.png)
 
-The picture is the routed correlator partition of run C4 (628.32 um square, pins on the west edge), drawn by `flow/common/picture.tcl` with each lane in its own colour and the dump serializer and control in blue along the pin edge. The routed top of run T17c is in `runs/t17c_top_routed.png` (that of run T15a in `runs/t15_top_routed.png`), drawn by the same script: the four partitions in the outer columns (green), the four banks in the spine (yellow), the two window maps under the lower partitions (teal), and the units' cells in their own colours (SPRT updaters orange, lane scheduler pink, builder light green, result queue brown).
+The picture is the routed correlator partition of run C4 (628.32 um square, pins on the west edge), drawn by `flow/common/picture.tcl` with each lane in its own colour and the dump serializer and control in blue along the pin edge. The routed top of run T18 is in `runs/t18_top_routed.png` (those of runs T17c and T15a in `runs/t17c_top_routed.png` and `runs/t15_top_routed.png`), drawn by the same script: the four partitions in the outer columns (green), the four banks in the spine (yellow), the two window maps under the lower partitions (teal), and the units' cells in their own colours (SPRT updaters orange, lane scheduler pink, builder light green, result queue brown).
 
 ## Status
 
@@ -16,17 +16,15 @@ RTL V10 was frozen after the first full pass (`doc/plan.rst`, section "RTL freez
 - V11 also copies `LLR_OFFSET` into each SPRT updater beside its adders, since the path from the register file missed setup by 1.35 ns in run T8's sign-off.
 - V12 makes the updaters' Kogge-Stone adder a module with its tree levels kept. Synthesis had folded them into ripple chains of `maj3` cells, and run T10 missed setup by 5.52 ns after its global route. The top grew from 35,222 to 46,564 synthesized cells (40,733 logic cells, which sign-off's size check holds to 45,000).
 
-Run C7 rebuilt the partition's clock tree step so that every clock gate of port registers is moved to the tap that brings them nearest the mean arrival of all registers (`runs/c7_partition_port_skew.rst`): port-register skew at ss fell from 0.481 ns (run C6) to 0.209 ns against 0.3 ns, and setup rose to +1.61 ns. Run C8 rebuilt it from the committed files in a new build folder with every figure equal, and its configuration now plants the faults of the partition's own scan, four-state and floorplan checks (3 of 3 caught).
+The latest top is run T18 (`runs/t18_top_pin_cuts.rst`): run T17's placement and clock tree (commit e66bbe4) routed again with the grid's met5 pin shapes and the straps near the SRAM pin rows cut (commit e1bfebb), then two rounds of the closure stage of commit 77e52e8. The closure times the routed top on its extracted parasitics, puts antenna diodes in, sizes weak clock drivers, moves port registers' clocks toward the mean arrival, and repairs setup and hold as an engineering change on the saved database. Each attempt of its detailed route and its final timing run in sessions of their own, and a second round repairs timing on the first round's routed clock changes. Its whole sign-off run (recorded) improves on run T17c in setup (-0.185 ns on 11 endpoints against -0.961 ns on 53), antennas (68 nets against 690), router shorts (2 against 14) and clock-pin slew (20 pins against 42), and passes DRC and IR. Still open on T18: setup, hold by 18 ps at ff on one endpoint, the sample clock's met5 jog over u_corr2 (the two shorts and the one LVS short), port-register skew (1.127 ns at ss, which T17c met, because the first closure round judged its new clock buffers on estimates and the second round moves no clock), clock-pin slew at tt, and slew on 62 pins at ss. Each open item stands in `signoff/pending` with its cause.
 
-The top now has a closure stage of its own after the route (`flow/common/closure.tcl`, `runs/t15_top_closure_stage.rst`): each corner is extracted in a session of its own, port registers outside 0.4 ns of the mean clock arrival get their own clock branch or delay, and setup and hold are repaired as an engineering change on the saved routed database. Run T15 is the top rebuilt from synthesis on partition C8 with this stage. Its first complete closure (T15a, commit 32999e3) was judged by a trial sign-off run on a copy of its database (`build/signoff_runs/t15a`, not recorded): the port-register skew items pass for the first time at every corner and in both modes, where T13 read 2.21 ns against 0.5 ns. Still open on T15a: clock-pin slew at tt (427 ps against 150 ps on 45 pins, on a port gate that drives 17 registers over 200 um directly), setup (-2.12 ns, 68 endpoints), hold (-0.044 ns at tt, 13 endpoints), eight router shorts (three nets at the bottom pin rows of banks 3 and 1, where met5 straps run under the pins, and one at a probe cell), 706 antenna nets, slew and capacitance on long repeater chains, and the supply check, which a probe cell that the first closure sized a buffer into (wire459, `probec_p_8`) cut off. The closure stage now leaves out the platform's don't-use cells and buffers long port-gate nets. T15's second closure with both repeated the first one's repairs, stopped again on a pin without access (DRT-1231), and its whole reroute from the guides stalled at its 50th iteration with 101 violations; it was stopped, so T15 has no finished top and the top's figures here are T15a's. The next steps are listed at the end of `runs/t15_top_closure_stage.rst`: the pin-access stop, the met5 straps under two banks' pin rows, the tree's clock slew and idle power, and antennas.
+The engineering change (run E5, `runs/e1_eco_first_routed.rst`) is repaired on its global routes, with new registers on the nearest clock leaf and buffers on frozen nets that gain distant loads. It is applied to a copy of run T17c's top, since T18 was not finished when it started.
 
-Run T15c (commit c3f16e7) is T15's third closure, with a pin-access step: where the router names a pin without access point (DRT-1231), the nets at that cell and within 5 um of it are routed again, and one such round of 85 nets let the route finish. Its whole sign-off run was read in part before its machine stopped and lost the run and its build folder (`runs/t15_top_closure_stage.rst`, section "Run T15c"): the supply and IR checks pass again, the clock-pin slew at tt fell to 243 ps, setup stayed at -2.15 ns on the same path as T15a although the closure's own estimate read -0.21 ns, hold missed by 1.4 ps at ff on one endpoint, and 710 antenna nets, 85 slew pins at ss and 10 shorts stood, the listed ones at SRAM pin rows under met5 straps. The met5 offset is now chosen from the placed SRAMs (3.63 um clear of every pin row), and the closure repairs slew and capacitance on its extracted parasitics first. Run T16 rebuilt the top with that grid (`runs/t16_top_met5_offset.rst`): no router violation lay at an SRAM pin row in its detailed route, but its placement came out differently, its global route overflowed 524 against T15's 166, above the 500 at which the flow repairs timing and antennas after global routing, and its detailed route was stopped in its 14th iteration at 263 violations, most of them over bank 2 and in the congested band. A trial of the same inputs with the old offset repeated T15's placement and its overflow of 166, so the move of the straps alone changed the placement. T16 has no finished top.
-
-Run T17 (commit e66bbe4, `runs/t17_top_met5_cuts.rst`) keeps the met5 straps at 27.20 um, where the placement is T15's, and takes out after placement each strap segment nearer an SRAM pin row than 1.8 um. Its global route overflowed 86 (T15: 166), and its route ended at 12 met5 shorts, none at a pin row. Its first closure ran out of time in its router. Run T17c is that closure again with the router capped at 24 iterations (commit dbccacf), finished and judged by a whole sign-off run, the first recorded for the top since T14b: setup -0.961 ns on 53 endpoints (T15c: -2.15 ns on 70), hold -0.0047 ns on one endpoint, DRC and IR pass, 14 router shorts and one LVS short through them, 690 antenna nets, clock-pin slew 260 ps at tt, and 53 pins over the slew limit at ss. Its verdict reads FAIL only because two pending rows (levels, record) no longer had anything failing under them; they are removed. The shorts on cut spans came from the grid's pin shapes, which the cut had left over the straps, and the clock slew from weak pad, skew and branch buffers. Run T18 (`runs/t18_top_pin_cuts.rst`) cuts the pin shapes with the straps and every strap within 10 um of a pin row (commit e1bfebb): its detailed route ended at 2 violations (T17: 12), none on a cut span or at a pin row, and its closure read -0.700 ns setup extracted before its repairs (T17: -1.780 ns). Its closure (commit ca2e551) sizes weak clock drivers and puts 2,499 antenna diodes in with the timing change, but its router stopped inside its third iteration on a pin without access point, and its retry in the same session converged far more slowly than a first attempt, so T18 has no finished top at this commit.
+The history of the top's runs, with the cause and fix of each miss, is in `runs/runs.rst` and the records it names.
 
 ## Targets and results
 
-The targets are those of the Balmhorn-RAE specification and the locked limits of each level. Figures name the run that made them (records in `runs/`, with the commit of each run in `runs/runs.rst`). The partition figures are from run C7 (commit f3c3ef0, RTL V11) and its recorded whole sign-off run, which runs C8 and C9 (commit 27c33ac) repeated figure for figure. The top figures are from run T17c (closure of commit dbccacf on the route of run T17, commit e66bbe4, RTL V12, partition C9), whose whole sign-off run is recorded in `runs/signoff.csv`, and where a row says so from run T15a (commit 32999e3), judged by a trial whole sign-off run on a copy of its database.
+The targets are those of the Balmhorn-RAE specification and the locked limits of each level. Figures name the run that made them (records in `runs/`, with the commit of each run in `runs/runs.rst`). The partition figures are from run C7 (commit f3c3ef0, RTL V11) and its recorded whole sign-off run, which runs C8 and C9 (commit 27c33ac) repeated figure for figure. The top figures are from run T18 (two closure rounds of commit 77e52e8 on the route of commit e1bfebb, RTL V12, partition C9), whose whole sign-off run is recorded in `runs/signoff.csv`, and where a row says so from earlier runs.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
@@ -39,16 +37,16 @@ The targets are those of the Balmhorn-RAE specification and the locked limits of
 | Partition scan chains, shift | at most about 1,200 flops | 6 chains, longest 739, shift intact | C8, C9, `check-scan-corr` | met |
 | Partition control outputs after reset | no unknown | none in 3,012 cycles | C8, C9, `check-control-x-corr` | met |
 | Partition bench, coverage, mutants, gate-level simulation | pass, 90%, 26/30 and 14/20, pass | pass, 100% lines and branches, 29/30 and 19/20, pass | C7 sign-off | met |
-| Top setup, func, ss | slack >= 0 | -0.961 ns, 53 endpoints, TNS -12.6 ns (T15c: -2.15 ns, 70) | T17c sign-off | open |
-| Top hold, all corners and modes | slack >= 0 | -0.0047 ns at tt on 1 endpoint | T17c sign-off | open |
-| Top port-register skew, clock slew | 0.5 ns, 150 ps | within 0.5 ns at every corner; 260 ps at tt on 42 pins | T17c sign-off | skew met, slew open |
-| Top routing, LVS | no violation | 14 shorts: on cut strap spans under the grid's pin shapes, over bank 2's north pin row, and along u_corr2's pin edge; LVS 1 short through them | T17c sign-off | open |
-| Top DRC, IR | no violation, 2% | DRC passes; supply and IR checks pass | T17c sign-off | met |
-| Top slew, capacitance | Liberty and SDC limits | 53 pins over the slew limit at ss (worst 4.26 ns), 6 over capacitance | T17c sign-off | open |
-| Top antennas | none | 690 nets (worst ratio 483.17 against 400) | T17c sign-off | open |
-| Top equivalence, RTL match, structure, crossings | proved, clean | pass | T17c sign-off | met |
+| Top setup, func, ss | slack >= 0 | -0.185 ns, 11 endpoints, TNS -1.42 ns (T17c: -0.961 ns, 53) | T18 sign-off | open |
+| Top hold, all corners and modes | slack >= 0 | -0.018 ns at ff on 1 endpoint, a scan path in the register file | T18 sign-off | open |
+| Top port-register skew, clock slew | 0.5 ns, 150 ps | 1.127 ns at ss on 12 of 337 port registers (T17c met it); 259 ps at tt on 20 pins (T17c: 42) | T18 sign-off | open |
+| Top routing, LVS | no violation | 2 shorts, the sample clock's met5 jog across two straps over u_corr2 (T17c: 14); LVS 1 short through them | T18 sign-off | open |
+| Top DRC, IR | no violation, 2% | DRC passes; supply and IR checks pass | T18 sign-off | met |
+| Top slew, capacitance | Liberty and SDC limits | 62 pins over the slew limit at ss (worst 4.51 ns), 5 over capacitance | T18 sign-off | open |
+| Top antennas | none | 68 nets (T17c: 690), the worst on met5 | T18 sign-off | open |
+| Top equivalence, RTL match, structure, crossings | proved, clean | pass | T18 sign-off | met |
 | Top bench, coverage, mutants | pass, 90%, 26/30 and 14/20 | pass, 98.7% and 97.4%, 26/30 and 18/20 (RTL V12) | F8 | met |
-| Top gate-level simulation, random starts | pass | synthesized and final netlists, all runs pass | T17c sign-off | met |
+| Top gate-level simulation, random starts | pass | synthesized and final netlists, all runs pass | T18 sign-off | met |
 | Top outline, channels between partitions | 1.3:1, at most 30 um | 1.2999:1, 29.92 um | T7, T8 | met |
 | Top scan chains, shift | at most about 1,200 flops | 25 chains, longest 1,098, shift intact on the final netlist | T17c, `check-scan-top` | met |
 | Top control outputs after reset | no unknown | none in 3,012 cycles on the final netlist | T17c, `check-control-x-top` | met |
