@@ -242,9 +242,18 @@ left 12 of them outside 0.5 ns. The next run is to:
   round that repairs timing only, so that each clock change is judged on
   extracted parasitics before the hold repair relies on it;
 * route the sample clock's root net inside the channel along u_corr2's
-  pin edge (a trial on T18's second-round database replaces its guides
-  with its pins' bounding box, 6.9 um wider, and routes it alone), and
-  take in the tree step's pad taps (commit e557654, not in T18);
+  pin edge. A trial on T18's second-round database replaced the net's 24
+  guides with its pins' bounding box, 6.9 um wider, on every layer and
+  routed it alone: the router read 4 violations after its first
+  iteration, and the trial, at one thread beside the sign-off run, ran
+  into its one-hour limit there, so it decided nothing;
+* close the macros' met4 supply pins for the routers after the grid is
+  drawn. The routing obstructions over the macros leave every met4 pin
+  out, and T17c's and E5's ``_04051_`` shorts run on met4 along u_corr2's
+  VDD strap at x 437.5 to 439.1 um. A global route of T18's tree with the
+  208 supply pin shapes closed kept the overflow at 90 and did not move
+  the sample clock's path, which crosses gcells of no capacity;
+* take in the tree step's pad taps (commit e557654, not in T18);
 * find why 62 pins at ss, mostly on repeater nets of the closure's
   repairs, still exceed the slew limit after the design repair on
   extracted parasitics.
