@@ -254,13 +254,56 @@ Frozen exceptions that match no change      1 (``FILLER_*``)        0
 E5's first ``make eco`` reached its detailed route with the trials'
 figures and was stopped in its pin access, with the session that had
 started it. It was started again with the router capped at 24 iterations
-(E4 ran 64), as in the top's closure stage. Its detailed route, the
-antenna round and the sign-off run (``build/signoff_runs/e5``) had not
-ended when this record was written, so no sign-off figure of E5 is given
-here. Hold is still repaired on
-placement parasitics, because the global-route estimate reads 880 hold
-misses on the frozen top's own routed nets that its sign-off does not
-show; the change's endpoints were checked on the global routes instead.
-The method described in section "Database change" of the engineering
-change document predates these fixes and has not been brought up to
-date.
+(E4 ran 64), as in the top's closure stage (commit 278d398), and ran to its
+end in 1 h 30 min at six threads:
+
+.. code-block:: text
+
+   [INFO FLW-0970] registers changed: 37, registers added: 10, clock gates changed: 1
+   [INFO FLW-0970] pins moved to a nearer branch: 83, registers moved to their clock leaf: 10
+   [INFO FLW-0970] frozen nets buffered for their new loads: 58
+   [INFO FLW-0970] round 1, repaired change: setup WNS 1.237 ns
+   [INFO FLW-0970] new cells: 562, 5118.7 um2
+   [INFO FLW-0970] hold buffers added: 37
+   [INFO FLW-0970] nets rerouted: 1099
+   violations by iteration: 7755 2913 2339 517 249 169 121 60 37 30 ... 29 (24th)
+   [INFO FLW-0970] round 2: changed nets over the antenna ratio: 2
+   [INFO FLW-0970] antenna diodes added: 38
+
+Its sign-off run (``build/signoff_runs/e5``, not recorded) no longer
+shows the change's own misses. What fails is the frozen top's own, at
+T17c's figures or within a few hundredths of a nanosecond of them:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed (frozen.except allows 152 changes)
+   FAIL  slack        setup/func/ss -1.0207 ns, u_sched.part_gen[3] to u_sched.sel_own[4], 58 endpoints
+                      hold/func/tt -0.011683 ns, u_sprt3.mag_tap[2] to u_bank3.u_macro/addr1[2], 1 endpoint
+   FAIL  electrical   slew 53 pins at ss (worst _58040_/A1 4.272 ns), capacitance 6 pins
+   FAIL  clocks       14 of 16 items passed: clock-pin slew at tt 256.0 ps on 42 pins; port skew passes
+   FAIL  antenna      680 nets (worst _00168_, ratio 483.17)
+   FAIL  routing      13 shorts (T17c's nets, and VSS with net5420)
+   FAIL  lvs          2 shorts through the router shorts
+   PASS  ir           2 of 2 items passed
+
+The table compares E4 and E5 on their sign-off runs, with T17c's
+recorded run for the frozen top.
+
+==========================================  ===================  ===================  ===================
+Item                                        T17c (frozen top)    E4                   E5
+==========================================  ===================  ===================  ===================
+Setup in func at ss                         -0.961 ns, 53 ends   -18.511 ns, 114      -1.021 ns, 58
+Hold, worst corner                          -0.0047 ns (tt)      -0.772 ns (ss)       -0.0117 ns (tt)
+Slew and capacitance pins at ss             53 and 6             362 and 81           53 and 6
+Port-register skew                          met                  0.516 ns at ss       met
+Clock-pin slew at tt                        259.5 ps, 42 pins    938.5 ps, 64 pins    256.0 ps, 42 pins
+Antenna nets                                690                  750                  680
+Frozen check                                n/a                  fail                 pass
+Router shorts                               14                   13                   13
+==========================================  ===================  ===================  ===================
+
+Setup at ss lost 0.06 ns on the frozen top's own path, and five more
+endpoints miss; which of the change's new loads or reroutes caused it has
+not been read. The VSS short with net5420 is new against T17c and its
+cause has not been read. DRC had not ended when this record was written.
+Each open item stands in ``signoff/pending`` as a row of its own.
