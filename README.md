@@ -18,7 +18,7 @@ RTL V10 was frozen after the first full pass (`doc/plan.rst`, section "RTL freez
 
 The latest top is run T18 (`runs/t18_top_pin_cuts.rst`): run T17's placement and clock tree (commit e66bbe4) routed again with the grid's met5 pin shapes and the straps near the SRAM pin rows cut (commit e1bfebb), then two rounds of the closure stage of commit 77e52e8. The closure times the routed top on its extracted parasitics, puts antenna diodes in, sizes weak clock drivers, moves port registers' clocks toward the mean arrival, and repairs setup and hold as an engineering change on the saved database. Each attempt of its detailed route and its final timing run in sessions of their own, and a second round repairs timing on the first round's routed clock changes. Its whole sign-off run (recorded) improves on run T17c in setup (-0.185 ns on 11 endpoints against -0.961 ns on 53), antennas (68 nets against 690), router shorts (2 against 14) and clock-pin slew (20 pins against 42), and passes DRC and IR. Still open on T18: setup, hold by 18 ps at ff on one endpoint, the sample clock's met5 jog over u_corr2 (the two shorts and the one LVS short), port-register skew (1.127 ns at ss, which T17c met, because the first closure round judged its new clock buffers on estimates and the second round moves no clock), clock-pin slew at tt, and slew on 62 pins at ss. Each open item stands in `signoff/pending` with its cause.
 
-The engineering change (run E5, `runs/e1_eco_first_routed.rst`) is repaired on its global routes, with new registers on the nearest clock leaf and buffers on frozen nets that gain distant loads. It is applied to a copy of run T17c's top, since T18 was not finished when it started.
+The engineering change (run E5, `runs/e1_eco_first_routed.rst`) is repaired on its global routes, with new registers on the nearest clock leaf and buffers on frozen nets that gain distant loads. It was applied to a copy of run T17c's top, since T18 was not finished when it started. Its sign-off run no longer shows misses of the change's own: the frozen check and port-register skew pass, and what fails is the frozen top's own. It is to be applied again to the top that is signed off.
 
 The history of the top's runs, with the cause and fix of each miss, is in `runs/runs.rst` and the records it names.
 
@@ -59,7 +59,7 @@ The targets are those of the Balmhorn-RAE specification and the locked limits of
 | Top own cells | 30,000 ceiling, 15,000 planned | 40,733 logic cells (46,554 with buffers); sign-off's size check passes at 1.5 times the ceiling | T13, T15a sign-off | open against the specification |
 | Partition cells | 16,000 planned | 17,323 synthesized | C7 | estimate exceeded by 8% |
 | Top bench run time | all runs of one bench under 40 s | 76 to 83 s alone under load (F15), 92 to 103 s in CI (F12 to F14), 32.5 s in F8; the RTL's gated clocks and the sign-off command's SRAM models take 95% of it, the bench 5% (`runs/f15_top_bench_profile.rst`) | F15, F12 to F14 | open |
-| Engineering change sign-off | SIGNOFF PASS, same limits | bench passes eight runs (`make eco-bench`); run E4 on a copy of T17c's top wrote the first ECO database and GDS (965 nets routed again, 16 router violations, setup -0.068 ns and hold +0.050 ns on placement parasitics); its sign-off run, read before it ended, fails setup by 18.5 ns on new loads of frozen register-file outputs, hold by 0.77 ns, slew, clocks, antennas and the frozen check (`runs/e1_eco_first_routed.rst`); E1 to E3 stopped before a database | E4, E1 to E3 | open |
+| Engineering change sign-off | SIGNOFF PASS, same limits | bench passes eight runs (`make eco-bench`); run E5 on a copy of T17c's top: the frozen check, port-register skew, and setup and hold at the change's own endpoints pass; what fails is the frozen top's own (setup -1.021 ns against T17c's -0.961 ns, hold -0.012 ns, 13 router shorts, 680 antenna nets, clock-pin slew), where E4 missed setup by 18.5 ns on the change's new loads (`runs/e1_eco_first_routed.rst`) | E5 sign-off, not recorded | open |
 
 ## Building
 
