@@ -71,6 +71,20 @@ proc clock_driver {net} {
     return ""
 }
 
+# A later closure round finds the names of the earlier ones taken, and
+# dbInst_create returned NULL for clkskew_0 in a trial of T18's second
+# round, so each new clock buffer and its net take the first free index.
+proc clock_buffer {master prefix} {
+    set block [ord::get_db_block]
+    set index 0
+    while {[$block findInst ${prefix}_$index] ne "NULL" || [$block findNet ${prefix}_net_$index] ne "NULL"} {
+        incr index
+    }
+    set buffer [odb::dbInst_create $block $master ${prefix}_$index]
+    set output [odb::dbNet_create $block ${prefix}_net_$index]
+    return [list $buffer $output]
+}
+
 proc clock_xy {term} {
     lassign [$term getAvgXY] found x y
     if {!$found} {
@@ -270,8 +284,7 @@ proc clock_branch {pins domain_root mean index} {
     lassign $best net driver
     set units  [$block getDbUnitsPerMicron]
     set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
-    set buffer [odb::dbInst_create $block $master "clkbranch_$index"]
-    set output [odb::dbNet_create $block "clkbranch_net_$index"]
+    lassign [clock_buffer $master clkbranch] buffer output
     $output setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $output
@@ -341,8 +354,7 @@ proc closure_clock_repair {} {
         set cy [expr {int($sy / [llength $pins] * $units)}]
         set input $net
         for {set i 0} {$i < $wanted} {incr i} {
-            set buffer [odb::dbInst_create $block $master "clkskew_$count"]
-            set output [odb::dbNet_create $block "clkskew_net_$count"]
+            lassign [clock_buffer $master clkskew] buffer output
             $output setSigType CLOCK
             [$buffer findITerm A] connect $input
             [$buffer findITerm X] connect $output
@@ -393,8 +405,7 @@ proc closure_clock_repair {} {
         if {[llength $sinks] <= 8 && $span <= 100.0} {
             continue
         }
-        set buffer [odb::dbInst_create $block $slew_master "clkslew_$slew_buffers"]
-        set output [odb::dbNet_create $block "clkslew_net_$slew_buffers"]
+        lassign [clock_buffer $slew_master clkslew] buffer output
         $output setSigType CLOCK
         [$buffer findITerm A] connect $net
         [$buffer findITerm X] connect $output
@@ -520,8 +531,7 @@ proc closure_clock_slew_repair {plan} {
         }
         set mx [expr {($dx + $sx / [llength $far]) / 2}]
         set my [expr {($dy + $sy / [llength $far]) / 2}]
-        set buffer [odb::dbInst_create $block $strong "clklong_$split"]
-        set output [odb::dbNet_create $block "clklong_net_$split"]
+        lassign [clock_buffer $strong clklong] buffer output
         $output setSigType CLOCK
         [$buffer findITerm A] connect $net
         [$buffer findITerm X] connect $output
