@@ -64,7 +64,7 @@ route_hook = $(if $(wildcard flow/$(1)/pre_detail_route.tcl),PRE_DETAIL_ROUTE_TC
 # (flow/common/closure.tcl) before it is finished; the partition's is
 # finished as routed.
 finish_after_rae_corr = route
-finish_after_rae_top  = closure2
+finish_after_rae_top  = closure3
 
 define level_rules
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-finish $(1)
@@ -104,21 +104,27 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # Timing closure on the top's saved routed database, as an engineering
-# change, in two rounds: the second repairs setup and hold on the first
-# round's routed clock changes. Its result is copied to 5_route.odb for
-# the finishing stage.
+# change, in three rounds: the second moves port-register clocks again on
+# the first round's routed clock changes, and the third repairs setup and
+# hold on the second's. The last result is copied to 5_route.odb for the
+# finishing stage.
 closure_inputs = flow/common/closure.tcl flow/common/closure_procs.tcl flow/common/closure_route.tcl \
                  flow/common/closure_timing.tcl flow/common/closure_spef.tcl $(wildcard flow/rae_top/closure_clocks.tcl)
 
-.PHONY: rae_top-closure rae_top-closure2
+.PHONY: rae_top-closure rae_top-closure2 rae_top-closure3
 rae_top-closure: rae_top-route
 	$(STAGE) rae_top closure route $(call results,rae_top)/5_4_closure.odb \
 	    "run RUN_SCRIPT=flow/common/closure.tcl RUN_LOG_NAME_STEM=5_4_closure" $(closure_inputs)
 
 rae_top-closure2: rae_top-closure
-	CLOSURE_STEM=5_5_closure CLOSURE_INPUT=5_4_closure.odb \
+	CLOSURE_STEM=5_5_closure CLOSURE_INPUT=5_4_closure.odb CLOSURE_CLOCKS=1 \
 	$(STAGE) rae_top closure2 closure $(call results,rae_top)/5_5_closure.odb \
 	    "run RUN_SCRIPT=flow/common/closure.tcl RUN_LOG_NAME_STEM=5_5_closure" $(closure_inputs)
+
+rae_top-closure3: rae_top-closure2
+	CLOSURE_STEM=5_6_closure CLOSURE_INPUT=5_5_closure.odb CLOSURE_CLOCKS=0 \
+	$(STAGE) rae_top closure3 closure2 $(call results,rae_top)/5_6_closure.odb \
+	    "run RUN_SCRIPT=flow/common/closure.tcl RUN_LOG_NAME_STEM=5_6_closure" $(closure_inputs)
 
 # ----------------------------------------------------------------------------
 # Run-time kit copies

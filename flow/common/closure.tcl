@@ -23,19 +23,20 @@
 # of its own (closure_spef.tcl) and read here by corner, so this session
 # never extracts into the database that it writes.
 #
-# The stage's result is 5_4_closure.odb (5_5_closure.odb in the second
-# round), copied to 5_route.odb for the finishing stage; a level that meets both is written unchanged. The
+# The stage's result is 5_4_closure.odb (5_5_closure.odb and
+# 5_6_closure.odb in later rounds), copied to 5_route.odb for the
+# finishing stage; a level that meets both is written unchanged. The
 # flow's run target hides the session's exit status, so the result is
 # removed first and written last: a session that stops leaves none.
 
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 
-# A second round (CLOSURE_STEM 5_5_closure) starts from the first round's
-# result and repairs timing only, unless CLOSURE_CLOCKS is 1. The first
-# round's clock branches had wire-load models in its hold repair, and run
-# T18 read -0.62 ns of hold on shift paths once they were routed and
-# extracted.
+# Later rounds (CLOSURE_STEM 5_5_closure, 5_6_closure) start from the
+# round before. A round with CLOSURE_CLOCKS 0 repairs timing only: the
+# first round's clock branches had wire-load models in its hold repair,
+# and run T18 read -0.62 ns of hold on shift paths once they were routed
+# and extracted.
 set stem   [expr {[info exists ::env(CLOSURE_STEM)] ? $::env(CLOSURE_STEM) : "5_4_closure"}]
 set input  [expr {[info exists ::env(CLOSURE_INPUT)] ? $::env(CLOSURE_INPUT) : "5_3_fillcell.odb"}]
 set clocks [expr {[info exists ::env(CLOSURE_CLOCKS)] ? $::env(CLOSURE_CLOCKS) : $stem eq "5_4_closure"}]

@@ -65,7 +65,7 @@ The targets are those of the Balmhorn-RAE specification and the locked limits of
 
 | Command | What it does |
 |---|---|
-| `make rae_corr`, `make rae_top` | Runs a level from RTL to GDS, stage by stage (`-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`, `-finish`; the top adds `-closure` after `-route`, its timing and port-register clock repair on the saved routed database). A stage is redone when the content of its inputs changes |
+| `make rae_corr`, `make rae_top` | Runs a level from RTL to GDS, stage by stage (`-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`, `-finish`; the top adds `-closure`, `-closure2` and `-closure3` after `-route`, three rounds of timing, antenna and port-register clock repair on the saved routed database, the last for timing only). A stage is redone when the content of its inputs changes |
 | `make views` | Writes GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC of each level into `build/LEVEL/views/` |
 | `make eco` | Applies the engineering change in `eco/` to a copy of the RTL and to the routed top, and finishes the ECO database |
 | `make checks` | Runs the project's own checks: floorplan and scan rules, scan shift through every chain, four-state run, flat timing, idle power, clock insertion and skew, IR drop of both levels added; `make check-faults` shows each of the last two failing on its bad input |
