@@ -285,6 +285,8 @@ T17c's figures or within a few hundredths of a nanosecond of them:
    FAIL  routing      13 shorts (T17c's nets, and VSS with net5420)
    FAIL  lvs          2 shorts through the router shorts
    PASS  ir           2 of 2 items passed
+   FAIL  drc          3 of 4 items passed: via4.2 at (438.36, 1141.15)
+   SIGNOFF FAIL rae_top_eco (not signed off)
 
 The table compares E4 and E5 on their sign-off runs, with T17c's
 recorded run for the frozen top.
@@ -305,5 +307,11 @@ Router shorts                               14                   13             
 Setup at ss lost 0.06 ns on the frozen top's own path, and five more
 endpoints miss; which of the change's new loads or reroutes caused it has
 not been read. The VSS short with net5420 is new against T17c and its
-cause has not been read. DRC had not ended when this record was written.
-Each open item stands in ``signoff/pending`` as a row of its own.
+cause has not been read. DRC fails on one via4 spacing error (via4.2) at
+438.36, 1141.15 um, the via of ``_04051_`` beside u_corr2's VDD strap: the
+change rerouted that net, which ran on met4 along u_corr2's VSS strap in
+T17c and now runs along its VDD strap, where the router's own short and
+cut-spacing markers of the net lie too. The run ended SIGNOFF FAIL, since
+the pending list it read still had the wildcard row and no run of the
+change is recorded; each open item now stands in ``signoff/pending`` as a
+row of its own.
