@@ -59,7 +59,7 @@ The targets are those of the Balmhorn-RAE specification and the locked limits of
 | Top own cells | 30,000 ceiling, 15,000 planned | 40,733 logic cells (46,554 with buffers); sign-off's size check passes at 1.5 times the ceiling | T13, T15a sign-off | open against the specification |
 | Partition cells | 16,000 planned | 17,323 synthesized | C7 | estimate exceeded by 8% |
 | Top bench run time | all runs of one bench under 40 s | 76 to 83 s alone under load (F15), 92 to 103 s in CI (F12 to F14), 32.5 s in F8; the RTL's gated clocks and the sign-off command's SRAM models take 95% of it, the bench 5% (`runs/f15_top_bench_profile.rst`) | F15, F12 to F14 | open |
-| Engineering change sign-off | SIGNOFF PASS, same limits | bench passes eight runs (`make eco-bench`); run E5 on a copy of T17c's top: the frozen check, port-register skew, and setup and hold at the change's own endpoints pass; what fails is the frozen top's own (setup -1.021 ns against T17c's -0.961 ns, hold -0.012 ns, 13 router shorts, 680 antenna nets, clock-pin slew), where E4 missed setup by 18.5 ns on the change's new loads (`runs/e1_eco_first_routed.rst`) | E5 sign-off, not recorded | open |
+| Engineering change sign-off | SIGNOFF PASS, same limits | bench passes eight runs (`make eco-bench`); run E5 on a copy of T17c's top: the frozen check, port-register skew, and setup and hold at the change's own endpoints pass; what fails is the frozen top's own (setup -1.021 ns against T17c's -0.961 ns, hold -0.012 ns, 13 router shorts, 680 antenna nets, clock-pin slew) and one via4 spacing error of a net that the change rerouted beside u_corr2's VDD strap, where E4 missed setup by 18.5 ns on the change's new loads (`runs/e1_eco_first_routed.rst`) | E5 sign-off, not recorded | open |
 
 ## Building
 
