@@ -229,7 +229,37 @@ DRC, IR                                     pass                 pass
 Cell area                                   615,340 um2          629,230 um2
 ==========================================  ===================  ===================
 
-7. State and next steps
+7. The project's own checks
+===========================
+
+``make -k checks check-faults`` ran on T18's recorded sign-off output,
+with the partition's C9 output beside it, and with the flat timing check
+of commit 0a0d627, which counts port budgets from the register that the
+top's own sign-off chose:
+
+.. code-block:: text
+
+   PASS floorplan_rules: rae_corr, rae_top
+   PASS scan_shift: 25 chains of rae_top shift intact, longest 1098 flops
+   PASS control_x: rae_top outputs reg_ack, res_valid, seed_ready known in all 3012 cycles after reset
+   FAIL flat_timing: setup slack -0.185 ns (TNS -1.423 ns) in func at ss_100C_1v60
+   FAIL flat_timing: hold slack -0.027 ns (TNS -0.061 ns) in func at tt_025C_1v80
+   FAIL flat_timing: hold slack -0.034 ns (TNS -0.127 ns) in func at ff_n40C_1v95
+   FAIL idle_power: idle power is 22.04% of full load, above 15%
+   PASS clock_tree: rae_top at ss, tt and ff, every partition's port registers within 0.8 ns of the top registers facing them
+   PASS ir_sum: worst VSS at 0.3086% of 1.80 V across rae_corr and rae_top, within 3.0%
+
+Flat setup is the top's own path. The flat hold misses at tt and ff run
+from the partition's dump registers into the SPRT updater
+(``u_corr2/u_dump/dmp_i[3]`` to ``u_sprt2.dump_i[3]``), which the top's
+own run passes on the partition's Liberty view, so the view is a few
+tens of picoseconds optimistic for hold on those outputs. Idle power
+(9.764 mW against 44.297 mW) is T17c's within 0.3 points. Each planted
+fault was caught: the cut clock parasitics (421 nets), the late partition
+clock (u_corr3, 11.3 ns at ss) and the planted drop (3.39% across both
+levels).
+
+8. State and next steps
 =======================
 
 T18 is the best top so far in setup, antennas, shorts and clock slew, and
