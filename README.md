@@ -16,7 +16,7 @@ RTL V10 was frozen after the first full pass (`doc/plan.rst`, section "RTL freez
 - V11 also copies `LLR_OFFSET` into each SPRT updater beside its adders, since the path from the register file missed setup by 1.35 ns in run T8's sign-off.
 - V12 makes the updaters' Kogge-Stone adder a module with its tree levels kept. Synthesis had folded them into ripple chains of `maj3` cells, and run T10 missed setup by 5.52 ns after its global route. The top grew from 35,222 to 46,564 synthesized cells (40,733 logic cells, which sign-off's size check holds to 45,000).
 
-The latest top is run T18 (`runs/t18_top_pin_cuts.rst`): run T17's placement and clock tree (commit e66bbe4) routed again with the grid's met5 pin shapes and the straps near the SRAM pin rows cut (commit e1bfebb), then two rounds of the closure stage of commit 77e52e8. The closure times the routed top on its extracted parasitics, puts antenna diodes in, sizes weak clock drivers, moves port registers' clocks toward the mean arrival, and repairs setup and hold as an engineering change on the saved database. Each attempt of its detailed route and its final timing run in sessions of their own, and a second round repairs timing on the first round's routed clock changes. Its whole sign-off run (recorded) improves on run T17c in setup (-0.185 ns on 11 endpoints against -0.961 ns on 53), antennas (68 nets against 690), router shorts (2 against 14) and clock-pin slew (20 pins against 42), and passes DRC and IR. Still open on T18: setup, hold by 18 ps at ff on one endpoint, the sample clock's met5 jog over u_corr2 (the two shorts and the one LVS short), port-register skew (1.127 ns at ss, which T17c met, because the first closure round judged its new clock buffers on estimates and the second round moves no clock), clock-pin slew at tt, and slew on 62 pins at ss. Each open item stands in `signoff/pending` with its cause.
+The latest top is run T18 (`runs/t18_top_pin_cuts.rst`): run T17's placement and clock tree (commit e66bbe4) routed again with the grid's met5 pin shapes and the straps near the SRAM pin rows cut (commit e1bfebb), then two rounds of the closure stage of commit 77e52e8. The closure times the routed top on its extracted parasitics, puts antenna diodes in, sizes weak clock drivers, moves port registers' clocks toward the mean arrival, and repairs setup and hold as an engineering change on the saved database. Each attempt of its detailed route and its final timing run in sessions of their own, and a second round repairs timing on the first round's routed clock changes. Its whole sign-off run (recorded) improves on run T17c in setup (-0.185 ns on 11 endpoints against -0.961 ns on 53), antennas (68 nets against 690), router shorts (2 against 14) and clock-pin slew (20 pins against 42), and passes DRC and IR. Still open on T18: setup, hold by 18 ps at ff on one endpoint, the sample clock's met5 jog over u_corr2 (the two shorts and the one LVS short), port-register skew (1.127 ns at ss, which T17c met, because the first closure round judged its new clock buffers on estimates and the second round moves no clock), clock-pin slew at tt, and slew on 62 pins at ss. Each open item stands in `signoff/pending` with its cause. The closure now runs in three rounds (commit 322a6cf), the second moving port-register clocks again on the first round's routed changes and the third repairing timing only; that structure has not yet run end to end, and the next top run also takes in the tree step's change of commit e557654, so `make` at this commit rebuilds the top from its clock tree on.
 
 The engineering change (run E5, `runs/e1_eco_first_routed.rst`) is repaired on its global routes, with new registers on the nearest clock leaf and buffers on frozen nets that gain distant loads. It was applied to a copy of run T17c's top, since T18 was not finished when it started. Its sign-off run no longer shows E4's misses on the change's own paths: the frozen check and port-register skew pass, and what fails is the frozen top's own, with one via4 spacing error of a frozen net that the change routed again. It is to be applied again to the top that is signed off.
 
