@@ -259,7 +259,33 @@ fault was caught: the cut clock parasitics (421 nets), the late partition
 clock (u_corr3, 11.3 ns at ss) and the planted drop (3.39% across both
 levels).
 
-8. State and next steps
+8. A clock round on T18's second-round database
+===============================================
+
+The clock step could not run a second time: on T18's first-round database
+it stopped when ``dbInst_create`` returned NULL for ``clkskew_0``, a name
+that the first round had taken. With new clock buffers taking the first
+free index (commit c211831), a debugging session on that database put 27
+buffers on 10 early leaf nets and 3 branches, and its estimate read the
+port registers from 7.155 to 8.164 ns about a mean of 7.719 ns, against
+6.647 to 8.215 ns before. The closure now runs three rounds (commit
+322a6cf). A trial of the clock round on T18's second-round database
+(``5_5_closure.odb``, 8 threads, beside CI) read:
+
+.. code-block:: text
+
+   [INFO FLW-0980] routed rae_top before closure: func setup -0.170 ns (TNS -1.26), hold -0.009 ns (TNS -0.01), extracted
+   [INFO FLW-0980] antenna repair: 68 nets over the rule, 411 diodes
+   [INFO FLW-0914] weak and long clock nets: 5 drivers sized to clkbuf_16, 0 nets split
+   [INFO FLW-0985] port-register clocks: 9 late registers on 3 new branches, 2 without an earlier net within 700 um, 29 clock buffers on 10 early leaf nets
+   [INFO FLW-0980] cells new or resized: 505
+   [INFO FLW-0980] nets routed again: 1453
+   violations by iteration: 8457 1138 819 142 72 63 63
+
+It was stopped in its route to land the session, so its extracted
+figures were not read.
+
+9. State and next steps
 =======================
 
 T18 is the best top so far in setup, antennas, shorts and clock slew, and
