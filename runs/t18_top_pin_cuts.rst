@@ -294,9 +294,10 @@ the first round moved 94 port registers' clocks with new buffers and
 branches judged on estimates, and the second round, which moves no clock,
 left 12 of them outside 0.5 ns. The next run is to:
 
-* let the second round move port-register clocks as well, and add a third
-  round that repairs timing only, so that each clock change is judged on
-  extracted parasitics before the hold repair relies on it;
+* run the closure's three rounds (commit 322a6cf) end to end: the second
+  moves port-register clocks again on the first round's routed changes
+  and the third repairs timing only, so that each clock change is judged
+  on extracted parasitics before the hold repair relies on it;
 * route the sample clock's root net inside the channel along u_corr2's
   pin edge. A trial on T18's second-round database replaced the net's 24
   guides with its pins' bounding box, 6.9 um wider, on every layer and
