@@ -280,10 +280,17 @@ port registers from 7.155 to 8.164 ns about a mean of 7.719 ns, against
    [INFO FLW-0985] port-register clocks: 9 late registers on 3 new branches, 2 without an earlier net within 700 um, 29 clock buffers on 10 early leaf nets
    [INFO FLW-0980] cells new or resized: 505
    [INFO FLW-0980] nets routed again: 1453
-   violations by iteration: 8457 1138 819 142 72 63 63
+   violations by iteration: 8457 1138 819 142 72 63 63 4 4 2 (2 to the 24th)
+   [INFO FLW-0980] routed rae_top after closure: func setup -0.209 ns (TNS -0.81), hold 0.046 ns (TNS 0.00), extracted
+   [INFO FLW-0984] port-register clocks: 339 port registers from 7.254 to 8.218 ns, mean of all registers 7.744 ns, 8 outside +/-0.40 ns
 
-It was stopped in its route to land the session, so its extracted
-figures were not read.
+On its own extraction the clock round brought every port register within
+0.49 ns of the mean at ss (T18's second round: 1.18 ns before it), with
+hold met and setup 0.04 ns worse on a third of the TNS. The two router
+violations are the sample clock's jog again. The trial's database was
+neither finished nor judged by a sign-off run, and its round was run by
+hand in a scratch folder with the scripts of commit c211831, so these
+figures are the closure's own and stand in no table of targets.
 
 9. State and next steps
 =======================
