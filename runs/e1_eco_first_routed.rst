@@ -49,7 +49,7 @@ Run E2: the reworked route on run T15a's database
 =================================================
 
 E2 ran ``make eco`` on a copy of run T15a's finished top
-(``build/work/lead/eco_t15a``, four threads), with ``eco/eco.tcl`` of
+(a scratch build folder, four threads), with ``eco/eco.tcl`` of
 commit 936c761: the incremental global route starts before the first edit
 and ends over the changed nets, the removed gates' nets are destroyed only
 after it ends, and the platform's don't-use cells are left out. The script

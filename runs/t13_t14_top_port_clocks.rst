@@ -61,7 +61,7 @@ buffers, and whose H-tree then adds 1.8 to 2.2 ns:
    clk_buffered             clk_port_buffer        out 0.58
 
 Commit f3c3ef0 changed the clock tree step in four ways, each tried on
-T13's placement (``build/work/lead/ctsx_e``, four threads):
+T13's placement (a scratch build folder, four threads):
 
 * the delay chain ahead of the register tree is trimmed until the tree's
   mean register arrival is within half a buffer of the partitions' (seven
@@ -76,7 +76,7 @@ T13's placement (``build/work/lead/ctsx_e``, four threads):
   ahead of their driver.
 
 The trials gave these spreads of the 340 port registers at ss with
-placement parasitics, measured by ``build/work/lead/s8/portlist.tcl`` on
+placement parasitics, measured by a scratch script on
 the trial database, or, for the last two, as the step itself reports them
 (FLW-0976) before the hold repair:
 
