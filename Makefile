@@ -108,7 +108,8 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # the first round's routed clock changes, and the third repairs setup and
 # hold on the second's. The last result is copied to 5_route.odb for the
 # finishing stage.
-closure_inputs = flow/common/closure.tcl flow/common/closure_procs.tcl flow/common/closure_route.tcl \
+closure_inputs = flow/common/closure.tcl flow/common/closure_procs.tcl flow/common/closure_buffers.tcl \
+                 flow/common/closure_guides.tcl flow/common/closure_route.tcl \
                  flow/common/closure_timing.tcl flow/common/closure_spef.tcl $(wildcard flow/rae_top/closure_clocks.tcl)
 
 .PHONY: rae_top-closure rae_top-closure2 rae_top-closure3

@@ -12,7 +12,10 @@
 #   other cell LOCKED), wires of every net whose pins changed destroyed,
 #   incremental global route ended, and the detailed route, fillers and
 #   supplies in a new session for each attempt (closure_route.tcl).
-#   Antenna diodes join the change before the timing repair.
+#   Antenna diodes join the change before the timing repair, and buffers
+#   where diodes cannot serve or a long net misses the slew limit
+#   (closure_buffers.tcl). A net whose global route crossed a partition is
+#   routed again within its pins' box (closure_guides.tcl).
 #
 # A level may add its own clock step (flow/LEVEL/closure_clocks.tcl), whose
 # moves come before the timing repair. Setup is judged with the scan ports
@@ -60,6 +63,8 @@ proc finish_closure {} {
 }
 
 source flow/common/closure_procs.tcl
+source flow/common/closure_buffers.tcl
+source flow/common/closure_guides.tcl
 
 # ----------------------------------------------------------------------------
 # Parasitics
@@ -105,8 +110,16 @@ if {[file exists $clock_hook]} {
         set clock_slew_plan {}
     }
 }
-set antenna_nets [check_antennas]
-if {$setup >= 0 && $hold >= 0 && !$clock_moves && ![llength $clock_slew_plan] && !$antenna_nets && !$trial} {
+# The routed wires' antenna misses, by net and gate, for the buffers below.
+set antenna_report $reports/${stem}_antenna.rpt
+set antenna_nets [check_antennas -report_file $antenna_report]
+# Nets whose global route crosses a partition (closure_guides.tcl).
+set crossing [closure_crossing_nets $block]
+if {[dict size $crossing]} {
+    note "nets whose guides cross a partition: [join [dict keys $crossing] {, }]"
+}
+if {$setup >= 0 && $hold >= 0 && !$clock_moves && ![llength $clock_slew_plan] && !$antenna_nets
+    && ![dict size $crossing] && !$trial} {
     note "setup, hold and antennas met: the routed database is kept"
     file copy -force $results/$input $results/$stem.odb
     finish_closure
@@ -174,6 +187,12 @@ if {$antenna_nets} {
     note "antenna repair: $antenna_nets nets over the rule, $diodes diodes"
 }
 
+# Buffers where the diodes cannot serve (closure_buffers.tcl).
+if {$antenna_nets} {
+    set antenna_buffers [closure_antenna_buffers $block $antenna_report]
+    note "antenna buffers: [llength $antenna_buffers]"
+}
+
 # Clock moves come first, so that the timing repair sees them. The level's
 # clock slew repair changes arrivals, so its port registers are surveyed
 # again after it.
@@ -185,6 +204,13 @@ if {[llength $clock_slew_plan]} {
 if {$clock_moves} {
     lappend clock_nets {*}[closure_clock_repair]
 }
+
+# Long nets over the slew limit on the extracted parasitics get a buffer
+# halfway first (closure_buffers.tcl), since repair_design judges them by
+# their Steiner length.
+closure_constraints func
+set slew_buffers [closure_slew_buffers $block 300]
+note "slew buffers: [llength $slew_buffers]"
 
 # Slew and capacitance on the extracted parasitics come first. Run T15c's
 # sign-off read 85 pins over the slew limit at ss (worst 5.8 ns, on a
@@ -245,6 +271,9 @@ foreach name $clock_nets {
     if {$net ne "NULL"} {
         dict set touched $name $net
     }
+}
+dict for {name net} $crossing {
+    dict set touched $name $net
 }
 
 # A resized cell's new pins can find their access blocked by the old wires
@@ -307,6 +336,11 @@ dict for {name net} $touched {
 note "nets routed again: [dict size $touched]"
 
 global_route -end_incremental -allow_congestion
+
+dict for {name net} $crossing {
+    set box [closure_box_guides $block $net]
+    note "guides of $name: one box on every layer, [join [lmap v $box {format %.1f [expr {double($v) / $units}]}] {, }] um"
+}
 
 # The database before the router. Each attempt of the detailed route runs
 # in a session of its own (closure_route.tcl), which either writes the
