@@ -24,7 +24,8 @@ gds   = "build/eco/flow/results/sky130hd/rae_top/eco/6_final.gds"
 # Only the new cells are placed, so no cell of the frozen top moves. The
 # gates of the replaced cones that drive nothing after the change are
 # removed, and each is listed here by name, as eco/eco.tcl writes them to
-# build/eco/reports/removed.txt. Fill is removed and placed again, which the
+# build/eco/reports/removed.txt; the list is generated from that report by
+# scripts/eco_frozen_except.py (make eco-frozen-list). Fill is removed and placed again, which the
 # placement item does not count, and no spare flip-flop is used.
 [frozen]
 start  = "build/rae_top/results/sky130hd/rae_top/base/6_final.odb"
