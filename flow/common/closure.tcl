@@ -15,7 +15,8 @@
 #   Antenna diodes join the change before the timing repair, and buffers
 #   where diodes cannot serve or a long net misses the slew limit
 #   (closure_buffers.tcl). A net whose global route crossed a partition is
-#   routed again within its pins' box (closure_guides.tcl).
+#   routed again within its pins' box (closure_guides.tcl), and a net with
+#   a violation in the input's route is routed again.
 #
 # A level may add its own clock step (flow/LEVEL/closure_clocks.tcl), whose
 # moves come before the timing repair. Setup is judged with the scan ports
@@ -118,8 +119,17 @@ set crossing [closure_crossing_nets $block]
 if {[dict size $crossing]} {
     note "nets whose guides cross a partition: [join [dict keys $crossing] {, }]"
 }
+
+# Nets that the input's detailed route left with a violation are routed
+# again: run T18's third round (the buffers' first) ended its router at 61
+# violations, which a later round would otherwise keep.
+set drc_input [expr {$input eq "5_3_fillcell.odb" ? "5_route_drc.rpt" : "[file rootname $input]_drc.rpt"}]
+set drc_nets [closure_drc_nets $block $reports/$drc_input]
+if {[dict size $drc_nets]} {
+    note "nets with a violation in $drc_input: [dict size $drc_nets]"
+}
 if {$setup >= 0 && $hold >= 0 && !$clock_moves && ![llength $clock_slew_plan] && !$antenna_nets
-    && ![dict size $crossing] && !$trial} {
+    && ![dict size $crossing] && ![dict size $drc_nets] && !$trial} {
     note "setup, hold and antennas met: the routed database is kept"
     file copy -force $results/$input $results/$stem.odb
     finish_closure
@@ -272,7 +282,7 @@ foreach name $clock_nets {
         dict set touched $name $net
     }
 }
-dict for {name net} $crossing {
+dict for {name net} [dict merge $crossing $drc_nets] {
     dict set touched $name $net
 }
 

@@ -95,3 +95,31 @@ proc closure_cell_nets {block inst reach} {
     }
     return $nets
 }
+
+# ----------------------------------------------------------------------------
+# Nets of a detailed route's violations
+# ----------------------------------------------------------------------------
+
+# The signal nets that a router's violation report names (srcs: net:NAME).
+# A missing report is warned of and names none.
+proc closure_drc_nets {block report} {
+    set nets [dict create]
+    if {![file exists $report]} {
+        utl::warn FLW 946 "closure: no route violation report $report, so no net is routed again for it"
+        return $nets
+    }
+    set channel [open $report]
+    while {[gets $channel line] >= 0} {
+        if {![regexp {^\s*srcs:} $line]} {
+            continue
+        }
+        foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets $name $net
+            }
+        }
+    }
+    close $channel
+    return $nets
+}
