@@ -10,6 +10,13 @@ proc note {text} {
 # Constraints and slacks
 # ----------------------------------------------------------------------------
 
+# The flow's own view (mode "flow", in which hold is repaired) times the
+# partition's arcs 3 points faster than the 5% early derate: flat timing of
+# run T18, with every copy of the partition and its extracted parasitics,
+# read hold 27 to 34 ps worse than the top's own sign-off on the
+# partition's Liberty view, on paths from the partition's dump outputs to
+# the SPRT updaters' port registers, whose clock-to-output arcs are about
+# 1.5 ns at ff. The sign-off modes keep the constraints as written.
 proc closure_constraints {mode} {
     if {$mode eq "flow"} {
         unset -nocomplain ::env(SIGNOFF_MODE)
@@ -17,8 +24,17 @@ proc closure_constraints {mode} {
         set ::env(SIGNOFF_MODE) $mode
     }
     set ::clock_tree_built 1
+    # A derate on library cells outlives the SDC's own, so every mode
+    # starts from none.
+    unset_timing_derate
     source $::env(RAE_SDC)
     set_propagated_clock [all_clocks]
+    if {$mode eq "flow"} {
+        set partitions [get_lib_cells -quiet */rae_corr]
+        if {[llength $partitions]} {
+            set_timing_derate -early 0.92 -cell_delay $partitions
+        }
+    }
 }
 
 proc closure_slacks {} {
