@@ -112,6 +112,12 @@ if {[file exists $clock_hook]} {
     }
 }
 # The routed wires' antenna misses, by net and gate, for the buffers below.
+# Supply pins that an earlier round left open on its marked buffers.
+set joined [closure_connect_marked_supplies $block]
+if {$joined} {
+    note "supply pins joined on $joined dont_touch cells"
+}
+
 set antenna_report $reports/${stem}_antenna.rpt
 set antenna_nets [check_antennas -report_file $antenna_report]
 # Nets whose global route crosses a partition (closure_guides.tcl).
@@ -129,7 +135,7 @@ if {[dict size $drc_nets]} {
     note "nets with a violation in $drc_input: [dict size $drc_nets]"
 }
 if {$setup >= 0 && $hold >= 0 && !$clock_moves && ![llength $clock_slew_plan] && !$antenna_nets
-    && ![dict size $crossing] && ![dict size $drc_nets] && !$trial} {
+    && ![dict size $crossing] && ![dict size $drc_nets] && !$joined && !$trial} {
     note "setup, hold and antennas met: the routed database is kept"
     file copy -force $results/$input $results/$stem.odb
     finish_closure

@@ -84,8 +84,52 @@ proc closure_insert_buffer {net_name loads cell x y kind} {
     if {$inst eq "NULL"} {
         utl::error FLW 925 "$kind on $net_name was not inserted"
     }
+    closure_connect_supplies $inst
     $inst setDoNotTouch 1
     return $inst
+}
+
+# global_connect skips a dont_touch cell (ODB-0383), so each buffer's
+# supply pins are joined to the level's supplies before it is marked: run
+# T18b's first finish left the 56 buffers of its two rounds with all four
+# supply pins unconnected.
+proc closure_connect_supplies {inst} {
+    set block [ord::get_db_block]
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ni {POWER GROUND} || [$iterm getNet] ne "NULL"} {
+            continue
+        }
+        set net [$block findNet [expr {$type eq "POWER" ? "VDD" : "VSS"}]]
+        if {$net eq "NULL"} {
+            utl::error FLW 947 "no supply net for [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+        $iterm connect $net
+    }
+}
+
+# Every dont_touch cell with a supply pin left open, joined as above.
+# Returns the number of cells joined.
+proc closure_connect_marked_supplies {block} {
+    set joined 0
+    foreach inst [$block getInsts] {
+        if {![$inst isDoNotTouch]} {
+            continue
+        }
+        set open 0
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                set open 1
+            }
+        }
+        if {$open} {
+            $inst setDoNotTouch 0
+            closure_connect_supplies $inst
+            $inst setDoNotTouch 1
+            incr joined
+        }
+    }
+    return $joined
 }
 
 # A buffer in front of the gates that break the antenna rule on the routed
