@@ -183,6 +183,7 @@ proc closure_repair {args} {
 # connected those diodes after one pin-access round, as the closure's own
 # route needs.
 set diode_cells [dict create]
+set diode_nets [closure_diode_nets $block]
 if {$antenna_nets} {
     set locked {}
     foreach inst [$block getInsts] {
@@ -203,9 +204,10 @@ if {$antenna_nets} {
     note "antenna repair: $antenna_nets nets over the rule, $diodes diodes"
 }
 
-# Buffers where the diodes cannot serve (closure_buffers.tcl).
+# Buffers where the diodes cannot serve: on met5, and on nets that had
+# diodes before this round (closure_buffers.tcl).
 if {$antenna_nets} {
-    set antenna_buffers [closure_antenna_buffers $block $antenna_report]
+    set antenna_buffers [closure_antenna_buffers $block $antenna_report $diode_nets]
     note "antenna buffers: [llength $antenna_buffers]"
 }
 

@@ -133,13 +133,32 @@ proc closure_connect_marked_supplies {block} {
 }
 
 # A buffer in front of the gates that break the antenna rule on the routed
-# wires. The closure's diodes come from the global route's view of a net,
-# and on run T18's routed top they had left 68 nets over the rule after two
-# rounds (repair_antennas skips a net that has diodes, GRT-0243); on met5 no
-# diode can serve. The buffer's gate area is chosen to bring the worst
-# ratio under 80% of the limit for an old gate of 0.25 um2 (the kit's
-# sdfxtp_1 D pin has 0.159, an SRAM pin's run-time view 0.06).
-proc closure_antenna_buffers {block report} {
+# wires where diodes cannot mend it: on met5, or on a net that carried a
+# diode before the round's own diodes (given in diode_nets). On run T18's
+# routed top two rounds of diodes had left 68 nets over the rule
+# (repair_antennas skips a net that has diodes, GRT-0243), and on met5 no
+# diode can serve. A first round leaves the other nets to its diodes: run
+# T19's first round, with a buffer on every net over the rule, would have
+# put 694 buffers in beside 2,488 diodes. The buffer's gate area is chosen
+# to bring the worst ratio under 80% of the limit for an old gate of 0.25
+# um2 (the kit's sdfxtp_1 D pin has 0.159, an SRAM pin's run-time view 0.06).
+proc closure_diode_nets {block} {
+    set nets [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL"} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] 1
+            }
+        }
+    }
+    return $nets
+}
+
+proc closure_antenna_buffers {block report diode_nets} {
     set cells {
         sky130_fd_sc_hd__buf_4  0.2475
         sky130_fd_sc_hd__buf_8  0.7425
@@ -165,6 +184,9 @@ proc closure_antenna_buffers {block report} {
             if {![dict exists $by_pin $pin] || [dict get $by_pin $pin] < $factor} {
                 dict set by_pin $pin $factor
             }
+        }
+        if {!$met5 && ![dict exists $diode_nets $net_name]} {
+            continue
         }
         set loads {}
         set worst 0
@@ -197,7 +219,7 @@ proc closure_antenna_buffers {block report} {
         lappend inserted [$inst getName]
         utl::info FLW 928 [format "antenna buffer %s (%s) on %s before %d gate(s), ratio %.2f times the limit%s" \
                                [$inst getName] $chosen [$net getName] [llength $loads] $worst \
-                               [expr {$met5 ? " on met5" : ""}]]
+                               [expr {$met5 ? " on met5" : ", a net with diodes"}]]
     }
     return $inserted
 }
