@@ -1,0 +1,212 @@
+.. ============================================================================
+.. t18b_top_buffers_guides.rst -- run T18b, three more closure rounds on T18
+.. ============================================================================
+
+=====================================================================
+Run T18b: antenna and slew buffers, and box guides for crossing nets
+=====================================================================
+
+1. Inputs
+=========
+
+T18b continues run T18 (``runs/t18_top_pin_cuts.rst``: T17's placement and
+clock tree, the route of commit e1bfebb, two closure rounds of commit
+77e52e8) with three more closure rounds, each run by hand in a scratch
+folder with ``make -f $FLOW_HOME/Makefile ... run
+RUN_SCRIPT=flow/common/closure.tcl`` and the round's ``CLOSURE_STEM``,
+``CLOSURE_INPUT`` and ``CLOSURE_CLOCKS``, and then finished by the flow
+(``do-finish do-gds``):
+
+========  ===============================  ===========  ============================================
+Round     Input, output                    Commit       What it adds
+========  ===============================  ===========  ============================================
+3         5_5_closure, 5_6_closure         c211831      clock round (T18's record, section 8)
+4         5_6_closure, 5_7_closure         c6cd82e      timing round with the new buffers
+5         5_7_closure, 5_8_closure         e98d5e3      box guides, nets of the route's violations
+========  ===============================  ===========  ============================================
+
+Round 4's and round 5's closure scripts were those of the named commits;
+the route and timing sessions (``closure_route.tcl``,
+``closure_timing.tcl``) were unchanged since commit 77e52e8. ``make`` at
+this commit does not rebuild T18b: it rebuilds the top from its clock tree
+with the three rounds of the Makefile (run T19).
+
+The new steps of the closure come from T18's sign-off misses:
+
+* Antenna (``flow/common/closure_buffers.tcl``). T18's 68 nets had all
+  been through two rounds of diodes. 27 broke the rule on met5, where a
+  diode cannot serve: the top layer joins the whole net, driver included,
+  and each diode raises the kit's met5 limit by only 174 (400 per um2 of
+  diffusion). ``_00506_`` ran 731 um of met5 over a partition into a scan
+  flip-flop's D pin (0.159 um2 of gate), ratio 11088 against 6782. The
+  closure now reads ``check_antennas`` on the routed wires and puts a
+  buffer at each gate over the rule, whose input's gate area brings the
+  worst ratio under 80% of the limit (buf_8 to buf_16), so that the long
+  wire ends on the larger gate and the old gate hangs on a short net.
+* Slew. T18's 62 pins at ss were on about a dozen nets that crossed the
+  SRAM column from the spine and detoured through the channels between
+  banks, mostly on met1 and met2 (``net3041``: 3,012 um routed in a box
+  880 um wide, 4.5 ns at ss behind a buf_16). ``repair_design`` judges
+  them by their Steiner length, so the closure now puts a buf_8 halfway
+  (kept 5 um outside any macro) on each net over the slew limit on the
+  extracted parasitics whose loads lie over 300 um from the driver.
+* Shorts. ``clknet_0_u_sample_sync.sample_clk`` has its three pins within
+  60 um of each other in the channel along u_corr2's pin edge. The global
+  router, which runs with congestion allowed, found that channel full by
+  one track and sent the net 200 um west over u_corr2 on met5, stepping
+  north on met4 over the partition; the detailed router's met5 jog there
+  was T18's two shorts and its LVS short. The closure now finds nets whose
+  pins lie clear of the partitions but whose guides on met1 to met4 cross
+  one (``flow/common/closure_guides.tcl``), destroys their wires, and
+  gives each one guide box on every layer: its pins' box grown by two
+  global-route cells. On T18 it found three such nets.
+* Nets that the input's detailed route left with a violation are routed
+  again (round 4's router stood at 61 violations in its 10th iteration).
+
+2. Round 4, with and without the buffers
+========================================
+
+Round 4 ran twice from the clock round's database, once with the closure
+of commit 322a6cf (no buffers, 8 threads) and once with that of commit
+c6cd82e (6 threads), side by side:
+
+.. code-block:: text
+
+   [INFO FLW-0980] routed rae_top before closure: func setup -0.209 ns (TNS -0.81), hold 0.046 ns (TNS 0.00), extracted
+   [INFO ANT-0002] Found 39 net violations.
+   [INFO FLW-0980] antenna repair: 39 nets over the rule, 276 diodes
+
+   with buffers:
+   [INFO FLW-0980] antenna buffers: 39
+   [INFO FLW-0980] slew buffers: 13
+   [INFO RSZ-0034] Found 23 slew violations.
+   [INFO FLW-0980] cells new or resized: 334
+   [INFO FLW-0980] nets routed again: 824
+   violations by iteration: 6192 874 660 144 106 71 62 61 61 11 11 2 (2 to the 24th)
+   [INFO ANT-0002] Found 4 net violations.
+   [INFO FLW-0980] routed rae_top after closure: func setup -0.138 ns (TNS -0.31), hold 0.047 ns (TNS 0.00), extracted
+
+   without:
+   [INFO RSZ-0034] Found 34 slew violations.
+   [INFO FLW-0980] cells new or resized: 283
+   [INFO FLW-0980] nets routed again: 157
+   violations by iteration: 1790 211 135 8 7 7 2 (2 to the 20th)
+   [INFO ANT-0002] Found 18 net violations.
+   [INFO FLW-0980] routed rae_top after closure: func setup -0.100 ns (TNS -0.22), hold -0.052 ns (TNS -0.05), extracted
+
+Of the 39 antenna buffers, 18 stood before gates over the rule on met5; 33
+were buf_8, 3 buf_12 and 3 buf_16. The buffers left 4 nets over the rule
+at the router's own check against 18 without them, and hold met, at 38 ps
+more setup (TNS -0.31 against -0.22 ns). The two router violations in
+both were the sample clock's shorts. The round without buffers was
+finished but not judged.
+
+3. Round 5
+==========
+
+.. code-block:: text
+
+   [INFO FLW-0980] routed rae_top before closure: func setup -0.138 ns (TNS -0.31), hold 0.047 ns (TNS 0.00), extracted
+   [INFO FLW-0980] nets whose guides cross a partition: net4899, _21101_, clknet_0_u_sample_sync.sample_clk
+   [INFO FLW-0980] nets with a violation in 5_7_closure_drc.rpt: 1
+   [INFO FLW-0980] antenna repair: 4 nets over the rule, 4 diodes
+   [INFO FLW-0980] antenna buffers: 4
+   [INFO FLW-0980] slew buffers: 0
+   [INFO FLW-0980] cells new or resized: 15
+   [INFO FLW-0980] nets routed again: 244
+   [INFO FLW-0980] guides of clknet_0_u_sample_sync.sample_clk: one box on every layer, 634.8, 1090.2, 696.9, 1221.3 um
+   violations by iteration: 2679 446 282 21 11 11 0
+   [INFO ANT-0002] Found 5 net violations.
+   [INFO FLW-0980] routed rae_top after closure: func setup -0.081 ns (TNS -0.14), hold 0.051 ns (TNS 0.00), extracted
+   [INFO FLW-0984] port-register clocks: 339 port registers from 7.255 to 8.245 ns, mean of all registers 7.766 ns, 9 outside +/-0.40 ns
+
+The router ended with no violation: the sample clock's root net routed
+inside its box in the channel. The first finish of round 5's database
+printed ``ODB-0383`` for each of the 56 buffers of rounds 4 and 5:
+``global_connect`` skips a dont_touch cell, and the buffers had been
+marked before their supply pins were joined, so all four supply pins of
+each were open in the database (the cells' rails abut the rows' rails in
+the layout). ``flow/common/closure_join_supplies.tcl`` joined them on the
+saved database (commit 0899514, which also joins them in the closure when
+it inserts a buffer and at the start of each round), and the flow
+finished it again; that finish printed no ``ODB-0383``.
+
+4. Sign-off
+===========
+
+The finished top was judged by a whole sign-off run in the worktree of
+its rounds (``signoff run signoff/rae_top.toml -j 5 --record``). Without
+``../shared`` there, its lock item reads N/A. That first run started from
+the pending list written for T18, whose rows for routing, LVS and
+electrical now name items that pass, so its verdict was FAIL on those
+three rows alone:
+
+.. code-block:: text
+
+   OPEN  antenna      0 of 1 items passed, 266 s
+           fail nets: 5 nets break an antenna rule: net3491 on met1 at scan_en_tree_buffer_0_384/A (ratio 1277.41, at most 400.00), net3378 on met3 at u_sprt2.offset[3]$_DFF_P_/D (ratio 789.08, at most 400.00), net1913 on met4 at _50791_/A1 (ratio 408.40, at most 400.00) and 2 more
+   FAIL  electrical   19 of 20 items passed, 444 s
+           fail pending/*: nothing fails under the pending row rae_top:electrical: remove the row
+   OPEN  slack        44 of 45 items passed, 447 s
+           fail setup/func/ss_100C_1v60: -0.099247 ns (at least 0), u_sched.lane_active[23]$_DFFE_PN0P_/Q to u_sched.u_gate.u_icg/GATE; 7 of 17910 endpoints miss, by 0.2242 ns in all
+   OPEN  clocks       14 of 16 items passed, 912 s
+           fail slew/func/tt_025C_1v80: 202.99 ps (at most 150), u_regs.reg_rdata[3]$_DFFE_PN0P_/CLK; 24 of 8648 pins over
+           fail slew/shift/tt_025C_1v80: 202.99 ps (at most 150), u_regs.reg_rdata[3]$_DFFE_PN0P_/CLK; 24 of 8648 pins over
+   FAIL  routing      6 of 7 items passed, 1154 s
+           fail pending/*: nothing fails under the pending row rae_top:routing: remove the row
+   PASS  ir           2 of 2 items passed, 1408 s
+   FAIL  lvs          12 of 13 items passed, 1820 s
+           fail pending/*: nothing fails under the pending row rae_top:lvs: remove the row
+   PASS  drc          3 of 3 items passed, 2796 s
+   SIGNOFF FAIL rae_top (not signed off): 24 passed; failed: routing, lvs, electrical; open: antenna, slack, clocks; not applicable: lock, frozen, rebuilt, record
+
+Every other group passed (design, size, structure, equivalence, bench,
+crossings, parasitics, corners, placement, coverage, grid, power,
+exceptions, constraints, SDC, macros, gate-level simulation, RTL, mutants,
+levels, goals, faults). The pending list was then written again from
+these figures (rows for antenna, slack and clocks; those for routing, LVS
+and electrical taken out), and the whole run was repeated with
+``--record`` on the same database (section 5).
+
+The table compares the recorded sign-off runs of T18 and T18b.
+
+==========================================  ===================  ===================
+Item                                        T18                  T18b
+==========================================  ===================  ===================
+Setup in func at ss                         -0.185 ns, 11 ends   -0.099 ns, 7 ends
+Setup TNS                                   -1.42 ns             -0.224 ns
+Hold (worst corner)                         -0.0178 ns at ff     +0.047 ns
+Port-register skew                          1.127 ns at ss       met at every corner
+Clock-pin slew at tt                        258.9 ps, 20 pins    203.0 ps, 24 pins
+Router shorts, LVS                          2, 1 short           none, pass
+Antenna nets                                68 (27 on met5)      5 (none on met5)
+Slew and capacitance pins at ss             62 and 5             none
+DRC, IR                                     pass                 pass
+Cell area                                   629,230 um2          632,537 um2
+==========================================  ===================  ===================
+
+The worst setup path is the lane scheduler's clock-gate enable: its clock
+reaches the gate (``u_sched.u_gate.u_icg/CLK``) 4.0 ns before it reaches
+the registers behind the gate, one of which (``lane_active[23]``, at 8.47
+ns) launches the enable, so the path has 9.3 ns of the 13.33 ns period before the gate's setup
+time and the uncertainty. The other six are sel_lane[1] to four of the
+scheduler's load-phase registers (-0.024 to -0.036 ns), T18's worst path,
+whose launch clock still arrives 1.3 ns after the capture clock.
+
+5. Recorded sign-off run
+========================
+
+The repeated run, with the pending list of this commit, gave every figure
+of the first run again and is the one recorded in ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   OPEN  antenna      0 of 1 items passed, 544 s
+   PASS  electrical   19 of 19 items passed, 829 s
+   OPEN  slack        44 of 45 items passed, 838 s
+   PASS  routing      6 of 6 items passed, 1312 s
+   OPEN  clocks       14 of 16 items passed, 1529 s
+   PASS  ir           2 of 2 items passed, 1726 s
+   PASS  lvs          12 of 12 items passed, 2247 s
+   PASS  drc          3 of 3 items passed, 3589 s
+   SIGNOFF OPEN rae_top (not signed off): 27 passed; open: antenna, slack, clocks; not applicable: lock, frozen, rebuilt, record

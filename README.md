@@ -4,7 +4,7 @@ Balmhorn-RAE is the satellite reacquisition engine of a dead-reckoning GNSS rece
 
 ![Balmhorn-RAE correlator partition, routed](runs/layout.png)
 
-The picture is the routed correlator partition of run C4 (628.32 um square, pins on the west edge), drawn by `flow/common/picture.tcl` with each lane in its own colour and the dump serializer and control in blue along the pin edge. The routed top of run T18 is in `runs/t18_top_routed.png` (those of runs T17c and T15a in `runs/t17c_top_routed.png` and `runs/t15_top_routed.png`), drawn by the same script: the four partitions in the outer columns (green), the four banks in the spine (yellow), the two window maps under the lower partitions (teal), and the units' cells in their own colours (SPRT updaters orange, lane scheduler pink, builder light green, result queue brown).
+The picture is the routed correlator partition of run C4 (628.32 um square, pins on the west edge), drawn by `flow/common/picture.tcl` with each lane in its own colour and the dump serializer and control in blue along the pin edge. The routed top of run T18b is in `runs/t18b_top_routed.png` (those of runs T18, T17c and T15a in `runs/t18_top_routed.png`, `runs/t17c_top_routed.png` and `runs/t15_top_routed.png`), drawn by the same script: the four partitions in the outer columns (green), the four banks in the spine (yellow), the two window maps under the lower partitions (teal), and the units' cells in their own colours (SPRT updaters orange, lane scheduler pink, builder light green, result queue brown).
 
 ## Status
 
@@ -16,15 +16,15 @@ RTL V10 was frozen after the first full pass (`doc/plan.rst`, section "RTL freez
 - V11 also copies `LLR_OFFSET` into each SPRT updater beside its adders, since the path from the register file missed setup by 1.35 ns in run T8's sign-off.
 - V12 makes the updaters' Kogge-Stone adder a module with its tree levels kept. Synthesis had folded them into ripple chains of `maj3` cells, and run T10 missed setup by 5.52 ns after its global route. The top grew from 35,222 to 46,564 synthesized cells (40,733 logic cells, which sign-off's size check holds to 45,000).
 
-The latest top is run T18 (`runs/t18_top_pin_cuts.rst`): run T17's placement and clock tree (commit e66bbe4) routed again with the grid's met5 pin shapes and the straps near the SRAM pin rows cut (commit e1bfebb), then two rounds of the closure stage of commit 77e52e8. The closure times the routed top on its extracted parasitics, puts antenna diodes in, sizes weak clock drivers, moves port registers' clocks toward the mean arrival, and repairs setup and hold as an engineering change on the saved database. Each attempt of its detailed route and its final timing run in sessions of their own, and a second round repairs timing on the first round's routed clock changes. Its whole sign-off run (recorded) improves on run T17c in setup (-0.185 ns on 11 endpoints against -0.961 ns on 53), antennas (68 nets against 690), router shorts (2 against 14) and clock-pin slew (20 pins against 42), and passes DRC and IR. Still open on T18: setup, hold by 18 ps at ff on one endpoint, the sample clock's met5 jog over u_corr2 (the two shorts and the one LVS short), port-register skew (1.127 ns at ss, which T17c met, because the first closure round judged its new clock buffers on estimates and the second round moves no clock), clock-pin slew at tt, and slew on 62 pins at ss. Each open item stands in `signoff/pending` with its cause. The closure now runs in three rounds (commit 322a6cf), the second moving port-register clocks again on the first round's routed changes and the third repairing timing only; that structure has not yet run end to end, and the next top run also takes in the tree step's change of commit e557654, so `make` at this commit rebuilds the top from its clock tree on.
+The latest top is run T18b (`runs/t18b_top_buffers_guides.rst`): run T18's routed top (`runs/t18_top_pin_cuts.rst`: T17's placement and tree, the route of commit e1bfebb, two closure rounds) with three more rounds of the closure stage, a clock round (commit c211831) and two timing rounds with the closure's new steps (commits c6cd82e to 0899514). The closure times the routed top on its extracted parasitics and repairs it as an engineering change on the saved database: antenna diodes, and a buffer with a larger gate where diodes cannot serve (met5, or a net whose diodes did not help); a buffer halfway on long nets whose routed detours break the slew limit; one guide box around the pins of a net whose global route crossed a partition (the sample clock's root net, whose met5 jog over u_corr2 was T18's two shorts); the nets of the input's router violations routed again; port-register clocks; then setup and hold repair. Its whole sign-off run (recorded) passes routing, LVS, DRC, IR, hold at every corner, port-register skew, slew and capacitance, which T18 missed in part. Still open on T18b: setup by 0.099 ns on 7 endpoints (the lane scheduler's clock-gate enable and four of its load-phase registers), clock-pin slew at tt (203 ps on 24 pins against 150 ps), and 5 antenna nets that the last round routed again. Each open item stands in `signoff/pending` with its cause. T18b was made by hand in scratch folders from the named commits, so `make` at this commit does not rebuild it: it rebuilds the top from its clock tree with three closure rounds (run T19, which had reached its first closure round when this commit was made).
 
-The engineering change (run E5, `runs/e1_eco_first_routed.rst`) is repaired on its global routes, with new registers on the nearest clock leaf and buffers on frozen nets that gain distant loads. It was applied to a copy of run T17c's top, since T18 was not finished when it started. Its sign-off run no longer shows E4's misses on the change's own paths: the frozen check and port-register skew pass, and what fails is the frozen top's own, with one via4 spacing error of a frozen net that the change routed again. It is to be applied again to the top that is signed off.
+The engineering change (run E5, `runs/e1_eco_first_routed.rst`) is repaired on its global routes, with new registers on the nearest clock leaf and buffers on frozen nets that gain distant loads. Run E5 applied it to a copy of run T17c's top: its sign-off run no longer showed E4's misses on the change's own paths, and what failed was the frozen top's own. Run E6 applies the same change to T18b (section 7 of the T18b record).
 
 The history of the top's runs, with the cause and fix of each miss, is in `runs/runs.rst` and the records it names.
 
 ## Targets and results
 
-The targets are those of the Balmhorn-RAE specification and the locked limits of each level. Figures name the run that made them (records in `runs/`, with the commit of each run in `runs/runs.rst`). The partition figures are from run C7 (commit f3c3ef0, RTL V11) and its recorded whole sign-off run, which runs C8 and C9 (commit 27c33ac) repeated figure for figure. The top figures are from run T18 (two closure rounds of commit 77e52e8 on the route of commit e1bfebb, RTL V12, partition C9), whose whole sign-off run is recorded in `runs/signoff.csv`, and where a row says so from earlier runs.
+The targets are those of the Balmhorn-RAE specification and the locked limits of each level. Figures name the run that made them (records in `runs/`, with the commit of each run in `runs/runs.rst`). The partition figures are from run C7 (commit f3c3ef0, RTL V11) and its recorded whole sign-off run, which runs C8 and C9 (commit 27c33ac) repeated figure for figure. The top figures are from run T18b (three more closure rounds, commits c211831 to 0899514, on run T18's routed top, RTL V12, partition C9), whose whole sign-off run is recorded in `runs/signoff.csv`, and where a row says so from earlier runs.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
@@ -37,24 +37,25 @@ The targets are those of the Balmhorn-RAE specification and the locked limits of
 | Partition scan chains, shift | at most about 1,200 flops | 6 chains, longest 739, shift intact | C8, C9, `check-scan-corr` | met |
 | Partition control outputs after reset | no unknown | none in 3,012 cycles | C8, C9, `check-control-x-corr` | met |
 | Partition bench, coverage, mutants, gate-level simulation | pass, 90%, 26/30 and 14/20, pass | pass, 100% lines and branches, 29/30 and 19/20, pass | C7 sign-off | met |
-| Top setup, func, ss | slack >= 0 | -0.185 ns, 11 endpoints, TNS -1.42 ns (T17c: -0.961 ns, 53) | T18 sign-off | open |
-| Top hold, all corners and modes | slack >= 0 | -0.018 ns at ff on 1 endpoint, a scan path in the register file | T18 sign-off | open |
-| Top port-register skew, clock slew | 0.5 ns, 150 ps | 1.127 ns at ss on 12 of 337 port registers (T17c met it); 259 ps at tt on 20 pins (T17c: 42) | T18 sign-off | open |
-| Top routing, LVS | no violation | 2 shorts, the sample clock's met5 jog across two straps over u_corr2 (T17c: 14); LVS 1 short through them | T18 sign-off | open |
-| Top DRC, IR | no violation, 2% | DRC passes; supply and IR checks pass | T18 sign-off | met |
-| Top slew, capacitance | Liberty and SDC limits | 62 pins over the slew limit at ss (worst 4.51 ns), 5 over capacitance | T18 sign-off | open |
-| Top antennas | none | 68 nets (T17c: 690), the worst on met5 | T18 sign-off | open |
-| Top equivalence, RTL match, structure, crossings | proved, clean | pass | T18 sign-off | met |
+| Top setup, func, ss | slack >= 0 | -0.099 ns, 7 endpoints, TNS -0.224 ns, the lane scheduler's clock-gate enable and load-phase registers (T18: -0.185 ns, 11) | T18b sign-off | open |
+| Top hold, all corners and modes | slack >= 0 | +0.047 ns (T18: -0.018 ns at ff) | T18b sign-off | met |
+| Top port-register skew | 0.5 ns | met at ss, tt and ff (T18: 1.127 ns at ss) | T18b sign-off | met |
+| Top clock-pin slew | 150 ps | 203 ps at tt on 24 of 8,648 pins, worst `u_regs.reg_rdata[3]` (T18: 259 ps on 20) | T18b sign-off | open |
+| Top routing, LVS | no violation | no short, LVS passes (T18: 2 shorts of the sample clock's met5 jog over u_corr2, 1 LVS short) | T18b sign-off | met |
+| Top DRC, IR | no violation, 2% | DRC passes; supply and IR checks pass | T18b sign-off | met |
+| Top slew, capacitance | Liberty and SDC limits | all pins within the limits (T18: 62 over the slew limit at ss, 5 over capacitance) | T18b sign-off | met |
+| Top antennas | none | 5 nets, none on met5, the worst ratio 1277 against 400 on met1 (T18: 68) | T18b sign-off | open |
+| Top equivalence, RTL match, structure, crossings | proved, clean | pass | T18b sign-off | met |
 | Top bench, coverage, mutants | pass, 90%, 26/30 and 14/20 | pass, 98.7% and 97.4%, 26/30 and 18/20 (RTL V12) | F8 | met |
-| Top gate-level simulation, random starts | pass | synthesized and final netlists, all runs pass | T18 sign-off | met |
+| Top gate-level simulation, random starts | pass | synthesized and final netlists, all runs pass | T18b sign-off | met |
 | Top outline, channels between partitions | 1.3:1, at most 30 um | 1.2999:1, 29.92 um | T7, T8 | met |
-| Top scan chains, shift | at most about 1,200 flops | 25 chains, longest 1,098, shift intact on the final netlist | T18, `check-scan-top` | met |
-| Top control outputs after reset | no unknown | none in 3,012 cycles on the final netlist | T18, `check-control-x-top` | met |
+| Top scan chains, shift | at most about 1,200 flops | 25 chains, longest 1,098, shift intact on the final netlist | T18b, `check-scan-top` | met |
+| Top control outputs after reset | no unknown | none in 3,012 cycles on the final netlist | T18b, `check-control-x-top` | met |
 | Partition clock pins against the top registers facing them | within 0.8 ns | within 0.8 ns at ss, tt and ff | T18, `check-clock-tree-top` | met |
 | Decisions per epoch | at least 192 | 192 | T17c sign-off bench | met |
 | Reload, dump to new load | at most 60 cycles | 60 in the workload, 80 in the sweep run | T17c sign-off bench, F5 | open (V1) |
 | Idle power against full load | at most 15% | 22.04% (idle 9.76 mW against 44.30 mW; on T15a 8.91 mW of the idle figure was the clock network, which only an RTL gate on the top's register tree in idle would stop); the synthesized estimate without a tree was 4.94% (P1) | T18, `check-idle-power` | open |
-| Flat timing across both levels, extracted | slack >= 0 | setup -0.185 ns (ss), the top's own path; hold -0.027 ns (tt) and -0.034 ns (ff) from the partition's dump outputs into the SPRT updater, +0.087 ns (ss) | T18, `check-flat-timing` | open |
+| Flat timing across both levels, extracted | slack >= 0 | setup -0.099 ns (ss), the top's own path; hold -0.029 ns (tt) and -0.035 ns (ff) from the partition's dump outputs into the SPRT updater, which the top's own run passes on the partition's Liberty view; the closure's hold view now derates the partition's arcs for it (commit 501111f, not in T18b) | T18b, `check-flat-timing` | open |
 | Static IR drop of both levels added | 3% | 0.309% (VSS), 0.298% (VDD), both levels added at the partitions' cells | T18, `check-ir-sum` | met |
 | Top own cells | 30,000 ceiling, 15,000 planned | 40,733 logic cells (46,554 with buffers); sign-off's size check passes at 1.5 times the ceiling | T13, T15a sign-off | open against the specification |
 | Partition cells | 16,000 planned | 17,323 synthesized | C7 | estimate exceeded by 8% |
