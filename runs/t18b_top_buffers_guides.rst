@@ -210,3 +210,37 @@ of the first run again and is the one recorded in ``runs/signoff.csv``:
    PASS  lvs          12 of 12 items passed, 2247 s
    PASS  drc          3 of 3 items passed, 3589 s
    SIGNOFF OPEN rae_top (not signed off): 27 passed; open: antenna, slack, clocks; not applicable: lock, frozen, rebuilt, record
+
+6. The project's own checks
+===========================
+
+``make -k checks check-faults`` ran on the first sign-off run's output
+(the same database as the recorded run), with the partition's C9 output
+beside it:
+
+.. code-block:: text
+
+   PASS floorplan_rules: rae_corr, rae_top
+   PASS scan_shift: 25 chains of rae_top shift intact, longest 1098 flops
+   PASS control_x: rae_top outputs reg_ack, res_valid, seed_ready known in all 3012 cycles after reset
+   FAIL flat_timing: setup slack -0.099 ns (TNS -0.224 ns) in func at ss_100C_1v60
+   FAIL flat_timing: hold slack -0.029 ns (TNS -0.067 ns) in func at tt_025C_1v80
+   FAIL flat_timing: hold slack -0.035 ns (TNS -0.113 ns) in func at ff_n40C_1v95
+   PASS flat_timing: rae_top in shift at ss_100C_1v60
+   FAIL flat_timing: hold slack -0.029 ns (TNS -0.067 ns) in shift at tt_025C_1v80
+   FAIL flat_timing: hold slack -0.035 ns (TNS -0.113 ns) in shift at ff_n40C_1v95
+   FAIL idle_power: idle power is 22.06% of full load, above 15%
+   PASS clock_tree: rae_top at ss, tt and ff, every partition's port registers within 0.8 ns of the top registers facing them
+   PASS ir_sum: worst VSS at 0.3086% of 1.80 V across rae_corr and rae_top, within 3.0%
+
+Flat setup is the top's own path. The flat hold misses are T18's, from the
+partition's dump outputs into the SPRT updaters' port registers
+(``u_corr2/u_dump/dmp_i[3]`` to ``u_sprt2.dump_i[3]``), which the top's
+own sign-off passes on the partition's Liberty view. T18b's closure rounds
+repaired hold in that view; the closure's hold view now times the
+partition's arcs 3 points faster than the 5% early derate (commit
+501111f, after T18b), which moves that arc by 48 ps at ff. Idle power is
+9.788 mW against 44.363 mW (T18: 22.04%); 9.126 mW of the idle figure is
+the clock network. Each planted fault was caught: the cut clock
+parasitics (421 nets), the late partition clock (u_corr3, 11.3 ns at ss)
+and the planted drop (3.39% across both levels).

@@ -51,12 +51,12 @@ The targets are those of the Balmhorn-RAE specification and the locked limits of
 | Top outline, channels between partitions | 1.3:1, at most 30 um | 1.2999:1, 29.92 um | T7, T8 | met |
 | Top scan chains, shift | at most about 1,200 flops | 25 chains, longest 1,098, shift intact on the final netlist | T18b, `check-scan-top` | met |
 | Top control outputs after reset | no unknown | none in 3,012 cycles on the final netlist | T18b, `check-control-x-top` | met |
-| Partition clock pins against the top registers facing them | within 0.8 ns | within 0.8 ns at ss, tt and ff | T18, `check-clock-tree-top` | met |
+| Partition clock pins against the top registers facing them | within 0.8 ns | within 0.8 ns at ss, tt and ff | T18b, `check-clock-tree-top` | met |
 | Decisions per epoch | at least 192 | 192 | T17c sign-off bench | met |
 | Reload, dump to new load | at most 60 cycles | 60 in the workload, 80 in the sweep run | T17c sign-off bench, F5 | open (V1) |
-| Idle power against full load | at most 15% | 22.04% (idle 9.76 mW against 44.30 mW; on T15a 8.91 mW of the idle figure was the clock network, which only an RTL gate on the top's register tree in idle would stop); the synthesized estimate without a tree was 4.94% (P1) | T18, `check-idle-power` | open |
+| Idle power against full load | at most 15% | 22.06% (idle 9.79 mW against 44.36 mW, 9.13 mW of it the clock network, which runs in idle from the root to every gate; on T15a only an RTL gate on the top's register tree in idle would stop it); the synthesized estimate without a tree was 4.94% (P1) | T18b, `check-idle-power` | open |
 | Flat timing across both levels, extracted | slack >= 0 | setup -0.099 ns (ss), the top's own path; hold -0.029 ns (tt) and -0.035 ns (ff) from the partition's dump outputs into the SPRT updater, which the top's own run passes on the partition's Liberty view; the closure's hold view now derates the partition's arcs for it (commit 501111f, not in T18b) | T18b, `check-flat-timing` | open |
-| Static IR drop of both levels added | 3% | 0.309% (VSS), 0.298% (VDD), both levels added at the partitions' cells | T18, `check-ir-sum` | met |
+| Static IR drop of both levels added | 3% | 0.309% (VSS), both levels added at the partitions' cells | T18b, `check-ir-sum` | met |
 | Top own cells | 30,000 ceiling, 15,000 planned | 40,733 logic cells (46,554 with buffers); sign-off's size check passes at 1.5 times the ceiling | T13, T15a sign-off | open against the specification |
 | Partition cells | 16,000 planned | 17,323 synthesized | C7 | estimate exceeded by 8% |
 | Top bench run time | all runs of one bench under 40 s | 76 to 83 s alone under load (F15), 92 to 103 s in CI (F12 to F14), 32.5 s in F8; the RTL's gated clocks and the sign-off command's SRAM models take 95% of it, the bench 5% (`runs/f15_top_bench_profile.rst`) | F15, F12 to F14 | open |
