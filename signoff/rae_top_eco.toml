@@ -37,23 +37,22 @@ except = [
     "_54779_",  "_54780_",  "_55218_",  "_55219_",  "_55220_",  "_55221_",
     "_55222_",  "_55223_",  "_55224_",  "_55225_",  "_55226_",  "_55227_",
     "_55228_",  "_55229_",  "_55230_",  "_55231_",  "_55232_",  "_55233_",
-    "_55234_",  "_55235_",  "_55236_",  "_55237_",  "_55238_",  "_55239_",
-    "_55240_",  "_55241_",  "_55242_",  "_55243_",  "_55244_",  "_55245_",
-    "_55246_",  "_55247_",  "_55248_",  "_55249_",  "_55250_",  "_55251_",
-    "_55252_",  "_55253_",  "_55254_",  "_55255_",  "_55256_",  "_55767_",
-    "_55768_",  "_55769_",  "_55770_",  "_55771_",  "_55772_",  "_55774_",
-    "_55775_",  "_55872_",  "_55873_",  "_55874_",  "_55875_",  "_55876_",
-    "_55877_",  "_55878_",  "_55879_",  "_55880_",  "_55881_",  "_55882_",
-    "_55883_",  "_55884_",  "_55885_",  "_55886_",  "_55887_",  "_55888_",
-    "_55889_",  "_55890_",  "_55995_",  "_55996_",  "_56897_",  "_56898_",
-    "_56899_",  "_56900_",  "_56901_",  "_56902_",  "_56903_",  "_56904_",
-    "_56905_",  "_56906_",  "_56907_",  "_56908_",  "_56909_",  "_56910_",
-    "_56911_",  "_56912_",  "_56913_",  "_56914_",  "_56915_",  "_57162_",
-    "_57860_",  "_57861_",  "_57862_",  "_57863_",  "_57864_",  "_57865_",
-    "_57866_",  "_57867_",  "_57868_",  "_57869_",  "_58983_",  "_58984_",
-    "_58985_",  "_58986_",  "_58994_",  "_59000_",  "_59001_",  "_59002_",
-    "_59046_",  "_59057_",  "_59058_",  "_59059_",  "_59060_",  "_59061_",
-    "_59136_",  "_59137_",  "_59138_",  "_59142_",  "_59143_",  "wire1025",
+    "_55234_",  "_55235_",  "_55237_",  "_55238_",  "_55239_",  "_55240_",
+    "_55241_",  "_55242_",  "_55243_",  "_55244_",  "_55245_",  "_55246_",
+    "_55247_",  "_55255_",  "_55256_",  "_55764_",  "_55765_",  "_55766_",
+    "_55767_",  "_55768_",  "_55769_",  "_55770_",  "_55771_",  "_55772_",
+    "_55774_",  "_55775_",  "_55872_",  "_55873_",  "_55874_",  "_55875_",
+    "_55876_",  "_55877_",  "_55878_",  "_55879_",  "_55880_",  "_55881_",
+    "_55882_",  "_55883_",  "_55884_",  "_55885_",  "_55886_",  "_55887_",
+    "_55888_",  "_55889_",  "_55890_",  "_55995_",  "_55996_",  "_56897_",
+    "_56898_",  "_56899_",  "_56900_",  "_56901_",  "_56902_",  "_56903_",
+    "_56904_",  "_56905_",  "_56906_",  "_56907_",  "_56908_",  "_56909_",
+    "_56910_",  "_56911_",  "_56912_",  "_56913_",  "_56914_",  "_56915_",
+    "_57162_",  "_57860_",  "_57861_",  "_57862_",  "_57863_",  "_57864_",
+    "_57865_",  "_57866_",  "_57867_",  "_57868_",  "_57869_",  "_58983_",
+    "_58984_",  "_58985_",  "_58986_",  "_58994_",  "_59000_",  "_59001_",
+    "_59002_",  "_59046_",  "_59057_",  "_59058_",  "_59059_",  "_59060_",
+    "_59061_",  "_59136_",  "_59137_",  "_59138_",  "_59142_",  "_59143_",
     "wire1026", "wire1540", "wire1541", "wire1543", "wire1546", "wire1547",
     "wire2074", "wire2075", "wire2099", "wire2801", "wire2802", "wire2805",
     "wire2806", "wire2807",
