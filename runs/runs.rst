@@ -137,6 +137,7 @@ F15    rae_top   bench, timed and profiled                 pass; 76 to 83 s unde
 F16    both      CI in a fresh clone, empty HOME           pass at e8e8032, 19 min beside E4; as F13        this table
 F17    both      CI in a fresh clone, empty HOME           pass at b5f82d6, 26 min beside checks; as F13    this table
 F18    both      CI in a fresh clone, empty HOME           pass at 3972f4f, 27 min beside a trial; as F13   this table
+F19    both      CI in a fresh clone, empty HOME           pass at ce29363, 24 min beside T19, E6; as F13   this table
 G1     rae_top   gatesim, synthesized netlist              pass on RTL V12: seven runs, seeds 1-3 and ones   ``t12_top_v12.rst``
 P1     both      idle power, synthesized netlists          4.94% of full load (limit 15%), estimate          ``p1_idle_power_synthesized.rst``
 =====  ========  ========================================  ================================================  ==================================

@@ -244,3 +244,26 @@ partition's arcs 3 points faster than the 5% early derate (commit
 the clock network. Each planted fault was caught: the cut clock
 parasitics (421 nets), the late partition clock (u_corr3, 11.3 ns at ss)
 and the planted drop (3.39% across both levels).
+
+8. Run T19
+==========
+
+``make rae_top`` at commit c6cd82e rebuilt the top from its clock tree
+with the tree step of commit e557654 (no tap on a pad buffer's net), in
+the main build folder, beside T18b's rounds. Its global route overflowed
+by 182 (T18: 90) and repaired to +0.25 ns setup on its own estimate; its
+detailed route ended with no violation (T18: 2). The first closure round
+started with the closure of commit e98d5e3 and read:
+
+.. code-block:: text
+
+   [INFO FLW-0980] routed rae_top before closure: func setup -1.108 ns (TNS -18.29), hold -0.080 ns (TNS -1.19), extracted
+   [INFO FLW-0984] port-register clocks: 339 port registers from 7.052 to 9.700 ns, mean of all registers 7.864 ns, 147 outside +/-0.40 ns
+   [INFO FLW-0980] nets whose guides cross a partition: _02394_, clknet_1_1__leaf_u_sample_sync.sample_clk
+   [INFO FLW-0980] antenna repair: 694 nets over the rule, 2488 diodes
+
+It then put an antenna buffer on every one of the 694 nets, beside the
+diodes; that round was stopped, the buffers were limited to met5 misses
+and nets whose earlier diodes had not served (commit c576fbc), and the
+round was started again, where it put 124. T19 had not finished its first
+closure round when this record was written, so it has no figures here.
