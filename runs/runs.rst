@@ -57,7 +57,7 @@ run's, its overflow the global route's, and its DRC count the closure
 router's own. T15's row is its second closure, stopped in the whole reroute from the
 guides: its WNS, TNS and hold are the closure's own after its repairs, on
 the extracted parasitics of the route it repaired, and its DRC count the
-router's at the 50th iteration. T15c is T15's third closure (commit c3f16e7), with the pin-access step, finished by the flow: its WNS, TNS and hold are those read from its whole sign-off run before the machine stopped, which lost the run, its verdict and its build folder; its DRC count is the closure router's own. E3 is the engineering change on a copy of T15a's top again: its WNS is on placement parasitics before its hold repair, its hold after it, and it stopped on a Tcl error after its route. C9 is the partition rebuilt from commit 27c33ac on a new machine in an empty build folder, judged by a whole sign-off run with ``--record``: SIGNOFF PASS, 28 checks, with every figure in ``runs/signoff.csv`` equal to C8's. T16 is the top rebuilt from commit 27c33ac on partition C9's views with the met5 straps moved off the SRAM pin rows: its WNS and hold are the flow's own after its global route, whose overflow left the repairs to after routing, and its DRC count is the router's own when it was stopped in its 14th iteration. T17 is the top built from commit e66bbe4 on partition C9's views with met5 strap segments cut at the SRAM pin rows: its WNS and TNS are the closure stage's after its setup repair on extracted parasitics, and its DRC count the route stage's own after 64 iterations; its closure route was at 17 violations in its 62nd iteration when the session's time ran out, so it has no finished top. T17c is T17's closure run again with its router capped at 24 iterations (commit dbccacf), finished by the flow and judged by a whole sign-off run with ``--record``: its WNS, TNS and hold are the sign-off run's, its DRC count the closure router's own, its area the sign-off figure ``cell_area_um2``. T18 is T17's placement and tree routed again from its global route with the grid's pin shapes cut and the straps within 10 um of a pin row cut (commit e1bfebb), with two rounds of the closure of commit 77e52e8, finished by the flow and judged by a whole sign-off run with ``--record``: its WNS, TNS and hold are the sign-off run's, its DRC count the closure router's own, its area the sign-off figure ``cell_area_um2``. T18b is T18's second-round database with three more closure rounds (commits c211831 to 0899514), each run by hand in a scratch folder, finished by the flow and judged by a whole sign-off run with ``--record``: its WNS, TNS and hold are the sign-off run's, its overflow T18's global route's, its DRC count the last closure router's own, its area the sign-off figure ``cell_area_um2``. E5 is the engineering change of commit 278d398 applied to a copy of T17c's finished top: its WNS is the script's on the global routes after its repairs, its hold the global routes' after its hold repair on placement parasitics, and its DRC count the router's own after its 24 iterations, before the antenna round. E4 is the engineering change applied to a copy of T17c's finished top (eco/eco.tcl as of commit a16635b): its WNS and hold are on placement parasitics after its repairs, its DRC count its router's own after 64 iterations, and it wrote the first ECO database and GDS. E2 is the engineering change applied to a copy of T15a's
+router's at the 50th iteration. T15c is T15's third closure (commit c3f16e7), with the pin-access step, finished by the flow: its WNS, TNS and hold are those read from its whole sign-off run before the machine stopped, which lost the run, its verdict and its build folder; its DRC count is the closure router's own. E3 is the engineering change on a copy of T15a's top again: its WNS is on placement parasitics before its hold repair, its hold after it, and it stopped on a Tcl error after its route. C9 is the partition rebuilt from commit 27c33ac on a new machine in an empty build folder, judged by a whole sign-off run with ``--record``: SIGNOFF PASS, 28 checks, with every figure in ``runs/signoff.csv`` equal to C8's. T16 is the top rebuilt from commit 27c33ac on partition C9's views with the met5 straps moved off the SRAM pin rows: its WNS and hold are the flow's own after its global route, whose overflow left the repairs to after routing, and its DRC count is the router's own when it was stopped in its 14th iteration. T17 is the top built from commit e66bbe4 on partition C9's views with met5 strap segments cut at the SRAM pin rows: its WNS and TNS are the closure stage's after its setup repair on extracted parasitics, and its DRC count the route stage's own after 64 iterations; its closure route was at 17 violations in its 62nd iteration when the session's time ran out, so it has no finished top. T17c is T17's closure run again with its router capped at 24 iterations (commit dbccacf), finished by the flow and judged by a whole sign-off run with ``--record``: its WNS, TNS and hold are the sign-off run's, its DRC count the closure router's own, its area the sign-off figure ``cell_area_um2``. T18 is T17's placement and tree routed again from its global route with the grid's pin shapes cut and the straps within 10 um of a pin row cut (commit e1bfebb), with two rounds of the closure of commit 77e52e8, finished by the flow and judged by a whole sign-off run with ``--record``: its WNS, TNS and hold are the sign-off run's, its DRC count the closure router's own, its area the sign-off figure ``cell_area_um2``. T18b is T18's second-round database with three more closure rounds (commits c211831 to 0899514), each run by hand in a scratch folder, finished by the flow and judged by a whole sign-off run with ``--record``: its WNS, TNS and hold are the sign-off run's, its overflow T18's global route's, its DRC count the last closure router's own, its area the sign-off figure ``cell_area_um2``. E6 is the engineering change of commit 278d398 applied to T18b's finished top and judged by a whole sign-off run with ``--record``: its WNS, TNS and hold are the sign-off run's, its DRC count the change's router's own, its area the sign-off figure ``cell_area_um2``. E5 is the engineering change of commit 278d398 applied to a copy of T17c's finished top: its WNS is the script's on the global routes after its repairs, its hold the global routes' after its hold repair on placement parasitics, and its DRC count the router's own after its 24 iterations, before the antenna round. E4 is the engineering change applied to a copy of T17c's finished top (eco/eco.tcl as of commit a16635b): its WNS and hold are on placement parasitics after its repairs, its DRC count its router's own after 64 iterations, and it wrote the first ECO database and GDS. E2 is the engineering change applied to a copy of T15a's
 finished database; its WNS and hold are on placement parasitics before its
 hold repair, and its DRC count is its router's own, after which it was
 stopped in its antenna rounds. E1 is the engineering change applied to
@@ -112,6 +112,7 @@ T18    rae_top   sign-off            -0.185      -1.42     -0.0178     90       
 T18b   rae_top   sign-off            -0.099      -0.224    +0.047      90        0      632,537     ``t18b_top_buffers_guides.rst``
 E4     rae_top   ECO finished        -0.068      n/a       +0.050      n/a       16     n/a         ``e1_eco_first_routed.rst``
 E5     rae_top   ECO finished        +1.237      n/a       -0.200      n/a       29     n/a         ``e1_eco_first_routed.rst``
+E6     rae_top   sign-off            -0.119      -0.307    -0.0797     n/a       0      637,241     ``t18b_top_buffers_guides.rst``
 =====  ========  ==================  ==========  ========  ==========  ========  =====  ==========  =====================================
 
 Function and power runs are listed in the second table.

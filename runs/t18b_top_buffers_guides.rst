@@ -267,3 +267,73 @@ diodes; that round was stopped, the buffers were limited to met5 misses
 and nets whose earlier diodes had not served (commit c576fbc), and the
 round was started again, where it put 124. T19 had not finished its first
 closure round when this record was written, so it has no figures here.
+
+7. Run E6: the engineering change on T18b
+=========================================
+
+``make eco`` with the change of commit 278d398 ran on T18b's finished top
+in the worktree of T18b's rounds (``ECO_THREADS`` 6), and ``make
+eco-frozen-list`` wrote the frozen exceptions from its report (146
+removed dead gates, commit 8a9ad5d). The script's own lines:
+
+.. code-block:: text
+
+   [INFO FLW-0970] registers changed: 37, registers added: 10, clock gates changed: 1
+   [INFO FLW-0970] dead gates removed: 146
+   [INFO FLW-0970] frozen nets buffered for their new loads: 62
+   [INFO FLW-0970] new cells: 601, 5706.7 um2
+   [INFO FLW-0970] repaired change, setup WNS 0.680 ns (global routes)
+   [INFO FLW-0970] hold buffers added: 17
+   [INFO FLW-0970] routed globally: setup WNS 0.680 ns, hold WNS -0.485 ns
+   violations by iteration: 8284 3093 2653 838 582 326 244 107 104 100 79 79 10 10 2 2 1 1 1 1 1 1 0
+   [INFO FLW-0970] round 1: changed nets over the antenna ratio: 24
+   [INFO FLW-0970] round 2: changed nets over the antenna ratio: 1 _22808_
+   [INFO FLW-0970] antenna diodes added: 26
+
+Its router reached no violation in its 23rd iteration, but from the 10th
+on each iteration took 7 to 8.5 minutes on one busy tile (cpu time equal
+to elapsed time), so the change took about 2 h 15 min in all. Its whole
+sign-off run (``signoff run signoff/rae_top_eco.toml -j 7 --record``)
+started from pending rows written before its figures were known, for the
+frozen top's own slack, clock and antenna items:
+
+.. code-block:: text
+
+   FAIL  electrical   15 of 19 items passed, 523 s
+           fail slew/func/ss_100C_1v60: 6 pins over; worst u_sprt3.buffer_count[1]$_DFF_PN0_/D 1.558 ns (at most 1.5), _30051_/Y 1.554 ns (at most 1.497)
+           fail capacitance/func/ss_100C_1v60: 1 pins over; worst _30051_/Y 144.8 fF (at most 138.3)
+   OPEN  slack        40 of 45 items passed, 543 s
+           fail setup/func/ss_100C_1v60: -0.11871 ns (at least 0), u_sched.lane_active[23]$_DFFE_PN0P_/Q to u_sched.u_gate.u_icg/GATE; 10 of 17921 endpoints miss, by 0.3073 ns in all
+           fail hold/func/tt_025C_1v80: -0.015703 ns (at least 0), u_sprt3.truncated$_DFF_PN0_/Q to u_regs.sticky[4]$_DFF_PN0_/D; 1 of 17912 endpoints miss, by 0.0157 ns in all
+           fail hold/func/ff_n40C_1v95: -0.079723 ns (at least 0), u_sprt3.truncated$_DFF_PN0_/Q to u_regs.sticky[4]$_DFF_PN0_/D; 1 of 17912 endpoints miss, by 0.07972 ns in all
+   OPEN  antenna      0 of 1 items passed, 626 s
+           fail nets: 14 nets break an antenna rule: _04278_ on met3 at u_sprt3.buffer[74]$_DFFE_PP_/D (ratio 900.78, at most 400.00), net4852 on met3 at _51394_/A (ratio 544.38, at most 400.00), _22808_ on met3 at _55080_/B1 (ratio 504.03, at most 400.00) and 11 more
+   PASS  frozen       6 of 6 items passed, 640 s
+   OPEN  clocks       14 of 16 items passed, 887 s
+           fail slew/func/tt_025C_1v80: 201.92 ps (at most 150), u_regs.reg_rdata[3]$_DFFE_PN0P_/CLK; 24 of 8658 pins over
+   PASS  routing      6 of 6 items passed, 1108 s
+   PASS  ir           2 of 2 items passed, 1344 s
+   PASS  lvs          12 of 12 items passed, 2100 s
+   PASS  drc          3 of 3 items passed, 3112 s
+   SIGNOFF FAIL rae_top_eco (not signed off): 26 passed; failed: electrical; open: antenna, slack, clocks; not applicable: lock, rebuilt, faults, record
+
+The verdict is FAIL because the electrical item had no pending row when
+the run started; its figures are recorded in ``runs/signoff.csv``
+(``rae_top_eco``) and the pending list now holds a row for each open
+item. The frozen check passes, and so do DRC, routing and LVS, where E5 left
+13 shorts and a via4 spacing error. Against T18b's own run:
+
+* setup: the frozen top's worst path is 20 ps worse (-0.119 against
+  -0.099 ns) and 10 endpoints miss against 7;
+* hold: the change's own path from ``u_sprt3.truncated`` to
+  ``u_regs.sticky[4]`` misses by 80 ps at ff. The script repairs hold on
+  placement parasitics, which read -0.020 ns before its 17 buffers, and
+  its own global-route estimate after them read -0.485 ns, which nothing
+  repaired;
+* slew and capacitance: 6 pins 0.05 to 0.06 ns over the slew limit at ss,
+  on the net of the frozen ``_30051_`` (whose load the change's new pins
+  raised to 144.8 fF against 138.3) and on the change's ``eco__54618_``;
+* antenna: 14 nets, T18b's 5 (``net3491``, ``reg_wdata[28]``,
+  ``net3378``, ``net1913``, ``net1463``), the change's ``_22808_``, and 8
+  frozen nets that the change routed again (``core_rst_n`` at
+  ``u_corr2/rst_n`` among them).

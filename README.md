@@ -18,7 +18,7 @@ RTL V10 was frozen after the first full pass (`doc/plan.rst`, section "RTL freez
 
 The latest top is run T18b (`runs/t18b_top_buffers_guides.rst`): run T18's routed top (`runs/t18_top_pin_cuts.rst`: T17's placement and tree, the route of commit e1bfebb, two closure rounds) with three more rounds of the closure stage, a clock round (commit c211831) and two timing rounds with the closure's new steps (commits c6cd82e to 0899514). The closure times the routed top on its extracted parasitics and repairs it as an engineering change on the saved database: antenna diodes, and a buffer with a larger gate where diodes cannot serve (met5, or a net whose diodes did not help); a buffer halfway on long nets whose routed detours break the slew limit; one guide box around the pins of a net whose global route crossed a partition (the sample clock's root net, whose met5 jog over u_corr2 was T18's two shorts); the nets of the input's router violations routed again; port-register clocks; then setup and hold repair. Its whole sign-off run (recorded) passes routing, LVS, DRC, IR, hold at every corner, port-register skew, slew and capacitance, which T18 missed in part. Still open on T18b: setup by 0.099 ns on 7 endpoints (the lane scheduler's clock-gate enable and four of its load-phase registers), clock-pin slew at tt (203 ps on 24 pins against 150 ps), and 5 antenna nets that the last round routed again. Each open item stands in `signoff/pending` with its cause. T18b was made by hand in scratch folders from the named commits, so `make` at this commit does not rebuild it: it rebuilds the top from its clock tree with three closure rounds (run T19, which had reached its first closure round when this commit was made).
 
-The engineering change (run E5, `runs/e1_eco_first_routed.rst`) is repaired on its global routes, with new registers on the nearest clock leaf and buffers on frozen nets that gain distant loads. Run E5 applied it to a copy of run T17c's top: its sign-off run no longer showed E4's misses on the change's own paths, and what failed was the frozen top's own. Run E6 applies the same change to T18b (section 7 of the T18b record).
+The engineering change is repaired on its global routes, with new registers on the nearest clock leaf and buffers on frozen nets that gain distant loads (`doc/eco.rst`; runs E1 to E5 in `runs/e1_eco_first_routed.rst`). Run E6 applied it to T18b's finished top (`runs/t18b_top_buffers_guides.rst`, section 7), and its whole sign-off run is recorded: the frozen check, routing, LVS and IR pass, where E5 on T17c's top left 13 shorts. Open on E6: the frozen top's own setup path (-0.119 ns), clock-pin slew and antenna nets, hold by 80 ps at ff on the change's own path from `u_sprt3.truncated` to `u_regs.sticky[4]` (repaired on placement parasitics only), 6 pins 0.06 ns over the slew limit on a frozen net that the change loaded, and 9 antenna nets more than T18b, 8 of them frozen nets that the change routed again.
 
 The history of the top's runs, with the cause and fix of each miss, is in `runs/runs.rst` and the records it names.
 
@@ -60,15 +60,15 @@ The targets are those of the Balmhorn-RAE specification and the locked limits of
 | Top own cells | 30,000 ceiling, 15,000 planned | 40,733 logic cells (46,554 with buffers); sign-off's size check passes at 1.5 times the ceiling | T13, T15a sign-off | open against the specification |
 | Partition cells | 16,000 planned | 17,323 synthesized | C7 | estimate exceeded by 8% |
 | Top bench run time | all runs of one bench under 40 s | 76 to 83 s alone under load (F15), 92 to 103 s in CI (F12 to F14), 32.5 s in F8; the RTL's gated clocks and the sign-off command's SRAM models take 95% of it, the bench 5% (`runs/f15_top_bench_profile.rst`) | F15, F12 to F14 | open |
-| Engineering change sign-off | SIGNOFF PASS, same limits | bench passes eight runs (`make eco-bench`); run E5 on a copy of T17c's top: the frozen check, port-register skew, and setup and hold at the change's own endpoints pass; what fails is the frozen top's own (setup -1.021 ns against T17c's -0.961 ns, hold -0.012 ns, 13 router shorts, 680 antenna nets, clock-pin slew) and one via4 spacing error of a net that the change rerouted beside u_corr2's VDD strap, where E4 missed setup by 18.5 ns on the change's new loads (`runs/e1_eco_first_routed.rst`) | E5 sign-off, not recorded | open |
+| Engineering change sign-off | SIGNOFF PASS, same limits | bench passes eight runs (`make eco-bench`); run E6 on T18b's top: frozen check, routing, LVS and IR pass; open are the frozen top's setup (-0.119 ns), clock-pin slew and antennas, hold -0.080 ns at ff on the change's own path, slew on 6 pins (0.06 ns over), and 14 antenna nets (T18b: 5) | E6 sign-off | open |
 
 ## Building
 
 | Command | What it does |
 |---|---|
-| `make rae_corr`, `make rae_top` | Runs a level from RTL to GDS, stage by stage (`-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`, `-finish`; the top adds `-closure`, `-closure2` and `-closure3` after `-route`, three rounds of timing, antenna and port-register clock repair on the saved routed database, the last for timing only). A stage is redone when the content of its inputs changes |
+| `make rae_corr`, `make rae_top` | Runs a level from RTL to GDS, stage by stage (`-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`, `-finish`; the top adds `-closure`, `-closure2` and `-closure3` after `-route`, three rounds of repair on the saved routed database: antenna diodes and buffers, buffers on long nets over the slew limit, new guides for nets whose global route crossed a partition, port-register clocks in the first two, setup and hold in all three). A stage is redone when the content of its inputs changes |
 | `make views` | Writes GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC of each level into `build/LEVEL/views/` |
-| `make eco` | Applies the engineering change in `eco/` to a copy of the RTL and to the routed top, and finishes the ECO database |
+| `make eco` | Applies the engineering change in `eco/` to a copy of the RTL and to the routed top, and finishes the ECO database; `make eco-frozen-list` then writes the ECO sign-off's list of removed frozen cells from the change's report (`scripts/eco_frozen_except.py`) |
 | `make checks` | Runs the project's own checks: floorplan and scan rules, scan shift through every chain, four-state run, flat timing, idle power, clock insertion and skew, IR drop of both levels added; `make check-faults` shows each of the last two failing on its bad input |
 | `make signoff` | Rebuilds every level from a clean checkout to GDS, the engineering change included, runs the sign-off command on each level and then the project's own checks. It takes hours |
 | `make ci` | The test command, which `.ci/run` calls. It runs the model's self-test, the design, bench, coverage and mutant checks, the partition through global placement with its constraint checks, the early sign-off of both levels, and the floorplan rules, in about 20 minutes |
