@@ -255,10 +255,14 @@ foreach inst [$block getInsts] {
         lappend changed $inst
     } elseif {[lindex [dict get $frozen $inst] 0] ne [[$inst getMaster] getName]} {
         lappend changed $inst
-    } else {
+    } elseif {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} {
         $inst setPlacementStatus LOCKED
     }
 }
+# Tie cells stay movable: the legalizer keeps a movable cell's padding
+# only, and run T19's first round stopped in check_placement (DPL-0033,
+# padding) at the tie cell u_wmap1.u_macro_65, beside which a new cell had
+# been legalized. A tie cell that moves has its nets routed again below.
 note "cells new or resized: [llength $changed]"
 if {[llength $changed]} {
     detailed_placement
