@@ -315,3 +315,6 @@ cut-spacing markers of the net lie too. The run ended SIGNOFF FAIL, since
 the pending list it read still had the wildcard row and no run of the
 change is recorded; each open item now stands in ``signoff/pending`` as a
 row of its own.
+
+The change was applied again, as run E6, to run T18b's finished top; its
+record is in ``runs/t18b_top_buffers_guides.rst``, section 7.

@@ -265,8 +265,59 @@ started with the closure of commit e98d5e3 and read:
 It then put an antenna buffer on every one of the 694 nets, beside the
 diodes; that round was stopped, the buffers were limited to met5 misses
 and nets whose earlier diodes had not served (commit c576fbc), and the
-round was started again, where it put 124. T19 had not finished its first
-closure round when this record was written, so it has no figures here.
+round was started again, where it put 124. That round then stopped in
+its legalization check:
+
+.. code-block:: text
+
+   [INFO FLW-0980] antenna buffers: 124
+   [INFO FLW-0985] port-register clocks: 14 late registers on 5 new branches, 0 without an earlier net within 700 um, 33 clock buffers on 19 early leaf nets
+   [INFO FLW-0980] slew buffers: 9
+   [INFO RSZ-0032] Inserted 107 hold buffers.
+   [INFO FLW-0980] cells new or resized: 2843
+   [WARNING DPL-0011] Padding check failed (1).
+    u_wmap1.u_macro_65
+   [ERROR DPL-0033] detailed placement checks failed.
+
+``u_wmap1.u_macro_65`` is a tie cell (conb_1) at an SRAM input, which
+carries the padding that the kit's npc.2 rule calls for. The closure locks
+every unchanged cell while it legalizes the change, and the legalizer keeps
+the padding of movable cells only, so a new cell was put beside it. Tie
+cells now stay movable (commit f4607a8), and T19's closure was started
+again from its routed database. It had not finished its first round when
+this record was written, so T19 has no figures here.
+
+9. State and next steps
+=======================
+
+T18b is the best top so far: its recorded sign-off run is OPEN on three
+items only (setup -0.099 ns on 7 endpoints, clock-pin slew at tt on 24
+pins, 5 antenna nets), and E6 carries the change onto it with the frozen
+check, routing, LVS and DRC passing. T18b is not rebuilt by ``make``: the
+next top is T19, whose closure takes in every step above. Next:
+
+* finish T19's three rounds and judge it by a whole sign-off run; the
+  first round's figures before repair (setup -1.108 ns, 147 port registers
+  off the mean, 694 antenna nets) are further from closure than T18's
+  were, so T19 may need the rounds that T18b had;
+* setup: the lane scheduler's clock-gate enable (``u_sched.u_gate``)
+  gets 9.3 ns, since the gate is clocked 4 ns before the registers behind
+  it, and ``sel_lane[1]`` launches 1.3 ns after the load-phase registers
+  capture. Neither is a path that the timing repair can shorten; they
+  call for moving the gate's clock later or the launch earlier in the
+  tree;
+* clock-pin slew at tt: 24 pins at up to 203 ps, which the clock step's
+  weak-driver rule (delay at ss) does not see; a rule on slew at the
+  sinks is wanted;
+* antennas: each round's own buffers and hold cells leave a few nets over
+  the rule (4 after round 4, 5 after round 5), so the last round needs
+  the antenna check to come after its own route, or one more round;
+* the engineering change: repair hold on its routed and extracted
+  parasitics (its script read -0.485 ns on its global routes and left
+  it), and keep the frozen nets it loads within their slew limit;
+* the flat hold miss from the partition's dump outputs: the closure's hold
+  view now derates the partition's arcs (commit 501111f); T19 is its
+  first run.
 
 7. Run E6: the engineering change on T18b
 =========================================
