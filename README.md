@@ -16,9 +16,9 @@ RTL V10 was frozen after the first full pass (`doc/plan.rst`, section "RTL freez
 - V11 also copies `LLR_OFFSET` into each SPRT updater beside its adders, since the path from the register file missed setup by 1.35 ns in run T8's sign-off.
 - V12 makes the updaters' Kogge-Stone adder a module with its tree levels kept. Synthesis had folded them into ripple chains of `maj3` cells, and run T10 missed setup by 5.52 ns after its global route. The top grew from 35,222 to 46,564 synthesized cells (40,733 logic cells, which sign-off's size check holds to 45,000).
 
-The latest top is run T18b (`runs/t18b_top_buffers_guides.rst`): run T18's routed top (`runs/t18_top_pin_cuts.rst`: T17's placement and tree, the route of commit e1bfebb, two closure rounds) with three more rounds of the closure stage, a clock round (commit c211831) and two timing rounds with the closure's new steps (commits c6cd82e to 0899514). The closure times the routed top on its extracted parasitics and repairs it as an engineering change on the saved database: antenna diodes, and a buffer with a larger gate where diodes cannot serve (met5, or a net whose diodes did not help); a buffer halfway on long nets whose routed detours break the slew limit; one guide box around the pins of a net whose global route crossed a partition (the sample clock's root net, whose met5 jog over u_corr2 was T18's two shorts); the nets of the input's router violations routed again; port-register clocks; then setup and hold repair. Its whole sign-off run (recorded) passes routing, LVS, DRC, IR, hold at every corner, port-register skew, slew and capacitance, which T18 missed in part. Still open on T18b: setup by 0.099 ns on 7 endpoints (the lane scheduler's clock-gate enable and four of its load-phase registers), clock-pin slew at tt (203 ps on 24 pins against 150 ps), and 5 antenna nets that the last round routed again. Each open item stands in `signoff/pending` with its cause. T18b was made by hand in scratch folders from the named commits, so `make` at this commit does not rebuild it: it rebuilds the top from its clock tree with three closure rounds (run T19, whose first closure round stopped in a legalization check and was started again with the fix of commit f4607a8 when this commit was made).
+The latest top is run T18b (`runs/t18b_top_buffers_guides.rst`): run T18's routed top (`runs/t18_top_pin_cuts.rst`: T17's placement and tree, the route of commit e1bfebb, two closure rounds) with three more rounds of the closure stage, a clock round (commit c211831) and two timing rounds with the closure's new steps (commits c6cd82e to 0899514). The closure times the routed top on its extracted parasitics and repairs it as an engineering change on the saved database: antenna diodes, and a buffer with a larger gate where diodes cannot serve (met5, or a net whose diodes did not help); a buffer halfway on long nets whose routed detours break the slew limit; one guide box around the pins of a net whose global route crossed a partition (the sample clock's root net, whose met5 jog over u_corr2 was T18's two shorts); the nets of the input's router violations routed again; port-register clocks; then setup and hold repair. Its whole sign-off run (recorded; SIGNOFF OPEN, its lock item N/A in the folder of its rounds, where there was no lock to compare) passes routing, LVS, DRC, IR, hold at every corner, port-register skew, slew and capacitance, which T18 missed in part. Still open on T18b: setup by 0.099 ns on 7 endpoints (the lane scheduler's clock-gate enable and four of its load-phase registers), clock-pin slew at tt (203 ps on 24 pins against 150 ps), and 5 antenna nets that the last round routed again. Each open item stands in `signoff/pending` with its cause. T18b was made by hand in scratch folders from the named commits, so `make` at this commit does not rebuild it: it rebuilds the top from its clock tree with three closure rounds (run T19, whose first closure round stopped in a legalization check and was started again with the fix of commit f4607a8 when this commit was made).
 
-The engineering change is repaired on its global routes, with new registers on the nearest clock leaf and buffers on frozen nets that gain distant loads (`doc/eco.rst`; runs E1 to E5 in `runs/e1_eco_first_routed.rst`). Run E6 applied it to T18b's finished top (`runs/t18b_top_buffers_guides.rst`, section 7), and its whole sign-off run is recorded: the frozen check, routing, LVS and IR pass, where E5 on T17c's top left 13 shorts. Open on E6: the frozen top's own setup path (-0.119 ns), clock-pin slew and antenna nets, hold by 80 ps at ff on the change's own path from `u_sprt3.truncated` to `u_regs.sticky[4]` (repaired on placement parasitics only), 6 pins 0.06 ns over the slew limit on a frozen net that the change loaded, and 9 antenna nets more than T18b, 8 of them frozen nets that the change routed again.
+The engineering change is repaired on its global routes, with new registers on the nearest clock leaf and buffers on frozen nets that gain distant loads (`doc/eco.rst`; runs E1 to E5 in `runs/e1_eco_first_routed.rst`). Run E6 applied it to T18b's finished top (`runs/t18b_top_buffers_guides.rst`, section 7), and its whole sign-off run is recorded: the frozen check, routing, LVS, DRC and IR pass, where E5 on T17c's top left 13 shorts. Its verdict was FAIL, since its slew miss had no pending row when it started; the pending list now has one. Open on E6: the frozen top's own setup path (-0.119 ns), clock-pin slew and antenna nets, hold by 80 ps at ff on the change's own path from `u_sprt3.truncated` to `u_regs.sticky[4]` (repaired on placement parasitics only), 6 pins 0.06 ns over the slew limit on a frozen net that the change loaded, and 9 antenna nets more than T18b, 8 of them frozen nets that the change routed again.
 
 The history of the top's runs, with the cause and fix of each miss, is in `runs/runs.rst` and the records it names.
 
