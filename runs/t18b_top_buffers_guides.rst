@@ -43,6 +43,9 @@ The new steps of the closure come from T18's sign-off misses:
   buffer at each gate over the rule, whose input's gate area brings the
   worst ratio under 80% of the limit (buf_8 to buf_16), so that the long
   wire ends on the larger gate and the old gate hangs on a short net.
+  In rounds 4 and 5 every net over the rule got one; commit c576fbc,
+  after T18b, limits them to met5 misses and nets whose earlier diodes
+  did not serve.
 * Slew. T18's 62 pins at ss were on about a dozen nets that crossed the
   SRAM column from the spine and detoured through the channels between
   banks, mostly on met1 and met2 (``net3041``: 3,012 um routed in a box
