@@ -925,6 +925,87 @@ if {$routed} {
     }
     write_db $::env(ECO_OUT)/eco_routed.odb
 
+    # Slew and hold of the change on its routed and extracted parasitics.
+    # Run E6 repaired hold on placement estimates only, and its sign-off
+    # read -0.080 ns at ff on the change's own path from u_sprt3.truncated to
+    # u_regs.sticky[4], whose capture clock the routed tree brings 0.69 ns
+    # after the launch, and 1.56 ns of slew at ss on the change's gate
+    # eco__54618_. Each corner is extracted from the routed database in a
+    # session of its own (flow/common/closure_spef.tcl, the closure's
+    # extraction), the nets of the change are repaired with the frozen
+    # nets and cells do-not-touch, and the nets of the new buffers are
+    # routed again.
+    foreach {corner rc} {slow max fast min} {
+        set ::env(CLOSURE_SPEF_DB)  $::env(ECO_OUT)/eco_routed.odb
+        set ::env(CLOSURE_SPEF_RC)  $rc
+        set ::env(CLOSURE_SPEF_OUT) $::env(ECO_OUT)/eco_routed_$corner.spef
+        file delete -force $::env(CLOSURE_SPEF_OUT)
+        if {[catch {exec openroad -exit -no_splash -no_init -threads $::env(ECO_THREADS) \
+                        flow/common/closure_spef.tcl > $::env(ECO_OUT)/logs/spef_$corner.log 2>@1} message]
+            || ![file exists $::env(CLOSURE_SPEF_OUT)]} {
+            utl::error FLW 958 "ECO: extraction of the routed change at corner $corner failed ($::env(ECO_OUT)/logs/spef_$corner.log)"
+        }
+    }
+    read_spef -corner slow $::env(ECO_OUT)/eco_routed_slow.spef
+    read_spef -corner fast $::env(ECO_OUT)/eco_routed_fast.spef
+    note "routed and extracted: setup WNS [format %.3f [sta::worst_slack -max]] ns, hold WNS [format %.3f [sta::worst_slack -min]] ns"
+    report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} \
+        -digits 3 > $::env(ECO_OUT)/reports/hold_routed.rpt
+    report_check_types -max_slew -max_capacitance -violators > $::env(ECO_OUT)/reports/electrical_routed.rpt
+
+    global_route -start_incremental -allow_congestion
+    set masters [dict create]
+    foreach inst $made_cells {
+        dict set masters $inst [$inst getMaster]
+    }
+    repair_change repair_design -slew_margin 30 -cap_margin 20
+    set slew_cells [collect_new]
+    repair_change repair_timing -hold -hold_margin 0.05
+    set hold_cells [collect_new]
+    set late {}
+    if {$slew_cells + $hold_cells > 0} {
+        set late [lrange $made_cells end-[expr {$slew_cells + $hold_cells - 1}] end]
+    }
+    # A cell of the change that a repair resized moves and is routed again too.
+    set resized 0
+    dict for {inst master} $masters {
+        if {[$inst getMaster] ne $master} {
+            lappend late $inst
+            incr resized
+        }
+    }
+    note "on the extracted parasitics: buffers added by design repair: $slew_cells, hold buffers added: $hold_cells, cells of the change resized: $resized"
+    if {[llength $late]} {
+        # Every routed cell, new or frozen, stays where it is.
+        set status [dict create]
+        foreach inst [$block getInsts] {
+            if {$inst ni $late} {
+                dict set status $inst [$inst getPlacementStatus]
+                $inst setPlacementStatus LOCKED
+            }
+        }
+        detailed_placement
+        dict for {inst placement} $status {
+            $inst setPlacementStatus $placement
+        }
+        reroute_nets $late
+        foreach inst $late {
+            foreach term [$inst getITerms] {
+                set net [$term getNet]
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+        }
+    }
+    global_route -end_incremental -allow_congestion
+    if {[llength $late]} {
+        if {[catch {detailed_route {*}$drt_args} message]} {
+            note "detailed route of the buffers on the extracted parasitics stopped ($message)"
+        }
+        write_db $::env(ECO_OUT)/eco_routed_2.odb
+    }
+
     # Antennas of the change
     # Each pin over the ratio on a net of the change gets a diode beside
     # it, and those nets are routed again. The frozen top's own nets keep

@@ -132,7 +132,7 @@ eco: eco-cones
 	ECO_START=$(ECO_OUT)/start.odb ECO_SDC=$(ECO_START_SDC) ECO_CONES=$(ECO_OUT)/cones.tcl \
 	ECO_SLOW_LIBS="$(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ECO_SRAM_LIBS) $(CORR_VIEWS)/rae_corr_slow.lib" \
 	ECO_FAST_LIBS="$(KIT_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ECO_SRAM_LIBS) $(CORR_VIEWS)/rae_corr_fast.lib" \
-	ECO_OUT=$(ECO_OUT) ECO_RESULT=$(ECO_FLOW_RESULTS)/6_1_fill.odb \
+	ECO_OUT=$(ECO_OUT) ECO_RESULT=$(ECO_FLOW_RESULTS)/6_1_fill.odb ECO_THREADS=$(ECO_THREADS) \
 	    openroad -exit -no_init -threads $(ECO_THREADS) eco/eco.tcl > $(ECO_OUT)/logs/eco.log 2>&1
 	cp $(ECO_START_SDC) $(ECO_FLOW_RESULTS)/6_1_fill.sdc
 	cp $(ECO_START_SDC) $(ECO_FLOW_RESULTS)/6_final.sdc

@@ -100,11 +100,15 @@ if {$trial} {
 set clock_hook flow/$::env(DESIGN_NAME)/closure_clocks.tcl
 set clock_moves 0
 set clock_slew_plan {}
+set clock_skew_plan {}
 if {[file exists $clock_hook]} {
     source $clock_hook
     set clock_moves [closure_clock_check]
     if {[llength [info procs closure_clock_slew_plan]]} {
         set clock_slew_plan [closure_clock_slew_plan]
+    }
+    if {$clocks && [llength [info procs closure_clock_skew_plan]]} {
+        set clock_skew_plan [closure_clock_skew_plan]
     }
     if {!$clocks} {
         set clock_moves 0
@@ -134,7 +138,7 @@ set drc_nets [closure_drc_nets $block $reports/$drc_input]
 if {[dict size $drc_nets]} {
     note "nets with a violation in $drc_input: [dict size $drc_nets]"
 }
-if {$setup >= 0 && $hold >= 0 && !$clock_moves && ![llength $clock_slew_plan] && !$antenna_nets
+if {$setup >= 0 && $hold >= 0 && !$clock_moves && ![llength $clock_slew_plan] && ![llength $clock_skew_plan] && !$antenna_nets
     && ![dict size $crossing] && ![dict size $drc_nets] && !$joined && !$trial} {
     note "setup, hold and antennas met: the routed database is kept"
     file copy -force $results/$input $results/$stem.odb
@@ -215,8 +219,11 @@ if {$antenna_nets} {
 # clock slew repair changes arrivals, so its port registers are surveyed
 # again after it.
 set clock_nets {}
+if {[llength $clock_skew_plan]} {
+    set clock_nets [closure_clock_skew_repair $clock_skew_plan]
+}
 if {[llength $clock_slew_plan]} {
-    set clock_nets [closure_clock_slew_repair $clock_slew_plan]
+    lappend clock_nets {*}[closure_clock_slew_repair $clock_slew_plan]
     set clock_moves [closure_clock_check]
 }
 if {$clock_moves} {

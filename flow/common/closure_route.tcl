@@ -92,6 +92,36 @@ if {$drt_failed} {
 # Fill and supplies
 # ----------------------------------------------------------------------------
 
+# Antennas of this route: run T18b's last two rounds repaired the antennas
+# of their input and then left 4 and 5 nets over the rule with their own
+# route, which sign-off found. Nets over the rule after the route get
+# diodes, with every placed cell LOCKED, and the router runs again on them,
+# as the flow's own route stage does, twice at most.
+for {set pass 1} {$pass <= 2} {incr pass} {
+    set over [check_antennas -report_file $reports/${stem}_antennas_$pass.log]
+    if {!$over} {
+        break
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set diodes [repair_antennas -ratio_margin 0]
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    utl::info FLW 954 "closure route: $over nets over the antenna rule after the route, $diodes diodes (pass $pass)"
+    if {!$diodes} {
+        break
+    }
+    if {[catch {detailed_route {*}$::drt_args} message]} {
+        utl::warn FLW 957 "closure route: the route after the antenna diodes stopped ($message)"
+        break
+    }
+}
 check_antennas -report_file $reports/${stem}_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect

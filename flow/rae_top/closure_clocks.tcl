@@ -242,11 +242,16 @@ proc closure_clock_check {} {
 # 0.25 ns, and within reach, is taken.
 set ::clock_branch_delay 0.30
 
-proc clock_branch {pins domain_root mean index} {
-    if {$domain_root eq ""} {
-        return ""
-    }
-    set block [ord::get_db_block]
+# A branch whose group lies more than 150 um from its buffer gets a relay:
+# a second clkbuf_16 at the group's middle drives the group, and the branch
+# buffer (clkbuf_16) drives the wire to it. Run T18b's sign-off read 203 ps
+# of clock-pin slew at tt (limit 150 ps) on clkbranch_net_17, a clkbuf_8
+# at its earlier net's driver driving four port registers 500 um away, and
+# 159 to 175 ps on three more branches of 460 to 640 um.
+set ::clock_relay_um    150.0
+set ::clock_relay_delay 0.25
+
+proc clock_group_middle {pins} {
     set sx 0.0
     set sy 0.0
     foreach term $pins {
@@ -254,36 +259,27 @@ proc clock_branch {pins domain_root mean index} {
         set sx [expr {$sx + $px}]
         set sy [expr {$sy + $py}]
     }
-    set x [expr {$sx / [llength $pins]}]
-    set y [expr {$sy / [llength $pins]}]
-    set best ""
-    set best_score 1e9
-    foreach net [clock_domain_nets $domain_root] {
-        set driver [clock_driver $net]
-        if {$driver eq ""} {
-            continue
-        }
-        lassign [clock_xy $driver] dx dy
-        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-        if {$distance > $::clock_reach_um} {
-            continue
-        }
-        set expected [expr {[clock_arrival $driver] + $::clock_branch_delay + 0.0004 * $distance}]
-        if {abs($expected - $mean) > 0.25} {
-            continue
-        }
-        set score [expr {abs($expected - $mean) + 0.0003 * $distance}]
-        if {$score < $best_score} {
-            set best [list $net $driver]
-            set best_score $score
-        }
+    return [list [expr {$sx / [llength $pins]}] [expr {$sy / [llength $pins]}]]
+}
+
+# The expected arrival of a group hung on a new branch from a net's driver.
+proc clock_branch_expected {driver x y} {
+    lassign [clock_xy $driver] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    set expected [expr {[clock_arrival $driver] + $::clock_branch_delay + 0.0004 * $distance}]
+    if {$distance > $::clock_relay_um} {
+        set expected [expr {$expected + $::clock_relay_delay}]
     }
-    if {$best eq ""} {
-        return ""
-    }
-    lassign $best net driver
+    return [list $expected $distance]
+}
+
+# The branch itself: a buffer at the driver of NET, and a relay at the
+# group's middle where the group is far; the group's pins move to the last.
+proc clock_make_branch {net driver pins x y distance} {
+    set block  [ord::get_db_block]
     set units  [$block getDbUnitsPerMicron]
-    set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+    set relay  [expr {$distance > $::clock_relay_um}]
+    set master [[ord::get_db] findMaster [expr {$relay ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__clkbuf_8"}]]
     lassign [clock_buffer $master clkbranch] buffer output
     $output setSigType CLOCK
     [$buffer findITerm A] connect $net
@@ -291,12 +287,54 @@ proc clock_branch {pins domain_root mean index} {
     $buffer setLocation {*}[[$driver getInst] getLocation]
     $buffer setPlacementStatus PLACED
     set changed [list $net $output]
+    if {$relay} {
+        lassign [clock_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] clkrelay] second last
+        $last setSigType CLOCK
+        [$second findITerm A] connect $output
+        [$second findITerm X] connect $last
+        $second setLocation [expr {int($x * $units)}] [expr {int($y * $units)}]
+        $second setPlacementStatus PLACED
+        lappend changed $last
+        set output $last
+    }
     foreach term $pins {
         lappend changed [$term getNet]
         $term disconnect
         $term connect $output
     }
     return $changed
+}
+
+proc clock_branch {pins domain_root mean index} {
+    if {$domain_root eq ""} {
+        return ""
+    }
+    lassign [clock_group_middle $pins] x y
+    set best ""
+    set best_score 1e9
+    foreach net [clock_domain_nets $domain_root] {
+        set driver [clock_driver $net]
+        if {$driver eq ""} {
+            continue
+        }
+        lassign [clock_branch_expected $driver $x $y] expected distance
+        if {$distance > $::clock_reach_um} {
+            continue
+        }
+        if {abs($expected - $mean) > 0.25} {
+            continue
+        }
+        set score [expr {abs($expected - $mean) + 0.0003 * $distance}]
+        if {$score < $best_score} {
+            set best [list $net $driver $distance]
+            set best_score $score
+        }
+    }
+    if {$best eq ""} {
+        return ""
+    }
+    lassign $best net driver distance
+    return [clock_make_branch $net $driver $pins $x $y $distance]
 }
 
 proc closure_clock_repair {} {
@@ -442,7 +480,7 @@ proc closure_clock_repair {} {
 # than 1.0 ns, the sinks beyond 300 um get a clkbuf_16 of their own, half
 # way between the driver and their middle. Both change the arrival on
 # those branches, so the port registers are surveyed after them.
-set ::clock_slew_limit  0.22
+set ::clock_slew_limit  0.23
 set ::clock_long_limit  1.0
 set ::clock_long_reach  300.0
 
@@ -464,7 +502,34 @@ proc clock_sink_slew {net} {
     return $worst
 }
 
-# Planned repairs, by kind: {size INST} or {split NET}.
+# A clock net whose register sinks lie more than 150 um from its driver
+# gets a relay at their middle (kind relay), whatever the driver's
+# strength; a clkbuf_16 whose registers spread about it has them shared
+# between two clkbuf_16 at the middles of their halves (kind halve). Run
+# T18b's sign-off read 153 to 157 ps at tt on the sixteen registers of
+# clkslew_net_0, which a clkbuf_16 at the result queue's control gate
+# drives over 200 by 190 um. Clock nets with any other sink (a gate, a
+# buffer, a macro or a partition) keep their kinds of before.
+proc clock_flop_sinks {net} {
+    set flops {}
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} {
+            continue
+        }
+        set inst [$term getInst]
+        if {[string match sky130_fd_sc_hd__diode* [[$inst getMaster] getName]]} {
+            continue
+        }
+        if {![clock_is_flop $inst]} {
+            return ""
+        }
+        lappend flops $term
+    }
+    return $flops
+}
+
+# Planned repairs, by kind: {size INST}, {split NET}, {relay NET} or
+# {halve NET}.
 proc closure_clock_slew_plan {} {
     set plan {}
     foreach net [[ord::get_db_block] getNets] {
@@ -481,10 +546,24 @@ proc closure_clock_slew_plan {} {
             continue
         }
         set slew [clock_sink_slew $net]
-        if {$strength < 16 && $slew > $::clock_slew_limit} {
+        if {$slew <= $::clock_slew_limit} {
+            continue
+        }
+        set flops [clock_flop_sinks $net]
+        set distance 0.0
+        if {[llength $flops]} {
+            lassign [clock_group_middle $flops] x y
+            lassign [clock_xy $driver] dx dy
+            set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        }
+        if {[llength $flops] && $distance > $::clock_relay_um} {
+            lappend plan [list relay $net $slew]
+        } elseif {$strength < 16} {
             lappend plan [list size $inst $slew]
-        } elseif {$strength == 16 && $slew > $::clock_long_limit} {
+        } elseif {$slew > $::clock_long_limit} {
             lappend plan [list split $net $slew]
+        } elseif {[llength $flops] > 1} {
+            lappend plan [list halve $net $slew]
         }
     }
     return $plan
@@ -497,6 +576,8 @@ proc closure_clock_slew_repair {plan} {
     set rerouted [dict create]
     set sized 0
     set split 0
+    set relayed 0
+    set halved 0
     foreach item $plan {
         lassign $item kind object slew
         if {$kind eq "size"} {
@@ -511,6 +592,51 @@ proc closure_clock_slew_repair {plan} {
             continue
         }
         set net $object
+        if {$kind eq "relay" || $kind eq "halve"} {
+            set flops [clock_flop_sinks $net]
+            if {[llength $flops] == 0} {
+                continue
+            }
+            if {$kind eq "relay"} {
+                set groups [list $flops]
+                set driver [[clock_driver $net] getInst]
+                if {[[$driver getMaster] getName] ne "sky130_fd_sc_hd__clkbuf_16"} {
+                    $driver swapMaster $strong
+                    foreach term [$driver getITerms] {
+                        if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+                            dict set rerouted [[$term getNet] getName] 1
+                        }
+                    }
+                }
+                incr relayed
+            } else {
+                set xs [lmap term $flops {lindex [clock_xy $term] 0}]
+                set ys [lmap term $flops {lindex [clock_xy $term] 1}]
+                set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                                [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+                set order [lsort -real -index 1 [lmap term $flops {list $term [lindex [clock_xy $term] $axis]}]]
+                set half [expr {[llength $order] / 2}]
+                set groups [list [lmap row [lrange $order 0 [expr {$half - 1}]] {lindex $row 0}] \
+                                 [lmap row [lrange $order $half end] {lindex $row 0}]]
+                incr halved
+            }
+            foreach group $groups {
+                lassign [clock_group_middle $group] gx gy
+                lassign [clock_buffer $strong clkrelay] buffer output
+                $output setSigType CLOCK
+                [$buffer findITerm A] connect $net
+                [$buffer findITerm X] connect $output
+                $buffer setLocation [expr {int($gx * $units)}] [expr {int($gy * $units)}]
+                $buffer setPlacementStatus PLACED
+                foreach term $group {
+                    $term disconnect
+                    $term connect $output
+                }
+                dict set rerouted [$output getName] 1
+            }
+            dict set rerouted [$net getName] 1
+            continue
+        }
         lassign [clock_xy [clock_driver $net]] dx dy
         set far {}
         set sx 0.0
@@ -547,5 +673,135 @@ proc closure_clock_slew_repair {plan} {
     }
     global_connect
     utl::info FLW 914 "weak and long clock nets: $sized drivers sized to clkbuf_16, $split nets split"
+    utl::info FLW 950 "clock nets over the sink slew limit: $relayed relayed to their registers, $halved shared between two buffers"
     return [dict keys $rerouted]
+}
+
+# ----------------------------------------------------------------------------
+# Useful skew on the launch of a failing path
+# ----------------------------------------------------------------------------
+
+# Run T18b's sign-off missed setup on two paths that the timing repair
+# could not shorten: the lane scheduler's clock-gate enable, launched by
+# u_sched.lane_active[23] at 8.47 ns at ss through 8.9 ns of wire and
+# logic across the spine (-0.099 ns), and sel_lane[1] to four load-phase
+# registers (-0.024 to -0.036 ns), whose launch clock arrives 1.3 ns after
+# the capture clock. Each register that launches a failing path in func
+# at ss, and is no port register, moves to a new branch of an earlier net
+# of its own gating domain, so that its clock comes earlier by the miss
+# and 50 ps, by at most 0.35 ns, where every path into it keeps 100 ps more
+# than the move. Paths out of it lose as much hold, which the hold repair
+# that follows sees.
+set ::clock_skew_most   0.35
+set ::clock_skew_keep   0.10
+
+# {term move most name slack} for each launch register to move.
+proc closure_clock_skew_plan {} {
+    set ports [clock_port_registers]
+    closure_constraints func
+    # The launch registers by name first: a pin's slack read while paths
+    # are held stopped OpenSTA (an out-of-range path arc) in a trial.
+    set starts {}
+    set seen [dict create]
+    foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 \
+                      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        set clock [get_property $path startpoint_clock]
+        if {$clock eq "NULL" || [get_name $clock] ne "clk"} {
+            continue
+        }
+        set cell [get_cells -of_objects [get_property $path startpoint]]
+        set name [get_full_name $cell]
+        if {![dict exists $seen $name]} {
+            dict set seen $name 1
+            lappend starts [list $cell $name [get_property $path slack]]
+        }
+    }
+    set plan {}
+    foreach row $starts {
+        lassign $row cell name slack
+        if {[dict exists $ports "$name/CLK"]} {
+            utl::info FLW 930 [format "useful skew: %s launches a %.3f ns miss but is a port register: not moved" $name $slack]
+            continue
+        }
+        set inst [sta::sta_to_db_inst $cell]
+        if {$inst eq "NULL" || ![clock_is_flop $inst]} {
+            continue
+        }
+        set term [$inst findITerm CLK]
+        if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+            continue
+        }
+        # The least setup slack of the paths into the register.
+        set into 1e9
+        foreach pin [get_pins -of_objects $cell] {
+            if {[get_property $pin direction] ne "input" || [get_property $pin lib_pin_name] eq "CLK"} {
+                continue
+            }
+            set pin_slack [get_property $pin slack_max]
+            if {[string is double -strict $pin_slack] && $pin_slack < $into} {
+                set into $pin_slack
+            }
+        }
+        set need [expr {-$slack + 0.05}]
+        set most [expr {min($::clock_skew_most, $into - $::clock_skew_keep)}]
+        if {$most < $need / 2} {
+            utl::info FLW 930 [format "useful skew: %s launches a %.3f ns miss, but paths into it keep %.3f ns: not moved" $name $slack $into]
+            continue
+        }
+        utl::info FLW 930 [format "useful skew: %s launches a %.3f ns miss, paths into it keep %.3f ns: to move by %.3f ns" \
+            $name $slack $into [expr {min($need, $most)}]]
+        lappend plan [list $term [expr {min($need, $most)}] $most $name $slack]
+    }
+    closure_constraints flow
+    return $plan
+}
+
+proc closure_clock_skew_repair {plan} {
+    set changed [dict create]
+    set moved 0
+    foreach row $plan {
+        lassign $row term move most name slack
+        set arrival [clock_arrival $term]
+        set target  [expr {$arrival - $move}]
+        set root [clock_domain_root [$term getNet]]
+        if {$root eq ""} {
+            continue
+        }
+        lassign [clock_xy $term] x y
+        set best ""
+        set best_score 1e9
+        foreach net [clock_domain_nets $root] {
+            set driver [clock_driver $net]
+            if {$driver eq "" || $net eq [$term getNet]} {
+                continue
+            }
+            lassign [clock_branch_expected $driver $x $y] expected distance
+            if {$distance > $::clock_reach_um} {
+                continue
+            }
+            # Earlier by half the move at least, and by no more than allowed.
+            if {$expected > $arrival - $move / 2 || $expected < $arrival - $most} {
+                continue
+            }
+            set score [expr {abs($expected - $target) + 0.0003 * $distance}]
+            if {$score < $best_score} {
+                set best [list $net $driver $distance $expected]
+                set best_score $score
+            }
+        }
+        if {$best eq ""} {
+            utl::info FLW 930 [format "useful skew: no earlier net for %s (%.3f ns, wanted %.3f ns)" $name $arrival $target]
+            continue
+        }
+        lassign $best net driver distance expected
+        foreach changed_net [clock_make_branch $net $driver [list $term] $x $y $distance] {
+            dict set changed [$changed_net getName] 1
+        }
+        utl::info FLW 949 [format "useful skew: %s (launches %.3f ns) from %.3f to about %.3f ns, on a branch of %s" \
+            $name $slack $arrival $expected [$net getName]]
+        incr moved
+    }
+    global_connect
+    utl::info FLW 949 "useful skew: $moved launch registers moved earlier"
+    return [dict keys $changed]
 }
