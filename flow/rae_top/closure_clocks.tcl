@@ -694,6 +694,9 @@ proc closure_clock_slew_repair {plan} {
 # that follows sees.
 set ::clock_skew_most   0.35
 set ::clock_skew_keep   0.10
+# At most 20 launch registers move in one round, those of the worst paths
+# first, so that the hold repair behind them stays small.
+set ::clock_skew_count  20
 
 # {term move most name slack} for each launch register to move.
 proc closure_clock_skew_plan {} {
@@ -717,7 +720,10 @@ proc closure_clock_skew_plan {} {
         }
     }
     set plan {}
-    foreach row $starts {
+    foreach row [lsort -real -index 2 $starts] {
+        if {[llength $plan] >= $::clock_skew_count} {
+            break
+        }
         lassign $row cell name slack
         if {[dict exists $ports "$name/CLK"]} {
             utl::info FLW 930 [format "useful skew: %s launches a %.3f ns miss but is a port register: not moved" $name $slack]
