@@ -301,8 +301,14 @@ proc closure_slew_buffers {block reach_um} {
             continue
         }
         lassign [closure_outside_macros $block [expr {($dx + $lx) / 2.0}] [expr {($dy + $ly) / 2.0}]] x y
-        set inst [closure_insert_buffer $name $loads sky130_fd_sc_hd__buf_8 \
-                      [expr {$x / $units}] [expr {$y / $units}] slew_buffer]
+        # A net at a do-not-touch cell (an antenna buffer of the same round)
+        # takes no buffer: run T19's second round stopped on RSZ-3006 at
+        # net454. Such a net is left to the design repair and named.
+        if {[catch {closure_insert_buffer $name $loads sky130_fd_sc_hd__buf_8 \
+                        [expr {$x / $units}] [expr {$y / $units}] slew_buffer} inst]} {
+            utl::warn FLW 922 "slew buffer on $name not inserted ($inst)"
+            continue
+        }
         lappend inserted [$inst getName]
         utl::info FLW 929 [format "slew buffer %s on %s, %d loads %.0f um from the driver" \
                                [$inst getName] $name [llength $loads] $distance]
