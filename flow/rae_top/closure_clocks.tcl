@@ -762,6 +762,48 @@ proc closure_clock_skew_plan {} {
     return $plan
 }
 
+# The register TERM, alone on a relay's net, joins the relay's input net;
+# the relay and its net go, and the relay net's diodes follow the register.
+# Returns the names of the nets to route again, or none where the relay's
+# input comes too early or not early enough.
+proc clock_skew_unrelay {term arrival move most name slack} {
+    set block [ord::get_db_block]
+    set net   [$term getNet]
+    set relay [[clock_driver $net] getInst]
+    if {![string match clkrelay_* [$relay getName]]} {
+        utl::info FLW 930 [format "useful skew: %s is alone on its branch of an earlier round: not moved again" $name]
+        return {}
+    }
+    set input [$relay findITerm A]
+    set expected [clock_arrival $input]
+    if {$expected > $arrival - $move / 2 || $expected < $arrival - $most} {
+        utl::info FLW 930 [format "useful skew: %s at %.3f ns, its relay's input at %.3f ns: not moved" $name $arrival $expected]
+        return {}
+    }
+    set upper [$input getNet]
+    set others {}
+    foreach other [$net getITerms] {
+        if {$other ne $term && [$other isInputSignal]} {
+            lappend others $other
+        }
+    }
+    foreach other [concat [list $term] $others] {
+        $other disconnect
+        $other connect $upper
+    }
+    foreach other [$relay getITerms] {
+        if {[$other getNet] ne "NULL" && ![[$other getNet] isSpecial]} {
+            $other disconnect
+        }
+    }
+    set old_net [$net getName]
+    odb::dbInst_destroy $relay
+    odb::dbNet_destroy $net
+    utl::info FLW 949 [format "useful skew: %s (launches %.3f ns) from %.3f to %.3f ns, its relay of an earlier round taken out" \
+        $name $slack $arrival $expected]
+    return [list [$upper getName]]
+}
+
 proc closure_clock_skew_repair {plan} {
     set changed [dict create]
     set moved 0
@@ -774,6 +816,24 @@ proc closure_clock_skew_repair {plan} {
             continue
         }
         lassign [clock_xy $term] x y
+        # A register alone below a relay of an earlier round moves to the
+        # relay's input net, whose arrival is read, not estimated, and the
+        # relay goes; it never gets a second estimated branch. Run T18c's
+        # seventh round hung u_sched.lane_active[23], on its relay of the
+        # round before at 8.345 ns, on a new branch expected at 8.30 ns,
+        # and extraction read 8.452 ns.
+        set own [clock_driver [$term getNet]]
+        if {$own ne "" && [regexp {^clk(relay|branch)_} [[$own getInst] getName]]
+            && [llength [clock_flop_sinks [$term getNet]]] == 1} {
+            set changed_nets [clock_skew_unrelay $term $arrival $move $most $name $slack]
+            foreach changed_net $changed_nets {
+                dict set changed $changed_net 1
+            }
+            if {[llength $changed_nets]} {
+                incr moved
+            }
+            continue
+        }
         set best ""
         set best_score 1e9
         foreach net [clock_domain_nets $root] {
