@@ -279,7 +279,60 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus PLACED
     }
 }
-check_placement -verbose
+# Where the legalizer left a changed cell on a locked one, the unchanged
+# cells within 10 um of each changed cell are freed and the legalizer runs
+# again: run T18c's third trial round stopped in check_placement (DPL-0033)
+# with a clock buffer that the setup repair had sized up to clkbuf_16 left
+# on a tap cell and a hold buffer. A freed cell that moves is routed again
+# below, as a moved cell.
+if {[catch {check_placement -verbose} message]} {
+    set units [$block getDbUnitsPerMicron]
+    set reach [expr {10 * $units}]
+    set size  [expr {20 * $units}]
+    set cells [dict create]
+    foreach other [$block getInsts] {
+        if {[dict exists $frozen $other] && [$other getPlacementStatus] eq "PLACED"} {
+            set obox [$other getBBox]
+            dict lappend cells "[expr {[$obox xMin] / $size}],[expr {[$obox yMin] / $size}]" $other
+        }
+    }
+    set freed [dict create]
+    foreach inst $changed {
+        set box [$inst getBBox]
+        set bx [expr {[$box xMin] / $size}]
+        set by [expr {[$box yMin] / $size}]
+        foreach dx {-1 0 1} {
+            foreach dy {-1 0 1} {
+                set key "[expr {$bx + $dx}],[expr {$by + $dy}]"
+                if {![dict exists $cells $key]} {
+                    continue
+                }
+                foreach other [dict get $cells $key] {
+                    set obox [$other getBBox]
+                    if {[$obox xMin] > [$box xMax] + $reach || [$obox xMax] < [$box xMin] - $reach ||
+                        [$obox yMin] > [$box yMax] + $reach || [$obox yMax] < [$box yMin] - $reach} {
+                        continue
+                    }
+                    dict set freed $other 1
+                }
+            }
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $frozen $inst]
+            && ![dict exists $freed $inst] && [lindex [dict get $frozen $inst] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    utl::warn FLW 923 "closure: placement check failed ($message); [dict size $freed] cells within 10 um of the change freed and legalized again"
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $frozen $inst]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    check_placement -verbose
+}
 
 # Nets of every new, resized or moved cell lose their wires.
 set touched [dict create]
