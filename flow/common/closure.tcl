@@ -250,7 +250,11 @@ if {[catch {repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CA
 
 if {$setup < 0} {
     closure_constraints func
-    closure_repair -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
+    # No gate cloning: the clone that the repair made in run T18c's third
+    # trial round (clone5915, a clkbuf_16) was left on a tap cell by the
+    # legalizer, with no displacement, and the placement check stopped the
+    # round twice (DPL-0033).
+    closure_repair -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp -skip_gate_cloning
 }
 closure_constraints flow
 closure_repair -hold -hold_margin $hold_margin
@@ -271,6 +275,15 @@ foreach inst [$block getInsts] {
 # padding) at the tie cell u_wmap1.u_macro_65, beside which a new cell had
 # been legalized. A tie cell that moves has its nets routed again below.
 note "cells new or resized: [llength $changed]"
+# Every changed cell is movable for the legalizer: in run T18c's third
+# trial round the setup repair's clone (clone5915) stayed on a tap cell
+# with no displacement at all.
+foreach inst $changed {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+        utl::info FLW 994 "closure: [$inst getName] was [$inst getPlacementStatus], made movable for the legalizer"
+        $inst setPlacementStatus PLACED
+    }
+}
 if {[llength $changed]} {
     detailed_placement
 }
