@@ -224,3 +224,158 @@ its route after its own antenna diodes (109 nets, 452 diodes) stood at
 machine to T18c's rounds and sign-off. T19 has no finished top; ``make
 rae_top`` at this commit runs its three closure rounds again from the
 routed database.
+
+6. Run T18d: a seventh round on T18c
+====================================
+
+The seventh round with the closure of commit 43a370b (``5_11_closure``
+from T18c's ``5_9_closure``, 8 threads, in a build folder of its own so
+that T18c's sign-off run kept its inputs) read:
+
+.. code-block:: text
+
+   [INFO FLW-0980] routed rae_top before closure: func setup -0.010 ns (TNS -0.01), hold 0.047 ns (TNS 0.00), extracted
+   [INFO FLW-0949] useful skew: u_sched.lane_active[23]$_DFFE_PN0P_ (launches -0.010 ns) from 8.345 to 8.104 ns, its relay of an earlier round taken out
+   [INFO RSZ-0045] Inserted 1 buffers, 1 to split loads.
+   [INFO FLW-0980] nets routed again: 37
+   [INFO FLW-0980] routed rae_top after closure: func setup 0.032 ns (TNS 0.00), hold 0.049 ns (TNS 0.00), extracted
+
+and its route left no net over the antenna rule. Finished by the flow,
+it was judged by a sign-off run of the slack, clocks, antenna and
+electrical groups (``--only``): setup +0.0169 ns at ss, hold +0.046 ns,
+clock-pin slew 139 ps at tt, no antenna net, and port-register skew
+0.431 ns, but
+
+.. code-block:: text
+
+   fail slew/func/ss_100C_1v60: 5 pins over; worst core_rst_n_tree_buffer_0_22/A 3 ns (at most 1.5), core_rst_n_tree_buffer_0_20/A 3 ns (at most 1.5)
+   fail capacitance/func/ss_100C_1v60: 1 pins over; worst split/X 164.6 fF (at most 81.49)
+
+``split`` is the buffer that the setup repair put on a branch of the core
+reset's tree, sized on a net that had no extracted parasitics yet, so
+without its 382 um of wire. The closure's repairs before the route read
+the extracted parasitics of the input, and a net made by a repair has
+none, so a buffer of the setup repair on a long net is sized on its pins
+alone. An eighth round (``5_12_closure``, ``CLOSURE_CLOCKS`` 0) takes it
+as its input, where the net is routed and extracted: its slew step put a
+buf_8 halfway on that net (``slew buffer slew_buffer5917 on net, 4 loads
+382 um from the driver``), and no setup repair ran, since setup was met.
+
+7. Run T18e: the eighth round, and its sign-off
+===============================================
+
+The eighth round (``5_12_closure`` from T18d's ``5_11_closure``,
+``CLOSURE_CLOCKS`` 0, the closure of commit 43a370b) read:
+
+.. code-block:: text
+
+   [INFO FLW-0980] routed rae_top before closure: func setup 0.032 ns (TNS 0.00), hold 0.049 ns (TNS 0.00), extracted
+   [INFO FLW-0929] slew buffer slew_buffer5917 on net, 4 loads 382 um from the driver
+   [INFO FLW-0980] cells new or resized: 3
+   [INFO FLW-0980] nets routed again: 44
+   [INFO FLW-0980] routed rae_top after closure: func setup 0.032 ns (TNS 0.00), hold 0.051 ns (TNS 0.00), extracted
+
+Its route came to no violation and left no net over the antenna rule. It
+was finished by the flow and judged by a whole sign-off run with
+``--record``, with a pending list that had no row for the top's
+sign-off items), in the build folder of T18d and T18e:
+
+.. code-block:: text
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  antenna      1 of 1 items passed, 252 s
+   PASS  electrical   19 of 19 items passed, 521 s
+   PASS  slack        45 of 45 items passed, 525 s
+   PASS  clocks       16 of 16 items passed, 757 s
+   PASS  routing      6 of 6 items passed, 904 s
+   PASS  ir           2 of 2 items passed, 1216 s
+   PASS  lvs          12 of 12 items passed, 1777 s
+   PASS  mutants      2 of 2 items passed, 2026 s
+   PASS  drc          3 of 3 items passed, 2759 s
+   SIGNOFF PASS rae_top: 30 passed; not applicable: lock, frozen, rebuilt, record
+
+Setup +0.0169 ns at ss (the worst path ``u_sched.load_gen[9]`` to
+``u_sched.load_phase[105]``), hold +0.046 ns at ff, clock-pin slew 139 ps
+at tt, port-register skew 0.431 ns at ss, cell area 633,274 um2, wire
+4.86 m. The layout is in ``runs/t18e_top_routed.png``; it differs from
+T18c's by the cells of two rounds.
+
+8. The project's own checks
+===========================
+
+``make -k checks check-faults`` ran on T18c's sign-off output, with the
+partition's C9 output beside it:
+
+.. code-block:: text
+
+   PASS floorplan_rules: rae_corr, rae_top
+   PASS scan_shift: 25 chains of rae_top shift intact, longest 1098 flops
+   PASS control_x: rae_top outputs reg_ack, res_valid, seed_ready known in all 3012 cycles after reset
+   FAIL flat_timing: setup slack -0.216 ns (TNS -0.367 ns) in func at ss_100C_1v60
+   PASS flat_timing: rae_top in func at tt_025C_1v80, ff_n40C_1v95; in shift at ss, tt, ff
+   FAIL idle_power: idle power is 21.98% of full load, above 15%
+   PASS clock_tree: rae_top at ss, tt and ff, every partition's port registers within 0.8 ns of the top registers facing them
+   PASS ir_sum: worst VSS at 0.3092% of 1.80 V across rae_corr and rae_top, within 3.0%
+
+and each planted fault was caught (the cut clock parasitics, the late
+partition clock, the planted drop). Flat hold now passes at every corner
+(T18b: -0.029 ns at tt and -0.035 ns at ff from the partition's dump
+outputs), since the closure's hold view derates the partition's arcs
+(commit 501111f). Flat setup misses on the core reset synchronizer's
+path through the top's reset tree into ``u_corr1``'s lane 4 clock gate:
+
+.. code-block:: text
+
+   7.603 ^ u_core_reset.sync$_DFF_PN0_/CLK   (below clkskew_8 ... clkskew_63, the port-register step's chain)
+   15.251 ^ wire2409/X                       (the top's reset tree)
+   17.011 ^ u_corr1/place1461/X              (the partition's input tree, fanout 26)
+   17.975 v u_corr1/g_lane[4].u_lane/u_lane_gate/u_icg/GATE
+   -0.216   slack (VIOLATED)
+
+The top's own run times the partition by its Liberty view and passes
+this arc. Idle power is 9.789 mW against 44.539 mW.
+
+The same checks on T18e's sign-off output had run the floorplan rules
+(rae_corr passed; the top's failed first on a placement database missing
+from T18e's build folder and passed when run again with it), scan shift,
+the four-state run and flat timing when this record was written:
+
+.. code-block:: text
+
+   PASS scan_shift: 25 chains of rae_top shift intact, longest 1098 flops
+   PASS control_x: rae_top outputs reg_ack, res_valid, seed_ready known in all 3012 cycles after reset
+   FAIL flat_timing: setup slack -0.215 ns (TNS -0.330 ns) in func at ss_100C_1v60
+   PASS flat_timing: rae_top in func at tt and ff; in shift at ss, tt and ff
+
+with the same reset path into ``u_corr1`` (-0.215 ns) and ``u_corr3``
+(-0.114 ns). Its idle power, clock-tree and IR checks and its planted
+faults had not finished, and have no figures here.
+
+9. State and next steps
+=======================
+
+* The engineering change has not been applied to T18c or T18e. Its
+  script now repairs slew and hold of the change on the routed and
+  extracted parasitics (commit aab7f45), which is untried; the next run
+  applies it to the final top, writes the frozen list again (``make
+  eco-frozen-list``), and writes the pending rows from a sign-off run of
+  the open groups before the whole ``--record`` run.
+* Flat setup: the reset path from the core reset synchronizer
+  (``u_core_reset.sync``) through the top's reset tree into a partition's
+  lane clock gate reads -0.216 ns in flat timing on T18c, which the top's
+  own run, timing the partition by its Liberty view, passes. The port-
+  register step hung the synchronizer below skew buffers (7.60 ns at ss);
+  its arc into the partition needs either its clock kept at the mean or a
+  budget that the partition's view carries.
+* ``make rae_top`` (run T19) must be run again with the closure of this
+  commit; its first round at commit f4607a8 took setup from -1.108 to
+  -1.674 ns and hold from -0.080 to -0.556 ns, which was not analysed.
+  T18b to T18e are hand-made from T18's database and ``make`` does not
+  rebuild them.
+* A buffer that a setup repair puts on a net made in the same round is
+  sized without the net's wire (T18d's ``split``); the next round's
+  design repair sees it on extracted parasitics, so a closure that ends
+  with a setup repair can leave one. The make's third round repairs setup
+  when setup is negative.
+* Idle power, the top's own cell count, the reload cycles and the top
+  bench's run time stay open as before.
