@@ -138,8 +138,8 @@ finished it again; that finish printed no ``ODB-0383``.
 ===========
 
 The finished top was judged by a whole sign-off run in the worktree of
-its rounds (``signoff run signoff/rae_top.toml -j 5 --record``). Without
-``../shared`` there, its lock item reads N/A. That first run started from
+its rounds (``signoff run signoff/rae_top.toml -j 5 --record``). With no
+lock to compare there, its lock item reads N/A. That first run started from
 the pending list written for T18, whose rows for routing, LVS and
 electrical now name items that pass, so its verdict was FAIL on those
 three rows alone:

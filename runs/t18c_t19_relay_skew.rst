@@ -278,11 +278,11 @@ The eighth round (``5_12_closure`` from T18d's ``5_11_closure``,
 Its route came to no violation and left no net over the antenna rule. It
 was finished by the flow and judged by a whole sign-off run with
 ``--record``, with a pending list that had no row for the top's
-sign-off items), in the build folder of T18d and T18e:
+sign-off items, in the build folder of T18d and T18e, where there was no
+lock to compare, so that its lock item was N/A:
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  antenna      1 of 1 items passed, 252 s
    PASS  electrical   19 of 19 items passed, 521 s
    PASS  slack        45 of 45 items passed, 525 s

@@ -66,7 +66,7 @@ The targets are those of the Balmhorn-RAE specification and the locked limits of
 
 | Command | What it does |
 |---|---|
-| `make rae_corr`, `make rae_top` | Runs a level from RTL to GDS, stage by stage (`-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`, `-finish`; the top adds `-closure`, `-closure2` and `-closure3` after `-route`, three rounds of repair on the saved routed database: antenna diodes and buffers, buffers on long nets over the slew limit, new guides for nets whose global route crossed a partition, port-register clocks in the first two, setup and hold in all three). A stage is redone when the content of its inputs changes |
+| `make rae_corr`, `make rae_top` | Runs a level from RTL to GDS, stage by stage (`-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`, `-finish`; the top adds `-closure`, `-closure2` and `-closure3` after `-route`, three rounds of repair on the saved routed database: antenna diodes and buffers, buffers on long nets over the slew limit, new guides for nets whose global route crossed a partition, port-register clocks, clock nets over the sink slew limit and useful skew on failing launches in the first two, setup and hold in all three, and antenna diodes after each round's own route). A stage is redone when the content of its inputs changes |
 | `make views` | Writes GDS, LEF, Liberty per corner, netlist, SPEF per corner and SDC of each level into `build/LEVEL/views/` |
 | `make eco` | Applies the engineering change in `eco/` to a copy of the RTL and to the routed top, and finishes the ECO database; `make eco-frozen-list` then writes the ECO sign-off's list of removed frozen cells from the change's report (`scripts/eco_frozen_except.py`) |
 | `make checks` | Runs the project's own checks: floorplan and scan rules, scan shift through every chain, four-state run, flat timing, idle power, clock insertion and skew, IR drop of both levels added; `make check-faults` shows each of the last two failing on its bad input |
