@@ -1,10 +1,10 @@
 .. ============================================================================
-.. t18c_t19_relay_skew.rst -- runs T18c and T19: clock relays, sink slew, useful skew
+.. t18c_t19_relay_skew.rst -- runs T18c to T18e and T19: clock relays, sink slew, useful skew
 .. ============================================================================
 
-=====================================================================
-Runs T18c and T19: clock relays, sink slew, useful skew, route antennas
-=====================================================================
+============================================================================
+Runs T18c to T18e and T19: clock relays, sink slew, useful skew, antennas
+============================================================================
 
 1. What T18b left open
 ======================
@@ -32,15 +32,15 @@ The five ``clkbranch`` nets are branches of the closure's port-register
 step (``flow/rae_top/closure_clocks.tcl``): one buffer at the driver of an
 earlier net, so that the earlier net gains no wire, driving a group of
 registers up to 700 um away. ``clkslew_net_0`` is the buffer that the
-same step puts at the result queue's control gate. The same nets read 250
+same step puts at the result queue's control gate. The same nets read 249
 to 332 ps at ss, while the step's weak-driver rule looked only at drivers
 smaller than clkbuf_16 with more than 0.22 ns, and ran before the branches
 were made.
 
 Setup. The worst path is the lane scheduler's clock-gate enable: it
 leaves ``u_sched.lane_active[23]`` (clocked 8.47 ns at ss, below the gate)
-and crosses the spine and back through eleven buffers and five gates to
-``u_sched.u_gate.u_icg/GATE`` (clocked 5.21 ns at ss), 8.9 ns in all, on
+and crosses the spine and back through eleven buffers and six gates to
+``u_sched.u_gate.u_icg/GATE`` (its clock pin at 4.43 ns at ss), 8.9 ns in all, on
 placement that spreads its fan-in over 1,000 by 1,000 um. The other six
 are ``u_sched.sel_lane[1]`` to load-phase registers. Both launch
 registers have 0.94 and 1.21 ns of slack on the paths into them.
@@ -93,7 +93,8 @@ It has not been run at the time of this record.
 T18c is T18b's last closure database (``5_8_closure.odb``) with more
 rounds of the closure stage, each run by hand as T18b's were, in a
 worktree of commit 715b49c with the flow files of commit aab7f45
-(``CLOSURE_CLOCKS`` 1, 6 threads). The sixth round (``5_9_closure``) read:
+(``CLOSURE_CLOCKS`` 1, 6 threads; the cap of commit 733a5b5 was copied in
+while the round ran, and changes nothing with two launch registers). The sixth round (``5_9_closure``) read:
 
 .. code-block:: text
 
@@ -111,7 +112,7 @@ worktree of commit 715b49c with the flow files of commit aab7f45
    [INFO FLW-0984] port-register clocks: 339 port registers from 7.381 to 8.195 ns, mean of all registers 7.740 ns, 1 outside +/-0.40 ns
 
 Its route came to no violation, and so did the route again after the
-five diodes (374 violations at first, 40 minutes in all), after which no
+five diodes (374 violations at first, about 35 minutes), after which no
 net was over the antenna rule.
 
 The seventh round (``5_10_closure``, from the sixth) moved
