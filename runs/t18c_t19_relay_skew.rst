@@ -349,8 +349,17 @@ the four-state run and flat timing when this record was written:
    PASS flat_timing: rae_top in func at tt and ff; in shift at ss, tt and ff
 
 with the same reset path into ``u_corr1`` (-0.215 ns) and ``u_corr3``
-(-0.114 ns). Its idle power, clock-tree and IR checks and its planted
-faults had not finished, and have no figures here.
+(-0.114 ns), and then:
+
+.. code-block:: text
+
+   FAIL idle_power: idle power is 21.99% of full load, above 15%
+   PASS clock_tree: rae_top at ss, tt and ff, every partition's port registers within 0.8 ns of the top registers facing them
+   PASS ir_sum: worst VSS at 0.3092% of 1.80 V across rae_corr and rae_top, within 3.0%
+
+(idle 9.790 mW against 44.526 mW). Of its planted faults, the cut clock
+parasitics had been caught when this record was written; the other two
+had not finished.
 
 9. State and next steps
 =======================

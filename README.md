@@ -16,7 +16,7 @@ RTL V10 was frozen after the first full pass (`doc/plan.rst`, section "RTL freez
 - V11 also copies `LLR_OFFSET` into each SPRT updater beside its adders, since the path from the register file missed setup by 1.35 ns in run T8's sign-off.
 - V12 makes the updaters' Kogge-Stone adder a module with its tree levels kept. Synthesis had folded them into ripple chains of `maj3` cells, and run T10 missed setup by 5.52 ns after its global route. The top grew from 35,222 to 46,564 synthesized cells (40,733 logic cells, which sign-off's size check holds to 45,000).
 
-The latest top is run T18e (`runs/t18c_t19_relay_skew.rst`): run T18b's last closure database (`runs/t18b_top_buffers_guides.rst`: run T18's routed top with three more closure rounds) with three more rounds of the closure stage, one of commit aab7f45 (run T18c) and two of commit 43a370b (runs T18d and T18e). The closure times the routed top on its extracted parasitics and repairs it as an engineering change on the saved database: antenna diodes, and a buffer with a larger gate where diodes cannot serve; a buffer halfway on long nets whose routed detours break the slew limit; one guide box around the pins of a net whose global route crossed a partition; the nets of the input's router violations routed again; port-register clocks, with a relay buffer at registers that lie more than 150 um from their branch; clock nets over the sink slew limit relayed or shared between two buffers; useful skew, which moves the launch register of a failing path earlier within its gating domain where the paths into it keep the margin; setup and hold repair; and, after its own route, diodes on the nets that the route left over the antenna rule, routed again. T18c's whole sign-off run was OPEN on setup alone (-0.017 ns on 4 endpoints); T18d's seventh round met setup but left one buffer of its setup repair over the slew and capacitance limits, which T18e's eighth round repaired. T18e's whole sign-off run passes every group (setup +0.017 ns at ss, hold +0.046 ns, clock-pin slew, antennas, routing, LVS, DRC, IR). The project's own flat timing across both levels still misses setup on T18e (-0.215 ns on the core reset synchronizer's path into two partitions' lane clock gates, which the top's own run passes on the partition's Liberty view), and idle power stays open (21.98% on T18c). T18b to T18e were made by hand in scratch folders from the named commits, so `make` at this commit does not rebuild them: it rebuilds the top from its routed database with three closure rounds (run T19, stopped in its first round this time to give the machine to T18c, T18d and T18e).
+The latest top is run T18e (`runs/t18c_t19_relay_skew.rst`): run T18b's last closure database (`runs/t18b_top_buffers_guides.rst`: run T18's routed top with three more closure rounds) with three more rounds of the closure stage, one of commit aab7f45 (run T18c) and two of commit 43a370b (runs T18d and T18e). The closure times the routed top on its extracted parasitics and repairs it as an engineering change on the saved database: antenna diodes, and a buffer with a larger gate where diodes cannot serve; a buffer halfway on long nets whose routed detours break the slew limit; one guide box around the pins of a net whose global route crossed a partition; the nets of the input's router violations routed again; port-register clocks, with a relay buffer at registers that lie more than 150 um from their branch; clock nets over the sink slew limit relayed or shared between two buffers; useful skew, which moves the launch register of a failing path earlier within its gating domain where the paths into it keep the margin; setup and hold repair; and, after its own route, diodes on the nets that the route left over the antenna rule, routed again. T18c's whole sign-off run was OPEN on setup alone (-0.017 ns on 4 endpoints); T18d's seventh round met setup but left one buffer of its setup repair over the slew and capacitance limits, which T18e's eighth round repaired. T18e's whole sign-off run passes every group (setup +0.017 ns at ss, hold +0.046 ns, clock-pin slew, antennas, routing, LVS, DRC, IR). The project's own flat timing across both levels still misses setup on T18e (-0.215 ns on the core reset synchronizer's path into two partitions' lane clock gates, which the top's own run passes on the partition's Liberty view), and idle power stays open (21.99% on T18e). T18b to T18e were made by hand in scratch folders from the named commits, so `make` at this commit does not rebuild them: it rebuilds the top from its routed database with three closure rounds (run T19, stopped in its first round this time to give the machine to T18c, T18d and T18e).
 
 The engineering change is repaired on its global routes, with new registers on the nearest clock leaf and buffers on frozen nets that gain distant loads (`doc/eco.rst`; runs E1 to E5 in `runs/e1_eco_first_routed.rst`). Run E6 applied it to T18b's finished top (`runs/t18b_top_buffers_guides.rst`, section 7), and its whole sign-off run is recorded: the frozen check, routing, LVS, DRC and IR pass, where E5 on T17c's top left 13 shorts. Its verdict was FAIL, since its slew miss had no pending row when it started; the pending list now has one. Open on E6: the frozen top's own setup path (-0.119 ns), clock-pin slew and antenna nets, hold by 80 ps at ff on the change's own path from `u_sprt3.truncated` to `u_regs.sticky[4]` (repaired on placement parasitics only), 6 pins 0.06 ns over the slew limit on a frozen net that the change loaded, and 9 antenna nets more than T18b, 8 of them frozen nets that the change routed again. Since commit aab7f45 the change's script extracts its routed database and repairs slew and hold on the change's own nets on those parasitics before its antenna rounds; that script has not been run yet, and the change has not been applied to T18c or T18e.
 
@@ -51,12 +51,12 @@ The targets are those of the Balmhorn-RAE specification and the locked limits of
 | Top outline, channels between partitions | 1.3:1, at most 30 um | 1.2999:1, 29.92 um | T7, T8 | met |
 | Top scan chains, shift | at most about 1,200 flops | 25 chains, longest 1,098, shift intact on the final netlist | T18e, `check-scan-top` | met |
 | Top control outputs after reset | no unknown | none in 3,012 cycles on the final netlist | T18e, `check-control-x-top` | met |
-| Partition clock pins against the top registers facing them | within 0.8 ns | within 0.8 ns at ss, tt and ff | T18c, `check-clock-tree-top` | met |
+| Partition clock pins against the top registers facing them | within 0.8 ns | within 0.8 ns at ss, tt and ff | T18e, `check-clock-tree-top` | met |
 | Decisions per epoch | at least 192 | 192 | T17c sign-off bench | met |
 | Reload, dump to new load | at most 60 cycles | 60 in the workload, 80 in the sweep run | T17c sign-off bench, F5 | open (V1) |
-| Idle power against full load | at most 15% | 21.98% on T18c (idle 9.79 mW against 44.54 mW; on T18b 22.06%, 9.13 mW of it the clock network, which runs in idle from the root to every gate; on T15a only an RTL gate on the top's register tree in idle would stop it); the synthesized estimate without a tree was 4.94% (P1) | T18c, `check-idle-power` | open |
+| Idle power against full load | at most 15% | 21.99% on T18e (idle 9.79 mW against 44.53 mW; T18c 21.98%; on T18b 22.06%, 9.13 mW of it the clock network, which runs in idle from the root to every gate; on T15a only an RTL gate on the top's register tree in idle would stop it); the synthesized estimate without a tree was 4.94% (P1) | T18e, `check-idle-power` | open |
 | Flat timing across both levels, extracted | slack >= 0 | setup -0.215 ns (ss, func; TNS -0.330 ns) on the core reset synchronizer's path through the top's reset tree into the lane clock gates of u_corr1 and u_corr3, which the top's own run passes on the partition's Liberty view (T18c: -0.216 ns); hold passes at every corner in both modes (T18b: -0.035 ns at ff) | T18e, `check-flat-timing` | open |
-| Static IR drop of both levels added | 3% | 0.309% (VSS), both levels added at the partitions' cells | T18c, `check-ir-sum` | met |
+| Static IR drop of both levels added | 3% | 0.309% (VSS), both levels added at the partitions' cells | T18e, `check-ir-sum` | met |
 | Top own cells | 30,000 ceiling, 15,000 planned | 40,733 logic cells (46,554 with buffers); sign-off's size check passes at 1.5 times the ceiling | T13, T15a sign-off | open against the specification |
 | Partition cells | 16,000 planned | 17,323 synthesized | C7 | estimate exceeded by 8% |
 | Top bench run time | all runs of one bench under 40 s | 76 to 83 s alone under load (F15), 92 to 103 s in CI (F12 to F14), 32.5 s in F8; the RTL's gated clocks and the sign-off command's SRAM models take 95% of it, the bench 5% (`runs/f15_top_bench_profile.rst`) | F15, F12 to F14 | open |
