@@ -357,9 +357,9 @@ with the same reset path into ``u_corr1`` (-0.215 ns) and ``u_corr3``
    PASS clock_tree: rae_top at ss, tt and ff, every partition's port registers within 0.8 ns of the top registers facing them
    PASS ir_sum: worst VSS at 0.3092% of 1.80 V across rae_corr and rae_top, within 3.0%
 
-(idle 9.790 mW against 44.526 mW). Of its planted faults, the cut clock
-parasitics had been caught when this record was written; the other two
-had not finished.
+(idle 9.790 mW against 44.526 mW), and each planted fault was caught:
+the cut clock parasitics (421 nets), the late partition clock (u_corr3,
+11.3 ns at ss) and the planted drop (3.39% across both levels).
 
 9. State and next steps
 =======================
