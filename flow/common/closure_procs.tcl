@@ -16,7 +16,16 @@ proc note {text} {
 # read hold 27 to 34 ps worse than the top's own sign-off on the
 # partition's Liberty view, on paths from the partition's dump outputs to
 # the SPRT updaters' port registers, whose clock-to-output arcs are about
-# 1.5 ns at ff. The sign-off modes keep the constraints as written.
+# 1.5 ns at ff.
+#
+# Setup in mode func times the partition's setup checks 25% longer. The
+# partition's Liberty view carries its checks without the 5% derates of
+# the paths inside it: on run T18e the view's setup at u_corr1/rst_n was
+# 1.002 ns at ss, while flat timing, with the partition's 2.561 ns of data
+# path behind the pin derated late and its 2.002 ns of clock path derated
+# early, needed 1.259 ns, and read -0.215 ns where the top's own run read
+# +0.042 ns. The other modes keep the constraints as written.
+set ::closure_partition_check_derate 1.25
 proc closure_constraints {mode} {
     if {$mode eq "flow"} {
         unset -nocomplain ::env(SIGNOFF_MODE)
@@ -29,11 +38,12 @@ proc closure_constraints {mode} {
     unset_timing_derate
     source $::env(RAE_SDC)
     set_propagated_clock [all_clocks]
-    if {$mode eq "flow"} {
-        set partitions [get_lib_cells -quiet */rae_corr]
-        if {[llength $partitions]} {
-            set_timing_derate -early 0.92 -cell_delay $partitions
-        }
+    set partitions [get_lib_cells -quiet */rae_corr]
+    if {[llength $partitions] && $mode eq "flow"} {
+        set_timing_derate -early 0.92 -cell_delay $partitions
+    }
+    if {[llength $partitions] && $mode eq "func"} {
+        set_timing_derate -late $::closure_partition_check_derate -cell_check $partitions
     }
 }
 
