@@ -110,7 +110,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # finishing stage.
 closure_inputs = flow/common/closure.tcl flow/common/closure_procs.tcl flow/common/closure_buffers.tcl \
                  flow/common/closure_guides.tcl flow/common/closure_route.tcl \
-                 flow/common/closure_timing.tcl flow/common/closure_spef.tcl $(wildcard flow/rae_top/closure_clocks.tcl)
+                 flow/common/closure_timing.tcl flow/common/closure_spef.tcl $(wildcard flow/rae_top/closure_clocks.tcl flow/rae_top/closure_branches.tcl)
 
 .PHONY: rae_top-closure rae_top-closure2 rae_top-closure3
 rae_top-closure: rae_top-route

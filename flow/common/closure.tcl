@@ -19,7 +19,9 @@
 #   a violation in the input's route is routed again.
 #
 # A level may add its own clock step (flow/LEVEL/closure_clocks.tcl), whose
-# moves come before the timing repair. Setup is judged with the scan ports
+# moves come before the timing repair, and its own branches for partition
+# inputs that miss setup (flow/LEVEL/closure_branches.tcl), which follow
+# the clock moves. Setup is judged with the scan ports
 # held (mode func), since the flow's
 # view times paths from scan_en into the partitions that exist in neither
 # sign-off mode; hold is judged in the flow's view, which holds the shift
@@ -115,6 +117,15 @@ if {[file exists $clock_hook]} {
         set clock_slew_plan {}
     }
 }
+# A level's own branches for late partition inputs
+# (flow/LEVEL/closure_branches.tcl), if it has one: the inputs that miss
+# setup in mode func, by net.
+set branch_hook flow/$::env(DESIGN_NAME)/closure_branches.tcl
+set branch_plan [dict create]
+if {[file exists $branch_hook]} {
+    source $branch_hook
+    set branch_plan [closure_branch_plan]
+}
 # The routed wires' antenna misses, by net and gate, for the buffers below.
 # Supply pins that an earlier round left open on its marked buffers.
 set joined [closure_connect_marked_supplies $block]
@@ -138,7 +149,8 @@ set drc_nets [closure_drc_nets $block $reports/$drc_input]
 if {[dict size $drc_nets]} {
     note "nets with a violation in $drc_input: [dict size $drc_nets]"
 }
-if {$setup >= 0 && $hold >= 0 && !$clock_moves && ![llength $clock_slew_plan] && ![llength $clock_skew_plan] && !$antenna_nets
+if {$setup >= 0 && $hold >= 0 && !$clock_moves && ![llength $clock_slew_plan] && ![llength $clock_skew_plan]
+    && ![dict size $branch_plan] && !$antenna_nets
     && ![dict size $crossing] && ![dict size $drc_nets] && !$joined && !$trial} {
     note "setup, hold and antennas met: the routed database is kept"
     file copy -force $results/$input $results/$stem.odb
@@ -228,6 +240,11 @@ if {[llength $clock_slew_plan]} {
 }
 if {$clock_moves} {
     lappend clock_nets {*}[closure_clock_repair]
+}
+# Branches for late partition inputs come after the clock moves, whose
+# arrivals they read, and before the timing repair.
+if {[dict size $branch_plan]} {
+    lappend clock_nets {*}[closure_branch_repair $branch_plan]
 }
 
 # Long nets over the slew limit on the extracted parasitics get a buffer
