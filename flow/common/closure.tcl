@@ -149,7 +149,11 @@ set drc_nets [closure_drc_nets $block $reports/$drc_input]
 if {[dict size $drc_nets]} {
     note "nets with a violation in $drc_input: [dict size $drc_nets]"
 }
-if {$setup >= 0 && $hold >= 0 && !$clock_moves && ![llength $clock_slew_plan] && ![llength $clock_skew_plan]
+# Setup is repaired below the flow's setup margin, not only below zero:
+# run T18f's ninth round read +0.008 ns after its route, and sign-off,
+# extracting the same layout again, read -0.012 ns on the same path.
+set setup_short [expr {$setup < $::env(SETUP_SLACK_MARGIN)}]
+if {!$setup_short && $hold >= 0 && !$clock_moves && ![llength $clock_slew_plan] && ![llength $clock_skew_plan]
     && ![dict size $branch_plan] && !$antenna_nets
     && ![dict size $crossing] && ![dict size $drc_nets] && !$joined && !$trial} {
     note "setup, hold and antennas met: the routed database is kept"
@@ -265,7 +269,7 @@ if {[catch {repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CA
     repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 }
 
-if {$setup < 0} {
+if {$setup_short} {
     closure_constraints func
     # No gate cloning: the clone that the repair made in run T18c's third
     # trial round (clone5915, a clkbuf_16) was left on a tap cell by the
