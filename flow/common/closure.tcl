@@ -185,11 +185,17 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # estimate alone.
 global_route -start_incremental -allow_congestion
 
+# After such a repeat the extracted parasitics are read again, so that the
+# repairs that follow judge the routed nets as extracted: in run T18f's
+# tenth round the hold repair after a repeated setup repair read hold on
+# the global routes' estimate (-0.330 ns on 45 endpoints, against +0.050
+# ns extracted) and added 25 hold buffers.
 proc closure_repair {args} {
     if {[catch {repair_timing {*}$args} message]} {
         utl::warn FLW 993 "repair_timing $args on extracted parasitics stopped ($message): repeated on global-route estimates"
         estimate_parasitics -global_routing
         repair_timing {*}$args
+        read_extracted
     }
 }
 
