@@ -798,6 +798,7 @@ proc repair_change {args} {
     if {$status} {
         note "[lindex $args 0] on the change stopped: $message"
     }
+    return $status
 }
 
 set frozen_masters [dict create]
@@ -953,18 +954,38 @@ if {$routed} {
         -digits 3 > $::env(ECO_OUT)/reports/hold_routed.rpt
     report_check_types -max_slew -max_capacitance -violators > $::env(ECO_OUT)/reports/electrical_routed.rpt
 
+    # Setup of the change is repaired here too: run E7's extraction read
+    # -0.727 ns on the change's own read-data path into u_regs.reg_rdata[1]
+    # (an a22o_2 driving 141 fF at 1.12 ns of slew), where the global
+    # routes' estimate had read +0.180 ns. A repair that stops on the
+    # extracted parasitics (RSZ-0074, a net whose incremental global route
+    # reaches only some of its pins, stopped E7's design repair) is
+    # repeated on the global routes' estimate, and the extracted
+    # parasitics are read again after it.
+    proc repair_change_extracted {args} {
+        if {[repair_change {*}$args]} {
+            note "[lindex $args 0] repeated on the global routes' estimate"
+            estimate_parasitics -global_routing
+            repair_change {*}$args
+            read_spef -corner slow $::env(ECO_OUT)/eco_routed_slow.spef
+            read_spef -corner fast $::env(ECO_OUT)/eco_routed_fast.spef
+        }
+    }
     global_route -start_incremental -allow_congestion
     set masters [dict create]
     foreach inst $made_cells {
         dict set masters $inst [$inst getMaster]
     }
-    repair_change repair_design -slew_margin 30 -cap_margin 20
+    repair_change_extracted repair_design -slew_margin 30 -cap_margin 20
     set slew_cells [collect_new]
-    repair_change repair_timing -hold -hold_margin 0.05
+    repair_change_extracted repair_timing -setup -setup_margin 0.05 -skip_gate_cloning -skip_last_gasp
+    set setup_cells [collect_new]
+    note "on the extracted parasitics after the setup repair: setup WNS [format %.3f [sta::worst_slack -max]] ns"
+    repair_change_extracted repair_timing -hold -hold_margin 0.05
     set hold_cells [collect_new]
     set late {}
-    if {$slew_cells + $hold_cells > 0} {
-        set late [lrange $made_cells end-[expr {$slew_cells + $hold_cells - 1}] end]
+    if {$slew_cells + $setup_cells + $hold_cells > 0} {
+        set late [lrange $made_cells end-[expr {$slew_cells + $setup_cells + $hold_cells - 1}] end]
     }
     # A cell of the change that a repair resized moves and is routed again too.
     set resized 0
@@ -974,7 +995,7 @@ if {$routed} {
             incr resized
         }
     }
-    note "on the extracted parasitics: buffers added by design repair: $slew_cells, hold buffers added: $hold_cells, cells of the change resized: $resized"
+    note "on the extracted parasitics: buffers added by design repair: $slew_cells, by the setup repair: $setup_cells, hold buffers added: $hold_cells, cells of the change resized: $resized"
     if {[llength $late]} {
         # Every routed cell, new or frozen, stays where it is.
         set status [dict create]
