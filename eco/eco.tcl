@@ -978,7 +978,9 @@ if {$routed} {
     }
     repair_change_extracted repair_design -slew_margin 30 -cap_margin 20
     set slew_cells [collect_new]
-    repair_change_extracted repair_timing -setup -setup_margin 0.05 -skip_gate_cloning -skip_last_gasp
+    # The moves that reconnect a frozen net stay out, as before the route.
+    repair_change_extracted repair_timing -setup -setup_margin 0.05 -skip_last_gasp -skip_pin_swap \
+        -skip_buffer_removal -skip_gate_cloning
     set setup_cells [collect_new]
     note "on the extracted parasitics after the setup repair: setup WNS [format %.3f [sta::worst_slack -max]] ns"
     repair_change_extracted repair_timing -hold -hold_margin 0.05
