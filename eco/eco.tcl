@@ -960,12 +960,13 @@ if {$routed} {
     # routes' estimate had read +0.180 ns. A repair that stops on the
     # extracted parasitics (RSZ-0074, a net whose incremental global route
     # reaches only some of its pins, stopped E7's design repair) is
-    # repeated on the global routes' estimate, and the extracted
-    # parasitics are read again after it.
+    # repeated on placement estimates (in run E8 the global routes'
+    # estimate stopped it the same way), and the extracted parasitics are
+    # read again after it.
     proc repair_change_extracted {args} {
         if {[repair_change {*}$args]} {
-            note "[lindex $args 0] repeated on the global routes' estimate"
-            estimate_parasitics -global_routing
+            note "[lindex $args 0] repeated on placement estimates"
+            estimate_parasitics -placement
             repair_change {*}$args
             read_spef -corner slow $::env(ECO_OUT)/eco_routed_slow.spef
             read_spef -corner fast $::env(ECO_OUT)/eco_routed_fast.spef

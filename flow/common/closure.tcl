@@ -190,10 +190,17 @@ global_route -start_incremental -allow_congestion
 # tenth round the hold repair after a repeated setup repair read hold on
 # the global routes' estimate (-0.330 ns on 45 endpoints, against +0.050
 # ns extracted) and added 25 hold buffers.
+#
+# The repeat runs on placement estimates: the global routes' estimate
+# stopped the same way, with RSZ-0074 (a net whose incremental global
+# route reaches only some of its pins), in run T19's second round, where
+# the repeated design repair ended the round. A probe on T19's first-round
+# database, whose design repair had stopped on the extracted parasitics,
+# ran it to the end on placement estimates.
 proc closure_repair {args} {
     if {[catch {repair_timing {*}$args} message]} {
-        utl::warn FLW 993 "repair_timing $args on extracted parasitics stopped ($message): repeated on global-route estimates"
-        estimate_parasitics -global_routing
+        utl::warn FLW 993 "repair_timing $args on extracted parasitics stopped ($message): repeated on placement estimates"
+        estimate_parasitics -placement
         repair_timing {*}$args
         read_extracted
     }
@@ -270,9 +277,10 @@ note "slew buffers: [llength $slew_buffers]"
 # estimate had not shown.
 closure_constraints func
 if {[catch {repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)} message]} {
-    utl::warn FLW 905 "repair_design on extracted parasitics stopped ($message): repeated on global-route estimates"
-    estimate_parasitics -global_routing
+    utl::warn FLW 905 "repair_design on extracted parasitics stopped ($message): repeated on placement estimates"
+    estimate_parasitics -placement
     repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+    read_extracted
 }
 
 if {$setup_short} {
