@@ -181,8 +181,8 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # The repair works on the extracted parasitics as read: an estimate of the
 # global routes on top of them stopped the setup repair with EST-0104
 # (inconsistent parasitics state) in run T15. Should the repair stop on
-# its parasitics all the same, it is repeated on the global routes'
-# estimate alone.
+# its parasitics all the same, it is repeated on placement estimates
+# (below).
 global_route -start_incremental -allow_congestion
 
 # After such a repeat the extracted parasitics are read again, so that the
