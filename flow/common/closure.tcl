@@ -289,7 +289,43 @@ if {$setup_short} {
     # trial round (clone5915, a clkbuf_16) was left on a tap cell by the
     # legalizer, with no displacement, and the placement check stopped the
     # round twice (DPL-0033).
+    set old_nets [dict create]
+    foreach net [$block getNets] {
+        dict set old_nets $net 1
+    }
     closure_repair -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp -skip_gate_cloning
+    # The nets that the setup repair made have no extracted parasitics, so
+    # its buffers on them were sized on their pins alone: run T18d's
+    # `split' drove 164.6 fF and run T18f's eleventh round's split5969
+    # 129.7 fF, against 81.5 fF, each with 2.4 to 3 ns of slew on a reset
+    # tree. Those nets are estimated from placement and repaired for slew
+    # and capacitance, every older net held do-not-touch; the extracted
+    # parasitics are then read again for the older nets.
+    set new_nets {}
+    set held {}
+    foreach net [$block getNets] {
+        if {[dict exists $old_nets $net]} {
+            if {![$net isSpecial] && ![$net isDoNotTouch]} {
+                $net setDoNotTouch 1
+                lappend held $net
+            }
+        } else {
+            lappend new_nets $net
+        }
+    }
+    if {[llength $new_nets]} {
+        estimate_parasitics -placement
+        if {[catch {repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)} message]} {
+            utl::warn FLW 999 "repair_design on the setup repair's [llength $new_nets] new nets stopped ($message)"
+        }
+        note "nets made by the setup repair, repaired for slew and capacitance on placement estimates: [llength $new_nets]"
+    }
+    foreach net $held {
+        $net setDoNotTouch 0
+    }
+    if {[llength $new_nets]} {
+        read_extracted
+    }
 }
 closure_constraints flow
 closure_repair -hold -hold_margin $hold_margin
