@@ -132,9 +132,16 @@ placement parasitics. Every frozen cell is LOCKED while the legalizer
 runs, so only new cells move. Fill is removed first, the changed nets lose
 their wires and are routed again between ``global_route
 -start_incremental`` and ``-end_incremental`` followed by
-``detailed_route``. Each pin over the antenna ratio on a net that the
-change routed then gets a diode beside it, with every other cell LOCKED,
-and those nets are routed again. Fill is placed again last.
+``detailed_route``. The routed change is then extracted at the slow and
+fast corners, each in a session of its own, and repaired on those
+parasitics: slew and capacitance, setup and hold of the change, with the
+frozen nets and cells do-not-touch and the moves that reconnect a frozen
+net left out; a repair that stops on the extracted parasitics is repeated
+on placement estimates, and the parasitics are read again. The cells that
+these repairs add or resize are legalized and their nets routed again.
+Each pin over the antenna ratio on a net that the change routed then gets
+a diode beside it, with every other cell LOCKED, and those nets are routed
+again. Fill is placed again last.
 
 The registers that the change reaches are listed below, for each SPRT
 updater (``u_sprt0`` to ``u_sprt3``) and for ``u_regs``.
@@ -158,7 +165,10 @@ accepted cell is never forced.
 
 Hold on the new paths is repaired after global routing with buffers and the
 flow's margin of 0.05 ns, and the buffers are legalized in the same way.
-Setup is not repaired, because a repair would resize frozen cells.
+Setup is repaired only on the change's own cells and nets; a frozen path
+that the change's new loads slow down (the core reset tree's arc into
+``u_corr1/rst_n`` in run E8) is not repaired, because a repair would
+resize or buffer frozen cells.
 
 Targets and sign-off
 ====================
