@@ -18,19 +18,19 @@ rae_top,bench_idle_start_ns,25995.5
 rae_top,bench_reload_cycles,60
 rae_top,bench_workload_end_ns,3.0006e+06
 rae_top,bench_workload_start_ns,2.00061e+06
-rae_top,cell_area_um2,633274
+rae_top,cell_area_um2,634123
 rae_top,core_area_um2,6.46678e+06
 rae_top,die_area_um2,6.46678e+06
-rae_top,excepted_endpoints,6784
+rae_top,excepted_endpoints,6788
 rae_top,exceptions,8
-rae_top,hold_slack_ns,0.046124
+rae_top,hold_slack_ns,0.045778
 rae_top,max_delays_ns,124.427
 rae_top,period_ns,13.333
-rae_top,power_mw,100.887
-rae_top,setup_slack_ns,0.016879
+rae_top,power_mw,100.892
+rae_top,setup_slack_ns,0.005089
 rae_top,synth_cells,46554
-rae_top,timed_endpoints,42611
-rae_top,wire_length_um,4.85554e+06
+rae_top,timed_endpoints,42613
+rae_top,wire_length_um,4.85913e+06
 rae_top_eco,bench_decisions_per_epoch,192
 rae_top_eco,bench_idle_end_ns,123746
 rae_top_eco,bench_idle_start_ns,25995.5

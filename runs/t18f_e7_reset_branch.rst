@@ -393,3 +393,100 @@ with 615 cells added, 146 removed and 2,490 nets routed again, cell area
 637,871 um2 (T18e 633,274 um2) and wire 4.95 m; its router ended at no
 violation. Its figures are in ``runs/signoff.csv`` under
 ``rae_top_eco``, and the open items stand in ``signoff/pending``.
+
+Whole sign-off runs
+-------------------
+
+T18f (the tenth round's finished top) was judged by a whole sign-off run
+with ``--record``, in a checkout of its own whose pending list had a row
+for its one antenna net, written from the run above:
+
+.. code-block:: text
+
+   OPEN  antenna      0 of 1 items passed
+         fail nets: 1 nets break an antenna rule: _00510_ on met5 at u_sprt1.bank_wr_addr[8]$_DFF_P_/D (ratio 10500.83, at most 9050.84)
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        45 of 45 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF OPEN rae_top (not signed off): 29 passed; open: antenna; not applicable: lock, frozen, rebuilt, record
+
+(setup +0.0054 ns, hold +0.046 ns, port-register skew 0.430 ns, clock-pin
+slew 142 ps, cell area 634,070 um2, wire 4.859 m). T18g was judged by a
+whole sign-off run with ``--record`` and the committed pending list:
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        45 of 45 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          12 of 12 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  faults       2 of 2 items passed
+   SIGNOFF PASS rae_top: 30 passed; not applicable: lock, frozen, rebuilt, record
+
+Setup +0.0051 ns at ss (``u_sched.sel_lane[1]`` to
+``u_sched.load_phase[105]``), hold +0.046 ns, port-register skew 0.430
+ns, clock-pin slew 142 ps at tt, cell area 634,123 um2, wire 4.859 m; its
+figures replace T18e's in ``runs/signoff.csv``. Its lock item was N/A in
+the folder of its rounds, where there was no lock to compare.
+
+10. The project's own checks on T18f and T18g
+=============================================
+
+Flat timing (``make check-flat-timing``) ran on T18f's whole sign-off
+output and on the output of T18g's sign-off run of the slack, antenna,
+electrical and clocks groups, each with the partition's C9 output beside
+it, and passed on both:
+
+.. code-block:: text
+
+   PASS flat_timing: rae_top in func at ss_100C_1v60
+   PASS flat_timing: rae_top in func at tt_025C_1v80
+   PASS flat_timing: rae_top in func at ff_n40C_1v95
+   PASS flat_timing: rae_top in shift at ss_100C_1v60
+   PASS flat_timing: rae_top in shift at tt_025C_1v80
+   PASS flat_timing: rae_top in shift at ff_n40C_1v95
+
+with setup +0.005 ns at ss and hold +0.015 ns at ff in func on both
+(T18e: setup -0.215 ns). The floorplan rules, scan shift, four-state run,
+clock-tree check, IR sum and idle power ran on T18f's whole sign-off
+output (``make -k``, the IR sum a second time, since its first try came
+while that sign-off run was still writing its output and failed with
+``FAIL ir_sum: rae_top has no sign-off run``):
+
+.. code-block:: text
+
+   PASS floorplan_rules: rae_top
+   PASS scan_shift: 25 chains of rae_top shift intact, longest 1098 flops
+   PASS control_x: rae_top outputs reg_ack, res_valid, seed_ready known in all 3012 cycles after reset
+   PASS clock_tree: rae_top at ss_100C_1v60, every partition's port registers within 0.8 ns of the top registers facing them
+   PASS clock_tree: rae_top at tt_025C_1v80, every partition's port registers within 0.8 ns of the top registers facing them
+   PASS clock_tree: rae_top at ff_n40C_1v95, every partition's port registers within 0.8 ns of the top registers facing them
+   PASS ir_sum: worst VSS at 0.3092% of 1.80 V across rae_corr and rae_top, within 3.0%
+   FAIL idle_power: idle power is 21.99% of full load, above 15%
+
+(idle 9.793 mW against 44.531 mW). These checks other than flat timing
+were not run on T18g, which differs from T18f by 13 cells of two rounds,
+and ``make check-faults`` was not run this session.
+
+11. State and next steps
+========================
+
+* T18g is the top to hand off: SIGNOFF PASS, and flat timing passes at
+  every corner in both modes. Its setup margin is 5 ps at ss, on the
+  lane scheduler's load-phase path.
+* T18b to T18g were made by hand, one closure round at a time; ``make
+  rae_top`` at the last commit has not been run to its end (T19b stopped
+  in its second round on RSZ-0074, which commit 4cfc42f takes up), so no
+  finished top has come from ``make`` at a commit of this session.
+* The engineering change is applied to T18e, not to T18g (E8, SIGNOFF
+  OPEN). On T18g its one setup miss, the reset arc into ``u_corr1``, would
+  run on the reset branch with 3 ns to spare; its antenna and slew misses
+  remain to be mended in the change's script.
+* The step of commit 486f087 (slew and capacitance of the nets that the
+  setup repair makes) has not acted in any run yet.
+* Idle power (21.99%), the top's cell count, the reload cycles (80 against
+  60 in the sweep run) and the top bench's run time stay open as before.
