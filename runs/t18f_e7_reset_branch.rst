@@ -468,9 +468,20 @@ while that sign-off run was still writing its output and failed with
    PASS ir_sum: worst VSS at 0.3092% of 1.80 V across rae_corr and rae_top, within 3.0%
    FAIL idle_power: idle power is 21.99% of full load, above 15%
 
-(idle 9.793 mW against 44.531 mW). These checks other than flat timing
-were not run on T18g, which differs from T18f by 13 cells of two rounds,
-and ``make check-faults`` was not run this session.
+(idle 9.793 mW against 44.531 mW). On T18g's whole sign-off output,
+which differs from T18f by 13 cells of two rounds, scan shift, the
+four-state run, the clock-tree check and the IR sum ran again with the
+same results (25 chains intact, longest 1,098 flops; outputs known in all
+3,012 cycles; partition port registers within 0.8 ns at ss, tt and ff;
+VSS 0.3092%), and ``make check-faults`` caught each planted fault:
+
+.. code-block:: text
+
+   FAIL clock_tree: 421 clock nets of rae_corr have no parasitics at ss_100C_1v60
+   FAIL clock_tree: the top registers facing u_corr3 arrive 11.293 ns before its port registers at ss_100C_1v60, over the 0.8 ns budget
+   FAIL ir_sum: VDD drops 60.980 mV (3.39% of 1.80 V) across both levels, above 3.0%
+
+Idle power on T18g was still running when this record was written.
 
 11. State and next steps
 ========================

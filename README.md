@@ -26,7 +26,7 @@ The history of the top's runs, with the cause and fix of each miss, is in `runs/
 
 ## Targets and results
 
-The targets are those of the Balmhorn-RAE specification and the locked limits of each level. Figures name the run that made them (records in `runs/`, with the commit of each run in `runs/runs.rst`). The partition figures are from run C7 (commit f3c3ef0, RTL V11) and its recorded whole sign-off run, which runs C8 and C9 (commit 27c33ac) repeated figure for figure. The top figures are from run T18g (run T18e's database with four more closure rounds of commits d05756d to 486f087, RTL V12, partition C9), whose whole sign-off run (SIGNOFF PASS) is recorded in `runs/signoff.csv`, and from run T18f (T18g without its last two rounds) for the project's own checks other than flat timing, and where a row says so from other runs.
+The targets are those of the Balmhorn-RAE specification and the locked limits of each level. Figures name the run that made them (records in `runs/`, with the commit of each run in `runs/runs.rst`). The partition figures are from run C7 (commit f3c3ef0, RTL V11) and its recorded whole sign-off run, which runs C8 and C9 (commit 27c33ac) repeated figure for figure. The top figures are from run T18g (run T18e's database with four more closure rounds of commits d05756d to 486f087, RTL V12, partition C9), whose whole sign-off run (SIGNOFF PASS) is recorded in `runs/signoff.csv`, and from run T18f (T18g without its last two rounds) for idle power, and where a row says so from other runs.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
@@ -51,14 +51,14 @@ The targets are those of the Balmhorn-RAE specification and the locked limits of
 | Top bench, coverage, mutants | pass, 90%, 26/30 and 14/20 | pass, 98.7% and 97.4%, 26/30 and 18/20 (RTL V12) | F8 | met |
 | Top gate-level simulation, random starts | pass | synthesized and final netlists, all runs pass | T18g sign-off | met |
 | Top outline, channels between partitions | 1.3:1, at most 30 um | 1.2999:1, 29.92 um | T7, T8 | met |
-| Top scan chains, shift | at most about 1,200 flops | 25 chains, longest 1,098, shift intact on the final netlist | T18f, `check-scan-top` | met |
-| Top control outputs after reset | no unknown | none in 3,012 cycles on the final netlist | T18f, `check-control-x-top` | met |
-| Partition clock pins against the top registers facing them | within 0.8 ns | within 0.8 ns at ss, tt and ff | T18f, `check-clock-tree-top` | met |
+| Top scan chains, shift | at most about 1,200 flops | 25 chains, longest 1,098, shift intact on the final netlist | T18g and T18f, `check-scan-top` | met |
+| Top control outputs after reset | no unknown | none in 3,012 cycles on the final netlist | T18g and T18f, `check-control-x-top` | met |
+| Partition clock pins against the top registers facing them | within 0.8 ns | within 0.8 ns at ss, tt and ff | T18g and T18f, `check-clock-tree-top` | met |
 | Decisions per epoch | at least 192 | 192 | T17c sign-off bench | met |
 | Reload, dump to new load | at most 60 cycles | 60 in the workload, 80 in the sweep run | T17c sign-off bench, F5 | open (V1) |
 | Idle power against full load | at most 15% | 21.99% on T18f (idle 9.79 mW against 44.53 mW; T18e 21.99%, T18c 21.98%; on T18b 22.06%, 9.13 mW of it the clock network, which runs in idle from the root to every gate; on T15a only an RTL gate on the top's register tree in idle would stop it); the synthesized estimate without a tree was 4.94% (P1) | T18f, `check-idle-power` | open |
 | Flat timing across both levels, extracted | slack >= 0 | setup +0.005 ns at ss, hold +0.015 ns at ff, met at ss, tt and ff in func and shift (T18e: setup -0.215 ns on the core reset's path into the lane clock gates of u_corr1 and u_corr3, which the partition's Liberty view passed; now on its own repeater branch) | T18g and T18f, `check-flat-timing` | met |
-| Static IR drop of both levels added | 3% | 0.309% (VSS), both levels added at the partitions' cells | T18f, `check-ir-sum` | met |
+| Static IR drop of both levels added | 3% | 0.309% (VSS), both levels added at the partitions' cells | T18g and T18f, `check-ir-sum` | met |
 | Top own cells | 30,000 ceiling, 15,000 planned | 40,733 logic cells (46,554 with buffers); sign-off's size check passes at 1.5 times the ceiling | T13, T15a sign-off | open against the specification |
 | Partition cells | 16,000 planned | 17,323 synthesized | C7 | estimate exceeded by 8% |
 | Top bench run time | all runs of one bench under 40 s | 76 to 83 s alone under load (F15), 92 to 103 s in CI (F12 to F14), 32.5 s in F8; the RTL's gated clocks and the sign-off command's SRAM models take 95% of it, the bench 5% (`runs/f15_top_bench_profile.rst`) | F15, F12 to F14 | open |
