@@ -481,7 +481,7 @@ VSS 0.3092%), and ``make check-faults`` caught each planted fault:
    FAIL clock_tree: the top registers facing u_corr3 arrive 11.293 ns before its port registers at ss_100C_1v60, over the 0.8 ns budget
    FAIL ir_sum: VDD drops 60.980 mV (3.39% of 1.80 V) across both levels, above 3.0%
 
-Idle power on T18g was still running when this record was written.
+Idle power on T18g read the same as on T18f: ``FAIL idle_power: idle power is 21.99% of full load, above 15%`` (9.793 mW against 44.531 mW).
 
 11. State and next steps
 ========================

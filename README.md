@@ -18,7 +18,7 @@ RTL V10 was frozen after the first full pass (`doc/plan.rst`, section "RTL freez
 
 Run T18e (`runs/t18c_t19_relay_skew.rst`) is run T18b's last closure database (`runs/t18b_top_buffers_guides.rst`: run T18's routed top with three more closure rounds) with three more rounds of the closure stage, one of commit aab7f45 (run T18c) and two of commit 43a370b (runs T18d and T18e). The closure times the routed top on its extracted parasitics and repairs it as an engineering change on the saved database: antenna diodes, and a buffer with a larger gate where diodes cannot serve; a buffer halfway on long nets whose routed detours break the slew limit; one guide box around the pins of a net whose global route crossed a partition; the nets of the input's router violations routed again; port-register clocks, with a relay buffer at registers that lie more than 150 um from their branch; clock nets over the sink slew limit relayed or shared between two buffers; useful skew, which moves the launch register of a failing path earlier within its gating domain where the paths into it keep the margin; setup and hold repair; and, after its own route, diodes on the nets that the route left over the antenna rule, routed again. T18c's whole sign-off run was OPEN on setup alone (-0.017 ns on 4 endpoints); T18d's seventh round met setup but left one buffer of its setup repair over the slew and capacitance limits, which T18e's eighth round repaired. T18e's whole sign-off run passes every group (setup +0.017 ns at ss, hold +0.046 ns, clock-pin slew, antennas, routing, LVS, DRC, IR). The project's own flat timing across both levels missed setup on T18e by 0.215 ns, on the core reset synchronizer's path through the top's reset tree into two partitions' lane clock gates: the partition's Liberty view carries its setup checks without the 5% on-chip variation of the paths inside it, and the reset reached the partitions at the end of a 7.1 ns fanout tree that crossed the die four times.
 
-The latest top is run T18g (`runs/t18f_e7_reset_branch.rst`): T18e with four more closure rounds of commits d05756d to 486f087 (runs T18f after the first two). The closure now times the partition's setup checks 25% longer in its own view, gives a partition input that still misses setup a repeater branch of its own from the earliest net of its driver chain (the core reset into `u_corr1` and `u_corr3`: six buf_16 from the tree's inverter, +3.3 ns of setup on estimates of the new nets), repairs setup below its 0.05 ns margin, repeats a repair that stops on the extracted parasitics on placement estimates and reads those parasitics again, and repairs the nets that its setup repair makes for slew and capacitance. T18f's whole sign-off run was OPEN on one antenna net alone (setup +0.005 ns, hold +0.046 ns); T18g's twelfth round took that net and the eleventh round's oversized split buffer, and its whole sign-off run passes every group (SIGNOFF PASS: setup +0.005 ns at ss, hold +0.046 ns, clock-pin slew 142 ps, port-register skew 0.430 ns, antennas, routing, LVS, DRC, IR). Flat timing passes on both (setup +0.005 ns at ss, hold +0.015 ns at ff, in func and shift). Idle power stays open (21.99% on T18f). T18b to T18g were made by hand in scratch folders from the named commits, so `make` at this commit does not rebuild them: it rebuilds the top from its routed database with three closure rounds; run T19 did so at commit 13e3dc0 and stopped in its second round on a repair error (RSZ-0074) that commit 4cfc42f takes up, so no top has yet come from `make` at a commit of this session.
+The latest top is run T18g (`runs/t18f_e7_reset_branch.rst`): T18e with four more closure rounds of commits d05756d to 486f087 (runs T18f after the first two). The closure now times the partition's setup checks 25% longer in its own view, gives a partition input that still misses setup a repeater branch of its own from the earliest net of its driver chain (the core reset into `u_corr1` and `u_corr3`: six buf_16 from the tree's inverter, +3.3 ns of setup on estimates of the new nets), repairs setup below its 0.05 ns margin, repeats a repair that stops on the extracted parasitics on placement estimates and reads those parasitics again, and repairs the nets that its setup repair makes for slew and capacitance. T18f's whole sign-off run was OPEN on one antenna net alone (setup +0.005 ns, hold +0.046 ns); T18g's twelfth round took that net and the eleventh round's oversized split buffer, and its whole sign-off run passes every group (SIGNOFF PASS: setup +0.005 ns at ss, hold +0.046 ns, clock-pin slew 142 ps, port-register skew 0.430 ns, antennas, routing, LVS, DRC, IR). Flat timing passes on both (setup +0.005 ns at ss, hold +0.015 ns at ff, in func and shift). Idle power stays open (21.99% on T18g). T18b to T18g were made by hand in scratch folders from the named commits, so `make` at this commit does not rebuild them: it rebuilds the top from its routed database with three closure rounds; run T19 did so at commit 13e3dc0 and stopped in its second round on a repair error (RSZ-0074) that commit 4cfc42f takes up, so no top has yet come from `make` at a commit of this session.
 
 The engineering change is repaired on its global routes, with new registers on the nearest clock leaf and buffers on frozen nets that gain distant loads, and, once routed, on its extracted parasitics (`doc/eco.rst`; runs E1 to E5 in `runs/e1_eco_first_routed.rst`, E6 in `runs/t18b_top_buffers_guides.rst`). Run E7 applied it to T18e and found the change's own read-data path 0.727 ns short once extracted, which the global routes' estimate had read +0.180 ns; run E8 (commit 1800706) repaired that path on the extracted parasitics to -0.010 ns and was judged by a whole sign-off run (SIGNOFF OPEN on setup, antenna and electrical, 27 items passed; recorded). Open on E8: the frozen top's reset arc into `u_corr1/rst_n` at -0.023 ns, slowed by the change's new loads on the reset tree (T18g runs that arc on its own branch), 2 pins 0.03 ns over the slew limit and one 1.9 fF over the capacitance limit on the change's own nets, and 7 antenna nets, 5 of them frozen nets that the change routed again. The frozen check, hold (+0.038 ns), clocks, routing, LVS, DRC and IR pass. The change has not been applied to T18g.
 
@@ -26,7 +26,7 @@ The history of the top's runs, with the cause and fix of each miss, is in `runs/
 
 ## Targets and results
 
-The targets are those of the Balmhorn-RAE specification and the locked limits of each level. Figures name the run that made them (records in `runs/`, with the commit of each run in `runs/runs.rst`). The partition figures are from run C7 (commit f3c3ef0, RTL V11) and its recorded whole sign-off run, which runs C8 and C9 (commit 27c33ac) repeated figure for figure. The top figures are from run T18g (run T18e's database with four more closure rounds of commits d05756d to 486f087, RTL V12, partition C9), whose whole sign-off run (SIGNOFF PASS) is recorded in `runs/signoff.csv`, and from run T18f (T18g without its last two rounds) for idle power, and where a row says so from other runs.
+The targets are those of the Balmhorn-RAE specification and the locked limits of each level. Figures name the run that made them (records in `runs/`, with the commit of each run in `runs/runs.rst`). The partition figures are from run C7 (commit f3c3ef0, RTL V11) and its recorded whole sign-off run, which runs C8 and C9 (commit 27c33ac) repeated figure for figure. The top figures are from run T18g (run T18e's database with four more closure rounds of commits d05756d to 486f087, RTL V12, partition C9), whose whole sign-off run (SIGNOFF PASS) is recorded in `runs/signoff.csv`, and where a row says so from other runs (run T18f is T18g without its last two rounds).
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
@@ -56,7 +56,7 @@ The targets are those of the Balmhorn-RAE specification and the locked limits of
 | Partition clock pins against the top registers facing them | within 0.8 ns | within 0.8 ns at ss, tt and ff | T18g and T18f, `check-clock-tree-top` | met |
 | Decisions per epoch | at least 192 | 192 | T17c sign-off bench | met |
 | Reload, dump to new load | at most 60 cycles | 60 in the workload, 80 in the sweep run | T17c sign-off bench, F5 | open (V1) |
-| Idle power against full load | at most 15% | 21.99% on T18f (idle 9.79 mW against 44.53 mW; T18e 21.99%, T18c 21.98%; on T18b 22.06%, 9.13 mW of it the clock network, which runs in idle from the root to every gate; on T15a only an RTL gate on the top's register tree in idle would stop it); the synthesized estimate without a tree was 4.94% (P1) | T18f, `check-idle-power` | open |
+| Idle power against full load | at most 15% | 21.99% on T18g and T18f (idle 9.79 mW against 44.53 mW; T18e 21.99%, T18c 21.98%; on T18b 22.06%, 9.13 mW of it the clock network, which runs in idle from the root to every gate; on T15a only an RTL gate on the top's register tree in idle would stop it); the synthesized estimate without a tree was 4.94% (P1) | T18g and T18f, `check-idle-power` | open |
 | Flat timing across both levels, extracted | slack >= 0 | setup +0.005 ns at ss, hold +0.015 ns at ff, met at ss, tt and ff in func and shift (T18e: setup -0.215 ns on the core reset's path into the lane clock gates of u_corr1 and u_corr3, which the partition's Liberty view passed; now on its own repeater branch) | T18g and T18f, `check-flat-timing` | met |
 | Static IR drop of both levels added | 3% | 0.309% (VSS), both levels added at the partitions' cells | T18g and T18f, `check-ir-sum` | met |
 | Top own cells | 30,000 ceiling, 15,000 planned | 40,733 logic cells (46,554 with buffers); sign-off's size check passes at 1.5 times the ceiling | T13, T15a sign-off | open against the specification |
