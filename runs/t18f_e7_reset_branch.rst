@@ -483,6 +483,27 @@ VSS 0.3092%), and ``make check-faults`` caught each planted fault:
 
 Idle power on T18g read the same as on T18f: ``FAIL idle_power: idle power is 21.99% of full load, above 15%`` (9.793 mW against 44.531 mW).
 
+Run E9: the engineering change on T18g
+--------------------------------------
+
+``make eco`` at commit 649f840 (6 threads, in T18g's build folder)
+applied the change to T18g, started after T18g's sign-off. On the routed
+and extracted parasitics its script read:
+
+.. code-block:: text
+
+   [INFO FLW-0970] routed globally: setup WNS 0.455 ns, hold WNS -0.235 ns
+   [INFO FLW-0970] routed and extracted: setup WNS -0.794 ns, hold WNS -0.074 ns
+   [INFO FLW-0970] repair_design on the change stopped: RSZ-0074
+   [INFO FLW-0970] repair_design repeated on placement estimates
+   [INFO FLW-0970] on the extracted parasitics after the setup repair: setup WNS 0.004 ns
+   [INFO FLW-0970] on the extracted parasitics: buffers added by design repair: 2, by the setup repair: 1, hold buffers added: 1, cells of the change resized: 6
+
+The repeat on placement estimates (commit 4cfc42f) ran the stopped design
+repair to its end here, and setup of the routed change came to +0.004 ns
+on the script's own extraction. E9 was being finished by the flow when
+this record was written; it has no sign-off run.
+
 11. State and next steps
 ========================
 
@@ -493,8 +514,8 @@ Idle power on T18g read the same as on T18f: ``FAIL idle_power: idle power is 21
   rae_top`` at the last commit has not been run to its end (T19b stopped
   in its second round on RSZ-0074, which commit 4cfc42f takes up), so no
   finished top has come from ``make`` at a commit of this session.
-* The engineering change is applied to T18e, not to T18g (E8, SIGNOFF
-  OPEN). On T18g its one setup miss, the reset arc into ``u_corr1``, would
+* The engineering change's sign-off run is on T18e (E8, SIGNOFF OPEN);
+  run E9 applied it to T18g but has no sign-off run. On T18g its one setup miss, the reset arc into ``u_corr1``, would
   run on the reset branch with 3 ns to spare; its antenna and slew misses
   remain to be mended in the change's script.
 * The step of commit 486f087 (slew and capacitance of the nets that the
