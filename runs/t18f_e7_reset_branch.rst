@@ -501,8 +501,28 @@ and extracted parasitics its script read:
 
 The repeat on placement estimates (commit 4cfc42f) ran the stopped design
 repair to its end here, and setup of the routed change came to +0.004 ns
-on the script's own extraction. E9 was being finished by the flow when
-this record was written; it has no sign-off run.
+on the script's own extraction. Finished by the flow (146 removed cells
+listed again by ``make eco-frozen-list``), E9 was judged by a sign-off run
+of the slack, antenna, electrical, frozen and clocks groups (``--only``,
+no whole run), of which these had ended when this record was written:
+
+.. code-block:: text
+
+   OPEN  antenna      0 of 1 items passed
+         fail nets: 6 nets break an antenna rule: _07646_ on met1 at _30360_/C (ratio 483.89, at most 400.00), reject[0] on met2 at _29674_/A (ratio 452.43, at most 400.00), clknet_0_clk_regs on met3 at clkbuf_1_1_0_clk_regs/A (ratio 499.37, at most 400.00) and 3 more
+   PASS  frozen       6 of 6 items passed
+   OPEN  electrical   15 of 19 items passed
+         fail slew/func/ss_100C_1v60: 1 pins over; worst u_sprt3.buffer_count[1]$_DFF_PN0_/D 1.5 ns (at most 1.5)
+         fail capacitance/func/ss_100C_1v60: 1 pins over; worst _30051_/Y 139.3 fF (at most 138.3)
+   OPEN  slack        44 of 45 items passed
+         fail setup/func/ss_100C_1v60: -0.038886 ns (at least 0), u_regs.dwell_limit[1]$_DFFE_PN0P_/Q to u_sprt3.lane_live_acc[3]$_DFFE_PN0P_/D; 5 of 17921 endpoints miss, by 0.0998 ns in all
+
+(OPEN where E8's pending rows were in that checkout's list). On T18g the
+frozen reset arc no longer misses; the setup miss is the change's own
+path from the new DWELL_LIMIT register into an SPRT updater (-0.039 ns,
+which the script's extraction had read at +0.004 ns), and the slew and
+capacitance misses sit on the frozen net of ``_30051_``, whose load the
+change's new pins raise, as in E6. The clocks group had not ended.
 
 11. State and next steps
 ========================
@@ -515,7 +535,7 @@ this record was written; it has no sign-off run.
   in its second round on RSZ-0074, which commit 4cfc42f takes up), so no
   finished top has come from ``make`` at a commit of this session.
 * The engineering change's sign-off run is on T18e (E8, SIGNOFF OPEN);
-  run E9 applied it to T18g but has no sign-off run. On T18g its one setup miss, the reset arc into ``u_corr1``, would
+  run E9 applied it to T18g and its sign-off run of the open groups is OPEN on setup (-0.039 ns on the change's own path), 6 antenna nets and one frozen net's slew and capacitance; it has no whole sign-off run. On T18g its one setup miss, the reset arc into ``u_corr1``, would
   run on the reset branch with 3 ns to spare; its antenna and slew misses
   remain to be mended in the change's script.
 * The step of commit 486f087 (slew and capacitance of the nets that the

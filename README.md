@@ -20,7 +20,7 @@ Run T18e (`runs/t18c_t19_relay_skew.rst`) is run T18b's last closure database (`
 
 The latest top is run T18g (`runs/t18f_e7_reset_branch.rst`): T18e with four more closure rounds of commits d05756d to 486f087 (runs T18f after the first two). The closure now times the partition's setup checks 25% longer in its own view, gives a partition input that still misses setup a repeater branch of its own from the earliest net of its driver chain (the core reset into `u_corr1` and `u_corr3`: six buf_16 from the tree's inverter, +3.3 ns of setup on estimates of the new nets), repairs setup below its 0.05 ns margin, repeats a repair that stops on the extracted parasitics on placement estimates and reads those parasitics again, and repairs the nets that its setup repair makes for slew and capacitance. T18f's whole sign-off run was OPEN on one antenna net alone (setup +0.005 ns, hold +0.046 ns); T18g's twelfth round took that net and the eleventh round's oversized split buffer, and its whole sign-off run passes every group (SIGNOFF PASS: setup +0.005 ns at ss, hold +0.046 ns, clock-pin slew 142 ps, port-register skew 0.430 ns, antennas, routing, LVS, DRC, IR). Flat timing passes on both (setup +0.005 ns at ss, hold +0.015 ns at ff, in func and shift). Idle power stays open (21.99% on T18g). T18b to T18g were made by hand in scratch folders from the named commits, so `make` at this commit does not rebuild them: it rebuilds the top from its routed database with three closure rounds; run T19 did so at commit 13e3dc0 and stopped in its second round on a repair error (RSZ-0074) that commit 4cfc42f takes up, so no top has yet come from `make` at a commit of this session.
 
-The engineering change is repaired on its global routes, with new registers on the nearest clock leaf and buffers on frozen nets that gain distant loads, and, once routed, on its extracted parasitics (`doc/eco.rst`; runs E1 to E5 in `runs/e1_eco_first_routed.rst`, E6 in `runs/t18b_top_buffers_guides.rst`). Run E7 applied it to T18e and found the change's own read-data path 0.727 ns short once extracted, which the global routes' estimate had read +0.180 ns; run E8 (commit 1800706) repaired that path on the extracted parasitics to -0.010 ns and was judged by a whole sign-off run (SIGNOFF OPEN on setup, antenna and electrical, 27 items passed; recorded). Open on E8: the frozen top's reset arc into `u_corr1/rst_n` at -0.023 ns, slowed by the change's new loads on the reset tree (T18g runs that arc on its own branch), 2 pins 0.03 ns over the slew limit and one 1.9 fF over the capacitance limit on the change's own nets, and 7 antenna nets, 5 of them frozen nets that the change routed again. The frozen check, hold (+0.038 ns), clocks, routing, LVS, DRC and IR pass. Run E9 applied the change to T18g after T18g's sign-off (setup +0.004 ns on its own extraction after the routed repairs); it has no sign-off run.
+The engineering change is repaired on its global routes, with new registers on the nearest clock leaf and buffers on frozen nets that gain distant loads, and, once routed, on its extracted parasitics (`doc/eco.rst`; runs E1 to E5 in `runs/e1_eco_first_routed.rst`, E6 in `runs/t18b_top_buffers_guides.rst`). Run E7 applied it to T18e and found the change's own read-data path 0.727 ns short once extracted, which the global routes' estimate had read +0.180 ns; run E8 (commit 1800706) repaired that path on the extracted parasitics to -0.010 ns and was judged by a whole sign-off run (SIGNOFF OPEN on setup, antenna and electrical, 27 items passed; recorded). Open on E8: the frozen top's reset arc into `u_corr1/rst_n` at -0.023 ns, slowed by the change's new loads on the reset tree (T18g runs that arc on its own branch), 2 pins 0.03 ns over the slew limit and one 1.9 fF over the capacitance limit on the change's own nets, and 7 antenna nets, 5 of them frozen nets that the change routed again. The frozen check, hold (+0.038 ns), clocks, routing, LVS, DRC and IR pass. Run E9 applied the change to T18g after T18g's sign-off; a sign-off run of its open groups reads setup -0.039 ns on the change's own path into an SPRT updater, 6 antenna nets and one frozen net 1 fF over its capacitance limit, and it has no whole sign-off run.
 
 The history of the top's runs, with the cause and fix of each miss, is in `runs/runs.rst` and the records it names.
 
