@@ -113,16 +113,10 @@ or run named beside it has passed. Run names refer to the table of runs.
        and counters on a port write or a counted event.
      - Own script, idle power against full load (``+test=idle`` and
        ``+test=workload`` activity).
-     - open: 21.66% on the final netlists of run T15a (4.94% on the
-       synthesized netlists, P1); the clock network takes 8.91 of the
-       9.58 mW in idle, of which the delay chain matching the top register
-       tree to the partitions takes 2.57 mW and the rest of the top's
-       ungated register tree, its distant-sink and pad buffers 4.04 mW
-       (the partitions' own clock cells 1.24 mW)
-       (run record "Run T15: the top with a closure stage of its own", section
-       "Idle power, read on T15a");
-       only a gate on the top's register tree in idle would reach the
-       limit of 6.63 mW, and it is not made
+     - open: 21.99% on the final netlists of run T18g (9.79 mW in idle
+       against 44.53 mW), most of it the clock network, which runs in idle
+       from the root to every gate. Only a gate on the top's register tree
+       in idle would reach the limit of 6.68 mW, and it is not made
    * - R10
      - A partition side sized from a netlist without scan gave 593 um and 60%
        starting utilization, 67 to 70% after taps, tree and repair.
@@ -146,14 +140,14 @@ or run named beside it has passed. Run names refer to the table of runs.
      - Six chains per partition.
      - Own script, scan shift simulation through every chain, with chain
        lengths.
-     - open: partition chains of 739 shifted (C3 netlist); top chains traced, longest 1,099 (T1), not shifted
+     - closed: partition chains of 739 shift intact (C8, C9); the top's 25 chains shift intact on the final netlists of runs T18f and T18g, longest 1,098
    * - R13
      - Met5 runs east to west in sky130, so the top's met5 straps end at the
        west and east edges, not the north and south.
      - minor
      - Feed points at the west and east ends of the met5 straps.
      - Sign-off of ``rae_top``, ir check with the strap ends as power sources.
-     - open: the top ir check has not been run
+     - closed: the top's ir check passes on run T18g, and both levels added come to 0.309% at worst (VSS)
 
 The review also recomputed the top outline and spine stack, the pin counts on
 each edge, the port budgets, the half-cycle SRAM read, one-cycle wire hops
@@ -261,7 +255,7 @@ interface specification.
      - minor
      - Clocks, resets, ``scan_en`` and ``scan_mode`` are not pin-registered.
      - Own script, scan shift simulation through every chain.
-     - open: partition scan shift passes (C3 netlist); top not shifted
+     - closed: scan shift passes on the partition (C8, C9) and on the top's final netlists of runs T18f and T18g
    * - I15
      - The root gate could close with the last cell still in the output register, so ``dmp_valid`` stayed high.
      - minor
@@ -361,5 +355,5 @@ specification or on the design's behaviour.
      - In gate-level simulation of the synthesized top with random initial register state (sign-off gatesim, seeds 2 and 3), a result (prn 1, phase 2309, generation 0) leaves the result port where the bench expects none, and the runs fail. The random start sets the synchronized reset low from the first instant, so it never falls, and a register behind a clock gate that stays closed in reset keeps its random state. A lane left in its dwell state dumps random accumulators at the window switch, and one cell is accepted. The RTL with random starts fails the same way on other seeds.
      - serious
      - RTL V11: every clock gate that clocks registers with a reset is held open while its reset is asserted (plan, section "RTL freeze"). The RTL then passes all seven top bench runs from all ones and from random seeds 1 to 12, and the synthesized netlist of run T8 with the lane change alone passes gatesim. The change reaches the partition, which is hardened again.
-     - Sign-off gatesim on the synthesized netlist, top bench runs ``workload``, ``switch``, ``resets`` and ``sweep``. On RTL V12 (run T12's synthesized netlist, ``signoff run --only gatesim``) all seven runs pass from seeds 1 to 3 and from all ones. The final netlist of a top on V12 has not been simulated.
-     - closed on the synthesized netlist
+     - Sign-off gatesim on the synthesized and final netlists, top bench runs ``workload``, ``switch``, ``resets`` and ``sweep``. On RTL V12 (run T12's synthesized netlist, ``signoff run --only gatesim``) all seven runs pass from seeds 1 to 3 and from all ones.
+     - closed: sign-off gate-level simulation of the synthesized and final netlists passes on run T18g

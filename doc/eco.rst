@@ -205,8 +205,9 @@ Runs
 The patches were first written against RTL V8 and its five-run bench. They
 were made again against RTL V10, the seven-run bench with ``phase`` and
 ``sweep``, and the interface specification that refers phases to the
-front-end count. Only the patched bench and the sign-off's design and bench
-checks have been repeated on the patches as they stand.
+front-end count. As they stand they apply to RTL V12, and they have been
+through ``make eco`` and a whole sign-off run of the change on run T18e
+(run E8).
 
 The top's routed database did not exist yet when the change was prepared,
 so the ECO was tried on the top's global-placement database
@@ -271,11 +272,12 @@ because a frozen net that still lacked the flow's own repair needed a buffer
 in front of a frozen pin. On the routed database the frozen nets are already
 repaired.
 
-The following was not run, because it needs the ECO's routed database:
-``make eco`` to the end, ``signoff-rae_top_eco`` for gate simulation,
-equivalence, structure, crossings, frozen, timing, layout, DRC and LVS, and
-the project's own scan, four-state and flat timing checks on the ECO. No
-figure of this document is a sign-off result of the ECO database.
+The change has since been applied to the routed tops of runs T18e (run E8)
+and T18g (run E9), and it is not signed off. The whole sign-off run of E8 is
+SIGNOFF OPEN on setup, antennas and electrical, and E9 has a sign-off run of
+its open groups only. The project's own scan, four-state and flat timing
+checks have not been run on the change. The figures of this section are those
+of the trial on the placed top, not sign-off results.
 
 Open items
 ==========
@@ -285,11 +287,8 @@ Open items
 * The frozen table's exceptions must list the dead gates that the ECO
   removes, from ``build/eco/reports/removed.txt`` of the run on the routed
   top, or the placement item fails.
-* The patches are made against RTL V10 and its seven-run bench. If the
-  routed top is built from later sources, the patches must be made again
-  against those.
-* Coverage, mutants, ``make eco-cones`` and the trial on the placed top have
-  not been repeated on RTL V10, so their figures above are those of RTL V8.
-* Design repair of the ECO's nets stops at the first net that needs a
-  buffer in front of a frozen pin (RSZ-3006), and the ECO then goes on
-  without the rest of the repair.
+* The trial on the placed top has not been repeated after RTL V8, so its
+  figures above are those of RTL V8.
+* On run T18g the change (run E9) misses setup by 0.039 ns on its own path
+  from DWELL_LIMIT into an SPRT updater, and leaves 6 antenna nets and one
+  frozen net over its capacitance limit.

@@ -19,9 +19,10 @@ Balmhorn-RAE interface specification, and its implementation in the
 Balmhorn-RAE specification.
 
 The outline is fixed at RTL freeze and is derived in the specification,
-section "Floorplan". The top has been floorplanned on it but not yet routed,
-so its timing, power and IR-drop figures are still to come. The partition has
-been routed and has not yet passed sign-off.
+section "Floorplan". The partition passed its sign-off in runs C7 to C9 and
+the top in run T18g (SIGNOFF PASS at both levels), where flat timing across
+both levels is met as well. Run T18g was made by hand from the routed top in
+closure rounds, and the engineering change is not yet signed off.
 
 Views
 =====
@@ -107,12 +108,21 @@ against the clock of its chain and is held to the register port's budget.
 Power
 =====
 
-The block's grid uses met4 and met5 straps, 1.60 um wide. Met5 runs east to
-west on a 27.20 um pitch, and the supply pins are the ends of the met5 straps
-at the west and east edges of the block, VSS from y = 13.6 um and VDD from
-y = 27.2 um. The chip's grid must join the block there. The block routes
-signals on met1 to met5 and obstructs these layers over its whole area, so no
-chip wiring may cross it.
+The block's grid has met4 straps 1.60 um wide, running north to south, and
+met5 straps 3.20 um wide every 54.40 um for each net, running east to west.
+The supply pins are the ends of the met5 straps at the west and east edges of
+the block, and the chip's grid must join the block there. Their centres are
+listed below, in micrometres from the block's south edge.
+
+======  =====  ==========  ============================  ======
+Net     Layer  Width (um)  Centre y (um)                 Straps
+======  =====  ==========  ============================  ======
+VSS     met5   3.20        27.2 + 54.4 k, k = 0 to 40    41
+VDD     met5   3.20        54.4 + 54.4 k, k = 0 to 39    40
+======  =====  ==========  ============================  ======
+
+The block routes signals on met1 to met5 and obstructs these layers over its
+whole area, so no chip wiring may cross it.
 
 The block's static drop is at most 3% of the supply, counted from the met5
 strap ends, and is split between the partitions (1%) and the top (2%) as the
@@ -123,17 +133,18 @@ Partitions
 ==========
 
 The four partitions are placed by fixed origin as listed below. Coordinates
-are those of ``flow/rae_top/floorplan.tcl``, at the lower-left corner of each
-instance, in micrometres from the block's south-west corner. The partition
-is a 628.32 um square, derived in the specification, section "Floorplan".
+are as placed by ``flow/rae_top/floorplan.tcl``, at the lower-left corner of
+each instance, in micrometres from the block's south-west corner. The
+partition is a 628.32 um square, derived in the specification, section
+"Floorplan".
 
 ============  ========  ===================  ===========
 Instance      Place     Origin (x, y)        Orientation
 ============  ========  ===================  ===========
-``u_corr0``   NW        0, 1,272.96          MY
-``u_corr1``   NE        1,841.88, 1,272.96   R0
-``u_corr2``   SW        0, 614.72            MY
-``u_corr3``   SE        1,841.88, 614.72     R0
+``u_corr0``   NW        0, 1,602.08          MY
+``u_corr1``   NE        2,271.06, 1,602.08   R0
+``u_corr2``   SW        0, 943.84            MY
+``u_corr3``   SE        2,271.06, 943.84     R0
 ============  ========  ===================  ===========
 
 The west instances are mirrored so that the partition's one pin plan faces
@@ -147,7 +158,7 @@ The block has 25 scan chains on ``scan_in[24:0]`` and ``scan_out[24:0]``.
 Chains 0 to 23 are clocked by ``clk`` and chain 24 by ``fe_clk``. Their
 composition is given in the interface specification, section "Top-level
 ports", and their lengths in the specification, section "Scan". The longest
-is estimated at about 1,100 flip-flops until the top's chains are stitched.
+holds 1,098 flip-flops on the final netlist of run T18g.
 
 Shift runs at 20 MHz on both clocks with ``scan_en`` and ``scan_mode`` at 1,
 which opens every clock gate. Lockup latches inside the block join the top's
@@ -189,10 +200,13 @@ Limits on the environment
 The block was designed for the following conditions, which the chip must
 keep.
 
-* ``clk`` runs at no more than 75 MHz with a duty cycle of 45% to 55%. Each
-  SRAM read has half a period from the falling edge, and the specification's
-  estimate leaves about 5 ns of the 6.67 ns unused. A duty cycle of 45% takes
-  0.67 ns of it.
+* ``clk`` runs at 75 MHz, and never below 72.8 MHz, the lowest frequency at
+  which the latest load still slews and fills before the start sample
+  (11 + 1,023 + 15 cycles within 59 sample periods).
+* The duty cycle of ``clk`` is 45% to 55%. Each SRAM read runs in the low
+  phase, from the falling edge to the next rising edge, and the
+  specification's estimate leaves about 5 ns of the 6.67 ns unused. A duty
+  cycle of 55% (low for 6.00 ns) takes 0.67 ns of it.
 * The supply at the met5 strap ends is the chip grid's nominal, since the
   block's 3% budget starts there.
 * The front end drives one sample every four ``fe_clk`` cycles, as the

@@ -175,14 +175,17 @@ partition's bank.
 The frequency of bin ``d`` of satellite ``i``, in units of 1/256 Hz, is
 ``f = doppler + 2,048 s d`` (26-bit signed, no overflow for valid seeds).
 
-``seed_ready`` is low while ``rst_n`` is asserted and for the first cycle after
-its release. After the last seed of a batch it stays low until the new window
-map has been built and all four partitions have switched to it (section
-"Search"). It also stays low after a transfer for one cycle, and before the
-first seed of a batch while cells or results of the window that last used the
-idle map are still waiting to be decided or sent. Seeds of one batch may arrive
-with gaps of any length. The window map is complete within 512 cycles of the
-last seed's transfer.
+``seed_ready`` is low while ``rst_n`` is asserted and until the third or
+fourth rising edge of ``clk`` after its release. After the last seed of a
+batch it stays low until the new window map has been built and all four
+partitions have switched to it (section "Search"). It also stays low for one
+cycle after each transfer, and while two seeds wait for the window builder,
+which writes one block of the seed in hand per cycle. Before the first seed of
+a batch it stays low while cells or results of the window that last used the
+idle map are still waiting to be decided or composed (up to two composed
+results of that window may still wait on the result link). Seeds of one batch
+may arrive with gaps of any length. The window map is complete within 512
+cycles of the last seed's transfer.
 
 Search
 ======
@@ -219,8 +222,10 @@ order, one dwell per visit, and the sweep wraps to slot 0 after the last block.
 A block is live while any of its 8 cells is undecided. A lane that has dumped
 a dwell is given a new block once the SPRT has decided the lane's 8 cells,
 choosing the next live block after the last one assigned in that partition
-that no other lane holds. A lane for which no such block exists is parked. The
-window is finished when no block is live, and every lane is then parked.
+that no other lane holds. A lane holds its block from its load until it is
+given another block or parked. A lane for which no such block exists is
+parked. The window is finished when no block is live, and every lane is then
+parked.
 
 After a switch, lanes 0 to 5 take the first live blocks in slot order. A
 partition with fewer than six live blocks parks the remaining lanes.
@@ -314,8 +319,9 @@ Results
 =======
 
 A result is transferred on every rising edge of ``clk`` at which ``res_valid``
-and ``res_ready`` are both high at the pins. A result record is laid out as
-follows.
+and ``res_ready`` are both high at the pins. Once ``res_valid`` is high, it and
+``res_data`` hold until the result is transferred. A result record is laid out
+as follows.
 
 =====  ======================================================================
 Bits   Field
@@ -372,7 +378,8 @@ loaded, and an event in that cycle or later is kept for the next read.
 ===  ==================  ======  ====================================================
 Bit  Name                Kind    Set by
 ===  ==================  ======  ====================================================
-0    ``fe_lost``         sticky  Front-end reset or sample loss
+0    ``fe_lost``         sticky  Sample loss while the common index runs, a
+                                 front-end reset included
 1    ``sat_overflow``    sticky  More than 16 seeds in a batch
 2    ``block_overflow``  sticky  More than 256 blocks in a batch
 3    ``window_done``     sticky  No live block left in the window

@@ -109,11 +109,11 @@ Sweep and reload
 ----------------
 
 The scheduler sweeps each partition's 64 blocks in map order, one dwell per
-visit, and wraps for the next pass. Every lane is freed at its dump. Once the
-SPRT updater has decided the lane's 8 cells, the scheduler loads it with the
-next live block, so the live bits are current when it chooses. The bank keeps
-each cell's sum, dwell count and state between visits, and a decided cell is
-never updated or reported again.
+visit, and wraps for the next pass. Every lane is reassigned after its dump.
+Once the SPRT updater has decided the lane's 8 cells, the scheduler loads it
+with the next live block, so the live bits are current when it chooses. The
+bank keeps each cell's sum, dwell count and state between visits, and a
+decided cell is never updated or reported again.
 
 The path from a lane's dump to its new assignment is listed below, with the
 plan's budget and the measured figures. The scheduler keeps descriptors
@@ -485,9 +485,9 @@ between banks would join wires across the banks, where no vertical track is
 free. ``flow/rae_top/detail_place.tcl`` moves them beside the bank column
 before detailed placement (run T7).
 
-The top's met5 straps are 3.2 um wide every 54.4 um for each supply, the
-same metal as 1.6 um every 27.2 um, so that they block a quarter rather than
-half of the met5 tracks over the banks, where met5 is the only routing
+The top's met5 straps (section "Grid") hold the same metal as straps of
+1.6 um every 27.2 um in half as many, so that they block a quarter rather
+than half of the met5 tracks over the banks, where met5 is the only routing
 layer.
 
 The die is 2,899.38 x 2,230.40 = 6,466,777 um\ :sup:`2`. The partitions take
@@ -559,27 +559,29 @@ makes pin shapes where the met1 rails meet the edge, and
 ``flow/rae_corr/pdn_pins.tcl`` removes them. The partition routes on met1 to
 met4.
 
-The top's grid is listed below (``flow/rae_top/pdn.tcl``). The top routes on
-met1 to met5.
+The top's grid is listed below (``flow/rae_top/pdn.tcl``). A strap pitch is
+that of one net, and the VDD and VSS straps alternate at half of it. The top
+routes on met1 to met5.
 
 ======  ==================================  ==========  ==========
 Layer   Use                                 Width (um)  Pitch (um)
 ======  ==================================  ==========  ==========
 met1    Rails under the standard cells      0.48        2.72
 met4    Straps, north to south              1.60        27.14
-met5    Straps, east to west                1.60        27.20
+met5    Straps, east to west                3.20        54.40
 ======  ==================================  ==========  ==========
 
 The partitions and the SRAMs each have a macro grid of their own. Where a
 top met5 strap crosses a partition's met4 supply pin or a met4 side of an
 SRAM's ``vccd1`` and ``vssd1`` rings, the two are joined by via4. The grid
-generator left out 48 such vias where a met5 strap only partly overlaps the
-edge of a partition (PDN-0110 warnings in the top's floorplan log), and the
-grid check of the top's sign-off has not yet been run on it.
+generator leaves out such a via where a met5 strap only partly overlaps the
+edge of a partition (PDN-0110 warnings in the top's floorplan log). The grid
+check of the top's sign-off passes on run T18g.
 
 Met5 runs east to west in this kit, so the top's met5 straps end at the west
 and east edges. These strap ends are the top's feed points, where the chip's
-grid meets the block.
+grid meets the block, and their positions are given in the Balmhorn-RAE
+integration notes, section "Power".
 
 Static IR drop
 --------------
@@ -601,7 +603,9 @@ Each SRAM is taken as drawing 5 mW, so the six macros draw
 6 x 5 / 1.80 = 16.7 mA together.
 
 The partition's drop in run C3 was 0.008%, fed at its met4 supply pins, within
-its 1%. The top's drop has not been measured yet.
+its 1%. The top's own drop passes the 2% check of its sign-off on run T18g,
+and the drops of both levels added at the partitions' cells come to 0.309%
+at worst (VSS) on the same run.
 
 Idle power
 ----------
@@ -621,10 +625,11 @@ port's input registers. Each partition's tree stops at its root gate. The
 epoch counter is clocked on sample strobes only, and the register file and
 status counters only on a port write or a counted event.
 
-The plan's estimate is about 8% with these gates and 20% without them. The
-ratio has not yet been measured on the two levels together, because the top
-has no final netlist. The routed partition of run C3 drew 4.97 mW with the
-workload activity. The measured ratio will replace the estimate.
+The plan's estimate was about 8% with these gates and 20% without them. On
+the final netlists of run T18g the ratio is 21.99% (9.79 mW in idle against
+44.53 mW at full load), over the limit. Most of the idle power is drawn by
+the clock network, which runs in idle from the root to every gate. This is
+open (review finding R9).
 
 Scan
 ====
@@ -637,9 +642,11 @@ ports is given in the interface specification, section "Top-level ports".
 
 The chain lengths are worked through below. The partition figures are
 measured, from run C3 and the floorplan rules check of the partition. The top
-segments are an estimate from the top flow's synthesis, which has 8,647
-flip-flops, 8 of them on ``fe_clk``, until the top's chains are stitched. The
-front-end sample count added 13 flip-flops on ``fe_clk`` after that synthesis.
+segments were sized from the top flow's synthesis, which has 8,647
+flip-flops, 8 of them on ``fe_clk``. The front-end sample count added 13
+flip-flops on ``fe_clk`` after that synthesis. The longest chain is measured
+by the scan shift check on the final netlist of run T18g, where all 25 chains
+shift intact.
 
 =========================================================  ============
 Quantity                                                   Flip-flops
@@ -649,6 +656,7 @@ Per partition chain, measured                              738 to 739
 Top flip-flops on ``clk`` (top synthesis)                  8,639
 Top segment per chain, 8,639 / 24 (estimate)               about 360
 Longest chain, 739 + 360 (estimate)                        about 1,099
+Longest chain, measured (run T18g)                         1,098
 Chain 24, on ``fe_clk`` (RTL, with the sample count)       21
 =========================================================  ============
 
@@ -779,29 +787,25 @@ The project's own scripts cover the rest:
 Each target that is not met yet is listed in ``signoff/pending`` with its
 figure.
 
-The sign-off command was run on the routed partition of run C3 by check
-group. Its figures are listed below.
+Both levels pass their sign-off (SIGNOFF PASS), the partition in runs C7 to
+C9 and the top in run T18g, and the project's flat timing across both levels
+passes on run T18g at every corner in both modes. The main timing figures are
+listed below, setup at the slow corner in mode ``func`` and hold at the worst
+corner.
 
-==============================  ==============  ==============
-Figure (run C3)                 Slow (ss)       Fast (ff)
-==============================  ==============  ==============
-Setup slack, ``func``           +3.30 ns        +5.18 ns
-Hold slack, ``func``            +0.013 ns       +0.048 ns
-Setup slack, ``shift``          +39.97 ns       +41.85 ns
-Utilization, routed             59.6%
-Router violations, DRC          0, 0
-Static IR drop                  0.008%
-Power, workload                 4.97 mW
-==============================  ==============  ==============
+==================================  ================  ================
+Figure                              Partition (C7)    Top (T18g)
+==================================  ================  ================
+Setup slack                         +1.61 ns          +0.005 ns
+Hold slack                          +0.035 ns         +0.046 ns
+Port-register skew                  0.209 ns          0.430 ns
+Clock-pin slew                      116 ps            142 ps
+Flat timing, setup at ss                              +0.005 ns
+Flat timing, hold at ff                               +0.015 ns
+==================================  ================  ================
 
-Two check groups failed in run C3 and stand in ``signoff/pending``. The
-clocks group failed on port skew (0.548 ns at the slow corner against
-0.3 ns, from the ungated branch described in section "Clocks") and on one
-leaf's slew (211 ps at the typical corner against 150 ps). The electrical
-group failed on 156 pins over their slew limit and 8 over capacitance after
-routing and antenna repair, and on 8 scan ports without a port buffer. The
-partition run after C3 carries the fixes. The top has no layout through
-routing yet, so none of its figures is measured.
+Run T18g was made by hand, one closure round at a time, on the routed top,
+and ``make`` does not yet rebuild it.
 
 The following deviations from the plan are open:
 
@@ -811,6 +815,8 @@ The following deviations from the plan are open:
   "Partition").
 * The reload path measures 60 cycles, at its limit, where the plan had one
   cycle of margin (section "Sweep and reload").
+* Idle power is above the specification's 15% of full load (section "Idle
+  power").
 
 RTL freeze
 ==========
@@ -825,17 +831,17 @@ runs in continuous integration from the freeze on (``make ci``).
 
 The outlines are frozen with the RTL:
 
-==========================  =====================  ============================================
-Outline                     Size                   Derivation
-==========================  =====================  ============================================
-``rae_corr``                628.32 x 628.32 um     square; the run C3 netlist with scan
-                                                   flip-flops at 52% starting utilization
-                                                   (section "Partition"), taken to 231 rows
-``rae_top``                 2,899.38 x 2,230.40 um height from the four banks stacked in the
-                                                   spine with their channels and the band under
-                                                   them (section "Top"); width from the 1.3:1
-                                                   rule, 1.2999:1 in whole sites and rows
-==========================  =====================  ============================================
+==========================  ======================  ============================================
+Outline                     Size                    Derivation
+==========================  ======================  ============================================
+``rae_corr``                628.32 x 628.32 um      square; the run C3 netlist with scan
+                                                    flip-flops at 52% starting utilization
+                                                    (section "Partition"), taken to 231 rows
+``rae_top``                 2,899.38 x 2,230.40 um  height from the four banks stacked in the
+                                                    spine with their channels and the band under
+                                                    them (section "Top"); width from the 1.3:1
+                                                    rule, 1.2999:1 in whole sites and rows
+==========================  ======================  ============================================
 
 Two changes were made after the freeze (version V11), each for a failing
 check:
