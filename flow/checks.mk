@@ -183,8 +183,10 @@ check-ir-sum:
 # for any other reason fails it.
 FAULT_OUT ?= $(CHECK_OUT)/faults
 
-.PHONY: check-faults fault-clock-spef-cut fault-partition-clock-late fault-ir-drop-over
-check-faults: fault-clock-spef-cut fault-partition-clock-late fault-ir-drop-over
+.PHONY: check-faults fault-clock-spef-cut fault-partition-clock-late fault-ir-drop-over \
+        fault-flat-spef-units fault-idle-gates-open
+check-faults: fault-clock-spef-cut fault-partition-clock-late fault-ir-drop-over \
+              fault-flat-spef-units fault-idle-gates-open
 
 fault-clock-spef-cut: check-clock-tree-corr
 	rm -rf $(FAULT_OUT)/clock_spef_cut
@@ -225,6 +227,43 @@ fault-ir-drop-over: check-ir-sum
 	  echo "FAIL faults: check-ir-sum passed with a drop of 3.1% planted in rae_corr"; exit 1; \
 	fi
 	grep '^FAIL ir_sum: .* across both levels, above 3.0%' $(FAULT_OUT)/ir_drop_over/check.log
+
+# The top's parasitics with their capacitance unit twenty times too large,
+# at the slow corner in func.
+fault-flat-spef-units: check-flat-timing
+	rm -rf $(FAULT_OUT)/flat_spef_units
+	mkdir -p $(FAULT_OUT)/flat_spef_units/rae_top/parasitics
+	ln -s $(abspath $(TOP_SIGNOFF))/layout $(abspath $(TOP_SIGNOFF))/timing $(FAULT_OUT)/flat_spef_units/rae_top/
+	cp $(TOP_SIGNOFF)/parasitics/ss_100C_1v60.spef $(FAULT_OUT)/flat_spef_units/rae_top/parasitics/
+	$(CHECK_PYTHON) tests/faults/spef_units.py $(FAULT_OUT)/flat_spef_units/rae_top
+	@if FLAT_MODE=func FLAT_CORNER=ss_100C_1v60 FLAT_TOP_OUT=$(FAULT_OUT)/flat_spef_units/rae_top FLAT_BLOCK_OUT=$(CORR_SIGNOFF) \
+	    sta -no_init -exit scripts/flat_timing.tcl > $(FAULT_OUT)/flat_spef_units/check.log 2>&1; then \
+	  echo "FAIL faults: check-flat-timing passed with the top's capacitance scaled by 20"; exit 1; \
+	fi
+	grep '^FAIL flat_timing: setup slack -' $(FAULT_OUT)/flat_spef_units/check.log
+
+# Every clock gate of both levels held open. The design itself is above
+# the idle limit, so the fault is judged against a limit of 30%, which the
+# design meets and a design with no gating does not.
+IDLE_FAULT_LIMIT ?= 30
+fault-idle-gates-open:
+	rm -rf $(FAULT_OUT)/idle_gates_open
+	for level in rae_top rae_corr; do \
+	  source=$$( [ $$level = rae_top ] && echo $(TOP_SIGNOFF) || echo $(CORR_SIGNOFF) ); \
+	  mkdir -p $(FAULT_OUT)/idle_gates_open/$$level/layout; \
+	  ln -s $$(realpath $$source/parasitics) $(FAULT_OUT)/idle_gates_open/$$level/; \
+	  $(CHECK_PYTHON) tests/faults/clock_gates_open.py $$source/layout/final.v \
+	    $(FAULT_OUT)/idle_gates_open/$$level/layout/final.v; \
+	done
+	@if $(CHECK_PYTHON) scripts/idle_power.py --top-out $(TOP_SIGNOFF) --block-out $(CORR_SIGNOFF) \
+	    --limit-pct $(IDLE_FAULT_LIMIT) --work $(FAULT_OUT)/idle_gates_open/good > $(FAULT_OUT)/idle_gates_open/good.log 2>&1; then :; else \
+	  echo "FAIL faults: check-idle-power fails on the design at $(IDLE_FAULT_LIMIT)%, so the fault can't be judged"; exit 1; \
+	fi
+	@if $(CHECK_PYTHON) scripts/idle_power.py --top-out $(FAULT_OUT)/idle_gates_open/rae_top --block-out $(FAULT_OUT)/idle_gates_open/rae_corr \
+	    --limit-pct $(IDLE_FAULT_LIMIT) --work $(FAULT_OUT)/idle_gates_open/work > $(FAULT_OUT)/idle_gates_open/check.log 2>&1; then \
+	  echo "FAIL faults: check-idle-power passed with every clock gate held open"; exit 1; \
+	fi
+	grep '^FAIL idle_power: idle power is .* above $(IDLE_FAULT_LIMIT)%' $(FAULT_OUT)/idle_gates_open/check.log
 
 # ----------------------------------------------------------------------------
 # Groups
