@@ -158,12 +158,18 @@ rae_top-kit: build/rae_corr/views/rae_corr.lef
 # ----------------------------------------------------------------------------
 
 # GDS, LEF, Liberty per corner (each in a session of its own), netlist,
-# SPEF per corner and SDC, written from the routed database.
+# SPEF per corner and SDC of each mode, written from the routed database.
+# The top's views time the SRAMs on their typical view at every corner, as
+# the flow does, and the partitions on their own view of each corner.
+view_env_rae_corr = VIEW_LIB_MODE=both
+view_env_rae_top  = VIEW_LIB_MODE=func \
+                    $(foreach corner,slow typical fast,VIEW_MACRO_LIBS_$(shell echo $(corner) | tr a-z A-Z)="$(foreach sram,$(SRAM_NAMES),build/rae_top/kit/$(sram)_TT_1p8V_25C.lib) build/rae_corr/views/rae_corr_$(corner).lib")
+
 define view_rules
 .PHONY: $(1)-views
 $(1)-views: $(1)-finish
 	@mkdir -p build/$(1)/views
-	flow/common/views.sh $(1) $(call results,$(1)) build/$(1)/views
+	$(view_env_$(1)) flow/common/views.sh $(1) $(call results,$(1)) build/$(1)/views
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
@@ -173,7 +179,7 @@ $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 .PHONY: rae_corr-views-cts
 rae_corr-views-cts: rae_corr-cts
 	@mkdir -p build/rae_corr/views
-	flow/common/views.sh rae_corr $(call results,rae_corr) build/rae_corr/views 4_cts
+	$(view_env_rae_corr) flow/common/views.sh rae_corr $(call results,rae_corr) build/rae_corr/views 4_cts
 
 .PHONY: views
 views: $(addsuffix -views,$(LEVELS))

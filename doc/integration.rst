@@ -38,18 +38,22 @@ View       File                         Notes
 =========  ===========================  ==============================================
 GDS        ``rae_top.gds``              Partitions and SRAMs merged in
 LEF        ``rae_top.lef``              Abstract, with obstructions on met1 to met5
-Liberty    ``rae_top_CORNER.lib``       One per corner, timing model of the block
+Liberty    ``rae_top_CORNER.lib``       One per corner, timing model of the block in
+                                        ``func``, with the SRAMs and partitions timed
 Netlist    ``rae_top.v``                Final netlist, partitions as instances
 SPEF       ``rae_top_CORNER.spef``      One per corner, extracted from the final
                                         layout
-SDC        ``rae_top.sdc``              Functional mode, as written by the flow
+SDC        ``rae_top.sdc``              Mode ``func``
+SDC        ``rae_top_shift.sdc``        Mode ``shift``
 =========  ===========================  ==============================================
 
+The Liberty and SDC views are written from the constraints of the mode that
+was signed off, with ``scan_en`` and ``scan_mode`` held by case analysis.
 The partitions' own views (``rae_corr.*``) are delivered beside the top's, for
-flat timing. Both modes are given by ``constraints/rae_top.sdc``, which takes
-the mode from the sign-off environment and otherwise times ``func``. The SRAMs
-have a typical Liberty view only, so every timing arc that passes through a
-macro rests on that view derated by 10% and is an estimate.
+flat timing. The partition's Liberty view is the one that the top reads in
+both modes, so it is written with the scan ports free. The SRAMs have a
+typical Liberty view only, so every timing arc that passes through a macro
+rests on that view derated by 10% and is an estimate.
 
 After the engineering change, the views are those of the change's database.
 Its outline, pins and partitions are those of the signed-off block.

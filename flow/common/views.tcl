@@ -8,6 +8,7 @@ set out     $::env(VIEW_OUT)
 set kind    $::env(VIEW_KIND)
 set corner  $::env(VIEW_CORNER)
 set stage   $::env(VIEW_STAGE)
+set mode    $::env(VIEW_MODE)
 
 # ----------------------------------------------------------------------------
 # Corner
@@ -56,9 +57,18 @@ if {$stage eq "6_final"} {
 # Views
 # ----------------------------------------------------------------------------
 
-# The timing view comes from the functional constraints without a driving
-# cell on the clock, and with the tree built.
+# Views come from the constraints of the mode that was signed off, with
+# scan_en and scan_mode held by case analysis, without a driving cell on the
+# clock, and with the tree built. Mode both leaves the scan ports free and
+# times func, as the flow does.
 set ::env(RAE_VIEWS) 1
+if {$mode eq "both"} {
+    unset -nocomplain ::env(SIGNOFF_MODE)
+} elseif {$mode in {func shift}} {
+    set ::env(SIGNOFF_MODE) $mode
+} else {
+    error "views: unknown mode $mode"
+}
 set ::clock_tree_built 1
 read_sdc constraints/$level.sdc
 set_propagated_clock [all_clocks]
@@ -72,6 +82,9 @@ switch $kind {
         write_abstract_lef -bloat_occupied_layers $out/$level.lef
         write_verilog $out/$level.v
         write_sdc -no_timestamp $out/$level.sdc
+    }
+    sdc {
+        write_sdc -no_timestamp $out/${level}_$mode.sdc
     }
     default {
         error "views: unknown view $kind"
