@@ -77,7 +77,10 @@
       "tests/cases/top_sweep_stream.hex",
       "tests/cases/top_sweep_ops.hex",
       "tests/cases/top_sweep_seeds.hex",
-      "tests/cases/top_sweep_results.hex"
+      "tests/cases/top_sweep_results.hex",
+      "tests/cases/top_drift_ops.hex",
+      "tests/cases/top_drift_seeds.hex",
+      "tests/cases/top_drift_results.hex"
     ],
     "seconds": 40,
     "plusargs": [
@@ -87,7 +90,8 @@
       "+test=switch",
       "+test=resets",
       "+test=phase",
-      "+test=sweep +stream=sweep"
+      "+test=sweep +stream=sweep",
+      "+test=drift +watchdog_ms=10"
     ]
   },
   "spec": "doc/interface.rst",

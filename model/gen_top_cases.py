@@ -670,10 +670,73 @@ def sweep(stream):
     return s
 
 
+# Seeds of PRN 1 to 8 near the Doppler limit (units of 1/256 Hz), each of
+# three blocks (uc = 8), so that every partition holds six blocks of both
+# signs. The code rates are r = 351 and r = -352.
+DRIFT_SEEDS = (
+    (2744,  8379020),
+    (3294, -8379947),
+    (92,    8379722),
+    (3306, -8379617),
+    (1918, -8379429),
+    (2108,  8379592),
+    (2578, -8379869),
+    (1169,  8379955),
+)
+DRIFT_UC = 8
+
+# Noise cells take several dwells to reach either threshold. Before dwell 7
+# is decided the thresholds are moved to 0, which decides every open cell on
+# the sign of its sum, so two dwells past the first step reach the results.
+DRIFT_SEARCH = engine.Registers(accept=1000, reject=1000, llr_offset=380, llr_shift=0)
+DRIFT_CLOSE  = engine.Registers(accept=0, reject=0, llr_offset=380, llr_shift=0)
+DRIFT_LAST   = 7
+
+
+def drift(stream):
+    """Six live blocks in each partition for six lanes, so that every dump
+    gives each lane its own block again. Each such dwell must start from the
+    g0 of its own epoch E, whose code Doppler term reaches one quarter chip
+    at E = 6 (two at E = 17 or 18, beyond this run). A lane that kept the g0
+    of an earlier load would accumulate other cells from then on."""
+    s = Scenario("drift", stream)
+    s.op(0, OP_LATE_LIMIT, data=900)
+    s.thresholds(10, DRIFT_SEARCH)
+    seeds = [engine.pack_seed(n + 1, phase, doppler, DRIFT_UC, 0, 0)
+             for n, (phase, doppler) in enumerate(DRIFT_SEEDS)]
+    window = s.batch(mark_last(seeds), 100)
+    assert [len(window.partition_blocks(p)) for p in range(engine.PARTS)] == [6] * 4
+    rates = {lane.to_signed(lane.load_words(0, 0, block.frequency)[2], 12)
+             for block in window.blocks}
+    assert rates == {351, -352}, rates
+    s.op(101, OP_SEED_READY_LOW, data=EPOCH)
+
+    close = (DRIFT_LAST + 1) * EPOCH
+    s.thresholds(close - 400, DRIFT_CLOSE)
+    for epoch in range(1, DRIFT_LAST + 2):
+        s.decisions(epoch * EPOCH + 200)
+    done = s.segment.model.run(close + 3 * STAGGER + 300)
+    assert done == close + 3 * STAGGER, done
+
+    end = close + EPOCH + 200
+    s.decisions(end)
+    s.read(end, STATUS, WINDOW_DONE, STICKY)
+    s.op(end, OP_RESULTS, RESULTS)
+    s.op(end, OP_RELOAD, RELOAD_MAX, RELOAD_BOUND)
+    s.read(end, OVERRUN, 0)
+    s.op(end, OP_SEED_READY)
+    s.finish(end)
+    return s
+
+
 SCENARIOS = (workload, idle, regs, switch, resets, phase, sweep)
 
 # runs with a stream of their own
 OWN_STREAMS = {"sweep": SWEEP_SATELLITES}
+
+# Added apart from the tuple above, whose line the change's patch in eco/
+# replaces, so that the patch still applies.
+SCENARIOS += (drift,)
 
 
 # ----------------------------------------------------------------------------

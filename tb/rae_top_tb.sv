@@ -817,8 +817,13 @@ module rae_top_tb;
   // Watchdog
   // --------------------------------------------------------------------------
 
+  // Runs longer than 8 ms name their own limit. The delay stays a constant
+  // step, repeated, to keep the simulator's speed.
+  int watchdog_ms = 8;
+
   initial begin
-    #8000000.0;
+    void'($value$plusargs("watchdog_ms=%d", watchdog_ms));
+    repeat (watchdog_ms) #1000000.0;
     fail("watchdog");
   end
 
