@@ -357,3 +357,9 @@ specification or on the design's behaviour.
      - RTL V11: every clock gate that clocks registers with a reset is held open while its reset is asserted (plan, section "RTL freeze"). The RTL then passes all seven top bench runs from all ones and from random seeds 1 to 12, and the synthesized netlist of run T8 with the lane change alone passes gatesim. The change reaches the partition, which is hardened again.
      - Sign-off gatesim on the synthesized and final netlists, top bench runs ``workload``, ``switch``, ``resets`` and ``sweep``. On RTL V12 (run T12's synthesized netlist, ``signoff run --only gatesim``) all seven runs pass from seeds 1 to 3 and from all ones.
      - closed: sign-off gate-level simulation of the synthesized and final netlists passes on run T18g
+   * - V3
+     - A lane that the sweep rule gives its own block again was kept without a load, and each of its later dwells started at the ``g0`` of its last load. With six or fewer live blocks in a partition, as in every narrow window and at the end of every search, the code Doppler term was lost from the second dwell on. At +32.73 kHz the term reaches one quarter chip at E = 6, and the bench's results then differ from the model in all four partitions.
+     - serious
+     - RTL V13: while the scheduler serves a partition, its prefetch composes the record of every held block for the coming dwell, in cycles with no search result, and a lane given its own block again is loaded with it. A queue flush leaves these records in flight, and a change of the served partition drops them. RELOAD_MAX counts these loads.
+     - Top testbench ``+test=drift`` (lanes given their own blocks at +-32.7 kHz, past E = 6), which fails on RTL V12 and passes on V13 with RELOAD_MAX at 60; the other seven runs pass with unchanged figures.
+     - closed on the RTL; the top is laid out again on it

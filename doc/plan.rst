@@ -117,7 +117,10 @@ decided cell is never updated or reported again.
 
 The path from a lane's dump to its new assignment is listed below, with the
 plan's budget and the measured figures. The scheduler keeps descriptors
-prefetched for each partition, so no window-map read sits on this path. The
+prefetched for each partition, so no window-map read sits on this path. While
+it serves a partition, it also composes for every lane that holds a block the
+record of that block for the coming dwell, so a lane given its own block
+again is loaded with the code Doppler of that dwell without waiting. The
 partition's share is the partition testbench's ``dump_cycles``, from the
 epoch start at its pins to the last of its 48 cells. The total is the top
 testbench's ``reload_cycles`` (register RELOAD_MAX), both from their workload
@@ -867,6 +870,12 @@ setup missed by 5.52 ns in the SPRT updaters: ABC's area recovery had folded
 their Kogge-Stone adders, written as a function, into ripple chains of
 ``maj3`` cells of about 0.7 ns a bit at the slow corner. The adder is now the
 module ``rae_prefix_add``, whose tree levels are kept through synthesis.
+
+A fourth change (version V13) loads a lane that the sweep gives its own block
+again, where V12 kept it without a load, so that the code Doppler carried in
+``g0`` was lost from its second dwell on (finding V3). The prefetch composes
+the record of each held block of the served partition for the coming dwell
+(section "Sweep and reload"), with about 300 flip-flops for six lanes.
 
 Two findings stand against the frozen RTL and are not fixed in it: review
 finding V1 (a reload of up to 80 cycles after lanes give up live blocks,

@@ -157,6 +157,8 @@ module rae_lane_sched
   logic [5:0]                         record_slot;
   logic [5:0]                         frontier;
   logic                               exhausted;
+  logic                               own_ready;
+  logic [LD_W-2:0]                    own_record;
 
   // lane selection
   logic                               sel_valid;
@@ -483,6 +485,12 @@ module rae_lane_sched
     .flush_last  (flush_last),
     .pop         (pop),
     .cancel      (cancel),
+    .own_clear   (reset_queue),
+    .own_active  (served_holding),
+    .own_slot    (served_slot),
+    .own_lane    (sel_lane),
+    .own_ready   (own_ready),
+    .own_record  (own_record),
     .map_rd_en   (map_rd_en),
     .map_rd_addr (map_rd_addr),
     .map_rd_data (map_rd_data),
@@ -629,13 +637,15 @@ module rae_lane_sched
   // switch_now needs an epoch start, so the choice can leave it out of reset_queue
   assign act_ok     = sel_valid && window_open && !open_epoch && !fe_lost && (engine_part == index_part);
 
-  assign do_keep    = act_ok && own_first;
+  // a lane given its own block again is loaded with that block's record for
+  // the coming dwell, which carries the code Doppler in g0
+  assign do_keep    = act_ok && own_first && own_ready;
   assign do_assign  = act_ok && !own_first && head_ready;
   assign do_park    = act_ok && !own_ok && head_none && sel_active;
   assign do_idle    = act_ok && !own_ok && head_none && !sel_active;
   assign do_release = sel_valid && (!window_open || reset_queue);
   assign consume    = do_keep || do_assign || do_park || do_idle || do_release;
-  assign choose_load = do_assign || do_park;
+  assign choose_load = do_assign || do_keep || do_park;
   assign pop        = do_assign;
 
   assign release_want = do_release && !fe_lost && (!lane_active[engine_part][sel_lane] || stale[engine_part][sel_lane]);
@@ -718,6 +728,8 @@ module rae_lane_sched
         end
         if (assign_part[p]) begin
           ld_data[p] <= {1'b0, head_record};
+        end else if (keep_part[p]) begin
+          ld_data[p] <= {1'b0, own_record};
         end else if (park_part[p] || park_issue[p]) begin
           ld_data[p] <= {1'b1, (LD_W - 1)'(0)};
         end
@@ -1052,8 +1064,8 @@ module rae_lane_sched
       end else if (reload_count != '1) begin
         reload_count <= reload_count + 8'd1;
       end
-      reload_valid <= do_assign;
-      if (do_assign) begin
+      reload_valid <= do_assign || do_keep;
+      if (do_assign || do_keep) begin
         reload_cycles <= (reload_count > 8'd253) ? 8'd255 : reload_count + 8'd2;
       end
     end

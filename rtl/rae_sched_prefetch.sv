@@ -20,6 +20,14 @@ module rae_sched_prefetch
   input  logic                   pop,
   input  logic                   cancel,
 
+  // own blocks of the served lanes
+  input  logic                   own_clear,
+  input  logic [LANES-1:0]       own_active,
+  input  logic [LANES-1:0][5:0]  own_slot,
+  input  logic [2:0]             own_lane,
+  output logic                   own_ready,
+  output logic [LD_W-2:0]        own_record,
+
   // window map reads
   output logic [1:0]             map_rd_en,
   output logic [1:0][7:0]        map_rd_addr,
@@ -62,6 +70,17 @@ module rae_sched_prefetch
   logic              head_inverted;
   logic              tail;
 
+  // own-block records, one per lane of the served partition
+  logic [LANES-1:0]       own_flight;
+  logic [LANES-1:0]       own_done;
+  logic [LANES-1:0][5:0]  own_done_slot;
+  logic [LANES-1:0][4:0]  own_prn;
+  logic [LANES-1:0][11:0] own_g0;
+  logic [LANES-1:0][23:0] own_w;
+  logic [LANES-1:0]       own_need;
+  logic                   inject;
+  logic [2:0]             inject_lane;
+
   // search stage
   logic              search_valid;
   logic [63:0]       search_avail;
@@ -80,13 +99,13 @@ module rae_sched_prefetch
   // composition stages
   logic              read_valid;
   logic              read_map;
-  logic              read_entry;
+  logic [3:0]        read_tag;
   logic              access_valid;
   logic              access_map;
-  logic              access_entry;
+  logic [3:0]        access_tag;
   logic              desc_valid;
   logic              desc_map;
-  logic              desc_entry;
+  logic [3:0]        desc_tag;
   logic [20:0]       desc0;
   logic [20:0]       desc1;
   logic [20:0]       desc;
@@ -98,7 +117,7 @@ module rae_sched_prefetch
   logic [7:0]        desc_step;
 
   logic              table_valid;
-  logic              table_entry;
+  logic [3:0]        table_tag;
   logic [23:0]       table_doppler;
   logic [7:0]        table_step;
   logic [4:0]        table_bin;
@@ -107,24 +126,25 @@ module rae_sched_prefetch
   logic [11:0]       g0;
 
   logic              step_valid;
-  logic              step_entry;
+  logic [3:0]        step_tag;
   logic [23:0]       step_doppler;
   logic [12:0]       step_product;
 
   logic              freq_valid;
-  logic              freq_entry;
+  logic [3:0]        freq_tag;
   logic [25:0]       freq;
 
   logic              prod_valid;
-  logic              prod_entry;
+  logic [3:0]        prod_tag;
   logic [20:0]       dwell_start;
   logic              drift_valid;
-  logic              drift_entry;
+  logic [3:0]        drift_tag;
   logic [26:0]       drift_low;
   logic signed [27:0] drift_high;
   logic              shift_valid;
-  logic              shift_entry;
+  logic [3:0]        shift_tag;
   logic [9:0]        drift;
+  logic [11:0]       g0_base;
   logic [12:0]       g0_drifted;
   logic [11:0]       g0_final;
   logic [41:0]       prod_high;
@@ -169,6 +189,12 @@ module rae_sched_prefetch
     end
     group = first_of_eight(group_any);
     first_of_64 = {group, first_of_eight(bits[8 * group +: 8])};
+  endfunction
+
+  // A queue flush leaves own-block records in flight, since those stay
+  // valid until the served partition changes.
+  function automatic logic survives(input logic [3:0] tag, input logic queue_flush, input logic clear);
+    return tag[3] ? !clear : !queue_flush;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -232,6 +258,72 @@ module rae_sched_prefetch
   end
 
   // --------------------------------------------------------------------------
+  // Own-block records
+  // --------------------------------------------------------------------------
+
+  // Every lane that holds a block of the served partition gets that block's
+  // record composed for the coming dwell, so that a lane given its own block
+  // again is loaded with the code position of that dwell. The map read goes
+  // in a cycle with no search result.
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      own_need[l] = own_active[l]
+                 && !own_flight[l]
+                 && !(own_done[l] && (own_done_slot[l] == own_slot[l]));
+    end
+  end
+
+  always_comb begin
+    inject_lane = '0;
+    for (int l = LANES - 1; l >= 0; l--) begin
+      if (own_need[l]) begin
+        inject_lane = 3'(l);
+      end
+    end
+  end
+
+  assign inject = (|own_need) && !search_valid && !flush;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      own_flight    <= '0;
+      own_done      <= '0;
+      own_done_slot <= '0;
+    end else if (own_clear) begin
+      own_flight <= '0;
+      own_done   <= '0;
+    end else begin
+      if (shift_valid && shift_tag[3]) begin
+        own_flight[shift_tag[2:0]] <= 1'b0;
+        own_done[shift_tag[2:0]]   <= 1'b1;
+      end
+      if (inject) begin
+        own_flight[inject_lane]    <= 1'b1;
+        own_done[inject_lane]      <= 1'b0;
+        own_done_slot[inject_lane] <= own_slot[inject_lane];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (desc_valid && desc_tag[3]) begin
+      own_prn[desc_tag[2:0]] <= desc_prn;
+    end
+    if (table_valid && table_tag[3]) begin
+      own_g0[table_tag[2:0]] <= g0;
+    end
+    if (shift_valid && shift_tag[3]) begin
+      own_g0[shift_tag[2:0]] <= g0_final;
+    end
+    if (prod_valid && prod_tag[3]) begin
+      own_w[prod_tag[2:0]] <= carrier_word;
+    end
+  end
+
+  assign own_ready  = own_done[own_lane] && (own_done_slot[own_lane] == own_slot[own_lane]);
+  assign own_record = {own_done_slot[own_lane], own_prn[own_lane], own_g0[own_lane], own_w[own_lane]};
+
+  // --------------------------------------------------------------------------
   // Descriptor read
   // --------------------------------------------------------------------------
 
@@ -241,16 +333,20 @@ module rae_sched_prefetch
       map_rd_addr <= '0;
       read_valid  <= 1'b0;
       read_map    <= 1'b0;
-      read_entry  <= 1'b0;
+      read_tag    <= '0;
     end else begin
-      map_rd_en[0] <= found && !part_map;
-      map_rd_en[1] <= found && part_map;
+      map_rd_en[0] <= (found || inject) && !part_map;
+      map_rd_en[1] <= (found || inject) && part_map;
       if (found) begin
         map_rd_addr[part_map] <= {found_slot, part};
         read_map              <= part_map;
-        read_entry            <= tail;
+        read_tag              <= {3'b000, tail};
+      end else if (inject) begin
+        map_rd_addr[part_map] <= {own_slot[inject_lane], part};
+        read_map              <= part_map;
+        read_tag              <= {1'b1, inject_lane};
       end
-      read_valid <= found;
+      read_valid <= found || inject;
     end
   end
 
@@ -260,11 +356,11 @@ module rae_sched_prefetch
     if (!rst_n) begin
       access_valid <= 1'b0;
       access_map   <= 1'b0;
-      access_entry <= 1'b0;
+      access_tag   <= '0;
     end else begin
-      access_valid <= read_valid && !flush;
+      access_valid <= read_valid && survives(read_tag, flush, own_clear);
       access_map   <= read_map;
-      access_entry <= read_entry;
+      access_tag   <= read_tag;
     end
   end
 
@@ -278,11 +374,11 @@ module rae_sched_prefetch
     if (!rst_n) begin
       desc_valid <= 1'b0;
       desc_map   <= 1'b0;
-      desc_entry <= 1'b0;
+      desc_tag   <= '0;
     end else begin
-      desc_valid <= access_valid && !flush;
+      desc_valid <= access_valid && survives(access_tag, flush, own_clear);
       desc_map   <= access_map;
-      desc_entry <= access_entry;
+      desc_tag   <= access_tag;
     end
   end
 
@@ -314,12 +410,12 @@ module rae_sched_prefetch
     if (!rst_n) begin
       table_valid <= 1'b0;
     end else begin
-      table_valid <= desc_valid && !flush;
+      table_valid <= desc_valid && survives(desc_tag, flush, own_clear);
     end
   end
 
   always_ff @(posedge clk) begin
-    table_entry   <= desc_entry;
+    table_tag     <= desc_tag;
     table_doppler <= desc_doppler;
     table_step    <= desc_step;
     table_bin     <= desc_bin;
@@ -338,16 +434,16 @@ module rae_sched_prefetch
       step_valid <= 1'b0;
       freq_valid <= 1'b0;
     end else begin
-      step_valid <= table_valid && !flush;
-      freq_valid <= step_valid && !flush;
+      step_valid <= table_valid && survives(table_tag, flush, own_clear);
+      freq_valid <= step_valid && survives(step_tag, flush, own_clear);
     end
   end
 
   always_ff @(posedge clk) begin
-    step_entry   <= table_entry;
+    step_tag     <= table_tag;
     step_doppler <= table_doppler;
     step_product <= 13'(signed'({1'b0, table_step}) * signed'(table_bin));
-    freq_entry   <= step_entry;
+    freq_tag     <= step_tag;
     freq         <= 26'(signed'(step_doppler)) + (26'(signed'(step_product)) << 11);
   end
 
@@ -360,12 +456,12 @@ module rae_sched_prefetch
     if (!rst_n) begin
       prod_valid <= 1'b0;
     end else begin
-      prod_valid <= freq_valid && !flush;
+      prod_valid <= freq_valid && survives(freq_tag, flush, own_clear);
     end
   end
 
   always_ff @(posedge clk) begin
-    prod_entry <= freq_entry;
+    prod_tag   <= freq_tag;
     prod_high  <= (42'(signed'(freq)) <<< 12) + (42'(signed'(freq)) <<< 6);
     prod_low   <= (42'(signed'(freq)) <<< 5) + (42'(signed'(freq)) <<< 2) + (42'(signed'(freq)) <<< 1);
     rate       <= 12'(((30'(signed'(freq)) <<< 3) + (30'(signed'(freq)) <<< 1) + 30'(signed'(freq))) >> 18);
@@ -388,21 +484,22 @@ module rae_sched_prefetch
       drift_valid <= 1'b0;
       shift_valid <= 1'b0;
     end else begin
-      drift_valid <= prod_valid && !flush;
-      shift_valid <= drift_valid && !flush;
+      drift_valid <= prod_valid && survives(prod_tag, flush, own_clear);
+      shift_valid <= drift_valid && survives(drift_tag, flush, own_clear);
     end
   end
 
   always_ff @(posedge clk) begin
-    drift_entry <= prod_entry;
+    drift_tag   <= prod_tag;
     drift_low   <= dwell_start * rate[5:0];
     drift_high  <= signed'({1'b0, dwell_start}) * signed'(rate[11:6]);
-    shift_entry <= drift_entry;
+    shift_tag   <= drift_tag;
     drift       <= 10'((34'(drift_high) * 64 + 34'(signed'({1'b0, drift_low})) + 34'sd8388608) >>> 24);
   end
 
   // g0 = (phase + 1023 p + 64 + drift) mod 4092, drift within +-256
-  assign g0_drifted = 13'(entry_g0[shift_entry]) + 13'(signed'(drift));
+  assign g0_base    = shift_tag[3] ? own_g0[shift_tag[2:0]] : entry_g0[shift_tag[0]];
+  assign g0_drifted = 13'(g0_base) + 13'(signed'(drift));
 
   always_comb begin
     if (g0_drifted[12]) begin
@@ -442,8 +539,8 @@ module rae_sched_prefetch
         entry_used[tail] <= 1'b1;
         tail             <= !tail;
       end
-      if (shift_valid) begin
-        entry_ready[shift_entry] <= 1'b1;
+      if (shift_valid && !shift_tag[3]) begin
+        entry_ready[shift_tag[0]] <= 1'b1;
       end
     end
   end
@@ -454,20 +551,20 @@ module rae_sched_prefetch
       entry_slot[tail] <= found_slot;
       entry_map[tail]  <= part_map;
     end
-    if (desc_valid) begin
-      entry_sat[desc_entry]   <= desc_sat;
-      entry_bin[desc_entry]   <= desc_bin;
-      entry_phase[desc_entry] <= desc_phase;
-      entry_prn[desc_entry]   <= desc_prn;
+    if (desc_valid && !desc_tag[3]) begin
+      entry_sat[desc_tag[0]]   <= desc_sat;
+      entry_bin[desc_tag[0]]   <= desc_bin;
+      entry_phase[desc_tag[0]] <= desc_phase;
+      entry_prn[desc_tag[0]]   <= desc_prn;
     end
-    if (table_valid) begin
-      entry_g0[table_entry] <= g0;
+    if (table_valid && !table_tag[3]) begin
+      entry_g0[table_tag[0]] <= g0;
     end
-    if (shift_valid) begin
-      entry_g0[shift_entry] <= g0_final;
+    if (shift_valid && !shift_tag[3]) begin
+      entry_g0[shift_tag[0]] <= g0_final;
     end
-    if (prod_valid) begin
-      entry_w[prod_entry] <= carrier_word;
+    if (prod_valid && !prod_tag[3]) begin
+      entry_w[prod_tag[0]] <= carrier_word;
     end
   end
 
@@ -478,7 +575,7 @@ module rae_sched_prefetch
   // The head's fields are selected by an inverted copy of head, which keeps
   // the load on head itself small for the choice that reads head_ready and
   // head_slot. It is inverted because synthesis merges equal registers.
-  assign busy        = search_valid || (|entry_used);
+  assign busy        = search_valid || (|entry_used) || (|own_flight);
   assign head_ready  = entry_ready[head];
   assign head_none   = !entry_used[head] && !search_valid && exhausted;
   assign head_slot   = entry_slot[head];
