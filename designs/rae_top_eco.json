@@ -80,7 +80,10 @@
       "build/eco/src/tests/cases/top_sweep_results.hex",
       "build/eco/src/tests/cases/top_truncate_ops.hex",
       "build/eco/src/tests/cases/top_truncate_seeds.hex",
-      "build/eco/src/tests/cases/top_truncate_results.hex"
+      "build/eco/src/tests/cases/top_truncate_results.hex",
+      "build/eco/src/tests/cases/top_drift_ops.hex",
+      "build/eco/src/tests/cases/top_drift_seeds.hex",
+      "build/eco/src/tests/cases/top_drift_results.hex"
     ],
     "seconds": 40,
     "plusargs": [
@@ -91,7 +94,8 @@
       "+test=resets +cases=build/eco/src/tests/cases",
       "+test=phase +cases=build/eco/src/tests/cases",
       "+test=sweep +stream=sweep +cases=build/eco/src/tests/cases",
-      "+test=truncate +cases=build/eco/src/tests/cases"
+      "+test=truncate +cases=build/eco/src/tests/cases",
+      "+test=drift +watchdog_ms=10 +cases=build/eco/src/tests/cases"
     ]
   },
   "spec": "build/eco/src/doc/interface.rst",
