@@ -612,7 +612,11 @@ STRONG = len(SATELLITES)
 # (about 28,600) and the saturated one, so it is accepted at its second visit.
 SLOW = engine.Registers(accept=200, reject=200, llr_offset=470, llr_shift=0)
 STRONG_ONCE = engine.Registers(accept=30000, reject=200, llr_offset=470, llr_shift=0)
-SWEEP_END = 2 * STAGGER + 3 * EPOCH + 60
+
+# The second search runs to partition 0's dump at 16,368, the first to
+# show where its lane 4 went at 8,184. A choice made from partition 2's
+# last slot would have kept that lane on its own block.
+SWEEP_END = 4 * EPOCH + 60
 
 # The first window is cut by a front-end reset while partition 3 reloads at
 # 7,161. The reset follows that sample's capture by 58 cycles, which puts the
@@ -634,10 +638,11 @@ def sweep(stream):
     take several dwells, so that lanes give up blocks that are still live,
     the sweep wraps past them, and lanes keep their own blocks once few are
     left. A lane that keeps its block must not move another partition's
-    place in its sweep. The strong satellite's cell is decided in partition
-    2, near the top of the accumulator range. The window is first searched
-    until a front-end reset during partition 3's reloads, after which no lane
-    may dwell until the same batch is sent again."""
+    place in its sweep, nor be chosen from it. The strong satellite's cell
+    is decided in partition 2, near the top of the accumulator range. The
+    window is first searched until a front-end reset during partition 3's
+    reloads, after which no lane may dwell until the same batch is sent
+    again."""
     s = Scenario("sweep", stream)
     s.op(0, OP_LATE_LIMIT, data=900)
     s.thresholds(10, SLOW)
