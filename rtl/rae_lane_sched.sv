@@ -159,6 +159,7 @@ module rae_lane_sched
   logic                               exhausted;
   logic                               own_ready;
   logic [LD_W-2:0]                    own_record;
+  logic [LD_W-2:0]                    load_record;
 
   // lane selection
   logic                               sel_valid;
@@ -712,7 +713,10 @@ module rae_lane_sched
   // --------------------------------------------------------------------------
 
   // Each partition has its own data register, placed at its pins, and loaded
-  // only with a load for that partition.
+  // only with a load for that partition. The two records are joined here, so
+  // one record bus crosses the die to the four registers.
+  assign load_record = own_first ? own_record : head_record;
+
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       ld_valid <= '0;
@@ -726,10 +730,8 @@ module rae_lane_sched
         end else if (park_issue[p]) begin
           ld_lane[p] <= park_lane[p];
         end
-        if (assign_part[p]) begin
-          ld_data[p] <= {1'b0, head_record};
-        end else if (keep_part[p]) begin
-          ld_data[p] <= {1'b0, own_record};
+        if (assign_part[p] || keep_part[p]) begin
+          ld_data[p] <= {1'b0, load_record};
         end else if (park_part[p] || park_issue[p]) begin
           ld_data[p] <= {1'b1, (LD_W - 1)'(0)};
         end
