@@ -160,6 +160,7 @@ module rae_lane_sched
   logic                               own_ready;
   logic [LD_W-2:0]                    own_record;
   logic [LD_W-2:0]                    load_record;
+  logic                               own_select;
 
   // lane selection
   logic                               sel_valid;
@@ -641,7 +642,7 @@ module rae_lane_sched
   // a lane given its own block again is loaded with that block's record for
   // the coming dwell, which carries the code Doppler in g0
   assign do_keep    = act_ok && own_first && own_ready;
-  assign do_assign  = act_ok && !own_first && head_ready;
+  assign do_assign  = act_ok && !own_first && head_ready && !own_select;
   assign do_park    = act_ok && !own_ok && head_none && sel_active;
   assign do_idle    = act_ok && !own_ok && head_none && !sel_active;
   assign do_release = sel_valid && (!window_open || reset_queue);
@@ -714,8 +715,13 @@ module rae_lane_sched
 
   // Each partition has its own data register, placed at its pins, and loaded
   // only with a load for that partition. The two records are joined here, so
-  // one record bus crosses the die to the four registers.
-  assign load_record = own_first ? own_record : head_record;
+  // one record bus crosses the die to the four registers. The join is
+  // selected from registers alone, without a decided pulse's live bit, and a
+  // lane taken straight from its pulse whose own block has just died waits
+  // one cycle for the head record.
+  assign own_select  = sel_active && !sel_stale && (sel_direct || sel_own_live)
+                    && (head_none || (head_ready && between_full(choice_last, sel_own, head_slot)));
+  assign load_record = own_select ? own_record : head_record;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin

@@ -151,6 +151,7 @@ module rae_sched_prefetch
   logic [41:0]       prod_low;
   logic [11:0]       rate;
   logic [23:0]       carrier_word;
+  logic [23:0]       drift_w;
 
   // --------------------------------------------------------------------------
   // Slot masks and first-set search
@@ -315,8 +316,8 @@ module rae_sched_prefetch
     if (shift_valid && shift_tag[3]) begin
       own_g0[shift_tag[2:0]] <= g0_final;
     end
-    if (prod_valid && prod_tag[3]) begin
-      own_w[prod_tag[2:0]] <= carrier_word;
+    if (drift_valid && drift_tag[3]) begin
+      own_w[drift_tag[2:0]] <= drift_w;
     end
   end
 
@@ -467,6 +468,8 @@ module rae_sched_prefetch
     rate       <= 12'(((30'(signed'(freq)) <<< 3) + (30'(signed'(freq)) <<< 1) + 30'(signed'(freq))) >> 18);
   end
 
+  // The word is registered once beside its adder and written to the eight
+  // record registers a cycle later, still ahead of the record's ready.
   assign carrier_word = 24'((prod_high + prod_low) >> 18);
 
   // --------------------------------------------------------------------------
@@ -491,6 +494,7 @@ module rae_sched_prefetch
 
   always_ff @(posedge clk) begin
     drift_tag   <= prod_tag;
+    drift_w     <= carrier_word;
     drift_low   <= dwell_start * rate[5:0];
     drift_high  <= signed'({1'b0, dwell_start}) * signed'(rate[11:6]);
     shift_tag   <= drift_tag;
@@ -563,8 +567,8 @@ module rae_sched_prefetch
     if (shift_valid && !shift_tag[3]) begin
       entry_g0[shift_tag[0]] <= g0_final;
     end
-    if (prod_valid && !prod_tag[3]) begin
-      entry_w[prod_tag[0]] <= carrier_word;
+    if (drift_valid && !drift_tag[3]) begin
+      entry_w[drift_tag[0]] <= drift_w;
     end
   end
 
