@@ -1,0 +1,108 @@
+.. ============================================================================
+.. t20_v13_own_loads.rst -- RTL V13 and the top laid out again on it
+.. ============================================================================
+
+==========================================================================
+RTL V13 and runs T20a, T20b and T20: own-block loads, the top laid out again
+==========================================================================
+
+1. The fault
+============
+
+A lane that the sweep gives its own block again was kept without a load
+(``do_keep`` in the lane scheduler moved only ``last``), and the partition
+restarted the lane at every epoch start from the ``g0`` of its last load.
+Every dwell after the first therefore lost the code Doppler term that the
+interface specification carries in ``g0``. A partition with six or fewer
+live blocks, as in every narrow window and at the end of every search, was
+searched without code Doppler from its second dwell on. At +32.73 kHz the
+term reaches one quarter chip at E = 6.
+
+The top bench's new ``drift`` run (commit 9c6225a) holds eight 3-block
+seeds at about +32.73 and -32.73 kHz, six live blocks in each partition,
+with thresholds that keep 128 of 192 cells open through dwell 7. On RTL V12
+it fails at the first dwell after the step, in all four partitions and for
+both signs:
+
+.. code-block:: text
+
+   BENCH FAIL drift: result of epoch start 28644 missing: prn 6 phase 2118 freq 32732 dwell 6 sat 5 bin 0 gen 1 (segment 0, sample 29544, count 901, 7220734.4 ns)
+
+2. The change (RTL V13)
+=======================
+
+While the scheduler serves a partition, its prefetch composes the record of
+every block that a lane of that partition holds, for the coming dwell, in
+cycles with no search result (commit 2418fa8). Each composition takes one
+window-map read and is tagged through the composition stages. The record
+is kept per lane with the slot it was made for, and a lane given its own
+block again is loaded with it. A queue flush leaves these compositions in
+flight, and a change of the served partition drops them. RELOAD_MAX counts
+the loads.
+
+Two layouts of the top showed what the first form of the change cost in
+wiring and timing, and the change took its final form in two more commits:
+
+* Commit fb87b1f joins the head record and the own record beside the
+  prefetch, so one record bus crosses the die to the load registers at the
+  four partitions' pins, as before V13 (run T20a).
+* Commit 4714233 selects that join from registers alone, and registers the
+  carrier word beside its adder (run T20b). A lane taken straight from its
+  decided pulse whose own block has just died waits one cycle for the head
+  record.
+
+The top bench on the final form (``signoff run --only design,bench``):
+
+======================  ==========  ==========
+Run                     V12         V13
+======================  ==========  ==========
+workload, RELOAD_MAX    60          60
+sweep, RELOAD_MAX       80          80
+resets, RELOAD_MAX      39          39
+drift                   fails       passes, RELOAD_MAX 60
+other four runs         pass        pass
+======================  ==========  ==========
+
+The top's synthesized netlist grew from 46,554 to 47,745 cells (4 of them
+the partitions), about 300 flip-flops of them the own-block records.
+
+3. Run T20a: two record buses
+=============================
+
+``make rae_top`` at commit 2418fa8, on partition C10's views. Global
+route ended with an overflow of 701 by the flow's count (1,137 in the
+congestion report, against 182 for T19b on RTL V12), so the flow left its
+repairs to after detailed routing:
+
+.. code-block:: text
+
+   met3            591321        188467           31.87%             4 /  1 / 409
+   met4            448316        118988           26.54%             1 /  3 / 538
+   Total          2345721        778142           33.17%             7 /  7 / 1137
+   [INFO GRT-0018] Total wirelength: 6734834 um
+
+The overflow lay in a band at y 1,000 to 1,200 um, from the west
+partitions' pin edge to the lane scheduler's cells beside the second bank.
+The load registers sit at each partition's pins, and RTL V13 in this form
+fed them two 47-bit records from the prefetch, each across the die. The
+detailed route stood at 622 violations after 13 iterations and was
+stopped.
+
+4. Run T20b: one bus, selected late
+===================================
+
+``make rae_top-grt`` at commit fb87b1f. The joined bus brought the
+overflow to 84 by the flow's count (412 in the report, 6.34 m of wire), so
+the flow's repairs ran on the global routes. Its setup repair started at
+-4.715 ns on ``u_sched.ld_data[85]``, because ``own_first``, which reads
+the SPRT's decided pulse, now selected the bus ahead of its wires, and it
+stopped at -3.240 ns on ``u_sched.u_prefetch.own_w[90]``, 1,022 endpoints
+failing, on the carrier word's 42-bit sum, which now fed eight record
+registers:
+
+.. code-block:: text
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -4.715 |     -506.2 |     -934.7 |   1022 | u_sched.ld_data\[85\]$_DFFE_PN0P_/D
+     160* |       8 |      36 |       34 |      0 |    17 |    +0.0% |   -3.240 |     -199.1 |     -802.7 |   1022 | u_sched.u_prefetch.own_w\[90\]$_DFFE_PP_/D
+
+It was stopped in that repair.
