@@ -875,7 +875,11 @@ A fourth change (version V13) loads a lane that the sweep gives its own block
 again, where V12 kept it without a load, so that the code Doppler carried in
 ``g0`` was lost from its second dwell on (finding V3). The prefetch composes
 the record of each held block of the served partition for the coming dwell
-(section "Sweep and reload"), with about 300 flip-flops for six lanes.
+(section "Sweep and reload"), with about 300 flip-flops for six lanes. The lane
+number of each partition's load register is written on every cycle, from
+the load decision alone, since the partition reads it only beside
+``ld_valid``; the hold that it had put two gates more after the choice on
+a path that crosses the die.
 
 Two findings stand against the frozen RTL and are not fixed in it: review
 finding V1 (a reload of up to 80 cycles after lanes give up live blocks,

@@ -731,11 +731,10 @@ module rae_lane_sched
     end else begin
       for (int p = 0; p < PARTS; p++) begin
         ld_valid[p] <= park_issue[p] || load_part[p];
-        if (load_part[p]) begin
-          ld_lane[p] <= sel_lane;
-        end else if (park_issue[p]) begin
-          ld_lane[p] <= park_lane[p];
-        end
+        // The partition reads ld_lane only beside ld_valid, and a park load
+        // is never issued with a chosen load, so the lane needs no hold:
+        // its select is the load decision alone, one gate after the choice.
+        ld_lane[p]  <= load_part[p] ? sel_lane : park_lane[p];
         if (assign_part[p] || keep_part[p]) begin
           ld_data[p] <= {1'b0, load_record};
         end else if (park_part[p] || park_issue[p]) begin
