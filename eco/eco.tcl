@@ -56,6 +56,24 @@ if {$routed} {
     global_route -start_incremental -allow_congestion
 }
 
+# Nets of the frozen top that already break the antenna rule, read before
+# any change. The change's antenna rounds below treat every other net that
+# breaks it at their end: in run E9 the change's routes moved three frozen
+# nets, among them the register clock net clknet_0_clk_regs, over the rule.
+set antenna_before [dict create]
+if {$routed} {
+    check_antennas -report_file $::env(ECO_OUT)/reports/antenna_before.rpt
+    set handle [open $::env(ECO_OUT)/reports/antenna_before.rpt]
+    set net ""
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^Net: (\S+)} $line -> net]} {
+        } elseif {[string match *VIOLATED* $line] && $net ne ""} {
+            dict set antenna_before $net 1
+        }
+    }
+    close $handle
+}
+
 # Every cell of the frozen database, by its handle. The fillers are gone
 # first, since a handle of a removed filler crashed the legalizer.
 set frozen [dict create]
@@ -1031,10 +1049,10 @@ if {$routed} {
     }
 
     # Antennas of the change
-    # Each pin over the ratio on a net of the change gets a diode beside
-    # it, and those nets are routed again. The frozen top's own nets keep
-    # their state, since a repair over the whole level would put diodes on
-    # its 690 nets, and sign-off judges every net.
+    # Each pin over the ratio on a net of the change, or on a frozen net
+    # that the router's moves put over it, gets a diode beside it, and those
+    # nets are routed again. Nets that broke the rule before the change keep
+    # their state (the frozen top of run E4 had 690 of them).
     proc antenna_pins {file} {
         set pins [dict create]
         set net ""
@@ -1044,7 +1062,7 @@ if {$routed} {
             if {[regexp {^Net: (\S+)} $line -> net]} {
                 set pin ""
             } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
-            } elseif {[string match *VIOLATED* $line] && $pin ne "" && [dict exists $::reroute $net]} {
+            } elseif {[string match *VIOLATED* $line] && $pin ne "" && ([dict exists $::reroute $net] || ![dict exists $::antenna_before $net])} {
                 dict set pins $pin $net
             }
         }
@@ -1055,12 +1073,12 @@ if {$routed} {
     # A fault in these rounds is noted and the database is still written,
     # so that the routed result can be read.
     set diodes 0
-    for {set round 1} {$round <= 2} {incr round} {
+    for {set round 1} {$round <= 3} {incr round} {
         check_antennas -report_file $::env(ECO_OUT)/reports/antenna_$round.rpt
         set pins [antenna_pins $::env(ECO_OUT)/reports/antenna_$round.rpt]
         set nets [lsort -unique [dict values $pins]]
-        note "round $round: changed nets over the antenna ratio: [llength $nets] [lrange $nets 0 19]"
-        if {[llength $nets] == 0 || $round == 2} {
+        note "round $round: nets over the antenna ratio that were not before the change: [llength $nets] [lrange $nets 0 19]"
+        if {[llength $nets] == 0 || $round == 3} {
             break
         }
 
