@@ -106,3 +106,27 @@ registers:
      160* |       8 |      36 |       34 |      0 |    17 |    +0.0% |   -3.240 |     -199.1 |     -802.7 |   1022 | u_sched.u_prefetch.own_w\[90\]$_DFFE_PP_/D
 
 It was stopped in that repair.
+
+5. Run T20: the final form, lost with its machine
+=================================================
+
+``make rae_top`` at commit 4714233 on C10's views. Global route ended at
+an overflow of 23 by the flow's count (408 in the congestion report), so
+the flow's repairs ran on the global routes; its setup repair ended at
+-0.566 ns on 12 endpoints, the worst ``u_sched.ld_lane[5]``, with hold at
+-0.02 ns. Detailed routing read 43,774 violations after its first
+iteration when the machine stopped, and the run and its build folder were
+lost.
+
+6. The load lane register without a hold
+========================================
+
+Each partition's load registers sit at its pins, so the load decision
+crosses the die into them. ``ld_lane`` took two gates more after the
+decision than ``ld_valid``: a park load's enable and the hold mux. The
+partition reads ``ld_lane`` only beside ``ld_valid``, and a park load is
+never issued in the cycle of a chosen load, so commit bd2d5cf writes the
+register on every cycle, with ``sel_lane`` when the partition is loaded
+and its park lane otherwise. The top bench passes unchanged (run F27:
+eight runs, 98.73% of lines and 97.5% of branches covered, mutants 26/30
+and 18/20 with the survivors of F25).
