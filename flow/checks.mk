@@ -242,26 +242,29 @@ fault-flat-spef-units: check-flat-timing
 	fi
 	grep '^FAIL flat_timing: setup slack -' $(FAULT_OUT)/flat_spef_units/check.log
 
-# Every clock gate of both levels held open. The design itself is above
-# the idle limit, so the fault is judged against a limit of 30%, which the
-# design meets and a design with no gating does not.
-IDLE_FAULT_LIMIT ?= 30
+# The root clock gate of every partition held open, so that each
+# partition's clock tree runs in idle as at full load. Holding every gate
+# open is no fault for this check: the gates of the register file and the
+# lanes are their registers' enables, and the idle run then fails its
+# register reads before any power is read. The design itself is above the
+# idle limit, so the fault is judged against a limit of 25%, which the
+# design meets and the fault does not.
+IDLE_FAULT_LIMIT ?= 25
+IDLE_FAULT_GATES ?= u_ctrl/u_root_gate/
 fault-idle-gates-open:
 	rm -rf $(FAULT_OUT)/idle_gates_open
-	for level in rae_top rae_corr; do \
-	  source=$$( [ $$level = rae_top ] && echo $(TOP_SIGNOFF) || echo $(CORR_SIGNOFF) ); \
-	  mkdir -p $(FAULT_OUT)/idle_gates_open/$$level/layout; \
-	  ln -s $$(realpath $$source/parasitics) $(FAULT_OUT)/idle_gates_open/$$level/; \
-	  $(CHECK_PYTHON) tests/faults/clock_gates_open.py $$source/layout/final.v \
-	    $(FAULT_OUT)/idle_gates_open/$$level/layout/final.v; \
-	done
+	mkdir -p $(FAULT_OUT)/idle_gates_open/rae_corr/layout
+	ln -s $$(realpath $(TOP_SIGNOFF)) $(FAULT_OUT)/idle_gates_open/rae_top
+	ln -s $$(realpath $(CORR_SIGNOFF)/parasitics) $(FAULT_OUT)/idle_gates_open/rae_corr/
+	$(CHECK_PYTHON) tests/faults/clock_gates_open.py $(CORR_SIGNOFF)/layout/final.v \
+	  $(FAULT_OUT)/idle_gates_open/rae_corr/layout/final.v '$(IDLE_FAULT_GATES)'
 	@if $(CHECK_PYTHON) scripts/idle_power.py --top-out $(TOP_SIGNOFF) --block-out $(CORR_SIGNOFF) \
 	    --limit-pct $(IDLE_FAULT_LIMIT) --work $(FAULT_OUT)/idle_gates_open/good > $(FAULT_OUT)/idle_gates_open/good.log 2>&1; then :; else \
 	  echo "FAIL faults: check-idle-power fails on the design at $(IDLE_FAULT_LIMIT)%, so the fault can't be judged"; exit 1; \
 	fi
 	@if $(CHECK_PYTHON) scripts/idle_power.py --top-out $(FAULT_OUT)/idle_gates_open/rae_top --block-out $(FAULT_OUT)/idle_gates_open/rae_corr \
 	    --limit-pct $(IDLE_FAULT_LIMIT) --work $(FAULT_OUT)/idle_gates_open/work > $(FAULT_OUT)/idle_gates_open/check.log 2>&1; then \
-	  echo "FAIL faults: check-idle-power passed with every clock gate held open"; exit 1; \
+	  echo "FAIL faults: check-idle-power passed with the partitions' root clock gates held open"; exit 1; \
 	fi
 	grep '^FAIL idle_power: idle power is .* above $(IDLE_FAULT_LIMIT)%' $(FAULT_OUT)/idle_gates_open/check.log
 
