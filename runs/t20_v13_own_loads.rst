@@ -130,3 +130,19 @@ register on every cycle, with ``sel_lane`` when the partition is loaded
 and its park lane otherwise. The top bench passes unchanged (run F27:
 eight runs, 98.73% of lines and 97.5% of branches covered, mutants 26/30
 and 18/20 with the survivors of F25).
+
+7. Run T21: the top on RTL V13, built by make
+=============================================
+
+``make rae_top`` at commit 44ca96c (8 threads) on partition C11's views.
+Synthesis gave 47,918 cells. The clock tree stage's repair ended at a
+TNS of -0.07 ns. Global route ended at an overflow of 9 by the flow's
+count (514 in the congestion report, 6.01 m of wire), so the flow's
+repairs ran on the global routes: the setup repair started at -1.531 ns
+on ``u_sched.u_prefetch.map_rd_addr[12]`` (580 endpoints) and ended at
+-0.220 ns on 5 endpoints, the worst ``u_corr3/scan_in[1]``; the hold
+repair ended at +0.051 ns. The stage's report read setup -0.27 ns (TNS
+-1.99 ns) and 32 pins over the slew limit. Detailed routing came to no
+violation in its 40th iteration, 1 h 40 min after it started; the routed
+top read setup -0.537 ns and hold +0.045 ns in func on the flow's
+estimate, and the closure stage's three rounds followed.

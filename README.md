@@ -8,25 +8,25 @@ The picture is the routed correlator partition of run C4 (628.32 um square, pins
 
 ## Status
 
-The correlator partition passes its whole sign-off run on RTL V11 (SIGNOFF PASS, runs C7 to C10, recorded in `runs/signoff.csv`). Run C10 rebuilt it with `make` on a new machine, from an empty build folder, with every recorded figure equal to C9's.
+The correlator partition passes its whole sign-off run on RTL V11 (SIGNOFF PASS, runs C7 to C11, recorded in `runs/signoff.csv`). Runs C10 and C11 rebuilt it with `make` on new machines, from an empty build folder, with every recorded figure equal to C9's.
 
-The top's RTL is V13. V13 loads a lane that the sweep gives its own block again, where V12 kept the lane without a load and lost the code Doppler term of its later dwells (review finding V3, top bench run `drift`). The top on V13 is run T20, built by `make rae_top` at commit 4714233 (`runs/t20_v13_own_loads.rst`). It is not yet signed off: its state is given in the table below. The layouts before it, up to T18g, are on RTL V12. T18g passed its whole sign-off run (SIGNOFF PASS) and flat timing, and it was made by hand, one closure round at a time, from run T18's routed database with the closure scripts of commits d05756d to 486f087. Those scripts are the ones that `make` runs, so no script or patch stands outside the build for it.
+The top's RTL is V13. V13 loads a lane that the sweep gives its own block again, where V12 kept the lane without a load and lost the code Doppler term of its later dwells (review finding V3, top bench run `drift`), and it writes each partition's load lane register from the load decision alone. The top on V13 is run T21, built by `make rae_top` at commit 44ca96c on partition C11's views (`runs/t20_v13_own_loads.rst`): global route with an overflow of 9, detailed route to no violation, then the three closure rounds of the build. Its state is given in the table below; it is not yet signed off. The layouts before it, up to T18g, are on RTL V12. T18g passed its whole sign-off run (SIGNOFF PASS) and flat timing; it was made by hand, one closure round at a time, from run T18's routed database with the closure scripts of commits d05756d to 486f087, which are the ones that `make` runs.
 
-The engineering change has not been applied to T20. Its latest run is E9 on T18g (commit 649f840), whose sign-off run of the open groups is OPEN on setup, antennas and one frozen net's slew and capacitance (`signoff/pending`).
+The engineering change has not yet been applied to T21. Its latest run is E9 on T18g (commit 649f840), whose sign-off run of the open groups is OPEN on setup, antennas and one frozen net's slew and capacitance (`signoff/pending`).
 
-The hand-off views (`make views`) are written from the constraints of the mode that was signed off, `func` with `scan_en` and `scan_mode` held by case analysis, with a `shift` SDC beside it, and the top's Liberty times the SRAMs and partitions. The partition's views were written by run C10. The top's views have not been built on T20.
+The hand-off views (`make views`) are written from the constraints of the mode that was signed off, `func` with `scan_en` and `scan_mode` held by case analysis, with a `shift` SDC beside it, and the top's Liberty times the SRAMs and partitions. The partition's views were written for T21 from C11. The top's views have not yet been built on T21.
 
 RTL V10 was frozen after the first full pass (`doc/plan.rst`, section "RTL freeze"). Three changes followed, each for a failing check:
 
 - V11 holds every clock gate that clocks reset registers open while its reset is asserted (review finding V2), and copies `LLR_OFFSET` into each SPRT updater beside its adders.
 - V12 makes the updaters' Kogge-Stone adder a module whose tree levels are kept through synthesis.
-- V13 loads a lane given its own block again with that block's record for the coming dwell (finding V3). The prefetch composes these records while it serves the partition, and one record bus joins them to the prefetched ones on its way to the partitions.
+- V13 loads a lane given its own block again with that block's record for the coming dwell (finding V3). The prefetch composes these records while it serves the partition, and one record bus joins them to the prefetched ones on its way to the partitions. Each partition's load lane register takes the load decision without a hold.
 
 The history of the runs, with the cause and fix of each miss, is in `runs/runs.rst` and the records it names.
 
 ## Targets and results
 
-The targets are those of the Balmhorn-RAE specification and the locked limits of each level. Figures name the run that made them (records in `runs/`, with the commit of each run in `runs/runs.rst`). The partition figures are from run C7 (commit f3c3ef0, RTL V11) and its recorded whole sign-off run, which runs C8 and C9 (commit 27c33ac) repeated figure for figure. The top figures are from run T18g (run T18e's database with four more closure rounds of commits d05756d to 486f087, RTL V12, partition C9), whose whole sign-off run (SIGNOFF PASS) is recorded in `runs/signoff.csv`, and where a row says so from other runs (run T18f is T18g without its last two rounds).
+The targets are those of the Balmhorn-RAE specification and the locked limits of each level. Figures name the run that made them (records in `runs/`, with the commit of each run in `runs/runs.rst`). The partition figures are from run C7 (commit f3c3ef0, RTL V11) and its recorded whole sign-off run, which runs C8 and C9 (commit 27c33ac) repeated figure for figure. The top's layout figures are from run T18g (run T18e's database with four more closure rounds of commits d05756d to 486f087, RTL V12, partition C9), whose whole sign-off run (SIGNOFF PASS) is recorded in `runs/signoff.csv`, and where a row says so from other runs (run T18f is T18g without its last two rounds); the row for run T21 gives the state of the top on RTL V13, which has no sign-off run yet.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
@@ -39,6 +39,7 @@ The targets are those of the Balmhorn-RAE specification and the locked limits of
 | Partition scan chains, shift | at most about 1,200 flops | 6 chains, longest 739, shift intact | C8, C9, `check-scan-corr` | met |
 | Partition control outputs after reset | no unknown | none in 3,012 cycles | C8, C9, `check-control-x-corr` | met |
 | Partition bench, coverage, mutants, gate-level simulation | pass, 90%, 26/30 and 14/20, pass | pass, 100% lines and branches, 29/30 and 19/20, pass | C7 sign-off | met |
+| Top on RTL V13 (run T21), all sign-off items | SIGNOFF PASS | global route overflow 9, setup -0.27 ns after the flow's repairs on the global routes; detailed route to no violation in 40 iterations, setup -0.537 ns and hold +0.045 ns on the routed estimate before the three closure rounds; no sign-off run yet | T21 at 44ca96c | open |
 | Top setup, func, ss | slack >= 0 | +0.005 ns (T18e: +0.017 ns; T18f11: -0.015 ns on 4 endpoints) | T18g sign-off | met |
 | Top hold, all corners and modes | slack >= 0 | +0.046 ns (T18e: +0.046 ns) | T18g sign-off | met |
 | Top port-register skew | 0.5 ns | 0.430 ns, met at ss, tt and ff | T18g sign-off | met |
@@ -48,20 +49,20 @@ The targets are those of the Balmhorn-RAE specification and the locked limits of
 | Top slew, capacitance | Liberty and SDC limits | all pins within the limits (T18f11: 6 pins at 2.4 ns of slew behind one undersized split buffer; T18d likewise) | T18g sign-off | met |
 | Top antennas | none | none (T18f: 1 net on met5) | T18g sign-off | met |
 | Top equivalence, RTL match, structure, crossings | proved, clean | pass | T18g sign-off | met |
-| Top bench, coverage, mutants | pass, 90%, 26/30 and 14/20 | eight runs pass, the `drift` run among them; 98.7% lines and 97.5% branches; 26/30 and 18/20 (RTL V13) | F25 at 4714233 | met |
+| Top bench, coverage, mutants | pass, 90%, 26/30 and 14/20 | eight runs pass, the `drift` run among them; 98.7% lines and 97.5% branches; 26/30 and 18/20 (RTL V13) | F27 at bd2d5cf | met |
 | Top gate-level simulation, random starts | pass | synthesized and final netlists, all runs pass | T18g sign-off | met |
 | Top outline, channels between partitions | 1.3:1, at most 30 um | 1.2999:1, 29.92 um | T7, T8 | met |
 | Top scan chains, shift | at most about 1,200 flops | 25 chains, longest 1,098, shift intact on the final netlist | T18g and T18f, `check-scan-top` | met |
 | Top control outputs after reset | no unknown | none in 3,012 cycles on the final netlist | T18g and T18f, `check-control-x-top` | met |
 | Partition clock pins against the top registers facing them | within 0.8 ns | within 0.8 ns at ss, tt and ff | T18g and T18f, `check-clock-tree-top` | met |
-| Decisions per epoch | at least 192 | 192 (RTL V13) | F25 at 4714233 | met |
-| Reload, dump to new load | at most 60 cycles | 60 in the workload and in the `drift` run (every lane given its own block again), 80 in the sweep run (RTL V13) | F25 at 4714233 | open (V1) |
+| Decisions per epoch | at least 192 | 192 (RTL V13) | F27 at bd2d5cf | met |
+| Reload, dump to new load | at most 60 cycles | 60 in the workload and in the `drift` run (every lane given its own block again), 80 in the sweep run (RTL V13) | F27 at bd2d5cf | open (V1) |
 | Idle power against full load | at most 15% | 21.99% on T18g and T18f (idle 9.79 mW against 44.53 mW; T18e 21.99%, T18c 21.98%; on T18b 22.06%, 9.13 mW of it the clock network, which runs in idle from the root to every gate; on T15a only an RTL gate on the top's register tree in idle would stop it); the synthesized estimate without a tree was 4.94% (P1) | T18g and T18f, `check-idle-power` | open |
 | Flat timing across both levels, extracted | slack >= 0 | setup +0.005 ns at ss, hold +0.015 ns at ff, met at ss, tt and ff in func and shift (T18e: setup -0.215 ns on the core reset's path into the lane clock gates of u_corr1 and u_corr3, which the partition's Liberty view passed; now on its own repeater branch) | T18g and T18f, `check-flat-timing` | met |
 | Static IR drop of both levels added | 3% | 0.309% (VSS), both levels added at the partitions' cells | T18g and T18f, `check-ir-sum` | met |
 | Top own cells | 30,000 ceiling, 15,000 planned | 40,733 logic cells (46,554 with buffers); sign-off's size check passes at 1.5 times the ceiling | T13, T15a sign-off | open against the specification |
 | Partition cells | 16,000 planned | 17,323 synthesized | C7 | estimate exceeded by 8% |
-| Top bench run time | all runs of one bench under 40 s | 68 to 69 s for the eight runs in F24 and F25 (RTL V13, the `drift` run 20 s of it); 76 to 83 s for seven runs alone under load in F15, where the RTL's gated clocks and the sign-off command's SRAM models took 95% of the time and the bench 5% (`runs/f15_top_bench_profile.rst`) | F24, F25, F15 | open |
+| Top bench run time | all runs of one bench under 40 s | 73 s for the eight runs in F27 and 68 to 69 s in F24 and F25 (RTL V13, the `drift` run 20 s of it); 76 to 83 s for seven runs alone under load in F15, where the RTL's gated clocks and the sign-off command's SRAM models took 95% of the time and the bench 5% (`runs/f15_top_bench_profile.rst`) | F27, F24, F25, F15 | open |
 | Engineering change sign-off | SIGNOFF PASS, same limits | not applied to T20. On T18g (run E9, sign-off run of the slack, antenna, electrical, frozen and clocks groups): frozen check passes; setup -0.039 ns on 5 endpoints of the change's own path from `u_regs.dwell_limit[1]` into `u_sprt3.lane_live_acc[3]`; 6 antenna nets, among them `reject[0]` and the frozen register clock net `clknet_0_clk_regs`; slew on `u_sprt3.buffer_count[1]/D` and capacitance on the frozen net of `_30051_` (139.3 fF against 138.3 fF); no whole sign-off run | E9 | open |
 
 ## Building
