@@ -362,4 +362,4 @@ specification or on the design's behaviour.
      - serious
      - RTL V13: while the scheduler serves a partition, its prefetch composes the record of every held block for the coming dwell, in cycles with no search result, and a lane given its own block again is loaded with it. A queue flush leaves these records in flight, and a change of the served partition drops them. RELOAD_MAX counts these loads.
      - Top testbench ``+test=drift`` (lanes given their own blocks at +-32.7 kHz, past E = 6), which fails on RTL V12 and passes on V13 with RELOAD_MAX at 60; the other seven runs pass with unchanged figures.
-     - closed on the RTL; the top is laid out again on it
+     - closed on the RTL; the top on it (run T21) is routed and not yet signed off

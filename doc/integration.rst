@@ -19,10 +19,12 @@ Balmhorn-RAE interface specification, and its implementation in the
 Balmhorn-RAE specification.
 
 The outline is fixed at RTL freeze and is derived in the specification,
-section "Floorplan". The partition passed its sign-off in runs C7 to C9 and
-the top in run T18g (SIGNOFF PASS at both levels), where flat timing across
-both levels is met as well. Run T18g was made by hand from the routed top in
-closure rounds, and the engineering change is not yet signed off.
+section "Floorplan". The partition passed its sign-off in runs C7 to C11
+(SIGNOFF PASS). The top passed it in run T18g, on RTL V12, where flat timing
+across both levels is met as well. The top on the current RTL, V13, is run
+T21: it is routed and in its closure rounds, and it has not yet passed
+sign-off, so its views are not yet built. The engineering change is not yet
+signed off.
 
 Views
 =====

@@ -790,9 +790,10 @@ The project's own scripts cover the rest:
 Each target that is not met yet is listed in ``signoff/pending`` with its
 figure.
 
-Both levels pass their sign-off (SIGNOFF PASS), the partition in runs C7 to
-C9 and the top in run T18g, and the project's flat timing across both levels
-passes on run T18g at every corner in both modes. The main timing figures are
+Both levels passed their sign-off (SIGNOFF PASS), the partition in runs C7
+to C11 and the top in run T18g on RTL V12, and the project's flat timing
+across both levels passes on run T18g at every corner in both modes. The top
+on RTL V13 (run T21) has not yet passed sign-off. The main timing figures are
 listed below, setup at the slow corner in mode ``func`` and hold at the worst
 corner.
 

@@ -146,3 +146,26 @@ repair ended at +0.051 ns. The stage's report read setup -0.27 ns (TNS
 violation in its 40th iteration, 1 h 40 min after it started; the routed
 top read setup -0.537 ns and hold +0.045 ns in func on the flow's
 estimate, and the closure stage's three rounds followed.
+
+The first closure round read the routed and extracted top at setup
+-1.698 ns (TNS -143.12 ns) and hold -0.524 ns (TNS -10.37 ns) in func. The
+setup misses were the core reset into the four partitions' ``rst_n``
+(-1.698 to -1.465 ns), reached at the end of the reset fanout tree, and
+``u_corr3/scan_in[1]`` (-0.097 ns):
+
+.. code-block:: text
+
+   [INFO FLW-0959] partition inputs u_corr0/rst_n: at 15.328 ns on net6613, now on a branch from _16745_ (11.778 ns, 1408 um away), 5 repeaters (inbranch_0, inbranch_1, inbranch_2, inbranch_3, inbranch_4), expected at about 13.528 ns; 11 diodes moved with them
+   [INFO FLW-0959] partition inputs u_corr1/rst_n: at 15.053 ns on net6628, now on a branch from _16745_ (11.778 ns, 2137 um away), 6 repeaters (...), expected at about 13.878 ns; 1 diodes moved with them
+   [INFO FLW-0980] antenna buffers: 113
+   [INFO FLW-0980] cells new or resized: 2886
+   [WARNING FLW-0923] closure: placement check failed (DPL-0033); 20230 cells within 10 um of the change freed and legalized again
+   [INFO FLW-0980] nets routed again: 5826
+
+Its first route attempt stopped on a pin without access
+(``u_builder.g_map[0].g_sat[3].doppler[5]/RESET_B``, DRT-1231); the
+second, with 70 nets around that pin routed again, came to 137
+violations by its 9th iteration and to 133 from its 12th, 109 of them
+shorts and 22 spacing violations on met5, with one worker taking about
+nine minutes of each iteration. The round's router is capped at 24
+iterations.
