@@ -206,9 +206,14 @@ Limits on the environment
 The block was designed for the following conditions, which the chip must
 keep.
 
-* ``clk`` runs at 75 MHz, and never below 72.8 MHz, the lowest frequency at
-  which the latest load still slews and fills before the start sample
-  (11 + 1,023 + 15 cycles within 59 sample periods).
+* ``clk`` runs at 75 MHz, and never below 73.1 MHz, the lowest frequency at
+  which the latest load still slews and fills before the start sample: a
+  load leaves the scheduler up to 13 cycles after the sample with k = 5
+  reaches it, the lane is ready 1,040 cycles after the load leaves (the
+  partition's input register, the restart, a slew of up to 1,022 chips and
+  the fill), and with one cycle of margin and one of
+  synchronizer uncertainty these 1,055 cycles must fit within 59 sample
+  periods (14.42 us) and the 2 cycles of the sample path.
 * The duty cycle of ``clk`` is 45% to 55%. Each SRAM read runs in the low
   phase, from the falling edge to the next rising edge, and the
   specification's estimate leaves about 5 ns of the 6.67 ns unused. A duty

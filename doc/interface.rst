@@ -224,8 +224,10 @@ a dwell is given a new block once the SPRT has decided the lane's 8 cells,
 choosing the next live block after the last one assigned in that partition
 that no other lane holds. A lane holds its block from its load until it is
 given another block or parked. Every block is given by a load, also when the
-rule gives a lane its own block again, so each dwell starts at the ``g0`` of
-its own epoch. A lane for which no such block exists is parked. The window is finished when no block is live, and every lane is then
+rule gives a lane its own block again, so each dwell that follows a load
+starts at the ``g0`` of its own epoch. A dwell kept without a load starts at
+the ``g0`` of the lane's last load. A lane for which no such block exists is
+parked. The window is finished when no block is live, and every lane is then
 parked.
 
 After a switch, lanes 0 to 5 take the first live blocks in slot order. A

@@ -30,20 +30,19 @@ central spine that holds the six SRAMs and the top-level logic. Level and
 clock names are fixed, because the sign-off limits use them.
 
 The levels are listed below with the plan's cell counts and those of the
-first synthesis. The partition figure is from run C3 and the top figure from
-the top flow's synthesis report. Neither counts scan cells, which replace
+first synthesis. The partition figure is from run C3; the top's is given
+once, in section "Top logic size". Neither counts scan cells, which replace
 flip-flops one for one, or the buffers added later.
 
 ====================  ============  ==========================  ===============  ===============
 Level                 Module        Instances                   Plan (estimate)  Synthesized
 ====================  ============  ==========================  ===============  ===============
 Correlator partition  ``rae_corr``  ``u_corr0`` to ``u_corr3``  16,000 each      17,280 each
-Top                   ``rae_top``   one                         15,000           34,028
+Top                   ``rae_top``   one                         15,000           see below
 ====================  ============  ==========================  ===============  ===============
 
-The synthesized netlists hold 4 x 17,280 + 34,028 = 103,148 standard cells,
-against the plan's 79,000. The top's excess is an open deviation, described
-in section "Top logic size".
+The partitions' synthesized netlists exceed the plan by 8%, and the top's by
+far more, an open deviation described in section "Top logic size".
 
 The sizing parameter is ``LANES`` in package ``rae_pkg`` (4 to 8). It is 6,
 and it is never overridden at an instance. Every figure below is given for
@@ -496,16 +495,17 @@ layer.
 The die is 2,899.38 x 2,230.40 = 6,466,777 um\ :sup:`2`. The partitions take
 4 x 394,786 = 1,579,144 um\ :sup:`2` and the six macros
 1,519,579 um\ :sup:`2`, which leaves 3,368,054 um\ :sup:`2` for the top's
-own logic. The top flow's synthesis gives 363,567 um\ :sup:`2` of standard
-cells for it before scan (34,028 cells, RTL V8), and the 8,647 scan twins add
-about 54,000 um\ :sup:`2` more. The outline is therefore set by the macros,
+own logic. The top flow's synthesis of RTL V13 (run T21) gives about
+449,000 um\ :sup:`2` of standard cells for it before scan, and the scan twins
+of its 8,923 flip-flops add about 56,000 um\ :sup:`2` more. The outline is therefore set by the macros,
 the partitions and the routing channels, not by the top's cell area.
 
 Top logic size
 --------------
 
-The top's own logic is about twice the plan's estimate. The top flow's
-synthesis gives 34,028 standard cells, against the plan's 15,000 and the
+The top's own logic is about three times the plan's estimate. The top flow's
+synthesis of RTL V13 (run T21, commit 44ca96c) gives 47,918 cells, the four
+partitions and six SRAMs among them, against the plan's 15,000 and the
 sign-off limits' ``cells = 30000``, which is written there as a ceiling of
 twice the plan. This is an open deviation. The sign-off command allows
 synthesized cells up to 1.5 times that setting, so the count does not fail
@@ -813,8 +813,8 @@ and ``make`` does not yet rebuild it.
 
 The following deviations from the plan are open:
 
-* The top's own logic synthesizes to 34,028 cells against the plan's 15,000
-  (section "Top logic size").
+* The top's own logic synthesizes to more cells than the plan's 15,000 and
+  the limits' ceiling of 30,000 (section "Top logic size").
 * The partition's lanes are not placed in two columns of three (section
   "Partition").
 * The reload path measures 60 cycles, at its limit, where the plan had one
@@ -884,8 +884,8 @@ a path that crosses the die.
 
 Two findings stand against the frozen RTL and are not fixed in it: review
 finding V1 (a reload of up to 80 cycles after lanes give up live blocks,
-against 60) and the top's own cell count of 35,450 against the ceiling of
-30,000 (section "Top logic size"). Either fix changes the lane scheduler,
+against 60) and the top's own cell count against the ceiling of 30,000
+(section "Top logic size"). Either fix changes the lane scheduler,
 and each would be made, if at all, with that finding as its reason.
 
 Engineering change

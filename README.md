@@ -60,7 +60,7 @@ The targets are those of the Balmhorn-RAE specification and the locked limits of
 | Idle power against full load | at most 15% | 21.99% on T18g and T18f (idle 9.79 mW against 44.53 mW; T18e 21.99%, T18c 21.98%; on T18b 22.06%, 9.13 mW of it the clock network, which runs in idle from the root to every gate; on T15a only an RTL gate on the top's register tree in idle would stop it); the synthesized estimate without a tree was 4.94% (P1) | T18g and T18f, `check-idle-power` | open |
 | Flat timing across both levels, extracted | slack >= 0 | setup +0.005 ns at ss, hold +0.015 ns at ff, met at ss, tt and ff in func and shift (T18e: setup -0.215 ns on the core reset's path into the lane clock gates of u_corr1 and u_corr3, which the partition's Liberty view passed; now on its own repeater branch) | T18g and T18f, `check-flat-timing` | met |
 | Static IR drop of both levels added | 3% | 0.309% (VSS), both levels added at the partitions' cells | T18g and T18f, `check-ir-sum` | met |
-| Top own cells | 30,000 ceiling, 15,000 planned | 40,733 logic cells (46,554 with buffers); sign-off's size check passes at 1.5 times the ceiling | T13, T15a sign-off | open against the specification |
+| Top own cells | 30,000 ceiling, 15,000 planned | 47,918 cells in the top flow's synthesis of RTL V13, the four partitions and six SRAMs among them (specification, section "Top logic size") | T21 at 44ca96c | open against the specification |
 | Partition cells | 16,000 planned | 17,323 synthesized | C7 | estimate exceeded by 8% |
 | Top bench run time | all runs of one bench under 40 s | 73 s for the eight runs in F27 and 68 to 69 s in F24 and F25 (RTL V13, the `drift` run 20 s of it); 76 to 83 s for seven runs alone under load in F15, where the RTL's gated clocks and the sign-off command's SRAM models took 95% of the time and the bench 5% (`runs/f15_top_bench_profile.rst`) | F27, F24, F25, F15 | open |
 | Engineering change sign-off | SIGNOFF PASS, same limits | not applied to T20. On T18g (run E9, sign-off run of the slack, antenna, electrical, frozen and clocks groups): frozen check passes; setup -0.039 ns on 5 endpoints of the change's own path from `u_regs.dwell_limit[1]` into `u_sprt3.lane_live_acc[3]`; 6 antenna nets, among them `reject[0]` and the frozen register clock net `clknet_0_clk_regs`; slew on `u_sprt3.buffer_count[1]/D` and capacitance on the frozen net of `_30051_` (139.3 fF against 138.3 fF); no whole sign-off run | E9 | open |
