@@ -215,7 +215,6 @@ proc closure_repair {args} {
 # neighbours keep their wires: in a trial on T17's routed top the router
 # connected those diodes after one pin-access round, as the closure's own
 # route needs.
-set diode_cells [dict create]
 set diode_nets [closure_diode_nets $block]
 if {$antenna_nets} {
     set locked {}
@@ -228,11 +227,6 @@ if {$antenna_nets} {
     set diodes [repair_antennas -ratio_margin 0]
     foreach inst $locked {
         $inst setPlacementStatus PLACED
-    }
-    foreach inst [$block getInsts] {
-        if {![dict exists $frozen $inst]} {
-            dict set diode_cells $inst 1
-        }
     }
     note "antenna repair: $antenna_nets nets over the rule, $diodes diodes"
 }
@@ -442,57 +436,19 @@ dict for {name net} [dict merge $crossing $drc_nets] {
     dict set touched $name $net
 }
 
-# A resized cell's new pins can find their access blocked by the old wires
-# of its neighbours' nets: run T15's first closure route stopped with
-# DRT-1231 on the reset pin of a resized flip-flop. The nets of every cell
-# within 5 um of a new, resized or moved cell are routed again as well.
+# The nets of cells beside a new, resized or moved cell keep their wires.
+# Run T15's first closure route stopped with DRT-1231 on the reset pin of a
+# resized flip-flop, whose access the old wires of its neighbours' nets
+# blocked, and every later round routed the nets of every cell within 5 um
+# of a change again. In run T21's first round those were 4,439 of the 5,826
+# nets routed again, among them six of the seven nets whose met5 shorts over
+# bank u_bank2 held its router at 133 violations from its 12th iteration:
+# their pins had not changed, and the six met5 tracks between two straps
+# over the bank, where met5 is the only routing layer, could not take them
+# back. A pin that the router names with DRT-1231 has the nets at its cell
+# and within 5 um of it routed again in the next attempt
+# (closure_route.tcl).
 set units [$block getDbUnitsPerMicron]
-set bucket_size [expr {20 * $units}]
-set buckets [dict create]
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    dict lappend buckets "[expr {[$box xMin] / $bucket_size}],[expr {[$box yMin] / $bucket_size}]" $inst
-}
-set reach [expr {5 * $units}]
-set neighbours 0
-foreach inst [$block getInsts] {
-    if {[dict exists $frozen $inst] && [dict get $frozen $inst] eq
-        [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        continue
-    }
-    if {[dict exists $diode_cells $inst]} {
-        continue
-    }
-    set box [$inst getBBox]
-    set bx [expr {[$box xMin] / $bucket_size}]
-    set by [expr {[$box yMin] / $bucket_size}]
-    foreach dx {-1 0 1} {
-        foreach dy {-1 0 1} {
-            set key "[expr {$bx + $dx}],[expr {$by + $dy}]"
-            if {![dict exists $buckets $key]} {
-                continue
-            }
-            foreach other [dict get $buckets $key] {
-                set obox [$other getBBox]
-                if {[$obox xMin] > [$box xMax] + $reach || [$obox xMax] < [$box xMin] - $reach ||
-                    [$obox yMin] > [$box yMax] + $reach || [$obox yMax] < [$box yMin] - $reach} {
-                    continue
-                }
-                if {[[$other getMaster] isBlock]} {
-                    continue
-                }
-                foreach term [$other getITerms] {
-                    set net [$term getNet]
-                    if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
-                        dict set touched [$net getName] $net
-                        incr neighbours
-                    }
-                }
-            }
-        }
-    }
-}
-note "nets of neighbouring cells routed again: $neighbours"
 
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
