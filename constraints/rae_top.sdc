@@ -54,7 +54,13 @@ if {$scan_pinned} {
 # ----------------------------------------------------------------------------
 
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs -no_clocks]
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [get_ports {clk fe_clk}]
+# The clock ports' driver stays out of the hand-off views, where
+# write_timing_model would add it to every arc: up to 96 ps at ss, 52 ps at
+# tt and 35 ps at ff in a trial of the top's views on run T21's routed
+# database (run V1).
+if {!$sdc_views} {
+    set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [get_ports {clk fe_clk}]
+}
 set_load 0.020 [all_outputs]
 
 # ----------------------------------------------------------------------------

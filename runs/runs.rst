@@ -169,6 +169,7 @@ F28    both      CI in a fresh clone, empty HOME           pass at 458aa24, 18 m
 F29    both      CI in a fresh clone, empty HOME           pass at 852be8f, 17 min beside T21; as F23         this table
 G1     rae_top   gatesim, synthesized netlist              pass on RTL V12: seven runs, seeds 1-3 and ones   ``t12_top_v12.rst``
 P1     both      idle power, synthesized netlists          4.94% of full load (limit 15%), estimate          ``p1_idle_power_synthesized.rst``
+V1     rae_top   views, trial on T21's routed database     all views written; clock driver found in them     ``t20_v13_own_loads.rst``
 =====  ========  ========================================  ================================================  ==================================
 
 F1 is sign-off run ``int_corr_function`` (commit bdc7a2d), F2 is

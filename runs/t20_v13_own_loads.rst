@@ -169,3 +169,80 @@ violations by its 9th iteration and to 133 from its 12th, 109 of them
 shorts and 22 spacing violations on met5, with one worker taking about
 nine minutes of each iteration. The round's router is capped at 24
 iterations.
+
+8. Run T21: the first closure round's route, and the round again
+================================================================
+
+The second route attempt was lost with the machine. In a new session
+the attempt was run again from the round's saved database before the
+router (``5_4_closure_placed.odb``), capped at 10 iterations with its
+violation report written (10 threads, 25 minutes): the counts matched
+the lost attempt's iteration for iteration (31,424 after the first, 137
+after the 10th). All 137 lay in one band over bank ``u_bank2``,
+x = 1,104 to 1,962 um, y = 727 to 760 um:
+
+.. code-block:: text
+
+   Short met5 109, Metal Spacing met5 22, met1 4, met4 1, Cut Spacing via4 1
+   net2628 73, net461 36, net467 35, net3185 32, net2446 27, net454 26, net2179 22
+   Short met5 (1106.42, 745.50) - (1125.50, 745.74)  net2628 net2446
+   Short met5 (1348.38, 735.30) - (1349.98, 736.00)  net2628 VSS
+
+The seven nets each run from a driver east of the bank column (x about
+1,800 um) to loads west of it (x 820 to 1,090 um). Over a bank met5 is
+the only routing layer, and the band is the six met5 tracks between a
+VSS strap (top edge y = 736.0 um) and a VDD strap (bottom edge y =
+760.0 um). A comparison of the placed database with the routed top
+showed that six of the seven had no changed, new or moved cell on any of
+their pins: the closure's rule that routes again the nets of every cell
+within 5 um of a change had taken their wires (4,439 of the round's
+5,826 nets), and the router could not pack them back. The seventh,
+``net2628``, had three new antenna diodes.
+
+Three second passes were tried on the 10-iteration database, each
+routing the nets named in its violation report again (8 threads). None
+is kept in the tree:
+
+* guides of one box around each net's pins on every layer: 3,001
+  violations after its first iteration, 116 (103 met5 shorts) from its
+  10th, at up to 20 minutes an iteration on one thread; stopped;
+* the same boxes grown 230 um north and south, to reach a channel between
+  banks: 72 violations after its 5th iteration, and a memory fault (28.9
+  GB) in its 6th, the router's first iteration on tiles around guides;
+* guides on met1 to met4 only, through the channel between banks nearest
+  to the pins, in passes of 5 iterations: the first pass came to 92
+  violations (1,498, 309, 163, 130, 92); the second, with the 34 nets
+  then named (27 of them sent through a channel), read 10,619, 2,614,
+  759 and 713 and was stopped. An incremental global route of the seven
+  nets with met5 over the SRAMs derated by half, or closed, gave each the
+  same one or two met5 guides over the SRAMs as before.
+
+The closure at commit 53c6234 drops the 5 um neighbour rule (the nets at
+a pin that the router names with DRT-1231 keep their own remedy), and
+``make rae_top`` ran the closure stage again from the routed top.
+
+9. Run V1: the top's views, a trial on T21's routed database
+============================================================
+
+``flow/common/views.sh`` with the environment of the Makefile's
+``rae_top-views`` rule (Liberty mode ``func``; the SRAMs' typical views
+and the partition's view of each corner as macro Liberty; 4 threads) on
+T21's routed and filled database before closure, in a scratch results
+folder that names it ``6_final.odb``. Every view was written: SPEF and
+Liberty at ss, tt and ff, each in a session of its own, the abstract,
+netlist and ``func`` SDC, and the ``shift`` SDC. The last step, the copy
+of ``6_final.gds``, failed, since that database has no GDS. These views
+describe a top that misses timing and is not signed off; they are not the
+hand-off views.
+
+The ``func`` SDC holds ``scan_en`` and ``scan_mode`` at 0 by case
+analysis and the ``shift`` SDC at 1, and neither has the flow's
+``set_false_path -setup`` from the two ports. Each Liberty view has 594
+timing tables and no warning in its session's log.
+
+The trial found one fault: the top's constraints kept the clock ports'
+driving cell in the views, which the partition's constraints leave out.
+A second trial with the top's constraints mended (in the commit of this
+record) gave tables lower by up to 96 ps at ss, 52 ps at tt and 35 ps at
+ff, the clock driver's delay that ``write_timing_model`` had added to
+every arc.

@@ -14,7 +14,7 @@ The top's RTL is V13. V13 loads a lane that the sweep gives its own block again,
 
 The engineering change has not yet been applied to T21. Its latest run is E9 on T18g (commit 649f840), whose sign-off run of the open groups is OPEN on setup, antennas and one frozen net's slew and capacitance (`signoff/pending`).
 
-The hand-off views (`make views`) are written from the constraints of the mode that was signed off, `func` with `scan_en` and `scan_mode` held by case analysis, with a `shift` SDC beside it, and the top's Liberty times the SRAMs and partitions. The partition's views were written for T21 from C11. The top's views have not yet been built on T21.
+The hand-off views (`make views`) are written from the constraints of the mode that was signed off, `func` with `scan_en` and `scan_mode` held by case analysis, with a `shift` SDC beside it, and the top's Liberty times the SRAMs and partitions. The partition's views were written for T21 from C11. A trial (run V1) wrote every view of the top from T21's routed database before its closure, and found the clock ports' driving cell of the top's constraints in each Liberty arc (up to 96 ps at ss); the constraints now leave it out of the views, as the partition's do. The hand-off views of a signed-off top on RTL V13 have not been built. Since the top's constraints are an input of its synthesis stage, `make rae_top` builds the top again from synthesis after this change.
 
 RTL V10 was frozen after the first full pass (`doc/plan.rst`, section "RTL freeze"). Three changes followed, each for a failing check:
 
@@ -63,7 +63,7 @@ The targets are those of the Balmhorn-RAE specification and the locked limits of
 | Top own cells | 30,000 ceiling, 15,000 planned | 47,918 cells in the top flow's synthesis of RTL V13, the four partitions and six SRAMs among them (specification, section "Top logic size") | T21 at 44ca96c | open against the specification |
 | Partition cells | 16,000 planned | 17,323 synthesized | C7 | estimate exceeded by 8% |
 | Top bench run time | all runs of one bench under 40 s | 73 s for the eight runs in F27 and 68 to 69 s in F24 and F25 (RTL V13, the `drift` run 20 s of it); 76 to 83 s for seven runs alone under load in F15, where the RTL's gated clocks and the sign-off command's SRAM models took 95% of the time and the bench 5% (`runs/f15_top_bench_profile.rst`) | F27, F24, F25, F15 | open |
-| Engineering change sign-off | SIGNOFF PASS, same limits | not applied to T20. On T18g (run E9, sign-off run of the slack, antenna, electrical, frozen and clocks groups): frozen check passes; setup -0.039 ns on 5 endpoints of the change's own path from `u_regs.dwell_limit[1]` into `u_sprt3.lane_live_acc[3]`; 6 antenna nets, among them `reject[0]` and the frozen register clock net `clknet_0_clk_regs`; slew on `u_sprt3.buffer_count[1]/D` and capacitance on the frozen net of `_30051_` (139.3 fF against 138.3 fF); no whole sign-off run | E9 | open |
+| Engineering change sign-off | SIGNOFF PASS, same limits | not applied to T21. On T18g (run E9, sign-off run of the slack, antenna, electrical, frozen and clocks groups): frozen check passes; setup -0.039 ns on 5 endpoints of the change's own path from `u_regs.dwell_limit[1]` into `u_sprt3.lane_live_acc[3]`; 6 antenna nets, among them `reject[0]` and the frozen register clock net `clknet_0_clk_regs`; slew on `u_sprt3.buffer_count[1]/D` and capacitance on the frozen net of `_30051_` (139.3 fF against 138.3 fF); no whole sign-off run | E9 | open |
 
 ## Building
 
