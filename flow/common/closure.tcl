@@ -173,6 +173,24 @@ foreach inst [$block getInsts] {
     dict set frozen $inst [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Every net's guides as the input's route left them (see below, after the
+# incremental global route).
+set input_guides [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set saved {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend saved [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
+                           [$box xMax] [$box yMax] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    if {[llength $saved]} {
+        dict set input_guides [$net getName] $saved
+    }
+}
+
 # The level's routing layers and resources, as its global route used them.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -458,6 +476,89 @@ dict for {name net} $touched {
 note "nets routed again: [dict size $touched]"
 
 global_route -end_incremental -allow_congestion
+
+# A net routed again whose cells all kept their master and place, with at
+# most new antenna diodes beside them, keeps the guides of the input's
+# route, and each new diode gets a guide box on the lower layers from it to
+# the net's nearest cell. The incremental global route counts seven met5
+# tracks between two straps over a bank, where the straps' spacing leaves
+# the detailed router six, and the input's route fills them: in run T21's
+# first round (commit 53c6234) the route of net2628, routed again for its
+# three new diodes, was given a track over bank u_bank2 that six unchanged
+# nets held, and the router ended at 34 met5 violations among those seven
+# nets after 24 iterations. On its own guides the net finds the track that
+# its old wire left.
+set cell [closure_gcell_size $block]
+set grid_x [lindex [[$block getGCellGrid] getGridX] 0]
+set grid_y [lindex [[$block getGCellGrid] getGridY] 0]
+set tech [[ord::get_db] getTech]
+set low_levels [list [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel] \
+                    [[$tech findLayer met2] getRoutingLevel]]
+set kept_guides 0
+dict for {name net} $touched {
+    if {[dict exists $crossing $name] || ![dict exists $input_guides $name]} {
+        continue
+    }
+    set diodes {}
+    set others {}
+    set changed 0
+    foreach term [$net getITerms] {
+        set inst [$term getInst]
+        if {[dict exists $frozen $inst]} {
+            if {[dict get $frozen $inst] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+                set changed 1
+                break
+            }
+            lappend others $inst
+        } elseif {[string match *diode* [[$inst getMaster] getName]]} {
+            lappend diodes $inst
+        } else {
+            set changed 1
+            break
+        }
+    }
+    if {$changed || (![llength $others] && [llength $diodes])} {
+        continue
+    }
+    $net clearGuides
+    foreach saved [dict get $input_guides $name] {
+        lassign $saved layer via x0 y0 x1 y1 jumper to_term
+        set copy [odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] 0]
+        $copy setIsJumper $jumper
+        $copy setIsConnectedToTerm $to_term
+    }
+    foreach diode $diodes {
+        set dbox [$diode getBBox]
+        set dx [expr {([$dbox xMin] + [$dbox xMax]) / 2}]
+        set dy [expr {([$dbox yMin] + [$dbox yMax]) / 2}]
+        set best {}
+        foreach other $others {
+            set obox [$other getBBox]
+            set distance [expr {abs(([$obox xMin] + [$obox xMax]) / 2 - $dx) + abs(([$obox yMin] + [$obox yMax]) / 2 - $dy)}]
+            if {$best eq {} || $distance < [lindex $best 0]} {
+                set best [list $distance $obox]
+            }
+        }
+        set obox [lindex $best 1]
+        set x0 [expr {min([$dbox xMin], [$obox xMin])}]
+        set y0 [expr {min([$dbox yMin], [$obox yMin])}]
+        set x1 [expr {max([$dbox xMax], [$obox xMax])}]
+        set y1 [expr {max([$dbox yMax], [$obox yMax])}]
+        set x0 [expr {$grid_x + (($x0 - $grid_x) / $cell - 1) * $cell}]
+        set y0 [expr {$grid_y + (($y0 - $grid_y) / $cell - 1) * $cell}]
+        set x1 [expr {$grid_x + (($x1 - $grid_x) / $cell + 2) * $cell}]
+        set y1 [expr {$grid_y + (($y1 - $grid_y) / $cell + 2) * $cell}]
+        foreach layer [$tech getLayers] {
+            if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < [lindex $low_levels 0]
+                || [$layer getRoutingLevel] > [lindex $low_levels 1]} {
+                continue
+            }
+            odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+        }
+    }
+    incr kept_guides
+}
+note "nets routed again on the guides of the input's route: $kept_guides"
 
 dict for {name net} $crossing {
     set box [closure_box_guides $block $net]
