@@ -187,7 +187,11 @@ foreach net [$block getNets] {
                            [$box xMax] [$box yMax] [$guide isJumper] [$guide isConnectedToTerm]]
     }
     if {[llength $saved]} {
-        dict set input_guides [$net getName] $saved
+        set pins [dict create]
+        foreach term [$net getITerms] {
+            dict set pins "[[$term getInst] getName]/[[$term getMTerm] getName]" 1
+        }
+        dict set input_guides [$net getName] [list $saved $pins]
     }
 }
 
@@ -477,10 +481,12 @@ note "nets routed again: [dict size $touched]"
 
 global_route -end_incremental -allow_congestion
 
-# A net routed again whose cells all kept their master and place, with at
-# most new antenna diodes beside them, keeps the guides of the input's
-# route, and each new diode gets a guide box on the lower layers from it to
-# the net's nearest cell. The incremental global route counts seven met5
+# A net routed again whose every pin, new antenna diodes aside, was on it
+# in the input, on a cell that kept its master and place, keeps the guides
+# of the input's route, and each new diode gets a guide box on the lower
+# layers from it to the net's nearest cell. (The first trial kept the
+# guides of nets whose cells were unchanged but which had taken pins from
+# other nets, and the router stopped with DRT-0222 on eight such drivers.) The incremental global route counts seven met5
 # tracks between two straps over a bank, where the straps' spacing leaves
 # the detailed router six, and the input's route fills them: in run T21's
 # first round (commit 53c6234) the route of net2628, routed again for its
@@ -499,12 +505,17 @@ dict for {name net} $touched {
     if {[dict exists $crossing $name] || ![dict exists $input_guides $name]} {
         continue
     }
+    lassign [dict get $input_guides $name] saved_guides saved_pins
     set diodes {}
     set others {}
     set changed 0
     foreach term [$net getITerms] {
         set inst [$term getInst]
         if {[dict exists $frozen $inst]} {
+            if {![dict exists $saved_pins "[$inst getName]/[[$term getMTerm] getName]"]} {
+                set changed 1
+                break
+            }
             if {[dict get $frozen $inst] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
                 set changed 1
                 break
@@ -521,7 +532,7 @@ dict for {name net} $touched {
         continue
     }
     $net clearGuides
-    foreach saved [dict get $input_guides $name] {
+    foreach saved $saved_guides {
         lassign $saved layer via x0 y0 x1 y1 jumper to_term
         set copy [odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] 0]
         $copy setIsJumper $jumper
