@@ -484,16 +484,17 @@ global_route -end_incremental -allow_congestion
 # A net routed again whose every pin, new antenna diodes aside, was on it
 # in the input, on a cell that kept its master and place, keeps the guides
 # of the input's route, and each new diode gets a guide box on the lower
-# layers from it to the net's nearest cell. (The first trial kept the
-# guides of nets whose cells were unchanged but which had taken pins from
-# other nets, and the router stopped with DRT-0222 on eight such drivers.) The incremental global route counts seven met5
-# tracks between two straps over a bank, where the straps' spacing leaves
-# the detailed router six, and the input's route fills them: in run T21's
-# first round (commit 53c6234) the route of net2628, routed again for its
-# three new diodes, was given a track over bank u_bank2 that six unchanged
-# nets held, and the router ended at 34 met5 violations among those seven
-# nets after 24 iterations. On its own guides the net finds the track that
-# its old wire left.
+# layers from it to the net's nearest cell. The incremental global route
+# counts seven met5 tracks between two straps over a bank, where the
+# straps' spacing leaves the detailed router six, and the input's route
+# fills them: in run T21's first round (commit 53c6234) the route of
+# net2628, routed again for its three new diodes, was given a track over
+# bank u_bank2 that six unchanged nets held, and the router ended at 34
+# met5 violations among those seven nets after 24 iterations. On its own
+# guides the net finds the track that its old wire left. A net left with
+# one pin keeps the incremental route's result: with its old guides the
+# router stopped on DRT-0222 at eight drivers whose loads the clock and
+# reset steps had moved to other nets (commit 211574f).
 set cell [closure_gcell_size $block]
 set grid_x [lindex [[$block getGCellGrid] getGridX] 0]
 set grid_y [lindex [[$block getGCellGrid] getGridY] 0]
@@ -528,7 +529,8 @@ dict for {name net} $touched {
             break
         }
     }
-    if {$changed || (![llength $others] && [llength $diodes])} {
+    if {$changed || [llength $others] + [llength $diodes] + [llength [$net getBTerms]] < 2
+        || (![llength $others] && [llength $diodes])} {
         continue
     }
     $net clearGuides
