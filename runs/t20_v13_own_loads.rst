@@ -219,7 +219,43 @@ is kept in the tree:
 
 The closure at commit 53c6234 drops the 5 um neighbour rule (the nets at
 a pin that the router names with DRT-1231 keep their own remedy), and
-``make rae_top`` ran the closure stage again from the routed top.
+``make rae_top`` ran the closure stage again from the routed top: 1,387
+nets were routed again instead of 5,826. Its first route attempt stopped
+on DRT-1231 at the same pin as before; the second came to 34 violations
+in 24 iterations (18,375 after the first, 647 after the 4th, 135 after
+the 11th, 51 after the 17th), all on met5 over ``u_bank2`` between y =
+735 and 757 um, and all among the same seven nets. The round's database
+before the router showed that only ``net2628``, which took three new
+antenna diodes, had lost its wires: the six others kept theirs, and the
+router ripped them up around ``net2628``, to which the incremental global
+route had given a met5 track in the span that the six held. The route's
+antenna check then found 98 nets over the rule and added 480 diodes, and
+the round was stopped in the route that followed.
+
+A probe of the antenna repair alone on T21's routed top (every cell
+locked, 2,487 diodes on the 724 nets over the rule) showed that the
+repair itself leaves those 724 nets without wires, and its route stopped
+on DRT-1231 at the same pin again
+(``u_builder.g_map[0].g_sat[3].doppler[5]/RESET_B``).
+
+At commit 490797b a net that the closure routes again, whose cells all
+kept their master and place, keeps the guides of the input's route, with
+a box on met1 and met2 from each new diode to its nearest cell (612
+nets). The first round was run again from the routed top with that
+script, by hand, since ``make rae_top`` would now build the top again
+from synthesis (its constraints changed for the views, section 9). Its
+router stopped at once with DRT-0222 (a pin visited by no guide) on eight
+drivers, ``clkfar_755/X`` and ``rebuffer6612/X`` among them, whose loads
+the clock step and the reset branches had moved to other nets: each of
+their nets was left with the driver alone and the input's guides. Commit
+211574f compared each net's pins with the input's as well, which changed
+nothing (the drivers' pins had been on those nets), and stopped the same
+way; commit ba1e4c7 leaves a net with one pin to the incremental route,
+and the round was run again with it (8 threads): 1,387 nets routed again, 604 of
+them on the input's guides; the first route attempt stopped on DRT-1231 at
+the same pin as before, and the second read 15,411, 1,788, 1,253, 299,
+156, 90 and 53 violations after its first seven iterations, none of them
+on met5 (met1 38, met2 14, mcon 1), when this record was written.
 
 9. Run V1: the top's views, a trial on T21's routed database
 ============================================================
