@@ -242,7 +242,7 @@ At commit 490797b a net that the closure routes again, whose cells all
 kept their master and place, keeps the guides of the input's route, with
 a box on met1 and met2 from each new diode to its nearest cell (612
 nets). The first round was run again from the routed top with that
-script, by hand, since ``make rae_top`` would now build the top again
+script outside ``make``, since ``make rae_top`` would now build the top again
 from synthesis (its constraints changed for the views, section 9). Its
 router stopped at once with DRT-0222 (a pin visited by no guide) on eight
 drivers, ``clkfar_755/X`` and ``rebuffer6612/X`` among them, whose loads
