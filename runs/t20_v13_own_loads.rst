@@ -254,8 +254,10 @@ way; commit ba1e4c7 leaves a net with one pin to the incremental route,
 and the round was run again with it (8 threads): 1,387 nets routed again, 604 of
 them on the input's guides; the first route attempt stopped on DRT-1231 at
 the same pin as before, and the second read 15,411, 1,788, 1,253, 299,
-156, 90 and 53 violations after its first seven iterations, none of them
-on met5 (met1 38, met2 14, mcon 1), when this record was written.
+156, 90, 53, 53 and 0 violations in its first nine iterations, none of
+them on met5 after the 5th (met1 38, met2 14, mcon 1 after the 7th). Its
+antenna check then found 87 nets over the rule and added 393 diodes, and
+the route of that pass was running when this record was written.
 
 9. Run V1: the top's views, a trial on T21's routed database
 ============================================================
