@@ -168,6 +168,7 @@ F27    rae_top   lock, design, bench, coverage, mutants    pass at bd2d5cf: 8 ru
 F28    both      CI in a fresh clone, empty HOME           pass at 458aa24, 18 min beside T21; as F23         this table
 F29    both      CI in a fresh clone, empty HOME           pass at 852be8f, 17 min beside T21; as F23         this table
 F30    both      CI in a fresh clone, empty HOME           pass at 0ea9140, 18 min beside T21; as F23         this table
+F31    both      CI in a fresh clone, empty HOME           pass at a21429f, 23 min beside T21; as F23         this table
 G1     rae_top   gatesim, synthesized netlist              pass on RTL V12: seven runs, seeds 1-3 and ones   ``t12_top_v12.rst``
 P1     both      idle power, synthesized netlists          4.94% of full load (limit 15%), estimate          ``p1_idle_power_synthesized.rst``
 V1     rae_top   views, trial on T21's routed database     all views written; clock driver found in them     ``t20_v13_own_loads.rst``
