@@ -257,7 +257,21 @@ the same pin as before, and the second read 15,411, 1,788, 1,253, 299,
 156, 90, 53, 53 and 0 violations in its first nine iterations, none of
 them on met5 after the 5th (met1 38, met2 14, mcon 1 after the 7th). Its
 antenna check then found 87 nets over the rule and added 393 diodes, and
-the route of that pass was running when this record was written.
+that pass's route came to no violation in its 10th iteration; the second
+pass found 18 nets and added 446 diodes, and its route came to none in
+its 5th. Five nets were left over the antenna rule for the next round.
+On its extracted parasitics the routed top read:
+
+.. code-block:: text
+
+   [INFO FLW-0980] routed rae_top after closure: func setup -0.472 ns (TNS -6.13), hold -0.206 ns (TNS -6.35), extracted
+
+against -1.698 ns and -0.524 ns before the round. The worst hold paths
+were ``u_sprt3.env_tap[0]`` into ``u_builder.map_wr_data[31]`` (-0.206
+ns) and the seed port ``seed_data[62]`` into ``u_builder.seed_word[62]``
+(-0.145 ns). The second round (``CLOSURE_CLOCKS`` 1) followed, outside
+``make`` as well. ``runs/t21_top_routed.png`` is the first round's routed
+top, drawn by ``flow/common/picture.tcl``.
 
 9. Run V1: the top's views, a trial on T21's routed database
 ============================================================
