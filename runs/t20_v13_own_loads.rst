@@ -269,9 +269,31 @@ On its extracted parasitics the routed top read:
 against -1.698 ns and -0.524 ns before the round. The worst hold paths
 were ``u_sprt3.env_tap[0]`` into ``u_builder.map_wr_data[31]`` (-0.206
 ns) and the seed port ``seed_data[62]`` into ``u_builder.seed_word[62]``
-(-0.145 ns). The second round (``CLOSURE_CLOCKS`` 1) followed, outside
-``make`` as well. ``runs/t21_top_routed.png`` is the first round's routed
+(-0.145 ns). ``runs/t21_top_routed.png`` is the first round's routed
 top, drawn by ``flow/common/picture.tcl``.
+
+The second round (``CLOSURE_CLOCKS`` 1, outside ``make`` as well) gave 5
+antenna nets 23 diodes, made or resized 290 cells and routed 495 nets
+again, 8 of them on their input guides. Its route came to no violation
+in its 7th iteration, its two antenna passes (29 and 3 nets) to none,
+and no net was left over the antenna rule:
+
+.. code-block:: text
+
+   [INFO FLW-0980] routed rae_top after closure: func setup -0.303 ns (TNS -3.90), hold 0.010 ns (TNS 0.00), extracted
+
+The third round (``CLOSURE_CLOCKS`` 0) started its setup repair at
+-0.303 ns on 52 endpoints (the worst ``u_sched.ld_data[177]``), and the
+repair stopped with GRT-0703 (a route that reaches no pin position) on
+the extracted parasitics and again on placement estimates, which ended
+the round without a database. The incremental global router reads each
+net's guides as its route, and the first two rounds had given the nets
+that kept their input guides a box over several global-route cells on
+met1 and met2 for each new diode. The commit of this record writes those
+diode guides as the global router does, one cell wide along the diode's
+row on met1 and the nearest cell's column on met2; it has not been run,
+and the rounds already made keep the old boxes in their databases. T21
+has no finished top and no sign-off run at the end of this session.
 
 9. Run V1: the top's views, a trial on T21's routed database
 ============================================================

@@ -483,8 +483,12 @@ global_route -end_incremental -allow_congestion
 
 # A net routed again whose every pin, new antenna diodes aside, was on it
 # in the input, on a cell that kept its master and place, keeps the guides
-# of the input's route, and each new diode gets a guide box on the lower
-# layers from it to the net's nearest cell. The incremental global route
+# of the input's route, and each new diode gets guides from it to the
+# net's nearest cell: one global-route cell wide along the diode's row on
+# met1 and the cell's column on met2, as the global router writes them. A
+# box over several cells on both layers, tried first, stopped the next
+# round's timing repair with GRT-0703 (a route that reaches no pin
+# position) in run T21's third round. The incremental global route
 # counts seven met5 tracks between two straps over a bank, where the
 # straps' spacing leaves the detailed router six, and the input's route
 # fills them: in run T21's first round (commit 53c6234) the route of
@@ -499,8 +503,6 @@ set cell [closure_gcell_size $block]
 set grid_x [lindex [[$block getGCellGrid] getGridX] 0]
 set grid_y [lindex [[$block getGCellGrid] getGridY] 0]
 set tech [[ord::get_db] getTech]
-set low_levels [list [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel] \
-                    [[$tech findLayer met2] getRoutingLevel]]
 set kept_guides 0
 dict for {name net} $touched {
     if {[dict exists $crossing $name] || ![dict exists $input_guides $name]} {
@@ -553,20 +555,19 @@ dict for {name net} $touched {
             }
         }
         set obox [lindex $best 1]
-        set x0 [expr {min([$dbox xMin], [$obox xMin])}]
-        set y0 [expr {min([$dbox yMin], [$obox yMin])}]
-        set x1 [expr {max([$dbox xMax], [$obox xMax])}]
-        set y1 [expr {max([$dbox yMax], [$obox yMax])}]
-        set x0 [expr {$grid_x + (($x0 - $grid_x) / $cell - 1) * $cell}]
-        set y0 [expr {$grid_y + (($y0 - $grid_y) / $cell - 1) * $cell}]
-        set x1 [expr {$grid_x + (($x1 - $grid_x) / $cell + 2) * $cell}]
-        set y1 [expr {$grid_y + (($y1 - $grid_y) / $cell + 2) * $cell}]
-        foreach layer [$tech getLayers] {
-            if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < [lindex $low_levels 0]
-                || [$layer getRoutingLevel] > [lindex $low_levels 1]} {
-                continue
-            }
-            odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+        # An L of one-cell guides, as the global router writes them: along
+        # the diode's row on met1 and along the cell's column on met2.
+        set dgx [expr {($dx - $grid_x) / $cell}]
+        set dgy [expr {($dy - $grid_y) / $cell}]
+        set pgx [expr {(([$obox xMin] + [$obox xMax]) / 2 - $grid_x) / $cell}]
+        set pgy [expr {(([$obox yMin] + [$obox yMax]) / 2 - $grid_y) / $cell}]
+        foreach {layer_name gx0 gy0 gx1 gy1} [list \
+                $::env(MIN_ROUTING_LAYER) [expr {min($dgx, $pgx)}] $dgy [expr {max($dgx, $pgx)}] $dgy \
+                met2 $pgx [expr {min($dgy, $pgy)}] $pgx [expr {max($dgy, $pgy)}]] {
+            set layer [$tech findLayer $layer_name]
+            odb::dbGuide_create $net $layer $layer \
+                [odb::new_Rect [expr {$grid_x + $gx0 * $cell}] [expr {$grid_y + $gy0 * $cell}] \
+                     [expr {$grid_x + ($gx1 + 1) * $cell}] [expr {$grid_y + ($gy1 + 1) * $cell}]] 0
         }
     }
     incr kept_guides

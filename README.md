@@ -10,7 +10,7 @@ The picture is the routed correlator partition of run C4 (628.32 um square, pins
 
 The correlator partition passes its whole sign-off run on RTL V11 (SIGNOFF PASS, runs C7 to C11, recorded in `runs/signoff.csv`). Runs C10 and C11 rebuilt it with `make` on new machines, from an empty build folder, with every recorded figure equal to C9's.
 
-The top's RTL is V13. V13 loads a lane that the sweep gives its own block again, where V12 kept the lane without a load and lost the code Doppler term of its later dwells (review finding V3, top bench run `drift`), and it writes each partition's load lane register from the load decision alone. The top on V13 is run T21, built by `make rae_top` at commit 44ca96c on partition C11's views (`runs/t20_v13_own_loads.rst`): global route with an overflow of 9, detailed route to no violation, then the closure rounds. The first closure round's route has not yet converged: its met5 over bank `u_bank2`, where met5 is the only routing layer, has six tracks between two straps where the incremental global route counts seven, and nets that the round routes again were given tracks that unchanged nets held (133 violations with the 5 um neighbour rule at 44ca96c, 34 without it at 53c6234). Since commit ba1e4c7 such nets keep the guides of the input's route, and the round, run again outside `make`, routed to no violation (picture `runs/t21_top_routed.png`); the later rounds were running when this was written; its state is given in the table below. T21 is not signed off, and the hand-off top is therefore still T18g, on RTL V12, whose build folder no longer exists. The layouts before it, up to T18g, are on RTL V12. T18g passed its whole sign-off run (SIGNOFF PASS) and flat timing; it was made by hand, one closure round at a time, from run T18's routed database with the closure scripts of commits d05756d to 486f087; `make` now runs the closure of commit ba1e4c7, which keeps the guides of unchanged nets and no longer routes the nets of a change's neighbours again.
+The top's RTL is V13. V13 loads a lane that the sweep gives its own block again, where V12 kept the lane without a load and lost the code Doppler term of its later dwells (review finding V3, top bench run `drift`), and it writes each partition's load lane register from the load decision alone. The top on V13 is run T21, built by `make rae_top` at commit 44ca96c on partition C11's views (`runs/t20_v13_own_loads.rst`): global route with an overflow of 9, detailed route to no violation, then the closure rounds. The first closure round's route has not yet converged: its met5 over bank `u_bank2`, where met5 is the only routing layer, has six tracks between two straps where the incremental global route counts seven, and nets that the round routes again were given tracks that unchanged nets held (133 violations with the 5 um neighbour rule at 44ca96c, 34 without it at 53c6234). Since commit ba1e4c7 such nets keep the guides of the input's route, and the round, run again outside `make`, routed to no violation (picture `runs/t21_top_routed.png`), and so did the second round, at setup -0.303 ns and hold +0.010 ns extracted; the third round stopped in its setup repair (GRT-0703), so T21 has no finished top; its state is given in the table below. T21 is not signed off, and the hand-off top is therefore still T18g, on RTL V12, whose build folder no longer exists. The layouts before it, up to T18g, are on RTL V12. T18g passed its whole sign-off run (SIGNOFF PASS) and flat timing; it was made by hand, one closure round at a time, from run T18's routed database with the closure scripts of commits d05756d to 486f087; `make` now runs the closure of commit ba1e4c7, which keeps the guides of unchanged nets and no longer routes the nets of a change's neighbours again.
 
 The engineering change has not yet been applied to T21. Its latest run is E9 on T18g (commit 649f840), whose sign-off run of the open groups is OPEN on setup, antennas and one frozen net's slew and capacitance (`signoff/pending`).
 
@@ -39,7 +39,7 @@ The targets are those of the Balmhorn-RAE specification and the locked limits of
 | Partition scan chains, shift | at most about 1,200 flops | 6 chains, longest 739, shift intact | C8, C9, `check-scan-corr` | met |
 | Partition control outputs after reset | no unknown | none in 3,012 cycles | C8, C9, `check-control-x-corr` | met |
 | Partition bench, coverage, mutants, gate-level simulation | pass, 90%, 26/30 and 14/20, pass | pass, 100% lines and branches, 29/30 and 19/20, pass | C7 sign-off | met |
-| Top on RTL V13 (run T21), all sign-off items | SIGNOFF PASS | global route overflow 9, setup -0.27 ns after the flow's repairs on the global routes; detailed route to no violation in 40 iterations, setup -0.537 ns and hold +0.045 ns on the routed estimate. The first closure round read setup -1.698 ns (TNS -143.12 ns, the partitions' reset inputs) and hold -0.524 ns on the extracted routed top, and gives each partition's reset a repeater branch of its own and 724 antenna nets 2,487 diodes. Its route held at 133 violations on met5 over bank `u_bank2` at 44ca96c and ended at 34 there at 53c6234; at ba1e4c7, with unchanged nets on their own guides, it came to no violation in its 9th iteration, and its two antenna passes (87 and 18 nets, 393 and 446 diodes) to none as well; the round's routed top read setup -0.472 ns (TNS -6.13 ns) and hold -0.206 ns (TNS -6.35 ns) extracted, with 5 nets over the antenna rule, and the second round was running when this was written (run outside `make`, since the constraints' change for the views makes `make rae_top` start again from synthesis). T21 has no finished top and no sign-off run | T21 at 44ca96c, closure at ba1e4c7 | open |
+| Top on RTL V13 (run T21), all sign-off items | SIGNOFF PASS | global route overflow 9, setup -0.27 ns after the flow's repairs on the global routes; detailed route to no violation in 40 iterations, setup -0.537 ns and hold +0.045 ns on the routed estimate. The first closure round read setup -1.698 ns (TNS -143.12 ns, the partitions' reset inputs) and hold -0.524 ns on the extracted routed top, and gives each partition's reset a repeater branch of its own and 724 antenna nets 2,487 diodes. Its route held at 133 violations on met5 over bank `u_bank2` at 44ca96c and ended at 34 there at 53c6234; at ba1e4c7, with unchanged nets on their own guides, it came to no violation in its 9th iteration, and its two antenna passes (87 and 18 nets, 393 and 446 diodes) to none as well; the round's routed top read setup -0.472 ns (TNS -6.13 ns) and hold -0.206 ns (TNS -6.35 ns) extracted, with 5 nets over the antenna rule. The second round routed to no violation, left no net over the antenna rule, and read setup -0.303 ns (TNS -3.90 ns) and hold +0.010 ns extracted. The third round's setup repair stopped with GRT-0703 on guides that the first two rounds had written for new diodes; the closure now writes them as the global router does, which has not yet been run (run outside `make`, since the constraints' change for the views makes `make rae_top` start again from synthesis). T21 has no finished top and no sign-off run | T21 at 44ca96c, closure at ba1e4c7 | open |
 | Top setup, func, ss | slack >= 0 | +0.005 ns (T18e: +0.017 ns; T18f11: -0.015 ns on 4 endpoints) | T18g sign-off | met |
 | Top hold, all corners and modes | slack >= 0 | +0.046 ns (T18e: +0.046 ns) | T18g sign-off | met |
 | Top port-register skew | 0.5 ns | 0.430 ns, met at ss, tt and ff | T18g sign-off | met |
