@@ -10,7 +10,7 @@ The picture is the routed correlator partition of run C4 (628.32 um square, pins
 
 The correlator partition passes its whole sign-off run on RTL V11 (SIGNOFF PASS, runs C7 to C11, recorded in `runs/signoff.csv`). Runs C10 and C11 rebuilt it with `make` on new machines, from an empty build folder, with every recorded figure equal to C9's.
 
-The top's RTL is V13. V13 loads a lane that the sweep gives its own block again, where V12 kept the lane without a load and lost the code Doppler term of its later dwells (review finding V3, top bench run `drift`), and it writes each partition's load lane register from the load decision alone. The top on V13 is run T21, built by `make rae_top` at commit 44ca96c on partition C11's views (`runs/t20_v13_own_loads.rst`): global route with an overflow of 9, detailed route to no violation, then the closure rounds. The first closure round's route has not yet converged: its met5 over bank `u_bank2`, where met5 is the only routing layer, has six tracks between two straps where the incremental global route counts seven, and nets that the round routes again were given tracks that unchanged nets held (133 violations with the 5 um neighbour rule at 44ca96c, 34 without it at 53c6234). Since commit ba1e4c7 such nets keep the guides of the input's route, and the round, run again outside `make`, routed to no violation (picture `runs/t21_top_routed.png`), and so did the second round, at setup -0.303 ns and hold +0.010 ns extracted; the third round stopped in its setup repair (GRT-0703), so T21 has no finished top; its state is given in the table below. T21 is not signed off, and the hand-off top is therefore still T18g, on RTL V12, whose build folder no longer exists. The layouts before it, up to T18g, are on RTL V12. T18g passed its whole sign-off run (SIGNOFF PASS) and flat timing; it was made by hand, one closure round at a time, from run T18's routed database with the closure scripts of commits d05756d to 486f087; `make` now runs the closure of commit ba1e4c7, which keeps the guides of unchanged nets and no longer routes the nets of a change's neighbours again.
+The top's RTL is V13. V13 loads a lane that the sweep gives its own block again, where V12 kept the lane without a load and lost the code Doppler term of its later dwells (review finding V3, top bench run `drift`), and it writes each partition's load lane register from the load decision alone. The top on V13 is run T21, built by `make rae_top` at commit 44ca96c on partition C11's views (`runs/t20_v13_own_loads.rst`): global route with an overflow of 9, detailed route to no violation, then the closure rounds. The first closure round's route has not yet converged: its met5 over bank `u_bank2`, where met5 is the only routing layer, has six tracks between two straps where the incremental global route counts seven, and nets that the round routes again were given tracks that unchanged nets held (133 violations with the 5 um neighbour rule at 44ca96c, 34 without it at 53c6234). Since commit ba1e4c7 such nets keep the guides of the input's route, and the round, run again outside `make`, routed to no violation (picture `runs/t21_top_routed.png`), and so did the second round, at setup -0.303 ns and hold +0.010 ns extracted; the third round stopped in its setup repair (GRT-0703), so T21 has no finished top; its state is given in the table below. T21 is not signed off, and the hand-off top is therefore still T18g, on RTL V12, whose build folder no longer exists. The layouts before it, up to T18g, are on RTL V12. T18g passed its whole sign-off run (SIGNOFF PASS) and flat timing; it was made by hand, one closure round at a time, from run T18's routed database with the closure scripts of commits d05756d to 486f087; `make` now runs the closure of commit 8873abf, which keeps the guides of unchanged nets, writes one-cell guides for their new diodes (not yet run), and no longer routes the nets of a change's neighbours again.
 
 The engineering change has not yet been applied to T21. Its latest run is E9 on T18g (commit 649f840), whose sign-off run of the open groups is OPEN on setup, antennas and one frozen net's slew and capacitance (`signoff/pending`).
 
