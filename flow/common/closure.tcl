@@ -425,7 +425,13 @@ if {[catch {check_placement -verbose} message]} {
         }
     }
     utl::warn FLW 923 "closure: placement check failed ($message); [dict size $freed] cells within 10 um of the change freed and legalized again"
+    closure_snap_to_rows $block $changed
     detailed_placement
+    # A changed cell that the legalizer still leaves off the site grid is
+    # moved onto it and the legalizer runs once more.
+    if {[closure_snap_to_rows $block $changed]} {
+        detailed_placement
+    }
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $frozen $inst]} {
             $inst setPlacementStatus PLACED

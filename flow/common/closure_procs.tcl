@@ -149,3 +149,53 @@ proc closure_drc_nets {block report} {
     close $channel
     return $nets
 }
+
+# Changed cells that are off the site grid: each is reported with its row
+# and moved to the nearest site of a row that holds it, for the legalizer
+# to settle. Run T21's second round at commit 54f6795 stopped in
+# check_placement (DPL-0033, site alignment) on eight hold buffers of its
+# own repair after two legalizer passes. Returns the number moved.
+proc closure_snap_to_rows {block cells} {
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        lappend rows [list [lindex [$row getOrigin] 1] [$box xMin] [$box xMax] \
+                          [[$row getSite] getWidth] [$row getOrient]]
+    }
+    set moved 0
+    foreach inst $cells {
+        if {[$inst getPlacementStatus] ni {PLACED FIRM}} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set w [[$inst getMaster] getWidth]
+        set aligned 0
+        set best {}
+        foreach row $rows {
+            lassign $row ry rx0 rx1 sw orient
+            if {$rx1 - $rx0 < $w} {
+                continue
+            }
+            if {$ry == $y && $x >= $rx0 && $x + $w <= $rx1 && ($x - $rx0) % $sw == 0} {
+                set aligned 1
+                break
+            }
+            set nx [expr {$rx0 + round(double($x - $rx0) / $sw) * $sw}]
+            set nx [expr {max($rx0, min($nx, $rx0 + (($rx1 - $rx0 - $w) / $sw) * $sw))}]
+            set cost [expr {abs($nx - $x) + abs($ry - $y)}]
+            if {$best eq {} || $cost < [lindex $best 0]} {
+                set best [list $cost $nx $ry $orient]
+            }
+        }
+        if {$aligned || $best eq {}} {
+            continue
+        }
+        lassign $best cost nx ny orient
+        utl::warn FLW 925 "closure: [$inst getName] ([[$inst getMaster] getName]) at [format {%.3f %.3f} \
+            [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] um is off the site grid; moved [format %.3f [expr {double($cost) / [$block getDbUnitsPerMicron]}]] um to a row's site"
+        $inst setOrient $orient
+        $inst setLocation $nx $ny
+        incr moved
+    }
+    return $moved
+}
