@@ -167,10 +167,15 @@ if {!$setup_short && $hold >= 0 && !$clock_moves && ![llength $clock_slew_plan] 
 
 remove_fillers
 
-# Every remaining cell by its handle, with its master and place.
+# Every remaining cell by its name, with its master and place. A handle
+# would not serve: a cell that the repairs make can take the handle of
+# one that they removed, and in run T21's second round at commit 54f6795
+# eight new hold buffers took those of removed hold buffers of the same
+# master, were locked as unchanged where the repair had put them, off the
+# site grid, and stopped the round in check_placement (DPL-0033).
 set frozen [dict create]
 foreach inst [$block getInsts] {
-    dict set frozen $inst [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set frozen [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
 # Every net's guides as the input's route left them (see below, after the
@@ -349,9 +354,9 @@ closure_repair -hold -hold_margin $hold_margin
 # New and resized cells are legalized; the others stay where they are.
 set changed {}
 foreach inst [$block getInsts] {
-    if {![dict exists $frozen $inst]} {
+    if {![dict exists $frozen [$inst getName]]} {
         lappend changed $inst
-    } elseif {[lindex [dict get $frozen $inst] 0] ne [[$inst getMaster] getName]} {
+    } elseif {[lindex [dict get $frozen [$inst getName]] 0] ne [[$inst getMaster] getName]} {
         lappend changed $inst
     } elseif {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} {
         $inst setPlacementStatus LOCKED
@@ -375,7 +380,7 @@ if {[llength $changed]} {
     detailed_placement
 }
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $frozen $inst]} {
+    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $frozen [$inst getName]]} {
         $inst setPlacementStatus PLACED
     }
 }
@@ -391,7 +396,7 @@ if {[catch {check_placement -verbose} message]} {
     set size  [expr {20 * $units}]
     set cells [dict create]
     foreach other [$block getInsts] {
-        if {[dict exists $frozen $other] && [$other getPlacementStatus] eq "PLACED"} {
+        if {[dict exists $frozen [$other getName]] && [$other getPlacementStatus] eq "PLACED"} {
             set obox [$other getBBox]
             dict lappend cells "[expr {[$obox xMin] / $size}],[expr {[$obox yMin] / $size}]" $other
         }
@@ -419,31 +424,28 @@ if {[catch {check_placement -verbose} message]} {
         }
     }
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $frozen $inst]
-            && ![dict exists $freed $inst] && [lindex [dict get $frozen $inst] 0] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $frozen [$inst getName]]
+            && ![dict exists $freed $inst] && [lindex [dict get $frozen [$inst getName]] 0] eq [[$inst getMaster] getName]} {
             $inst setPlacementStatus LOCKED
         }
     }
     utl::warn FLW 923 "closure: placement check failed ($message); [dict size $freed] cells within 10 um of the change freed and legalized again"
-    closure_snap_to_rows $block $changed
     detailed_placement
-    # A changed cell that the legalizer still leaves off the site grid is
-    # moved onto it and the legalizer runs once more.
-    if {[closure_snap_to_rows $block $changed]} {
-        detailed_placement
-    }
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $frozen $inst]} {
+        if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $frozen [$inst getName]]} {
             $inst setPlacementStatus PLACED
         }
     }
-    check_placement -verbose
+    if {[catch {check_placement -verbose} message]} {
+        write_db $results/${stem}_placement_failed.odb
+        error "closure: $message; database written as ${stem}_placement_failed.odb"
+    }
 }
 
 # Nets of every new, resized or moved cell lose their wires.
 set touched [dict create]
 foreach inst [$block getInsts] {
-    if {[dict exists $frozen $inst] && [dict get $frozen $inst] eq
+    if {[dict exists $frozen [$inst getName]] && [dict get $frozen [$inst getName]] eq
         [list [[$inst getMaster] getName] [$inst getLocation]]} {
         continue
     }
@@ -520,12 +522,12 @@ dict for {name net} $touched {
     set changed 0
     foreach term [$net getITerms] {
         set inst [$term getInst]
-        if {[dict exists $frozen $inst]} {
+        if {[dict exists $frozen [$inst getName]]} {
             if {![dict exists $saved_pins "[$inst getName]/[[$term getMTerm] getName]"]} {
                 set changed 1
                 break
             }
-            if {[dict get $frozen $inst] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            if {[dict get $frozen [$inst getName]] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
                 set changed 1
                 break
             }
