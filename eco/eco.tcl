@@ -308,7 +308,10 @@ note "cells added: [llength $made_cells] (cone cells defined: [dict size $cell_m
 
 # A gate of an old cone whose outputs drive nothing any more is removed, and
 # its inputs are tested in turn. Registers, clock gates, macros and spares
-# are never removed.
+# are never removed. The closure sets its antenna and slew buffers
+# dont_touch against its own timing repair; one that drives nothing is
+# removed as well (on run T21 the change left antenna_buffer8230 with no
+# load, and the sweep stopped on it with ODB-0362).
 proc loads {net} {
     set count [llength [$net getBTerms]]
     foreach term [$net getITerms] {
@@ -364,6 +367,7 @@ while {[llength $work] > 0} {
     }
     puts $removed_list [$inst getName]
     dict unset frozen $inst
+    $inst setDoNotTouch 0
     odb::dbInst_destroy $inst
     incr removed
     lappend work {*}$inputs
