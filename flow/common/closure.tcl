@@ -49,6 +49,7 @@ set clocks [expr {[info exists ::env(CLOSURE_CLOCKS)] ? $::env(CLOSURE_CLOCKS) :
 set ::env(CLOSURE_STEM) $stem
 file delete -force $results/$stem.odb
 
+source flow/common/closure_corners.tcl
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $input 5_route.sdc
 set block [ord::get_db_block]
@@ -73,14 +74,10 @@ source flow/common/closure_guides.tcl
 # Parasitics
 # ----------------------------------------------------------------------------
 
-set spef_slow $results/${stem}_slow.spef
-set spef_fast $results/${stem}_fast.spef
-extract_corner $results/$input slow max $spef_slow
-extract_corner $results/$input fast min $spef_fast
+set spefs [closure_extract_all $results/$input $results/$stem]
 
 proc read_extracted {} {
-    read_spef -corner slow $::spef_slow
-    read_spef -corner fast $::spef_fast
+    closure_read_spefs $::spefs
 }
 read_extracted
 
@@ -296,12 +293,34 @@ note "slew buffers: [llength $slew_buffers]"
 # sign-off read 85 pins over the slew limit at ss (worst 5.8 ns, on a
 # repeater chain of the global route's repair) that the global route's
 # estimate had not shown.
+# Nets at a dont_touch cell (the closure's antenna and slew buffers) are
+# held, since repair_design stops on them (RSZ-3006): in run T21's third
+# round at commit e0eab0f it stopped at res_req_bin[14], and its repeat
+# on placement estimates left u_sched.lane_gen[8] at 146.7 fF and 1.89 ns
+# at ss in the sign-off run, against 115.4 fF and 1.5 ns.
 closure_constraints func
+set held_nets {}
+foreach inst [$block getInsts] {
+    if {![$inst isDoNotTouch]} {
+        continue
+    }
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend held_nets $net
+        }
+    }
+}
+note "nets at dont_touch cells held through repair_design: [llength $held_nets]"
 if {[catch {repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)} message]} {
     utl::warn FLW 905 "repair_design on extracted parasitics stopped ($message): repeated on placement estimates"
     estimate_parasitics -placement
     repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
     read_extracted
+}
+foreach net $held_nets {
+    $net setDoNotTouch 0
 }
 
 if {$setup_short} {

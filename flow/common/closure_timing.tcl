@@ -10,16 +10,12 @@
 set results $::env(RESULTS_DIR)
 set stem    $::env(CLOSURE_STEM)
 
+source flow/common/closure_corners.tcl
 source $::env(SCRIPTS_DIR)/load.tcl
 source flow/common/closure_procs.tcl
 load_design ${stem}_routed.odb 5_route.sdc
 
-set spef_slow $results/${stem}_routed_slow.spef
-set spef_fast $results/${stem}_routed_fast.spef
-extract_corner $results/${stem}_routed.odb slow max $spef_slow
-extract_corner $results/${stem}_routed.odb fast min $spef_fast
-read_spef -corner slow $spef_slow
-read_spef -corner fast $spef_fast
+closure_read_spefs [closure_extract_all $results/${stem}_routed.odb $results/${stem}_routed]
 
 # The slacks come first: an arrival query before the constraints were read
 # again ended the route session of run T18 on a segmentation fault.
