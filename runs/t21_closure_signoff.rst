@@ -1,0 +1,144 @@
+.. ============================================================================
+.. t21_closure_signoff.rst -- run T21's closure rounds, its sign-off run and the trials after it
+.. ============================================================================
+
+==========================================================================
+Run T21: closure rounds again, the whole sign-off run, and rounds 4 and 5
+==========================================================================
+
+Run T21 is ``make rae_top`` at commit 44ca96c on partition C11's views, to
+its routed and filled top (``5_3_fillcell.odb``); its earlier closure
+rounds are in ``t20_v13_own_loads.rst``, sections 7 and 8. Since commit
+0ea9140 changed the top's constraints, which its synthesis stage reads,
+``make rae_top`` builds the top again from synthesis; the rounds below
+were therefore run outside ``make`` on T21's routed top, each with the
+command of its Makefile stage (``CLOSURE_STEM``, ``CLOSURE_INPUT``,
+``CLOSURE_CLOCKS``, 8 threads). The earlier rounds' databases were set
+aside first.
+
+1. First round, with one-cell diode guides (commit 54f6795)
+===========================================================
+
+The round took 60 minutes. It routed 1,387 nets again, 604 of them on
+their input guides, as before; its first route attempt stopped on
+DRT-1231 at ``u_builder.g_map[0].g_sat[3].doppler[5]/RESET_B`` as
+before, and the second read 15,629, 1,799, 1,340, 289, 98, 43, 43, 2, 1,
+1 and 0 violations. Its antenna passes found 90 nets (413 diodes) and 18
+nets (469 diodes), and their routes came to no violation; 5 nets were left
+over the antenna rule for the next round.
+
+.. code-block:: text
+
+   [INFO FLW-0980] routed rae_top after closure: func setup -0.492 ns (TNS -8.58), hold -0.434 ns (TNS -13.66), extracted
+
+The hold figure is at ss: ``u_sprt3.env_tap[0]`` into
+``u_builder.map_wr_data[31]`` (-0.434 ns) and ``u_sprt3.word[10]`` into
+``u_sched.lane_phase[199]`` (-0.354 ns). The earlier first round, with
+diode guide boxes, had read -0.472 ns and -0.206 ns.
+
+2. Second round: new cells locked as unchanged (commits 69961bc, e0eab0f)
+=========================================================================
+
+The second round (``CLOSURE_CLOCKS`` 1) stopped twice in
+``check_placement`` (DPL-0033, site alignment) on eight hold buffers of
+its own hold repair, ``hold8009`` to ``hold8016``, the second time after
+7,201 cells around the change had been freed and legalized again. The
+database that the round wrote at the failure (commit e0eab0f writes one)
+showed five of them off every row, over SRAM banks and a partition (for
+example ``hold8011`` at 1,226.148, 643.339 um), and all eight with
+placement status PLACED but locked through the legalizer. The closure kept
+its unchanged cells by ``dbInst`` handle; the hold repair had removed hold
+buffers of the same master (``dlygate4sd3_1``) and the new buffers had
+taken their handles, so the closure took them for unchanged cells and
+locked them where the repair had put them. A snap of changed cells to the
+rows (commit 69961bc) moved none, since the eight were not among the
+changed cells. Commit e0eab0f keeps the unchanged cells by name and drops
+the snap.
+
+With it the round made or resized 421 cells and routed 728 nets again (10
+on their input guides). Its route read 1,875, 334, 313, 8 and 0
+violations, and its antenna passes' routes came to none as well (487 to 0,
+154 to 0):
+
+.. code-block:: text
+
+   [INFO FLW-0980] routed rae_top after closure: func setup -0.261 ns (TNS -2.11), hold 0.011 ns (TNS 0.00), extracted
+
+3. Third round: no GRT-0703
+===========================
+
+The third round (``CLOSURE_CLOCKS`` 0) ran its setup repair on the second
+round's guides without GRT-0703, which had stopped it on the guide boxes
+of the earlier rounds. The repair went from 38 endpoints to 6 at -0.030
+ns (4 buffers removed, 15 resized, 5 inserted), the hold repair added 21
+buffers, 67 cells were new or resized and 112 nets routed again; its
+route read 747, 66, 46 and 0 violations, and the antenna pass 35 and 0.
+Its repair_design on extracted parasitics stopped on RSZ-3006 at
+``res_req_bin[14]``, a net of an antenna buffer that the closure sets
+dont_touch, and ran again on placement estimates.
+
+.. code-block:: text
+
+   [INFO FLW-0980] routed rae_top after closure: func setup -0.111 ns (TNS -0.63), hold 0.049 ns (TNS 0.00), extracted
+
+The flow's finish then wrote ``6_final.*`` (3 minutes).
+
+4. Whole sign-off run of T21
+============================
+
+``signoff run signoff/rae_top.toml -j 6 --record`` on the third round's
+finished top (27 minutes): SIGNOFF FAIL, 28 checks passed, and slack,
+clocks and electrical failed. DRC, LVS, antennas, IR, equivalence, RTL
+match, structure, crossings, bench, coverage, mutants and gate-level
+simulation passed. Its figures are in ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   fail setup/func/ss_100C_1v60: -0.11563 ns (at least 0), u_sched.u_prefetch.prod_high[12]$_DFF_P_/Q to u_sched.u_prefetch.drift_w[18]$_DFF_P_/D; 12 of 18569 endpoints miss, by 0.6646 ns in all
+   fail hold/func/tt_025C_1v80: -0.097748 ns (at least 0), u_builder.g_map[1].g_sat[13].doppler[5]$_DFF_PN0_/Q to u_builder.g_map[1].g_sat[12].doppler[5]$_DFF_PN0_/SCD; 35 of 18550 endpoints miss, by 1.54 ns in all
+   fail port_skew/func/ss_100C_1v60/clk: 1.2941 ns (at most 0.5), u_result.u_queue.read_ptr[3]$_DFFE_PN0P_/CLK at 9.131, mean 7.837; 11 of 336 port registers over
+   fail slew/func/tt_025C_1v80: 423.57 ps (at most 150), u_result.lookup_doppler[11]$_DFFE_PN0P_/CLK; 168 of 8972 pins over
+   fail port_skew/func/tt_025C_1v80/clk: 0.73149 ns (at most 0.5), u_result.u_queue.read_ptr[3]$_DFFE_PN0P_/CLK at 5.109, mean 4.377; 11 of 336 port registers over
+   fail slew/func/ss_100C_1v60: 8 pins over; worst u_sched.lane_gen[8]$_DFFE_PN0P_/Q 1.89 ns (at most 1.498), _35468_/A0 1.892 ns (at most 1.5)
+   fail capacitance/func/ss_100C_1v60: 1 pins over; worst u_sched.lane_gen[8]$_DFFE_PN0P_/Q 146.7 fF (at most 115.4)
+
+The shift mode repeats the hold, clock slew, slew and capacitance
+failures. Read from the run's reports:
+
+* Setup: the failing captures in ``u_sched`` (``drift_w``, ``ld_data``,
+  ``sel_own``) are clocked about 7.0 ns after the clock port at ss, their
+  launches about 8.15 ns, so each path loses 1.1 ns to skew; the data
+  paths carry weak cells (a ``clkbuf_1`` with 10 loads at 1.1 ns, an
+  ``or3_1`` at 1.2 ns).
+* Hold at tt: the launch ``g_sat[13].doppler[5]`` is clocked at 2.52 ns
+  through a chain of six ``clkbuf_2`` (``clkpad_331`` to ``clkpad_336``),
+  its capture ``g_sat[12].doppler[5]`` at 5.68 ns through the delay
+  buffers of the register tree. The hold repair had put five delay cells
+  (2.9 ns at tt) on the path, enough at ss and ff, where the closure
+  timed it (+0.049 ns), and 0.098 ns short at tt, which it did not time.
+* Electrical: the third round's repair_design ran on placement estimates
+  after RSZ-3006 (section 3), which do not show the routed load of
+  ``u_sched.lane_gen[8]``.
+* Clocks: the port registers and the clock pins over the slew limit are
+  in ``u_result``; the closure's own count of port registers outside
+  +/-0.40 ns of the mean fell from 260 to 15 over the first two rounds.
+
+Commit 40d6eae makes the closure extract and time the typical corner as
+well (``flow/common/closure_corners.tcl``), and hold the nets at
+dont_touch cells through the repair_design on extracted parasitics.
+
+5. Fourth round (commit e0eab0f), a trial
+=========================================
+
+A fourth round (``CLOSURE_CLOCKS`` 0, stem ``5_7_closure``), run on a copy
+of the results folder, made or resized 5 cells and routed 11 nets again;
+its setup repair ended at -0.023 ns on 10 endpoints. The copy lacked the
+third round's reports, so the round found no route violation report to
+take nets from (FLW-0946); the third round's route had ended at none.
+Its route read 237, 31, 29, 16, 13, 13 and 0 violations:
+
+.. code-block:: text
+
+   [INFO FLW-0980] routed rae_top after closure: func setup -0.094 ns (TNS -0.12), hold -0.073 ns (TNS -0.83), extracted
+
+It is not the top that is judged here, and the Makefile runs three rounds.
