@@ -372,8 +372,14 @@ proc closure_clock_repair {} {
     }
 
     # Early pins get clock buffers: one chain per leaf net, for the pins
-    # that are early on it, its length from the earliest of them.
+    # that are early on it, its length from the earliest of them. The
+    # chain's last buffer drives all those pins and is a clkbuf_8: with a
+    # clkbuf_2 there, run T21's sign-off read 423.6 ps at tt (against 150
+    # ps) on 168 clock pins below 18 chains of its second round, up to 18
+    # registers on one (clkskew_181); the closure's clock slew plan runs
+    # before this step, so it never saw them.
     set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2]
+    set last_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
     set step   0.30
     set count  0
     dict for {name pins} $early_nets {
@@ -392,7 +398,7 @@ proc closure_clock_repair {} {
         set cy [expr {int($sy / [llength $pins] * $units)}]
         set input $net
         for {set i 0} {$i < $wanted} {incr i} {
-            lassign [clock_buffer $master clkskew] buffer output
+            lassign [clock_buffer [expr {$i == $wanted - 1 ? $last_master : $master}] clkskew] buffer output
             $output setSigType CLOCK
             [$buffer findITerm A] connect $input
             [$buffer findITerm X] connect $output
