@@ -20,11 +20,12 @@ Balmhorn-RAE specification.
 
 The outline is fixed at RTL freeze and is derived in the specification,
 section "Floorplan". The partition passed its sign-off in runs C7 to C11
-(SIGNOFF PASS). The top passed it in run T18g, on RTL V12, where flat timing
-across both levels is met as well. The top on the current RTL, V13, is run
-T21: it is routed and in its closure rounds, and it has not yet passed
-sign-off, so its views are not yet built. The engineering change is not yet
-signed off.
+(SIGNOFF PASS). The top on the current RTL, V13, is run T21; its sign-off
+run fails on setup, on hold at tt, on the port-register skew and pin slew
+of its clock and on the slew of one register output, so it is not signed
+off, and its views (run V2) describe that state. The top last passed
+sign-off in run T18g, on RTL V12. The engineering change is not signed
+off.
 
 Views
 =====

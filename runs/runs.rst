@@ -132,6 +132,7 @@ T20    rae_top   detailed, lost      -0.566      n/a       -0.02       23       
 C11    rae_corr  sign-off, PASS      +1.61       0         +0.035      0         0      232,716     this table
 T21    rae_top   sign-off, FAIL      -0.116      -0.665    -0.098      9         0      674,593     ``t21_closure_signoff.rst``
 T21r4  rae_top   closure, trial      -0.094      -0.12     -0.073      9         0      n/a         ``t21_closure_signoff.rst``
+T21r5  rae_top   closure, trial      -0.090      -0.10     +0.050      9         0      n/a         ``t21_closure_signoff.rst``
 =====  ========  ==================  ==========  ========  ==========  ========  =====  ==========  =====================================
 
 Function and power runs are listed in the second table.

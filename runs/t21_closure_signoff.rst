@@ -142,3 +142,46 @@ Its route read 237, 31, 29, 16, 13, 13 and 0 violations:
    [INFO FLW-0980] routed rae_top after closure: func setup -0.094 ns (TNS -0.12), hold -0.073 ns (TNS -0.83), extracted
 
 It is not the top that is judged here, and the Makefile runs three rounds.
+
+6. Fifth round (commit 40d6eae), a trial
+========================================
+
+A fifth round on the fourth round's database in the same copy, with the
+closure of commit 40d6eae: the typical corner extracted and timed beside
+the slow and fast ones, and 256 nets at dont_touch cells held through the
+repair_design on extracted parasitics, which then ran to its end (7 cells
+resized) instead of stopping on RSZ-3006. Its setup repair on extracted
+parasitics stopped on RSZ-0074 (``u_sched.u_prefetch.prod_high[12]``:
+the global route reaches 1 of the net's 3 pins) and ran again on
+placement estimates, where it read +0.068 ns; its hold repair, now at all
+three corners, added 74 buffers. 81 cells were new or resized and 173 nets
+routed again; the route read 540, 118, 113, 20, 2, 2, 0 and 0 violations.
+
+.. code-block:: text
+
+   [INFO FLW-0980] routed rae_top after closure: func setup -0.090 ns (TNS -0.10), hold 0.050 ns (TNS 0.00), extracted
+
+The hold figure now includes the typical corner. The setup repair judges
+its changes on placement estimates whenever the global route of a net
+that it touches misses pins, and each round's extracted setup then lands
+0.1 to 0.16 ns below the repair's own figure; that, and the port-register
+skew and clock-pin slew that only a round with the clock step can change,
+are the closure's open causes.
+
+The round's top, finished by the flow in the copy, was judged by a sign-off
+run of the slack, clocks and electrical groups (``--only``, a copy of the
+top's configuration with its database paths set to the copy; 7 minutes):
+hold passed at every corner (+0.024 ns), and slew and capacitance passed;
+setup failed at -0.095 ns on 2 endpoints (0.102 ns in all), on the path of
+section 4, and the clocks group failed as on T21 (port-register skew 1.298
+ns at ss, 423.6 ps of clock-pin slew at tt on 168 pins).
+
+The 168 pins all lie below 18 ``clkskew`` buffers (``clkbuf_2``), each the
+last of a chain that the second round's port-register step made for the
+early pins of one leaf net, and each driving all of them, up to 18
+registers (``clkskew_181``, the ``u_result.lookup_*`` registers). The
+closure's clock slew plan runs before that step, so no round saw them.
+Commit a2dfec8 makes the last buffer of each such chain a ``clkbuf_8``;
+it has not been run. The late port register ``u_result.u_queue.read_ptr[3]``
+(1.3 ns after the mean at ss) is among the 12 that the second round's
+clock step found no earlier net for within 700 um.
