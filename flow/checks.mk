@@ -229,14 +229,22 @@ fault-ir-drop-over: check-ir-sum
 	grep '^FAIL ir_sum: .* across both levels, above 3.0%' $(FAULT_OUT)/ir_drop_over/check.log
 
 # The top's parasitics with their capacitance unit twenty times too large,
-# at the slow corner in func.
-fault-flat-spef-units: check-flat-timing
+# at the slow corner in func. The design itself may miss flat timing (run
+# T21 reads -0.116 ns of setup there), so the fault is judged against a
+# bar of -1.0 ns, which the design meets and the fault does not, as the
+# idle-power fault below is. The check itself keeps its bar of 0 ns.
+FLAT_FAULT_BAR ?= -1.0
+fault-flat-spef-units:
 	rm -rf $(FAULT_OUT)/flat_spef_units
 	mkdir -p $(FAULT_OUT)/flat_spef_units/rae_top/parasitics
 	ln -s $(abspath $(TOP_SIGNOFF))/layout $(abspath $(TOP_SIGNOFF))/timing $(FAULT_OUT)/flat_spef_units/rae_top/
 	cp $(TOP_SIGNOFF)/parasitics/ss_100C_1v60.spef $(FAULT_OUT)/flat_spef_units/rae_top/parasitics/
 	$(CHECK_PYTHON) tests/faults/spef_units.py $(FAULT_OUT)/flat_spef_units/rae_top
-	@if FLAT_MODE=func FLAT_CORNER=ss_100C_1v60 FLAT_TOP_OUT=$(FAULT_OUT)/flat_spef_units/rae_top FLAT_BLOCK_OUT=$(CORR_SIGNOFF) \
+	@if FLAT_SLACK_BAR=$(FLAT_FAULT_BAR) FLAT_MODE=func FLAT_CORNER=ss_100C_1v60 FLAT_TOP_OUT=$(TOP_SIGNOFF) FLAT_BLOCK_OUT=$(CORR_SIGNOFF) \
+	    sta -no_init -exit scripts/flat_timing.tcl > $(FAULT_OUT)/flat_spef_units/good.log 2>&1; then :; else \
+	  echo "FAIL faults: check-flat-timing fails on the design at a bar of $(FLAT_FAULT_BAR) ns, so the fault can't be judged"; exit 1; \
+	fi
+	@if FLAT_SLACK_BAR=$(FLAT_FAULT_BAR) FLAT_MODE=func FLAT_CORNER=ss_100C_1v60 FLAT_TOP_OUT=$(FAULT_OUT)/flat_spef_units/rae_top FLAT_BLOCK_OUT=$(CORR_SIGNOFF) \
 	    sta -no_init -exit scripts/flat_timing.tcl > $(FAULT_OUT)/flat_spef_units/check.log 2>&1; then \
 	  echo "FAIL faults: check-flat-timing passed with the top's capacitance scaled by 20"; exit 1; \
 	fi

@@ -30,6 +30,9 @@ proc require {path what} {
 set mode      [setting FLAT_MODE func]
 set corner    [setting FLAT_CORNER ss_100C_1v60]
 set top       [setting FLAT_TOP rae_top]
+# The bar on slack is 0 ns; a planted fault of a design that itself misses
+# it is judged against a lower bar (flow/checks.mk, fault-flat-spef-units).
+set bar       [setting FLAT_SLACK_BAR 0.0]
 set top_out   [setting FLAT_TOP_OUT build/signoff/$top]
 set block     [setting FLAT_BLOCK rae_corr]
 if {$block eq "none"} {
@@ -205,9 +208,9 @@ foreach {check min_max} {setup -max hold -min} {
     }
     puts [format "FIGURE flat_%s_register_wns_%s_ns %.3f" $check $label $register_worst]
 
-    if {$worst < 0} {
+    if {$worst < $bar} {
         set failed 1
-        puts [format "FAIL flat_timing: %s slack %.3f ns (TNS %.3f ns) in %s at %s" $check $worst $total $mode $corner]
+        puts [format "FAIL flat_timing: %s slack %.3f ns (TNS %.3f ns) in %s at %s, below %.3f ns" $check $worst $total $mode $corner $bar]
         report_checks -path_delay [string range $min_max 1 end] -group_path_count 3 -format full_clock_expanded \
             -fields {slew cap fanout} -digits 3
     }
