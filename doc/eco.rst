@@ -205,9 +205,9 @@ Runs
 The patches were first written against RTL V8 and its five-run bench. They
 were made again against RTL V10, the seven-run bench with ``phase`` and
 ``sweep``, and the interface specification that refers phases to the
-front-end count. As they stand they apply to RTL V12, and they have been
-through ``make eco`` and a whole sign-off run of the change on run T18e
-(run E8).
+front-end count. As they stand they apply to RTL V13, and they have been
+through ``make eco`` and a whole sign-off run of the change on run T21
+(run E10).
 
 The top's routed database did not exist yet when the change was prepared,
 so the ECO was tried on the top's global-placement database
@@ -272,12 +272,13 @@ because a frozen net that still lacked the flow's own repair needed a buffer
 in front of a frozen pin. On the routed database the frozen nets are already
 repaired.
 
-The change has since been applied to the routed tops of runs T18e (run E8)
-and T18g (run E9), and it is not signed off. The whole sign-off run of E8 is
-SIGNOFF OPEN on setup, antennas and electrical, and E9 has a sign-off run of
-its open groups only. The project's own scan, four-state and flat timing
-checks have not been run on the change. The figures of this section are those
-of the trial on the placed top, not sign-off results.
+The change has since been applied to the routed top of run T21 (run E10),
+and it is not signed off: its whole sign-off run fails on setup, on hold at
+tt, on antennas, on slew and capacitance and on the clocks group, each
+listed in ``signoff/pending``. The frozen check passes. The project's own
+scan, four-state and flat timing checks have not been run on the change.
+The figures of this section are those of the trial on the placed top, not
+sign-off results.
 
 Open items
 ==========
@@ -289,6 +290,10 @@ Open items
   top, or the placement item fails.
 * The trial on the placed top has not been repeated after RTL V8, so its
   figures above are those of RTL V8.
-* On run T18g the change (run E9) misses setup by 0.039 ns on its own path
-  from DWELL_LIMIT into an SPRT updater, and leaves 6 antenna nets and one
-  frozen net over its capacitance limit.
+* On run T21 the change (run E10) misses setup by 0.363 ns on its own
+  register read path into ``u_regs.reg_rdata[0]``, which its script read
+  at -0.148 ns on its own extraction, and leaves 3 nets over the antenna
+  rule after its three antenna rounds.
+* The change's hold repair times the slow and fast corners only, as the
+  closure of run T21 did; its sign-off run misses hold at tt on 69
+  endpoints, T21's 35 among them.

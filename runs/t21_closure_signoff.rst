@@ -185,3 +185,53 @@ Commit a2dfec8 makes the last buffer of each such chain a ``clkbuf_8``;
 it has not been run. The late port register ``u_result.u_queue.read_ptr[3]``
 (1.3 ns after the mean at ss) is among the 12 that the second round's
 clock step found no earlier net for within 700 um.
+
+7. Run E10: the engineering change on T21
+=========================================
+
+``make -o eco-cones eco`` at commit 0686ad1 on T21's finished top, with
+the change's cones made at commit 54f6795 (the RTL, the patches and the
+cone scripts are the same at both), then ``make eco-frozen-list`` and
+``signoff run signoff/rae_top_eco.toml -j 6 --record``. Its first attempt,
+at commit e0eab0f, stopped in the dead-gate sweep with ODB-0362 on
+``antenna_buffer8230``, a buffer that the closure had set dont_touch and
+that the change left without a load; commit 0686ad1 clears the flag
+before it removes such a buffer.
+
+The change made 411 cells of its cones and 584 new cells in all (5,351.4
+um2), removed 137 dead gates and resized no frozen cell. Its setup repair
+read -0.148 ns on its own extraction, its hold repair added 48 buffers,
+its three antenna rounds left 3 nets over the rule and added 46 diodes,
+and its route ended at no violation.
+
+The whole sign-off run (27 minutes) is SIGNOFF FAIL: 27 checks pass, the
+frozen check, DRC, LVS, equivalence, the patched bench, coverage, mutants
+and gate-level simulation among them; clocks fail as on T21, and antenna,
+slack and electrical were OPEN under the rows of run E9 that
+``signoff/pending`` then held. Those rows are replaced by E10's:
+
+.. code-block:: text
+
+   fail nets: 3 nets break an antenna rule: _05051_ on met5 at u_builder.map_wr_data[28]$_DFFE_PN0P_/D (ratio 10463.83, at most 3486.68), net3524 on met2 at u_regs.accept_delta[20]$_DFF_PN0_/D (ratio 806.02, at most 400.00), eco__25276_ on met4 at eco__58756_/A (ratio 3850.87, at most 3304.16)
+   fail setup/func/ss_100C_1v60: -0.36288 ns (at least 0), u_regs.addr_pin[8]$_DFF_PN0_/Q to u_regs.reg_rdata[0]$_DFFE_PN0P_/D; 21 of 18580 endpoints miss, by 2.17 ns in all
+   fail hold/func/tt_025C_1v80: -0.12395 ns (at least 0), u_builder.g_map[1].g_sat[13].doppler[5]$_DFF_PN0_/Q to u_builder.g_map[1].g_sat[12].doppler[5]$_DFF_PN0_/SCD; 69 of 18560 endpoints miss, by 2.831 ns in all
+   fail slew/func/ss_100C_1v60: 11 pins over; worst u_sched.lane_gen[8]$_DFFE_PN0P_/Q 1.936 ns (at most 1.498), _35468_/A0 1.937 ns (at most 1.5)
+   fail capacitance/func/ss_100C_1v60: 2 pins over; worst u_sched.lane_gen[8]$_DFFE_PN0P_/Q 150.3 fF (at most 115.4), hold7666/X 119 fF (at most 100.7)
+
+A sign-off run of the antenna, slack, clocks and electrical groups with
+E10's rows in place (``--only``, 8 minutes) read each group OPEN.
+
+The setup path is the change's own: the new read multiplexer of the
+register file (``eco__39020_`` to ``eco__58917_``, 11.4 ns from the
+address register to ``reg_rdata[0]``).
+
+8. Run V2: the top's views from T21
+===================================
+
+``flow/common/views.sh`` with the environment of the Makefile's
+``rae_top-views`` rule on T21's finished top (4 threads, 4 minutes): SPEF
+and Liberty at ss, tt and ff, each in a session of its own corner with the
+SRAMs' and the partition's Liberty of that corner, the abstract, the
+netlist, the ``func`` SDC with ``scan_en`` and ``scan_mode`` held at 0 by
+case analysis, the ``shift`` SDC with both held at 1, and the GDS. They
+describe T21, which is not signed off.

@@ -31,31 +31,29 @@ gds   = "build/eco/flow/results/sky130hd/rae_top/eco/6_final.gds"
 start  = "build/rae_top/results/sky130hd/rae_top/base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 except = [
-    "_42752_",  "_54762_",  "_54763_",  "_54764_",  "_54765_",  "_54766_",
-    "_54767_",  "_54768_",  "_54769_",  "_54770_",  "_54771_",  "_54772_",
-    "_54773_",  "_54774_",  "_54775_",  "_54776_",  "_54777_",  "_54778_",
-    "_54779_",  "_54780_",  "_55218_",  "_55219_",  "_55220_",  "_55221_",
-    "_55222_",  "_55223_",  "_55224_",  "_55225_",  "_55226_",  "_55227_",
-    "_55228_",  "_55229_",  "_55230_",  "_55231_",  "_55232_",  "_55233_",
-    "_55234_",  "_55235_",  "_55237_",  "_55238_",  "_55239_",  "_55240_",
-    "_55241_",  "_55242_",  "_55243_",  "_55244_",  "_55245_",  "_55246_",
-    "_55247_",  "_55255_",  "_55256_",  "_55764_",  "_55765_",  "_55766_",
-    "_55767_",  "_55768_",  "_55769_",  "_55770_",  "_55771_",  "_55772_",
-    "_55774_",  "_55775_",  "_55872_",  "_55873_",  "_55874_",  "_55875_",
-    "_55876_",  "_55877_",  "_55878_",  "_55879_",  "_55880_",  "_55881_",
-    "_55882_",  "_55883_",  "_55884_",  "_55885_",  "_55886_",  "_55887_",
-    "_55888_",  "_55889_",  "_55890_",  "_55995_",  "_55996_",  "_56897_",
-    "_56898_",  "_56899_",  "_56900_",  "_56901_",  "_56902_",  "_56903_",
-    "_56904_",  "_56905_",  "_56906_",  "_56907_",  "_56908_",  "_56909_",
-    "_56910_",  "_56911_",  "_56912_",  "_56913_",  "_56914_",  "_56915_",
-    "_57162_",  "_57860_",  "_57861_",  "_57862_",  "_57863_",  "_57864_",
-    "_57865_",  "_57866_",  "_57867_",  "_57868_",  "_57869_",  "_58983_",
-    "_58984_",  "_58985_",  "_58986_",  "_58994_",  "_59000_",  "_59001_",
-    "_59002_",  "_59046_",  "_59057_",  "_59058_",  "_59059_",  "_59060_",
-    "_59061_",  "_59136_",  "_59137_",  "_59138_",  "_59142_",  "_59143_",
-    "wire1026", "wire1540", "wire1541", "wire1543", "wire1546", "wire1547",
-    "wire2074", "wire2075", "wire2099", "wire2801", "wire2802", "wire2805",
-    "wire2806", "wire2807",
+    "_44072_",            "_58270_",            "_58271_",            "_58272_",            "_58273_",            "_58274_",
+    "_58275_",            "_58276_",            "_58277_",            "_58278_",            "_58279_",            "_58280_",
+    "_58281_",            "_58282_",            "_58283_",            "_58284_",            "_58285_",            "_58286_",
+    "_58287_",            "_58288_",            "_58676_",            "_58677_",            "_58678_",            "_58679_",
+    "_58680_",            "_58681_",            "_58682_",            "_58683_",            "_58684_",            "_58694_",
+    "_58695_",            "_58696_",            "_58697_",            "_58698_",            "_58699_",            "_58700_",
+    "_58701_",            "_58702_",            "_58703_",            "_58704_",            "_58705_",            "_58706_",
+    "_58712_",            "_59283_",            "_59284_",            "_59285_",            "_59286_",            "_59287_",
+    "_59288_",            "_59289_",            "_59290_",            "_59291_",            "_59292_",            "_59293_",
+    "_59294_",            "_59295_",            "_59296_",            "_59297_",            "_59298_",            "_59299_",
+    "_59300_",            "_59301_",            "_59524_",            "_59525_",            "_59526_",            "_59527_",
+    "_60323_",            "_60324_",            "_60325_",            "_60326_",            "_60327_",            "_60328_",
+    "_60329_",            "_60330_",            "_60331_",            "_60332_",            "_60333_",            "_60334_",
+    "_60335_",            "_60336_",            "_60337_",            "_60338_",            "_61502_",            "_61503_",
+    "_61504_",            "_61505_",            "_61506_",            "_61507_",            "_61508_",            "_61509_",
+    "_61510_",            "_61511_",            "_61512_",            "_61513_",            "_61514_",            "_61515_",
+    "_61516_",            "_61517_",            "_61518_",            "_61519_",            "_61520_",            "_62887_",
+    "_62888_",            "_62889_",            "_62890_",            "_62891_",            "_62899_",            "_62900_",
+    "_62901_",            "_62990_",            "_62991_",            "_62992_",            "_63072_",            "_63078_",
+    "_63079_",            "_63080_",            "_63081_",            "_63082_",            "_63679_",            "_63680_",
+    "_63681_",            "_63682_",            "_63683_",            "antenna_buffer8230", "load_slew2754",      "wire1437",
+    "wire1982",           "wire1983",           "wire1984",           "wire1998",           "wire1999",           "wire2752",
+    "wire2753",           "wire2756",           "wire2757",           "wire2758",           "wire6328",
 ]
 reason = "the gates of the replaced cones drive nothing once the change is made and are removed, so that no dead logic stays on the frozen nets"
 

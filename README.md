@@ -4,17 +4,19 @@ Balmhorn-RAE is the satellite reacquisition engine of a dead-reckoning GNSS rece
 
 ![Balmhorn-RAE correlator partition, routed](runs/layout.png)
 
-The picture is the routed correlator partition of run C4 (628.32 um square, pins on the west edge), drawn by `flow/common/picture.tcl` with each lane in its own colour and the dump serializer and control in blue along the pin edge. The routed top of run T18f is in `runs/t18f_top_routed.png` (T18g differs from it by 13 cells of two closure rounds; those of runs T18e, T18c, T18b, T18, T17c and T15a in `runs/t18e_top_routed.png`, `runs/t18c_top_routed.png`, `runs/t18b_top_routed.png`, `runs/t18_top_routed.png`, `runs/t17c_top_routed.png` and `runs/t15_top_routed.png`), drawn by the same script: the four partitions in the outer columns (green), the four banks in the spine (yellow), the two window maps under the lower partitions (teal), and the units' cells in their own colours (SPRT updaters orange, lane scheduler pink, builder light green, result queue brown).
+The picture is the routed correlator partition of run C4 (628.32 um square, pins on the west edge), drawn by `flow/common/picture.tcl` with each lane in its own colour and the dump serializer and control in blue along the pin edge. The routed top of run T21 is in `runs/t21_top_routed.png` (those of earlier runs, T18f to T8, beside it), drawn by the same script: the four partitions in the outer columns (green), the four banks in the spine (yellow), the two window maps under the lower partitions (teal), and the units' cells in their own colours (SPRT updaters orange, lane scheduler pink, builder light green, result queue brown).
 
 ## Status
 
 The correlator partition passes its whole sign-off run on RTL V11 (SIGNOFF PASS, runs C7 to C11, recorded in `runs/signoff.csv`). Runs C10 and C11 rebuilt it with `make` on new machines, from an empty build folder, with every recorded figure equal to C9's.
 
-The top's RTL is V13. V13 loads a lane that the sweep gives its own block again, where V12 kept the lane without a load and lost the code Doppler term of its later dwells (review finding V3, top bench run `drift`), and it writes each partition's load lane register from the load decision alone. The top on V13 is run T21, built by `make rae_top` at commit 44ca96c on partition C11's views (`runs/t20_v13_own_loads.rst`): global route with an overflow of 9, detailed route to no violation, then the closure rounds. The first closure round's route has not yet converged: its met5 over bank `u_bank2`, where met5 is the only routing layer, has six tracks between two straps where the incremental global route counts seven, and nets that the round routes again were given tracks that unchanged nets held (133 violations with the 5 um neighbour rule at 44ca96c, 34 without it at 53c6234). Since commit ba1e4c7 such nets keep the guides of the input's route, and the round, run again outside `make`, routed to no violation (picture `runs/t21_top_routed.png`), and so did the second round, at setup -0.303 ns and hold +0.010 ns extracted; the third round stopped in its setup repair (GRT-0703), so T21 has no finished top; its state is given in the table below. T21 is not signed off, and the hand-off top is therefore still T18g, on RTL V12, whose build folder no longer exists. The layouts before it, up to T18g, are on RTL V12. T18g passed its whole sign-off run (SIGNOFF PASS) and flat timing; it was made by hand, one closure round at a time, from run T18's routed database with the closure scripts of commits d05756d to 486f087; `make` now runs the closure of commit 8873abf, which keeps the guides of unchanged nets, writes one-cell guides for their new diodes (not yet run), and no longer routes the nets of a change's neighbours again.
+The top's RTL is V13. V13 loads a lane that the sweep gives its own block again, where V12 kept the lane without a load and lost the code Doppler term of its later dwells (review finding V3, top bench run `drift`), and it writes each partition's load lane register from the load decision alone. The top on V13 is run T21: `make rae_top` at commit 44ca96c on partition C11's views, to its routed and filled database, then the three closure rounds of the Makefile, run outside `make` on that database with the closure scripts of commit e0eab0f, and the flow's finish (`runs/t20_v13_own_loads.rst`, sections 7 and 8, and `runs/t21_closure_signoff.rst`; picture `runs/t21_top_routed.png`). Its whole sign-off run is SIGNOFF FAIL: setup -0.116 ns at ss on 12 endpoints, hold -0.098 ns at tt on 35 scan paths, the port-register skew of `clk` (1.294 ns at ss against 0.5 ns), the clock-pin slew at tt (168 pins, up to 423.6 ps against 150 ps) and the slew and load of one register output at ss; DRC, LVS, antennas, IR, equivalence, RTL match, crossings, the bench, coverage, mutants and gate-level simulation pass. Each miss stands in `signoff/pending`. Nothing on RTL V13 is signed off or handed off. The last signed-off top, run T18g, is on RTL V12, which has fault V3, and its build folder no longer exists.
 
-The engineering change has not yet been applied to T21. Its latest run is E9 on T18g (commit 649f840), whose sign-off run of the open groups is OPEN on setup, antennas and one frozen net's slew and capacitance (`signoff/pending`).
+`make rae_top` builds the top from synthesis again, since commit 0ea9140 changed the top's constraints, which its synthesis stage reads; such a rebuild is not bit for bit T21, since Yosys names and orders the output-port buffers differently from run to run (run T22). `make` runs the closure of commit 40d6eae, which also times the typical corner and holds the nets of dont_touch cells through its repair_design on extracted parasitics; T21's rounds ran the closure of commit e0eab0f, and a fifth round on a copy of T21 ran that of 40d6eae (`runs/t21_closure_signoff.rst`, section 6).
 
-The hand-off views (`make views`) are written from the constraints of the mode that was signed off, `func` with `scan_en` and `scan_mode` held by case analysis, with a `shift` SDC beside it, and the top's Liberty times the SRAMs and partitions. The partition's views were written for T21 from C11. A trial (run V1) wrote every view of the top from T21's routed database before its closure, and found the clock ports' driving cell of the top's constraints in each Liberty arc (up to 96 ps at ss); the constraints now leave it out of the views, as the partition's do. The hand-off views of a signed-off top on RTL V13 have not been built. Since the top's constraints are an input of its synthesis stage, `make rae_top` builds the top again from synthesis after this change.
+The engineering change on T21 is run E10 (`make -o eco-cones eco` at commit 0686ad1, its cones made at commit 54f6795 from the same RTL and patch): 411 cells of the changed cones, 584 new cells in all, 137 dead gates removed, no frozen cell moved or resized. Its whole sign-off run is SIGNOFF FAIL: the frozen check, DRC, LVS, equivalence, the patched bench and gate-level simulation pass; setup misses by 0.363 ns on the change's own register read path, 3 nets break the antenna rule, and T21's hold, clock and slew misses remain (`signoff/pending`, rows `rae_top_eco`).
+
+The hand-off views (`make views`) are written from the constraints of the mode that was signed off, `func` with `scan_en` and `scan_mode` held by case analysis, with a `shift` SDC beside it, each Liberty view in a session of its own corner, and the top's Liberty times the SRAMs and partitions. The partition's views are from C11. The top's views were built once, from T21's finished top (run V2); they describe a top that is not signed off.
 
 RTL V10 was frozen after the first full pass (`doc/plan.rst`, section "RTL freeze"). Three changes followed, each for a failing check:
 
@@ -26,7 +28,7 @@ The history of the runs, with the cause and fix of each miss, is in `runs/runs.r
 
 ## Targets and results
 
-The targets are those of the Balmhorn-RAE specification and the locked limits of each level. Figures name the run that made them (records in `runs/`, with the commit of each run in `runs/runs.rst`). The partition figures are from run C7 (commit f3c3ef0, RTL V11) and its recorded whole sign-off run, which runs C8 and C9 (commit 27c33ac) repeated figure for figure. The top's layout figures are from run T18g (run T18e's database with four more closure rounds of commits d05756d to 486f087, RTL V12, partition C9), whose whole sign-off run (SIGNOFF PASS) is recorded in `runs/signoff.csv`, and where a row says so from other runs (run T18f is T18g without its last two rounds); the row for run T21 gives the state of the top on RTL V13, which has no sign-off run yet.
+The targets are those of the Balmhorn-RAE specification and the locked limits of each level. Figures name the run that made them (records in `runs/`, with the commit of each run in `runs/runs.rst`). The partition figures are from run C7 (commit f3c3ef0, RTL V11) and its recorded whole sign-off run, which runs C8 to C11 repeated figure for figure. The top's figures are from run T21 (RTL V13, partition C11) and its whole sign-off run, recorded in `runs/signoff.csv`, and from the project's own checks on that run's output (`make checks`), unless a row names another run.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
@@ -39,31 +41,31 @@ The targets are those of the Balmhorn-RAE specification and the locked limits of
 | Partition scan chains, shift | at most about 1,200 flops | 6 chains, longest 739, shift intact | C8, C9, `check-scan-corr` | met |
 | Partition control outputs after reset | no unknown | none in 3,012 cycles | C8, C9, `check-control-x-corr` | met |
 | Partition bench, coverage, mutants, gate-level simulation | pass, 90%, 26/30 and 14/20, pass | pass, 100% lines and branches, 29/30 and 19/20, pass | C7 sign-off | met |
-| Top on RTL V13 (run T21), all sign-off items | SIGNOFF PASS | global route overflow 9, setup -0.27 ns after the flow's repairs on the global routes; detailed route to no violation in 40 iterations, setup -0.537 ns and hold +0.045 ns on the routed estimate. The first closure round read setup -1.698 ns (TNS -143.12 ns, the partitions' reset inputs) and hold -0.524 ns on the extracted routed top, and gives each partition's reset a repeater branch of its own and 724 antenna nets 2,487 diodes. Its route held at 133 violations on met5 over bank `u_bank2` at 44ca96c and ended at 34 there at 53c6234; at ba1e4c7, with unchanged nets on their own guides, it came to no violation in its 9th iteration, and its two antenna passes (87 and 18 nets, 393 and 446 diodes) to none as well; the round's routed top read setup -0.472 ns (TNS -6.13 ns) and hold -0.206 ns (TNS -6.35 ns) extracted, with 5 nets over the antenna rule. The second round routed to no violation, left no net over the antenna rule, and read setup -0.303 ns (TNS -3.90 ns) and hold +0.010 ns extracted. The third round's setup repair stopped with GRT-0703 on guides that the first two rounds had written for new diodes; the closure now writes them as the global router does, which has not yet been run (run outside `make`, since the constraints' change for the views makes `make rae_top` start again from synthesis). T21 has no finished top and no sign-off run | T21 at 44ca96c, closure at ba1e4c7 | open |
-| Top setup, func, ss | slack >= 0 | +0.005 ns (T18e: +0.017 ns; T18f11: -0.015 ns on 4 endpoints) | T18g sign-off | met |
-| Top hold, all corners and modes | slack >= 0 | +0.046 ns (T18e: +0.046 ns) | T18g sign-off | met |
-| Top port-register skew | 0.5 ns | 0.430 ns, met at ss, tt and ff | T18g sign-off | met |
-| Top clock-pin slew | 150 ps | 142 ps at tt (T18e: 139 ps; T18b: 203 ps on 24 pins, below branch buffers 460 to 640 um from their registers, since relayed) | T18g sign-off | met |
-| Top routing, LVS | no violation | no short, LVS passes | T18g sign-off | met |
-| Top DRC, IR | no violation, 2% | DRC passes; supply and IR checks pass | T18g sign-off | met |
-| Top slew, capacitance | Liberty and SDC limits | all pins within the limits (T18f11: 6 pins at 2.4 ns of slew behind one undersized split buffer; T18d likewise) | T18g sign-off | met |
-| Top antennas | none | none (T18f: 1 net on met5) | T18g sign-off | met |
-| Top equivalence, RTL match, structure, crossings | proved, clean | pass | T18g sign-off | met |
-| Top bench, coverage, mutants | pass, 90%, 26/30 and 14/20 | eight runs pass, the `drift` run among them; 98.7% lines and 97.5% branches; 26/30 and 18/20 (RTL V13) | F27 at bd2d5cf | met |
-| Top gate-level simulation, random starts | pass | synthesized and final netlists, all runs pass | T18g sign-off | met |
+| Top on RTL V13, all sign-off items | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass; slack, clocks and electrical fail (rows below) | T21 sign-off | open |
+| Top setup, func, ss | slack >= 0 | -0.116 ns on 12 of 18,569 endpoints (TNS -0.665 ns), captures in the lane scheduler clocked 1.1 ns before their launches | T21 sign-off | open |
+| Top hold, all corners and modes | slack >= 0 | -0.098 ns at tt in func and shift on 35 scan paths between builder entries (TNS -1.54 ns); met at ss and ff | T21 sign-off | open |
+| Top port-register skew | 0.5 ns | 1.294 ns at ss and 0.731 ns at tt on 11 of 336 port registers of `clk`, in the result queue; 0.472 ns at ff | T21 sign-off | open |
+| Top clock-pin slew | 150 ps | 423.6 ps at tt, 168 of 8,972 clock pins over, in the result unit | T21 sign-off | open |
+| Top routing, LVS | no violation | no short or open, LVS passes | T21 sign-off | met |
+| Top DRC, IR | no violation, 2% | DRC passes; IR drop 0.309% (VSS) | T21 sign-off | met |
+| Top slew, capacitance | Liberty and SDC limits | 8 pins over the slew limit at ss, worst `u_sched.lane_gen[8]` at 1.89 ns against 1.498 ns, which also drives 146.7 fF against 115.4 fF | T21 sign-off | open |
+| Top antennas | none | none | T21 sign-off | met |
+| Top equivalence, RTL match, structure, crossings | proved, clean | pass | T21 sign-off | met |
+| Top bench, coverage, mutants | pass, 90%, 26/30 and 14/20 | eight runs pass, the `drift` run among them; 98.7% lines and 97.5% branches; 26/30 and 18/20 | T21 sign-off | met |
+| Top gate-level simulation, random starts | pass | synthesized and final netlists, all runs pass | T21 sign-off | met |
 | Top outline, channels between partitions | 1.3:1, at most 30 um | 1.2999:1, 29.92 um | T7, T8 | met |
-| Top scan chains, shift | at most about 1,200 flops | 25 chains, longest 1,098, shift intact on the final netlist | T18g and T18f, `check-scan-top` | met |
-| Top control outputs after reset | no unknown | none in 3,012 cycles on the final netlist | T18g and T18f, `check-control-x-top` | met |
-| Partition clock pins against the top registers facing them | within 0.8 ns | within 0.8 ns at ss, tt and ff | T18g and T18f, `check-clock-tree-top` | met |
+| Top scan chains, shift | at most about 1,200 flops | 25 chains, longest 1,111, shift intact on the final netlist | T21, `check-scan-top` | met |
+| Top control outputs after reset | no unknown | none in 3,012 cycles on the final netlist | T21, `check-control-x-top` | met |
+| Partition clock pins against the top registers facing them | within 0.8 ns | within 0.8 ns at ss, tt and ff | T21, `check-clock-tree-top` | met |
 | Decisions per epoch | at least 192 | 192 (RTL V13) | F27 at bd2d5cf | met |
 | Reload, dump to new load | at most 60 cycles | 60 in the workload and in the `drift` run (every lane given its own block again), 80 in the sweep run (RTL V13) | F27 at bd2d5cf | open (V1) |
-| Idle power against full load | at most 15% | 21.99% on T18g and T18f (idle 9.79 mW against 44.53 mW; T18e 21.99%, T18c 21.98%; on T18b 22.06%, 9.13 mW of it the clock network, which runs in idle from the root to every gate; on T15a only an RTL gate on the top's register tree in idle would stop it); the synthesized estimate without a tree was 4.94% (P1) | T18g and T18f, `check-idle-power` | open |
-| Flat timing across both levels, extracted | slack >= 0 | setup +0.005 ns at ss, hold +0.015 ns at ff, met at ss, tt and ff in func and shift (T18e: setup -0.215 ns on the core reset's path into the lane clock gates of u_corr1 and u_corr3, which the partition's Liberty view passed; now on its own repeater branch) | T18g and T18f, `check-flat-timing` | met |
-| Static IR drop of both levels added | 3% | 0.309% (VSS), both levels added at the partitions' cells | T18g and T18f, `check-ir-sum` | met |
+| Idle power against full load | at most 15% | 22.38% on T21 (idle 10.54 mW against 47.10 mW at full load, 9.88 mW of the idle figure the clock network, which runs in idle from the root to every gate; on T18g 21.99%); the synthesized estimate without a tree was 4.94% (P1) | T21, `check-idle-power` | open |
+| Flat timing across both levels, extracted | slack >= 0 | setup -0.116 ns at ss in func, hold -0.098 ns at tt in func and shift, the top's own misses; met at ff and in shift at ss | T21, `check-flat-timing` | open |
+| Static IR drop of both levels added | 3% | 0.316% (VSS), both levels added at the partitions' cells | T21, `check-ir-sum` | met |
 | Top own cells | 30,000 ceiling, 15,000 planned | 47,918 cells in the top flow's synthesis of RTL V13, the four partitions and six SRAMs among them (specification, section "Top logic size") | T21 at 44ca96c | open against the specification |
 | Partition cells | 16,000 planned | 17,323 synthesized | C7 | estimate exceeded by 8% |
-| Top bench run time | all runs of one bench under 40 s | 73 s for the eight runs in F27 and 68 to 69 s in F24 and F25 (RTL V13, the `drift` run 20 s of it); 76 to 83 s for seven runs alone under load in F15, where the RTL's gated clocks and the sign-off command's SRAM models took 95% of the time and the bench 5% (`runs/f15_top_bench_profile.rst`) | F27, F24, F25, F15 | open |
-| Engineering change sign-off | SIGNOFF PASS, same limits | not applied to T21. On T18g (run E9, sign-off run of the slack, antenna, electrical, frozen and clocks groups): frozen check passes; setup -0.039 ns on 5 endpoints of the change's own path from `u_regs.dwell_limit[1]` into `u_sprt3.lane_live_acc[3]`; 6 antenna nets, among them `reject[0]` and the frozen register clock net `clknet_0_clk_regs`; slew on `u_sprt3.buffer_count[1]/D` and capacitance on the frozen net of `_30051_` (139.3 fF against 138.3 fF); no whole sign-off run | E9 | open |
+| Top bench run time | all runs of one bench under 40 s | 47 s for the eight runs in the sign-off run of T21 (RTL V13); 73 s in F27 beside a layout run; the RTL's gated clocks and the sign-off command's SRAM models took 95% of the time in F15 (`runs/f15_top_bench_profile.rst`) | T21 sign-off, F27, F15 | open |
+| Engineering change sign-off | SIGNOFF PASS, same limits | SIGNOFF FAIL on T21 (run E10): frozen, DRC, LVS, equivalence, bench and gate-level simulation pass; setup -0.363 ns on 21 endpoints, worst the change's register read path into `u_regs.reg_rdata[0]`; hold -0.124 ns at tt on 69 endpoints; 3 antenna nets; slew on 11 pins and capacitance on 2; T21's clock misses | E10 sign-off | open |
 
 ## Building
 
