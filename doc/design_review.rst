@@ -113,8 +113,8 @@ or run named beside it has passed. Run names refer to the table of runs.
        and counters on a port write or a counted event.
      - Own script, idle power against full load (``+test=idle`` and
        ``+test=workload`` activity).
-     - open: 21.99% on the final netlists of run T18g (9.79 mW in idle
-       against 44.53 mW), most of it the clock network, which runs in idle
+     - open: 22.38% on the final netlists of run T21 (10.54 mW in idle
+       against 47.10 mW), most of it the clock network, which runs in idle
        from the root to every gate. Only a gate on the top's register tree
        in idle would reach the limit of 6.68 mW, and it is not made
    * - R10
@@ -140,14 +140,14 @@ or run named beside it has passed. Run names refer to the table of runs.
      - Six chains per partition.
      - Own script, scan shift simulation through every chain, with chain
        lengths.
-     - closed: partition chains of 739 shift intact (C8, C9); the top's 25 chains shift intact on the final netlists of runs T18f and T18g, longest 1,098
+     - closed: partition chains of 739 shift intact (C8, C9); the top's 25 chains shift intact on the final netlist of run T21, longest 1,111
    * - R13
      - Met5 runs east to west in sky130, so the top's met5 straps end at the
        west and east edges, not the north and south.
      - minor
      - Feed points at the west and east ends of the met5 straps.
      - Sign-off of ``rae_top``, ir check with the strap ends as power sources.
-     - closed: the top's ir check passes on run T18g, and both levels added come to 0.309% at worst (VSS)
+     - closed: the top's ir check passes on run T21, and both levels added come to 0.316% at worst (VSS)
 
 The review also recomputed the top outline and spine stack, the pin counts on
 each edge, the port budgets, the half-cycle SRAM read, one-cycle wire hops
@@ -255,7 +255,7 @@ interface specification.
      - minor
      - Clocks, resets, ``scan_en`` and ``scan_mode`` are not pin-registered.
      - Own script, scan shift simulation through every chain.
-     - closed: scan shift passes on the partition (C8, C9) and on the top's final netlists of runs T18f and T18g
+     - closed: scan shift passes on the partition (C8, C9) and on the top's final netlist of run T21
    * - I15
      - The root gate could close with the last cell still in the output register, so ``dmp_valid`` stayed high.
      - minor
@@ -356,10 +356,10 @@ specification or on the design's behaviour.
      - serious
      - RTL V11: every clock gate that clocks registers with a reset is held open while its reset is asserted (plan, section "RTL freeze"). The RTL then passes all seven top bench runs from all ones and from random seeds 1 to 12, and the synthesized netlist of run T8 with the lane change alone passes gatesim. The change reaches the partition, which is hardened again.
      - Sign-off gatesim on the synthesized and final netlists, top bench runs ``workload``, ``switch``, ``resets`` and ``sweep``. On RTL V12 (run T12's synthesized netlist, ``signoff run --only gatesim``) all seven runs pass from seeds 1 to 3 and from all ones.
-     - closed: sign-off gate-level simulation of the synthesized and final netlists passes on run T18g
+     - closed: sign-off gate-level simulation of the synthesized and final netlists passes on run T21
    * - V3
      - A lane that the sweep rule gives its own block again was kept without a load, and each of its later dwells started at the ``g0`` of its last load. With six or fewer live blocks in a partition, as in every narrow window and at the end of every search, the code Doppler term was lost from the second dwell on. At +32.73 kHz the term reaches one quarter chip at E = 6, and the bench's results then differ from the model in all four partitions.
      - serious
      - RTL V13: while the scheduler serves a partition, its prefetch composes the record of every held block for the coming dwell, in cycles with no search result, and a lane given its own block again is loaded with it. A queue flush leaves these records in flight, and a change of the served partition drops them. RELOAD_MAX counts these loads.
      - Top testbench ``+test=drift`` (lanes given their own blocks at +-32.7 kHz, past E = 6), which fails on RTL V12 and passes on V13 with RELOAD_MAX at 60; the other seven runs pass with unchanged figures.
-     - closed on the RTL; the top on it (run T21) is routed and not yet signed off
+     - closed on the RTL; the top on it (run T21) is laid out, and its sign-off run fails on setup, hold at tt, the clocks group and one output's slew (``signoff/pending``)

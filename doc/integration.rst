@@ -165,7 +165,7 @@ The block has 25 scan chains on ``scan_in[24:0]`` and ``scan_out[24:0]``.
 Chains 0 to 23 are clocked by ``clk`` and chain 24 by ``fe_clk``. Their
 composition is given in the interface specification, section "Top-level
 ports", and their lengths in the specification, section "Scan". The longest
-holds 1,098 flip-flops on the final netlist of run T18g.
+holds 1,111 flip-flops on the final netlist of run T21.
 
 Shift runs at 20 MHz on both clocks with ``scan_en`` and ``scan_mode`` at 1,
 which opens every clock gate. Lockup latches inside the block join the top's

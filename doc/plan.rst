@@ -579,7 +579,7 @@ top met5 strap crosses a partition's met4 supply pin or a met4 side of an
 SRAM's ``vccd1`` and ``vssd1`` rings, the two are joined by via4. The grid
 generator leaves out such a via where a met5 strap only partly overlaps the
 edge of a partition (PDN-0110 warnings in the top's floorplan log). The grid
-check of the top's sign-off passes on run T18g.
+check of the top's sign-off passes on run T21.
 
 Met5 runs east to west in this kit, so the top's met5 straps end at the west
 and east edges. These strap ends are the top's feed points, where the chip's
@@ -606,8 +606,8 @@ Each SRAM is taken as drawing 5 mW, so the six macros draw
 6 x 5 / 1.80 = 16.7 mA together.
 
 The partition's drop in run C3 was 0.008%, fed at its met4 supply pins, within
-its 1%. The top's own drop passes the 2% check of its sign-off on run T18g,
-and the drops of both levels added at the partitions' cells come to 0.309%
+its 1%. The top's own drop passes the 2% check of its sign-off on run T21,
+and the drops of both levels added at the partitions' cells come to 0.316%
 at worst (VSS) on the same run.
 
 Idle power
@@ -629,8 +629,8 @@ epoch counter is clocked on sample strobes only, and the register file and
 status counters only on a port write or a counted event.
 
 The plan's estimate was about 8% with these gates and 20% without them. On
-the final netlists of run T18g the ratio is 21.99% (9.79 mW in idle against
-44.53 mW at full load), over the limit. Most of the idle power is drawn by
+the final netlists of run T21 the ratio is 22.38% (10.54 mW in idle against
+47.10 mW at full load), over the limit. Most of the idle power is drawn by
 the clock network, which runs in idle from the root to every gate. This is
 open (review finding R9).
 
@@ -648,7 +648,7 @@ measured, from run C3 and the floorplan rules check of the partition. The top
 segments were sized from the top flow's synthesis, which has 8,647
 flip-flops, 8 of them on ``fe_clk``. The front-end sample count added 13
 flip-flops on ``fe_clk`` after that synthesis. The longest chain is measured
-by the scan shift check on the final netlist of run T18g, where all 25 chains
+by the scan shift check on the final netlist of run T21, where all 25 chains
 shift intact.
 
 =========================================================  ============
@@ -659,7 +659,7 @@ Per partition chain, measured                              738 to 739
 Top flip-flops on ``clk`` (top synthesis)                  8,639
 Top segment per chain, 8,639 / 24 (estimate)               about 360
 Longest chain, 739 + 360 (estimate)                        about 1,099
-Longest chain, measured (run T18g)                         1,098
+Longest chain, measured (run T21)                          1,111
 Chain 24, on ``fe_clk`` (RTL, with the sample count)       21
 =========================================================  ============
 
@@ -790,26 +790,28 @@ The project's own scripts cover the rest:
 Each target that is not met yet is listed in ``signoff/pending`` with its
 figure.
 
-Both levels passed their sign-off (SIGNOFF PASS), the partition in runs C7
-to C11 and the top in run T18g on RTL V12, and the project's flat timing
-across both levels passes on run T18g at every corner in both modes. The top
-on RTL V13 (run T21) has not yet passed sign-off. The main timing figures are
+The partition passed its sign-off (SIGNOFF PASS) in runs C7 to C11. The top
+passed it in run T18g on RTL V12; on RTL V13 (run T21) its sign-off run and
+the project's flat timing fail on setup at ss and hold at tt, and its
+sign-off run on the clocks group and one register output's slew
+(``signoff/pending``). The main timing figures are
 listed below, setup at the slow corner in mode ``func`` and hold at the worst
 corner.
 
 ==================================  ================  ================
-Figure                              Partition (C7)    Top (T18g)
+Figure                              Partition (C7)    Top (T21)
 ==================================  ================  ================
-Setup slack                         +1.61 ns          +0.005 ns
-Hold slack                          +0.035 ns         +0.046 ns
-Port-register skew                  0.209 ns          0.430 ns
-Clock-pin slew                      116 ps            142 ps
-Flat timing, setup at ss                              +0.005 ns
-Flat timing, hold at ff                               +0.015 ns
+Setup slack                         +1.61 ns          -0.116 ns
+Hold slack                          +0.035 ns         -0.098 ns (tt)
+Port-register skew                  0.209 ns          1.294 ns
+Clock-pin slew                      116 ps            423.6 ps
+Flat timing, setup at ss                              -0.116 ns
+Flat timing, hold at tt                               -0.098 ns
 ==================================  ================  ================
 
-Run T18g was made by hand, one closure round at a time, on the routed top,
-and ``make`` does not yet rebuild it.
+Run T21 was made by ``make rae_top`` to its routed top and by the
+Makefile's three closure rounds run outside ``make``; ``make`` now builds
+the top again from synthesis.
 
 The following deviations from the plan are open:
 
@@ -821,6 +823,8 @@ The following deviations from the plan are open:
   cycle of margin (section "Sweep and reload").
 * Idle power is above the specification's 15% of full load (section "Idle
   power").
+* The top on RTL V13 misses setup, hold at tt, its clock's port-register
+  skew and pin slew, and one register output's slew (run T21).
 
 RTL freeze
 ==========

@@ -123,6 +123,10 @@ failures. Read from the run's reports:
   in ``u_result``; the closure's own count of port registers outside
   +/-0.40 ns of the mean fell from 260 to 15 over the first two rounds.
 
+Each failing item has a row of its own in ``signoff/pending``; a sign-off
+run of the slack, clocks and electrical groups with those rows in place
+(``--only``, 8 minutes) read each group OPEN.
+
 Commit 40d6eae makes the closure extract and time the typical corner as
 well (``flow/common/closure_corners.tcl``), and hold the nets at
 dont_touch cells through the repair_design on extracted parasitics.
@@ -235,3 +239,38 @@ SRAMs' and the partition's Liberty of that corner, the abstract, the
 netlist, the ``func`` SDC with ``scan_en`` and ``scan_mode`` held at 0 by
 case analysis, the ``shift`` SDC with both held at 1, and the GDS. They
 describe T21, which is not signed off.
+
+9. Run F32: the project's own checks on T21's sign-off output
+=============================================================
+
+``make -k checks check-faults`` on the sign-off outputs of T21 and
+partition C11:
+
+.. code-block:: text
+
+   PASS floorplan_rules: rae_corr
+   PASS floorplan_rules: rae_top
+   PASS scan_shift: 6 chains of rae_corr shift intact, longest 739 flops
+   PASS scan_shift: 25 chains of rae_top shift intact, longest 1111 flops
+   PASS control_x: rae_top outputs reg_ack, res_valid, seed_ready known in all 3012 cycles after reset
+   FAIL flat_timing: setup slack -0.116 ns (TNS -0.665 ns) in func at ss_100C_1v60
+   FAIL flat_timing: hold slack -0.098 ns (TNS -1.540 ns) in func at tt_025C_1v80
+   FAIL flat_timing: hold slack -0.098 ns (TNS -1.540 ns) in shift at tt_025C_1v80
+   FAIL idle_power: idle power is 22.38% of full load, above 15%
+   PASS clock_tree: rae_top at ss_100C_1v60, every partition's port registers within 0.8 ns of the top registers facing them
+   PASS ir_sum: worst VSS at 0.3158% of 1.80 V across rae_corr and rae_top, within 3.0%
+
+Flat timing passes at ff in both modes and at ss in shift; its misses are
+the top's own sign-off misses. Idle power: 10.538 mW in idle (9.875 mW of
+it the clock network) against 47.096 mW at full load; the Verilator build
+of the whole engine took 21 minutes. The clock-tree check passes at tt
+and ff as well.
+
+The planted faults: the clock-tree check failed on the partition's clock
+nets cut from its parasitics and on u_corr3 clocked late, and the IR-sum
+check on a drop of 3.39% planted in the partition. The flat-timing fault
+was skipped, since its target depended on the flat-timing check, which
+fails on T21; commit e650df7 judges it against a bar of -1.0 ns, which the
+design meets, and run by itself (``make fault-flat-spef-units``) the
+design passed that bar and the fault (the top's capacitance unit scaled
+by 20) failed it at -105.0 ns of setup.
