@@ -274,3 +274,26 @@ fails on T21; commit e650df7 judges it against a bar of -1.0 ns, which the
 design meets, and run by itself (``make fault-flat-spef-units``) the
 design passed that bar and the fault (the top's capacitance unit scaled
 by 20) failed it at -105.0 ns of setup.
+
+10. Run T22: ``make rae_top`` again
+===================================
+
+``make rae_top NUM_CORES=8`` at commit 54f6795 in a checkout and build
+folder of their own, with partition C11's build copied in (its stamps
+matched, so it was not rebuilt), while T21's rounds ran; its processes
+were held (SIGSTOP) during T21's sign-off run, views and checks. Its
+synthesis (8 minutes) wrote 47,908 cells, as T21's, but not the same
+netlist: Yosys named and ordered the buffers of the output ports
+differently (``scan_out[24]``'s buffer is ``_66688_`` in T21 and
+``_66681_`` here). Its global route had T21's overflow of 9, and the
+flow's repairs on it ended at -0.16 ns of setup and -0.01 ns of hold, as
+T21's did. Its checkout was moved to commit a2dfec8 before its closure
+stage began, so its rounds run that closure. The first round read
+setup -1.690 ns and hold -0.523 ns before it, made or resized 2,976 cells
+(8 slew buffers; 10 late port registers on 6 new branches, 43 without an
+earlier net within 700 um, 69 clock buffers on 38 early leaf nets) and
+routed 1,582 nets again, 598 on their input guides; its route stopped on
+DRT-1231 in its first attempt, and its second read 16,238, 2,189, 1,774,
+526, 301, 274, 213, 202, 189, 189, 149, 130, 130 and 121 violations in its
+first 14 iterations, where T21's first round had come to none in 11. It
+has no finished top at the end of this record.
