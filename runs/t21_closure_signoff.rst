@@ -273,7 +273,11 @@ was skipped, since its target depended on the flat-timing check, which
 fails on T21; commit e650df7 judges it against a bar of -1.0 ns, which the
 design meets, and run by itself (``make fault-flat-spef-units``) the
 design passed that bar and the fault (the top's capacitance unit scaled
-by 20) failed it at -105.0 ns of setup.
+by 20) failed it at -105.0 ns of setup. The idle-power fault (the four
+partitions' root clock gates held open) is judged against 25%: the design
+read 22.38% and passed, and the fault read 37.07% and failed. All four
+kinds of fault were caught; the make target ``check-faults`` itself
+reported an error in this run only for the skipped flat-timing fault.
 
 10. Run T22: ``make rae_top`` again
 ===================================
