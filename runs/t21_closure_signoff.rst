@@ -301,3 +301,34 @@ DRT-1231 in its first attempt, and its second read 16,238, 2,189, 1,774,
 526, 301, 274, 213, 202, 189, 189, 149, 130, 130 and 121 violations in its
 first 14 iterations, where T21's first round had come to none in 11. It
 has no finished top at the end of this record.
+
+11. Sixth round (commit a2dfec8, clock step on), a trial
+=========================================================
+
+A sixth round on the fifth's database in the same copy (``CLOSURE_CLOCKS``
+1, 6 threads; its slew plan sees the extracted chains of earlier rounds):
+18 clock drivers, the ``clkskew`` buffers among them, were sized to
+``clkbuf_16``; the port-register step found no late register it could
+move (12 without an earlier net within 700 um) and put 4 clock buffers on
+3 early leaf nets; 25 cells were new or resized and 49 nets routed again,
+and the route read 338, 16, 10 and 0 violations.
+
+.. code-block:: text
+
+   [INFO FLW-0980] routed rae_top after closure: func setup -0.054 ns (TNS -0.09), hold 0.050 ns (TNS 0.00), extracted
+
+A sign-off run of the slack, clocks and electrical groups on its finished
+top (``--only``, as in section 6): hold (+0.024 ns), electrical and the
+clock-pin slew passed; setup failed at -0.057 ns on 4 endpoints (0.096 ns
+in all, worst ``u_sched.u_prefetch.prod_low[8]`` into ``drift_w[18]``),
+and the port-register skew of ``clk`` at 1.299 ns at ss and 0.735 ns at
+tt, on the same 11 port registers.
+
+Those 11 are the result queue's registers behind its control clock gate
+(``u_result.u_queue.u_control_gate``). At tt the gate's clock comes through
+the register tree's delay chain (``delaybuf_10`` to ``delaybuf_15``) and
+three ``clkfar`` buffers to 4.98 ns, and the gate, ``clkslew_0`` and
+``clkrelay_12`` bring ``read_ptr[3]`` to 5.36 ns against a mean of 4.38
+ns. The port-register step moves a late register to an earlier net of its
+own clock domain, and a gated net has none; the gate's own clock input
+would have to move to an earlier tap. That is not done.
