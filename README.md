@@ -12,7 +12,7 @@ The correlator partition passes its whole sign-off run on RTL V11 (SIGNOFF PASS,
 
 The top's RTL is V13. V13 loads a lane that the sweep gives its own block again, where V12 kept the lane without a load and lost the code Doppler term of its later dwells (review finding V3, top bench run `drift`), and it writes each partition's load lane register from the load decision alone. The top on V13 is run T21: `make rae_top` at commit 44ca96c on partition C11's views, to its routed and filled database, then the three closure rounds of the Makefile, run outside `make` on that database, the first with the closure scripts of commit 54f6795 and the others with those of commit e0eab0f, and the flow's finish (`runs/t20_v13_own_loads.rst`, sections 7 and 8, and `runs/t21_closure_signoff.rst`; picture `runs/t21_top_routed.png`). Its whole sign-off run is SIGNOFF FAIL: setup -0.116 ns at ss on 12 endpoints, hold -0.098 ns at tt on 35 scan paths, the port-register skew of `clk` (1.294 ns at ss against 0.5 ns), the clock-pin slew at tt (168 pins, up to 423.6 ps against 150 ps) and the slew and load of one register output at ss; DRC, LVS, antennas, IR, equivalence, RTL match, crossings, the bench, coverage, mutants and gate-level simulation pass. Each miss stands in `signoff/pending`. Nothing on RTL V13 is signed off or handed off. The last signed-off top, run T18g, is on RTL V12, which has fault V3, and its build folder no longer exists.
 
-`make rae_top` builds the top from synthesis again, since commit 0ea9140 changed the top's constraints, which its synthesis stage reads. `make` runs the closure of commit a2dfec8, which times the typical corner as well, holds the nets of dont_touch cells through its repair_design on extracted parasitics and ends each early-pin clock chain in a clkbuf_8; T21's rounds ran the closures of commits 54f6795 and e0eab0f, and trial rounds on a copy of T21 ran those of e0eab0f and 40d6eae (`runs/t21_closure_signoff.rst`, sections 5 and 6). Run T22 is that rebuild, `make rae_top` at commit 54f6795 in a build folder of its own on C11's views, with the closure of a2dfec8; its synthesis names and orders the output-port buffers differently from T21's, its global route has T21's overflow of 9 and setup of -0.16 ns after the flow's repairs, and its first closure round was in its detailed route when this was written, so it has no finished top.
+`make rae_top` builds the top from synthesis again, since commit 0ea9140 changed the top's constraints, which its synthesis stage reads. `make` runs the closure of commit a2dfec8, which times the typical corner as well, holds the nets of dont_touch cells through its repair_design on extracted parasitics and ends each early-pin clock chain in a clkbuf_8; T21's rounds ran the closures of commits 54f6795 and e0eab0f, and trial rounds on a copy of T21 ran those of e0eab0f, 40d6eae and a2dfec8 (`runs/t21_closure_signoff.rst`, sections 5, 6 and 11): after the sixth round (run T21r6) a sign-off run of the slack, clocks and electrical groups passed hold, electrical and the clock-pin slew, and still failed setup (-0.057 ns on 4 endpoints) and the port-register skew of the 11 result-queue registers behind their control clock gate (1.299 ns at ss), which the closure cannot yet move earlier. Run T22 is that rebuild, `make rae_top` at commit 54f6795 in a build folder of its own on C11's views, with the closure of a2dfec8; its synthesis names and orders the output-port buffers differently from T21's, its global route has T21's overflow of 9 and setup of -0.16 ns after the flow's repairs, and its first closure round was in its detailed route when this was written, so it has no finished top.
 
 The engineering change on T21 is run E10 (`make -o eco-cones eco` at commit 0686ad1, its cones made at commit 54f6795 from the same RTL and patch): 411 cells of the changed cones, 584 new cells in all, 137 dead gates removed, no frozen cell moved or resized. Its whole sign-off run is SIGNOFF FAIL: the frozen check, DRC, LVS, equivalence, the patched bench and gate-level simulation pass; setup misses by 0.363 ns on the change's own register read path, 3 nets break the antenna rule, and T21's hold, clock and slew misses remain (`signoff/pending`, rows `rae_top_eco`).
 
