@@ -152,7 +152,7 @@ Check                           Result
                                 hold -0.038 ns at ss, -0.093 ns at tt and -0.082 ns at ff in both
                                 modes, 0 unannotated nets
 faults of the top's scan and    both caught: a scan flop with its scan enable tied low breaks
-four-state checks, by hand      chain 16; resets tied inactive leave a control output unknown
+four-state checks, own runs     chain 16; resets tied inactive leave a control output unknown
 ==============================  ==================================================================
 
 ``check-idle-power`` on T15a's sign-off output fails: the idle run reads

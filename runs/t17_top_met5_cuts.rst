@@ -17,7 +17,7 @@ overflowed 524, and that the old offset of 27.20 um repeats T15's
 placement exactly. T17 therefore keeps T15's grid and placement and clears
 the pin rows after placement instead:
 
-* ``flow/rae_top/floorplan.mk`` sets the offset to 27.20 um by hand
+* ``flow/rae_top/floorplan.mk`` sets the offset to 27.20 um explicitly
   (``RAE_MET5_OFFSET``; the floorplan log reads FLW-0906);
 * ``flow/rae_top/pre_global_route.tcl`` takes out, before the global
   route, each met5 strap segment whose edge lies nearer an SRAM pin row

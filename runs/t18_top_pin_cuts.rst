@@ -124,7 +124,7 @@ the clock check after the fill, with the routed database already saved.
 The same query ran in a new session once the constraints had been read
 again, so the figures are now read by ``flow/common/closure_timing.tcl`` in
 a session of its own, slacks first (commit 77e52e8). That script was run
-by hand on the saved database, the stage's stamp was written for the
+outside ``make`` on the saved database, the stage's stamp was written for the
 committed inputs, and make went on from there. On extracted parasitics
 the first round then read:
 

@@ -11,7 +11,7 @@ Run T18b: antenna and slew buffers, and box guides for crossing nets
 
 T18b continues run T18 (``runs/t18_top_pin_cuts.rst``: T17's placement and
 clock tree, the route of commit e1bfebb, two closure rounds of commit
-77e52e8) with three more closure rounds, each run by hand in a scratch
+77e52e8) with three more closure rounds, each run outside ``make`` in a scratch
 folder with ``make -f $FLOW_HOME/Makefile ... run
 RUN_SCRIPT=flow/common/closure.tcl`` and the round's ``CLOSURE_STEM``,
 ``CLOSURE_INPUT`` and ``CLOSURE_CLOCKS``, and then finished by the flow

@@ -91,7 +91,7 @@ It has not been run at the time of this record.
 ===========================================================
 
 T18c is T18b's last closure database (``5_8_closure.odb``) with more
-rounds of the closure stage, each run by hand as T18b's were, in a
+rounds of the closure stage, each run outside ``make`` as T18b's were, in a
 worktree of commit 715b49c with the flow files of commit aab7f45
 (``CLOSURE_CLOCKS`` 1, 6 threads; the cap of commit 733a5b5 was copied in
 while the round ran, and changes nothing with two launch registers). The sixth round (``5_9_closure``) read:

@@ -530,7 +530,7 @@ change's new pins raise, as in E6. The clocks group had not ended.
 * T18g is the top to hand off: SIGNOFF PASS, and flat timing passes at
   every corner in both modes. Its setup margin is 5 ps at ss, on the
   lane scheduler's load-phase path.
-* T18b to T18g were made by hand, one closure round at a time; ``make
+* T18b to T18g were made outside ``make``, one closure round at a time; ``make
   rae_top`` at the last commit has not been run to its end (T19b stopped
   in its second round on RSZ-0074, which commit 4cfc42f takes up), so no
   finished top has come from ``make`` at a commit of this session.
