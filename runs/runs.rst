@@ -180,6 +180,7 @@ V1     rae_top   views, trial on T21's routed database     all views written; cl
 V2     rae_top   views of T21's finished top               all views written, func and shift SDC             ``t21_closure_signoff.rst``
 F32    rae_top   own checks on T21's sign-off output       flat timing and idle power fail; faults caught    ``t21_closure_signoff.rst``
 F33    both      CI in a fresh clone, empty HOME           pass at 7dc617a, 12 min beside T22; as F23         this table
+F34    both      CI in a fresh clone, empty HOME           pass at 558cf33, 10 min beside T22; as F23         this table
 =====  ========  ========================================  ================================================  ==================================
 
 F1 is sign-off run ``int_corr_function`` (commit bdc7a2d), F2 is
