@@ -469,8 +469,22 @@ module rae_sched_prefetch
   end
 
   // The word is registered once beside its adder and written to the eight
-  // record registers a cycle later, still ahead of the record's ready.
-  assign carrier_word = 24'((prod_high + prod_low) >> 18);
+  // record registers a cycle later, still ahead of the record's ready. The
+  // 42-bit sum is a prefix adder with kept levels: written as a plus, it
+  // became a ripple of maj3 cells of 10.7 ns at the slow corner before
+  // any wire, and missed setup in run T21's sign-off.
+  logic [41:0] prod_sum;
+
+  rae_prefix_add #(
+    .WIDTH (42)
+  ) u_carrier_add (
+    .left     (prod_high),
+    .right    (prod_low),
+    .carry_in (1'b0),
+    .sum      (prod_sum)
+  );
+
+  assign carrier_word = prod_sum[41:18];
 
   // --------------------------------------------------------------------------
   // Code drift from the reference sample: floor((N r + 2^23) / 2^24)

@@ -28,6 +28,9 @@
 
 set ::clock_window   0.40
 set ::clock_reach_um 700.0
+# A gate moves for its port registers only where their middle lies at
+# least this far after the mean (see closure_clock_repair).
+set ::clock_gate_offset 0.15
 
 proc clock_pin_of {term} {
     return [sta::find_pin "[[$term getInst] getName]/[[$term getMTerm] getName]"]
@@ -347,8 +350,69 @@ proc closure_clock_repair {} {
     set moved_pins 0
     set unplaced 0
 
+    # Port registers behind a clock gate move with the gate: where the
+    # gated domain's port registers are late as a group, the gate's CLK
+    # input takes a branch from an earlier net of the gate's own domain,
+    # by the group's offset from the mean (the middle of its earliest and
+    # latest arrival). A gated net has no earlier net of its own domain,
+    # so the branch step below cannot move such a register: on run T21r6
+    # the 11 port registers behind u_result.u_queue.u_control_gate lay up
+    # to 1.30 ns after the mean at ss, the gate's own clock 0.6 ns late
+    # through the register tree's delay chain and three distant-sink
+    # buffers, and sign-off read 1.299 ns of port-register skew against
+    # 0.5 ns. The gated registers off the port paths move with them.
+    set gate_rows [dict create]
     foreach row $::clock_rows {
         lassign $row term arrival
+        set root [clock_domain_root [$term getNet]]
+        if {$root eq ""} {
+            continue
+        }
+        set driver [clock_driver $root]
+        if {$driver ne "" && [clock_is_gate [$driver getInst]]} {
+            dict lappend gate_rows [[$driver getInst] getName] $row
+        }
+    }
+    set gates_moved 0
+    set gates_left  0
+    set handled [dict create]
+    dict for {gate_name rows} $gate_rows {
+        set arrivals [lmap row $rows {lindex $row 1}]
+        set latest   [tcl::mathfunc::max {*}$arrivals]
+        set earliest [tcl::mathfunc::min {*}$arrivals]
+        set offset   [expr {($latest + $earliest) / 2.0 - $mean}]
+        if {$latest <= $mean + $::clock_window || $offset < $::clock_gate_offset} {
+            continue
+        }
+        set gate   [$block findInst $gate_name]
+        set clk    [$gate findITerm CLK]
+        set parent [clock_domain_root [$clk getNet]]
+        set target [expr {[clock_arrival $clk] - $offset}]
+        set changed [clock_branch [list $clk] $parent $target $branches]
+        if {$changed eq ""} {
+            utl::info FLW 1001 [format "%s: %d port registers %.3f ns after the mean, no earlier net for its clock within %.0f um" \
+                $gate_name [llength $rows] $offset $::clock_reach_um]
+            incr gates_left
+            continue
+        }
+        utl::info FLW 1002 [format "%s: clock input moved %.3f ns earlier for its %d port registers (%.3f to %.3f ns, mean %.3f ns)" \
+            $gate_name $offset [llength $rows] $earliest $latest $mean]
+        foreach net $changed {
+            dict set rerouted [$net getName] 1
+        }
+        foreach row $rows {
+            dict set handled [get_full_name [clock_pin_of [lindex $row 0]]] 1
+        }
+        incr branches
+        incr gates_moved
+    }
+    utl::info FLW 1003 "clock gates moved for their port registers: $gates_moved, $gates_left without an earlier net"
+
+    foreach row $::clock_rows {
+        lassign $row term arrival
+        if {[dict exists $handled [get_full_name [clock_pin_of $term]]]} {
+            continue
+        }
         set name [[$term getNet] getName]
         if {$arrival < $mean - $::clock_window} {
             dict lappend early_nets $name [list $term $arrival]
