@@ -886,6 +886,15 @@ the load decision alone, since the partition reads it only beside
 ``ld_valid``; the hold that it had put two gates more after the choice on
 a path that crosses the die.
 
+A fifth change (version V14) makes the carrier word's 42-bit sum in the
+prefetch (``prod_high + prod_low``) an instance of ``rae_prefix_add``,
+which takes its width as a parameter. Written as a plus, the sum was
+mapped to a ripple of ``maj3`` cells of 10.7 ns at the slow corner before
+any wire, and it missed setup in run T21's sign-off; as the prefix adder
+it takes 3.7 ns on the same measure. The prefetch and the SPRT updaters
+of V13 and V14 were proved equal register for register
+(``scripts/rtl_equiv.sh``).
+
 Two findings stand against the frozen RTL and are not fixed in it: review
 finding V1 (a reload of up to 80 cycles after lanes give up live blocks,
 against 60) and the top's own cell count against the ceiling of 30,000

@@ -18,11 +18,12 @@ The engineering change on T21 is run E10 (`make -o eco-cones eco` at commit 0686
 
 The hand-off views (`make views`) are written from the constraints of the mode that was signed off, `func` with `scan_en` and `scan_mode` held by case analysis, with a `shift` SDC beside it, each Liberty view in a session of its own corner, and the top's Liberty times the SRAMs and partitions. The partition's views are from C11. The top's views were built once, from T21's finished top (run V2); they describe a top that is not signed off.
 
-RTL V10 was frozen after the first full pass (`doc/plan.rst`, section "RTL freeze"). Three changes followed, each for a failing check:
+RTL V10 was frozen after the first full pass (`doc/plan.rst`, section "RTL freeze"). Four changes followed, each for a failing check:
 
 - V11 holds every clock gate that clocks reset registers open while its reset is asserted (review finding V2), and copies `LLR_OFFSET` into each SPRT updater beside its adders.
 - V12 makes the updaters' Kogge-Stone adder a module whose tree levels are kept through synthesis.
 - V13 loads a lane given its own block again with that block's record for the coming dwell (finding V3). The prefetch composes these records while it serves the partition, and one record bus joins them to the prefetched ones on its way to the partitions. Each partition's load lane register takes the load decision without a hold.
+- V14 makes the prefetch's 42-bit carrier-word sum a prefix adder with kept levels (the updaters' module, given a width), where a plus had become a ripple chain of 10.7 ns at ss that missed setup in T21's sign-off. `scripts/rtl_equiv.sh` proves the prefetch and the updaters of V13 and V14 equal.
 
 The history of the runs, with the cause and fix of each miss, is in `runs/runs.rst` and the records it names.
 
