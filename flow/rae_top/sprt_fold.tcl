@@ -9,9 +9,9 @@
 # but the global placer counts every fixed cell of the core into each
 # region and diverges (GPL-0304). Instead, each updater's registers that
 # lie on the far side of the bank column are reflected about its centre
-# into the strip on the partition's side, level with the bank, and all of
-# the updater's registers are held there while global placement runs
-# again and brings its logic after them.
+# to the partition's side, their extent is fitted into the strip there,
+# level with the bank, and all of the updater's registers are held while
+# global placement runs again and brings its logic after them.
 
 set block [ord::get_db_block]
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -23,10 +23,6 @@ proc fold_box {name} {
     }
     set box [$inst getBBox]
     return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-
-proc fold_clamp {value low high} {
-    return [expr {max($low, min($high, $value))}]
 }
 
 # Strips between the partition halos and the bank halos
@@ -59,14 +55,42 @@ foreach upper [lrange $bank_boxes 0 2] lower [lrange $bank_boxes 1 3] {
 }
 lappend cuts [expr {[lindex $bank_boxes 3 2] - $margin}]
 
-# Reflect, clamp and hold the registers of each updater
+# Reflect, fit and hold the registers of each updater. Clamping each
+# register to the strip's edge piled those that global placement had put
+# beyond it onto one line: in run T23, 319 of the third updater's 717
+# registers lay within 75 um of its strip's north edge and 233 along its
+# south edge, the north line at the mouth of the channel between banks 1
+# and 2, where global route overflowed and the detailed route's violations
+# gathered. The registers' extent on each axis is instead mapped onto the
+# strip, keeping their order and relative spacing: shifted where it fits,
+# scaled where it is wider than the strip.
+proc fold_fit {values low high} {
+    set least [tcl::mathfunc::min {*}$values]
+    set most  [tcl::mathfunc::max {*}$values]
+    if {$most - $least > $high - $low} {
+        set scale [expr {double($high - $low) / ($most - $least)}]
+        return [list $scale [lmap value $values {expr {round($low + ($value - $least) * $scale)}}]]
+    }
+    set shift 0
+    if {$least < $low} {
+        set shift [expr {$low - $least}]
+    } elseif {$most > $high} {
+        set shift [expr {$high - $most}]
+    }
+    return [list 1.0 [lmap value $values {expr {$value + $shift}}]]
+}
+
 set held {}
 foreach index {0 1 2 3} {
     set y2 [expr {[lindex $cuts $index] - $margin}]
     set y1 [expr {[lindex $cuts [expr {$index + 1}]] + $margin}]
     set west [expr {$index % 2 == 0}]
     set moved 0
-    set count 0
+    set insts {}
+    set xs {}
+    set ys {}
+    set width  0
+    set height 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![string match "u_sprt$index.*" $name] && ![string match "u_sprt$index/*" $name]} {
@@ -74,29 +98,35 @@ foreach index {0 1 2 3} {
         }
         set master [$inst getMaster]
         set box    [$inst getBBox]
-        set width  [$master getWidth]
-        set height [$master getHeight]
+        set width  [expr {max($width, [$master getWidth])}]
+        set height [expr {max($height, [$master getHeight])}]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
         if {$west && $x > $centre || !$west && $x < $centre} {
             set x [expr {2 * $centre - $x}]
             incr moved
         }
-        if {$west} {
-            set x [fold_clamp $x [expr {$west_x1 + $width}] [expr {$west_x2 - $width}]]
-        } else {
-            set x [fold_clamp $x [expr {$east_x1 + $width}] [expr {$east_x2 - $width}]]
-        }
-        set y [fold_clamp $y [expr {$y1 + $height}] [expr {$y2 - $height}]]
-        $inst setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
-        $inst setPlacementStatus FIRM
-        lappend held $inst
-        incr count
+        lappend insts $inst
+        lappend xs $x
+        lappend ys $y
     }
-    if {$count == 0} {
+    if {![llength $insts]} {
         utl::error FLW 943 "sprt fold: no register of u_sprt$index"
     }
-    utl::info FLW 944 "sprt fold: u_sprt$index holds $count registers, $moved reflected"
+    if {$west} {
+        lassign [fold_fit $xs [expr {$west_x1 + $width}] [expr {$west_x2 - $width}]] x_scale xs
+    } else {
+        lassign [fold_fit $xs [expr {$east_x1 + $width}] [expr {$east_x2 - $width}]] x_scale xs
+    }
+    lassign [fold_fit $ys [expr {$y1 + $height}] [expr {$y2 - $height}]] y_scale ys
+    foreach inst $insts x $xs y $ys {
+        set master [$inst getMaster]
+        $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+    }
+    utl::info FLW 944 [format "sprt fold: u_sprt%d holds %d registers, %d reflected, extent scaled by %.2f in x and %.2f in y" \
+        $index [llength $insts] $moved $x_scale $y_scale]
 }
 
 # The placer takes an incremental run with every cell placed as no work,

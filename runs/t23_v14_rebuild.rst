@@ -1,0 +1,122 @@
+.. ============================================================================
+.. t23_v14_rebuild.rst -- RTL V14, partition C12 and run T23, the top rebuilt
+.. ============================================================================
+
+=================================================================
+RTL V14, partition C12 and run T23: the top rebuilt on a new machine
+=================================================================
+
+The machine of runs T21 and T22 was replaced, and with it their build
+folders. This record covers the change to RTL V14, the partition rebuilt
+by ``make`` (run C12), the function runs on V14 and the top rebuilt by
+``make rae_top`` (run T23).
+
+1. RTL V14: the carrier word's sum
+==================================
+
+Run T21's sign-off missed setup at -0.116 ns on paths from
+``u_sched.u_prefetch.prod_high`` and ``prod_low`` into ``drift_w``. Timed
+on the top's synthesized netlist at ss with ideal clocks and no wire
+(``sta``), the sum ``prod_high + prod_low``, written as a plus, was a ripple
+of ``maj3`` cells:
+
+.. code-block:: text
+
+   u_sched.u_prefetch.prod_high[12]$_DFF_P_/Q   0.549
+   _28643_/X (maj3_2) ... _28656_/X (maj3_2)    3.737 ... 10.152
+   u_sched.u_prefetch.drift_w[14]$_DFF_P_/D    10.725   data arrival time
+
+Commit e4662e5 gives ``rae_prefix_add`` a ``WIDTH`` parameter (26 by
+default, as the SPRT updaters use it) and makes the carrier word the upper
+24 bits of its 42-bit sum. The same measure on the new netlist reads
+3.708 ns, worst ``prod_high[14]`` into ``drift_w[16]``. The top's synthesis
+gives 48,110 cells against 47,908.
+
+``scripts/rtl_equiv.sh`` (Yosys ``equiv_make``, ``equiv_simple -seq 2``,
+``equiv_induct``, registers matched by name) proves the prefetch of commit
+d187503 (V13) and of e4662e5 equal (1,516 equivalence cells proven), and
+the SPRT updater likewise (4,997). With the adder's ``right`` input
+planted as ``prod_high``, the check fails on 20 bits of ``carrier_word``.
+A planted carry-in of 1 was proved equal, which it is: bit 0 of the sum
+is ``prod_low[0]``, always 0, so the carry never propagates.
+
+2. Partition C12
+================
+
+``make rae_corr-views NUM_CORES=8`` at commit e4662e5 in an empty build
+folder took 25 minutes, and ``signoff run signoff/rae_corr.toml -j 3
+--record`` 9 minutes: SIGNOFF PASS, 28 checks. The 13 figures that the
+report and ``runs/signoff.csv`` share are equal to C11's to the digits
+that the file records.
+
+3. Function runs F35 and F36 on V14
+===================================
+
+``signoff run signoff/rae_top.toml --only
+lock,design,bench,coverage,mutants`` at commit e4662e5 (run F35, 8
+minutes): the eight bench runs pass, ``drift`` among them, with 192
+decisions an epoch and a reload of 60 cycles in the workload; 98.73% of
+lines and 97.5% of branches; mutants 26/30 and 18/20, with the survivors
+1, 18, 26, 31, 94 and 106 of V13. The bench's runs took 56 s in all,
+against the specification's 40 s. CI in a fresh clone with an empty HOME
+(run F36) passed in 16 minutes beside C12.
+
+4. The clock gate step, on placement estimates
+==============================================
+
+Commit e4662e5 lets the closure's port-register step move a clock gate's
+CLK input where the gate's port registers are late as a group
+(``flow/rae_top/closure_clocks.tcl``). The step was run once outside the
+flow, on a copy of T23's ``4_cts.odb`` with placement estimates (4
+threads, half a minute), to see it act; the closure runs it on extracted
+parasitics:
+
+.. code-block:: text
+
+   [INFO FLW-0984] port-register clocks: 338 port registers from 6.304 to 7.141 ns, mean of all registers 6.608 ns, 32 outside +/-0.40 ns
+   [INFO FLW-1002] u_regs.u_port_gate.u_icg: clock input moved 0.359 ns earlier for its 33 port registers (6.793 to 7.141 ns, mean 6.608 ns)
+   [INFO FLW-1002] u_sample_sync.u_sample_gate.u_icg: clock input moved 0.468 ns earlier for its 1 port registers (7.075 to 7.075 ns, mean 6.608 ns)
+   [INFO FLW-1003] clock gates moved for their port registers: 2, 0 without an earlier net
+   [INFO FLW-0985] port-register clocks: 9 late registers on 3 new branches, 0 without an earlier net within 700 um, 0 clock buffers on 0 early leaf nets
+   [INFO FLW-0984] port-register clocks: 338 port registers from 6.292 to 6.920 ns, mean of all registers 6.605 ns, 0 outside +/-0.40 ns
+
+On these estimates the result queue's control gate was not late (its
+registers at 6.66 ns against a mean of 6.61 ns); on T21's routed top it
+was.
+
+5. Run T23: ``make rae_top``
+============================
+
+``make rae_top NUM_CORES=8`` at commit e4662e5 on C12's views, started
+once the partition's views were written. Synthesis (2 minutes), floorplan,
+placement (10 minutes) and the clock tree (4 minutes) ran as before; the
+tree step's repair ended at setup -1.57 ns and hold -0.01 ns on placement
+estimates.
+
+Global route (14 minutes) ended with an overflow of 900 by the flow's
+count (1,246 in the router's table, 6.51 m of wire, against T21's 9 and
+6.01 m), above the 500 at which the top's hook runs the flow's repairs
+on the global routes, so they were left to after detailed routing. The
+stage's report read setup -5.40 ns (the core reset tree into
+``u_sched.ld_run[3]``) and hold -3.21 ns (``u_sprt2.bank_rd_en`` into bank
+2's ``cs1``) on the global routes, unrepaired.
+
+The overflow lies in a band at y 1,050 to 1,200 um from x 350 to 1,400
+um, between the west middle partition and the west window map, and under
+the lowest bank (x 1,250 to 1,750 um): 448 of the band's 519 entries are
+vertical, on met2 and met4, and the nets that cross y = 1,150 um there
+are the second SPRT updater's own, the flow's long-wire buffers
+(``wire*``, ``load_slew*``) and the scan-enable and reset trees. The
+routability-driven placement ended without reaching its target
+(GPL-0089). The synthesized netlist differs from T22's only in the
+prefetch's adder, so the placement moved that far on a change of about
+200 cells.
+
+The flow's detailed route read 42,916 violations after its first
+iteration, 1,719 after its fifth, 1,068 after its eleventh and 926 after
+its sixteenth, 55 minutes in, each iteration by then taking about ten
+minutes; at its tenth, 500 of 1,068 lay on met5 and 260 in one 100 um
+square at the west end of bank 2's north pin row (x 1,200 to 1,300 um, y
+1,000 to 1,100 um). Runs T16 (overflow 524) and T20a (701) had stood at
+263 and 622 violations after 13 and 14 iterations, where T21 (9) came to
+none. The route was stopped there, and T23 has no routed top.
