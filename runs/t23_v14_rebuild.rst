@@ -120,3 +120,64 @@ square at the west end of bank 2's north pin row (x 1,200 to 1,300 um, y
 1,000 to 1,100 um). Runs T16 (overflow 524) and T20a (701) had stood at
 263 and 622 violations after 13 and 14 iterations, where T21 (9) came to
 none. The route was stopped there, and T23 has no routed top.
+
+6. The same stages on RTL V13, for comparison
+=============================================
+
+To tell a cause in the layout from one in this machine, ``make
+rae_top-grt`` was run at commit 54f6795 (RTL V13, the commit of run T22)
+in a checkout and build folder of their own, on C12's views (8 threads,
+beside T23). Its global route ended at an overflow of 9 by the flow's
+count (514 in the router's table), T21's and T22's figures, so the
+machine repeats them, and the overflow of T23 came with the V14 netlist
+alone: its placement moved the band into the channel mouth. The run was
+stopped in its repairs after global route.
+
+The updaters' registers pile up alike on V13: 285 of the third updater's
+717 registers lie between y 1,150 and 1,175 um after its global
+placement, and 179 between 650 and 675 um. Run T21 routed with those
+lines in place; they are a weakness of the fold that V14's placement
+exposed.
+
+7. Run T24: the updaters fitted into their strips
+=================================================
+
+Commit 98b37f5 maps each updater's register extent onto its strip
+(``flow/rae_top/sprt_fold.tcl``), and ``make rae_top NUM_CORES=8`` at that
+commit ran from placement on T23's synthesis and floorplan:
+
+.. code-block:: text
+
+   [INFO FLW-0944] sprt fold: u_sprt0 holds 717 registers, 343 reflected, extent scaled by 0.63 in x and 0.32 in y
+   [INFO FLW-0944] sprt fold: u_sprt1 holds 717 registers, 42 reflected, extent scaled by 0.54 in x and 0.34 in y
+   [INFO FLW-0944] sprt fold: u_sprt2 holds 717 registers, 375 reflected, extent scaled by 0.96 in x and 0.49 in y
+   [INFO FLW-0944] sprt fold: u_sprt3 holds 719 registers, 22 reflected, extent scaled by 0.95 in x and 0.34 in y
+
+The third updater's registers now spread from y 650 to 1,175 um with
+no 25 um bin above 96. The tree step's repair ended at setup -1.27 ns
+(TNS -437 ns) and hold +0.03 ns on placement estimates. Global route
+ended at an overflow of 2 by the flow's count (248 in the router's
+table) on 6.98 m of wire, so the flow's repairs ran on the global routes.
+
+The tree step's repair on T24's placement failed setup on 1,000 or so
+endpoints, all in the lane scheduler (``load_phase``, ``ld_data``,
+``load_bin``, ``lane_slot`` and the prefetch, -0.9 to -1.27 ns on placement
+estimates). Its global route had 0.5 m more wire than T23's. The mapping
+compresses each updater's whole extent (to a third in y), which moved the
+other units with it: the builder's median moved 550 um west.
+
+8. The fold instead of the fit, a trial
+=======================================
+
+A register beyond an edge of its strip can instead be mirrored about that
+edge, keeping its distance from it: placed so in a trial (the checkout of
+98b37f5 with that change, 8 threads, beside T24), the same floorplan gave
+a tree step at setup -1.31 ns (TNS -262 ns), and a global route that came
+to no overflow in its 20th congestion iteration, on 6.46 m of wire.
+
+That trial's hook then read a congestion report of 900 left in its build
+folder by an earlier run, since the router writes none when no overflow is
+left, and skipped the flow's repairs. Commit 98b37f5's successor removes
+the report before each route and counts a route without one as 0 only
+where the router's own table shows none. T24 was stopped in its repairs
+after global route, and the fold was taken.

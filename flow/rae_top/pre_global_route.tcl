@@ -50,25 +50,40 @@ set ::env(SKIP_INCREMENTAL_REPAIR) 1
 set ::env(POST_GLOBAL_ROUTE_TCL) flow/rae_top/post_global_route.tcl
 set ::rae_antenna_jumpers 0
 
+#
+# The router writes its congestion report only where overflow is left. A
+# report left by an earlier run in the same folder was read as this
+# route's in a trial of run T24's placement, whose route ended with none,
+# so the report is removed before each route, and a route that leaves no
+# report and reports no overflow itself counts 0.
 rename global_route global_route_stock
+proc rae_global_route_call {} {
+    global_route_stock {*}$::rae_grt_args
+}
 proc global_route {args} {
     if {"-allow_congestion" ni $args} {
         lappend args -allow_congestion
     }
-    global_route_stock {*}$args
     set incremental [expr {"-start_incremental" in $args || "-end_incremental" in $args}]
     set report_index [lsearch -exact $args -congestion_report_file]
+    set report ""
     if {!$incremental && $report_index >= 0} {
         set report [lindex $args [expr {$report_index + 1}]]
-        if {![file exists $report]} {
-            utl::error FLW 986 "global route wrote no congestion report $report"
-        }
-        set handle [open $report]
+        file delete -force $report
+    }
+    set ::rae_grt_args $args
+    tee -variable ::rae_grt_output rae_global_route_call
+    if {$report ne ""} {
         set overflow 0
-        foreach {match value} [regexp -all -inline {overflow:(\d+)} [read $handle]] {
-            incr overflow $value
+        if {[file exists $report]} {
+            set handle [open $report]
+            foreach {match value} [regexp -all -inline {overflow:(\d+)} [read $handle]] {
+                incr overflow $value
+            }
+            close $handle
+        } elseif {![regexp {\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*0\s} $::rae_grt_output]} {
+            utl::error FLW 986 "global route wrote no congestion report $report, and its table shows overflow"
         }
-        close $handle
         if {$overflow <= 500} {
             utl::info FLW 987 "global route overflow $overflow: the flow's repairs and the antenna jumpers follow"
             set ::env(SKIP_INCREMENTAL_REPAIR) 0

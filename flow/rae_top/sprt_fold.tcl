@@ -9,8 +9,8 @@
 # but the global placer counts every fixed cell of the core into each
 # region and diverges (GPL-0304). Instead, each updater's registers that
 # lie on the far side of the bank column are reflected about its centre
-# to the partition's side, their extent is fitted into the strip there,
-# level with the bank, and all of the updater's registers are held while
+# to the partition's side, those beyond the strip there, level with the
+# bank, are folded into it, and all of the updater's registers are held while
 # global placement runs again and brings its logic after them.
 
 set block [ord::get_db_block]
@@ -55,29 +55,30 @@ foreach upper [lrange $bank_boxes 0 2] lower [lrange $bank_boxes 1 3] {
 }
 lappend cuts [expr {[lindex $bank_boxes 3 2] - $margin}]
 
-# Reflect, fit and hold the registers of each updater. Clamping each
+# Reflect, fold and hold the registers of each updater. Clamping each
 # register to the strip's edge piled those that global placement had put
 # beyond it onto one line: in run T23, 319 of the third updater's 717
 # registers lay within 75 um of its strip's north edge and 233 along its
 # south edge, the north line at the mouth of the channel between banks 1
 # and 2, where global route overflowed and the detailed route's violations
-# gathered. The registers' extent on each axis is instead mapped onto the
-# strip, keeping their order and relative spacing: shifted where it fits,
-# scaled where it is wider than the strip.
-proc fold_fit {values low high} {
-    set least [tcl::mathfunc::min {*}$values]
-    set most  [tcl::mathfunc::max {*}$values]
-    if {$most - $least > $high - $low} {
-        set scale [expr {double($high - $low) / ($most - $least)}]
-        return [list $scale [lmap value $values {expr {round($low + ($value - $least) * $scale)}}]]
+# gathered. A register beyond an edge is instead mirrored about it, as
+# often as it takes to land inside the strip, so that it keeps its
+# distance from the edge and its neighbours' spacing. Mapping the whole
+# extent onto the strip (run T24) took the same placement to 6.98 m of
+# global route against 6.46 m for the mirror.
+proc fold_back {values low high} {
+    set out {}
+    foreach value $values {
+        while {$value < $low || $value > $high} {
+            if {$value < $low} {
+                set value [expr {2 * $low - $value}]
+            } else {
+                set value [expr {2 * $high - $value}]
+            }
+        }
+        lappend out $value
     }
-    set shift 0
-    if {$least < $low} {
-        set shift [expr {$low - $least}]
-    } elseif {$most > $high} {
-        set shift [expr {$high - $most}]
-    }
-    return [list 1.0 [lmap value $values {expr {$value + $shift}}]]
+    return $out
 }
 
 set held {}
@@ -114,19 +115,18 @@ foreach index {0 1 2 3} {
         utl::error FLW 943 "sprt fold: no register of u_sprt$index"
     }
     if {$west} {
-        lassign [fold_fit $xs [expr {$west_x1 + $width}] [expr {$west_x2 - $width}]] x_scale xs
+        set xs [fold_back $xs [expr {$west_x1 + $width}] [expr {$west_x2 - $width}]]
     } else {
-        lassign [fold_fit $xs [expr {$east_x1 + $width}] [expr {$east_x2 - $width}]] x_scale xs
+        set xs [fold_back $xs [expr {$east_x1 + $width}] [expr {$east_x2 - $width}]]
     }
-    lassign [fold_fit $ys [expr {$y1 + $height}] [expr {$y2 - $height}]] y_scale ys
+    set ys [fold_back $ys [expr {$y1 + $height}] [expr {$y2 - $height}]]
     foreach inst $insts x $xs y $ys {
         set master [$inst getMaster]
         $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
         $inst setPlacementStatus FIRM
         lappend held $inst
     }
-    utl::info FLW 944 [format "sprt fold: u_sprt%d holds %d registers, %d reflected, extent scaled by %.2f in x and %.2f in y" \
-        $index [llength $insts] $moved $x_scale $y_scale]
+    utl::info FLW 944 "sprt fold: u_sprt$index holds [llength $insts] registers, $moved reflected"
 }
 
 # The placer takes an incremental run with every cell placed as no work,
