@@ -177,7 +177,23 @@ to no overflow in its 20th congestion iteration, on 6.46 m of wire.
 
 That trial's hook then read a congestion report of 900 left in its build
 folder by an earlier run, since the router writes none when no overflow is
-left, and skipped the flow's repairs. Commit 98b37f5's successor removes
+left, and skipped the flow's repairs. Commit abe4cea removes
 the report before each route and counts a route without one as 0 only
 where the router's own table shows none. T24 was stopped in its repairs
 after global route, and the fold was taken.
+
+9. Run T25: ``make rae_top`` with the fold
+==========================================
+
+``make rae_top NUM_CORES=8`` at commit abe4cea, from placement on T23's
+synthesis and floorplan (started 01:47 by the machine's clock). Its
+placement and tree repeat the trial's (setup -1.31 ns, TNS -262 ns, hold
++0.04 ns on placement estimates), and its global route came to no
+overflow on 6.46 m of wire, the trial's figures, so the flow's repairs ran
+on the global routes:
+
+.. code-block:: text
+
+   Total          2345494        762173           32.50%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 6459814 um
+   [INFO FLW-0987] global route overflow 0: the flow's repairs and the antenna jumpers follow
