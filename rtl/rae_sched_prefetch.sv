@@ -461,10 +461,45 @@ module rae_sched_prefetch
     end
   end
 
+  // Both partial sums are prefix adders with kept levels, the three terms
+  // of the low one first reduced to two by one level of full adders.
+  // Written as plus signs, they were ripples of maj3 cells with 0.34 and
+  // 1.10 ns to spare at the slow corner before any wire, and missed setup
+  // by up to 1.36 ns after run T25's global route.
+  logic [41:0] freq_wide;
+  logic [41:0] high_sum;
+  logic [41:0] low_save;
+  logic [41:0] low_carry;
+  logic [41:0] low_sum;
+
+  assign freq_wide = 42'(signed'(freq));
+  assign low_save  = (freq_wide << 5) ^ (freq_wide << 2) ^ (freq_wide << 1);
+  assign low_carry = (((freq_wide << 5) & (freq_wide << 2)) |
+                      ((freq_wide << 5) & (freq_wide << 1)) |
+                      ((freq_wide << 2) & (freq_wide << 1))) << 1;
+
+  rae_prefix_add #(
+    .WIDTH (42)
+  ) u_high_add (
+    .left     (freq_wide << 12),
+    .right    (freq_wide << 6),
+    .carry_in (1'b0),
+    .sum      (high_sum)
+  );
+
+  rae_prefix_add #(
+    .WIDTH (42)
+  ) u_low_add (
+    .left     (low_save),
+    .right    (low_carry),
+    .carry_in (1'b0),
+    .sum      (low_sum)
+  );
+
   always_ff @(posedge clk) begin
     prod_tag   <= freq_tag;
-    prod_high  <= (42'(signed'(freq)) <<< 12) + (42'(signed'(freq)) <<< 6);
-    prod_low   <= (42'(signed'(freq)) <<< 5) + (42'(signed'(freq)) <<< 2) + (42'(signed'(freq)) <<< 1);
+    prod_high  <= high_sum;
+    prod_low   <= low_sum;
     rate       <= 12'(((30'(signed'(freq)) <<< 3) + (30'(signed'(freq)) <<< 1) + 30'(signed'(freq))) >> 18);
   end
 
