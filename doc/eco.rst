@@ -205,9 +205,9 @@ Runs
 The patches were first written against RTL V8 and its five-run bench. They
 were made again against RTL V10, the seven-run bench with ``phase`` and
 ``sweep``, and the interface specification that refers phases to the
-front-end count. As they stand they apply to RTL V13, and they have been
-through ``make eco`` and a whole sign-off run of the change on run T21
-(run E10).
+front-end count. As they stand they apply to RTL V15 (``patch --dry-run``
+on V15's sources), and they have been through ``make eco`` and a whole
+sign-off run of the change on run T21, on RTL V13 (run E10).
 
 The top's routed database did not exist yet when the change was prepared,
 so the ECO was tried on the top's global-placement database

@@ -790,8 +790,9 @@ The project's own scripts cover the rest:
 Each target that is not met yet is listed in ``signoff/pending`` with its
 figure.
 
-The partition passed its sign-off (SIGNOFF PASS) in runs C7 to C11. The top
-passed it in run T18g on RTL V12; on RTL V13 (run T21) its sign-off run and
+The partition passed its sign-off (SIGNOFF PASS) in runs C7 to C12. The top
+passed it in run T18g on RTL V12. No top on RTL V14 or V15 has been
+finished (runs T23 to T26). On RTL V13 (run T21) its sign-off run and
 the project's flat timing fail on setup at ss and hold at tt, and its
 sign-off run on the clocks group and one register output's slew
 (``signoff/pending``). The main timing figures are
@@ -824,7 +825,8 @@ The following deviations from the plan are open:
 * Idle power is above the specification's 15% of full load (section "Idle
   power").
 * The top on RTL V13 misses setup, hold at tt, its clock's port-register
-  skew and pin slew, and one register output's slew (run T21).
+  skew and pin slew, and one register output's slew (run T21), and no top
+  on RTL V15 has been finished.
 
 RTL freeze
 ==========
@@ -894,6 +896,14 @@ any wire, and it missed setup in run T21's sign-off; as the prefix adder
 it takes 3.7 ns on the same measure. The prefetch and the SPRT updaters
 of V13 and V14 were proved equal register for register
 (``scripts/rtl_equiv.sh``).
+
+A sixth change (version V15) makes the prefetch's two partial products,
+``prod_high`` and ``prod_low``, prefix adders as well, the three-term one
+after a level of full adders that takes its terms to two. They had 0.34
+and 1.10 ns to spare at the slow corner before any wire, and missed setup
+by up to 1.36 ns after run T25's global route; on V15's synthesized
+netlist every path into the prefetch's product and drift registers has
+3.3 ns or more. The prefetch of V13 and V15 was proved equal likewise.
 
 Two findings stand against the frozen RTL and are not fixed in it: review
 finding V1 (a reload of up to 80 cycles after lanes give up live blocks,

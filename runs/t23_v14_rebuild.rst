@@ -197,3 +197,45 @@ on the global routes:
    Total          2345494        762173           32.50%             0 /  0 /  0
    [INFO GRT-0018] Total wirelength: 6459814 um
    [INFO FLW-0987] global route overflow 0: the flow's repairs and the antenna jumpers follow
+
+The flow's repairs on the global routes (37 minutes): repair_design
+sized 2,432 cells and added 549 buffers; the setup repair went from
+-3.289 ns (TNS -333 ns, 991 endpoints) to -1.556 ns (TNS -19.3 ns, 48
+endpoints), the worst ``u_sched.u_prefetch.prod_low[25]``, and the hold
+repair added 121 buffers and ended at +0.050 ns. The stage's report read
+setup -1.69 ns (TNS -24.3 ns) and hold +0.05 ns.
+
+On placement estimates of T25's global-route database, the endpoints
+within 0.3 ns of failing were the lane scheduler's (``ld_data``,
+``load_phase``, ``lane_slot`` and others, from -0.15 to +0.29 ns) and 19 in
+the prefetch, the worst on ``prod_high`` (-1.361 ns from ``freq[6]``) and
+``prod_low`` (-1.112 ns from ``freq[3]``), with ``drift_low`` at -0.006 ns.
+Timed on the synthesized netlist at ss with ideal clocks and no wire, the
+prefetch's sums had little to spare: ``prod_high`` 0.338 ns, ``prod_low``
+1.102 ns, ``drift_low`` and ``drift_high`` (21 x 6 products) 0.748 and
+0.899 ns, ``rate`` 2.429 ns. T25 was stopped at the start of its detailed
+route.
+
+10. RTL V15: the partial products
+=================================
+
+Commit 347c4e1 makes ``prod_high`` a 42-bit prefix adder and ``prod_low``
+one after a level of full adders that takes its three terms to two. The
+prefetch of V13 and of V15 are proved equal (1,516 equivalence cells);
+with the carry vector shifted by 2 instead of 1 the check fails on 27
+cells. The 21 x 6 products and ``rate`` are unchanged.
+
+On V15's synthesized netlist, timed as in section 1, every path into the
+prefetch's product, rate and drift registers has 3.3 ns or more to spare
+(``prod_high`` 5.30, ``prod_low`` 4.38, ``drift_high`` 3.35 ns); ABC mapped
+the unchanged 21 x 6 products faster as well. The synthesis gives 49,342
+cells by the sign-off command's count, 42,591 of them logic cells against
+its bound of 45,000 (``signoff run --only size``). The top bench passes
+on V15 (run F38: eight runs, 98.73% of lines, 97.5% of branches, mutants
+26/30 and 18/20 with the same six survivors).
+
+11. Run T26: ``make rae_top`` on V15
+====================================
+
+``make rae_top NUM_CORES=8`` at commit 347c4e1 from synthesis on C12's
+views, started at 02:28 by the machine's clock.

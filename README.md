@@ -8,28 +8,29 @@ The picture is the routed correlator partition of run C4 (628.32 um square, pins
 
 ## Status
 
-The correlator partition passes its whole sign-off run on RTL V11 (SIGNOFF PASS, runs C7 to C11, recorded in `runs/signoff.csv`). Runs C10 and C11 rebuilt it with `make` on new machines, from an empty build folder, with every recorded figure equal to C9's.
+The correlator partition passes its whole sign-off run on RTL V11 (SIGNOFF PASS, runs C7 to C12, recorded in `runs/signoff.csv`). Runs C10 to C12 rebuilt it with `make` on new machines, from an empty build folder, with every recorded figure equal to C9's.
 
-The top's RTL is V13. V13 loads a lane that the sweep gives its own block again, where V12 kept the lane without a load and lost the code Doppler term of its later dwells (review finding V3, top bench run `drift`), and it writes each partition's load lane register from the load decision alone. The top on V13 is run T21: `make rae_top` at commit 44ca96c on partition C11's views, to its routed and filled database, then the three closure rounds of the Makefile, run outside `make` on that database, the first with the closure scripts of commit 54f6795 and the others with those of commit e0eab0f, and the flow's finish (`runs/t20_v13_own_loads.rst`, sections 7 and 8, and `runs/t21_closure_signoff.rst`; picture `runs/t21_top_routed.png`). Its whole sign-off run is SIGNOFF FAIL: setup -0.116 ns at ss on 12 endpoints, hold -0.098 ns at tt on 35 scan paths, the port-register skew of `clk` (1.294 ns at ss against 0.5 ns), the clock-pin slew at tt (168 pins, up to 423.6 ps against 150 ps) and the slew and load of one register output at ss; DRC, LVS, antennas, IR, equivalence, RTL match, crossings, the bench, coverage, mutants and gate-level simulation pass. Each miss stands in `signoff/pending`. Nothing on RTL V13 is signed off or handed off. The last signed-off top, run T18g, is on RTL V12, which has fault V3, and its build folder no longer exists.
+The top's RTL is V15. V13 loads a lane that the sweep gives its own block again, where V12 kept the lane without a load and lost the code Doppler term of its later dwells (review finding V3, top bench run `drift`), and it writes each partition's load lane register from the load decision alone. V14 and V15 make the prefetch's carrier-word sum and its two partial products prefix adders, where plus signs had become ripple chains of `maj3` cells (T21's setup miss, and T25's after global route). The last finished top is run T21, on RTL V13: `make rae_top` at commit 44ca96c on partition C11's views, to its routed and filled database, then the three closure rounds of the Makefile, run outside `make` on that database, the first with the closure scripts of commit 54f6795 and the others with those of commit e0eab0f, and the flow's finish (`runs/t20_v13_own_loads.rst`, sections 7 and 8, and `runs/t21_closure_signoff.rst`; picture `runs/t21_top_routed.png`). Its whole sign-off run is SIGNOFF FAIL: setup -0.116 ns at ss on 12 endpoints, hold -0.098 ns at tt on 35 scan paths, the port-register skew of `clk` (1.294 ns at ss against 0.5 ns), the clock-pin slew at tt (168 pins, up to 423.6 ps against 150 ps) and the slew and load of one register output at ss; DRC, LVS, antennas, IR, equivalence, RTL match, crossings, the bench, coverage, mutants and gate-level simulation pass. Each miss stands in `signoff/pending`. Nothing on RTL V13 to V15 is signed off or handed off. The last signed-off top, run T18g, is on RTL V12, which has fault V3, and its build folder no longer exists. T21's build folder was lost with its machine.
 
-`make rae_top` builds the top from synthesis again, since commit 0ea9140 changed the top's constraints, which its synthesis stage reads. `make` runs the closure of commit a2dfec8, which times the typical corner as well, holds the nets of dont_touch cells through its repair_design on extracted parasitics and ends each early-pin clock chain in a clkbuf_8; T21's rounds ran the closures of commits 54f6795 and e0eab0f, and trial rounds on a copy of T21 ran those of e0eab0f, 40d6eae and a2dfec8 (`runs/t21_closure_signoff.rst`, sections 5, 6 and 11): after the sixth round (run T21r6) a sign-off run of the slack, clocks and electrical groups passed hold, electrical and the clock-pin slew, and still failed setup (-0.057 ns on 4 endpoints) and the port-register skew of the 11 result-queue registers behind their control clock gate (1.299 ns at ss), which the closure cannot yet move earlier. Run T22 is that rebuild, `make rae_top` at commit 54f6795 in a build folder of its own on C11's views, with the closure of a2dfec8; its synthesis names and orders the output-port buffers differently from T21's, its global route has T21's overflow of 9 and setup of -0.16 ns after the flow's repairs, and its first closure round was in its detailed route when this was written, so it has no finished top.
+`make rae_top` builds the top from synthesis. Its closure (commit e4662e5 and later) times ss, tt and ff, holds the nets of dont_touch cells through its repair_design on extracted parasitics, ends each early-pin clock chain in a clkbuf_8, and moves a clock gate's input earlier where the gate's port registers are late as a group, which T21's result-queue registers were; that last step has run only once, on placement estimates (`runs/t23_v14_rebuild.rst`, section 4). Trial rounds on a copy of T21 (`runs/t21_closure_signoff.rst`, sections 5, 6 and 11) had passed hold, electrical and the clock-pin slew and left setup and that skew. On this machine (`runs/t23_v14_rebuild.rst`): run T23, `make rae_top` at commit e4662e5 on RTL V14, overflowed its global route (900 by the flow's count, against T21's 9; the same stages on RTL V13 here gave 9 again), at the west mouth of the channel between banks 1 and 2, where the placement hook had clamped 319 of the third SPRT updater's registers onto its strip's edge; its detailed route stood at 926 violations after 16 iterations and was stopped. Since commit abe4cea the hook mirrors such registers into the strip: run T25 routed globally with no overflow on 6.46 m of wire, and the flow's repairs left setup at -1.69 ns on the prefetch's partial products, which V15 mends. Run T26 is `make rae_top` at commit 347c4e1 on V15, with partition C12's views; it has no finished top.
 
 The engineering change on T21 is run E10 (`make -o eco-cones eco` at commit 0686ad1, its cones made at commit 54f6795 from the same RTL and patch): 411 cells of the changed cones, 584 new cells in all, 137 dead gates removed, no frozen cell moved or resized. Its whole sign-off run is SIGNOFF FAIL: the frozen check, DRC, LVS, equivalence, the patched bench and gate-level simulation pass; setup misses by 0.363 ns on the change's own register read path, 3 nets break the antenna rule, and T21's hold, clock and slew misses remain (`signoff/pending`, rows `rae_top_eco`).
 
-The hand-off views (`make views`) are written from the constraints of the mode that was signed off, `func` with `scan_en` and `scan_mode` held by case analysis, with a `shift` SDC beside it, each Liberty view in a session of its own corner, and the top's Liberty times the SRAMs and partitions. The partition's views are from C11. The top's views were built once, from T21's finished top (run V2); they describe a top that is not signed off.
+The hand-off views (`make views`) are written from the constraints of the mode that was signed off, `func` with `scan_en` and `scan_mode` held by case analysis, with a `shift` SDC beside it, each Liberty view in a session of its own corner, and the top's Liberty times the SRAMs and partitions. The partition's views are from C12, equal to C11's. The top's views were built once, from T21's finished top (run V2); they describe a top that is not signed off.
 
-RTL V10 was frozen after the first full pass (`doc/plan.rst`, section "RTL freeze"). Four changes followed, each for a failing check:
+RTL V10 was frozen after the first full pass (`doc/plan.rst`, section "RTL freeze"). Five changes followed, each for a failing check:
 
 - V11 holds every clock gate that clocks reset registers open while its reset is asserted (review finding V2), and copies `LLR_OFFSET` into each SPRT updater beside its adders.
 - V12 makes the updaters' Kogge-Stone adder a module whose tree levels are kept through synthesis.
 - V13 loads a lane given its own block again with that block's record for the coming dwell (finding V3). The prefetch composes these records while it serves the partition, and one record bus joins them to the prefetched ones on its way to the partitions. Each partition's load lane register takes the load decision without a hold.
 - V14 makes the prefetch's 42-bit carrier-word sum a prefix adder with kept levels (the updaters' module, given a width), where a plus had become a ripple chain of 10.7 ns at ss that missed setup in T21's sign-off. `scripts/rtl_equiv.sh` proves the prefetch and the updaters of V13 and V14 equal.
+- V15 makes the prefetch's two partial products prefix adders as well, the three-term one after a level of full adders; they had 0.34 and 1.10 ns to spare at ss before any wire and missed by up to 1.36 ns after T25's global route. The prefetch of V13 and V15 is proved equal.
 
 The history of the runs, with the cause and fix of each miss, is in `runs/runs.rst` and the records it names.
 
 ## Targets and results
 
-The targets are those of the Balmhorn-RAE specification and the locked limits of each level. Figures name the run that made them (records in `runs/`, with the commit of each run in `runs/runs.rst`). The partition figures are from run C7 (commit f3c3ef0, RTL V11) and its recorded whole sign-off run, which runs C8 to C11 repeated figure for figure. The top's figures are from run T21 (RTL V13, partition C11) and its whole sign-off run, recorded in `runs/signoff.csv`, and from the project's own checks on that run's output (`make checks`), unless a row names another run.
+The targets are those of the Balmhorn-RAE specification and the locked limits of each level. Figures name the run that made them (records in `runs/`, with the commit of each run in `runs/runs.rst`). The partition figures are from run C7 (commit f3c3ef0, RTL V11) and its recorded whole sign-off run, which runs C8 to C12 repeated figure for figure. The top's figures are from run T21 (RTL V13, partition C11), the last finished top, and its whole sign-off run, recorded in `runs/signoff.csv`, and from the project's own checks on that run's output (`make checks`), unless a row names another run.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
@@ -42,7 +43,8 @@ The targets are those of the Balmhorn-RAE specification and the locked limits of
 | Partition scan chains, shift | at most about 1,200 flops | 6 chains, longest 739, shift intact | C8, C9, `check-scan-corr` | met |
 | Partition control outputs after reset | no unknown | none in 3,012 cycles | C8, C9, `check-control-x-corr` | met |
 | Partition bench, coverage, mutants, gate-level simulation | pass, 90%, 26/30 and 14/20, pass | pass, 100% lines and branches, 29/30 and 19/20, pass | C7 sign-off | met |
-| Top on RTL V13, all sign-off items | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass; slack, clocks and electrical fail (rows below) | T21 sign-off | open |
+| Top on RTL V15, all sign-off items | SIGNOFF PASS | no finished top: run T26 (`make rae_top` at commit 347c4e1) is in its flow; T23 to T25 on V14 were stopped (`runs/t23_v14_rebuild.rst`) | T26 | open |
+| Last finished top (RTL V13), all sign-off items | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass; slack, clocks and electrical fail (rows below) | T21 sign-off | open |
 | Top setup, func, ss | slack >= 0 | -0.116 ns on 12 of 18,569 endpoints (TNS -0.665 ns), captures in the lane scheduler clocked 1.1 ns before their launches | T21 sign-off | open |
 | Top hold, all corners and modes | slack >= 0 | -0.098 ns at tt in func and shift on 35 scan paths between builder entries (TNS -1.54 ns); met at ss and ff | T21 sign-off | open |
 | Top port-register skew | 0.5 ns | 1.294 ns at ss and 0.731 ns at tt on 11 of 336 port registers of `clk`, in the result queue; 0.472 ns at ff | T21 sign-off | open |
@@ -63,7 +65,7 @@ The targets are those of the Balmhorn-RAE specification and the locked limits of
 | Idle power against full load | at most 15% | 22.38% on T21 (idle 10.54 mW against 47.10 mW at full load, 9.88 mW of the idle figure the clock network, which runs in idle from the root to every gate; on T18g 21.99%); the synthesized estimate without a tree was 4.94% (P1) | T21, `check-idle-power` | open |
 | Flat timing across both levels, extracted | slack >= 0 | setup -0.116 ns at ss in func, hold -0.098 ns at tt in func and shift, the top's own misses; met at ff and in shift at ss | T21, `check-flat-timing` | open |
 | Static IR drop of both levels added | 3% | 0.316% (VSS), both levels added at the partitions' cells | T21, `check-ir-sum` | met |
-| Top own cells | 30,000 ceiling, 15,000 planned | 47,918 cells in the top flow's synthesis of RTL V13, the four partitions and six SRAMs among them (specification, section "Top logic size") | T21 at 44ca96c | open against the specification |
+| Top own cells | 30,000 ceiling, 15,000 planned | 49,342 cells in the top flow's synthesis of RTL V15, the four partitions and six SRAMs among them, 42,591 of them logic cells by the sign-off command's count, which allows 45,000 (47,918 on RTL V13, T21; specification, section "Top logic size") | T26 at 347c4e1, size check | open against the specification |
 | Partition cells | 16,000 planned | 17,323 synthesized | C7 | estimate exceeded by 8% |
 | Top bench run time | all runs of one bench under 40 s | 47 s for the eight runs in the sign-off run of T21 (RTL V13); 73 s in F27 beside a layout run; the RTL's gated clocks and the sign-off command's SRAM models took 95% of the time in F15 (`runs/f15_top_bench_profile.rst`) | T21 sign-off, F27, F15 | open |
 | Engineering change sign-off | SIGNOFF PASS, same limits | SIGNOFF FAIL on T21 (run E10): frozen, DRC, LVS, equivalence, bench and gate-level simulation pass; setup -0.363 ns on 21 endpoints, worst the change's register read path into `u_regs.reg_rdata[0]`; hold -0.124 ns at tt on 69 endpoints; 3 antenna nets; slew on 11 pins and capacitance on 2; T21's clock misses | E10 sign-off | open |
