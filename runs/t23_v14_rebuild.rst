@@ -239,3 +239,14 @@ on V15 (run F38: eight runs, 98.73% of lines, 97.5% of branches, mutants
 
 ``make rae_top NUM_CORES=8`` at commit 347c4e1 from synthesis on C12's
 views, started at 02:28 by the machine's clock.
+Its placement folded 338, 43, 385 and 25 updater registers across the
+bank column; the tree step's repair met setup (+0.05 ns, TNS 0) and hold
+(+0.04 ns) on placement estimates; global route came to no overflow on
+5.87 m of wire (T21: 6.01 m), so the flow's repairs ran on the global
+routes:
+
+.. code-block:: text
+
+   Total          2345696        683728           29.15%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 5869547 um
+   [INFO FLW-0987] global route overflow 0: the flow's repairs and the antenna jumpers follow
