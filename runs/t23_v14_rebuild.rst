@@ -250,3 +250,28 @@ routes:
    Total          2345696        683728           29.15%             0 /  0 /  0
    [INFO GRT-0018] Total wirelength: 5869547 um
    [INFO FLW-0987] global route overflow 0: the flow's repairs and the antenna jumpers follow
+
+The flow's repairs on the global routes: repair_design sized 2,630 cells
+and added 345 buffers; the setup repair went from -1.197 ns (TNS -32.3
+ns, 205 endpoints, the worst ``u_sched.load_gen[11]``) to -0.075 ns (TNS
+-0.3 ns, 36 endpoints, the worst ``u_sched.ld_data[61]``); the hold repair
+added 69 buffers and ended at +0.050 ns.
+The stage's report read setup -0.11 ns and hold +0.05 ns.
+
+The flow's detailed route (27 minutes, 57 iterations) read 40,156
+violations after its first iteration, 447 after its fifth, 36 after its
+13th and none at its end; the routed top read setup -0.107 ns and hold
++0.050 ns on the flow's estimate. ``runs/t26_top_routed.png`` is that
+routed and filled top (``5_3_fillcell.odb``), drawn by
+``flow/common/picture.tcl``.
+
+The first closure round (``5_4_closure``, started at 03:48) read the
+extracted top at setup -1.572 ns (TNS -221.20 ns) and hold +0.011 ns:
+
+.. code-block:: text
+
+   [INFO FLW-0980] routed rae_top before closure: func setup -1.572 ns (TNS -221.20), hold 0.011 ns (TNS 0.00), extracted
+   [INFO FLW-0984] port-register clocks: 337 port registers from 6.963 to 7.778 ns, mean of all registers 7.310 ns, 64 outside +/-0.40 ns
+   [INFO FLW-0930] useful skew: u_sched.part_gen[3]$_DFFE_PN0P_ launches a -1.572 ns miss, but paths into it keep 3.658 ns: not moved
+   [INFO FLW-0959] partition input u_corr0/rst_n misses setup by -0.087 ns on net net2547
+   [INFO FLW-0980] antenna repair: 687 nets over the rule, 2892 diodes
