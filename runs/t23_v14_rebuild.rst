@@ -275,3 +275,24 @@ extracted top at setup -1.572 ns (TNS -221.20 ns) and hold +0.011 ns:
    [INFO FLW-0930] useful skew: u_sched.part_gen[3]$_DFFE_PN0P_ launches a -1.572 ns miss, but paths into it keep 3.658 ns: not moved
    [INFO FLW-0959] partition input u_corr0/rst_n misses setup by -0.087 ns on net net2547
    [INFO FLW-0980] antenna repair: 687 nets over the rule, 2892 diodes
+
+The round's clock step moved one clock gate for its port registers, the
+first use of commit e4662e5's step on a routed top:
+
+.. code-block:: text
+
+   [INFO FLW-1002] u_builder.u_word_gate.u_icg: clock input moved 0.461 ns earlier for its 64 port registers (7.764 to 7.778 ns, mean 7.310 ns)
+   [INFO FLW-1003] clock gates moved for their port registers: 1, 0 without an earlier net
+   [INFO FLW-0985] port-register clocks: 0 late registers on 1 new branches, 0 without an earlier net within 700 um, 0 clock buffers on 0 early leaf nets
+
+The core reset into ``u_corr0/rst_n`` (14.879 ns) took a branch of 7
+repeaters; 122 antenna buffers and 8 slew buffers were added; the setup
+repair on extracted parasitics went from -1.572 ns (496 endpoints, the
+worst ``u_sched.ld_data[183]``) to +0.047 ns by its own estimate, and the
+hold repair, at ss, tt and ff, added 93 buffers (from -0.127 ns on
+``u_result.u_queue.write_ptr[4]/SCD`` to +0.051 ns). 3,233 cells were
+new or resized and 1,309 nets routed again, 551 of them on their input
+guides. The round's route came to no violation in its 19th iteration
+(14,439, 1,968, 1,335, 286, 99 ... 8, 0); its first antenna pass found
+107 nets over the rule and its route came to none again, and its second
+found 12.
