@@ -296,3 +296,26 @@ guides. The round's route came to no violation in its 19th iteration
 (14,439, 1,968, 1,335, 286, 99 ... 8, 0); its first antenna pass found
 107 nets over the rule and its route came to none again, and its second
 found 12.
+Its route after the second pass came to none again (677, 84, 47, 0), and
+the round read, on its own extraction:
+
+.. code-block:: text
+
+   [INFO FLW-0980] routed rae_top after closure: func setup -0.878 ns (TNS -69.75), hold 0.040 ns (TNS 0.00), extracted
+
+The setup repair had judged its result at +0.047 ns; the extracted top
+lands 0.9 ns below it, the widest such gap recorded (section 6 of
+``t21_closure_signoff.rst`` names the cause: the repair judges its
+changes on placement estimates where the global route of a net that it
+touches misses pins). The second round (``5_5_closure``, clock step on,
+started at 04:36) found every one of the 337 port registers within 0.40
+ns of the mean at ss (6.958 to 7.683 ns, mean 7.327 ns), and the worst
+miss launched by ``u_sched.part_gen[3]``:
+
+.. code-block:: text
+
+   [INFO FLW-0984] port-register clocks: 337 port registers from 6.958 to 7.683 ns, mean of all registers 7.327 ns, 0 outside +/-0.40 ns
+   [INFO FLW-0930] useful skew: u_sched.part_gen[3]$_DFFE_PN0P_ launches a -0.878 ns miss, but paths into it keep 3.858 ns: not moved
+
+The second and third rounds, the finish, the sign-off run, the views and
+the engineering change on T26 had not run when this record was written.
