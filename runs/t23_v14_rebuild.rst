@@ -317,5 +317,24 @@ miss launched by ``u_sched.part_gen[3]``:
    [INFO FLW-0984] port-register clocks: 337 port registers from 6.958 to 7.683 ns, mean of all registers 7.327 ns, 0 outside +/-0.40 ns
    [INFO FLW-0930] useful skew: u_sched.part_gen[3]$_DFFE_PN0P_ launches a -0.878 ns miss, but paths into it keep 3.858 ns: not moved
 
-The second and third rounds, the finish, the sign-off run, the views and
-the engineering change on T26 had not run when this record was written.
+In the second round the useful-skew step moved launch registers, after
+which the result queue's 11 port registers behind its control gate stood
+0.585 ns after the mean, and the clock step moved that gate, the cause of
+T21's port-register skew:
+
+.. code-block:: text
+
+   [INFO FLW-1002] u_result.u_queue.u_control_gate.u_icg: clock input moved 0.585 ns earlier for its 11 port registers (7.912 to 7.912 ns, mean 7.327 ns)
+
+60 cells were new or resized and 106 nets routed again; the route came to
+no violation in its 7th iteration, its antenna pass found 2 nets and its
+route after them none. The third round (``5_6_closure``, started at 05:08)
+read the second's result:
+
+.. code-block:: text
+
+   [INFO FLW-0980] routed rae_top before closure: func setup -0.361 ns (TNS -9.07), hold 0.054 ns (TNS 0.00), extracted
+   [INFO FLW-0984] port-register clocks: 337 port registers from 6.956 to 7.663 ns, mean of all registers 7.325 ns, 0 outside +/-0.40 ns
+
+The third round, the finish, the sign-off run, the views and the
+engineering change on T26 had not run when this record was written.
