@@ -20,11 +20,11 @@ Balmhorn-RAE specification.
 
 The outline is fixed at RTL freeze and is derived in the specification,
 section "Floorplan". The partition passed its sign-off in runs C7 to C12
-(SIGNOFF PASS). The current RTL is V15, on which no top has been finished
-(runs T23 to T26). The last finished top is run T21, on RTL V13; its
-sign-off run fails on setup, on hold at tt, on the port-register skew and
-pin slew of its clock and on the slew of one register output, so it is
-not signed off, and its views (run V2) describe that state. The top last
+(SIGNOFF PASS). The current RTL is V15, and its top is run T26, whose
+sign-off run fails on setup (-0.350 ns at ss), on the clock-pin slew of
+one register and on the slew of one pin, so it is not signed off; no views
+were written from it. The top on RTL V13, run T21, failed its sign-off as
+well, and its views (run V2) describe that state. The top last
 passed sign-off in run T18g, on RTL V12. The engineering change is not
 signed off.
 

@@ -791,8 +791,10 @@ Each target that is not met yet is listed in ``signoff/pending`` with its
 figure.
 
 The partition passed its sign-off (SIGNOFF PASS) in runs C7 to C12. The top
-passed it in run T18g on RTL V12. No top on RTL V14 or V15 has been
-finished (runs T23 to T26). On RTL V13 (run T21) its sign-off run and
+passed it in run T18g on RTL V12. On RTL V15 (run T26) its sign-off run
+fails on setup (-0.350 ns at ss on the load-record bus), on the clock-pin
+slew of one register and on the slew of one pin; hold and the
+port-register skew pass. On RTL V13 (run T21) its sign-off run and
 the project's flat timing fail on setup at ss and hold at tt, and its
 sign-off run on the clocks group and one register output's slew
 (``signoff/pending``). The main timing figures are
@@ -825,8 +827,8 @@ The following deviations from the plan are open:
 * Idle power is above the specification's 15% of full load (section "Idle
   power").
 * The top on RTL V13 misses setup, hold at tt, its clock's port-register
-  skew and pin slew, and one register output's slew (run T21), and no top
-  on RTL V15 has been finished.
+  skew and pin slew, and one register output's slew (run T21); the top on
+  RTL V15 misses setup and two slew limits (run T26).
 
 RTL freeze
 ==========

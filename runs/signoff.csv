@@ -18,19 +18,19 @@ rae_top,bench_idle_start_ns,25995.5
 rae_top,bench_reload_cycles,60
 rae_top,bench_workload_end_ns,3.0006e+06
 rae_top,bench_workload_start_ns,2.00061e+06
-rae_top,cell_area_um2,674593
+rae_top,cell_area_um2,656933
 rae_top,core_area_um2,6.46678e+06
 rae_top,die_area_um2,6.46678e+06
-rae_top,excepted_endpoints,7004
+rae_top,excepted_endpoints,6914
 rae_top,exceptions,8
-rae_top,hold_slack_ns,-0.097748
+rae_top,hold_slack_ns,0.052214
 rae_top,max_delays_ns,124.427
 rae_top,period_ns,13.333
-rae_top,power_mw,103.437
-rae_top,setup_slack_ns,-0.115632
-rae_top,synth_cells,47908
-rae_top,timed_endpoints,44074
-rae_top,wire_length_um,4.85426e+06
+rae_top,power_mw,101.612
+rae_top,setup_slack_ns,-0.349969
+rae_top,synth_cells,49342
+rae_top,timed_endpoints,44029
+rae_top,wire_length_um,4.81072e+06
 rae_top_eco,bench_decisions_per_epoch,192
 rae_top_eco,bench_idle_end_ns,123746
 rae_top_eco,bench_idle_start_ns,25995.5

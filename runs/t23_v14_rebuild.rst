@@ -336,5 +336,44 @@ read the second's result:
    [INFO FLW-0980] routed rae_top before closure: func setup -0.361 ns (TNS -9.07), hold 0.054 ns (TNS 0.00), extracted
    [INFO FLW-0984] port-register clocks: 337 port registers from 6.956 to 7.663 ns, mean of all registers 7.325 ns, 0 outside +/-0.40 ns
 
-The third round, the finish, the sign-off run, the views and the
-engineering change on T26 had not run when this record was written.
+The third round (``CLOSURE_CLOCKS`` 0) made or resized 9 cells and routed
+29 nets again; its setup repair judged its result at +0.027 ns, and its
+own extraction after the route read:
+
+.. code-block:: text
+
+   [INFO FLW-0980] routed rae_top after closure: func setup -0.339 ns (TNS -7.04), hold 0.054 ns (TNS 0.00), extracted
+   [INFO FLW-0984] port-register clocks: 337 port registers from 6.956 to 7.666 ns, mean of all registers 7.326 ns, 0 outside +/-0.40 ns
+
+The flow's finish wrote ``6_final.*``; ``make rae_top`` ended at 05:21 with
+status 0, 2 h 53 min after it started.
+
+12. Whole sign-off run of T26
+=============================
+
+``signoff run signoff/rae_top.toml -j 12 --record`` on T26's finished top
+(the machine otherwise idle):
+
+.. code-block:: text
+
+   fail setup/func/ss_100C_1v60: -0.34997 ns (at least 0), u_sched.part_gen[3]$_DFFE_PN0P_/Q to u_sched.ld_data[183]$_DFFE_PN0P_/D; 57 of 18558 endpoints miss, by 7.395 ns in all
+   fail slew/func/tt_025C_1v80: 169.11 ps (at most 150), u_sprt1.word[31]$_DFF_P_/CLK; 1 of 8972 pins over
+   fail slew/func/ss_100C_1v60: 1 pins over; worst _52246_/C 1.642 ns (at most 1.5)
+
+The shift mode repeats the two slew misses. Hold passes at every corner,
+the port-register skew passes (T21's miss, mended by the clock gate step),
+and capacitance passes, so their rows of T21 were taken out of
+``signoff/pending``, as the run asked; the rows of the three misses now
+carry T26's figures. The verdict is SIGNOFF FAIL, 28 checks passed (29
+minutes): DRC, LVS, antennas, IR (0.296%), equivalence, RTL match,
+structure, crossings, the bench, coverage, mutants, gate-level simulation
+and the planted faults pass. Hold: +0.052 ns at ff, +0.106 ns at tt, +0.288
+ns at ss. Port-register skew of ``clk``: 0.350 ns at ss, 0.191 ns at tt,
+0.110 ns at ff, 0 of 335 over. Cell area 656,933 um2. Its figures replace
+T21's in ``runs/signoff.csv`` (written by the run's ``--record``).
+
+The setup misses are on the load-record bus from the lane scheduler into
+the partitions' load registers, as T21's first-round misses were; each
+closure round's setup repair judged its own result 0.37 to 0.93 ns better
+than the round's extraction after its route read. The views, the project's
+own checks and the engineering change were not run on T26.

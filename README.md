@@ -10,9 +10,9 @@ The picture is the routed correlator partition of run C4 (628.32 um square, pins
 
 The correlator partition passes its whole sign-off run on RTL V11 (SIGNOFF PASS, runs C7 to C12, recorded in `runs/signoff.csv`). Runs C10 to C12 rebuilt it with `make` on new machines, from an empty build folder, with every recorded figure equal to C9's.
 
-The top's RTL is V15. V13 loads a lane that the sweep gives its own block again, where V12 kept the lane without a load and lost the code Doppler term of its later dwells (review finding V3, top bench run `drift`), and it writes each partition's load lane register from the load decision alone. V14 and V15 make the prefetch's carrier-word sum and its two partial products prefix adders, where plus signs had become ripple chains of `maj3` cells (T21's setup miss, and T25's after global route). The last finished top is run T21, on RTL V13: `make rae_top` at commit 44ca96c on partition C11's views, to its routed and filled database, then the three closure rounds of the Makefile, run outside `make` on that database, the first with the closure scripts of commit 54f6795 and the others with those of commit e0eab0f, and the flow's finish (`runs/t20_v13_own_loads.rst`, sections 7 and 8, and `runs/t21_closure_signoff.rst`; picture `runs/t21_top_routed.png`). Its whole sign-off run is SIGNOFF FAIL: setup -0.116 ns at ss on 12 endpoints, hold -0.098 ns at tt on 35 scan paths, the port-register skew of `clk` (1.294 ns at ss against 0.5 ns), the clock-pin slew at tt (168 pins, up to 423.6 ps against 150 ps) and the slew and load of one register output at ss; DRC, LVS, antennas, IR, equivalence, RTL match, crossings, the bench, coverage, mutants and gate-level simulation pass. Each miss stands in `signoff/pending`. Nothing on RTL V13 to V15 is signed off or handed off. The last signed-off top, run T18g, is on RTL V12, which has fault V3, and its build folder no longer exists. T21's build folder was lost with its machine.
+The top's RTL is V15. V13 loads a lane that the sweep gives its own block again, where V12 kept the lane without a load and lost the code Doppler term of its later dwells (review finding V3, top bench run `drift`), and it writes each partition's load lane register from the load decision alone. V14 and V15 make the prefetch's carrier-word sum and its two partial products prefix adders, where plus signs had become ripple chains of `maj3` cells (T21's setup miss, and T25's after global route). The last finished top on RTL V13 is run T21: `make rae_top` at commit 44ca96c on partition C11's views, to its routed and filled database, then the three closure rounds of the Makefile, run outside `make` on that database, the first with the closure scripts of commit 54f6795 and the others with those of commit e0eab0f, and the flow's finish (`runs/t20_v13_own_loads.rst`, sections 7 and 8, and `runs/t21_closure_signoff.rst`; picture `runs/t21_top_routed.png`). Its whole sign-off run is SIGNOFF FAIL: setup -0.116 ns at ss on 12 endpoints, hold -0.098 ns at tt on 35 scan paths, the port-register skew of `clk` (1.294 ns at ss against 0.5 ns), the clock-pin slew at tt (168 pins, up to 423.6 ps against 150 ps) and the slew and load of one register output at ss; DRC, LVS, antennas, IR, equivalence, RTL match, crossings, the bench, coverage, mutants and gate-level simulation pass. Each miss stands in `signoff/pending`. Nothing on RTL V13 to V15 is signed off or handed off. The last signed-off top, run T18g, is on RTL V12, which has fault V3, and its build folder no longer exists. T21's build folder was lost with its machine.
 
-`make rae_top` builds the top from synthesis. Its closure (commit e4662e5 and later) times ss, tt and ff, holds the nets of dont_touch cells through its repair_design on extracted parasitics, ends each early-pin clock chain in a clkbuf_8, and moves a clock gate's input earlier where the gate's port registers are late as a group, which T21's result-queue registers were; that last step ran once on placement estimates (`runs/t23_v14_rebuild.rst`, section 4) and once in T26's first closure round, on the builder's word gate and its 64 port registers. Trial rounds on a copy of T21 (`runs/t21_closure_signoff.rst`, sections 5, 6 and 11) had passed hold, electrical and the clock-pin slew and left setup and that skew. On this machine (`runs/t23_v14_rebuild.rst`): run T23, `make rae_top` at commit e4662e5 on RTL V14, overflowed its global route (900 by the flow's count, against T21's 9; the same stages on RTL V13 here gave 9 again), at the west mouth of the channel between banks 1 and 2, where the placement hook had clamped 319 of the third SPRT updater's registers onto its strip's edge; its detailed route stood at 926 violations after 16 iterations and was stopped. Since commit abe4cea the hook mirrors such registers into the strip: run T25 routed globally with no overflow on 6.46 m of wire, and the flow's repairs left setup at -1.69 ns on the prefetch's partial products, which V15 mends. Run T26 is `make rae_top` at commit 347c4e1 on V15, with partition C12's views: its clock tree met setup and hold on placement estimates, its global route had no overflow on 5.87 m of wire, the flow's repairs left setup at -0.075 ns on the global routes, and its detailed route came to no violation (picture `runs/t26_top_routed.png`). Its first closure round read the extracted top at setup -1.572 ns (TNS -221 ns) and hold +0.011 ns, with 64 of 337 port registers outside the closure's window and 687 nets over the antenna rule; it moved the builder's word gate for those 64 registers and routed with no violation, and its own extraction then read setup -0.878 ns (TNS -69.75 ns), hold +0.040 ns and every port register within 0.40 ns of the mean at ss. Its second round moved the result queue's control gate, the cause of T21's port-register skew, 0.585 ns earlier for its 11 port registers, and left setup at -0.361 ns (TNS -9.07 ns) and hold at +0.054 ns extracted, with every port register within 0.40 ns of the mean; its third round was running when this was written; T26 has no finished top, and nothing on V15 has been judged by a sign-off run of the layout.
+`make rae_top` builds the top from synthesis. Its closure (commit e4662e5 and later) times ss, tt and ff, holds the nets of dont_touch cells through its repair_design on extracted parasitics, ends each early-pin clock chain in a clkbuf_8, and moves a clock gate's input earlier where the gate's port registers are late as a group, which T21's result-queue registers were; that last step ran once on placement estimates (`runs/t23_v14_rebuild.rst`, section 4) and once in T26's first closure round, on the builder's word gate and its 64 port registers. Trial rounds on a copy of T21 (`runs/t21_closure_signoff.rst`, sections 5, 6 and 11) had passed hold, electrical and the clock-pin slew and left setup and that skew. On this machine (`runs/t23_v14_rebuild.rst`): run T23, `make rae_top` at commit e4662e5 on RTL V14, overflowed its global route (900 by the flow's count, against T21's 9; the same stages on RTL V13 here gave 9 again), at the west mouth of the channel between banks 1 and 2, where the placement hook had clamped 319 of the third SPRT updater's registers onto its strip's edge; its detailed route stood at 926 violations after 16 iterations and was stopped. Since commit abe4cea the hook mirrors such registers into the strip: run T25 routed globally with no overflow on 6.46 m of wire, and the flow's repairs left setup at -1.69 ns on the prefetch's partial products, which V15 mends. Run T26 is `make rae_top` at commit 347c4e1 on V15, with partition C12's views, to its finished top (2 h 53 min, picture of its routed top before closure `runs/t26_top_routed.png`): no global-route overflow, a detailed route with no violation, and the Makefile's three closure rounds, which moved the builder's word gate and the result queue's control gate for their late port registers. Its whole sign-off run is SIGNOFF FAIL, 28 checks passed: setup -0.350 ns at ss on 57 of 18,558 endpoints on the load-record bus into the partitions, the clock-pin slew of one register at tt (169.11 ps against 150 ps) and the slew of one pin at ss (1.642 ns against 1.5 ns); hold (+0.052 ns), the port-register skew (0.350 ns at ss against 0.5 ns), capacitance, DRC, LVS, antennas, IR, equivalence, the bench, coverage, mutants and gate-level simulation pass (`runs/t23_v14_rebuild.rst`, section 12). Each miss stands in `signoff/pending`. T26 is the last finished top; its views, the project's own checks and the engineering change were not run on it.
 
 The engineering change on T21 is run E10 (`make -o eco-cones eco` at commit 0686ad1, its cones made at commit 54f6795 from the same RTL and patch): 411 cells of the changed cones, 584 new cells in all, 137 dead gates removed, no frozen cell moved or resized. Its whole sign-off run is SIGNOFF FAIL: the frozen check, DRC, LVS, equivalence, the patched bench and gate-level simulation pass; setup misses by 0.363 ns on the change's own register read path, 3 nets break the antenna rule, and T21's hold, clock and slew misses remain (`signoff/pending`, rows `rae_top_eco`).
 
@@ -30,7 +30,7 @@ The history of the runs, with the cause and fix of each miss, is in `runs/runs.r
 
 ## Targets and results
 
-The targets are those of the Balmhorn-RAE specification and the locked limits of each level. Figures name the run that made them (records in `runs/`, with the commit of each run in `runs/runs.rst`). The partition figures are from run C7 (commit f3c3ef0, RTL V11) and its recorded whole sign-off run, which runs C8 to C12 repeated figure for figure. The top's figures are from run T21 (RTL V13, partition C11), the last finished top, and its whole sign-off run, recorded in `runs/signoff.csv`, and from the project's own checks on that run's output (`make checks`), unless a row names another run.
+The targets are those of the Balmhorn-RAE specification and the locked limits of each level. Figures name the run that made them (records in `runs/`, with the commit of each run in `runs/runs.rst`). The partition figures are from run C7 (commit f3c3ef0, RTL V11) and its recorded whole sign-off run, which runs C8 to C12 repeated figure for figure. The rows headed "Top on RTL V15" are from run T26 (commit 347c4e1, partition C12) and its whole sign-off run, whose figures replace T21's in `runs/signoff.csv`. The other top rows are from run T21 (RTL V13, partition C11) and its whole sign-off run, recorded in `runs/signoff.csv`, and from the project's own checks on that run's output (`make checks`), unless a row names another run.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
@@ -43,8 +43,11 @@ The targets are those of the Balmhorn-RAE specification and the locked limits of
 | Partition scan chains, shift | at most about 1,200 flops | 6 chains, longest 739, shift intact | C8, C9, `check-scan-corr` | met |
 | Partition control outputs after reset | no unknown | none in 3,012 cycles | C8, C9, `check-control-x-corr` | met |
 | Partition bench, coverage, mutants, gate-level simulation | pass, 90%, 26/30 and 14/20, pass | pass, 100% lines and branches, 29/30 and 19/20, pass | C7 sign-off | met |
-| Top on RTL V15, all sign-off items | SIGNOFF PASS | no finished top: run T26 (`make rae_top` at commit 347c4e1) routed with no violation; after its second closure round, setup -0.361 ns and hold +0.054 ns extracted, its third round running; T23 to T25 on V14 were stopped (`runs/t23_v14_rebuild.rst`) | T26 | open |
-| Last finished top (RTL V13), all sign-off items | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass; slack, clocks and electrical fail (rows below) | T21 sign-off | open |
+| Top on RTL V15, all sign-off items | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass; setup, one clock-pin slew and one pin slew fail (next rows) | T26 sign-off | open |
+| Top on RTL V15: setup, hold, port-register skew | slack >= 0, 0.5 ns | setup -0.350 ns at ss on 57 of 18,558 endpoints (TNS -7.395 ns), worst `u_sched.part_gen[3]` into `u_sched.ld_data[183]`; hold +0.052 ns (ff); port-register skew 0.350 ns at ss, 0 of 335 over | T26 sign-off | setup open, hold and skew met |
+| Top on RTL V15: clock-pin slew, slew, capacitance | 150 ps, Liberty and SDC limits | 169.11 ps at tt on `u_sprt1.word[31]/CLK`, 1 of 8,972 pins; slew 1.642 ns against 1.5 ns on `_52246_/C`; capacitance passes | T26 sign-off | open |
+| Top on RTL V15: DRC, LVS, antennas, IR, equivalence, bench, coverage, mutants, gate-level simulation | as locked | all pass; IR 0.296%; cell area 656,933 um2 | T26 sign-off | met |
+| Top on RTL V13 (T21), all sign-off items | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass; slack, clocks and electrical fail (rows below) | T21 sign-off | open |
 | Top setup, func, ss | slack >= 0 | -0.116 ns on 12 of 18,569 endpoints (TNS -0.665 ns), captures in the lane scheduler clocked 1.1 ns before their launches | T21 sign-off | open |
 | Top hold, all corners and modes | slack >= 0 | -0.098 ns at tt in func and shift on 35 scan paths between builder entries (TNS -1.54 ns); met at ss and ff | T21 sign-off | open |
 | Top port-register skew | 0.5 ns | 1.294 ns at ss and 0.731 ns at tt on 11 of 336 port registers of `clk`, in the result queue; 0.472 ns at ff | T21 sign-off | open |
