@@ -31,29 +31,31 @@ gds   = "build/eco/flow/results/sky130hd/rae_top/eco/6_final.gds"
 start  = "build/rae_top/results/sky130hd/rae_top/base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 except = [
-    "_44072_",            "_58270_",            "_58271_",            "_58272_",            "_58273_",            "_58274_",
-    "_58275_",            "_58276_",            "_58277_",            "_58278_",            "_58279_",            "_58280_",
-    "_58281_",            "_58282_",            "_58283_",            "_58284_",            "_58285_",            "_58286_",
-    "_58287_",            "_58288_",            "_58676_",            "_58677_",            "_58678_",            "_58679_",
-    "_58680_",            "_58681_",            "_58682_",            "_58683_",            "_58684_",            "_58694_",
-    "_58695_",            "_58696_",            "_58697_",            "_58698_",            "_58699_",            "_58700_",
-    "_58701_",            "_58702_",            "_58703_",            "_58704_",            "_58705_",            "_58706_",
-    "_58712_",            "_59283_",            "_59284_",            "_59285_",            "_59286_",            "_59287_",
-    "_59288_",            "_59289_",            "_59290_",            "_59291_",            "_59292_",            "_59293_",
-    "_59294_",            "_59295_",            "_59296_",            "_59297_",            "_59298_",            "_59299_",
-    "_59300_",            "_59301_",            "_59524_",            "_59525_",            "_59526_",            "_59527_",
-    "_60323_",            "_60324_",            "_60325_",            "_60326_",            "_60327_",            "_60328_",
-    "_60329_",            "_60330_",            "_60331_",            "_60332_",            "_60333_",            "_60334_",
-    "_60335_",            "_60336_",            "_60337_",            "_60338_",            "_61502_",            "_61503_",
-    "_61504_",            "_61505_",            "_61506_",            "_61507_",            "_61508_",            "_61509_",
-    "_61510_",            "_61511_",            "_61512_",            "_61513_",            "_61514_",            "_61515_",
-    "_61516_",            "_61517_",            "_61518_",            "_61519_",            "_61520_",            "_62887_",
-    "_62888_",            "_62889_",            "_62890_",            "_62891_",            "_62899_",            "_62900_",
-    "_62901_",            "_62990_",            "_62991_",            "_62992_",            "_63072_",            "_63078_",
-    "_63079_",            "_63080_",            "_63081_",            "_63082_",            "_63679_",            "_63680_",
-    "_63681_",            "_63682_",            "_63683_",            "antenna_buffer8230", "load_slew2754",      "wire1437",
-    "wire1982",           "wire1983",           "wire1984",           "wire1998",           "wire1999",           "wire2752",
-    "wire2753",           "wire2756",           "wire2757",           "wire2758",           "wire6328",
+    "_47861_",  "_47862_",  "_53005_",  "_53006_",  "_53007_",  "_53008_",
+    "_53009_",  "_53010_",  "_53011_",  "_53012_",  "_53013_",  "_53014_",
+    "_53015_",  "_53016_",  "_53017_",  "_53018_",  "_53019_",  "_53020_",
+    "_53021_",  "_53022_",  "_53023_",  "_53185_",  "_53186_",  "_53187_",
+    "_53188_",  "_53189_",  "_53190_",  "_53191_",  "_53192_",  "_53193_",
+    "_53194_",  "_53195_",  "_53196_",  "_53197_",  "_53198_",  "_53199_",
+    "_53200_",  "_53201_",  "_53202_",  "_53203_",  "_53204_",  "_53205_",
+    "_53206_",  "_53207_",  "_53208_",  "_53209_",  "_53210_",  "_53211_",
+    "_53212_",  "_53213_",  "_53856_",  "_53857_",  "_53858_",  "_53859_",
+    "_53860_",  "_53861_",  "_53862_",  "_53863_",  "_53864_",  "_53865_",
+    "_53866_",  "_53867_",  "_53868_",  "_53869_",  "_53870_",  "_53871_",
+    "_53872_",  "_53873_",  "_53874_",  "_55308_",  "_55309_",  "_55310_",
+    "_55311_",  "_55312_",  "_55313_",  "_55314_",  "_55315_",  "_55316_",
+    "_55317_",  "_55318_",  "_55319_",  "_55320_",  "_55321_",  "_55322_",
+    "_55323_",  "_55324_",  "_55325_",  "_55326_",  "_56831_",  "_56832_",
+    "_56833_",  "_56834_",  "_56835_",  "_56836_",  "_56837_",  "_56838_",
+    "_56839_",  "_56840_",  "_56841_",  "_56842_",  "_56843_",  "_56844_",
+    "_56845_",  "_56846_",  "_56847_",  "_56848_",  "_56849_",  "_57567_",
+    "_57568_",  "_57569_",  "_57570_",  "_57571_",  "_57607_",  "_57608_",
+    "_57609_",  "_57610_",  "_57611_",  "_57645_",  "_57657_",  "_57739_",
+    "_57740_",  "_57741_",  "_57742_",  "_57743_",  "_57764_",  "_57765_",
+    "_57819_",  "_57820_",  "_57821_",  "_57823_",  "_57872_",  "wire1604",
+    "wire1854", "wire1855", "wire1856", "wire2177", "wire2178", "wire2179",
+    "wire2180", "wire2182", "wire2183", "wire2210", "wire2498", "wire5071",
+    "wire5072",
 ]
 reason = "the gates of the replaced cones drive nothing once the change is made and are removed, so that no dead logic stays on the frozen nets"
 
