@@ -208,6 +208,9 @@ were made again against RTL V10, the seven-run bench with ``phase`` and
 front-end count. As they stand they apply to RTL V15 (``patch --dry-run``
 on V15's sources), and they have been through ``make eco`` and a whole
 sign-off run of the change on run T21, on RTL V13 (run E10).
+On RTL V15 the change has been through ``make -o eco-cones eco`` on the
+top of run T27 (run E11), which removes 145 dead gates; the frozen
+table's exceptions name them.
 
 The top's routed database did not exist yet when the change was prepared,
 so the ECO was tried on the top's global-placement database
@@ -287,7 +290,9 @@ Open items
   so they are on no scan chain.
 * The frozen table's exceptions must list the dead gates that the ECO
   removes, from ``build/eco/reports/removed.txt`` of the run on the routed
-  top, or the placement item fails.
+  top, or the placement item fails. The list names run E11's 145 gates; it is
+  written again (``make eco-frozen-list``) whenever the change is applied
+  to a new top.
 * The trial on the placed top has not been repeated after RTL V8, so its
   figures above are those of RTL V8.
 * On run T21 the change (run E10) misses setup by 0.363 ns on its own
