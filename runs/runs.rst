@@ -57,7 +57,7 @@ run's, its overflow the global route's, and its DRC count the closure
 router's own. T15's row is its second closure, stopped in the whole reroute from the
 guides: its WNS, TNS and hold are the closure's own after its repairs, on
 the extracted parasitics of the route it repaired, and its DRC count the
-router's at the 50th iteration. T15c is T15's third closure (commit c3f16e7), with the pin-access step, finished by the flow: its WNS, TNS and hold are those read from its whole sign-off run before the machine stopped, which lost the run, its verdict and its build folder; its DRC count is the closure router's own. E3 is the engineering change on a copy of T15a's top again: its WNS is on placement parasitics before its hold repair, its hold after it, and it stopped on a Tcl error after its route. C9 is the partition rebuilt from commit 27c33ac on a new machine in an empty build folder, judged by a whole sign-off run with ``--record``: SIGNOFF PASS, 28 checks, with every figure in ``runs/signoff.csv`` equal to C8's. T16 is the top rebuilt from commit 27c33ac on partition C9's views with the met5 straps moved off the SRAM pin rows: its WNS and hold are the flow's own after its global route, whose overflow left the repairs to after routing, and its DRC count is the router's own when it was stopped in its 14th iteration. T17 is the top built from commit e66bbe4 on partition C9's views with met5 strap segments cut at the SRAM pin rows: its WNS and TNS are the closure stage's after its setup repair on extracted parasitics, and its DRC count the route stage's own after 64 iterations; its closure route was at 17 violations in its 62nd iteration when the session's time ran out, so it has no finished top. T17c is T17's closure run again with its router capped at 24 iterations (commit dbccacf), finished by the flow and judged by a whole sign-off run with ``--record``: its WNS, TNS and hold are the sign-off run's, its DRC count the closure router's own, its area the sign-off figure ``cell_area_um2``. T18 is T17's placement and tree routed again from its global route with the grid's pin shapes cut and the straps within 10 um of a pin row cut (commit e1bfebb), with two rounds of the closure of commit 77e52e8, finished by the flow and judged by a whole sign-off run with ``--record``: its WNS, TNS and hold are the sign-off run's, its DRC count the closure router's own, its area the sign-off figure ``cell_area_um2``. T18b is T18's second-round database with three more closure rounds (commits c211831 to 0899514), each run outside ``make`` in a scratch folder, finished by the flow and judged by a whole sign-off run with ``--record``: its WNS, TNS and hold are the sign-off run's, its overflow T18's global route's, its DRC count the last closure router's own, its area the sign-off figure ``cell_area_um2``. T19 is the top rebuilt by ``make rae_top`` from its clock tree at commit c6cd82e: its WNS, TNS and hold are the closure's own, on extracted parasitics, after its first closure round (commit f4607a8), its overflow its global route's, its DRC count that round's router's own; it was stopped in its first round run again at commit d9592a7. T18c is T18b's last closure database with a sixth closure round of commit aab7f45, run outside ``make``, finished by the flow and judged by a whole sign-off run with ``--record``: its WNS, TNS and hold are the sign-off run's, its overflow T18's global route's, its DRC count the closure router's own, its area the sign-off figure ``cell_area_um2``. T18c7 is a seventh round on T18c's database (commit 217e51a's skew step not yet in it): its WNS, TNS and hold are the closure's own after its route, and it was set aside. T18d is T18c's database with a seventh round of commit 43a370b, finished by the flow: its WNS is that of a sign-off run of the slack, clocks, antenna and electrical groups (``--only``), which met setup and failed electrical on one buffer of its setup repair (slew 3 ns at ss on 5 pins, 164.6 fF against 81.5 fF), its hold that run's. T18e is T18d's database with an eighth round of commit 43a370b (``CLOSURE_CLOCKS`` 0), finished by the flow and judged by a whole sign-off run with ``--record``: SIGNOFF PASS; its WNS, TNS and hold are the sign-off run's, its overflow T18's global route's, its DRC count the closure router's own, its area the sign-off figure ``cell_area_um2``. T18f is T18e's database with a ninth and tenth closure round (commits d05756d and a58f8bf), run outside ``make``, finished by the flow and judged by a whole sign-off run with ``--record``: OPEN on one antenna net; its WNS, TNS and hold are the sign-off run's, its overflow T18's global route's, its DRC count the closure router's own, its area the sign-off figure ``cell_area_um2``. T18f11 is T18f's database with an eleventh round (commit 9dd8b25), finished by the flow and judged by a sign-off run of the slack, antenna and electrical groups (``--only``), which failed setup and electrical: its WNS, TNS and hold are that run's. T18g is T18f11's database with a twelfth round (commit 486f087), finished by the flow and judged by a whole sign-off run with ``--record``: its WNS, TNS and hold are the sign-off run's, its area the sign-off figure ``cell_area_um2``. T19b is ``make rae_top`` from the routed database at commit 13e3dc0: its WNS, TNS and hold are the closure's own after its first round, on extracted parasitics, and its second round stopped on RSZ-0074. E7 is the engineering change of commit ccffce0 applied to T18e's finished top: its WNS and hold are the script's own on its routed and extracted parasitics before their repair, and it was finished by the flow but not judged. E8 is the engineering change of commit 1800706 applied to T18e's finished top and judged by a whole sign-off run with ``--record``: its WNS, TNS and hold are the sign-off run's, its DRC count the change's router's own, its area the sign-off figure ``cell_area_um2``. E9 is the engineering change of commit 649f840 applied to T18g's finished top, finished by the flow and judged by a sign-off run of the slack, antenna, electrical, frozen and clocks groups (``--only``): its WNS and TNS are that run's. C10 is the partition rebuilt by ``make rae_corr-finish`` from commit 9603270 on a new machine in an empty build folder, judged by a whole sign-off run with ``--record`` at commit 29c87d1 (the partition's inputs unchanged): SIGNOFF PASS, 28 checks, with every figure in ``runs/signoff.csv`` equal to C9's. T20a is ``make rae_top`` at commit 2418fa8 (RTL V13, two record buses) on C10's views: its overflow is the flow's count after global route, which left the repairs to after detailed routing, and its DRC count the router's own when it was stopped in its 13th iteration. T20b is ``make rae_top-grt`` at commit fb87b1f (one record bus): its overflow is the flow's count, its WNS and TNS the flow's setup repair's on the global routes when it was stopped. T20 is ``make rae_top`` at commit 4714233 on C10's views: its overflow is the flow's count after global route, its WNS and hold the flow's repairs' on the global routes, and its DRC count the router's own after its first iteration, when the machine stopped and the run and its build folder were lost. T21 is ``make rae_top`` at commit 44ca96c on C11's views, to its routed and filled database, with the Makefile's three closure rounds run outside ``make`` on it, the first with the closure of commit 54f6795 and the others with that of commit e0eab0f, finished by the flow and judged by a whole sign-off run with ``--record``: SIGNOFF FAIL; its WNS, TNS and hold are the sign-off run's, its overflow the flow's count after global route, its DRC count the third round's router's own, its area the sign-off figure ``cell_area_um2``. T22 is ``make rae_top`` at commit 54f6795 in a build folder of its own on C11's views, with the closure of commit a2dfec8: its overflow, WNS and hold are the flow's after its repairs on the global routes, and its first closure round was routing at the end of the session. E10 is the engineering change applied to T21's finished top (``make -o eco-cones eco`` at commit 0686ad1) and judged by a whole sign-off run with ``--record``: SIGNOFF FAIL; its WNS, TNS and hold are the sign-off run's, its DRC count the change's router's own, its area the sign-off figure ``cell_area_um2``. T21r4 is a fourth closure round (commit e0eab0f) on a copy of T21's results: its WNS, TNS and hold are the round's own on its extracted parasitics. T21r5 is a fifth round on T21r4 with the closure of commit 40d6eae, likewise, and T21r6 a sixth on T21r5 with that of commit a2dfec8 and the clock step on. C11 is the partition rebuilt by ``make rae_corr-finish`` at commit 3138267 on a new machine in an empty build folder, judged by a whole sign-off run with ``--record``: SIGNOFF PASS, 28 checks, with every figure in ``runs/signoff.csv`` equal to C10's. T22 was lost with its machine in its first closure round, and its build folder with it. T23 is ``make rae_top`` at commit e4662e5 (RTL V14) on C12's views: its WNS and hold are the flow's report after global route, unrepaired, its overflow the flow's count, and its DRC count the router's own after 16 iterations, when it was stopped. T23c is ``make rae_top-grt`` at commit 54f6795 (RTL V13) in a folder of its own on this machine, for comparison: its overflow is the flow's count, T21's. T24 is ``make rae_top`` at commit 98b37f5 from placement: its WNS, TNS and hold are the tree step's on placement estimates, its overflow the flow's count; it was stopped in the repairs after global route. T24f is a trial of the fold of commit abe4cea on 98b37f5 to global route: its WNS and hold are the stage's report, unrepaired, and its overflow the router's table. T25 is ``make rae_top`` at commit abe4cea from placement: its WNS, TNS and hold are the flow's report after its repairs on the global routes, its overflow the flow's count; it was stopped at the start of its detailed route. T26 is ``make rae_top`` at commit 347c4e1 (RTL V15) from synthesis on C12's views: its overflow is the flow's count after global route, its DRC count the flow's router's own at its end, with the Makefile's three closure rounds and the flow's finish, judged by a whole sign-off run with ``--record``: SIGNOFF FAIL; its WNS, TNS and hold are the sign-off run's, its DRC count the flow's router's own (the third round's route also ended at none), its area the sign-off figure ``cell_area_um2``. C13 is the partition rebuilt by ``make rae_corr-views`` at commit aa9f272 on a new machine in an empty build folder, judged by a whole sign-off run (``-j 3``, beside the top's flow): SIGNOFF PASS, 29 checks, with every figure in ``runs/signoff.csv`` equal to C12's to the figures' recorded digits. T27 is ``make rae_top`` at commit aa9f272 (the top's inputs as at commit 347c4e1) on C13's views, on a new machine in an empty build folder, with the Makefile's three closure rounds (4 hours 6 minutes on eight threads, beside the partition's sign-off run and the change's cones), judged by a whole sign-off run (``-j 8``, 48 minutes, beside the change): SIGNOFF OPEN, 29 checks pass, slack, clocks and electrical open under the rows of ``signoff/pending``; each closure round's extracted slack and every figure in ``runs/signoff.csv`` equal T26's. E11 is the engineering change applied to T27's finished top (``make -o eco-cones eco`` at commit aa9f272, 73 minutes on six threads): 412 cells added, 145 dead gates removed, 52 antenna diodes; its whole sign-off run (``-j 14 --record``) passed the frozen check and printed the WNS and TNS of this row, and had not reached its DRC, faults and record checks when the session ended, so nothing of it is recorded. C12 is the partition rebuilt by ``make rae_corr-views`` at commit e4662e5 on a new machine in an empty build folder (25 minutes on eight threads), judged by a whole sign-off run with ``--record`` (9 minutes, three jobs): SIGNOFF PASS, 28 checks, with every figure in ``runs/signoff.csv`` equal to C11's to the figures' recorded digits. E6 is the engineering change of commit 278d398 applied to T18b's finished top and judged by a whole sign-off run with ``--record``: its WNS, TNS and hold are the sign-off run's, its DRC count the change's router's own, its area the sign-off figure ``cell_area_um2``. E5 is the engineering change of commit 278d398 applied to a copy of T17c's finished top: its WNS is the script's on the global routes after its repairs, its hold the global routes' after its hold repair on placement parasitics, and its DRC count the router's own after its 24 iterations, before the antenna round. E4 is the engineering change applied to a copy of T17c's finished top (eco/eco.tcl as of commit a16635b): its WNS and hold are on placement parasitics after its repairs, its DRC count its router's own after 64 iterations, and it wrote the first ECO database and GDS. E2 is the engineering change applied to a copy of T15a's
+router's at the 50th iteration. T15c is T15's third closure (commit c3f16e7), with the pin-access step, finished by the flow: its WNS, TNS and hold are those read from its whole sign-off run before the machine stopped, which lost the run, its verdict and its build folder; its DRC count is the closure router's own. E3 is the engineering change on a copy of T15a's top again: its WNS is on placement parasitics before its hold repair, its hold after it, and it stopped on a Tcl error after its route. C9 is the partition rebuilt from commit 27c33ac on a new machine in an empty build folder, judged by a whole sign-off run with ``--record``: SIGNOFF PASS, 28 checks, with every figure in ``runs/signoff.csv`` equal to C8's. T16 is the top rebuilt from commit 27c33ac on partition C9's views with the met5 straps moved off the SRAM pin rows: its WNS and hold are the flow's own after its global route, whose overflow left the repairs to after routing, and its DRC count is the router's own when it was stopped in its 14th iteration. T17 is the top built from commit e66bbe4 on partition C9's views with met5 strap segments cut at the SRAM pin rows: its WNS and TNS are the closure stage's after its setup repair on extracted parasitics, and its DRC count the route stage's own after 64 iterations; its closure route was at 17 violations in its 62nd iteration when the session's time ran out, so it has no finished top. T17c is T17's closure run again with its router capped at 24 iterations (commit dbccacf), finished by the flow and judged by a whole sign-off run with ``--record``: its WNS, TNS and hold are the sign-off run's, its DRC count the closure router's own, its area the sign-off figure ``cell_area_um2``. T18 is T17's placement and tree routed again from its global route with the grid's pin shapes cut and the straps within 10 um of a pin row cut (commit e1bfebb), with two rounds of the closure of commit 77e52e8, finished by the flow and judged by a whole sign-off run with ``--record``: its WNS, TNS and hold are the sign-off run's, its DRC count the closure router's own, its area the sign-off figure ``cell_area_um2``. T18b is T18's second-round database with three more closure rounds (commits c211831 to 0899514), each run outside ``make`` in a scratch folder, finished by the flow and judged by a whole sign-off run with ``--record``: its WNS, TNS and hold are the sign-off run's, its overflow T18's global route's, its DRC count the last closure router's own, its area the sign-off figure ``cell_area_um2``. T19 is the top rebuilt by ``make rae_top`` from its clock tree at commit c6cd82e: its WNS, TNS and hold are the closure's own, on extracted parasitics, after its first closure round (commit f4607a8), its overflow its global route's, its DRC count that round's router's own; it was stopped in its first round run again at commit d9592a7. T18c is T18b's last closure database with a sixth closure round of commit aab7f45, run outside ``make``, finished by the flow and judged by a whole sign-off run with ``--record``: its WNS, TNS and hold are the sign-off run's, its overflow T18's global route's, its DRC count the closure router's own, its area the sign-off figure ``cell_area_um2``. T18c7 is a seventh round on T18c's database (commit 217e51a's skew step not yet in it): its WNS, TNS and hold are the closure's own after its route, and it was set aside. T18d is T18c's database with a seventh round of commit 43a370b, finished by the flow: its WNS is that of a sign-off run of the slack, clocks, antenna and electrical groups (``--only``), which met setup and failed electrical on one buffer of its setup repair (slew 3 ns at ss on 5 pins, 164.6 fF against 81.5 fF), its hold that run's. T18e is T18d's database with an eighth round of commit 43a370b (``CLOSURE_CLOCKS`` 0), finished by the flow and judged by a whole sign-off run with ``--record``: SIGNOFF PASS; its WNS, TNS and hold are the sign-off run's, its overflow T18's global route's, its DRC count the closure router's own, its area the sign-off figure ``cell_area_um2``. T18f is T18e's database with a ninth and tenth closure round (commits d05756d and a58f8bf), run outside ``make``, finished by the flow and judged by a whole sign-off run with ``--record``: OPEN on one antenna net; its WNS, TNS and hold are the sign-off run's, its overflow T18's global route's, its DRC count the closure router's own, its area the sign-off figure ``cell_area_um2``. T18f11 is T18f's database with an eleventh round (commit 9dd8b25), finished by the flow and judged by a sign-off run of the slack, antenna and electrical groups (``--only``), which failed setup and electrical: its WNS, TNS and hold are that run's. T18g is T18f11's database with a twelfth round (commit 486f087), finished by the flow and judged by a whole sign-off run with ``--record``: its WNS, TNS and hold are the sign-off run's, its area the sign-off figure ``cell_area_um2``. T19b is ``make rae_top`` from the routed database at commit 13e3dc0: its WNS, TNS and hold are the closure's own after its first round, on extracted parasitics, and its second round stopped on RSZ-0074. E7 is the engineering change of commit ccffce0 applied to T18e's finished top: its WNS and hold are the script's own on its routed and extracted parasitics before their repair, and it was finished by the flow but not judged. E8 is the engineering change of commit 1800706 applied to T18e's finished top and judged by a whole sign-off run with ``--record``: its WNS, TNS and hold are the sign-off run's, its DRC count the change's router's own, its area the sign-off figure ``cell_area_um2``. E9 is the engineering change of commit 649f840 applied to T18g's finished top, finished by the flow and judged by a sign-off run of the slack, antenna, electrical, frozen and clocks groups (``--only``): its WNS and TNS are that run's. C10 is the partition rebuilt by ``make rae_corr-finish`` from commit 9603270 on a new machine in an empty build folder, judged by a whole sign-off run with ``--record`` at commit 29c87d1 (the partition's inputs unchanged): SIGNOFF PASS, 28 checks, with every figure in ``runs/signoff.csv`` equal to C9's. T20a is ``make rae_top`` at commit 2418fa8 (RTL V13, two record buses) on C10's views: its overflow is the flow's count after global route, which left the repairs to after detailed routing, and its DRC count the router's own when it was stopped in its 13th iteration. T20b is ``make rae_top-grt`` at commit fb87b1f (one record bus): its overflow is the flow's count, its WNS and TNS the flow's setup repair's on the global routes when it was stopped. T20 is ``make rae_top`` at commit 4714233 on C10's views: its overflow is the flow's count after global route, its WNS and hold the flow's repairs' on the global routes, and its DRC count the router's own after its first iteration, when the machine stopped and the run and its build folder were lost. T21 is ``make rae_top`` at commit 44ca96c on C11's views, to its routed and filled database, with the Makefile's three closure rounds run outside ``make`` on it, the first with the closure of commit 54f6795 and the others with that of commit e0eab0f, finished by the flow and judged by a whole sign-off run with ``--record``: SIGNOFF FAIL; its WNS, TNS and hold are the sign-off run's, its overflow the flow's count after global route, its DRC count the third round's router's own, its area the sign-off figure ``cell_area_um2``. T22 is ``make rae_top`` at commit 54f6795 in a build folder of its own on C11's views, with the closure of commit a2dfec8: its overflow, WNS and hold are the flow's after its repairs on the global routes, and its first closure round was routing at the end of the session. E10 is the engineering change applied to T21's finished top (``make -o eco-cones eco`` at commit 0686ad1) and judged by a whole sign-off run with ``--record``: SIGNOFF FAIL; its WNS, TNS and hold are the sign-off run's, its DRC count the change's router's own, its area the sign-off figure ``cell_area_um2``. T21r4 is a fourth closure round (commit e0eab0f) on a copy of T21's results: its WNS, TNS and hold are the round's own on its extracted parasitics. T21r5 is a fifth round on T21r4 with the closure of commit 40d6eae, likewise, and T21r6 a sixth on T21r5 with that of commit a2dfec8 and the clock step on. C11 is the partition rebuilt by ``make rae_corr-finish`` at commit 3138267 on a new machine in an empty build folder, judged by a whole sign-off run with ``--record``: SIGNOFF PASS, 28 checks, with every figure in ``runs/signoff.csv`` equal to C10's. T22 was lost with its machine in its first closure round, and its build folder with it. T23 is ``make rae_top`` at commit e4662e5 (RTL V14) on C12's views: its WNS and hold are the flow's report after global route, unrepaired, its overflow the flow's count, and its DRC count the router's own after 16 iterations, when it was stopped. T23c is ``make rae_top-grt`` at commit 54f6795 (RTL V13) in a folder of its own on this machine, for comparison: its overflow is the flow's count, T21's. T24 is ``make rae_top`` at commit 98b37f5 from placement: its WNS, TNS and hold are the tree step's on placement estimates, its overflow the flow's count; it was stopped in the repairs after global route. T24f is a trial of the fold of commit abe4cea on 98b37f5 to global route: its WNS and hold are the stage's report, unrepaired, and its overflow the router's table. T25 is ``make rae_top`` at commit abe4cea from placement: its WNS, TNS and hold are the flow's report after its repairs on the global routes, its overflow the flow's count; it was stopped at the start of its detailed route. T26 is ``make rae_top`` at commit 347c4e1 (RTL V15) from synthesis on C12's views: its overflow is the flow's count after global route, its DRC count the flow's router's own at its end, with the Makefile's three closure rounds and the flow's finish, judged by a whole sign-off run with ``--record``: SIGNOFF FAIL; its WNS, TNS and hold are the sign-off run's, its DRC count the flow's router's own (the third round's route also ended at none), its area the sign-off figure ``cell_area_um2``. C13 is the partition rebuilt by ``make rae_corr-views`` at commit aa9f272 on a new machine in an empty build folder, judged by a whole sign-off run (``-j 3``, beside the top's flow): SIGNOFF PASS, 29 checks, with every figure in ``runs/signoff.csv`` equal to C12's to the figures' recorded digits. T27 is ``make rae_top`` at commit aa9f272 (the top's inputs as at commit 347c4e1) on C13's views, on a new machine in an empty build folder, with the Makefile's three closure rounds (4 hours 6 minutes on eight threads, beside the partition's sign-off run and the change's cones), judged by a whole sign-off run (``-j 8``, 48 minutes, beside the change): SIGNOFF OPEN, 29 checks pass, slack, clocks and electrical open under the rows of ``signoff/pending``; each closure round's extracted slack and every figure in ``runs/signoff.csv`` equal T26's. E11 is the engineering change applied to T27's finished top (``make -o eco-cones eco`` at commit aa9f272, 73 minutes on six threads): 412 cells added, 145 dead gates removed, 52 antenna diodes; its whole sign-off run (``-j 14 --record``) passed the frozen check and printed the WNS and TNS of this row, and had not reached its DRC, faults and record checks when the session ended, so nothing of it is recorded. E12 is ``make eco`` at commit e3b3ded on T27's finished top, kept in the build folder (``make rae_corr-views`` and ``make rae_top rae_top-views`` on eight threads kept every stage, the views were written again, and the change and its cones ran again, 70 minutes on six threads), with every figure of its log equal to E11's and ``make eco-frozen-list`` leaving the frozen list unchanged; it was judged by a whole sign-off run with ``--record`` (``-j 14``, 47 minutes), SIGNOFF FAIL only on the record items that ``signoff/pending`` still held, and, with those rows removed, by a whole sign-off run (``-j 8``, 44 minutes, beside a whole sign-off run of T27 at ``-j 6``, SIGNOFF OPEN with every figure equal to T26's to the figures' recorded digits): SIGNOFF OPEN, 28 checks pass, slack, clocks, electrical and antenna open under the rows of ``signoff/pending``, the record's figures equal to those of the first run; its WNS, TNS and hold are the sign-off run's, its DRC count the change's router's own, its area the sign-off figure ``cell_area_um2``. C12 is the partition rebuilt by ``make rae_corr-views`` at commit e4662e5 on a new machine in an empty build folder (25 minutes on eight threads), judged by a whole sign-off run with ``--record`` (9 minutes, three jobs): SIGNOFF PASS, 28 checks, with every figure in ``runs/signoff.csv`` equal to C11's to the figures' recorded digits. E6 is the engineering change of commit 278d398 applied to T18b's finished top and judged by a whole sign-off run with ``--record``: its WNS, TNS and hold are the sign-off run's, its DRC count the change's router's own, its area the sign-off figure ``cell_area_um2``. E5 is the engineering change of commit 278d398 applied to a copy of T17c's finished top: its WNS is the script's on the global routes after its repairs, its hold the global routes' after its hold repair on placement parasitics, and its DRC count the router's own after its 24 iterations, before the antenna round. E4 is the engineering change applied to a copy of T17c's finished top (eco/eco.tcl as of commit a16635b): its WNS and hold are on placement parasitics after its repairs, its DRC count its router's own after 64 iterations, and it wrote the first ECO database and GDS. E2 is the engineering change applied to a copy of T15a's
 finished database; its WNS and hold are on placement parasitics before its
 hold repair, and its DRC count is its router's own, after which it was
 stopped in its antenna rounds. E1 is the engineering change applied to
@@ -146,6 +146,7 @@ T26    rae_top   sign-off, FAIL      -0.350      -7.395    +0.052      0        
 C13    rae_corr  sign-off, PASS      +1.61       0         +0.035      0         0      232,716     this table
 T27    rae_top   sign-off, OPEN      -0.350      -7.395    +0.052      0         0      656,933     this table
 E11    rae_top   sign-off, cut off   -0.517      -16.65    n/a         n/a       n/a    n/a         this table
+E12    rae_top   sign-off, OPEN      -0.517      -16.65    +0.047      n/a       0      661,658     this table
 =====  ========  ==================  ==========  ========  ==========  ========  =====  ==========  =====================================
 
 Function and power runs are listed in the second table.

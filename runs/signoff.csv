@@ -37,16 +37,16 @@ rae_top_eco,bench_idle_start_ns,25995.5
 rae_top_eco,bench_reload_cycles,60
 rae_top_eco,bench_workload_end_ns,3.0006e+06
 rae_top_eco,bench_workload_start_ns,2.00061e+06
-rae_top_eco,cell_area_um2,679522
+rae_top_eco,cell_area_um2,661658
 rae_top_eco,core_area_um2,6.46678e+06
 rae_top_eco,die_area_um2,6.46678e+06
-rae_top_eco,excepted_endpoints,7026
+rae_top_eco,excepted_endpoints,6938
 rae_top_eco,exceptions,8
-rae_top_eco,hold_slack_ns,-0.123947
+rae_top_eco,hold_slack_ns,0.047479
 rae_top_eco,max_delays_ns,124.427
 rae_top_eco,period_ns,13.333
-rae_top_eco,power_mw,103.457
-rae_top_eco,setup_slack_ns,-0.362876
-rae_top_eco,synth_cells,47858
-rae_top_eco,timed_endpoints,44115
-rae_top_eco,wire_length_um,4.94797e+06
+rae_top_eco,power_mw,101.633
+rae_top_eco,setup_slack_ns,-0.516826
+rae_top_eco,synth_cells,49655
+rae_top_eco,timed_endpoints,44071
+rae_top_eco,wire_length_um,4.91036e+06
