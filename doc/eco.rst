@@ -206,11 +206,10 @@ The patches were first written against RTL V8 and its five-run bench. They
 were made again against RTL V10, the seven-run bench with ``phase`` and
 ``sweep``, and the interface specification that refers phases to the
 front-end count. As they stand they apply to RTL V15 (``patch --dry-run``
-on V15's sources), and they have been through ``make eco`` and a whole
-sign-off run of the change on run T21, on RTL V13 (run E10).
-On RTL V15 the change has been through ``make -o eco-cones eco`` on the
-top of run T27 (run E11), which removes 145 dead gates; the frozen
-table's exceptions name them.
+on V15's sources), and they have been through ``make eco`` on the RTL
+V15 top of run T27 (runs E11 and E12; E12's log repeats every figure of
+E11's) and a whole sign-off run of E12. The change removes 145 dead gates
+there; the frozen table's exceptions name them.
 
 The top's routed database did not exist yet when the change was prepared,
 so the ECO was tried on the top's global-placement database
@@ -275,10 +274,11 @@ because a frozen net that still lacked the flow's own repair needed a buffer
 in front of a frozen pin. On the routed database the frozen nets are already
 repaired.
 
-The change has since been applied to the routed top of run T21 (run E10),
-and it is not signed off: its whole sign-off run fails on setup, on hold at
-tt, on antennas, on slew and capacitance and on the clocks group, each
-listed in ``signoff/pending``. The frozen check passes. The project's own
+The change has since been applied to the routed top of run T27 (runs E11
+and E12), and it is not signed off: E12's whole sign-off run is open on
+setup, on one antenna net, on slew at ss and on the clock-pin slew of one
+register at tt, each listed in ``signoff/pending``. The frozen check, DRC,
+LVS, equivalence, hold and the record pass. The project's own
 scan, four-state and flat timing checks have not been run on the change.
 The figures of this section are those of the trial on the placed top, not
 sign-off results.
@@ -290,15 +290,17 @@ Open items
   so they are on no scan chain.
 * The frozen table's exceptions must list the dead gates that the ECO
   removes, from ``build/eco/reports/removed.txt`` of the run on the routed
-  top, or the placement item fails. The list names run E11's 145 gates; it is
-  written again (``make eco-frozen-list``) whenever the change is applied
-  to a new top.
+  top, or the placement item fails. The list names the 145 gates of runs
+  E11 and E12; it is written again (``make eco-frozen-list``) whenever the
+  change is applied to a new top.
 * The trial on the placed top has not been repeated after RTL V8, so its
   figures above are those of RTL V8.
-* On run T21 the change (run E10) misses setup by 0.363 ns on its own
-  register read path into ``u_regs.reg_rdata[0]``, which its script read
-  at -0.148 ns on its own extraction, and leaves 3 nets over the antenna
-  rule after its three antenna rounds.
-* The change's hold repair times the slow and fast corners only, as the
-  closure of run T21 did; its sign-off run misses hold at tt on 69
-  endpoints, T21's 35 among them.
+* On run T27 the change (runs E11 and E12) misses setup by 0.517 ns at
+  ss on 86 of 18,569 endpoints (T27 without the change misses on 57), the
+  worst its own dwell-limit compare from ``u_regs.dwell_limit[0]`` into
+  ``u_sprt0.lane_live_acc[5]``, which its script read at -0.393 ns on its
+  own extraction. It leaves 1 net over the antenna rule after its three
+  antenna rounds (``net2545`` on met5), 2 pins over the slew limit at ss
+  and T27's one clock pin over the clock-pin slew limit at tt.
+* The change's hold repair times the slow and fast corners only; on T27
+  its sign-off run passes hold in every corner (worst +0.047 ns).

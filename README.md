@@ -12,11 +12,11 @@ The correlator partition passes its whole sign-off run on RTL V11 (SIGNOFF PASS,
 
 The top's RTL is V15. V13 loads a lane that the sweep gives its own block again, where V12 kept the lane without a load and lost the code Doppler term of its later dwells (review finding V3, top bench run `drift`), and it writes each partition's load lane register from the load decision alone. V14 and V15 make the prefetch's carrier-word sum and its two partial products prefix adders, where plus signs had become ripple chains of `maj3` cells (T21's setup miss, and T25's after global route). The last finished top on RTL V13 is run T21: `make rae_top` at commit 44ca96c on partition C11's views, to its routed and filled database, then the three closure rounds of the Makefile, run outside `make` on that database, the first with the closure scripts of commit 54f6795 and the others with those of commit e0eab0f, and the flow's finish (`runs/t20_v13_own_loads.rst`, sections 7 and 8, and `runs/t21_closure_signoff.rst`; picture `runs/t21_top_routed.png`). Its whole sign-off run is SIGNOFF FAIL: setup -0.116 ns at ss on 12 endpoints, hold -0.098 ns at tt on 35 scan paths, the port-register skew of `clk` (1.294 ns at ss against 0.5 ns), the clock-pin slew at tt (168 pins, up to 423.6 ps against 150 ps) and the slew and load of one register output at ss; DRC, LVS, antennas, IR, equivalence, RTL match, crossings, the bench, coverage, mutants and gate-level simulation pass. Each miss stands in `signoff/pending`. Nothing on RTL V13 to V15 is signed off or handed off. The last signed-off top, run T18g, is on RTL V12, which has fault V3, and its build folder no longer exists. T21's build folder was lost with its machine.
 
-`make rae_top` builds the top from synthesis. Its closure (commit e4662e5 and later) times ss, tt and ff, holds the nets of dont_touch cells through its repair_design on extracted parasitics, ends each early-pin clock chain in a clkbuf_8, and moves a clock gate's input earlier where the gate's port registers are late as a group, which T21's result-queue registers were; that last step ran once on placement estimates (`runs/t23_v14_rebuild.rst`, section 4) and once in T26's first closure round, on the builder's word gate and its 64 port registers. Trial rounds on a copy of T21 (`runs/t21_closure_signoff.rst`, sections 5, 6 and 11) had passed hold, electrical and the clock-pin slew and left setup and that skew. On this machine (`runs/t23_v14_rebuild.rst`): run T23, `make rae_top` at commit e4662e5 on RTL V14, overflowed its global route (900 by the flow's count, against T21's 9; the same stages on RTL V13 here gave 9 again), at the west mouth of the channel between banks 1 and 2, where the placement hook had clamped 319 of the third SPRT updater's registers onto its strip's edge; its detailed route stood at 926 violations after 16 iterations and was stopped. Since commit abe4cea the hook mirrors such registers into the strip: run T25 routed globally with no overflow on 6.46 m of wire, and the flow's repairs left setup at -1.69 ns on the prefetch's partial products, which V15 mends. Run T26 is `make rae_top` at commit 347c4e1 on V15, with partition C12's views, to its finished top (2 h 53 min, picture of its routed top before closure `runs/t26_top_routed.png`): no global-route overflow, a detailed route with no violation, and the Makefile's three closure rounds, which moved the builder's word gate and the result queue's control gate for their late port registers. Its whole sign-off run is SIGNOFF FAIL, 28 checks passed: setup -0.350 ns at ss on 57 of 18,558 endpoints on the load-record bus into the partitions, the clock-pin slew of one register at tt (169.11 ps against 150 ps) and the slew of one pin at ss (1.642 ns against 1.5 ns); hold (+0.052 ns), the port-register skew (0.350 ns at ss against 0.5 ns), capacitance, DRC, LVS, antennas, IR, equivalence, the bench, coverage, mutants and gate-level simulation pass (`runs/t23_v14_rebuild.rst`, section 12). Each miss stands in `signoff/pending`. T26 is the last finished top; its views, the project's own checks and the engineering change were not run on it.
+`make rae_top` builds the top from synthesis. Its closure (commit e4662e5 and later) times ss, tt and ff, holds the nets of dont_touch cells through its repair_design on extracted parasitics, ends each early-pin clock chain in a clkbuf_8, and moves a clock gate's input earlier where the gate's port registers are late as a group, which T21's result-queue registers were; that last step ran once on placement estimates (`runs/t23_v14_rebuild.rst`, section 4) and once in T26's first closure round, on the builder's word gate and its 64 port registers. Trial rounds on a copy of T21 (`runs/t21_closure_signoff.rst`, sections 5, 6 and 11) had passed hold, electrical and the clock-pin slew and left setup and that skew. On this machine (`runs/t23_v14_rebuild.rst`): run T23, `make rae_top` at commit e4662e5 on RTL V14, overflowed its global route (900 by the flow's count, against T21's 9; the same stages on RTL V13 here gave 9 again), at the west mouth of the channel between banks 1 and 2, where the placement hook had clamped 319 of the third SPRT updater's registers onto its strip's edge; its detailed route stood at 926 violations after 16 iterations and was stopped. Since commit abe4cea the hook mirrors such registers into the strip: run T25 routed globally with no overflow on 6.46 m of wire, and the flow's repairs left setup at -1.69 ns on the prefetch's partial products, which V15 mends. Run T26 is `make rae_top` at commit 347c4e1 on V15, with partition C12's views, to its finished top (2 h 53 min, picture of its routed top before closure `runs/t26_top_routed.png`): no global-route overflow, a detailed route with no violation, and the Makefile's three closure rounds, which moved the builder's word gate and the result queue's control gate for their late port registers. Its whole sign-off run is SIGNOFF FAIL, 28 checks passed: setup -0.350 ns at ss on 57 of 18,558 endpoints on the load-record bus into the partitions, the clock-pin slew of one register at tt (169.11 ps against 150 ps) and the slew of one pin at ss (1.642 ns against 1.5 ns); hold (+0.052 ns), the port-register skew (0.350 ns at ss against 0.5 ns), capacitance, DRC, LVS, antennas, IR, equivalence, the bench, coverage, mutants and gate-level simulation pass (`runs/t23_v14_rebuild.rst`, section 12). Each miss stands in `signoff/pending`. Run T27, `make rae_top` at commit aa9f272 on a new machine, repeats T26's closure and sign-off figures to their recorded digits; it is the top that the engineering change runs on (runs E11 and E12), and the project's own checks were not run on it.
 
-The engineering change on T21 is run E10 (`make -o eco-cones eco` at commit 0686ad1, its cones made at commit 54f6795 from the same RTL and patch): 411 cells of the changed cones, 584 new cells in all, 137 dead gates removed, no frozen cell moved or resized. Its whole sign-off run is SIGNOFF FAIL: the frozen check, DRC, LVS, equivalence, the patched bench and gate-level simulation pass; setup misses by 0.363 ns on the change's own register read path, 3 nets break the antenna rule, and T21's hold, clock and slew misses remain (`signoff/pending`, rows `rae_top_eco`). The change on the RTL V15 top that `make` now builds is run E11 (`make -o eco-cones eco` at commit aa9f272 on top T27): it removes 145 dead gates, which the frozen check's list in `signoff/rae_top_eco.toml` names (written by `make eco-frozen-list` from E11's report). E11's whole sign-off run (`-j 14 --record`) passes the frozen check with that list; it misses setup by 0.517 ns on 86 endpoints (worst the change's dwell-limit compare into `u_sprt0.lane_live_acc[5]`), leaves 1 antenna net, 2 pins over the slew limit at ss and T27's one clock pin over it at tt (rows `rae_top_eco` of `signoff/pending`); until its recorded figures land in `runs/signoff.csv`, the record items stand open there.
+The engineering change on the RTL V15 top that `make` builds is run E12 (`make eco` at commit e3b3ded on top T27), whose log gives every figure of run E11 (`make -o eco-cones eco` at commit aa9f272 on the same top): 37 registers changed and 10 added, 412 cells of the changed cones, 145 dead gates removed, which the frozen check's list in `signoff/rae_top_eco.toml` names (written by `make eco-frozen-list` from the change's report), 52 antenna diodes, no frozen cell moved or resized. Its whole sign-off run with `--record` wrote its figures to `runs/signoff.csv`; the whole sign-off run after it is SIGNOFF OPEN, with 28 checks passed, among them the record, the frozen check, DRC, LVS, equivalence, hold (+0.047 ns), the patched bench, gate-level simulation, mutants and power; it misses setup by 0.517 ns at ss on 86 of 18,569 endpoints (worst the change's dwell-limit compare into `u_sprt0.lane_live_acc[5]`), leaves 1 antenna net, 2 pins over the slew limit at ss and T27's one clock pin over it at tt, each a row `rae_top_eco` of `signoff/pending`.
 
-The hand-off views (`make views`) are written from the constraints of the mode that was signed off, `func` with `scan_en` and `scan_mode` held by case analysis, with a `shift` SDC beside it, each Liberty view in a session of its own corner, and the top's Liberty times the SRAMs and partitions. The partition's views are from C12, equal to C11's. The top's views were built once, from T21's finished top (run V2); they describe a top that is not signed off.
+The hand-off views (`make views`) are written from the constraints of the mode that was signed off, `func` with `scan_en` and `scan_mode` held by case analysis, with a `shift` SDC beside it, each Liberty view in a session of its own corner, and the top's Liberty times the SRAMs and partitions. The partition's views are from C12, equal to C11's. The top's views that the project describes were built from T21's finished top (run V2); `make rae_top-views` has since written them again from T27's in the build folder, and no view of the top is signed off.
 
 RTL V10 was frozen after the first full pass (`doc/plan.rst`, section "RTL freeze"). Five changes followed, each for a failing check:
 
@@ -71,7 +71,7 @@ The targets are those of the Balmhorn-RAE specification and the locked limits of
 | Top own cells | 30,000 ceiling, 15,000 planned | 49,342 cells in the top flow's synthesis of RTL V15, the four partitions and six SRAMs among them, 42,591 of them logic cells by the sign-off command's count, which allows 45,000 (47,918 on RTL V13, T21; specification, section "Top logic size") | T26 at 347c4e1, size check | open against the specification |
 | Partition cells | 16,000 planned | 17,323 synthesized | C7 | estimate exceeded by 8% |
 | Top bench run time | all runs of one bench under 40 s | 47 s for the eight runs in the sign-off run of T21 (RTL V13); 73 s in F27 beside a layout run; the RTL's gated clocks and the sign-off command's SRAM models took 95% of the time in F15 (`runs/f15_top_bench_profile.rst`) | T21 sign-off, F27, F15 | open |
-| Engineering change sign-off | SIGNOFF PASS, same limits | SIGNOFF FAIL on T21 (run E10): frozen, DRC, LVS, equivalence, bench and gate-level simulation pass; setup -0.363 ns on 21 endpoints, worst the change's register read path into `u_regs.reg_rdata[0]`; hold -0.124 ns at tt on 69 endpoints; 3 antenna nets; slew on 11 pins and capacitance on 2; T21's clock misses | E10 sign-off; E11 sign-off on T27 (frozen passes; setup -0.517 ns on 86 endpoints, 1 antenna net, slew on 2 pins, 1 clock pin) | open |
+| Engineering change sign-off | SIGNOFF PASS, same limits | SIGNOFF OPEN on T27 (run E12, whose change log equals E11's): frozen, DRC, LVS, equivalence, hold (+0.047 ns), bench, gate-level simulation and record pass; setup -0.517 ns at ss on 86 endpoints, worst the change's dwell-limit compare into `u_sprt0.lane_live_acc[5]`; 1 antenna net; slew on 2 pins at ss; 1 clock pin at tt | E12 sign-off at e3b3ded | open |
 
 ## Building
 
